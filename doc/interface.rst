@@ -493,6 +493,7 @@ Invalidation
      - a reserved field was nonzero; nothing was invalidated
 
 An invalidation is acknowledged once no cached entry, walk or unit holds a translation that it covers.
+An invalidation of kind page removes every cached translation that overlaps its page, including the other 4 KB fragments of a larger page that contains it.
 For partition and all kinds this includes the partition-table entries that the block caches.
 Acknowledgments can return in any order; the id tells them apart.
 Software must update the page table in memory before it sends the invalidation.
@@ -621,7 +622,7 @@ An access takes the handshake into the core domain and back, so it has wait stat
      - STATUS
      - RO
      - 0
-     - [0] ports open (initialization and reset shootdown done), [11:8] pending invalidations, [20:16] walks in flight
+     - [0] ports open (initialization and reset shootdown done), [11:8] pending-invalidation table entries in use, eviction entries included, [20:16] walks in flight
    * - 0x008
      - PTBASE_LO
      - RW
@@ -703,10 +704,10 @@ Where operations meet
      - outcome
    * - two checkouts of one page by different units, in consecutive cycles
      - both units become holders; a later invalidation shoots down both
-   * - a checkout that reaches stage H after an invalidation covering it was accepted
+   * - a checkout that reaches stage H after the pending entry of an invalidation covering it is allocated (two ``clk_core`` edges after the invalidation is accepted)
      - the checkout waits until that invalidation is acknowledged, then is answered from the new page table
-   * - a checkout that passed stage H before the invalidation was accepted
-     - it is answered with the old translation, and its unit is shot down
+   * - a checkout that passed stage H before that pending entry was allocated
+     - it can be answered with the old translation, and its unit is then shot down
    * - a miss to a page with a walk in flight
      - it waits for that walk's fill, then is answered from the cache
    * - an invalidation accepted while a walk of a covered page is in any state before its fill is written
@@ -743,7 +744,7 @@ While a reset is held, a testbench keeps valid low on the ports of that domain.
    * - ``rst_core_n`` low
      - the reset reaches the core logic through a two-flop synchronizer and its registered copies, at most four ``clk_core`` edges later; from then on every core port stops accepting (ready low, valid low), pending invalidations, walks and queues are lost, the generation bit flips, and AHB accesses get ERROR
    * - ``rst_core_n`` released
-     - the block clears every way and reverse-map word (256 cycles), then sends a shootdown of kind all with number 15 to every unit, waits for all eight drain acknowledgments with number 15, and then raises ``acc{p}_req_ready``, ``inv_req_ready`` and STATUS[0]
+     - the block clears every way, reverse-map and partition-cache word (256 cycles), then sends a shootdown of kind all with number 15 to every unit, waits for all eight drain acknowledgments with number 15, and then raises ``acc{p}_req_ready``, ``inv_req_ready`` and STATUS[0]
    * - ``rst_fab_n`` low
      - after its synchronizer (at most four ``clk_fab`` edges) the AHB slave accepts no transfer, ``ahb_hreadyout`` is high and ``ahb_err_irq`` low; the core domain keeps running and its registers keep their values
    * - ``rst_fab_n`` released
