@@ -2,32 +2,37 @@
   "top": "fussen_atu",
   "files": [
     "rtl/atu_pkg.sv",
-    "rtl/atu_sync.sv",
-    "rtl/atu_reset_sync.sv",
-    "rtl/atu_secded_encode.sv",
-    "rtl/atu_secded_decode.sv",
-    "rtl/atu_sram_way.sv",
-    "rtl/atu_sram_rmap.sv",
-    "rtl/atu_sram_ptc.sv",
-    "rtl/atu_port.sv",
-    "rtl/atu_arbiter.sv",
-    "rtl/atu_set_hash.sv",
-    "rtl/atu_way_match.sv",
-    "rtl/atu_hit_select.sv",
-    "rtl/atu_lookup_result.sv",
-    "rtl/atu_plru.sv",
-    "rtl/atu_holder_update.sv",
-    "rtl/atu_replay.sv",
-    "rtl/atu_inval.sv",
-    "rtl/atu_drain_order.sv",
-    "rtl/atu_response_queue.sv",
-    "rtl/atu_walk_slot.sv",
-    "rtl/atu_group_match.sv",
-    "rtl/atu_partition_cache.sv",
-    "rtl/atu_walker.sv",
     "rtl/atu_ahb_slave.sv",
+    "rtl/atu_arbiter.sv",
     "rtl/atu_cdc_handshake.sv",
     "rtl/atu_config.sv",
+    "rtl/atu_drain_order.sv",
+    "rtl/atu_fill_buffer.sv",
+    "rtl/atu_group_match.sv",
+    "rtl/atu_hit_select.sv",
+    "rtl/atu_holder_update.sv",
+    "rtl/atu_inval.sv",
+    "rtl/atu_lookup_result.sv",
+    "rtl/atu_partition_cache.sv",
+    "rtl/atu_plru.sv",
+    "rtl/atu_port.sv",
+    "rtl/atu_read_stage.sv",
+    "rtl/atu_replay.sv",
+    "rtl/atu_reset_sync.sv",
+    "rtl/atu_response_queue.sv",
+    "rtl/atu_secded_decode.sv",
+    "rtl/atu_secded_encode.sv",
+    "rtl/atu_set_hash.sv",
+    "rtl/atu_sram_ptc.sv",
+    "rtl/atu_sram_rmap.sv",
+    "rtl/atu_sram_way.sv",
+    "rtl/atu_sync.sv",
+    "rtl/atu_walk_arbiter.sv",
+    "rtl/atu_walk_hash.sv",
+    "rtl/atu_walk_slot.sv",
+    "rtl/atu_walker.sv",
+    "rtl/atu_way_match.sv",
+    "rtl/atu_way_state.sv",
     "rtl/fussen_atu.sv"
   ],
   "inc": [],
@@ -58,16 +63,31 @@
   "bench": {
     "top": "fussen_atu_tb",
     "files": [
+      "tb/atu_tb_pkg.sv",
+      "tb/atu_tb_fabric.sv",
+      "tb/atu_tb_ahb.sv",
       "tb/fussen_atu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=latency",
-      "+test=workload"
+      "+test=workload",
+      "+test=holders",
+      "+test=races",
+      "+test=walks",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

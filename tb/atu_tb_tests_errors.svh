@@ -1,0 +1,189 @@
+  // ERRORS
+  localparam logic [31:0] INJECT_FLIP_A = 32'h80;
+  localparam logic [31:0] INJECT_FLIP_B = 32'h8000;
+  localparam logic [31:0] INJECT_REVERSE_MAP = 32'h1_0000;
+  localparam int          WAY_RPAGE_BIT = 80;        // rpage bit 9, in the SEC-DED data field
+  localparam int          WAY_ATTR_BIT = 116;
+  localparam int          WAY_VPAGE_BIT = 10;        // in the parity-protected tag
+
+  function automatic logic [31:0] inject_word(input int bit_a, input int bit_b, input bit reverse_map);
+    logic [31:0] word;
+    word = INJECT_FLIP_A | 32'(bit_a & 127);
+    if (bit_b >= 0) word |= INJECT_FLIP_B | (32'(bit_b & 127) << 8);
+    if (reverse_map) word |= INJECT_REVERSE_MAP;
+    return word;
+  endfunction
+
+  task automatic expect_irq(input bit level);
+    repeat (12) @(posedge clk_fab);
+    if (ahb_err_irq !== level) fail($sformatf("ahb_err_irq is %b, expected %b", ahb_err_irq, level));
+  endtask
+
+  function automatic int shootdown_with_error_since(input int unit, input longint since);
+    for (int i = sd_log_cycle[unit].size() - 1; i >= 0 && sd_log_cycle[unit][i] >= since; i--) begin
+      if (sd_log_data[unit][i].error && sd_log_data[unit][i].kind == KIND_ALL) return i;
+    end
+    return -1;
+  endfunction
+
+  task automatic errors_corrected();
+    response_t   response;
+    int          page;
+    logic [31:0] first;
+    logic [31:0] count;
+    page = member(GROUP_DIRECT, 50);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_RPAGE_BIT, -1, 1'b0));
+    ahb_expect(REG_ERR_INJECT, inject_word(WAY_RPAGE_BIT, -1, 1'b0), 32'h1_FFFF);
+    checkout_wait(0, 0, page, 0, response);
+    expect_response("fill with an injected single-bit error", response, STATUS_OK, 0);
+    ahb_expect(REG_ERR_INJECT, 32'h0, 32'h1_FFFF);
+    checkout_wait(0, 1, page, 0, response);
+    expect_response("hit on a single-bit error", response, STATUS_OK, 1);
+    if (!response.corrected) fail("hit on a single-bit error without the corrected bit");
+    ahb_expect(REG_ERR_STATUS, 32'h1, 32'h3F);
+    ahb_read(REG_ERR_COUNT0, count);
+    if (count[15:0] == 16'd0) fail("corrected error not counted");
+    ahb_read(REG_ERR_FIRST, first);
+    if (!first[31] || first[13:11] != 3'd0 || first[7:0] != lookups[page].cache_set || first[10:8] != response.handle[10:8])
+      fail($sformatf("ERR_FIRST %08h after a corrected error in set %02h way %0d", first, lookups[page].cache_set,
+                     response.handle[10:8]));
+    expect_irq(1'b0);
+    ahb_write(REG_ERR_IRQ_EN, 32'h1);
+    expect_irq(1'b1);
+    ahb_write(REG_ERR_STATUS, 32'h1);
+    ahb_expect(REG_ERR_STATUS, 32'h0, 32'h3F);
+    expect_irq(1'b0);
+  endtask
+
+  task automatic errors_uncorrectable();
+    response_t   response;
+    int          page;
+    longint      since;
+    logic [31:0] count;
+    page = member(GROUP_DIRECT, 51);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_RPAGE_BIT, WAY_ATTR_BIT, 1'b0));
+    checkout_wait(1, 0, page, 0, response);
+    expect_response("fill with an injected double error", response, STATUS_OK, 0);
+    since = cycle;
+    checkout_wait(1, 1, page, 0, response);
+    expect_response("hit on a double error", response, STATUS_DATA, -1);
+    wait_cycles(60);
+    if (!covered_shootdown_since(2, page, since)) fail("holder of an entry cleared after a double error not shot down");
+    checkout_wait(1, 1, page, 0, response);
+    expect_response("checkout after the clear", response, STATUS_OK, 0);
+    ahb_expect(REG_ERR_STATUS, 32'h2, 32'h2);
+    ahb_read(REG_ERR_COUNT0, count);
+    if (count[31:16] == 16'd0) fail("uncorrectable error not counted");
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
+  // m3: a held entry with a tag parity error is still found by an invalidation of its page.
+  task automatic errors_parity_held();
+    response_t response;
+    int        page;
+    int        id;
+    longint    since;
+    page = member(GROUP_DIRECT, 52);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_VPAGE_BIT, -1, 1'b0));
+    checkout_wait(2, 0, page, 0, response);
+    expect_response("fill with an injected tag error", response, STATUS_OK, 0);
+    wait_cycles(10);
+    since = cycle;
+    id = send_invalidation(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage, '0);
+    wait_ack(id);
+    if (shootdown_with_error_since(4, since) < 0) fail("holder of an entry with a tag parity error not shot down with kind all");
+    ahb_expect(REG_ERR_STATUS, 32'h4, 32'h4);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
+  // C3: page Y has a tag parity error and page X of its set is invalidated. Y's holder is shot down too.
+  task automatic errors_parity_neighbour();
+    response_t response;
+    int        page_y;
+    int        page_x;
+    int        id;
+    int        index;
+    longint    since;
+    page_y = member(GROUP_SAME_SET_A, 10);
+    page_x = member(GROUP_SAME_SET_A, 11);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_VPAGE_BIT + 2, -1, 1'b0));
+    checkout_wait(2, 1, page_y, 0, response);
+    expect_response("fill of Y with a tag error", response, STATUS_OK, 0);
+    checkout_wait(3, 0, page_x, 0, response);
+    expect_response("fill of X", response, STATUS_OK, 0);
+    wait_cycles(10);
+    since = cycle;
+    id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_x].context_id, lookups[page_x].vpage, '0);
+    wait_ack(id);
+    index = shootdown_with_error_since(5, since);
+    if (index < 0) fail("holder of Y not shot down when X of its set was invalidated");
+    else if (sd_log_drain[5][index] >= ack_cycle[id]) fail("invalidation of X acknowledged before Y's holder drained");
+    if (!covered_shootdown_since(6, page_x, since)) fail("holder of X not shot down");
+    checkout_wait(2, 1, page_y, 0, response);
+    expect_response("Y after the clear", response, STATUS_OK, 0);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page_y].context_id, lookups[page_y].vpage);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
+  // An unreadable reverse-map word means every unit holds the entry.
+  task automatic errors_reverse_map();
+    response_t response;
+    int        page;
+    int        id;
+    longint    since;
+    page = member(GROUP_DIRECT, 53);
+    ahb_write(REG_ERR_INJECT, inject_word(2, 5, 1'b1));
+    checkout_wait(0, 0, page, 0, response);
+    expect_response("fill with a reverse-map error", response, STATUS_OK, 0);
+    wait_cycles(20);
+    since = cycle;
+    id = send_invalidation(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage, '0);
+    wait_ack(id);
+    for (int unit = 0; unit < 8; unit++) begin
+      if (shootdown_with_error_since(unit, since) < 0) fail($sformatf("unit %0d not shot down for an unreadable reverse-map word", unit));
+    end
+    ahb_expect(REG_ERR_STATUS, 32'h8, 32'h8);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
+  // The log keeps the first error until ERR_STATUS is all clear, and the interrupt follows the enables.
+  task automatic errors_log();
+    response_t   response;
+    int          page;
+    logic [31:0] first;
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+    ahb_expect(REG_ERR_STATUS, 32'h0, 32'h3F);
+    page = member(GROUP_DIRECT, 54);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_ATTR_BIT, -1, 1'b0));
+    checkout_wait(3, 0, page, 0, response);
+    checkout_wait(3, 1, page, 0, response);
+    expect_response("second corrected error", response, STATUS_OK, 1);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_VPAGE_BIT, -1, 1'b0));
+    checkout_wait(3, 0, member(GROUP_DIRECT, 55), 0, response);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[member(GROUP_DIRECT, 55)].context_id, lookups[member(GROUP_DIRECT, 55)].vpage);
+    ahb_expect(REG_ERR_STATUS, 32'h5, 32'h3F);
+    ahb_read(REG_ERR_FIRST, first);
+    if (!first[31] || first[13:11] != 3'd0 || first[7:0] != lookups[page].cache_set)
+      fail($sformatf("ERR_FIRST %08h does not keep the first error", first));
+    ahb_write(REG_ERR_IRQ_EN, 32'h0);
+    expect_irq(1'b0);
+    ahb_write(REG_ERR_IRQ_EN, 32'h4);
+    expect_irq(1'b1);
+    ahb_write(REG_ERR_STATUS, 32'h4);
+    expect_irq(1'b0);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+    ahb_write(REG_ERR_IRQ_EN, 32'h0);
+  endtask
+
+  task automatic test_errors();
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 20;
+    allow_corrected = 1'b1;
+    allow_data_error = 1'b1;
+    errors_corrected();
+    errors_uncorrectable();
+    errors_parity_held();
+    errors_parity_neighbour();
+    errors_reverse_map();
+    errors_log();
+  endtask

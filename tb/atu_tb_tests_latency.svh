@@ -1,0 +1,109 @@
+  // LATENCY
+  // Each port fills a page, hits it from its other unit, and then a 4 KB invalidation of the page, which
+  // both units hold, is sent with every queue empty.
+  task automatic test_latency();
+    response_t response;
+    int        lookup;
+    int        tag;
+    int        id;
+    longint    earlier;
+    int        waited;
+    int        hit_latency [$];
+    int        shootdown_latency [$];
+    int        worst;
+
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 20;
+
+    for (int port = 0; port < 4; port++) begin
+      lookup = member(GROUP_DIRECT, port);
+      checkout_wait(port, 0, lookup, 0, response);
+      expect_response("latency fill", response, STATUS_OK, 0);
+      wait_cycles(20);
+
+      // uncontended hit
+      tag = lookup_checkout(port, 1, lookup, 1);
+      wait_response(tag, response);
+      expect_response("latency hit", response, STATUS_OK, 1);
+      if (ticket_seen[tag]) hit_latency.push_back(int'(ticket_cycle[tag] - ticket_accept[tag]));
+      wait_cycles(30);
+
+      // page shootdown of the held page
+      earlier = shootdowns_taken[port];
+      id = send_invalidation(KIND_PAGE, 2'd0, lookups[lookup].context_id, lookups[lookup].vpage, '0);
+      waited = 0;
+      while (shootdowns_taken[port] == earlier && waited < 500) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (shootdowns_taken[port] == earlier || !inval_accepted_flag[id]) begin
+        fail($sformatf("port %0d: no shootdown for the invalidation of a held page", port));
+      end else begin
+        shootdown_latency.push_back(int'(last_sd_cycle[port] - inval_accept_cycle[id]));
+        if (last_sd[port].kind != KIND_PAGE || last_sd[port].units != 2'b11 || last_sd[port].eviction
+            || last_sd[port].vpage != lookups[lookup].vpage || last_sd[port].context_id != lookups[lookup].context_id)
+          fail($sformatf("port %0d: shootdown kind %0d units %b page %013h", port, last_sd[port].kind, last_sd[port].units,
+                         last_sd[port].vpage));
+      end
+      wait_ack(id);
+
+      // the entry is gone
+      checkout_wait(port, 0, lookup, 0, response);
+      expect_response("latency refill", response, STATUS_OK, 0);
+      wait_cycles(20);
+    end
+
+    foreach (hit_latency[i]) $display("hit latency, port %0d: %0d cycles", i, hit_latency[i]);
+    foreach (shootdown_latency[i]) $display("shootdown latency, port %0d: %0d cycles", i, shootdown_latency[i]);
+    if (hit_latency.size() == 4 && shootdown_latency.size() == 4) begin
+      figure("hit_latency_cycles", hit_latency[0], 1'b1);
+      worst = 0;
+      foreach (hit_latency[i]) if (hit_latency[i] > worst) worst = hit_latency[i];
+      figure("max_hit_latency_cycles", worst, 1'b1);
+      if (worst > 7) fail($sformatf("hit latency %0d cycles, over 7", worst));
+      figure("shootdown_latency_cycles", shootdown_latency[0], 1'b1);
+      worst = 0;
+      foreach (shootdown_latency[i]) if (shootdown_latency[i] > worst) worst = shootdown_latency[i];
+      figure("max_shootdown_latency_cycles", worst, 1'b1);
+      if (worst > 7) fail($sformatf("shootdown latency %0d cycles, over 7", worst));
+    end else begin
+      fail("latencies not measured");
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint start;
+    real    lookups_per_cycle;
+    real    hit_rate;
+    real    release_share;
+
+    build_working_sets();
+    u_fabric.latency_min = 100;
+    u_fabric.latency_max = 100;
+    u_fabric.interleave = 1'b1;
+    @(negedge clk_core);
+    start = cycle;
+    window_start = start + 8000;
+    window_end = window_start + 20000;
+    window_requests = 0;
+    window_checkouts = 0;
+    window_hits = 0;
+    window_releases = 0;
+    next_page_invalidation = start + 500;
+    next_context_invalidation = start + 2000;
+    watchdog_cycles = window_end + 20000;
+    traffic_mode = TRAFFIC_WORKLOAD;
+    while (cycle < window_end) @(negedge clk_core);
+    traffic_mode = TRAFFIC_NONE;
+
+    lookups_per_cycle = real'(window_requests) / 20000.0;
+    hit_rate = window_checkouts > 0 ? 100.0 * real'(window_hits) / real'(window_checkouts) : 0.0;
+    release_share = window_requests > 0 ? 100.0 * real'(window_releases) / real'(window_requests) : 0.0;
+    $display("workload window: %0d requests, %0d checkouts answered, %0d hits, %0d releases (%0.1f%%), %0d page and %0d context invalidations",
+             window_requests, window_checkouts, window_hits, window_releases, release_share,
+             workload_page_invalidations, workload_context_invalidations);
+    figure("sustained_lookups_per_cycle", lookups_per_cycle, 1'b0);
+    figure("workload_hit_rate_pct", hit_rate, 1'b0);
+    if (lookups_per_cycle < 0.9) fail($sformatf("sustained lookups per cycle %0.4f, under 0.9", lookups_per_cycle));
+  endtask

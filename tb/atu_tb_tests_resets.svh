@@ -1,0 +1,159 @@
+  // CORE RESET
+  logic   last_generation;
+  bit     generation_seen;
+
+  always @(posedge clk_core) begin
+    if (bench_running && rst_core_n && fab_req_valid === 1'b1 && fab_req_ready) begin
+      last_generation <= fab_req_id[5];
+      generation_seen <= 1'b1;
+    end
+  end
+
+  // R7 and C6: a core reset in mid-traffic with reads outstanding, an invalidation pending and drains
+  // owed from before the reset, then requests waiting for the first cycle after the ports open.
+  task automatic test_reset_core();
+    response_t response;
+    int        tags [4];
+    int        id;
+    int        lookup;
+    int        waited;
+    logic      generation_before;
+
+    generation_seen = 1'b0;
+    u_fabric.latency_min = 40;
+    u_fabric.latency_max = 90;
+    build_random_pool();
+    random_offer_percent = 60;
+    random_inval_period = 150;
+    random_modify_period = 100000;
+    next_random_inval = cycle + 100;
+    next_random_modify = FOREVER;
+    traffic_mode = TRAFFIC_RANDOM;
+    wait_cycles(800);
+
+    // drains owed across the reset and an invalidation pending at it
+    for (int unit = 0; unit < 8; unit++) drain_latency[unit] = 400;
+    lookup = -1;
+    for (int unit = 0; unit < 8 && lookup < 0; unit++) begin
+      if (held[unit].size() > 0) lookup = key_lookup({held[unit][0].context_id, held[unit][0].vpage});
+    end
+    if (lookup < 0) lookup = member(GROUP_POOL, 0);
+    id = send_invalidation(KIND_PAGE, 2'd0, lookups[lookup].context_id, lookups[lookup].vpage, '0);
+    waited = 0;
+    while ((!inval_accepted_flag[id] || u_fabric.active_count == 0) && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_cycles(12);
+    if (ack_seen[id]) fail("bench: the invalidation was acknowledged before the reset");
+    if (u_fabric.active_count == 0) fail("bench: no fabric read outstanding at the reset");
+    generation_before = last_generation;
+    traffic_mode = TRAFFIC_NONE;
+    $display("core reset at edge %0d with %0d fabric reads outstanding", cycle, u_fabric.active_count);
+    assert_core_reset();
+
+    // the AHB slave answers ERROR while the core domain is in reset
+    wait_cycles(8);
+    ahb_expect_error(1'b0, REG_ID, 3'd2);
+    wait_cycles(20);
+
+    for (int unit = 0; unit < 8; unit++) drain_latency[unit] = unit == 3 ? 120 : 16;
+    release_core_reset();
+    for (int port = 0; port < 4; port++) tags[port] = lookup_checkout(port, port % 2, member(GROUP_DIRECT, 60 + port), 0);
+    id = send_invalidation(KIND_PAGE, 2'd0, lookups[member(GROUP_DIRECT, 61)].context_id, lookups[member(GROUP_DIRECT, 61)].vpage, '0);
+    wait_ports_open(4000);
+    for (int port = 0; port < 4; port++) begin
+      wait_response(tags[port], response);
+      expect_response("first request after the reset", response, STATUS_OK, -1);
+      if (ticket_accept[tags[port]] != ports_open_cycle)
+        fail($sformatf("port %0d: first request taken at edge %0d, ports open at edge %0d", port,
+                       ticket_accept[tags[port]], ports_open_cycle));
+    end
+    wait_ack(id);
+    if (inval_accept_cycle[id] != ports_open_cycle)
+      fail($sformatf("first invalidation taken at edge %0d, ports open at edge %0d", inval_accept_cycle[id], ports_open_cycle));
+    if (!generation_seen || last_generation == generation_before) fail("fab_req_id generation did not flip at the core reset");
+    ahb_expect(REG_STATUS, 32'h1, 32'h1);
+
+    // traffic again, with the old generation's beats mixed in earlier
+    for (int unit = 0; unit < 8; unit++) drain_latency[unit] = 16;
+    next_random_inval = cycle + 50;
+    traffic_mode = TRAFFIC_RANDOM;
+    wait_cycles(1500);
+  endtask
+
+  // FABRIC RESET
+  // R8: the fabric reset falls while a write crosses into the core domain, and a write in the first
+  // fabric cycle after the reset must land. Core traffic runs on.
+  task automatic reset_fab_during_write(input int delay, input bit read_first);
+    logic [31:0] earlier;
+    logic [31:0] crossing;
+    logic [31:0] after;
+    logic [31:0] data;
+    int          result;
+
+    earlier = 32'(delay & 15);
+    crossing = 32'h10 | 32'(delay & 15);
+    after = 32'h1F ^ 32'(delay & 15);
+    ahb_write(REG_ERR_IRQ_EN, earlier);
+    fork
+      ahb_access(1'b1, REG_ERR_IRQ_EN, 3'd2, crossing, data, result);
+      begin
+        repeat (delay + 1) @(posedge clk_fab);
+        #(fab_period * 0.27);
+        rst_fab_n = 1'b0;
+      end
+    join
+    repeat (5) @(posedge clk_fab);
+    repeat (4) begin
+      @(posedge clk_fab);
+      if (ahb_hreadyout !== 1'b1 || ahb_err_irq !== 1'b0) fail("AHB side not idle during the fabric reset");
+    end
+    #(fab_period * 0.41);
+    rst_fab_n = 1'b1;
+    repeat (4) @(posedge clk_fab);
+    if (read_first) begin
+      ahb_access(1'b0, REG_ERR_IRQ_EN, 3'd2, 32'h0, data, result);
+      if (result != 0 || (data[5:0] != earlier[5:0] && data[5:0] != crossing[5:0]))
+        fail($sformatf("after a fabric reset ERR_IRQ_EN reads %08h (result %0d), expected %02h or %02h", data, result,
+                       earlier, crossing));
+    end
+    ahb_access(1'b1, REG_ERR_IRQ_EN, 3'd2, after, data, result);
+    if (result != 0) fail($sformatf("write in the first cycle after a fabric reset: result %0d", result));
+    ahb_expect(REG_ERR_IRQ_EN, after, 32'h3F);
+  endtask
+
+  task automatic test_reset_fab();
+    response_t response;
+    request_t  request;
+    int        tag;
+    u_fabric.latency_min = 10;
+    u_fabric.latency_max = 40;
+    build_random_pool();
+    random_offer_percent = 40;
+    random_inval_period = 300;
+    random_modify_period = 100000;
+    next_random_inval = cycle + 100;
+    next_random_modify = FOREVER;
+    traffic_mode = TRAFFIC_RANDOM;
+    for (int delay = 0; delay < 10; delay++) reset_fab_during_write(delay, delay % 2);
+
+    // the interrupt level is held low during a fabric reset and returns after it
+    traffic_mode = TRAFFIC_NONE;
+    quiesce(4000);
+    request = make_checkout(0, lookups[member(GROUP_DIRECT, 0)].context_id, lookups[member(GROUP_DIRECT, 0)].vpage, 0);
+    request.reserved = 2'd1;
+    tag = send_request(0, request, 1'b0);
+    wait_response(tag, response);
+    ahb_write(REG_ERR_IRQ_EN, 32'h20);
+    expect_irq(1'b1);
+    #(fab_period * 0.33);
+    rst_fab_n = 1'b0;
+    repeat (6) @(posedge clk_fab);
+    if (ahb_err_irq !== 1'b0) fail("ahb_err_irq high during the fabric reset");
+    rst_fab_n = 1'b1;
+    expect_irq(1'b1);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+    expect_irq(1'b0);
+    ahb_write(REG_ERR_IRQ_EN, 32'h0);
+  endtask
