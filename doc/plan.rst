@@ -446,7 +446,7 @@ Walker (``atu_walker``)
 
 .. code-block:: systemverilog
 
-   module atu_walker #(parameter NUM_WALKS = 16) (
+   module atu_walker #(parameter NUM_WALKS = 8) (
      input  logic         clk,
      input  logic         reset,
      // miss from stage E
@@ -995,7 +995,7 @@ It measures the throughput and hit rate and gives the activity for power.
 - Four ports, both units of every port active.
   Every port offers a request in every cycle (valid held high, and a new request as soon as one is taken), so the block is the bottleneck.
   Response and shootdown ready are always high.
-- Warm-up: 8,000 cycles, in which the cache is filled with the working set and nothing is measured.
+- Warm-up: 12,000 cycles, in which the cache is filled with the working set and nothing is measured.
   Measured window: 20,000 cycles of ``clk_core``.
 - Each unit has its own working set of 192 pages in two contexts.
   Every working-set page is also in the working set of exactly one other unit.
@@ -1026,7 +1026,7 @@ Expected figures
   With three working-set entries in every set, tree PLRU loses about 0.06% of working-set checkouts to fresh fills, so we expect about 94.7%.
   With randomly chosen pages (three per set on average) the loss is about 0.9% and the rate falls below 94%, which is why the testbench spreads the pages.
 - Warm-up: filling 768 entries takes 768 walks, and ``NUM_WALKS`` slots complete about ``NUM_WALKS``/110 walks per cycle.
-  That is 5,300 cycles with 16 slots, 7,000 with 12 and 3,500 with 24, so the warm-up is 8,000 cycles.
+  That is 10,600 cycles with 8 slots, 7,000 with 12 and 5,300 with 16, so the warm-up is 12,000 cycles, enough for the smallest accepted ``NUM_WALKS``.
   The testbench fills the working set in the warm-up with the workload's own request mix.
 
 Verification

@@ -84,7 +84,7 @@
     u_fabric.interleave = 1'b1;
     @(negedge clk_core);
     start = cycle;
-    window_start = start + 8000;
+    window_start = start + 12000;
     window_end = window_start + 20000;
     window_requests = 0;
     window_checkouts = 0;

@@ -1,0 +1,129 @@
+// Holds the walker's fill, with its way and reverse-map words, until the pipeline ends it.
+module atu_fill_buffer (
+  input  logic         clk,
+  input  logic         reset,
+  // fill from the walker
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [2:0]   fill_status,
+  input  logic [15:0]  fill_context,
+  input  logic [51:0]  fill_vpage,
+  input  logic [1:0]   fill_size,
+  input  logic [39:0]  fill_rpage,
+  input  logic [2:0]   fill_perm,
+  input  logic [6:0]   fill_attr,
+  input  logic [97:0]  fill_record,
+  input  logic [4:0]   fill_slot,
+  // offer to the arbiter
+  output logic         offer_valid,
+  output logic [7:0]   offer_set,
+  output logic [1:0]   offer_port,
+  output logic [95:0]  offer_request,
+  output logic [1:0]   offer_size,
+  input  logic         offer_taken,
+  // held for R and E
+  output logic [127:0] way_word,
+  output logic [31:0]  rmap_word,
+  output logic         installs,
+  output logic         permitted,
+  output logic [2:0]   status,
+  output logic [4:0]   slot,
+  output logic         reserved,                // a held victim has been evicted for this fill
+  output logic [2:0]   reserved_way,
+  // outcome
+  input  logic         victim_evicted,          // victim read done, its way is now reserved
+  input  logic [2:0]   victim_way,
+  input  logic         victim_retry,            // victim read could not take a table entry
+  input  logic         finished                 // fill done or restarted
+);
+
+  import atu_pkg::*;
+
+  logic         held;
+  logic         in_pipeline;
+  logic [97:0]  record;                         // no reset from here on
+  logic [1:0]   size;
+  logic [7:0]   set_index;
+
+  logic [6:0]   data_check;
+  logic [5:0]   rmap_check;
+  logic         access_permitted;
+  logic [2:0]   holder_unit;
+  logic [7:0]   holder_mask;
+  logic         tag_parity;
+  logic [17:0]  tag_check;
+  logic [7:0]   hashed_set;
+
+  assign fill_ready = !held;
+
+  // WORDS
+  // The tag parity bit makes the XOR of bits [70:0] zero.
+  assign tag_parity = ^{fill_size, fill_context, fill_vpage};
+  assign tag_check = fold18(fill_context, fill_vpage);
+  assign access_permitted = fill_record[72:71] != 2'd3 && fill_perm[fill_record[72:71]];
+  assign holder_unit = {fill_record[97:96], fill_record[70]};
+  assign holder_mask = access_permitted && fill_status == STATUS_OK ? 8'(1) << holder_unit : 8'b0;
+
+  atu_secded_encode #(.DATA_WIDTH(50), .CHECK_WIDTH(7)) u_data_check (
+    .data  ({fill_attr, fill_perm, fill_rpage}),
+    .check (data_check)
+  );
+
+  atu_secded_encode #(.DATA_WIDTH(26), .CHECK_WIDTH(6)) u_rmap_check (
+    .data  ({tag_check, holder_mask}),
+    .check (rmap_check)
+  );
+
+  atu_set_hash u_hash (
+    .lookup_context (fill_context),
+    .lookup_vpage   (fill_vpage),
+    .set_index      (hashed_set)
+  );
+
+  // STATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= 1'b0;
+      in_pipeline <= 1'b0;
+      reserved <= 1'b0;
+    end
+    else begin
+      if (fill_valid && fill_ready)
+        held <= 1'b1;
+      else if (finished)
+        held <= 1'b0;
+      if (offer_taken)
+        in_pipeline <= 1'b1;
+      else if (finished || victim_evicted || victim_retry)
+        in_pipeline <= 1'b0;
+      if (victim_evicted)
+        reserved <= 1'b1;
+      else if (finished)
+        reserved <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid && fill_ready) begin
+      record <= fill_record;
+      size <= fill_size;
+      set_index <= hashed_set;
+      status <= fill_status;
+      slot <= fill_slot;
+      permitted <= access_permitted;
+      way_word <= {data_check, fill_attr, fill_perm, fill_rpage, tag_parity, fill_size, fill_context, fill_vpage};
+      rmap_word <= {rmap_check, tag_check, holder_mask};
+    end
+    if (victim_evicted)
+      reserved_way <= victim_way;
+  end
+
+  // OFFER
+  assign offer_valid = held && !in_pipeline;
+  assign offer_set = set_index;
+  assign offer_port = record[97:96];
+  assign offer_request = record[95:0];
+  assign offer_size = size;
+  assign installs = status == STATUS_OK;
+
+endmodule

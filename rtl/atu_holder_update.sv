@@ -1,0 +1,375 @@
+// Reverse-map controller: owns the eight reverse-map macros and applies holder updates in free cycles.
+module atu_holder_update (
+  input  logic         clk,
+  input  logic         reset,
+  // updates from stage E
+  input  logic         update_valid,
+  input  logic [2:0]   update_way,
+  input  logic [7:0]   update_set,
+  input  logic [7:0]   update_set_bits,
+  input  logic [7:0]   update_clear_bits,
+  input  logic         update_blind,             // the entry had no holders: write the word whole
+  input  logic [17:0]  update_tag,
+  output logic [3:0]   pool_free,
+  // access of the operation in R
+  input  logic         pipe_claim,
+  input  logic [7:0]   pipe_chip_enable,
+  input  logic [7:0]   pipe_write_enable,
+  input  logic [7:0]   pipe_address,
+  input  logic         pipe_write_fill,
+  input  logic [31:0]  fill_rmap_word,
+  input  logic         cancel_valid,             // a fill overwrites this entry
+  input  logic [7:0]   cancel_set,
+  input  logic [2:0]   cancel_way,
+  // macros
+  output logic [7:0]   rmap_chip_enable,
+  output logic [7:0]   rmap_write_enable,
+  output logic [63:0]  rmap_address,
+  output logic [255:0] rmap_write_data,
+  input  logic [255:0] rmap_read_data,
+  // updates of the probed set not yet written, per way
+  input  logic [7:0]   forward_query_set,
+  output logic [63:0]  forward_set,
+  output logic [63:0]  forward_clear,
+  // held clear
+  output logic         held_clear,
+  output logic [7:0]   held_clear_set,
+  output logic [2:0]   held_clear_way,
+  // error injection into the next reverse-map write
+  input  logic         inject_armed,
+  input  logic         inject_target,
+  input  logic [6:0]   inject_bit_a,
+  input  logic         inject_flip_a,
+  input  logic [6:0]   inject_bit_b,
+  input  logic         inject_flip_b,
+  output logic         inject_taken,
+  // reverse-map errors found by a read
+  output logic         error_valid,
+  output logic [7:0]   error_set,
+  output logic [2:0]   error_way,
+  output logic [6:0]   error_syndrome
+);
+
+  import atu_pkg::*;
+
+  localparam logic [1:0] ENGINE_IDLE = 2'd0;
+  localparam logic [1:0] ENGINE_READ = 2'd1;     // read issued, data arrives this cycle
+  localparam logic [1:0] ENGINE_WRITE = 2'd2;    // old mask held, merged word waits for a free cycle
+  localparam logic [1:0] ENGINE_CLEAR = 2'd3;    // mask became zero, held bit to clear
+
+  // POOL
+  // Updates of one entry merge into its unlocked pool slot. A slot is locked
+  // once its word has been read, and a later update of the same entry takes
+  // a new slot, which the way's engine takes after the locked one.
+  logic [NUM_POOL-1:0] slot_valid;
+  logic [NUM_POOL-1:0] slot_locked;
+  logic [2:0]          slot_way [NUM_POOL];
+  logic [7:0]          slot_set [NUM_POOL];
+  logic [7:0]          slot_set_bits [NUM_POOL];
+  logic [7:0]          slot_clear_bits [NUM_POOL];
+  logic [NUM_POOL-1:0] slot_blind;
+  logic [17:0]         slot_tag [NUM_POOL];
+
+  // Lowest set bit and its index over the pool
+  function automatic logic [NUM_POOL-1:0] first_slot(input logic [NUM_POOL-1:0] vector);
+    first_slot = vector & ~(vector - NUM_POOL'(1));
+  endfunction
+
+  function automatic logic [3:0] slot_index(input logic [NUM_POOL-1:0] one_hot);
+    slot_index = '0;
+    for (int i = 0; i < NUM_POOL; i++)
+      slot_index = slot_index | (one_hot[i] ? 4'(i) : 4'b0);
+  endfunction
+
+  logic [NUM_POOL-1:0] merge_slot;
+  logic [NUM_POOL-1:0] allocate_slot;
+  logic [NUM_POOL-1:0] cancel_slot;
+  logic [NUM_POOL-1:0] retire_slot;
+  logic [NUM_POOL-1:0] lock_slot;
+
+  always_comb begin
+    for (int i = 0; i < NUM_POOL; i++) begin
+      merge_slot[i] = update_valid && slot_valid[i] && !slot_locked[i] && !retire_slot[i]
+                      && slot_way[i] == update_way && slot_set[i] == update_set;
+      cancel_slot[i] = cancel_valid && slot_valid[i] && slot_way[i] == cancel_way && slot_set[i] == cancel_set;
+    end
+    allocate_slot = update_valid && merge_slot == '0 ? first_slot(~slot_valid) : '0;
+  end
+
+  always_comb begin
+    pool_free = 4'(NUM_POOL);
+    for (int i = 0; i < NUM_POOL; i++)
+      pool_free = pool_free - 4'(slot_valid[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+      slot_locked <= '0;
+    end
+    else begin
+      slot_valid <= (slot_valid | allocate_slot) & ~retire_slot & ~cancel_slot;
+      slot_locked <= (slot_locked | lock_slot) & ~allocate_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_POOL; i++) begin
+      if (allocate_slot[i]) begin
+        slot_way[i] <= update_way;
+        slot_set[i] <= update_set;
+        slot_set_bits[i] <= update_set_bits;
+        slot_clear_bits[i] <= update_clear_bits;
+        slot_blind[i] <= update_blind;
+        slot_tag[i] <= update_tag;
+      end
+      else if (merge_slot[i]) begin
+        slot_set_bits[i] <= (slot_set_bits[i] & ~update_clear_bits) | update_set_bits;
+        slot_clear_bits[i] <= slot_clear_bits[i] | update_clear_bits;
+      end
+    end
+  end
+
+  // INJECTION MASK
+  logic [31:0] inject_mask;
+  logic        inject_pending;
+
+  assign inject_mask = (inject_flip_a && inject_bit_a < 7'd32 ? 32'(1) << inject_bit_a[4:0] : 32'b0)
+                       | (inject_flip_b && inject_bit_b < 7'd32 ? 32'(1) << inject_bit_b[4:0] : 32'b0);
+  assign inject_pending = inject_armed && inject_target;
+
+  // ENGINES
+  logic [1:0]  engine_state [NUM_WAYS];
+  logic [3:0]  engine_slot [NUM_WAYS];
+  logic [7:0]  engine_mask [NUM_WAYS];          // no reset
+  logic [7:0]  engine_set [NUM_WAYS];           // no reset
+
+  logic [7:0]  engine_read;
+  logic [7:0]  engine_write;
+  logic [7:0]  engine_clear_request;
+  logic [7:0]  engine_clear_grant;
+  logic [7:0]  engine_error;
+  logic [6:0]  engine_syndrome [NUM_WAYS];
+  logic [31:0] write_word [NUM_WAYS];
+  logic [7:0]  write_set [NUM_WAYS];
+  logic [7:0]  pipe_fill_write;
+  logic [7:0]  inject_way;
+  logic [3:0]  engine_pick [NUM_WAYS];
+
+  assign engine_clear_grant = first_one(engine_clear_request);
+  assign pipe_fill_write = pipe_claim && pipe_write_fill ? pipe_write_enable : 8'b0;
+  assign inject_way = pipe_fill_write != 8'b0 ? pipe_fill_write : first_one(engine_write);
+  assign inject_taken = inject_pending && inject_way != 8'b0;
+
+  always_comb begin
+    retire_slot = '0;
+    lock_slot = '0;
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      if (engine_write[w])
+        retire_slot[engine_state[w] == ENGINE_IDLE ? engine_pick[w] : engine_slot[w]] = 1'b1;
+      if (engine_read[w])
+        lock_slot[engine_pick[w]] = 1'b1;
+    end
+  end
+
+  for (genvar w = 0; w < NUM_WAYS; w++) begin : g_engine
+    logic [NUM_POOL-1:0] candidates;
+    logic [NUM_POOL-1:0] pick;
+    logic [3:0]          pick_index;
+    logic [3:0]          index;
+    logic                macro_free;
+    logic                slot_alive;
+    logic [7:0]          current_set;
+    logic [7:0]          current_set_bits;
+    logic [7:0]          current_clear_bits;
+    logic [17:0]         current_tag;
+    logic [25:0]         read_corrected;
+    logic [6:0]          read_syndrome;
+    logic                read_single;
+    logic                read_double;
+    logic                read_stale;
+    logic [7:0]          old_mask;
+    logic [7:0]          new_mask;
+    logic [5:0]          new_check;
+    logic [25:0]         new_data;
+    logic                others_pending;
+    logic                clear_cancelled;
+
+    assign macro_free = !pipe_claim;
+
+    always_comb begin
+      for (int i = 0; i < NUM_POOL; i++)
+        candidates[i] = slot_valid[i] && slot_way[i] == 3'(w) && !cancel_slot[i];
+    end
+
+    assign pick = first_slot(candidates);
+    assign pick_index = slot_index(pick);
+    assign engine_pick[w] = pick_index;
+    assign index = engine_state[w] == ENGINE_IDLE ? pick_index : engine_slot[w];
+    assign slot_alive = slot_valid[index] && !cancel_slot[index];
+
+    assign current_set = slot_set[index];
+    assign current_set_bits = slot_set_bits[index];
+    assign current_clear_bits = slot_clear_bits[index];
+    assign current_tag = slot_tag[index];
+
+    atu_secded_decode #(.DATA_WIDTH(26), .CHECK_WIDTH(6)) u_decode (
+      .data           (rmap_read_data[32*w +: 26]),
+      .check          (rmap_read_data[32*w + 26 +: 6]),
+      .corrected_data (read_corrected),
+      .syndrome       (read_syndrome),
+      .single_error   (read_single),
+      .double_error   (read_double)
+    );
+
+    // A word whose tag check differs from the update's entry cannot be
+    // trusted, so it is treated like an unreadable one: every unit holds it.
+    assign read_stale = !read_double && read_corrected[25:8] != current_tag;
+    assign old_mask = read_double || read_stale ? 8'hff : read_corrected[7:0];
+    // The read word is decoded in one cycle and merged and written in a later
+    // one, which keeps the macro's read data off its own write data pins.
+    assign new_mask = engine_state[w] == ENGINE_IDLE ? current_set_bits
+                      : (engine_mask[w] & ~current_clear_bits) | current_set_bits;
+    assign new_data = {current_tag, new_mask};
+
+    atu_secded_encode #(.DATA_WIDTH(26), .CHECK_WIDTH(6)) u_encode (
+      .data  (new_data),
+      .check (new_check)
+    );
+
+    always_comb begin
+      others_pending = 1'b0;
+      for (int i = 0; i < NUM_POOL; i++) begin
+        if (slot_valid[i] && 4'(i) != index && slot_way[i] == 3'(w) && slot_set[i] == current_set)
+          others_pending = 1'b1;
+      end
+      if (update_valid && update_way == 3'(w) && update_set == current_set)
+        others_pending = 1'b1;
+    end
+
+    assign clear_cancelled = (update_valid && update_way == 3'(w) && update_set == engine_set[w])
+                             || (cancel_valid && cancel_way == 3'(w) && cancel_set == engine_set[w]);
+
+    always_comb begin
+      engine_read[w] = 1'b0;
+      engine_write[w] = 1'b0;
+      write_word[w] = {new_check, new_data};
+      write_set[w] = current_set;
+      case (engine_state[w])
+        ENGINE_IDLE: begin
+          engine_read[w] = pick != '0 && macro_free && !slot_blind[pick_index];
+          engine_write[w] = pick != '0 && macro_free && slot_blind[pick_index];
+        end
+        ENGINE_WRITE:
+          engine_write[w] = slot_alive && macro_free;
+        default: ;
+      endcase
+      engine_clear_request[w] = engine_state[w] == ENGINE_CLEAR && !clear_cancelled;
+      engine_error[w] = engine_state[w] == ENGINE_READ && slot_alive && (read_single || read_double || read_stale);
+      engine_syndrome[w] = read_syndrome;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        engine_state[w] <= ENGINE_IDLE;
+      else begin
+        case (engine_state[w])
+          ENGINE_IDLE:
+            if (engine_read[w])
+              engine_state[w] <= ENGINE_READ;
+            else if (engine_write[w] && new_mask == 8'b0 && !others_pending)
+              engine_state[w] <= ENGINE_CLEAR;
+          ENGINE_READ:
+            engine_state[w] <= slot_alive ? ENGINE_WRITE : ENGINE_IDLE;
+          ENGINE_WRITE:
+            if (!slot_alive)
+              engine_state[w] <= ENGINE_IDLE;
+            else if (macro_free)
+              engine_state[w] <= new_mask == 8'b0 && !others_pending ? ENGINE_CLEAR : ENGINE_IDLE;
+          default:
+            if (engine_clear_grant[w] || clear_cancelled)
+              engine_state[w] <= ENGINE_IDLE;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (engine_state[w] == ENGINE_IDLE && engine_read[w])
+        engine_slot[w] <= pick_index;
+      if (engine_state[w] == ENGINE_READ)
+        engine_mask[w] <= old_mask;
+      if (engine_write[w])
+        engine_set[w] <= current_set;
+    end
+
+    // MACRO
+    always_comb begin
+      if (pipe_claim) begin
+        rmap_chip_enable[w] = pipe_chip_enable[w];
+        rmap_write_enable[w] = pipe_write_enable[w];
+        rmap_address[8*w +: 8] = pipe_address;
+        rmap_write_data[32*w +: 32] = pipe_write_fill ? fill_rmap_word : 32'b0;
+      end
+      else begin
+        rmap_chip_enable[w] = engine_read[w] || engine_write[w];
+        rmap_write_enable[w] = engine_write[w];
+        rmap_address[8*w +: 8] = write_set[w];
+        rmap_write_data[32*w +: 32] = write_word[w];
+      end
+      if (inject_pending && inject_way[w])
+        rmap_write_data[32*w +: 32] = rmap_write_data[32*w +: 32] ^ inject_mask;
+    end
+  end
+
+  // HELD CLEAR
+  always_comb begin
+    held_clear = engine_clear_request != 8'b0;
+    held_clear_way = encode8(engine_clear_grant);
+    held_clear_set = '0;
+    for (int w = 0; w < NUM_WAYS; w++)
+      held_clear_set = held_clear_set | (engine_set[w] & {8{engine_clear_grant[w]}});
+  end
+
+  // FORWARDING
+  always_comb begin
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      logic [7:0] locked_set_bits;
+      logic [7:0] locked_clear_bits;
+      logic [7:0] open_set_bits;
+      logic [7:0] open_clear_bits;
+      locked_set_bits = '0;
+      locked_clear_bits = '0;
+      open_set_bits = '0;
+      open_clear_bits = '0;
+      for (int i = 0; i < NUM_POOL; i++) begin
+        if (slot_valid[i] && slot_way[i] == 3'(w) && slot_set[i] == forward_query_set) begin
+          if (slot_locked[i]) begin
+            locked_set_bits = locked_set_bits | slot_set_bits[i];
+            locked_clear_bits = locked_clear_bits | (slot_blind[i] ? 8'hff : slot_clear_bits[i]);
+          end
+          else begin
+            open_set_bits = open_set_bits | slot_set_bits[i];
+            open_clear_bits = open_clear_bits | (slot_blind[i] ? 8'hff : slot_clear_bits[i]);
+          end
+        end
+      end
+      forward_set[8*w +: 8] = (locked_set_bits & ~open_clear_bits) | open_set_bits;
+      forward_clear[8*w +: 8] = locked_clear_bits | open_clear_bits;
+    end
+  end
+
+  // ERRORS
+  always_comb begin
+    error_valid = engine_error != 8'b0;
+    error_way = encode8(first_one(engine_error));
+    error_set = '0;
+    error_syndrome = '0;
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      if (first_one(engine_error) == 8'(1) << w) begin
+        error_set = slot_set[engine_slot[w]];
+        error_syndrome = engine_syndrome[w];
+      end
+    end
+  end
+
+endmodule
