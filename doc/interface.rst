@@ -750,6 +750,8 @@ While a reset is held, a testbench keeps valid low on the ports of that domain.
    * - ``rst_fab_n`` released
      - the next AHB access completes normally, even if one was crossing when the reset came
 
+A core reset returns every register to its reset value, so software writes PTBASE again after it.
+AHB accesses get ERROR until the crossing has recovered from the core reset, a few ``clk_fab`` cycles after ``rst_core_n`` rises, and are served normally from then on, while the initialization still runs.
 After a core reset, drain acknowledgments that do not carry number 15 are dropped until all reset acknowledgments have arrived.
 The invalidation source must be reset with ``rst_core_n``, since invalidations pending at the reset are never acknowledged.
 Each unit must return the drain acknowledgments of shootdowns received before the reset ahead of the one for number 15.

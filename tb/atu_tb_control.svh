@@ -41,6 +41,21 @@
     rst_core_n = 1'b1;
   endtask
 
+  // A core reset returns PTBASE to zero. The crossing answers ERROR until it
+  // has recovered, so the write is tried again until it lands.
+  task automatic restore_ptbase();
+    logic [31:0] unused;
+    int          result;
+    int          tries;
+    result = 1;
+    for (tries = 0; tries < 40 && result != 0; tries++) begin
+      ahb_access(1'b1, REG_PTBASE_LO, 3'd2, ptbase[31:0], unused, result);
+      if (result != 0) wait_cycles(4);
+    end
+    if (result != 0) fail("PTBASE_LO could not be written after the core reset");
+    ahb_write(REG_PTBASE_HI, {19'd0, ptbase[44:32]});
+  endtask
+
   // Ready rises only once every unit has acknowledged the reset shootdown.
   task automatic wait_ports_open(input int limit);
     int     waited;

@@ -59,6 +59,7 @@
 
     for (int unit = 0; unit < 8; unit++) drain_latency[unit] = unit == 3 ? 120 : 16;
     release_core_reset();
+    restore_ptbase();
     for (int port = 0; port < 4; port++) tags[port] = lookup_checkout(port, port % 2, member(GROUP_DIRECT, 60 + port), 0);
     id = send_invalidation(KIND_PAGE, 2'd0, lookups[member(GROUP_DIRECT, 61)].context_id, lookups[member(GROUP_DIRECT, 61)].vpage, '0);
     wait_ports_open(4000);
