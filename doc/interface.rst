@@ -449,6 +449,7 @@ Drain acknowledgment
      - the unit that has drained
 
 Each unit returns its drain acknowledgments in the order in which it received the shootdowns.
+A drain acknowledgment whose number has no pending entry, or that names a unit the entry does not wait for, is ignored.
 After a drain acknowledgment, the unit holds no translation that the shootdown covered, until it checks out again.
 
 Invalidation
@@ -750,6 +751,7 @@ While a reset is held, a testbench keeps valid low on the ports of that domain.
    * - ``rst_fab_n`` released
      - the next AHB access completes normally, even if one was crossing when the reset came
 
+Requests, invalidations and fabric reads outstanding at a core reset are never answered, so units and the invalidation source treat them as lost.
 A core reset returns every register to its reset value, so software writes PTBASE again after it.
 AHB accesses get ERROR until the crossing has recovered from the core reset, a few ``clk_fab`` cycles after ``rst_core_n`` rises, and are served normally from then on, while the initialization still runs.
 After a core reset, drain acknowledgments that do not carry number 15 are dropped until all reset acknowledgments have arrived.

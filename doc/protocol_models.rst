@@ -1,0 +1,246 @@
+Protocol models
+===============
+
+The invalidation, checkout, release and drain protocol is checked with two Murphi models before its RTL is written.
+``model/murphi/messages.m`` models the messages between the block, the units on the accelerator ports, the fabric and the invalidation source.
+``model/murphi/pipeline.m`` models the lookup pipeline cycle by cycle for one set, with its flops, reverse-map words and queues.
+Both are checked with rumur, and ``make model`` runs ``model/murphi/run.sh``, which builds into ``build/murphi/``.
+
+Each fix that the models justify is a boolean constant (``FIX_...``).
+The script checks the models with every fix in place, which must pass, and then once with each fix cleared, which must fail with the named violation.
+It also checks a variant that drops drain acknowledgments, to show that the deadlock and liveness checks fire.
+The script fails when a model is missing, does not compile, times out after 300 s, passes where it must fail or fails with another violation.
+
+Properties
+----------
+
+Both models check the same four properties.
+
+- Ownership: when a pending invalidation retires and is acknowledged, no unit holds a translation of a covered page older than the page table at its acceptance, and no such translation is on its way in a response queue or in stage E.
+- Data: a checkout hit or a fill never returns a translation older than the page table at the latest accepted invalidation of its page. Since an operation that reaches H after the acceptance parks, this allows the old translation only for an operation that passed H before it.
+- Order: a shootdown never leaves its port while that port's response queue holds a response that was looked up before the shootdown's entry was allocated.
+- Deadlock: in the message model, a state with no enabled rule must be quiescent (no request outstanding, no pending entry, no walk, empty queues). In the pipeline model, a quiescent state must be reachable from every state (a rumur ``liveness`` property).
+
+A message that its receiver does not expect is an error: a response without an outstanding request, a drain acknowledgment that names an idle entry or a unit that the entry does not wait for, a second reset acknowledgment, and a fabric beat for a walk slot that has no read outstanding.
+
+Message model
+-------------
+
+The block is abstracted to one set with one way, two pages that both hash to that set, two pending entries, one walk slot and a per-port response queue and shootdown queue.
+A lookup, a fill and an invalidation probe each take one step, so stage timing is left to the pipeline model.
+The way holds the page, its page-table version, a tag parity flag and the holder bits of the reverse map.
+
+The environment contains:
+
+- units that offer checkouts and releases (two checkouts each), take responses and shootdowns in any order, and return drain acknowledgments in order,
+- an invalidation source that updates the page table and then sends an invalidation of kind page or all (two in total, one update per page),
+- a fabric that serves walk reads in order and returns the page-table version current when it serves, with the generation bit of the read,
+- one core reset at any time, which also resets the invalidation source, and one tag parity error in a held way.
+
+Units keep their translations and their unsent drain acknowledgments across the core reset.
+The model runs in two configurations, two ports with one unit each and one port with two units, so that the per-port unit mask is covered.
+
+Pipeline model
+--------------
+
+The pipeline model has stages A, R, H and E and a one-deep response queue O per port.
+It contains the valid, held and LRU flops, the way words, the reverse-map words with their tag check, a two-deep holder-update queue, two pending entries, one walk slot, a two-deep shootdown queue per port, two units on two ports and two pages.
+Each ``clock`` rule is one cycle, and the environment acts between cycles.
+Within a cycle, A decides from the state at the start of the cycle, R reads, H decides from the flops at the start of the cycle, the reverse-map controller runs, E writes, and the updates queued at H are appended last.
+An invalidation is accepted at the end of a cycle, so an operation that is in H in that cycle counts as older.
+
+The pipeline follows these rules:
+
+- The arbiter's priority is fill, probe, marker or sweep, replay, then the ports. The choice between the two ports and whether the walk's fill is granted are left open, the latter to stand for the fills of other walk slots.
+- A checkout or release queues its holder update at H. A checkout sets the held flop at H.
+- A probe reads the set's reverse-map words at R and at H merges the hit way's word with every queued update of that entry.
+- A fill reads the set at R like a probe, checks the pending table at H and picks its victim there from the flops (invalid, then without holders, then LRU). It clears the victim's valid and held flops at H and writes the way and its reverse-map word at E. The arbiter issues nothing in the cycle that would put an operation in R during the fill's E.
+- An all-kind invalidation sends a marker through A to E, whose shootdowns queue behind the port's responses, and then a sweep that clears the set at E.
+- An entry retires once its clear is written, every targeted unit has drained and no entry that it waits for is pending.
+
+With two ways and two pages the set is never full of other pages, so cases that need a held victim are checked again with one way, and without the liveness property to stay within the time limit.
+
+Results
+-------
+
+The figures below are from ``run.sh`` with four verifier threads.
+
+.. list-table:: Fixed models
+   :header-rows: 1
+
+   * - run
+     - configuration
+     - states
+     - rules fired
+     - time
+   * - ``messages``
+     - two ports, one unit each
+     - 18,791,936
+     - 83,733,846
+     - 104 s
+   * - ``messages_one_port``
+     - one port, two units
+     - 11,132,828
+     - 43,957,770
+     - 49 s
+   * - ``pipeline``
+     - two ways, with liveness
+     - 2,966,335
+     - 7,802,750
+     - 71 s
+   * - ``pipeline_one_way``
+     - one way, without liveness
+     - 7,054,981
+     - 21,986,894
+     - 28 s
+
+Each variant with a fix cleared fails in at most 4 s, and the two variants without drain acknowledgments fail in 14 s at most.
+The verifiers run four threads, so the counterexample found first can differ between runs, but each run fails with the same violation.
+The whole script takes about 11 minutes.
+
+What the models leave out
+-------------------------
+
+- One set, at most two ways, two pages, two pending entries and one walk slot. With one slot no two fills are in flight, so the reservation of a victim by another pending fill is not checked.
+- Page sizes, contexts and partitions. Kind all stands for the context, partition and large-page kinds, which all use the marker and the sweep.
+- The sweep of 256 sets is one operation on the one set.
+- Data errors, reverse-map errors, the partition cache, fabric errors and the AHB side.
+- The fabric's four beats are one message, and the walk's primary and secondary groups are one read.
+- The reverse-map controller's read and write are one step in a free cycle, so a fill writing a word between the controller's read and write of that word is not modelled. The RTL must cancel such a read (see the rules below).
+- Budgets bound the runs: two checkouts per unit, two invalidations and one page-table update per page in the message model, one invalidation in the pipeline model, one core reset and one parity error.
+- The pipeline model's one-way configuration is checked without the liveness property. The message model detects deadlock only where nothing can move.
+
+Rules the specification must state
+----------------------------------
+
+Writing the models needed these decisions.
+Each is a rule for the plan or the interface note.
+
+#. A shootdown to a port leaves only after every response that was queued for that port, or had passed H, when its pending entry was allocated.
+#. A unit treats every request outstanding at a core reset as lost, since the block never answers it. The interface note does not say so yet.
+#. A release ends every checkout of the page by that unit, however many were answered.
+#. A checkout that finds a tag parity error in its set treats that way as a miss. The fill that replaces the way evicts it through a pending entry, whose shootdown is widened to kind all with the error bit set.
+#. A pending entry whose shootdown was widened to kind all is matched as kind all until it retires, both by the pending match at H and by later invalidations that wait for older entries.
+#. An invalidation waits for every eviction of an overlapping page that is allocated before its own clear is written, not only for older entries.
+#. The hit decision at H uses the valid flops of its own cycle, not the copy read at R.
+#. A fill picks its victim at its own H from the flops and clears the victim's valid and held flops in that cycle. Its write follows at E, and the arbiter leaves the slot that would be in R during that write empty.
+#. A fill whose page is already valid in the set at H (installed after this walk's miss) does not install a second copy. It answers its requester like a hit on that way and queues the requester's holder update.
+#. A fill reads the set's reverse-map words at R, so that an eviction's holder mask is the victim's word merged with every queued update of that entry.
+#. The arbiter takes a checkout, release or fill only while the holder-update queue has a free entry for it and for every such operation in R and H.
+#. A fill that needs an eviction entry while the pending table is full goes back to its walk slot and is offered again.
+#. The reverse-map controller merges every queued update of one entry into one write, applies an update only to a word whose tag check names the update's page, and sets the held flop from the merged mask. A checkout's set of the held flop at H wins over the controller's clear in the same cycle. A fill or clear of a way cancels a controller read of that way in flight.
+#. A parked request replays once no pending entry covers it and the walk slot it waits for is free.
+#. After a core reset, drain acknowledgments count toward the reset only when they carry number 15.
+
+Counterexamples and tests
+-------------------------
+
+Each counterexample below was found by the model with the named fix cleared.
+Each is a directed test for the testbench.
+Pages X and Y hash to one set, and units are numbered as in the interface note.
+
+Message model
+~~~~~~~~~~~~~
+
+``FIX_SHOOTDOWN_ORDER`` (order)
+   Unit 1 checks out X, which misses, and its response is queued while ``acc1_rsp_ready`` is low.
+   An invalidation of X is accepted and the probe finds unit 1 as holder.
+   The test holds ``acc1_rsp_ready`` low for 20 cycles and checks that ``acc1_sd_valid`` stays low until the response has been taken, then that the shootdown follows.
+
+``FIX_RESET_SHOOTDOWN`` (unexpected drain acknowledgment)
+   An invalidation of kind all is accepted and its shootdown (number 0) reaches unit 0, which holds its drain acknowledgment.
+   The core is reset, and after reset an invalidation of Y is accepted as number 0 again.
+   Unit 0 then returns the old acknowledgment 0, which the block would take for the new entry.
+   The test checks that after the reset a shootdown with number 15 reaches every unit, that the old acknowledgment is dropped, that no port is ready before all eight acknowledgments 15 have arrived, and that a unit holding a translation from before the reset is shot down before any invalidation after the reset is acknowledged.
+
+``FIX_RESET_ACK_NUMBER`` (unexpected drain acknowledgment 15)
+   As above, unit 0 holds the acknowledgment of shootdown 0 across the core reset.
+   It returns acknowledgment 0 while the block waits for reset acknowledgments, then acknowledgment 15.
+   The test checks that ``acc0_req_ready``, ``inv_req_ready`` and STATUS[0] stay low after acknowledgment 0 and rise only after every unit's acknowledgment 15.
+
+``FIX_GENERATION`` (unexpected fabric beat)
+   Unit 1 checks out Y, which misses, and the walk's read is issued.
+   The core is reset before the read's beats return, and the fabric returns them after the reset.
+   The test checks that the beats are taken and dropped (``fab_req_id[5]`` differs), and that a new walk in the same slot after the reset answers from its own read only.
+
+``FIX_EVICTION`` (ownership)
+   Unit 0 checks out X, which is filled, and its response is still queued.
+   Unit 1 checks out Y, whose fill takes X's way because every way is held.
+   An invalidation of X is accepted.
+   At full size, the test fills all eight ways of one set with pages held by units and checks out a ninth page of that set.
+   It checks that the eviction sends a shootdown with the eviction bit to the holders of the victim, and that the invalidation of the victim's page is acknowledged only after those holders drain.
+
+``FIX_OLDER_PENDING`` (ownership)
+   Unit 0 checks out X, and its response is queued.
+   An invalidation of kind all is accepted, clears the set, and its shootdown to unit 0 waits behind that response.
+   An invalidation of X is then accepted, and its probe finds nothing.
+   The test checks that the acknowledgment of X rises only after unit 0 has returned the drain acknowledgment of the all-kind entry, and repeats the case with an eviction of X as the older entry.
+
+``FIX_RELEASE_ALL`` (ownership)
+   Unit 1 checks out Y twice and gets two OK responses, then releases Y once (RELEASED).
+   An invalidation of Y is accepted.
+   The test checks that no shootdown goes to unit 1 and that the invalidation is acknowledged without its drain. A unit model that counted checkouts would still be using Y.
+
+``FIX_PARITY_WIDEN`` (ownership)
+   Unit 1 checks out Y, and ERR_INJECT flips one tag bit of that fill.
+   An invalidation of X is accepted, and its probe treats Y's way as a match because of the parity error.
+   The test checks that the shootdown to port 0 has kind all and the error bit set, and that a later invalidation of Y is acknowledged only after unit 1 drains it.
+
+``FIX_WIDENED_ENTRY`` (ownership)
+   As above, but the invalidation of Y is accepted while the widened entry from the invalidation of X still waits for unit 1's drain.
+   The test delays unit 1's drain acknowledgment and checks that the acknowledgment of Y waits for it.
+
+``FIX_WALK_RESTART`` (data)
+   Unit 1 checks out Y, which misses, and the fabric returns Y's group.
+   The page table entry of Y is changed and an invalidation of Y is accepted while the walk waits for its fill.
+   The invalidation's probe misses and it is acknowledged.
+   The test checks that the walk restarts and that the response carries the new real page.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``FIX_FORWARD`` (ownership)
+   Unit 1 holds X.
+   Unit 0's checkout of X enters A in cycle 0 and unit 1's release of X in cycle 1.
+   An invalidation of X is accepted a cycle later.
+   Without forwarding, the release writes back the word it read at R and drops unit 0.
+   The test also runs two checkouts of X by units 0 and 2 in consecutive cycles followed by an invalidation of X, and checks that both are shot down.
+
+``FIX_VICTIM_LATE`` (ownership, one way)
+   Unit 1 misses on Y, and unit 0's checkout of X enters A in the cycle after Y's fill, so it reads the set at R before that fill writes and misses.
+   Its walk records the way it saw invalid as the victim, and its fill later writes X there, over Y held by unit 1, without an eviction.
+   At full size, the test starts several walks to one set at once and then invalidates every page installed, checking that every holder is shot down.
+
+``FIX_MARKER`` (ownership)
+   Units 0 and 1 check out X, and unit 1's checkout of X has passed H when an invalidation of kind all is accepted.
+   Without the marker, the shootdowns leave at once, both units drain, and the invalidation is acknowledged while unit 1's response is still in E.
+   The test offers a context invalidation one cycle after a checkout of that context has been accepted on a port with an empty response queue, and checks that the shootdown leaves after that response.
+
+``FIX_WALK_RESTART`` (data)
+   Unit 0 misses on X and the walk returns its group.
+   An invalidation of X is accepted while the fill waits three cycles for the write slot.
+   The probe misses and the entry retires, then the fill installs and returns the old translation.
+   The test keeps other walks' fills ahead of this one so that the fill waits, as in the message-model case.
+
+``FIX_HELD_AT_H`` (ownership, one way)
+   Unit 0 holds Y, releases it (the held flop clears), then checks out Y again.
+   The fill of X for unit 1 enters A one cycle after that checkout.
+   Unless the checkout sets the held flop at H, the fill picks Y's way as a victim without holders and overwrites it without a shootdown.
+   At full size, the test fills all eight ways of a set with unheld pages, checks out one of them, and lets a fill of that set enter A in the next cycle.
+   It checks that the fill evicts with a shootdown to the checkout's unit, or picks another way.
+
+``FIX_LIVE_VALID`` (data)
+   An invalidation of kind all is accepted, every unit drains before the sweep's clear, and the entry retires in the cycle of the clear.
+   Unit 0's checkout of Y reads the set at R in that cycle and hits at H in the next, on the valid bit read at R.
+   The test sends a page invalidation of Y with no holders, so that it retires at its clear, and a checkout of Y that enters A two cycles after the probe. The checkout must miss and walk.
+
+``FIX_FILL_DUPLICATE`` (ownership)
+   Unit 0 misses on X, and unit 1's checkout of X enters A in the cycle after X's fill, so that it reaches H in the fill's write cycle and misses too.
+   Its walk installs X a second time in another way, and the invalidation of X clears only the first.
+   The test times the second checkout to enter A one cycle after the fill, then invalidates X and checks that both units are shot down and that a later checkout of X hits a single way.
+
+``FIX_EVICTION_HANDOFF`` (ownership, one way)
+   Unit 0's checkout of X is filled and its response is still queued.
+   An invalidation of X is accepted while the fill of Y for unit 1 is at H and picks X's way, so the eviction entry is allocated after the invalidation.
+   The invalidation's probe then finds nothing and has no holders.
+   The test accepts an invalidation of a page in the cycle that a fill evicts it, and checks that ``inv_ack_valid`` waits for the eviction's drain.
