@@ -1,0 +1,97 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+NUM_CORES ?= 4
+WORK = build/orfs
+RESULTS = $(WORK)/results/asap7/fussen_atu/base
+KEYS = $(WORK)/keys
+
+include flow/config.mk
+
+# DFFHQx4 has no scan twin, and the platform sets this list itself, so it is given on the command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
+
+.PHONY: synth scan floorplan pdn place gate report check signoff model test clean FORCE
+
+# STAGE KEYS
+# A stage runs again when the key of its inputs changes: the content of its scripts and of the previous
+# stage's result, and the values of its settings. File dates do not count.
+define stage_key
+$(KEYS)/$(1).key: $(2) FORCE
+	@mkdir -p $(KEYS)
+	@{ cat $(2) $(3); echo '$(foreach name,$(4),$(name)=$($(name)))'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+SYNTH_SETTINGS = VERILOG_FILES SYNTH_ARGS ASAP7_USE_VT ADDER_MAP_FILE ABC_AREA CORNER DONT_USE_CELLS
+SCAN_SETTINGS = SCAN_CHAINS
+FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA SOUTH_BAND MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORNERS
+PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS
+
+$(eval $(call stage_key,synth,$(VERILOG_FILES) flow/synth.tcl $(SDC_FILE),,$(SYNTH_SETTINGS)))
+$(eval $(call stage_key,scan,$(RESULTS)/1_2_yosys.v flow/scan_insert.tcl flow/flow_constraints.tcl,,$(SCAN_SETTINGS)))
+$(eval $(call stage_key,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/pins.tcl flow/macros.tcl,,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_key,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl,,))
+$(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/place_supply.tcl,,$(PLACE_SETTINGS)))
+
+# STAGES
+synth: $(RESULTS)/1_2_yosys.v
+$(RESULTS)/1_2_yosys.v: $(KEYS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys
+	@grep -E "Chip area|cells$$" $(WORK)/reports/asap7/fussen_atu/base/synth_stat.txt | tail -2
+
+# The scan flops replace the flops when the netlist becomes a database (ORFS's 1_synth step).
+scan: $(RESULTS)/1_synth.odb
+$(RESULTS)/1_synth.odb: $(KEYS)/scan.key
+	$(ORFS) do-1_synth
+
+floorplan: $(RESULTS)/2_3_floorplan_tapcell.odb
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(KEYS)/floorplan.key
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+pdn: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(KEYS)/pdn.key
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(ORFS) run RUN_SCRIPT=flow/bumps.tcl RUN_LOG_NAME_STEM=bumps
+
+# The pins are placed with the floorplan, so ORFS's steps without pins and of pin placement are skipped.
+place: $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory gate
+$(RESULTS)/3_place.odb: $(KEYS)/place.key
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CHECKS
+# The placed design against its constraints, macros and supplies, in each mode.
+gate:
+	for mode in func shift; do \
+	  MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/gate.tcl RUN_LOG_NAME_STEM=gate_$$mode || exit 1; \
+	done
+
+# Timing, area and congestion of the placed design, for the run records.
+report:
+	$(ORFS) run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# The placed design against the floorplan and scan targets.
+check:
+	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# SIGN-OFF AND MODEL
+signoff:
+	signoff run signoff/fussen_atu.toml --out build/signoff/fussen_atu
+
+model:
+	model/murphi/run.sh
+
+test:
+	signoff run signoff/fussen_atu.toml --only lock,design,bench --out build/ci/so
+	$(MAKE) --no-print-directory place check
+	signoff run signoff/fussen_atu.toml --early $(RESULTS)/3_place.odb --out build/ci/early
+
+clean:
+	rm -rf $(WORK)

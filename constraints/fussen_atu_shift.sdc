@@ -1,0 +1,65 @@
+# CLOCKS
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM macros have a typical view only, so their delays carry twice the derate of the cells.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_128x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+
+# TEST MODE
+# Scan shift: the reset synchronizers pass the reset pins straight through.
+set_case_analysis 1 [get_ports test_mode]
+# Scan shift: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_fab}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival clk_core]
+set fabric_arrival [at_mean_arrival clk_fab]
+
+# CORE DOMAIN PORTS
+set core_inputs [get_ports -filter "direction == input" {acc* fab_* inv_* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports -filter "direction == output" {acc* fab_* inv_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_arrival -max 5000 $core_inputs
+set_input_delay {*}$core_arrival -min 0 $core_inputs
+set_output_delay {*}$core_arrival -max 5000 $core_outputs
+set_output_delay {*}$core_arrival -min 0 $core_outputs
+
+# FABRIC DOMAIN PORTS
+set fabric_inputs [get_ports -filter "direction == input" {ahb_* scan_in[7]}]
+set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out[7]}]
+set_input_delay {*}$fabric_arrival -max 5000 $fabric_inputs
+set_input_delay {*}$fabric_arrival -min 0 $fabric_inputs
+set_output_delay {*}$fabric_arrival -max 5000 $fabric_outputs
+set_output_delay {*}$fabric_arrival -min 0 $fabric_outputs
+
+# RESETS
+# The reset pins stay asynchronous in shift, where they also pass the synchronizers' bypass. The bound is
+# the functional one.
+set_input_delay {*}$core_arrival 0 [get_ports rst_core_n]
+set_input_delay {*}$fabric_arrival 0 [get_ports rst_fab_n]
+# The bound replaces the clocked check of the delay above.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_fab_n}]
+# Hold has no meaning for an asynchronous reset pin.
+set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+
+# CLOCK DOMAIN CROSSINGS
+# Chains never cross domains, so in shift the crossings carry only the functional paths that the scan
+# multiplexers block. They keep the functional bound.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# The fabric-to-core crossings keep the functional bound too.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+# Asynchronous clocks: hold across the crossing has no meaning.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
+# Asynchronous clocks: hold across the crossing has no meaning.
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]

@@ -1,0 +1,59 @@
+export DESIGN_NAME = fussen_atu
+export DESIGN_NICKNAME = fussen_atu
+export PLATFORM = asap7
+
+# SOURCES
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = constraints/fussen_atu_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+SRAM_NAMES = fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# CORNERS
+# Synthesis maps at the slow corner. Later stages time and repair the slow and the fast corner together.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_SCRIPT = flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# SCAN
+export POST_SYNTH_TCL = flow/scan_insert.tcl
+export SCAN_CHAINS = 8
+
+# FLOORPLAN
+# Outline from the first synthesis (NUM_WALKS = 16): 22,500 um2 of cells after scan and 14,767 um2 of
+# macros fill 52% of a 338.7 x 211.7 um core, at 1.6:1. The macro row leaves a south band twice as tall
+# as the north band.
+export DIE_AREA = 0 0 340.848 213.84
+export CORE_AREA = 1.08 1.08 339.768 212.76
+export SOUTH_BAND = 85.05
+export FOOTPRINT_TCL = flow/pins.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# POWER GRID
+export PDN_TCL = flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_supply.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
+synthesis_walks16,synthesis,,,,,,34751,synthesis_walks16.rst
+place_walks16,detailed placement,-1121.2,-3317219.2,-10.7,gpl 0.193,,38930,place_walks16.rst
