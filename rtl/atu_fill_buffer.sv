@@ -14,6 +14,12 @@ module atu_fill_buffer (
   input  logic [6:0]   fill_attr,
   input  logic [97:0]  fill_record,
   input  logic [4:0]   fill_slot,
+  // invalidation accepted into the pending table
+  input  logic         inval_valid,
+  input  logic [1:0]   inval_kind,
+  input  logic [1:0]   inval_size,
+  input  logic [15:0]  inval_context,
+  input  logic [51:0]  inval_vpage,
   // offer to the arbiter
   output logic         offer_valid,
   output logic [7:0]   offer_set,
@@ -30,6 +36,7 @@ module atu_fill_buffer (
   output logic [4:0]   slot,
   output logic         reserved,                // a held victim has been evicted for this fill
   output logic [2:0]   reserved_way,
+  output logic         stale,                   // an invalidation covered the fill after the walk handed it over
   // outcome
   input  logic         victim_evicted,          // victim read done, its way is now reserved
   input  logic [2:0]   victim_way,
@@ -54,7 +61,9 @@ module atu_fill_buffer (
   logic [17:0]  tag_check;
   logic [7:0]   hashed_set;
 
-  assign fill_ready = !held;
+  // A fill is not taken over in the cycle of an invalidation, so that the
+  // walk slot checks that invalidation itself and restarts.
+  assign fill_ready = !held && !inval_valid;
 
   // WORDS
   // The tag parity bit makes the XOR of bits [70:0] zero.
@@ -80,12 +89,22 @@ module atu_fill_buffer (
     .set_index      (hashed_set)
   );
 
+  // INVALIDATION CHECK
+  // The walk slot has left the fill to the buffer, so an invalidation that
+  // arrives before the fill's last pass reaches H is kept here and restarts
+  // the walk at that H. A pass that reaches H later sees the pending entry.
+  logic inval_covers;
+
+  assign inval_covers = entry_covers(inval_kind, inval_size, inval_context, inval_vpage,
+                                     record[67:52], record[51:0], size);
+
   // STATE
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= 1'b0;
       in_pipeline <= 1'b0;
       reserved <= 1'b0;
+      stale <= 1'b0;
     end
     else begin
       if (fill_valid && fill_ready)
@@ -100,6 +119,10 @@ module atu_fill_buffer (
         reserved <= 1'b1;
       else if (finished)
         reserved <= 1'b0;
+      if (fill_valid && fill_ready)
+        stale <= 1'b0;
+      else if (held && inval_valid && inval_covers)
+        stale <= 1'b1;
     end
   end
 

@@ -27,6 +27,7 @@ module atu_hit_select (
   input  logic [7:0]    way_parity_error,
   // pending-invalidation match of the operation's page
   input  logic [7:0]    covered,
+  input  logic          fill_stale,             // the fill was invalidated while it waited
   // queued holder updates of h_set, per way
   input  logic [63:0]   forward_set,
   input  logic [63:0]   forward_clear,
@@ -191,7 +192,7 @@ module atu_hit_select (
     e_row_tree <= row_same ? row_tree : h_row_tree;
     e_fill_pass <= h_fill_pass;
     e_victim <= h_victim;
-    e_install <= covered == 8'b0;
+    e_install <= covered == 8'b0 && !(h_op == OP_FILL && fill_stale);
     e_covered <= covered;
     e_hit <= hit;
     e_hit_way <= encode8(select);

@@ -22,6 +22,7 @@ module atu_walk_slot (
   input  logic          select_done,
   input  logic          select_match,
   input  logic [2:0]    select_index,
+  input  logic [1:0]    select_size,            // page size of the matched entry
   input  logic          select_fill_loaded,     // the result went straight into the fill register
   // fill outcome
   input  logic          fill_taken,
@@ -88,7 +89,11 @@ module atu_walk_slot (
   logic [3:0]  beat_write;
 
   // INVALIDATION COVERAGE
-  logic [51:0] inval_covered;
+  // Until its group has matched, a walk may still find a page of any size,
+  // so it is taken as a 1 GB page. Afterwards its matched size is used.
+  logic [1:0]  match_size;                      // no reset
+  logic        matched;
+  logic [1:0]  walk_size;
   logic        context_equal;
   logic        page_equal;
   logic        partition_equal;
@@ -97,14 +102,10 @@ module atu_walk_slot (
   logic        restart_now;
 
   always_comb begin
-    case (inval_size)
-      2'd0:    inval_covered = 52'h0;
-      2'd1:    inval_covered = 52'hf;
-      2'd2:    inval_covered = 52'h1ff;
-      default: inval_covered = 52'h3ffff;
-    endcase
+    matched = (state == FILL_PENDING || state == FILL_WAIT || state == FILL_OFFERED) && fill_status == STATUS_OK;
+    walk_size = matched ? match_size : 2'd3;
     context_equal = record[67:52] == inval_context;
-    page_equal = ((record[51:0] ^ inval_vpage) & ~inval_covered) == 52'h0;
+    page_equal = atu_pkg::page_overlap(record[51:0], walk_size, inval_vpage, inval_size);
     partition_equal = record[67:61] == inval_context[15:9];
     case (inval_kind)
       2'd0:    covered = context_equal && page_equal;
@@ -293,6 +294,8 @@ module atu_walk_slot (
     secondary <= secondary_next;
     fill_status <= status_next;
     fill_index <= index_next;
+    if (state == COMPARE_WAIT && select_done && select_match)
+      match_size <= select_size;
   end
 
   // REQUESTS

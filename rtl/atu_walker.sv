@@ -623,6 +623,7 @@ module atu_walker #(parameter NUM_WALKS = 8) (
       .select_done        (slot_select_done[s]),
       .select_match       (match),
       .select_index       (match_index),
+      .select_size        (match_entry[3:2]),
       .select_fill_loaded (fill_load),
       .fill_taken         (slot_fill_taken[s]),
       .fill_done          (slot_fill_done[s]),

@@ -276,6 +276,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         fill_reserved;
   logic [2:0]   fill_reserved_way;
   logic         fill_victim_evicted;
+  logic         fill_stale;
   logic         fill_victim_retry;
   logic         fill_finished;
 
@@ -622,6 +623,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .way_sweep_match   (way_sweep_match),
     .way_parity_error  (way_parity_error),
     .covered           (covered),
+    .fill_stale        (fill_stale),
     .forward_set       (forward_set),
     .forward_clear     (forward_clear),
     .sweep_active      (sweep_active),
@@ -963,6 +965,11 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .fill_attr      (walker_fill_attr),
     .fill_record    (walker_fill_record),
     .fill_slot      (walker_fill_slot),
+    .inval_valid    (inval_valid),
+    .inval_kind     (inval_kind),
+    .inval_size     (inval_size),
+    .inval_context  (inval_context),
+    .inval_vpage    (inval_vpage),
     .offer_valid    (fill_offer_valid),
     .offer_set      (fill_offer_set),
     .offer_port     (fill_offer_port),
@@ -977,6 +984,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .slot           (fill_slot),
     .reserved       (fill_reserved),
     .reserved_way   (fill_reserved_way),
+    .stale          (fill_stale),
     .victim_evicted (fill_victim_evicted),
     .victim_way     (e_victim),
     .victim_retry   (fill_victim_retry),
