@@ -87,7 +87,8 @@
       "+test=reset_fab",
       "+test=ahb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",

@@ -196,6 +196,7 @@ module fussen_atu_tb;
   `include "atu_tb_tests_errors.svh"
   `include "atu_tb_tests_resets.svh"
   `include "atu_tb_tests_random.svh"
+  `include "atu_tb_tests_protocol.svh"
 
   // RUN
   initial begin
@@ -240,6 +241,7 @@ module fussen_atu_tb;
       "reset_fab":  test_reset_fab();
       "ahb":        test_ahb();
       "random":     test_random(seed);
+      "protocol":   test_protocol();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     final_checks();
