@@ -192,9 +192,13 @@
     return count;
   endfunction
 
+  // Coverage is judged at the size of the translation that the lookup returns, since a shootdown of kind
+  // page covers every translation that overlaps its page.
   function automatic bit covered_shootdown_since(input int unit, input int lookup, input longint since);
     for (int i = sd_log_cycle[unit].size() - 1; i >= 0 && sd_log_cycle[unit][i] >= since; i--) begin
-      if (shootdown_covers(sd_log_data[unit][i], lookups[lookup].context_id, lookups[lookup].vpage, 2'd0)) return 1'b1;
+      if (shootdown_covers(sd_log_data[unit][i], lookups[lookup].context_id, lookups[lookup].vpage,
+                           lookups[lookup].size))
+        return 1'b1;
     end
     return 1'b0;
   endfunction

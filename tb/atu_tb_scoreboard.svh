@@ -428,16 +428,38 @@
   endfunction
 
   // RELEASES
-  // A release of a page that the unit still held is answered RELEASED, or STALE when a covering shootdown
-  // reaches the unit before or shortly after the answer.
+  // A release of a page that the unit still held is answered RELEASED, or STALE when a shootdown that covers
+  // the held translation, at its own size, reaches the unit after the checkout's answer, before or shortly
+  // after the release's answer. The release can cross that shootdown in the port queues.
   logic [63:0] stale_deadline [$];
   int          stale_unit [$];
   logic [67:0] stale_key [$];
+  logic [1:0]  stale_size [$];
+
+  function automatic void released_holding(input int unit, input request_t request, output logic [1:0] size,
+                                           output longint since);
+    size = 2'd0;
+    since = 0;
+    foreach (draining[unit][i]) begin
+      if (draining[unit][i].context_id == request.context_id && draining[unit][i].vpage == request.vpage) begin
+        size = draining[unit][i].size;
+        since = longint'(draining[unit][i].response_cycle);
+      end
+    end
+    foreach (held[unit][i]) begin
+      if (held[unit][i].context_id == request.context_id && held[unit][i].vpage == request.vpage) begin
+        size = held[unit][i].size;
+        since = longint'(held[unit][i].response_cycle);
+      end
+    end
+  endfunction
 
   function automatic void check_release(input int port, input request_t request, input longint accept_cycle,
                                         input response_t response, input bit expect_released);
-    int unit;
-    bit justified;
+    int         unit;
+    bit         justified;
+    logic [1:0] held_size;
+    longint     held_since;
     unit = 2 * port + int'(request.unit);
     release_responses++;
     if (response.handle != request.handle || response.rpage != '0 || response.size != '0 || response.perm != '0
@@ -447,13 +469,15 @@
       stale_responses++;
       if (expect_released) begin
         justified = 1'b0;
-        for (int i = sd_log_cycle[unit].size() - 1; i >= 0 && sd_log_cycle[unit][i] >= accept_cycle; i--) begin
-          if (shootdown_covers(sd_log_data[unit][i], request.context_id, request.vpage, 2'd0)) justified = 1'b1;
+        released_holding(unit, request, held_size, held_since);
+        for (int i = sd_log_cycle[unit].size() - 1; i >= 0 && sd_log_cycle[unit][i] >= held_since; i--) begin
+          if (shootdown_covers(sd_log_data[unit][i], request.context_id, request.vpage, held_size)) justified = 1'b1;
         end
         if (!justified) begin
           stale_deadline.push_back(cycle + 400);
           stale_unit.push_back(unit);
           stale_key.push_back({request.context_id, request.vpage});
+          stale_size.push_back(held_size);
         end
       end
     end else if (response.status != STATUS_RELEASED) begin
@@ -463,10 +487,11 @@
 
   function automatic void justify_stale(input int unit, input shootdown_t shootdown);
     for (int i = stale_unit.size() - 1; i >= 0; i--) begin
-      if (stale_unit[i] == unit && shootdown_covers(shootdown, stale_key[i][67:52], stale_key[i][51:0], 2'd0)) begin
+      if (stale_unit[i] == unit && shootdown_covers(shootdown, stale_key[i][67:52], stale_key[i][51:0], stale_size[i])) begin
         stale_deadline.delete(i);
         stale_unit.delete(i);
         stale_key.delete(i);
+        stale_size.delete(i);
       end
     end
   endfunction
@@ -478,5 +503,6 @@
       stale_deadline.delete(0);
       stale_unit.delete(0);
       stale_key.delete(0);
+      stale_size.delete(0);
     end
   endfunction

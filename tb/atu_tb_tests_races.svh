@@ -160,7 +160,7 @@
     drain_latency[4] = 16;
 
     // an older eviction entry
-    for (int i = 0; i < 9; i++) set_pages.push_back(member(GROUP_SAME_SET_B, 8 + i));
+    for (int i = 0; i < 9; i++) set_pages.push_back(member(GROUP_SAME_SET_B, (8 + i) % 16));
     for (int i = 0; i < 8; i++) begin
       ports.push_back(unit_port(i));
       tags.push_back(lookup_checkout(unit_port(i), i % 2, set_pages[i], 0));
