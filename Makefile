@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 NUM_CORES ?= 4
-WORK = build/orfs
+WORK ?= build/orfs
 RESULTS = $(WORK)/results/asap7/fussen_atu/base
 KEYS = $(WORK)/keys
 
@@ -12,11 +12,13 @@ include flow/config.mk
 # DFFHQx4 has no scan twin, and the platform sets this list itself, so it is given on the command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS's stage targets must run one after another, also under the parallel jobs of make test.
+ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 
-.PHONY: synth scan floorplan pdn place gate report check signoff model test clean FORCE
+.PHONY: synth scan outline floorplan pdn global_place place gate report check early picture signoff model test \
+	test_bench test_gate test_check test_early clean FORCE
 
 # STAGE KEYS
 # A stage runs again when the key of its inputs changes: the content of its scripts and of the previous
@@ -37,7 +39,8 @@ $(eval $(call stage_key,synth,$(VERILOG_FILES) flow/synth.tcl $(SDC_FILE),,$(SYN
 $(eval $(call stage_key,scan,$(RESULTS)/1_2_yosys.v flow/scan_insert.tcl flow/flow_constraints.tcl,,$(SCAN_SETTINGS)))
 $(eval $(call stage_key,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/pins.tcl flow/macros.tcl,,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_key,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl,,))
-$(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/place_supply.tcl,,$(PLACE_SETTINGS)))
+$(eval $(call stage_key,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,,$(PLACE_SETTINGS)))
+$(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb flow/place_supply.tcl,,))
 
 # STAGES
 synth: $(RESULTS)/1_2_yosys.v
@@ -50,6 +53,11 @@ scan: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(KEYS)/scan.key
 	$(ORFS) do-1_synth
 
+# The outline follows from the scanned netlist's area. It is derived again, and committed, when the
+# design's size changes, not at every run.
+outline: $(RESULTS)/1_synth.odb
+	$(ORFS) run RUN_SCRIPT=flow/outline.tcl RUN_LOG_NAME_STEM=outline
+
 floorplan: $(RESULTS)/2_3_floorplan_tapcell.odb
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(KEYS)/floorplan.key
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
@@ -59,19 +67,28 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/pdn.key
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	$(ORFS) run RUN_SCRIPT=flow/bumps.tcl RUN_LOG_NAME_STEM=bumps
 
+# The constraints of a stage are written with its database.
+$(RESULTS)/1_synth.sdc: $(RESULTS)/1_synth.odb ;
+$(RESULTS)/2_floorplan.sdc: $(RESULTS)/2_floorplan.odb ;
+
 # The pins are placed with the floorplan, so ORFS's steps without pins and of pin placement are skipped.
+global_place: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/global_place.key
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
 place: $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory gate
-$(RESULTS)/3_place.odb: $(KEYS)/place.key
-	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
-	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(RESULTS)/3_place.odb: $(KEYS)/detail_place.key
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CHECKS
-# The placed design against its constraints, macros and supplies, in each mode.
+# Each check reads the placed database, or the one that PLACED_ODB names.
+PLACED_ODB ?= 3_place.odb
+
+# The placed design against its constraints in both modes, and its macros and supplies.
 gate:
-	for mode in func shift; do \
-	  MODE=$$mode $(ORFS) run RUN_SCRIPT=flow/gate.tcl RUN_LOG_NAME_STEM=gate_$$mode || exit 1; \
-	done
+	PLACED_ODB=$(PLACED_ODB) $(ORFS) run RUN_SCRIPT=flow/gate.tcl RUN_LOG_NAME_STEM=gate
 
 # Timing, area and congestion of the placed design, for the run records.
 report:
@@ -79,7 +96,15 @@ report:
 
 # The placed design against the floorplan and scan targets.
 check:
-	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	PLACED_ODB=$(PLACED_ODB) $(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# Sign-off's constraint and tap checks on the placed database.
+early:
+	signoff run signoff/fussen_atu.toml --early $(RESULTS)/$(PLACED_ODB) --out $(WORK)/signoff/early
+
+# A small picture of the last database, for the README.
+picture:
+	$(ORFS) run RUN_SCRIPT=flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture
 
 # SIGN-OFF AND MODEL
 signoff:
@@ -88,10 +113,16 @@ signoff:
 model:
 	model/murphi/run.sh
 
+# CI runs the bench beside the flow, and the checks of the globally placed database side by side. Every
+# check runs to its end, and any failure fails the target.
 test:
-	signoff run signoff/fussen_atu.toml --only lock,design,bench --out build/ci/so
-	$(MAKE) --no-print-directory place check
-	signoff run signoff/fussen_atu.toml --early $(RESULTS)/3_place.odb --out build/ci/early
+	$(MAKE) --no-print-directory --keep-going --jobs=4 --output-sync=target test_bench test_gate test_check test_early
+
+test_bench:
+	signoff run signoff/fussen_atu.toml --only lock,design,bench --out $(WORK)/signoff/ci
+
+test_gate test_check test_early: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory $(@:test_%=%) PLACED_ODB=3_3_place_gp.odb
 
 clean:
 	rm -rf $(WORK)

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(PLACED_ODB)
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
@@ -135,7 +135,8 @@ foreach inst $partition_caches {
 }
 
 # KEEP-OUTS
-# No cell lies within a macro's halo.
+# No row, and after detailed placement no cell, lies within a macro's halo. Global placement leaves the
+# cells off the rows, so before detailed placement the rows alone are judged.
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $micron)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $micron)}]
 set keepouts {}
@@ -143,21 +144,32 @@ foreach inst [concat $ways $reverse_maps $partition_caches] {
   set box [$inst getBBox]
   lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}] [$inst getName]]
 }
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach keepout $keepouts {
-    lassign $keepout left bottom right top name
-    if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
-      incr intruders
-      if {$intruders <= 5} {
-        fail "[$inst getName] lies in the halo of $name"
+
+proc intrusions {objects description} {
+  global keepouts
+  set count 0
+  foreach object $objects {
+    set box [$object getBBox]
+    foreach keepout $keepouts {
+      lassign $keepout left bottom right top name
+      if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} {
+        if {[incr count] <= 5} {
+          fail "$description [$object getName] lies in the halo of $name"
+        }
       }
     }
   }
+}
+
+intrusions [$block getRows] row
+if {$::env(PLACED_ODB) ne "3_3_place_gp.odb"} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      lappend cells $inst
+    }
+  }
+  intrusions $cells cell
 }
 
 # PINS

@@ -30,12 +30,9 @@ export POST_SYNTH_TCL = flow/scan_insert.tcl
 export SCAN_CHAINS = 8
 
 # FLOORPLAN
-# Outline from the first synthesis (NUM_WALKS = 16): 22,500 um2 of cells after scan and 14,767 um2 of
-# macros fill 52% of a 338.7 x 211.7 um core, at 1.6:1. The macro row leaves a south band twice as tall
-# as the north band.
-export DIE_AREA = 0 0 340.848 213.84
-export CORE_AREA = 1.08 1.08 339.768 212.76
-export SOUTH_BAND = 85.05
+# DIE_AREA, CORE_AREA and SOUTH_BAND come from the scanned netlist's area (make outline), and are derived
+# again when the design's size changes.
+include flow/outline.mk
 export FOOTPRINT_TCL = flow/pins.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1

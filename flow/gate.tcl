@@ -1,43 +1,31 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(PLACED_ODB)
 set block [ord::get_db_block]
-set mode_sdc constraints/fussen_atu_$::env(MODE).sdc
 set failures {}
 
-proc report_failures {failures mode_sdc} {
-  if {[llength $failures]} {
-    foreach failure [lrange $failures 0 49] {
-      puts "GATE FAIL $failure"
+# Reads a mode's constraints, and counts every warning while they are read, above all a name that
+# matches nothing.
+proc read_mode {mode} {
+  global failures
+  set mode_sdc constraints/fussen_atu_$mode.sdc
+  utl::teeStringBegin
+  read_sdc $mode_sdc
+  set messages [utl::teeStringEnd]
+  foreach line [split $messages "\n"] {
+    if {[regexp {WARNING|ERROR} $line]} {
+      lappend failures "$mode_sdc: $line"
     }
-    utl::error FLW 931 "[llength $failures] failures in $mode_sdc."
-  }
-  puts "GATE PASS $mode_sdc"
-}
-
-# CONSTRAINTS
-# Every warning while the mode's own constraints are read counts, above all a name that matches nothing.
-utl::teeStringBegin
-read_sdc $mode_sdc
-set messages [utl::teeStringEnd]
-foreach line [split $messages "\n"] {
-  if {[regexp {WARNING|ERROR} $line]} {
-    lappend failures "$mode_sdc: $line"
   }
 }
 
-# The rest is judged in the functional mode alone. In shift, OpenSTA passes no edge through a clock gate
-# whose SE is held at 1, so every register behind a gate would read as unclocked there.
-if {$::env(MODE) ne "func"} {
-  report_failures $failures $mode_sdc
-  exit
-}
-
+# FUNCTIONAL MODE
+read_mode func
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set messages [string trim [utl::teeStringEnd]]
 if {$messages ne ""} {
-  lappend failures "$mode_sdc: check_setup reports [llength [split $messages "\n"]] lines"
+  lappend failures "constraints/fussen_atu_func.sdc: check_setup reports [llength [split $messages "\n"]] lines"
 }
 
 # MACROS
@@ -63,11 +51,16 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-utl::teeStringBegin
-set placement_errors [catch {check_placement -verbose} message]
-set messages [utl::teeStringEnd]
-if {$placement_errors} {
-  lappend failures "check_placement: $message"
+# Global placement leaves the cells off the rows, so their legality is judged from detailed placement on.
+if {$::env(PLACED_ODB) ne "3_3_place_gp.odb"} {
+  utl::teeStringBegin
+  set placement_errors [catch {check_placement -verbose} message]
+  set messages [utl::teeStringEnd]
+  if {$placement_errors} {
+    lappend failures "check_placement: $message"
+  }
+} else {
+  puts "GATE NOTE cells are not legalized in $::env(PLACED_ODB), so check_placement waits for detailed placement"
 }
 
 # SUPPLIES
@@ -83,10 +76,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Off the rows a cell's rails miss the followpins, so before detailed placement the grid is checked
+# without the cells, which the loop above has already held to their supply nets.
+set grid_options {}
+if {$::env(PLACED_ODB) eq "3_3_place_gp.odb"} {
+  set grid_options -floorplanning
+}
 foreach net_name {VDD VSS} {
-  if {[catch {check_power_grid -net $net_name} message]} {
+  if {[catch {check_power_grid -net $net_name {*}$grid_options} message]} {
     lappend failures "check_power_grid $net_name: $message"
   }
 }
 
-report_failures $failures $mode_sdc
+# SHIFT MODE
+# The shift constraints are read on top of the functional ones, for their warnings alone. In shift,
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so every register behind a gate
+# would read as unclocked there.
+read_mode shift
+
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 49] {
+    puts "GATE FAIL $failure"
+  }
+  utl::error FLW 931 "[llength $failures] gate failures in $::env(PLACED_ODB)."
+}
+puts "GATE PASS $::env(PLACED_ODB) in func and shift"

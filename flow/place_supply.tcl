@@ -1,2 +1,3 @@
-# Port buffers and repair buffers join the supply nets here, since pdngen connected only the cells it saw.
+# The repair buffers of the resizing step join the supply nets here, since pdngen connected only the
+# cells that it saw.
 global_connect

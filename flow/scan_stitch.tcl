@@ -187,3 +187,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   utl::info FLW 914 "Scan chain $chain: [llength $members] flops on [dict get $domain_of $last], [[lindex $members 0] getName] to [$last getName]."
 }
+
+# SUPPLIES
+# The port buffers of global placement and the scan-out buffers join the supply nets here, since pdngen
+# connected only the cells that it saw.
+global_connect

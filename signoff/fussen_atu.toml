@@ -1,10 +1,16 @@
 include = ["signoff/fussen_atu.limits.toml", "signoff/fussen_atu_bumps.toml"]
 design = "design.json"
 
+# The flow's work folder, and the database that the layout checks read. Before routing, -D stage=3_place
+# gives the placed database to the checks that need no wires (crossings, structure).
+[vars]
+work = "build/orfs"
+stage = "6_final"
+
 [files]
-synth = "build/orfs/results/asap7/fussen_atu/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/fussen_atu/base/6_final.odb"
-gds = "build/orfs/results/asap7/fussen_atu/base/6_final.gds"
+synth = "$work/results/asap7/fussen_atu/base/1_2_yosys.v"
+odb = "$work/results/asap7/fussen_atu/base/$stage.odb"
+gds = "$work/results/asap7/fussen_atu/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -43,3 +49,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+# clk_core and clk_fab are asynchronous. Level signals cross through two-flop synchronizers, and the words
+# of a register access are held still while the handshake carries them across.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.fab_request", "u_cdc_handshake.fab_recovering", "u_cdc_handshake.fab_reset_request", "u_cdc_handshake.fab_reset_acknowledge"]
+to = ["u_cdc_handshake.u_sync_core.stage_first"]
+reason = "the access request and the fabric side's reset handshake are levels, taken into clk_core by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.core_acknowledge", "u_cdc_handshake.core_recovering", "u_cdc_handshake.core_reset_request", "u_cdc_handshake.core_reset_acknowledge"]
+to = ["u_cdc_handshake.u_sync_fab.stage_first"]
+reason = "the access acknowledge and the core side's reset handshake are levels, taken into clk_fab by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.error_interrupt"]
+to = ["u_interrupt_sync.stage_first"]
+reason = "the error interrupt is a level, taken into clk_fab by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and reaches only the first stage of its own synchronizer, since test_mode holds the scan bypass off"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.fab_held_write", "u_cdc_handshake.fab_held_word", "u_cdc_handshake.fab_held_wdata"]
+to = ["u_cdc_handshake.reg_write", "u_cdc_handshake.reg_word", "u_cdc_handshake.reg_wdata"]
+reason = "the fabric side holds the access from its start until the acknowledge returns, and the core side captures it on core_start, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.core_held_error", "u_cdc_handshake.core_held_rdata"]
+to = ["u_cdc_handshake.access_error", "u_cdc_handshake.access_rdata"]
+reason = "the core side holds the result from reg_done until the request falls, and the fabric side captures it on its completion, which follows the synchronized acknowledge"
