@@ -2,40 +2,69 @@ Fussen-ATU integration notes
 ============================
 
 ``fussen_atu`` is a flat hard block, one for each accelerator attach complex.
-Its die is 292 x 184 um in ASAP7, with the accelerator ports on the north edge, the fabric read and invalidation ports and ``clk_core`` on the south edge, and AHB, ``clk_fab`` and scan on the west edge.
+Its die is 321.30 x 202.50 um in ASAP7, derived from the first synthesis at eight walk slots, with the accelerator ports on the north edge, the fabric read and invalidation ports and ``clk_core`` on the south edge, and AHB, ``clk_fab`` and scan on the west edge.
 Signals use M1 to M7, and M8 and M9 carry power only.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database into ``build/views/``.
+The block is not routed yet, so most hand-off views do not exist.
+The flow runs through synthesis, scan insertion, floorplan, power grid and placement, and the Makefile has no target for the clock tree, routing or the views.
+Its results are in ``build/orfs/results/asap7/fussen_atu/base/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - view
      - file
-     - notes
+     - status
    * - layout
-     - ``fussen_atu.gds``
-     - merged with the standard cell and macro layouts
+     - ``fussen_atu.gds``, merged with the standard cell and macro layouts
+     - not built (no routed design)
    * - abstract
-     - ``fussen_atu.lef``
-     - pins, M1 to M7 obstructions, M8 and M9 power straps
+     - ``fussen_atu.lef``, with pins, M1 to M7 obstructions, M8 and M9 power straps
+     - not built
    * - timing model
-     - ``fussen_atu_ss.lib``, ``fussen_atu_ff.lib``
-     - extracted from the routed block at SS and FF
+     - ``fussen_atu_ss.lib``, ``fussen_atu_ff.lib``, extracted from the routed block
+     - not built
    * - netlist
-     - ``fussen_atu.v``
      - final netlist with scan
+     - not built; ``make synth`` writes the synthesized netlist ``1_2_yosys.v`` without scan, and the scan flops and chains exist only in the placed database
    * - parasitics
-     - ``fussen_atu.spef``
-     - extracted from the routed layout
+     - ``fussen_atu.spef``, extracted from the routed layout
+     - not built
    * - constraints
-     - ``fussen_atu_func.sdc``, ``fussen_atu_shift.sdc``
-     - one file per mode, from ``constraints/``
+     - ``constraints/fussen_atu_func.sdc``, ``constraints/fussen_atu_shift.sdc``
+     - written, one file per mode
+   * - clock report
+     - insertion and skew per macro shape and per flop group
+     - not built (no clock tree)
 
-Figures in the timing model rest in part on the typical-only SRAM views and are estimates.
+Figures in the timing model will rest in part on the typical-only SRAM views and are estimates.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``synth``, ``scan``
+     - synthesized netlist, and the database with scan flops (``1_synth.odb``)
+   * - ``outline``
+     - ``flow/outline.mk``, the die and core derived from the scanned netlist
+   * - ``floorplan``, ``pdn``
+     - floorplan with pins, macros and taps, then the power grid and the sign-off power sources (``2_floorplan.odb``)
+   * - ``global_place``, ``place`` (the default)
+     - globally placed database with scan chains stitched, then the detailed placement (``3_place.odb``) and the ``gate`` check
+   * - ``gate``, ``check``, ``early``
+     - the placed design against its constraints, macros and supplies; against the floorplan and scan targets; and the sign-off command's early checks
+   * - ``report``, ``picture``
+     - timing, area and congestion of the placed design for the run records, and the layout picture
+   * - ``test``
+     - what CI runs: the sign-off command's ``lock``, ``design`` and ``bench`` checks beside the flow to global placement, and ``gate``, ``check`` and ``early`` on that database
+   * - ``model``
+     - the Murphi models (``model/murphi/run.sh``)
+   * - ``signoff``
+     - every check of the sign-off command, which fails until the block is routed
 
 Clocks and resets
 -----------------
@@ -84,7 +113,7 @@ Fabric port
 - The fabric must return all four beats of every read, with ``fab_rsp_last`` on the fourth, even after an error.
 - Beats of one read arrive in order, and beats of different reads may interleave.
 - ``fab_rsp_id`` returns ``fab_req_id`` unchanged, including the generation bit.
-  The block has at most one read per walk slot outstanding, so at most ``NUM_WALKS`` (24 at most) reads.
+  The block has at most one read per walk slot outstanding, so at most ``NUM_WALKS`` (8) reads.
 - The block may hold ``fab_rsp_ready`` low.
 
 Port timing
@@ -97,7 +126,7 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner.
-The chip feeds it through its M9 straps at bump sites: 16 um pads in a checkerboard of 25 um pitch, 22 for each rail, with each rail's pads 50 um apart.
+The chip feeds it through its M9 straps at bump sites: 16 um pads in a checkerboard of 25 um pitch, 28 for VDD and 24 for VSS, with each rail's pads 50 um apart.
 The pad positions are listed in the plan, section Power grid.
 The block's static drop limit of 2.5% per rail is measured from those pads, so the chip's own drop down to the pads adds to it and must be budgeted at the chip level.
 The macros draw 47 mW at full activity (estimate), and the standard cells' power comes from the workload run on the final netlist.
@@ -105,7 +134,7 @@ The macros draw 47 mW at full activity (estimate), and the standard cells' power
 Scan
 ----
 
-- 8 chains: chains 0 to 6 on ``clk_core`` (about 3,500 flops each) and chain 7 on ``clk_fab``.
+- 8 chains: chains 0 to 6 on ``clk_core`` (about 3,560 flops each) and chain 7 on ``clk_fab`` (about 110 flops).
 - ``test_mode`` high makes each reset follow its pin, and ``scan_en`` high selects shift and enables every clock gate.
 - ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge, and shift runs at 10 ns on both clocks.
 - In functional operation ``test_mode`` and ``scan_en`` are held at 0.
@@ -113,5 +142,5 @@ Scan
 Clock report
 ------------
 
-The clock report is handed off with the views.
-It gives the insertion delay from the ``clk_core`` pin and the skew for each macro shape and each flop group, at both corners, against the 350 ps insertion and 80 ps skew limits, and the mean arrival at the port registers on which the port budgets rest.
+The clock report is not built yet, because no clock tree exists.
+It is to be handed off with the views and give the insertion delay from the ``clk_core`` pin and the skew for each macro shape and each flop group, at both corners, against the 350 ps insertion and 80 ps skew limits, and the mean arrival at the port registers on which the port budgets rest.

@@ -3,7 +3,8 @@ Fussen-ATU plan
 
 Fussen-ATU translates the virtual pages of four accelerator ports into real pages for one accelerator attach complex.
 It caches translations in an 8-way cache of 256 sets, records which of the eight units hold each cached entry, walks the hashed page table in memory on a miss, and turns snooped invalidations into shootdowns to the units that hold the page.
-The block is one flat level, ``fussen_atu``, built in ASAP7 for 800 MHz with 18 SRAM macros and about 50,000 standard cells.
+The block is one flat level, ``fussen_atu``, built in ASAP7 for 800 MHz with 18 SRAM macros.
+The requirements plan about 50,000 standard cells, and the block is more than twice that (see `Cells`_).
 
 The ports, message layouts, register map and the outcomes seen at the ports are specified in the interface (*Fussen-ATU interface*).
 This plan does not repeat them.
@@ -15,14 +16,14 @@ Data flow
 - A request enters at one of the four north ports through a two-entry skid buffer (``atu_port``), which also checks the reserved codes and fields.
 - The arbiter (``atu_arbiter``) puts one operation per cycle into stage A.
   Port requests, replays of parked requests, fills from the walker, invalidation probes, sweep steps and markers all compete for this one slot.
-- A checkout hashes its context and page to a set (``atu_set_hash``) and reads the eight way macros.
-  The valid, held and PLRU bits of the set come from flops, so a checkout never reads the reverse map.
+- A checkout or release hashes to a set (``atu_set_hash``, a release takes the set of its handle) and reads the eight way macros.
+  The valid, held and PLRU bits of the set come from flops, so neither reads the reverse map.
 - Stage H decides hit or miss and checks the pending invalidations.
-  Stage E corrects the data, checks the permission and chooses the outcome: respond, record a holder, park, or start a walk.
-- A hit is answered through the port's response queue (``atu_response_queue``).
-  The unit is recorded as a holder by the reverse-map controller (``atu_holder_update``), which owns the eight reverse-map macros and works in their free cycles.
+  Stage E corrects the data, checks the permission and chooses the outcome: respond, record or release a holder, park, or start a walk.
+- A response leaves through the port's response queue (``atu_response_queue``).
+  Holder records and releases go to the reverse-map controller (``atu_holder_update``), which owns the eight reverse-map macros and works in the cycles that the pipeline leaves them free.
 - A miss takes a walk slot in the walker.
-  The walk reads the page table over the fabric port and comes back into stage A as a fill, which writes the cache and answers the requester from its own stage E.
+  The walk reads the page table over the fabric port, and its result waits in the fill buffer (``atu_fill_buffer``) until it enters stage A as a fill, which writes the cache and answers the requester from its own stage E.
 - An invalidation enters at the south edge and takes an entry of the pending-invalidation table (``atu_inval``).
   It probes or sweeps the cache, sends shootdowns through each port's drain ordering (``atu_drain_order``), and is acknowledged once every targeted unit has drained.
 - The configuration registers, counters and error log (``atu_config``) live in the core domain and are reached from the AHB-Lite slave on ``clk_fab`` through one handshake crossing.
@@ -47,27 +48,30 @@ We number the ``clk_core`` edges from the acceptance edge, edge 0, and cycle *n*
      - the arbiter chooses one operation, ``fold8`` hashes context and page to the set, and the set address and controls are registered
    * - R
      - 2
-     - the registered address drives the eight way macros (for a probe or a victim read also the reverse-map macros), which capture it at edge 2, while the set's valid, held and PLRU flops are read and the pending-invalidation compare starts
+     - the registered address drives the eight way macros (for a probe or a held-victim read also the reverse-map macros), which capture it at edge 2
    * - H
      - 3
-     - the hit decision: eight tag compares with valid bits and tag parity, the pending-invalidation match, and the holder select (for a probe the hit way's reverse-map word merged with pending updates, for a checkout the hit way's held bit)
+     - the hit decision: eight tag compares with valid bits and tag parity, the pending-invalidation match, and the holder select (for a probe the hit way's reverse-map word merged with the queued updates of that entry)
    * - E
      - 4
-     - SEC-DED correction of the data field, permission check, PLRU update and outcome; a response is loaded into the port's output register at edge 4
+     - SEC-DED correction of the data field, permission check and outcome; a response is loaded into the port's output register and a holder update into the controller's queue at edge 4
    * - O
      - 5
-     - the response is on ``acc{p}_rsp_*`` and transfers at edge 5
+     - the response is on ``acc{p}_rsp_*`` and transfers at edge 5, while the row of valid, held and PLRU bits that E computed is written into the flops (W)
+
+The set's valid, held and PLRU bits are read from the flops before H, and every stage that uses them takes in the row write and the held clear that land in its own cycle, so H and E decide from the flops as they stand (rule 19).
+A fill picks its victim from the flops in the cycle before its write.
 
 A latency is counted from the acceptance edge to the first edge at which the output's valid is sampled high with its ready high, which is the transfer edge.
 
 - A hit transfers at edge 5, so its latency is 5 cycles.
   Two of the 7 allowed cycles are left for repeater stages that the floorplan may need.
-- A 4 KB page invalidation is registered at the south pins (edge 0) and once more on its way north (edge 1).
+- A 4 KB page invalidation is registered at the south pins (edge 0) and once more, into the pending-invalidation table, on its way north (edge 1).
   Its probe is in A in cycle 2, R in 3, H in 4 and E in 5, and the shootdown is loaded into the port's shootdown output register at edge 5.
   It transfers at edge 6, so the shootdown latency is 6 cycles with one cycle of margin.
 
-The pending-invalidation entry of that invalidation is allocated at edge 2, when its probe is registered into stage A.
-An operation that is in H from cycle 3 on therefore sees it.
+The pending entry of that invalidation is allocated at edge 1, so every operation that is in H from cycle 2 on sees it.
+From the ports, a checkout accepted one edge before the invalidation, or later, always meets the entry at H.
 
 Arbitration
 ~~~~~~~~~~~
@@ -75,37 +79,46 @@ Arbitration
 The arbiter takes the first operation that is ready in this order:
 
 #. the initialization sweep after a core reset (it takes every slot until done)
-#. a fill or a held-victim read from the walker
-#. an invalidation probe or a marker
-#. a sweep step, in at most one slot of two while a sweep runs
+#. an invalidation probe
+#. a marker
+#. a sweep step once the sweep is urgent, in at most one slot of two
+#. a fill or a held-victim read from the fill buffer
 #. a replay
 #. a port request, the four ports in round robin
+#. a sweep step that is not yet urgent
+
+A sweep is urgent once it has run for 1,024 cycles, when its kind is all, or while any request is parked.
 
 An operation that answers port ``p`` enters A only while the port's response queue has more free entries than there are operations for port ``p`` in R, H and E.
-The queue has 4 entries, which is enough for the three stages behind A, so the pipeline never stops for a response.
-A fill that cannot enter for this reason stays in the walker.
-A port request also enters only while the replay queue can hold every request in flight (rule 8) and the reverse-map update queue is not full (rule 9).
-No slot is left empty while any operation is ready, because the throughput margin is small (see `Budgets`_).
+The queue has 5 entries, the output register included, which is enough for the three stages behind A, so the pipeline never stops for a response.
+A fill that cannot enter for this reason stays in the fill buffer.
+A port request also enters only while the replay queue can hold every checkout in flight (rule 8), and a port request or a replay only while the holder-update queue can hold every update in flight (rule 9).
+No slot is left empty while an operation is eligible, because the throughput margin is small (see `Throughput`_).
 
 Request types
 ~~~~~~~~~~~~~
 
 - A **checkout** reads the eight ways.
-  On a hit with the access permitted it is answered with status OK and the handle, and in E it hands a holder update (unit, set, way) to the reverse-map controller and sets the held bit.
+  On a hit with the access permitted it is answered with status OK and the handle, sets the held bit, and in E hands a holder update (unit, set, way and the ``fold18`` tag check of its page) to the reverse-map controller.
   A hit without permission is answered DENIED and records nothing.
   A hit whose data field has an uncorrectable error is answered DATA, and the entry is cleared as in rule 5.
   A miss starts a walk or parks (rule 7).
-- A **release** reads the valid bit of its handle but no way macro.
-  In E it hands a release update (unit, set, way and the ``fold18`` tag check of its page) to the reverse-map controller.
-  The controller compares the tag check of the stored word, clears the unit's bit if it matches and the way is valid, and writes the answer (RELEASED or STALE) into the port's response queue.
-  A release counts against its port's response queue from A until that answer is written.
-- A **fill** comes from a walk slot.
-  With status OK it writes the way word in R, hands a new reverse-map word (the requester as the only holder) to the reverse-map controller, sets the valid and held bits, and answers the requester from E with the hit bit clear.
+- A **release** reads the eight ways at its handle's set.
+  At H the way named by the handle is compared with the release's context and page, like a checkout's compare, and E answers RELEASED if that way is valid, free of a tag parity error and holds that page, or STALE otherwise.
+  A RELEASED answer also hands a release update (unit, set, way and tag check) to the reverse-map controller.
+  A release is never held back by a pending invalidation.
+- A **fill** comes from the fill buffer.
+  With status OK it picks its victim (rule 10), writes the way word and a new reverse-map word (the requester as the only holder, or no holder if the access is not permitted), and cancels the queued holder updates of the entry it overwrites.
+  At H it checks the pending entries at its own page size (rule 3).
+  If none covers it, E sets the valid bit (and the held bit if permitted), touches the PLRU bits and answers the requester with the hit bit clear.
+  If one covers it, E clears the valid bit of the written way and the walk restarts.
   With status FAULT or FABRIC it writes nothing and only answers.
-- A **probe** is a 4 KB page invalidation.
-  It reads the ways and all eight reverse-map macros of its set.
-- A **marker** carries a sweep kind (context, partition, all, or a page larger than 4 KB) through A to E, so that its shootdowns queue behind the port responses that are older (rule 4).
-- A **sweep step** reads the ways of one set, clears the valid bit of every entry that the pending entry covers at its recorded page size, and hands a zero word for each to the reverse-map controller.
+- A **probe** is a 4 KB page invalidation while no larger page is cached.
+  It reads the ways and all eight reverse-map macros of its set, and E clears the valid bits of the ways that match.
+  The reverse-map word of a cleared way is left as it is, and the next fill of the way writes a new one.
+- A **marker** carries a sweep kind (context, partition, all, or a page that must be swept) through A to E, so that its shootdowns queue behind the port responses that are older (rule 4).
+- A **sweep step** reads the ways of one set and clears the valid bit of every entry that the pending entry covers at the entry's recorded page size.
+  Every other operation that reads a set while a sweep runs makes the same compare and clear, and marks the set as swept, so sweep steps visit only the sets that traffic has not reached.
 
 Large pages are installed as the 4 KB fragment that missed, with their page size recorded, so one set index serves every page size.
 
@@ -145,10 +158,12 @@ The testbench and gate-level runs use our own behavioural model of each shape, b
 
 The SRAM contents are unknown at power-up.
 After each core reset an initialization sweep writes zero to all 256 words of every way and reverse-map macro and, in the same cycles, to the 128 words of each partition-cache macro.
-An all-zero word is a valid code word (tag parity and SEC-DED), and the valid bits in flops are cleared by the reset.
+An all-zero word is a valid code word (tag parity and SEC-DED).
+The valid, held and PLRU flops have no reset, and the same sweep writes each set's row: valid and held bits cleared, and the PLRU bits pointing at way ``set[2:0]``, so the first fills of a sparse cache spread over the eight reverse-map macros.
 
 The valid bit (2,048), held bit (2,048) and the 7 tree PLRU bits per set (1,792) are kept in 5,888 flops beside the pipeline, clock-gated in groups of sets.
-The held bit of an entry is set by a holder record and cleared when the reverse-map controller writes an empty holder mask.
+The held bit of an entry is set by a holder record and cleared by the reverse-map controller when the entry's merged holder mask becomes empty (rule 9).
+The held bit of an invalid way has no meaning, and a fill sets it afresh.
 
 Word layouts
 ------------
@@ -210,45 +225,58 @@ Where operations meet
 
 The outcomes at the ports are listed in the interface, section Where operations meet.
 The rules below are how the block reaches them, and the reference model and the Murphi models follow them.
-Rules 13 to 18 settle cases that the second review of the plan raised.
+Rules 13 to 18 settle cases that the second review of the plan raised, and rule 19 and parts of rules 5, 7, 9, 10 and 15 come from the protocol models (*Protocol models*).
 
 #. **Holder updates in order.**
-   The reverse-map controller applies the updates of one entry in the order in which they left H, and merges updates of one entry that are waiting together.
-   An update is visible to every later read of that entry from the cycle in which its checkout or release leaves H until its write lands, so two checkouts of one entry in consecutive cycles both record.
+   A checkout or release hands its holder update to the reverse-map controller in E, and the update joins the controller's queue at the end of E.
+   Updates of one entry merge into one queued update until the controller has read that entry's word; a later update of the entry then queues behind it and is applied after it.
+   An update is visible to every later read of that entry from E until its write lands, so two checkouts of one entry in consecutive cycles both record.
 #. **Probe holder mask.**
-   A probe's holder mask is the reverse-map word merged with every older update of that entry, whether queued or in flight.
+   A probe's holder mask is the reverse-map word merged with every queued update of that entry and with the holder of a checkout of that entry that is one stage ahead in E.
+   A held-victim read (rule 16) takes its holder mask the same way.
+   An unreadable word, or a probe that matches more than one way, gives all eight units.
 #. **Age at H.**
-   A checkout, replay or fill that reaches H after a pending entry covering it was allocated parks until that entry retires (a fill restarts its walk instead).
-   An operation that passed H earlier completes, and its unit is shot down by that entry.
+   A checkout or replay that meets at H a pending entry covering its page parks until every such entry has retired.
+   A fill that meets one, or that was marked stale while it waited (rule 6), restarts its walk instead.
+   An operation that passed H before the entry was allocated completes, and its unit is shot down by that entry.
 #. **Shootdowns behind responses.**
-   A shootdown to a port leaves only after every response that the port's queue held when its probe or marker reached E has left.
-   Context, partition, all and large-page kinds send a marker through A to E for this, and their shootdowns queue behind it.
+   A shootdown to a port leaves only after every response that the port's queue held when its probe, marker or held-victim read reached E has left.
+   That covers every response of an operation that had passed H when the pending entry was allocated.
+   Context, partition, all and large-page kinds, and a 4 KB page while a larger page is cached, send a marker through A to E for this, and their shootdowns queue behind it.
 #. **Inclusion.**
    The cache includes every unit's copy.
    An entry with holders leaves the cache only through a pending entry with shootdowns and drains, whether it is invalidated, evicted or cleared after an uncorrectable error.
+   An uncorrectable data error on a held entry allocates an error-clear entry of kind page at the entry's size, which probes the set, and the checkout is answered DATA once the entry is allocated (it parks while the table is full).
    An unreadable reverse-map word means that every unit holds the entry.
-   A probe that finds a tag parity error in its set treats that way as a match.
+   A probe or sweep that finds a tag parity error in its set treats that way as a match, and a checkout treats it as a miss.
+   Any operation that reads a set clears a way with a tag parity error and no holders, and a fill that evicts a held one widens its eviction entry (rule 15).
 #. **Walk restart.**
-   A walk that an accepted invalidation covers restarts, in any state until its fill is written.
-   Its old result is never installed or returned.
-   A slot whose fill the arbiter has taken is left to that fill's own check at H (rule 3).
+   A walk that an accepted invalidation covers restarts, in any state until its fill is written, and its old result is never installed or returned.
+   The walk slot checks each invalidation until the fill buffer takes its fill, and the fill buffer takes no fill in the cycle in which an invalidation is passed to the walker.
+   While the fill waits in the fill buffer, an invalidation that covers it marks it stale, and the fill restarts its walk at its own H.
+   A walk is checked as a 1 GB page until its group has matched, because a group read before the invalidation may hold a larger page, and at its matched entry's size after that.
 #. **Second miss.**
-   A miss to a page with a walk in flight parks and replays after that fill.
+   A miss to a page with a walk in flight, including one whose fill waits in the fill buffer, parks and replays after that walk's fill is written or restarted.
    A miss with every walk slot busy parks too and replays when a slot frees.
+   A checkout that follows a fill into the pipeline sees the fill's way (rule 19), so a page is never installed twice.
 #. **No request is dropped.**
-   The arbiter takes a port request only while the replay queue (16 entries) has more free entries than there are requests in A to E.
+   The arbiter takes a port request only while the replay queue (``NUM_REPLAY`` entries, 8) has more free entries than there are checkouts in R, H and E.
+   A parked request replays when its reason has passed: every covering entry retired, its walk's fill written or restarted, a walk slot free, or a table entry free for an error clear.
 #. **Reverse-map cycles.**
-   The reverse-map controller owns every access to the reverse-map macros.
-   Holder records, releases, the new words of fills and the zero words of clears all reach it as updates of one entry.
-   It reads and writes each macro in cycles that no probe or victim read claims on that macro.
-   Every holder record and release carries the tag check of its page and is applied only if the stored word's tag check matches, so an update that lands after its entry was replaced changes nothing.
-   Checkouts never wait for the controller.
-   A full update queue stops the arbiter for one slot.
+   The reverse-map controller owns every access to the reverse-map macros except in the cycles that the operation in R claims them: a probe or held-victim read reads them, a fill writes its new word, and the initialization sweep writes zeros.
+   The controller keeps its queued updates in a pool of ``NUM_POOL`` (12) entries and runs one engine per macro.
+   A holder record for an entry without holders writes the whole word (tag check and the new mask) in one free cycle.
+   Any other update reads the word in a free cycle and writes the merged word in a later one.
+   A word that is uncorrectable, or whose tag check differs from the update's, is taken as held by every unit and is logged as a reverse-map error.
+   A fill's write cancels the queued updates of the entry it overwrites and an engine's read of it in flight, so an update never lands on a newer entry.
+   When the merged mask of an entry is empty and no other update of it waits, the controller clears the entry's held bit, unless a checkout of the entry records its holder in the same cycle.
+   Checkouts never wait for the controller, but a port request or replay enters A only while the pool has a free entry for it and for every checkout and release in R, H, E and W.
 #. **Victim choice.**
-   A fill picks its victim in stage A of its first slot, the cycle before its write, from the flops, skipping ways reserved by other fills.
-   It takes the lowest-numbered invalid way, else the PLRU way if it has no holders, else the lowest-numbered way without holders, else the PLRU way (or, if that is reserved, the lowest-numbered unreserved way).
+   A fill picks its victim from the flops in the cycle before its write.
+   Its candidates are the invalid ways if there are any, else the ways without holders if there are any, else every way, and it takes the PLRU way if that is a candidate and the lowest-numbered candidate otherwise.
+   Fills pass through the fill buffer one at a time, so no other fill reserves a way.
    A victim with holders is evicted through an eviction entry (old page and its holders, with shootdowns and no ``inv_ack``) as rule 16 describes.
-   An invalidation that covers a page with an older pending entry is acknowledged only after that entry retires.
+   An invalidation is acknowledged only after every older pending entry that overlaps it has retired, and after every eviction or error clear of an overlapping page that was allocated before the invalidation's own clear was written.
 #. **Ports in reset.**
    While a domain is in reset, no port of that domain accepts a transfer.
    During a core reset the AHB slave answers every transfer with an ERROR response.
@@ -257,22 +285,23 @@ Rules 13 to 18 settle cases that the second review of the plan raised.
    After the initialization sweep the block sends the reset shootdown (rule 18) and waits for its drains before any port is ready, because the cleared reverse map no longer knows the holders.
    The invalidation source must be reset with ``rst_core_n``.
 #. **Fill after older operations on its set.**
-   A fill (or its victim read) enters stage A only when no older operation on its set is in R, H or E with a valid or held bit still to update or a clear still to write.
-   A checkout just ahead of a fill therefore has its holder recorded before the victim is chosen, and the entry it hit is evicted with a shootdown.
+   A fill (or its held-victim read) enters stage A only when no older operation that reads its set is in R, H or E, and no row write of its set is in W.
+   A checkout just ahead of a fill therefore has set its held bit before the victim is chosen, and the entry it hit is evicted with a shootdown.
 #. **Partition cache first.**
-   Partition and all kinds clear the matching partition-cache valid bits and restart the partition-table fetches in flight of those partitions in the cycle in which the entry is allocated.
+   Partition and all kinds clear the matching partition-cache valid bits and restart the partition-table fetches in flight of those partitions in the cycle in which the invalidation is passed to the walker.
    Covered walks restart in that cycle too, and a restarted walk reads the partition cache at the earliest in the next cycle, so it never uses the old partition entry.
-   The pending entry retires only after that clear.
+   A write of ``PTBASE`` clears every partition-cache entry and restarts the fetches in flight in the same way.
 #. **Unknown page widens to all.**
-   When a cleared or evicted way has a tag parity error, or its reverse-map word is unreadable, its pending entry and its shootdowns become kind all with the error bit set (shootdown bit 79).
+   When a probed or evicted way has a tag parity error, or its reverse-map word is unreadable, its pending entry and its shootdowns become kind all with the error bit set (shootdown bit 79).
    They cover whatever page the way held.
    With an unreadable reverse-map word the shootdowns go to all eight units.
+   A widened entry is matched as kind all until it retires, both by the pending match at H and by later invalidations that wait for older entries (rule 10).
 #. **Held victim read.**
    A fill that evicts a held entry needs the old page and holders, and the design does not rely on the read data of a write cycle.
-   The fill first takes a victim-read slot, which reads the victim's way word and reverse-map word with the way reserved.
-   At that slot's H the eviction entry is allocated, with the holder mask merged as in rule 2, so later checkouts of the old page park (rule 3).
-   The fill's write takes a later slot, and the way stays reserved until it.
-   A fill into a way without holders needs one slot only.
+   The fill first takes a held-victim read slot, which the arbiter grants only while the table has a free entry, and which reads the victim's way word and reverse-map word.
+   At that slot's H the eviction entry is allocated, so later checkouts of the old page park (rule 3), and at its E the holder mask is merged as in rule 2, the shootdowns are sent, and the victim's valid and held bits are cleared, with the way kept for this fill.
+   If the entry cannot be allocated at H, the fill is offered again.
+   The fill's write takes a later slot, so a held victim costs two slots and any other fill one.
 #. **Release.**
    One release ends every checkout of that page by that unit.
    A unit may send it only when none of its uses or checkouts of that page is outstanding.
@@ -280,12 +309,16 @@ Rules 13 to 18 settle cases that the second review of the plan raised.
 #. **Reset shootdown.**
    The reset shootdown has number 15, which no table entry uses, and names both units of every port.
    Each unit returns all its earlier drain acknowledgments before the one for number 15.
-   Until all eight acknowledgments with number 15 are in, acknowledgments with other numbers are dropped.
+   Until all eight acknowledgments with number 15 are in, acknowledgments with other numbers are dropped, and afterwards acknowledgments with number 15 are ignored.
+#. **Live row.**
+   The hit decision at H and the outcome at E use the valid, held and PLRU bits as they stand in their own cycle, with the row writes and held clears that land in that cycle taken in.
+   A fill one stage ahead counts as written once its H has decided to install, so a checkout just behind it hits the new way, and an entry cleared by an invalidation that has just retired is never hit.
 
 Walker
 ------
 
 A miss allocates a walk slot (``atu_walk_slot``), one of ``NUM_WALKS``.
+``NUM_WALKS`` is 8, the accepted value nearest the planned cell count (see `Cells`_).
 The slot holds the request record, its partition and page, and a 1024-bit group buffer.
 
 - The slot reads the partition cache (``atu_partition_cache``) at its partition.
@@ -297,10 +330,12 @@ The slot holds the request record, its partition and page, and a 1024-bit group 
 - When a slot's last beat arrives, its group passes through a ``NUM_WALKS``:1 select into ``atu_group_match``, which compares all eight entries in one cycle.
 - A match becomes a fill with status OK.
   No match in either group gives FAULT, and a fabric error on any beat gives FABRIC and an error log entry.
+- The fill buffer (``atu_fill_buffer``) takes one fill at a time from the slots and builds its way word and reverse-map word.
+  It offers the fill to the arbiter until the fill has been written, answered or restarted.
 - The fill enters stage A, picks its victim by rule 10 and answers the requester from its own stage E, so the answer is ordered against probes like any checkout.
   The slot is freed by ``fill_done_valid``.
 
-A walk is restarted by rule 6 or by its fill's stage H (rule 3).
+A walk is restarted by rule 6, in the slot or from the fill buffer, or by its fill's stage H (rule 3).
 A slot with a read outstanding takes and drops the remaining beats of that read before it starts again.
 The generation bit sits in a flop without reset and flips in the first cycle of each core reset, and beats with the other generation are taken and dropped.
 
@@ -308,7 +343,7 @@ Invalidation
 ------------
 
 An accepted invalidation takes an entry of the pending-invalidation table.
-The entry number, 0 to 7, is carried by every shootdown of the entry and returned by the drain acknowledgments.
+The table has ``NUM_ENTRIES`` (8) entries, numbered 0 to 7, and the number is carried by every shootdown of the entry and returned by the drain acknowledgments.
 Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
 
 .. list-table:: Invalidation kinds
@@ -317,10 +352,10 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
    * - kind
      - how the cache is searched
      - shootdowns
-   * - page, 4 KB
+   * - page, 4 KB, while no larger page is cached
      - one probe of the page's set, with priority
      - to each port with a unit in the probe's holder mask
-   * - page, 64 KB and larger
+   * - page, 4 KB, while a larger page may be cached, and page, 64 KB and larger
      - marker, then a sweep of all 256 sets, matching each entry at its recorded page size
      - to all four ports, both units
    * - context
@@ -334,19 +369,21 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
      - to all four ports, both units
 
 - A pending entry of kind page covers an operation when their pages overlap.
-  A hit is taken at the larger of the hit entry's size and the invalidation's size, a fill at the larger of its own size and the invalidation's size, and a miss at the invalidation's size.
-- The walk check of rule 6 uses the same overlap, with the walk's page at its matched entry's size once its group has matched and at 1 GB before that, because a group read before the invalidation may hold a larger page that overlaps it.
+  A checkout or replay is taken at 1 GB, because a hit on a fragment of a larger page learns its size only from the way word, and a fill at the larger of its own size and the invalidation's size.
+  A checkout of another page in the same 1 GB region can therefore park until the entry retires, which the workload's random pages never meet.
+- The walk check of rule 6 uses the same overlap, with the walk's page at 1 GB until its group has matched.
 - A 4 KB page invalidation probes one set only while no larger page is cached, since the other fragments of a larger page sit in other sets.
-  A flop is set by every fill of a page above 4 KB, and cleared at the end of a sweep that found no such entry and saw no such fill.
+  A flop is set whenever the arbiter takes a fill of a page above 4 KB, and cleared at the end of a sweep that found no such entry in any set and saw no such fill waiting.
   While it is set, a 4 KB invalidation sends a marker and sweeps like a larger page, and its shootdowns still leave 6 cycles after acceptance.
-- A probe clears the valid bit of the hit way and hands a zero word to the reverse-map controller.
-  A sweep step clears the valid bits of the covered ways of its set.
-- An **eviction entry** is allocated by a held-victim read (rule 16) and by the clear of a held entry after an uncorrectable error.
-  It sends shootdowns with the eviction bit set to the ports of its holders and raises no ``inv_ack``.
+- A probe clears the valid bit of the ways that match.
+  A sweep clears the valid bits of the covered ways of every set, through its own steps and through every other operation that reads a set while it runs.
+- An **eviction entry** is allocated by a held-victim read (rule 16), and an **error-clear entry** by a checkout that finds an uncorrectable data error in a held entry (rule 5).
+  Both send shootdowns with the eviction bit set to the ports of the entry's holders and raise no ``inv_ack``.
+  One entry is allocated per cycle, an error clear first, then an eviction, then an invalidation request.
 - An entry retires once every targeted unit has returned a drain acknowledgment with its number and its clears are written.
-  An invalidation entry then raises ``inv_ack_valid`` with its id, after any older entry that covers an overlapping page has retired (rule 10).
+  An invalidation entry then raises ``inv_ack_valid`` with its id, after the older and evicting entries that rule 10 names have retired.
 - A full table holds ``inv_req_ready`` low.
-  A held-victim read that finds the table full waits in the walker.
+  A held-victim read is not granted while the table is full, so the fill waits in the fill buffer.
 
 Table size
 ~~~~~~~~~~
@@ -356,16 +393,18 @@ The table is sized from the units' drain latency and the eviction rate.
 - A page entry lives about 25 cycles.
   The shootdown transfers at cycle 6, the unit acknowledges 16 cycles after it takes it (cycle 22), the acknowledgment is registered at the north pins and counted by cycle 24, and the entry retires in cycle 25.
   A second unit of the same port acknowledges a cycle later.
-- An eviction entry lives about as long, counted from its victim read.
-- A sweep kind lives as long as its sweep: 256 steps at one slot in two take about 512 cycles, well past its drains.
+- An eviction entry lives about as long, counted from its held-victim read.
+- A sweep kind lives until every set has been read.
+  At 0.95 set reads per cycle, traffic alone reaches all but about 2% of the 256 sets (e^-3.8) in the first 1,024 cycles, and the sweep then steps through the rest in one slot of two, so it lives about 1,050 cycles.
+  An urgent sweep (kind all, or a parked request) takes 512 cycles at most.
 - Even if every fill evicted a held entry (0.045 fills per cycle), evictions would hold 0.045 x 25 = 1.1 entries on average.
-- The sustained workload holds 25/500 + 515/10,000 = 0.10 entries on average.
+- The sustained workload holds 25/500 + 1,050/10,000 = 0.16 entries on average.
 
 We take 8 entries.
 They carry page invalidations back to back at 8/25 = 0.32 per cycle before ``inv_req_ready`` drops, and seven remain while a sweep holds one.
 
 Each port's shootdown queue in ``atu_drain_order`` holds one shootdown for each table entry, 8 in all.
-An entry of the queue keeps the entry number, the units, and the set of response queue entries that must leave before it.
+An entry of the queue keeps the entry number, the units, and the number of responses that were queued ahead of it, which counts down as the port's responses leave.
 
 Clock domains and resets
 ------------------------
@@ -461,7 +500,7 @@ Walker (``atu_walker``)
      output logic         slots_full,
      // fill into stage A
      output logic         fill_valid,
-     input  logic         fill_ready,          // the arbiter takes the fill this cycle
+     input  logic         fill_ready,          // the fill buffer takes the fill this cycle
      output logic [2:0]   fill_status,         // 0 OK, 2 FAULT, 4 FABRIC (response codes)
      output logic [15:0]  fill_context,
      output logic [51:0]  fill_vpage,          // the 4 KB fragment that missed
@@ -501,7 +540,7 @@ Walker (``atu_walker``)
      output logic [4:0]   walks_busy
    );
 
-A slot whose fill has been taken by the arbiter ignores ``inval_valid``, because the fill's own stage H check sees the pending entry.
+A slot whose fill the fill buffer has taken ignores ``inval_valid``, because the fill buffer checks that invalidation and the fill's own stage H sees the pending entry (rule 6).
 Every other busy slot that the invalidation covers restarts; if it has a read outstanding, it drops the remaining beats of that read first.
 Partition and all kinds also clear the matching partition-cache valid bits in the same cycle, and restart slots that are fetching a partition-table entry of that partition.
 ``fill_done_valid`` and ``fill_restart_valid`` are never high together.
@@ -653,10 +692,11 @@ Clocking
 --------
 
 ``clk_core`` enters at the southwest corner, at the westmost slot of the south edge, far from most sinks.
+The clock tree is not built yet, so the figures in this section and in `Clock`_ are the plan.
 
 - **Trunk.**
-  We build a trunk of large buffers from the port to the point (144, 60) in core coordinates, at the south edge of the macro row under its centre.
-  It runs east along the south band on M6 and north on M7, about 200 um, with a double-width, double-spacing rule and three buffers about 70 um apart.
+  We build a trunk of large buffers from the port to the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
+  It runs east along the south band on M6 and north on M7, about 235 um, with a double-width, double-spacing rule and buffers about 70 um apart.
   The point lies near the centroid of the sinks, because most of the flops are in the walker in the south band and the macro clock pins face south (see `Floorplan`_).
 - **Tree.**
   Below the trunk the tree builder builds the whole tree, with clock wires estimated on M5, and every gated net is included in it.
@@ -687,7 +727,7 @@ Clocking
 A macro clock pin is therefore balanced like a flop clock pin.
 If a later view states a latency, the target for that shape moves by it.
 
-``clk_fab`` is a small local tree near the west edge for about 150 flops.
+``clk_fab`` is a small local tree near the west edge for about 110 flops.
 In shift mode both clocks run at 10 ns.
 
 Scan
@@ -695,94 +735,95 @@ Scan
 
 Synthesis maps every flop to a flop without scan, and our own odb script swaps them to ``SDFH`` cells and stitches the chains by location within one clock domain.
 
-- 8 chains: 7 on ``clk_core`` of about 3,500 flops each, and 1 on ``clk_fab``.
+- 8 chains: 7 on ``clk_core`` of about 3,560 flops each at eight walk slots, and 1 on ``clk_fab``.
 - ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge, with chain 7 on ``clk_fab``.
 - ``test_mode`` makes each reset follow its pin, and ``scan_en`` selects shift.
 
 Floorplan
 ---------
 
-The outline follows from the cell and macro areas at 52% utilization, counting macros and standard cells over the core area.
+The outline is derived from the scanned netlist by ``flow/outline.tcl`` (``make outline``), which writes ``flow/outline.mk``.
+Macros and standard cells fill 52% of the core, whose long edges run north and south at 1.6:1, and the core is snapped to whole sites and rows.
+The figures below are derived from the first synthesis at ``NUM_WALKS`` = 8, and they are derived again whenever the design's size changes.
 
-- Standard cells at 50,000 cells: about 24,400 scan flops of 0.36 um2 (``SDFHx1``, 8,900 um2) and 25,600 other cells of about 0.12 um2 (3,100 um2), so about 12,000 um2 after repair.
+- Standard cells after the scan swap: 17,883 um2 (24,995 scan flops among 108,622 cells).
 - Macros: 8 x 1,404.5 + 8 x 351.1 + 2 x 361.2 = 14,767 um2.
-- Core area: (12,000 + 14,767) / 0.52 = 51,475 um2, which at 1.6:1 is 287 x 179 um.
-- We take a core of **288 x 180 um** (51,840 um2, 51.6%), with the long edges north and south, snapped to whole rows and sites by the floorplan script.
-- The die adds 2 um on every side, **292 x 184 um**.
+- Core area: (17,883 + 14,767) / 0.52 = 62,788 um2, which at 1.6:1 is 316.98 x 198.18 um (62,819 um2, 52.0%).
+- The die adds 2.16 um (eight rows) on every side, the nearest whole rows above 2 um, so it is **321.30 x 202.50 um**.
 
-Coordinates below are in um from the core's lower left corner.
+Coordinates below are in um from the core's lower left corner unless stated.
 
 Macro row
 ~~~~~~~~~
 
-The macros that the hit decision reads form one row, 84 um tall, from y = 64 to y = 148.
-This leaves a south band of 64 um for the walker and a north band of 32 um for the ports.
+The macros that the hit decision reads form one row, 84 um tall, from y = 76.14 to y = 160.14.
+The south band below it takes two thirds of the remaining height, 76.14 um, for the walker, and the north band one third, 38.04 um, for the ports.
 
-.. list-table:: Macro row, west to east
+.. list-table:: Macro row, west to east (before the shift onto the routing tracks)
    :header-rows: 1
 
    * - x (um)
      - macros
      - orientation
-   * - 4.40 to 12.76
+   * - 0.00 to 8.36
      - reverse map 0 (south), 1 (north)
      - R180
-   * - 27.76 to 36.12
+   * - 33.22 to 41.58
      - reverse map 2 (south), 3 (north)
      - MX
-   * - 40.52 to 57.24
+   * - 41.68 to 58.40
      - way 0
      - R180
-   * - 72.24 to 88.96
+   * - 83.27 to 99.99
      - way 1
      - MX
-   * - 93.36 to 110.08
+   * - 100.09 to 116.81
      - way 2
      - R180
-   * - 125.08 to 141.80
+   * - 141.67 to 158.39
      - way 3
      - MX
-   * - 146.20 to 162.92
+   * - 158.49 to 175.21
      - way 4
      - R180
-   * - 177.92 to 194.64
+   * - 200.07 to 216.79
      - way 5
      - MX
-   * - 199.04 to 215.76
+   * - 216.89 to 233.61
      - way 6
      - R180
-   * - 230.76 to 247.48
+   * - 258.48 to 275.20
      - way 7
      - MX
-   * - 251.88 to 260.24
+   * - 275.30 to 283.66
      - reverse map 4 (south), 5 (north)
      - R180
-   * - 275.24 to 283.60
+   * - 308.52 to 316.88
      - reverse map 6 (south), 7 (north)
      - MX
 
-- Macros are placed in pairs.
-  In each pair the west macro is R180 and the east one MX, so that both pin edges face a common channel 15 um wide and the read-data pins, on the lowest 37 um of the pin edge in R0, face north.
+- Macros are placed in pairs that fill the core's width, 0.1 um apart.
+  In each pair the west macro is R180 and the east one MX, so that both pin edges face a common channel and the read-data pins, on the lowest 37 um of the pin edge in R0, face north.
   The clock, address and control pins then sit at the south end of each channel.
-- The row is 2 x 31.72 + 4 x 48.44 = 257.2 um of pairs and 7 gaps of 4.4 um between the pairs and at both ends.
-  The gaps are blocked for placement, because rows narrower than 14 um get no taps.
+- The six channels share the width left by the macros: (316.98 - 4 x 8.36 - 8 x 16.72 - 6 x 0.1) / 6 = 24.86 um, against the 15 um that a channel needs for tapped rows and its logic.
+- Each macro is then moved up and east by less than a track, so that its pins lie on the M4 tracks and its pin edge on an M5 track.
 - Each way channel holds the ``atu_way_match`` logic of its two ways and a copy of the registered set address next to the address pins.
   Each reverse-map channel holds the address and write-data registers of its four macros.
-- The ways fill the middle of the row, so that their buses reach ``atu_hit_select`` just north of the row's centre (144, 150).
-  The farthest read pins, of ways 0 and 7, are 87 um east or west of it and up to 37 um below it, about 125 um of wire.
-  The reverse-map buses of the end columns run up to about 170 um, which only a probe's holder select uses.
-- Partition cache 0 (R180) and 1 (MX) form a pair in the south band at x = 200.0 to 248.4 and y = 21.2 to 42.8, east of the clock trunk.
+- The ways fill the middle of the row, so that their buses reach ``atu_hit_select`` just north of the row's centre (158.5, 160.1).
+  The farthest read pins, of ways 0 and 7, are 100 um east or west of it and up to 37 um below it, about 137 um of wire.
+  The reverse-map buses of the end columns run up to about 200 um, which only a probe's or held-victim read's holder select uses.
+- Partition cache 0 and 1 (R0, pins facing west) are stacked in the southeast corner of the south band, at x = 300.16 to 316.88 and y = 0 to 43.3, beside the fabric pins.
 
 Bands and pins
 ~~~~~~~~~~~~~~
 
 - The north band holds the ports, the valid, held and PLRU flops, ``atu_hit_select``, stage E, ``atu_inval``, the response queues and drain ordering, each port under its own pin group.
-- The south band holds the walker, whose slots are most of the cells, beside the fabric pins, and the partition cache.
+- The south band holds the walker, whose slots are most of the flops, beside the fabric pins, and the partition cache.
   This keeps the control-heavy walk slots away from the crowded north ports.
   The invalidation input is registered at the south pins and pipelined north to ``atu_inval``.
-- The AHB slave, the handshake and the configuration registers sit at the west end of the south band, next to their pins and to the walker that reads ``PTBASE``.
+- The AHB slave, the handshake and the configuration registers sit at the west end of the north band, next to their pins.
 
-.. list-table:: Pins
+.. list-table:: Pins (die coordinates)
    :header-rows: 1
 
    * - edge
@@ -792,17 +833,18 @@ Bands and pins
    * - north
      - 1,072
      - M5, M7
-     - four groups of 268 by port, ``p`` = 0 at the west, each 72 um wide, with request, response, shootdown and drain acknowledgment from west to east in each group
+     - four groups of 268 by port, ``p`` = 0 at the west, each in its quarter of the edge less 2 um at both ends
    * - south
      - 432
      - M5, M7
-     - ``clk_core`` at the westmost slot, then ``rst_core_n``, the fabric read group (319) from x = 8 to 200, and the invalidation group (111) from x = 208 to 280
+     - ``clk_core`` at the westmost slot (x = 2.66), ``rst_core_n`` beside it, the invalidation group (111) from x = 6.16 to 70, and the fabric read group (319) from x = 72 to 317.30
    * - west
      - 107
      - M4, M6
-     - the AHB group (87) from y = 62 down to 20, ``clk_fab`` and ``rst_fab_n`` at y = 17, and the test group (18) from y = 14 down to 2
+     - the test group (18) below the macro row, from y = 6.16 to 74.30, ``clk_fab`` and ``rst_fab_n`` just above the row, from y = 163.30 to 165.30, and the AHB group (87) from y = 166.30 to 199.34
 
-Pins are placed by query, from the port name patterns, by the floorplan script.
+The macro row blocks M1 to M4 along the west edge, so no west pin faces it.
+Pins are placed by query, from the port name patterns, by the floorplan script, and the pin placer orders them within each group's region.
 Signals route up to M7, and M8 and M9 carry power only.
 The macros block M1 to M4, so buses may cross them on M5 to M7.
 
@@ -817,35 +859,38 @@ Power grid
    * - M1, M2
      - standard cell rails, following the rows
    * - M5
-     - vertical straps over cells and macros, 0.12 um wide, a VDD and VSS pair every 2.16 um, landing on the macros' M4 supply pins over the macros
+     - vertical straps over cells and macros, 0.12 um wide, a VDD and VSS pair every 5.4 um, landing on the macros' M4 supply pins over the macros
    * - M6
-     - horizontal straps over cells and macros, 0.288 um wide, a pair every 4.32 um
+     - horizontal straps over cells and macros, 0.288 um wide, a pair every 5.4 um
    * - M7
-     - via landings only, since M7 carries signals
+     - narrow straps (0.544 um) under the M9 straps only, which carry the via stacks between M6 and M8, since M7 carries signals
    * - M8
-     - horizontal straps 1.0 um wide, a pair every 10 um in the bands and every 5 um over the macro row
+     - horizontal straps 1.6 um wide, a pair every 10.8 um in the bands and every 5.4 um over the macro row
    * - M9
-     - vertical straps 1.0 um wide, a pair every 8 um, so that every pad covers two straps of its own rail
+     - vertical straps 1.6 um wide, a pair every 8 um, so that every pad covers two straps of its own rail
 
 The chip feeds the block through its M9 straps at its bump sites.
-We plan on each rail's bumps 50 um apart, each a 16 um pad, in a checkerboard of 25 um pitch.
-In die coordinates the pad centres are at x = 21 + 25k (k = 0 to 10) in the rows y = 17, 67, 117 and 167.
+We plan on each rail's bumps 50 um apart, each a 16 um pad, in a checkerboard of 25 um pitch with VSS offset from VDD by half a pitch in both directions, centred on the die.
+In die coordinates the pad centres are at x = 10.65 + 25k (k = 0 to 12) and y = 13.75 + 25r (r = 0 to 7).
 
 .. list-table:: Bump plan
    :header-rows: 1
 
-   * - rows
-     - VDD at k
-     - VSS at k
-   * - y = 17 and y = 117
-     - 0, 2, 4, 6, 8, 10
-     - 1, 3, 5, 7, 9
-   * - y = 67 and y = 167
-     - 1, 3, 5, 7, 9
-     - 0, 2, 4, 6, 8, 10
+   * - rail
+     - rows
+     - columns
+     - pads
+   * - VDD
+     - r = 0, 2, 4, 6 (y = 13.75, 63.75, 113.75, 163.75)
+     - k = 0, 2, ..., 12
+     - 28
+   * - VSS
+     - r = 1, 3, 5, 7 (y = 38.75, 88.75, 138.75, 188.75)
+     - k = 1, 3, ..., 11
+     - 24
 
-This gives 22 pads for each rail.
-The sign-off power sources are points on the M9 straps of the pad's own rail under each pad, one every 4 um along each strap, because feeding every strap hides the drop.
+The sign-off power sources are points on the M9 straps of the pad's own rail under each pad, three along each strap 6 um apart, because feeding every strap hides the drop.
+``flow/bumps.tcl`` derives them from the floorplan's grid and writes ``signoff/fussen_atu_bumps.toml``.
 
 Budgets
 -------
@@ -853,45 +898,64 @@ Budgets
 Cells
 ~~~~~
 
-.. list-table:: Cell budget (estimates before the first synthesis)
+The estimate was made before the RTL, for 16 walk slots.
+The measured columns are from the first synthesis at 16 slots (run record *First synthesis at NUM_WALKS = 16*), with the flops counted from the register names in the netlist, and the last row adds the first synthesis at 8 slots (run record *Placement at NUM_WALKS = 8*).
+Cell counts after synthesis include the 18 macros and no repair buffers.
+
+.. list-table:: Cell budget, estimate and first synthesis
    :header-rows: 1
 
    * - part
-     - flops
-     - other cells
-     - total
-   * - walk slots, each
-     - 1,224
-     - 800
-     - 2,024
+     - flops, estimate
+     - flops, measured
+     - other cells, estimate
    * - walk slots, 16
      - 19,584
+     - 21,020
      - 12,800
-     - 32,384
    * - valid, held and PLRU bits
      - 5,888
+     - 5,888
      - 3,000
-     - 8,888
-   * - pipeline, queues, pending table, reverse-map controller
+   * - response and shootdown queues, pending table, replay queue, ports, reverse-map controller
      - 3,000
+     - 6,300
      - 6,000
-     - 9,000
-   * - configuration and AHB
+   * - configuration, AHB and the rest
      - 800
+     - 1,330
      - 1,000
-     - 1,800
    * - repair, hold and clock buffers
      -
-     - 5,000
+     -
      - 5,000
    * - total with 16 slots
      - 29,272
-     - 27,800
-     - 57,072
+     - 34,538
+     - 27,800 (57,072 cells in all)
+   * - measured with 16 slots
+     -
+     - 34,538 and 465 clock gates
+     - 95,706 (130,727 cells in all)
+   * - measured with 8 slots
+     -
+     - 24,995 and 417 clock gates
+     - 83,210 (108,640 cells in all)
 
-A slot's flops are its 1024-bit group buffer and about 200 bits of state.
-``NUM_WALKS`` is set after the first synthesis to come nearest 50,000 cells, which we expect near 12 slots (about 49,000).
-The sustained workload needs about 0.043 walks per cycle of about 110 cycles each, so 4.7 slots are busy on average and 12 slots are all busy less than 1% of the time.
+The estimate was wrong in the logic, not in the storage.
+
+- The flops came within 18% of the estimate.
+  The walker holds the planned 16 group buffers of 1,024 bits and about 4,600 flops of slot state, and the queues and tables beside the pipeline hold twice the planned 3,000 (response and shootdown queues 2,284, pending table 1,532, replay queue 944, ports 788, reverse-map controller 752).
+- The other cells are 4.2 times the estimate at 16 slots, before any repair buffer.
+  The ``NUM_WALKS``:1 select of 1,024 bits alone maps to about 15,000 AND-OR cells, and the compares, hashes and SEC-DED to about 9,400 XOR and XNOR cells, where the estimate allowed 800 other cells per slot for everything.
+  The rest of the excess is not broken down by unit in the netlist.
+  The largest structures in it are the two 256-row reads of the valid, held and PLRU flops (one for the operation in the pipeline and one for the fill's victim choice) and their row writes.
+- The cells are smaller than estimated, so the area grows less than the count: 17,883 um2 of standard cells after the scan swap at 8 slots, against 12,000 um2 planned after repair.
+
+``NUM_WALKS`` is 8, the accepted value nearest the planned 50,000 cells.
+Halving the slots saves 9,500 flops and 22,000 cells, and the block is still more than twice the plan.
+The outline is derived from this size (see `Floorplan`_).
+The sustained workload needs about 0.046 walks per cycle of about 110 cycles each, so 5.1 slots are busy on average and all 8 are busy about 14% of the time (Poisson).
 
 Hit path at SS
 ~~~~~~~~~~~~~~
@@ -909,18 +973,19 @@ Hit path at SS
      - 160
    * - hit select and holder select
      - 100
-   * - wire from the farthest way to the centre, about 125 um
-     - 60
+   * - wire from the farthest way to the centre, about 137 um
+     - 65
    * - flop setup
      - 25
    * - clock variation at the capturing flop
      - 35
    * - total
-     - 620
+     - 625
 
-The slack on paper is 590 ps.
-A probe's reverse-map word travels up to 170 um, about 25 ps more, within the same slack.
+The slack on paper is 585 ps.
+A probe's reverse-map word travels up to 200 um, about 30 ps more, within the same slack.
 The risk is routing the 1,280 read bits (8 x 128 from the ways and 8 x 32 from the reverse map), not logic depth.
+The first placement agrees: its worst paths are the row reads of the per-set flops and the reverse-map controller's decision, not the read buses (run record *Placement at NUM_WALKS = 8*).
 
 Throughput
 ~~~~~~~~~~
@@ -948,17 +1013,25 @@ For the sustained workload the slots divide as follows, with ``x`` the port requ
      - 1 every 500 cycles
    * - context marker and sweep
      - 0.026
-     - 257 slots every 10,000 cycles
+     - at most 257 slots every 10,000 cycles, fewer since traffic sweeps most sets
    * - replays
      - 0.001
-     - estimate, since parks behind walks and pending entries are rare
+     - estimate for parks behind pending entries and walks of the same page
    * - held-victim reads
      - 0
      - 8 held ways in one set: at most 136 of 2,048 entries are held, (136/2,048)^8 is negligible
 
 Solving 1.045 x = 1 - 0.002 - 0.002 - 0.026 - 0.001 gives x = 0.927 against the required 0.9, a margin of 3% (estimate).
 Holder records and releases use only reverse-map cycles (0.9 read-modify-writes per cycle spread over 8 macros), so they take no slot.
-The context sweep is the largest consumer after the lookups, so the arbiter must never leave a slot empty while an operation is ready.
+
+The RTL's workload run measures 0.905, so the margin is about 0.5%, not 3%.
+The estimate leaves out the misses that find every walk slot busy, which happens about 14% of the time with 8 slots (see `Cells`_).
+
+- Such a miss parks, and every miss parked for a slot replays when any slot frees, so all but one of them take a slot and park again.
+- While five or more requests are parked, the replay queue (8 entries) cannot hold a checkout in each of R, H and E as well, so the arbiter takes no port request (rule 8) and slots stay empty.
+
+These replays and empty slots cost more than the sweep saves by running on traffic.
+The arbiter must therefore never leave a slot empty while an operation is eligible.
 
 Clock
 ~~~~~
@@ -972,9 +1045,9 @@ Power and IR drop
 
 - The macros draw 8 x 4 + 8 x 1.5 + 2 x 1.5 = 47 mW at full activity (estimates).
   The standard cells are estimated from the first placement and the workload's activity.
-- The row's 44 mW over its 257.2 x 84 um is 2.0 W/mm2, so the M8 straps are twice as dense over it.
+- The row's 44 mW over its 316.98 x 84 um is 1.65 W/mm2, so the M8 straps are twice as dense over it.
 - The limit is 2.5% per rail, 15.8 mV at 0.63 V, measured from the bump sites.
-  A VDD pad over the row feeds about 50 x 50 um at 2.0 W/mm2, which is 5.1 mW or 8.1 mA, so the grid from the pad to the farthest macro supply pin must stay below about 1.9 ohm (estimate).
+  A VDD pad over the row feeds about 50 x 50 um at 1.65 W/mm2, which is 4.1 mW or 6.5 mA, so the grid from the pad to the farthest macro supply pin must stay below about 2.4 ohm (estimate).
 
 Other limits
 ~~~~~~~~~~~~
@@ -1021,7 +1094,7 @@ Expected figures
 ~~~~~~~~~~~~~~~~
 
 - The figures assume that every page of the workload is 4 KB, so its page invalidations are single probes.
-- Throughput: 0.927 (see `Throughput`_).
+- Throughput: 0.927 by the slot estimate, with a smaller margin once the replays are counted (see `Throughput`_).
 - Hit rate, once the working set is cached: 95% less the refills after page invalidations (40 in about 16,250 checkouts, 0.25%) less conflict misses.
   With three working-set entries in every set, tree PLRU loses about 0.06% of working-set checkouts to fresh fills, so we expect about 94.7%.
   With randomly chosen pages (three per set on average) the loss is about 0.9% and the rate falls below 94%, which is why the testbench spreads the pages.
@@ -1038,6 +1111,7 @@ It follows the rules above, predicts every response and acknowledgment, and trac
 
 The self-checking testbench (``tb/fussen_atu_tb.sv``) is written from the specification, independently of the RTL.
 Every run checks every transfer against the model and the transfer rules, fails on a missed bound, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+The sign-off command's ``bench`` check runs all twelve.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1049,23 +1123,23 @@ Every run checks every transfer against the model and the transfer rules, fails 
    * - ``+test=workload``
      - the sustained workload; prints ``FIGURE sustained_lookups_per_cycle`` and ``FIGURE workload_hit_rate_pct``
    * - ``+test=holders``
-     - checkouts of one page by two units in consecutive cycles, then an invalidation that must reach both; a checkout one cycle ahead of a fill into its set; a fill into a set whose eight ways are all held; a release that ends several checkouts, and a stale release
+     - checkouts of one page by two units in consecutive cycles, then an invalidation that must reach both; a checkout of the only way without holders timed around the fill that picks its victim; fills into sets whose eight ways are all held, with the PLRU victim in every set; a release that ends several checkouts, and stale releases
    * - ``+test=races``
-     - two units using two fragments of a 2 MB page that is then invalidated; a context invalidation one cycle after a checkout of that context on a port with an empty response queue; an invalidation accepted while a finished walk waits for its fill slot; a partition invalidation with walks and a partition-table fetch in flight
+     - two units using two fragments of a 2 MB page that is then invalidated; a context invalidation around a checkout of that context on a port with an empty response queue; an invalidation accepted while a finished walk waits for its fill slot; an invalidation of a page that an older pending entry covers; a partition invalidation with walks and a partition-table fetch in flight; shootdowns behind one to four queued responses
    * - ``+test=walks``
-     - several walks filling one set at once, then an invalidation of every page installed; a second miss to a page being walked; all walk slots busy; secondary group, FAULT, and FABRIC errors on each beat; interleaved beats
+     - twelve misses to one set from walks in flight together, then an invalidation of every page installed; a second miss to a page being walked; all walk slots busy with interleaved beats; secondary groups, FAULT, large pages and FABRIC errors; the partition cache and large tables
    * - ``+test=errors``
      - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt
    * - ``+test=reset_core``
-     - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; a request in the first cycle after the ports open
+     - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; requests in the first cycle after the ports open
    * - ``+test=reset_fab``
-     - a fabric reset during an AHB write that is crossing, then a write in the first fabric cycle after the reset, which must land
+     - a fabric reset during an AHB write that is crossing, then a write in the first fabric cycle after the reset, which must land; accesses from the first edge after the reset at several phases
    * - ``+test=ahb``
      - every register's reset value and access type, ERROR responses, wait states, and ``PTBASE`` taking effect for later walks
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - random traffic on all ports with invalidations, releases and fabric delays, checked against the model
+     - random traffic on all ports with invalidations of every kind and size, page-table changes, releases, fabric delays, and requests and invalidations with reserved codes or fields, checked against the model
    * - ``+test=protocol``
-     - requests and invalidations with reserved codes or fields, which get PROTOCOL responses or error acknowledgments and change nothing
+     - one directed test per protocol-model counterexample, 16 named tests, each timed over the cycles around its race (see *Protocol models* and the design review)
 
 - **Gate-level runs.**
   Every run is repeated on the synthesized and the final netlist by the sign-off command, from random starts and from all ones, so both latency bounds and the throughput are measured on the final netlist.
@@ -1076,9 +1150,10 @@ Every run checks every transfer against the model and the transfer rules, fails 
   It treats any message that a state does not expect as an error.
   ``model/murphi/pipeline.m`` models stages A to E cycle by cycle with one set of two ways, two pages, one walk slot and two pending entries, with the valid and held flops, the reverse-map word and its update queue, and only the stalls and bypasses stated here.
   Both check ownership (no unit holds a translation that the reverse map does not know), data (no translation is returned or held after the acknowledgment of an invalidation that covers it), order (shootdowns behind older responses, acknowledgments in order) and freedom from deadlock.
-  They leave out page sizes above 4 KB, the context and partition kinds, sweeps over more than one set, SEC-DED, the partition cache and AHB, and each runs in less than five minutes.
-  Each counterexample becomes a directed test in one of the runs above.
+  They leave out page sizes above 4 KB, the context and partition kinds, sweeps over more than one set, SEC-DED, the partition cache and AHB.
+  ``model/murphi/run.sh`` makes 24 checks: each model with every fix in place, each with one fix cleared, which must fail with the named violation, and variants without drain acknowledgments.
+  Each check runs in less than five minutes, and the script takes about 11 minutes.
+  Each counterexample is a directed test of ``+test=protocol``.
 - **Mutants and coverage.**
   The sign-off command's mutant check runs from the first landing whose testbench passes, and its coverage check (90% of lines and branches) from RTL freeze.
   A surviving mutant is answered with a better test.
-

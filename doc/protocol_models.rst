@@ -114,83 +114,83 @@ Rules the specification must state
 ----------------------------------
 
 Writing the models needed these decisions.
-Each is a rule for the plan or the interface note.
+Each is now a rule of the plan (section Where operations meet) or of the interface, and where the RTL reaches the same outcome by another mechanism, the plan describes the RTL's.
 
-#. A shootdown to a port leaves only after every response that was queued for that port, or had passed H, when its pending entry was allocated.
-#. A unit treats every request outstanding at a core reset as lost, since the block never answers it. The interface note does not say so yet.
-#. A release ends every checkout of the page by that unit, however many were answered.
-#. A checkout that finds a tag parity error in its set treats that way as a miss. The fill that replaces the way evicts it through a pending entry, whose shootdown is widened to kind all with the error bit set.
-#. A pending entry whose shootdown was widened to kind all is matched as kind all until it retires, both by the pending match at H and by later invalidations that wait for older entries.
-#. An invalidation waits for every eviction of an overlapping page that is allocated before its own clear is written, not only for older entries.
-#. The hit decision at H uses the valid flops of its own cycle, not the copy read at R.
-#. A fill picks its victim at its own H from the flops and clears the victim's valid and held flops in that cycle. Its write follows at E, and the arbiter leaves the slot that would be in R during that write empty.
-#. A fill whose page is already valid in the set at H (installed after this walk's miss) does not install a second copy. It answers its requester like a hit on that way and queues the requester's holder update.
-#. A fill reads the set's reverse-map words at R, so that an eviction's holder mask is the victim's word merged with every queued update of that entry.
-#. The arbiter takes a checkout, release or fill only while the holder-update queue has a free entry for it and for every such operation in R and H.
-#. A fill that needs an eviction entry while the pending table is full goes back to its walk slot and is offered again.
-#. The reverse-map controller merges every queued update of one entry into one write, applies an update only to a word whose tag check names the update's page, and sets the held flop from the merged mask. A checkout's set of the held flop at H wins over the controller's clear in the same cycle. A fill or clear of a way cancels a controller read of that way in flight.
-#. A parked request replays once no pending entry covers it and the walk slot it waits for is free.
-#. After a core reset, drain acknowledgments count toward the reset only when they carry number 15.
+#. A shootdown to a port leaves only after every response that was queued for that port, or had passed H, when its pending entry was allocated (plan rule 4).
+#. A unit treats every request outstanding at a core reset as lost, since the block never answers it (interface, section Resets).
+#. A release ends every checkout of the page by that unit, however many were answered (plan rule 17).
+#. A checkout that finds a tag parity error in its set treats that way as a miss. The fill that replaces the way evicts it through a pending entry, whose shootdown is widened to kind all with the error bit set (plan rules 5, 15).
+#. A pending entry whose shootdown was widened to kind all is matched as kind all until it retires, both by the pending match at H and by later invalidations that wait for older entries (plan rule 15).
+#. An invalidation waits for every eviction of an overlapping page that is allocated before its own clear is written, not only for older entries (plan rule 10).
+#. The hit decision at H uses the valid flops of its own cycle, not the copy read at R (plan rule 19).
+#. A fill picks its victim at its own H from the flops and clears the victim's valid and held flops in that cycle. Its write follows at E, and the arbiter leaves the slot that would be in R during that write empty. The RTL instead picks the victim in the cycle before the write, and admits a fill only when no older operation on its set is in flight (plan rules 10, 13).
+#. A fill whose page is already valid in the set at H (installed after this walk's miss) does not install a second copy. It answers its requester like a hit on that way and queues the requester's holder update. The RTL never reaches this case: a checkout just behind a fill sees the fill's way, and a miss parks on a walk of its page that is still in flight (plan rules 7, 19).
+#. A fill reads the set's reverse-map words at R, so that an eviction's holder mask is the victim's word merged with every queued update of that entry. In the RTL only the held-victim read does this (plan rules 2, 16).
+#. The arbiter takes a checkout, release or fill only while the holder-update queue has a free entry for it and for every such operation in R and H. In the RTL a fill writes its reverse-map word itself and needs no queue entry (plan rule 9).
+#. A fill that needs an eviction entry while the pending table is full goes back to its walk slot and is offered again. In the RTL it stays in the fill buffer (plan rule 16).
+#. The reverse-map controller merges every queued update of one entry into one write, applies an update only to a word whose tag check names the update's page, and sets the held flop from the merged mask. A checkout's set of the held flop wins over the controller's clear in the same cycle. A fill or clear of a way cancels a controller read of that way in flight. In the RTL a fill's write cancels the queued updates of the entry, so a tag check that differs marks a corrupted word, which is taken as held by every unit (plan rule 9).
+#. A parked request replays once no pending entry covers it and the walk slot it waits for is free (plan rule 8).
+#. After a core reset, drain acknowledgments count toward the reset only when they carry number 15 (plan rule 18).
 
 Counterexamples and tests
 -------------------------
 
 Each counterexample below was found by the model with the named fix cleared.
-Each is a directed test for the testbench.
+Each is a directed test of the testbench run ``+test=protocol``, named in brackets.
 Pages X and Y hash to one set, and units are numbered as in the interface note.
 
 Message model
 ~~~~~~~~~~~~~
 
-``FIX_SHOOTDOWN_ORDER`` (order)
+``FIX_SHOOTDOWN_ORDER`` (order) [``order_r4``]
    Unit 1 checks out X, which misses, and its response is queued while ``acc1_rsp_ready`` is low.
    An invalidation of X is accepted and the probe finds unit 1 as holder.
    The test holds ``acc1_rsp_ready`` low for 20 cycles and checks that ``acc1_sd_valid`` stays low until the response has been taken, then that the shootdown follows.
 
-``FIX_RESET_SHOOTDOWN`` (unexpected drain acknowledgment)
+``FIX_RESET_SHOOTDOWN`` (unexpected drain acknowledgment) [``reset_shootdown_r7``]
    An invalidation of kind all is accepted and its shootdown (number 0) reaches unit 0, which holds its drain acknowledgment.
    The core is reset, and after reset an invalidation of Y is accepted as number 0 again.
    Unit 0 then returns the old acknowledgment 0, which the block would take for the new entry.
    The test checks that after the reset a shootdown with number 15 reaches every unit, that the old acknowledgment is dropped, that no port is ready before all eight acknowledgments 15 have arrived, and that a unit holding a translation from before the reset is shot down before any invalidation after the reset is acknowledged.
 
-``FIX_RESET_ACK_NUMBER`` (unexpected drain acknowledgment 15)
+``FIX_RESET_ACK_NUMBER`` (unexpected drain acknowledgment 15) [``stale_drain_case6``]
    As above, unit 0 holds the acknowledgment of shootdown 0 across the core reset.
    It returns acknowledgment 0 while the block waits for reset acknowledgments, then acknowledgment 15.
    The test checks that ``acc0_req_ready``, ``inv_req_ready`` and STATUS[0] stay low after acknowledgment 0 and rise only after every unit's acknowledgment 15.
 
-``FIX_GENERATION`` (unexpected fabric beat)
+``FIX_GENERATION`` (unexpected fabric beat) [``generation_r7``]
    Unit 1 checks out Y, which misses, and the walk's read is issued.
    The core is reset before the read's beats return, and the fabric returns them after the reset.
    The test checks that the beats are taken and dropped (``fab_req_id[5]`` differs), and that a new walk in the same slot after the reset answers from its own read only.
 
-``FIX_EVICTION`` (ownership)
+``FIX_EVICTION`` (ownership) [``eviction_r12``]
    Unit 0 checks out X, which is filled, and its response is still queued.
    Unit 1 checks out Y, whose fill takes X's way because every way is held.
    An invalidation of X is accepted.
    At full size, the test fills all eight ways of one set with pages held by units and checks out a ninth page of that set.
    It checks that the eviction sends a shootdown with the eviction bit to the holders of the victim, and that the invalidation of the victim's page is acknowledged only after those holders drain.
 
-``FIX_OLDER_PENDING`` (ownership)
+``FIX_OLDER_PENDING`` (ownership) [``older_entry``]
    Unit 0 checks out X, and its response is queued.
    An invalidation of kind all is accepted, clears the set, and its shootdown to unit 0 waits behind that response.
    An invalidation of X is then accepted, and its probe finds nothing.
    The test checks that the acknowledgment of X rises only after unit 0 has returned the drain acknowledgment of the all-kind entry, and repeats the case with an eviction of X as the older entry.
 
-``FIX_RELEASE_ALL`` (ownership)
+``FIX_RELEASE_ALL`` (ownership) [``release_all_case5``]
    Unit 1 checks out Y twice and gets two OK responses, then releases Y once (RELEASED).
    An invalidation of Y is accepted.
    The test checks that no shootdown goes to unit 1 and that the invalidation is acknowledged without its drain. A unit model that counted checkouts would still be using Y.
 
-``FIX_PARITY_WIDEN`` (ownership)
+``FIX_PARITY_WIDEN`` (ownership) [``parity_widening_case3``]
    Unit 1 checks out Y, and ERR_INJECT flips one tag bit of that fill.
    An invalidation of X is accepted, and its probe treats Y's way as a match because of the parity error.
    The test checks that the shootdown to port 0 has kind all and the error bit set, and that a later invalidation of Y is acknowledged only after unit 1 drains it.
 
-``FIX_WIDENED_ENTRY`` (ownership)
+``FIX_WIDENED_ENTRY`` (ownership) [``parity_widening_case3``]
    As above, but the invalidation of Y is accepted while the widened entry from the invalidation of X still waits for unit 1's drain.
    The test delays unit 1's drain acknowledgment and checks that the acknowledgment of Y waits for it.
 
-``FIX_WALK_RESTART`` (data)
+``FIX_WALK_RESTART`` (data) [``walk_restart_r6``]
    Unit 1 checks out Y, which misses, and the fabric returns Y's group.
    The page table entry of Y is changed and an invalidation of Y is accepted while the walk waits for its fill.
    The invalidation's probe misses and it is acknowledged.
@@ -199,47 +199,47 @@ Message model
 Pipeline model
 ~~~~~~~~~~~~~~
 
-``FIX_FORWARD`` (ownership)
+``FIX_FORWARD`` (ownership) [``forwarding_r1``]
    Unit 1 holds X.
    Unit 0's checkout of X enters A in cycle 0 and unit 1's release of X in cycle 1.
    An invalidation of X is accepted a cycle later.
    Without forwarding, the release writes back the word it read at R and drops unit 0.
    The test also runs two checkouts of X by units 0 and 2 in consecutive cycles followed by an invalidation of X, and checks that both are shot down.
 
-``FIX_VICTIM_LATE`` (ownership, one way)
+``FIX_VICTIM_LATE`` (ownership, one way) [``late_victim_r2``]
    Unit 1 misses on Y, and unit 0's checkout of X enters A in the cycle after Y's fill, so it reads the set at R before that fill writes and misses.
    Its walk records the way it saw invalid as the victim, and its fill later writes X there, over Y held by unit 1, without an eviction.
    At full size, the test starts several walks to one set at once and then invalidates every page installed, checking that every holder is shot down.
 
-``FIX_MARKER`` (ownership)
+``FIX_MARKER`` (ownership) [``marker_r4``]
    Units 0 and 1 check out X, and unit 1's checkout of X has passed H when an invalidation of kind all is accepted.
    Without the marker, the shootdowns leave at once, both units drain, and the invalidation is acknowledged while unit 1's response is still in E.
    The test offers a context invalidation one cycle after a checkout of that context has been accepted on a port with an empty response queue, and checks that the shootdown leaves after that response.
 
-``FIX_WALK_RESTART`` (data)
+``FIX_WALK_RESTART`` (data) [``walk_restart_r6``]
    Unit 0 misses on X and the walk returns its group.
    An invalidation of X is accepted while the fill waits three cycles for the write slot.
    The probe misses and the entry retires, then the fill installs and returns the old translation.
    The test keeps other walks' fills ahead of this one so that the fill waits, as in the message-model case.
 
-``FIX_HELD_AT_H`` (ownership, one way)
+``FIX_HELD_AT_H`` (ownership, one way) [``held_bit_case1``]
    Unit 0 holds Y, releases it (the held flop clears), then checks out Y again.
    The fill of X for unit 1 enters A one cycle after that checkout.
    Unless the checkout sets the held flop at H, the fill picks Y's way as a victim without holders and overwrites it without a shootdown.
    At full size, the test fills all eight ways of a set with unheld pages, checks out one of them, and lets a fill of that set enter A in the next cycle.
    It checks that the fill evicts with a shootdown to the checkout's unit, or picks another way.
 
-``FIX_LIVE_VALID`` (data)
+``FIX_LIVE_VALID`` (data) [``valid_live_at_h``]
    An invalidation of kind all is accepted, every unit drains before the sweep's clear, and the entry retires in the cycle of the clear.
    Unit 0's checkout of Y reads the set at R in that cycle and hits at H in the next, on the valid bit read at R.
    The test sends a page invalidation of Y with no holders, so that it retires at its clear, and a checkout of Y that enters A two cycles after the probe. The checkout must miss and walk.
 
-``FIX_FILL_DUPLICATE`` (ownership)
+``FIX_FILL_DUPLICATE`` (ownership) [``duplicate_fill``]
    Unit 0 misses on X, and unit 1's checkout of X enters A in the cycle after X's fill, so that it reaches H in the fill's write cycle and misses too.
    Its walk installs X a second time in another way, and the invalidation of X clears only the first.
    The test times the second checkout to enter A one cycle after the fill, then invalidates X and checks that both units are shot down and that a later checkout of X hits a single way.
 
-``FIX_EVICTION_HANDOFF`` (ownership, one way)
+``FIX_EVICTION_HANDOFF`` (ownership, one way) [``eviction_handoff``]
    Unit 0's checkout of X is filled and its response is still queued.
    An invalidation of X is accepted while the fill of Y for unit 1 is at H and picks X's way, so the eviction entry is allocated after the invalidation.
    The invalidation's probe then finds nothing and has no holders.

@@ -11,10 +11,13 @@ module atu_arbiter (
   input  logic [3:0]   e_op,
   input  logic [1:0]   e_port,
   input  logic [7:0]   e_set,
+  input  logic         w_write,
+  input  logic [7:0]   w_set,
   // space behind the pipeline
   input  logic [11:0]  response_free,           // three bits per port
   input  logic [3:0]   replay_free,
-  input  logic [3:0]   pool_free,
+  input  logic [3:0]   pool_free,               // registered, before W's update
+  input  logic         w_update,
   input  logic         table_free,
   // sources
   input  logic         init_valid,
@@ -39,6 +42,9 @@ module atu_arbiter (
   input  logic [1:0]   fill_port,
   input  logic [95:0]  fill_request,
   input  logic [1:0]   fill_size,
+  input  logic [1:0]   fill_pass,
+  input  logic [2:0]   fill_victim,
+  input  logic         fill_needs_entry,
   output logic         fill_taken,
   input  logic         replay_valid,
   input  logic [1:0]   replay_port,
@@ -54,11 +60,15 @@ module atu_arbiter (
   output logic         r_valid,
   output logic [3:0]   r_op,
   output logic [7:0]   r_set,
+  output logic [15:0]  r_set_low,               // one-hot of r_set[3:0]
+  output logic [15:0]  r_set_high,              // one-hot of r_set[7:4]
   output logic [1:0]   r_port,
   output logic [95:0]  r_request,
   output logic [1:0]   r_size,
   output logic [2:0]   r_entry,
-  output logic         r_replayed
+  output logic         r_replayed,
+  output logic [1:0]   r_fill_pass,
+  output logic [2:0]   r_victim
 );
 
   import atu_pkg::*;
@@ -98,7 +108,7 @@ module atu_arbiter (
                     + 2'(e_valid && e_op == OP_CHECKOUT);
     updating_count = 2'(may_update(r_valid, r_op)) + 2'(may_update(h_valid, h_op)) + 2'(may_update(e_valid, e_op));
     replay_ok = replay_free > 4'(parking_count);
-    pool_ok = pool_free > 4'(updating_count);
+    pool_ok = pool_free > 4'(updating_count) + 4'(w_update);
   end
 
   // ELIGIBILITY
@@ -109,10 +119,11 @@ module atu_arbiter (
   logic       sweep_hold;
 
   // A fill waits while an older operation on its set has yet to write its
-  // valid, held and PLRU bits, so its victim is picked from settled flops.
+  // valid, held and PLRU bits, so its victim is picked in A from settled
+  // flops. Only a held-victim read takes a table entry.
   assign fill_hazard = reads_set(r_valid, r_op, r_set, fill_set) || reads_set(h_valid, h_op, h_set, fill_set)
-                       || reads_set(e_valid, e_op, e_set, fill_set);
-  assign fill_ok = fill_valid && response_ok[fill_port] && !fill_hazard && table_free;
+                       || reads_set(e_valid, e_op, e_set, fill_set) || (w_write && w_set == fill_set);
+  assign fill_ok = fill_valid && response_ok[fill_port] && !fill_hazard && (table_free || !fill_needs_entry);
   assign replay_eligible = replay_valid && response_ok[replay_port] && pool_ok;
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_ok
@@ -250,6 +261,10 @@ module atu_arbiter (
     r_size <= next_size;
     r_entry <= next_entry;
     r_replayed <= next_replayed;
+    r_set_low <= decode16(next_set[3:0]);
+    r_set_high <= decode16(next_set[7:4]);
+    r_fill_pass <= fill_pass;
+    r_victim <= fill_victim;
   end
 
 endmodule

@@ -26,17 +26,24 @@ module atu_fill_buffer (
   output logic [1:0]   offer_port,
   output logic [95:0]  offer_request,
   output logic [1:0]   offer_size,
+  output logic [15:0]  offer_set_low,           // one-hot of offer_set[3:0], for the row read
+  output logic [15:0]  offer_set_high,          // one-hot of offer_set[7:4]
+  output logic [1:0]   offer_pass,
+  output logic [2:0]   offer_victim,
+  output logic         offer_needs_entry,       // the pass is a held-victim read
   input  logic         offer_taken,
+  // flop row of offer_set
+  input  logic [7:0]   row_valid,
+  input  logic [7:0]   row_held,
+  input  logic [6:0]   row_tree,
   // held for R and E
   output logic [127:0] way_word,
   output logic [31:0]  rmap_word,
-  output logic         installs,
   output logic         permitted,
   output logic [2:0]   status,
   output logic [4:0]   slot,
-  output logic         reserved,                // a held victim has been evicted for this fill
-  output logic [2:0]   reserved_way,
   output logic         stale,                   // an invalidation covered the fill after the walk handed it over
+  output logic         holds_large,             // the fill is of a page above 4 KB
   // outcome
   input  logic         victim_evicted,          // victim read done, its way is now reserved
   input  logic [2:0]   victim_way,
@@ -47,10 +54,17 @@ module atu_fill_buffer (
   import atu_pkg::*;
 
   logic         held;
+  logic         installs;
+  logic         reserved;                       // a held victim has been evicted for this fill
+  logic [2:0]   reserved_way;
   logic         in_pipeline;
+  logic         settled;                        // held a cycle, so the row read had the fill's set
   logic [97:0]  record;                         // no reset from here on
   logic [1:0]   size;
   logic [7:0]   set_index;
+  logic [15:0]  set_low;
+  logic [15:0]  set_high;
+  logic         victim_read;
 
   logic [6:0]   data_check;
   logic [5:0]   rmap_check;
@@ -102,6 +116,7 @@ module atu_fill_buffer (
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= 1'b0;
+      settled <= 1'b0;
       in_pipeline <= 1'b0;
       reserved <= 1'b0;
       stale <= 1'b0;
@@ -111,6 +126,7 @@ module atu_fill_buffer (
         held <= 1'b1;
       else if (finished)
         held <= 1'b0;
+      settled <= held && !finished;
       if (offer_taken)
         in_pipeline <= 1'b1;
       else if (finished || victim_evicted || victim_retry)
@@ -131,6 +147,8 @@ module atu_fill_buffer (
       record <= fill_record;
       size <= fill_size;
       set_index <= hashed_set;
+      set_low <= decode16(hashed_set[3:0]);
+      set_high <= decode16(hashed_set[7:4]);
       status <= fill_status;
       slot <= fill_slot;
       permitted <= access_permitted;
@@ -141,12 +159,56 @@ module atu_fill_buffer (
       reserved_way <= victim_way;
   end
 
+  // VICTIM
+  // Picked in A from the row as it stands, since no older operation on the
+  // set is left in R, H, E or W when the arbiter takes the fill. Invalid
+  // ways come first, then ways without holders, then any way, the PLRU way
+  // when it is a candidate and the lowest candidate otherwise.
+  logic [7:0] candidates;
+  logic [2:0] plru_way;
+  logic [2:0] picked_way;
+
+  assign plru_way = plru_victim(row_tree);
+
+  always_comb begin
+    if (row_valid != 8'hff)
+      candidates = ~row_valid;
+    else if (row_held != 8'hff)
+      candidates = ~row_held;
+    else
+      candidates = 8'hff;
+    picked_way = candidates[plru_way] ? plru_way : encode8(first_one(candidates));
+  end
+
+  always_comb begin
+    if (!installs)
+      offer_pass = FILL_ANSWER;
+    else if (reserved || row_valid != 8'hff || row_held != 8'hff)
+      offer_pass = FILL_WRITE;
+    else
+      offer_pass = FILL_VICTIM;
+  end
+
+  assign offer_victim = reserved ? reserved_way : picked_way;
+
+  // The arbiter asks for a free table entry only for a held-victim read. The
+  // flag is registered from the previous cycle's row, so it can be late by
+  // a held clear, and the eviction entry is then retried at H. In the first
+  // cycle of a fill the row was not yet its own, so the entry is asked for.
+  always_ff @(posedge clk)
+    victim_read <= installs && !reserved && row_valid == 8'hff && row_held == 8'hff;
+
+  assign offer_needs_entry = victim_read || !settled;
+
   // OFFER
   assign offer_valid = held && !in_pipeline;
   assign offer_set = set_index;
   assign offer_port = record[97:96];
   assign offer_request = record[95:0];
   assign offer_size = size;
+  assign offer_set_low = set_low;
+  assign offer_set_high = set_high;
   assign installs = status == STATUS_OK;
+  assign holds_large = held && size != 2'd0;
 
 endmodule

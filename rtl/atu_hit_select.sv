@@ -28,6 +28,7 @@ module atu_hit_select (
   // pending-invalidation match of the operation's page
   input  logic [7:0]    covered,
   input  logic          fill_stale,             // the fill was invalidated while it waited
+  output logic          install,                // no pending entry covers the operation
   // queued holder updates of h_set, per way
   input  logic [63:0]   forward_set,
   input  logic [63:0]   forward_clear,
@@ -42,12 +43,12 @@ module atu_hit_select (
   output logic          evict_error,
   input  logic          evict_granted,
   input  logic [2:0]    evict_entry,
-  // row writes landing at the end of this cycle
-  input  logic          row_write,
-  input  logic [7:0]    row_set,
-  input  logic [7:0]    row_valid,
-  input  logic [7:0]    row_held,
-  input  logic [6:0]    row_tree,
+  // row write of stage W and held clear, landing at the end of this cycle
+  input  logic          w_write,
+  input  logic [7:0]    w_set,
+  input  logic [7:0]    w_row_valid,
+  input  logic [7:0]    w_row_held,
+  input  logic [6:0]    w_row_tree,
   input  logic          held_clear,
   input  logic [7:0]    held_clear_set,
   input  logic [2:0]    held_clear_way,
@@ -80,22 +81,35 @@ module atu_hit_select (
   output logic          e_scan,
   output logic          e_scan_generation,
   output logic [7:0]    e_parity_ways,
-  output logic          e_evict_granted
+  output logic          e_evict_granted,
+  output logic          e_large                 // the set keeps a valid entry above 4 KB
 );
 
   import atu_pkg::*;
 
+  // ROW BYPASS
+  // The row that W writes at the end of this cycle is taken as written, and
+  // the controller's held clear is applied on top, as in the flops.
+  logic       row_same;
+  logic [7:0] clear_mask;
+  logic [7:0] row_valid_now;
+  logic [7:0] row_held_now;
+  logic [6:0] row_tree_now;
+
+  assign row_same = w_write && w_set == h_set;
+  assign clear_mask = held_clear && held_clear_set == h_set ? 8'(1) << held_clear_way : 8'b0;
+  assign row_valid_now = row_same ? w_row_valid : h_row_valid;
+  assign row_held_now = (row_same ? w_row_held : h_row_held) & ~clear_mask;
+  assign row_tree_now = row_same ? w_row_tree : h_row_tree;
+
   // EFFECTIVE VALID BITS
-  // A fill one stage ahead writes its way at the end of its R, before this
-  // operation read the set, but its valid bit lands only at the end of its
-  // E, so it is taken from E here. The way a fill writes now reads
-  // nothing and is masked.
-  logic [7:0] fill_ahead;
+  // The way a fill writes now reads nothing and is masked. A fill one stage
+  // ahead is already in the row, from R.
   logic [7:0] fill_here;
 
-  assign fill_ahead = e_valid && e_op == OP_FILL && e_fill_pass == FILL_WRITE && e_set == h_set ? 8'(1) << e_victim : 8'b0;
   assign fill_here = h_valid && h_op == OP_FILL && h_fill_pass == FILL_WRITE ? 8'(1) << h_victim : 8'b0;
-  assign entry_valid = ((h_row_valid & ~fill_ahead) | (fill_ahead & {8{e_install}})) & ~fill_here;
+  assign entry_valid = row_valid_now & ~fill_here;
+  assign install = covered == 8'b0 && !(h_op == OP_FILL && fill_stale);
 
   assign compare_exact = h_op == OP_CHECKOUT || h_op == OP_RELEASE;
   assign compare_page = h_op == OP_PROBE;
@@ -153,19 +167,34 @@ module atu_hit_select (
   end
 
   // EVICTION ENTRY
+  // The victim way is a register, so the old page is taken by its own
+  // select, off the hit decision.
+  logic [69:0] victim_tag;
+
+  always_comb begin
+    victim_tag = '0;
+    for (int way = 0; way < 8; way++)
+      victim_tag = victim_tag | (way_read_data[128*way +: 70] & {70{h_victim == 3'(way)}});
+  end
+
   assign evict_request = h_valid && h_op == OP_FILL && h_fill_pass == FILL_VICTIM;
-  assign evict_context = selected_word[67:52];
-  assign evict_vpage = selected_word[51:0];
-  assign evict_size = selected_word[69:68];
+  assign evict_context = victim_tag[67:52];
+  assign evict_vpage = victim_tag[51:0];
+  assign evict_size = victim_tag[69:68];
   assign evict_error = way_parity_error[h_victim];
 
-  // ROW CARRIED TO E
-  logic       row_same;
-  logic [7:0] clear_mask;
-  logic       reads_set;
+  // LARGE PAGES
+  // Entries above 4 KB that the active sweep leaves in place.
+  logic [7:0] large_ways;
 
-  assign row_same = row_write && row_set == h_set;
-  assign clear_mask = held_clear && held_clear_set == h_set ? 8'(1) << held_clear_way : 8'b0;
+  always_comb begin
+    for (int way = 0; way < 8; way++)
+      large_ways[way] = way_read_data[128*way + 68 +: 2] != 2'd0;
+  end
+
+  // ROW CARRIED TO E
+  logic reads_set;
+
   assign reads_set = h_valid && h_op != OP_NONE && h_op != OP_MARKER && h_op != OP_INIT;
 
   // STAGE REGISTER
@@ -187,12 +216,12 @@ module atu_hit_select (
     e_size <= selected_word[69:68];
     e_entry <= evict_request ? evict_entry : h_entry;
     e_replayed <= h_replayed;
-    e_row_valid <= row_same ? row_valid : h_row_valid;
-    e_row_held <= (row_same ? row_held : h_row_held) & ~clear_mask;
-    e_row_tree <= row_same ? row_tree : h_row_tree;
+    e_row_valid <= row_valid_now;
+    e_row_held <= row_held_now;
+    e_row_tree <= row_tree_now;
     e_fill_pass <= h_fill_pass;
     e_victim <= h_victim;
-    e_install <= covered == 8'b0 && !(h_op == OP_FILL && fill_stale);
+    e_install <= install;
     e_covered <= covered;
     e_hit <= hit;
     e_hit_way <= encode8(select);
@@ -208,6 +237,7 @@ module atu_hit_select (
     e_scan_generation <= sweep_generation;
     e_parity_ways <= reads_set ? way_parity_error : 8'b0;
     e_evict_granted <= evict_granted;
+    e_large <= reads_set && (entry_valid & large_ways & ~way_sweep_match) != 8'b0;
   end
 
 endmodule

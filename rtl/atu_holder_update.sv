@@ -11,6 +11,10 @@ module atu_holder_update (
   input  logic         update_blind,             // the entry had no holders: write the word whole
   input  logic [17:0]  update_tag,
   output logic [3:0]   pool_free,
+  // the same updates one cycle later, in stage W
+  input  logic         w_update_valid,
+  input  logic [2:0]   w_update_way,
+  input  logic [7:0]   w_update_set,
   // access of the operation in R
   input  logic         pipe_claim,
   input  logic [7:0]   pipe_chip_enable,
@@ -31,7 +35,7 @@ module atu_holder_update (
   input  logic [7:0]   forward_query_set,
   output logic [63:0]  forward_set,
   output logic [63:0]  forward_clear,
-  // held clear
+  // held clear, registered
   output logic         held_clear,
   output logic [7:0]   held_clear_set,
   output logic [2:0]   held_clear_way,
@@ -60,7 +64,9 @@ module atu_holder_update (
   // POOL
   // Updates of one entry merge into its unlocked pool slot. A slot is locked
   // once its word has been read, and a later update of the same entry takes
-  // a new slot, which the way's engine takes after the locked one.
+  // a new slot, which the way's engine takes after the locked one. An
+  // unlocked slot that is written whole in the cycle of a merge stays, and
+  // is written again with the merged mask.
   logic [NUM_POOL-1:0] slot_valid;
   logic [NUM_POOL-1:0] slot_locked;
   logic [2:0]          slot_way [NUM_POOL];
@@ -89,17 +95,28 @@ module atu_holder_update (
 
   always_comb begin
     for (int i = 0; i < NUM_POOL; i++) begin
-      merge_slot[i] = update_valid && slot_valid[i] && !slot_locked[i] && !retire_slot[i]
+      merge_slot[i] = update_valid && slot_valid[i] && !slot_locked[i]
                       && slot_way[i] == update_way && slot_set[i] == update_set;
       cancel_slot[i] = cancel_valid && slot_valid[i] && slot_way[i] == cancel_way && slot_set[i] == cancel_set;
     end
     allocate_slot = update_valid && merge_slot == '0 ? first_slot(~slot_valid) : '0;
   end
 
+  // Counted from the slots at the start of the cycle and registered, so it
+  // lags by the update that W has just queued.
+  logic [3:0] free_count;
+
   always_comb begin
-    pool_free = 4'(NUM_POOL);
+    free_count = 4'(NUM_POOL);
     for (int i = 0; i < NUM_POOL; i++)
-      pool_free = pool_free - 4'(slot_valid[i]);
+      free_count = free_count - 4'(slot_valid[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      pool_free <= 4'(NUM_POOL);
+    else
+      pool_free <= free_count;
   end
 
   always_ff @(posedge clk) begin
@@ -108,7 +125,7 @@ module atu_holder_update (
       slot_locked <= '0;
     end
     else begin
-      slot_valid <= (slot_valid | allocate_slot) & ~retire_slot & ~cancel_slot;
+      slot_valid <= (slot_valid | allocate_slot) & ~(retire_slot & ~merge_slot) & ~cancel_slot;
       slot_locked <= (slot_locked | lock_slot) & ~allocate_slot;
     end
   end
@@ -197,16 +214,18 @@ module atu_holder_update (
 
     assign macro_free = !pipe_claim;
 
+    // A cancel comes only with a fill's claim of the macros, in which no
+    // engine starts, so the pick need not skip a cancelled slot.
     always_comb begin
       for (int i = 0; i < NUM_POOL; i++)
-        candidates[i] = slot_valid[i] && slot_way[i] == 3'(w) && !cancel_slot[i];
+        candidates[i] = slot_valid[i] && slot_way[i] == 3'(w);
     end
 
     assign pick = first_slot(candidates);
     assign pick_index = slot_index(pick);
     assign engine_pick[w] = pick_index;
     assign index = engine_state[w] == ENGINE_IDLE ? pick_index : engine_slot[w];
-    assign slot_alive = slot_valid[index] && !cancel_slot[index];
+    assign slot_alive = slot_valid[engine_slot[w]] && !cancel_slot[engine_slot[w]];
 
     assign current_set = slot_set[index];
     assign current_set_bits = slot_set_bits[index];
@@ -224,7 +243,9 @@ module atu_holder_update (
 
     // A word whose tag check differs from the update's entry cannot be
     // trusted, so it is treated like an unreadable one: every unit holds it.
-    assign read_stale = !read_double && read_corrected[25:8] != current_tag;
+    // Read data arrives only in ENGINE_READ, so the tag is taken from the
+    // engine's own slot, off the pick.
+    assign read_stale = !read_double && read_corrected[25:8] != slot_tag[engine_slot[w]];
     assign old_mask = read_double || read_stale ? 8'hff : read_corrected[7:0];
     // The read word is decoded in one cycle and merged and written in a later
     // one, which keeps the macro's read data off its own write data pins.
@@ -243,11 +264,12 @@ module atu_holder_update (
         if (slot_valid[i] && 4'(i) != index && slot_way[i] == 3'(w) && slot_set[i] == current_set)
           others_pending = 1'b1;
       end
-      if (update_valid && update_way == 3'(w) && update_set == current_set)
-        others_pending = 1'b1;
     end
 
-    assign clear_cancelled = (update_valid && update_way == 3'(w) && update_set == engine_set[w])
+    // An update of the entry from E reaches the pool a cycle later, and W
+    // holds it in that cycle, so a pending clear is cancelled from W. An
+    // update in E now meets the registered clear in W, where it wins.
+    assign clear_cancelled = (w_update_valid && w_update_way == 3'(w) && w_update_set == engine_set[w])
                              || (cancel_valid && cancel_way == 3'(w) && cancel_set == engine_set[w]);
 
     always_comb begin
@@ -322,12 +344,22 @@ module atu_holder_update (
   end
 
   // HELD CLEAR
+  // Registered, so the clear reaches the 2,048 held flops from a flop.
+  logic [7:0] grant_set;
+
   always_comb begin
-    held_clear = engine_clear_request != 8'b0;
-    held_clear_way = encode8(engine_clear_grant);
-    held_clear_set = '0;
+    grant_set = '0;
     for (int w = 0; w < NUM_WAYS; w++)
-      held_clear_set = held_clear_set | (engine_set[w] & {8{engine_clear_grant[w]}});
+      grant_set = grant_set | (engine_set[w] & {8{engine_clear_grant[w]}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      held_clear <= 1'b0;
+    else
+      held_clear <= engine_clear_request != 8'b0;
+    held_clear_way <= encode8(engine_clear_grant);
+    held_clear_set <= grant_set;
   end
 
   // FORWARDING

@@ -3,7 +3,9 @@ module atu_inval (
   input  logic          clk,
   input  logic          reset,
   input  logic          reset_early,             // reset copy one register ahead, for ready
-  input  logic          large_pages_cached,
+  // fills of pages above 4 KB
+  input  logic          large_fill_taken,        // the arbiter takes such a fill
+  input  logic          large_fill_held,         // the fill buffer holds one
   // invalidation port
   input  logic          inv_req_valid,
   output logic          inv_req_ready,
@@ -77,6 +79,7 @@ module atu_inval (
   input  logic          scan_valid,
   input  logic [7:0]    scan_set,
   input  logic          scan_generation,
+  input  logic          scan_large,              // the scanned set keeps a valid entry above 4 KB
   // state
   output logic [7:0]    table_valid,
   output logic [7:0]    table_freed,
@@ -105,6 +108,16 @@ module atu_inval (
   logic [15:0]            entry_context [NUM_ENTRIES];
   logic [51:0]            entry_vpage [NUM_ENTRIES];
   logic [9:0]             entry_id [NUM_ENTRIES];
+  logic                   large_pages_cached;
+  logic                   large_seen;
+
+  // A widened entry covers every page until it retires.
+  logic [1:0]             entry_kind_now [NUM_ENTRIES];
+
+  always_comb begin
+    for (int i = 0; i < NUM_ENTRIES; i++)
+      entry_kind_now[i] = entry_widened[i] ? KIND_ALL : entry_kind[i];
+  end
 
   assign table_valid = entry_valid;
   assign table_free = entry_valid != '1;
@@ -215,14 +228,42 @@ module atu_inval (
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       new_depend[i] = entry_valid[i] && !table_freed[i]
-                      && entries_overlap(entry_kind[i], entry_size[i], entry_context[i], entry_vpage[i],
+                      && entries_overlap(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
                                          head[69:68], head[71:70], head[67:52], head[51:0]);
+  end
+
+  // EVICTIONS AHEAD OF A CLEAR
+  // An eviction can take the holders of a page that an invalidation has yet
+  // to clear, and the invalidation then finds nothing. Every invalidation
+  // not cleared when the eviction is allocated therefore waits for it if the
+  // pages overlap. The overlap is taken a cycle later from the new entry,
+  // and every acknowledgment waits in that cycle.
+  logic                   evicted;
+  logic [2:0]             evicted_index;
+  logic [NUM_ENTRIES-1:0] evicted_before_clear;
+  logic [NUM_ENTRIES-1:0] evict_depend;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      evicted <= 1'b0;
+    else
+      evicted <= allocate_clear || allocate_evict;
+    evicted_index <= free_index;
+    evicted_before_clear <= entry_valid & entry_request & ~entry_cleared;
+  end
+
+  always_comb begin
+    for (int i = 0; i < NUM_ENTRIES; i++)
+      evict_depend[i] = evicted && evicted_before_clear[i]
+                        && entries_overlap(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
+                                           entry_kind_now[evicted_index], entry_size[evicted_index],
+                                           entry_context[evicted_index], entry_vpage[evicted_index]);
   end
 
   // PENDING MATCH
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
-      covered[i] = entry_valid[i] && entry_covers(entry_kind[i], entry_size[i], entry_context[i], entry_vpage[i],
+      covered[i] = entry_valid[i] && entry_covers(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
                                                   query_context, query_vpage, query_size);
   end
 
@@ -306,6 +347,28 @@ module atu_inval (
       if (scan_valid && scan_generation == sweep_generation)
         sweep_scanned[scan_set] <= 1'b1;
     end
+  end
+
+  // LARGE PAGES CACHED
+  // A 4 KB invalidation must also remove the other fragments of a cached
+  // larger page, which sit in other sets, so it sweeps while such a page may
+  // be cached. The flag is set by every large-page fill and cleared by a
+  // sweep that leaves no large page in any set and saw no large-page fill
+  // in flight.
+  always_ff @(posedge clk) begin
+    if (reset)
+      large_pages_cached <= 1'b0;
+    else if (large_fill_taken)
+      large_pages_cached <= 1'b1;
+    else if (sweep_done && !large_seen)
+      large_pages_cached <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sweep_start)
+      large_seen <= large_fill_held;
+    else if (large_fill_held || (scan_valid && scan_generation == sweep_generation && scan_large))
+      large_seen <= 1'b1;
   end
 
   // DRAIN ACKNOWLEDGMENTS
@@ -400,7 +463,7 @@ module atu_inval (
     for (int i = 0; i < NUM_ENTRIES; i++) begin
       finished[i] = entry_valid[i] && entry_cleared[i] && (entry_drain[i] & ~drained[i]) == 8'b0
                     && !entry_need_probe[i] && !entry_need_marker[i] && !entry_need_sweep[i] && !entry_busy[i];
-      ack_ready[i] = finished[i] && entry_request[i] && entry_depend[i] == 8'b0;
+      ack_ready[i] = finished[i] && entry_request[i] && entry_depend[i] == 8'b0 && !evicted;
     end
   end
 
@@ -479,7 +542,7 @@ module atu_inval (
       end
       else begin
         entry_drain[i] <= (entry_drain[i] & ~drained[i]) | (done_valid && done_entry == 3'(i) ? done_drain : 8'b0);
-        entry_depend[i] <= entry_depend[i] & ~table_freed;
+        entry_depend[i] <= (entry_depend[i] | (evict_depend[i] ? 8'(1) << evicted_index : 8'b0)) & ~table_freed;
         if (done_valid && done_entry == 3'(i)) begin
           entry_cleared[i] <= entry_cleared[i] || done_cleared;
           entry_widened[i] <= entry_widened[i] || done_widen;

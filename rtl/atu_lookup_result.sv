@@ -13,6 +13,15 @@ module atu_lookup_result (
   input  logic [7:0]    e_row_valid,
   input  logic [7:0]    e_row_held,
   input  logic [6:0]    e_row_tree,
+  // row write of stage W and held clear, landing at the end of this cycle
+  input  logic          w_write,
+  input  logic [7:0]    w_set,
+  input  logic [7:0]    w_row_valid,
+  input  logic [7:0]    w_row_held,
+  input  logic [6:0]    w_row_tree,
+  input  logic          held_clear,
+  input  logic [7:0]    held_clear_set,
+  input  logic [2:0]    held_clear_way,
   input  logic [1:0]    e_fill_pass,
   input  logic [2:0]    e_victim,
   input  logic          e_install,
@@ -128,6 +137,21 @@ module atu_lookup_result (
     .double_error   (rmap_double)
   );
 
+  // ROW BYPASS
+  // The row is written back through W, so the write that W makes now and
+  // the held clear are taken in first.
+  logic       row_same;
+  logic [7:0] clear_mask;
+  logic [7:0] row_valid_now;
+  logic [7:0] row_held_now;
+  logic [6:0] row_tree_now;
+
+  assign row_same = w_write && w_set == e_set;
+  assign clear_mask = held_clear && held_clear_set == e_set ? 8'(1) << held_clear_way : 8'b0;
+  assign row_valid_now = row_same ? w_row_valid : e_row_valid;
+  assign row_held_now = (row_same ? w_row_held : e_row_held) & ~clear_mask;
+  assign row_tree_now = row_same ? w_row_tree : e_row_tree;
+
   // FIELDS
   logic [2:0]  unit;
   logic [7:0]  unit_bit;
@@ -152,7 +176,7 @@ module atu_lookup_result (
   assign hit_attr = data_corrected[49:43];
   assign hit_size = e_size;
   assign hit_permitted = access != 2'd3 && hit_perm[access];
-  assign hit_held = e_row_held[e_hit_way];
+  assign hit_held = row_held_now[e_hit_way];
   assign hit_way_bit = 8'(1) << e_hit_way;
   assign victim_bit = 8'(1) << e_victim;
   assign any_covered = e_covered != 8'b0;
@@ -348,23 +372,23 @@ module atu_lookup_result (
   logic [7:0] set_ways;
 
   always_comb begin
-    clear_ways = (e_scan ? e_sweep_clear : 8'b0) | (e_parity_ways & ~e_row_held);
+    clear_ways = (e_scan ? e_sweep_clear : 8'b0) | (e_parity_ways & ~row_held_now);
     set_ways = 8'b0;
-    row_tree = e_row_tree;
-    row_held = e_row_held;
+    row_tree = row_tree_now;
+    row_held = row_held_now;
     if (e_valid && e_op == OP_PROBE)
       clear_ways = clear_ways | e_probe_match;
     if (checkout_hit && data_double && !hit_held)
       clear_ways = clear_ways | hit_way_bit;
     if (checkout_hit && !data_double) begin
-      row_tree = plru_touch(e_row_tree, e_hit_way);
+      row_tree = plru_touch(row_tree_now, e_hit_way);
       if (hit_permitted)
         row_held = row_held | hit_way_bit;
     end
     if (fill_op && e_fill_pass == FILL_WRITE) begin
       if (e_install) begin
         set_ways = victim_bit;
-        row_tree = plru_touch(e_row_tree, e_victim);
+        row_tree = plru_touch(row_tree_now, e_victim);
         row_held = (row_held & ~victim_bit) | (fill_permitted ? victim_bit : 8'b0);
       end
       else
@@ -374,7 +398,7 @@ module atu_lookup_result (
       clear_ways = clear_ways | victim_bit;
       row_held = row_held & ~victim_bit;
     end
-    row_valid = (e_row_valid & ~clear_ways) | set_ways;
+    row_valid = (row_valid_now & ~clear_ways) | set_ways;
     // The first fill of each set goes to way set[2:0], which spreads the
     // entries of a sparse cache over the eight reverse-map macros.
     if (e_op == OP_INIT) begin

@@ -145,6 +145,10 @@ package atu_pkg;
     first_one = vector & ~(vector - 8'd1);
   endfunction
 
+  function automatic logic [15:0] decode16(input logic [3:0] index);
+    decode16 = 16'(1) << index;
+  endfunction
+
   function automatic logic [2:0] encode8(input logic [7:0] one_hot);
     encode8 = '0;
     for (int index = 0; index < 8; index++)

@@ -1,8 +1,12 @@
 // Tree PLRU bits of every set, in flops written per row.
 module atu_plru (
   input  logic        clk,
-  input  logic [7:0]  read_set,
+  input  logic [15:0] read_low,
+  input  logic [15:0] read_high,
   output logic [6:0]  read_tree,
+  input  logic [15:0] fill_low,
+  input  logic [15:0] fill_high,
+  output logic [6:0]  fill_tree,
   input  logic        row_write,
   input  logic [7:0]  row_set,
   input  logic [6:0]  row_tree
@@ -23,7 +27,14 @@ module atu_plru (
     end
   end
 
-  // READ
-  assign read_tree = tree_bits[read_set];
+  // READ PORTS
+  always_comb begin
+    read_tree = '0;
+    fill_tree = '0;
+    for (int row = 0; row < 256; row++) begin
+      read_tree = read_tree | (tree_bits[row] & {7{read_low[row % 16] && read_high[row / 16]}});
+      fill_tree = fill_tree | (tree_bits[row] & {7{fill_low[row % 16] && fill_high[row / 16]}});
+    end
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Stage R: drives the way macros, reads the set's flop row and picks a fill's victim.
+// Stage R: drives the way macros from the stage A registers and carries the set's flop row to H.
 module atu_read_stage (
   input  logic         clk,
   input  logic         reset,
@@ -11,23 +11,24 @@ module atu_read_stage (
   input  logic [1:0]   r_size,
   input  logic [2:0]   r_entry,
   input  logic         r_replayed,
+  input  logic [1:0]   r_fill_pass,
+  input  logic [2:0]   r_victim,
   // flop row of r_set
   input  logic [7:0]   read_valid,
   input  logic [7:0]   read_held,
   input  logic [6:0]   read_tree,
-  // row writes landing at the end of this cycle
-  input  logic         row_write,
-  input  logic [7:0]   row_set,
-  input  logic [7:0]   row_valid,
-  input  logic [7:0]   row_held,
-  input  logic [6:0]   row_tree,
+  // row write of stage W and held clear, landing at the end of this cycle
+  input  logic         w_write,
+  input  logic [7:0]   w_set,
+  input  logic [7:0]   w_row_valid,
+  input  logic [7:0]   w_row_held,
+  input  logic [6:0]   w_row_tree,
   input  logic         held_clear,
   input  logic [7:0]   held_clear_set,
   input  logic [2:0]   held_clear_way,
+  // fill one stage ahead, in H
+  input  logic         h_install,
   // fill buffer
-  input  logic         fill_installs,
-  input  logic         fill_reserved,
-  input  logic [2:0]   fill_reserved_way,
   input  logic [127:0] fill_way_word,
   // error injection into the next fill
   input  logic         inject_armed,
@@ -69,42 +70,11 @@ module atu_read_stage (
 
   import atu_pkg::*;
 
-  // VICTIM
-  // Invalid ways first, then ways without holders, then any way. The PLRU
-  // way is taken when it is a candidate, the lowest candidate otherwise.
-  logic [7:0] candidates;
-  logic [2:0] plru_way;
-  logic [2:0] picked_way;
-  logic [1:0] fill_pass;
-  logic [2:0] victim;
-  logic       fill_op;
-  logic       writes_fill;
-
-  assign plru_way = plru_victim(read_tree);
-
-  always_comb begin
-    if (read_valid != 8'hff)
-      candidates = ~read_valid;
-    else if (read_held != 8'hff)
-      candidates = ~read_held;
-    else
-      candidates = 8'hff;
-    picked_way = candidates[plru_way] ? plru_way : encode8(first_one(candidates));
-  end
+  logic fill_op;
+  logic writes_fill;
 
   assign fill_op = r_valid && r_op == OP_FILL;
-
-  always_comb begin
-    if (!fill_installs)
-      fill_pass = FILL_ANSWER;
-    else if (fill_reserved || read_valid != 8'hff || read_held != 8'hff)
-      fill_pass = FILL_WRITE;
-    else
-      fill_pass = FILL_VICTIM;
-  end
-
-  assign victim = fill_reserved ? fill_reserved_way : picked_way;
-  assign writes_fill = fill_op && fill_pass == FILL_WRITE;
+  assign writes_fill = fill_op && r_fill_pass == FILL_WRITE;
 
   // WAY MACROS
   logic [127:0] inject_mask;
@@ -113,28 +83,32 @@ module atu_read_stage (
   assign inject_taken = writes_fill && inject_armed && !inject_target;
 
   assign way_chip_enable = {8{r_valid && r_op != OP_NONE && r_op != OP_MARKER}};
-  assign way_write_enable = {8{r_valid && r_op == OP_INIT}} | (writes_fill ? 8'(1) << victim : 8'b0);
+  assign way_write_enable = {8{r_valid && r_op == OP_INIT}} | (writes_fill ? 8'(1) << r_victim : 8'b0);
   assign way_address = r_set;
   assign way_write_data = r_op == OP_INIT ? 128'b0 : fill_way_word ^ (inject_armed && !inject_target ? inject_mask : 128'b0);
 
   // REVERSE-MAP MACROS
   assign rmap_claim = r_valid && (r_op == OP_PROBE || r_op == OP_FILL || r_op == OP_INIT);
-  assign rmap_chip_enable = {8{r_valid && (r_op == OP_PROBE || r_op == OP_INIT || (fill_op && fill_pass != FILL_ANSWER))}};
-  assign rmap_write_enable = {8{r_valid && r_op == OP_INIT}} | (writes_fill ? 8'(1) << victim : 8'b0);
+  assign rmap_chip_enable = {8{r_valid && (r_op == OP_PROBE || r_op == OP_INIT || (fill_op && r_fill_pass != FILL_ANSWER))}};
+  assign rmap_write_enable = {8{r_valid && r_op == OP_INIT}} | (writes_fill ? 8'(1) << r_victim : 8'b0);
   assign rmap_write_fill = r_op == OP_FILL;
 
   assign cancel_valid = writes_fill;
   assign cancel_set = r_set;
-  assign cancel_way = victim;
+  assign cancel_way = r_victim;
 
   // ROW BYPASS
-  // A row written by E at the end of this cycle is taken as written, and the
-  // controller's held clear is applied on top, as in the flops.
+  // A row that W writes at the end of this cycle is taken as written, and
+  // the controller's held clear is applied on top, as in the flops. A fill
+  // one stage ahead has written its way at the end of its R, but its valid
+  // bit lands only from W, so its outcome at H is taken in here.
   logic       row_same;
   logic [7:0] clear_mask;
+  logic [7:0] fill_ahead;
 
-  assign row_same = row_write && row_set == r_set;
+  assign row_same = w_write && w_set == r_set;
   assign clear_mask = held_clear && held_clear_set == r_set ? 8'(1) << held_clear_way : 8'b0;
+  assign fill_ahead = h_valid && h_op == OP_FILL && h_fill_pass == FILL_WRITE && h_set == r_set ? 8'(1) << h_victim : 8'b0;
 
   // STAGE REGISTER
   always_ff @(posedge clk) begin
@@ -155,11 +129,11 @@ module atu_read_stage (
     h_size <= r_size;
     h_entry <= r_entry;
     h_replayed <= r_replayed;
-    h_row_valid <= row_same ? row_valid : read_valid;
-    h_row_held <= (row_same ? row_held : read_held) & ~clear_mask;
-    h_row_tree <= row_same ? row_tree : read_tree;
-    h_fill_pass <= fill_pass;
-    h_victim <= victim;
+    h_row_valid <= ((row_same ? w_row_valid : read_valid) & ~fill_ahead) | (fill_ahead & {8{h_install}});
+    h_row_held <= (row_same ? w_row_held : read_held) & ~clear_mask;
+    h_row_tree <= row_same ? w_row_tree : read_tree;
+    h_fill_pass <= r_fill_pass;
+    h_victim <= r_victim;
   end
 
 endmodule

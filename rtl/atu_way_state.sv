@@ -1,11 +1,17 @@
 // Valid and held bits of every entry, in flops written per row.
 module atu_way_state (
   input  logic        clk,
-  // row read for the operation in R
-  input  logic [7:0]  read_set,
+  // row read for the operation in R, by pre-decoded set
+  input  logic [15:0] read_low,
+  input  logic [15:0] read_high,
   output logic [7:0]  read_valid,
   output logic [7:0]  read_held,
-  // row write from stage E
+  // row read for the fill waiting in A
+  input  logic [15:0] fill_low,
+  input  logic [15:0] fill_high,
+  output logic [7:0]  fill_valid,
+  output logic [7:0]  fill_held,
+  // row write from stage W
   input  logic        row_write,
   input  logic [7:0]  row_set,
   input  logic [7:0]  row_valid,
@@ -43,8 +49,20 @@ module atu_way_state (
     end
   end
 
-  // READ
-  assign read_valid = valid_bits[read_set];
-  assign read_held = held_bits[read_set];
+  // READ PORTS
+  // Each port selects its row by two one-hot registers, so every select
+  // drives only a 16-row share of the AND-OR tree.
+  always_comb begin
+    read_valid = '0;
+    read_held = '0;
+    fill_valid = '0;
+    fill_held = '0;
+    for (int row = 0; row < 256; row++) begin
+      read_valid = read_valid | (valid_bits[row] & {8{read_low[row % 16] && read_high[row / 16]}});
+      read_held = read_held | (held_bits[row] & {8{read_low[row % 16] && read_high[row / 16]}});
+      fill_valid = fill_valid | (valid_bits[row] & {8{fill_low[row % 16] && fill_high[row / 16]}});
+      fill_held = fill_held | (held_bits[row] & {8{fill_low[row % 16] && fill_high[row / 16]}});
+    end
+  end
 
 endmodule

@@ -156,6 +156,10 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         r_valid;
   logic [3:0]   r_op;
   logic [7:0]   r_set;
+  logic [15:0]  r_set_low;
+  logic [15:0]  r_set_high;
+  logic [1:0]   r_fill_pass;
+  logic [2:0]   r_victim;
   logic [1:0]   r_port;
   logic [95:0]  r_request;
   logic [1:0]   r_size;
@@ -205,10 +209,14 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         e_scan_generation;
   logic [7:0]   e_parity_ways;
   logic         e_evict_granted;
+  logic         e_large;
 
   logic [7:0]   read_valid;
   logic [7:0]   read_held;
   logic [6:0]   read_tree;
+  logic [7:0]   fill_row_valid;
+  logic [7:0]   fill_row_held;
+  logic [6:0]   fill_row_tree;
   logic         row_write;
   logic [7:0]   row_valid;
   logic [7:0]   row_held;
@@ -216,6 +224,17 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         held_clear;
   logic [7:0]   held_clear_set;
   logic [2:0]   held_clear_way;
+  logic         held_clear_live;
+
+  logic         w_write;
+  logic [7:0]   w_set;
+  logic [7:0]   w_row_valid;
+  logic [7:0]   w_row_held;
+  logic [6:0]   w_row_tree;
+  logic         w_update_valid;
+  logic [2:0]   w_update_way;
+  logic [7:0]   w_update_set;
+  logic         w_record;
 
   logic [7:0]    way_chip_enable;
   logic [7:0]    way_write_enable;
@@ -243,6 +262,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic [7:0]   way_sweep_match;
   logic [7:0]   way_parity_error;
   logic [7:0]   covered;
+  logic         install;
   logic [63:0]  forward_set;
   logic [63:0]  forward_clear;
 
@@ -266,15 +286,18 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic [1:0]   fill_offer_port;
   logic [95:0]  fill_offer_request;
   logic [1:0]   fill_offer_size;
+  logic [15:0]  fill_offer_set_low;
+  logic [15:0]  fill_offer_set_high;
+  logic [1:0]   fill_offer_pass;
+  logic [2:0]   fill_offer_victim;
+  logic         fill_offer_needs_entry;
   logic         fill_taken;
   logic [127:0] fill_way_word;
   logic [31:0]  fill_rmap_word;
-  logic         fill_installs;
   logic         fill_permitted;
   logic [2:0]   fill_status;
   logic [4:0]   fill_slot;
-  logic         fill_reserved;
-  logic [2:0]   fill_reserved_way;
+  logic         fill_held_large;
   logic         fill_victim_evicted;
   logic         fill_stale;
   logic         fill_victim_retry;
@@ -428,9 +451,12 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .e_op           (e_op),
     .e_port         (e_port),
     .e_set          (e_set),
+    .w_write        (w_write),
+    .w_set          (w_set),
     .response_free  (response_free),
     .replay_free    (replay_free),
     .pool_free      (pool_free),
+    .w_update       (w_update_valid),
     .table_free     (table_free),
     .init_valid     (init_valid),
     .init_set       (init_set),
@@ -454,6 +480,9 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .fill_port      (fill_offer_port),
     .fill_request   (fill_offer_request),
     .fill_size      (fill_offer_size),
+    .fill_pass      (fill_offer_pass),
+    .fill_victim    (fill_offer_victim),
+    .fill_needs_entry (fill_offer_needs_entry),
     .fill_taken     (fill_taken),
     .replay_valid   (replay_valid),
     .replay_port    (replay_port),
@@ -468,35 +497,48 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .r_valid        (r_valid),
     .r_op           (r_op),
     .r_set          (r_set),
+    .r_set_low      (r_set_low),
+    .r_set_high     (r_set_high),
     .r_port         (r_port),
     .r_request      (r_request),
     .r_size         (r_size),
     .r_entry        (r_entry),
-    .r_replayed     (r_replayed)
+    .r_replayed     (r_replayed),
+    .r_fill_pass    (r_fill_pass),
+    .r_victim       (r_victim)
   );
 
   // FLOP STATE OF THE SETS
   atu_way_state u_way_state (
     .clk            (clk_core),
-    .read_set       (r_set),
+    .read_low       (r_set_low),
+    .read_high      (r_set_high),
     .read_valid     (read_valid),
     .read_held      (read_held),
-    .row_write      (row_write),
-    .row_set        (e_set),
-    .row_valid      (row_valid),
-    .row_held       (row_held),
-    .held_clear     (held_clear),
+    .fill_low       (fill_offer_set_low),
+    .fill_high      (fill_offer_set_high),
+    .fill_valid     (fill_row_valid),
+    .fill_held      (fill_row_held),
+    .row_write      (w_write),
+    .row_set        (w_set),
+    .row_valid      (w_row_valid),
+    .row_held       (w_row_held),
+    .held_clear     (held_clear_live),
     .held_clear_set (held_clear_set),
     .held_clear_way (held_clear_way)
   );
 
   atu_plru u_plru (
     .clk       (clk_core),
-    .read_set  (r_set),
+    .read_low  (r_set_low),
+    .read_high (r_set_high),
     .read_tree (read_tree),
-    .row_write (row_write),
-    .row_set   (e_set),
-    .row_tree  (row_tree)
+    .fill_low  (fill_offer_set_low),
+    .fill_high (fill_offer_set_high),
+    .fill_tree (fill_row_tree),
+    .row_write (w_write),
+    .row_set   (w_set),
+    .row_tree  (w_row_tree)
   );
 
   // STAGE R
@@ -511,20 +553,20 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .r_size            (r_size),
     .r_entry           (r_entry),
     .r_replayed        (r_replayed),
+    .r_fill_pass       (r_fill_pass),
+    .r_victim          (r_victim),
     .read_valid        (read_valid),
     .read_held         (read_held),
     .read_tree         (read_tree),
-    .row_write         (row_write),
-    .row_set           (e_set),
-    .row_valid         (row_valid),
-    .row_held          (row_held),
-    .row_tree          (row_tree),
-    .held_clear        (held_clear),
+    .w_write           (w_write),
+    .w_set             (w_set),
+    .w_row_valid       (w_row_valid),
+    .w_row_held        (w_row_held),
+    .w_row_tree        (w_row_tree),
+    .held_clear        (held_clear_live),
     .held_clear_set    (held_clear_set),
     .held_clear_way    (held_clear_way),
-    .fill_installs     (fill_installs),
-    .fill_reserved     (fill_reserved),
-    .fill_reserved_way (fill_reserved_way),
+    .h_install         (install),
     .fill_way_word     (fill_way_word),
     .inject_armed      (inject_armed),
     .inject_target     (inject_target),
@@ -624,6 +666,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .way_parity_error  (way_parity_error),
     .covered           (covered),
     .fill_stale        (fill_stale),
+    .install           (install),
     .forward_set       (forward_set),
     .forward_clear     (forward_clear),
     .sweep_active      (sweep_active),
@@ -635,12 +678,12 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .evict_error       (evict_error),
     .evict_granted     (evict_granted),
     .evict_entry       (evict_entry),
-    .row_write         (row_write),
-    .row_set           (e_set),
-    .row_valid         (row_valid),
-    .row_held          (row_held),
-    .row_tree          (row_tree),
-    .held_clear        (held_clear),
+    .w_write           (w_write),
+    .w_set             (w_set),
+    .w_row_valid       (w_row_valid),
+    .w_row_held        (w_row_held),
+    .w_row_tree        (w_row_tree),
+    .held_clear        (held_clear_live),
     .held_clear_set    (held_clear_set),
     .held_clear_way    (held_clear_way),
     .e_valid           (e_valid),
@@ -671,7 +714,8 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .e_scan            (e_scan),
     .e_scan_generation (e_scan_generation),
     .e_parity_ways     (e_parity_ways),
-    .e_evict_granted   (e_evict_granted)
+    .e_evict_granted   (e_evict_granted),
+    .e_large           (e_large)
   );
 
   // STAGE E
@@ -687,6 +731,14 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .e_row_valid         (e_row_valid),
     .e_row_held          (e_row_held),
     .e_row_tree          (e_row_tree),
+    .w_write             (w_write),
+    .w_set               (w_set),
+    .w_row_valid         (w_row_valid),
+    .w_row_held          (w_row_held),
+    .w_row_tree          (w_row_tree),
+    .held_clear          (held_clear_live),
+    .held_clear_set      (held_clear_set),
+    .held_clear_way      (held_clear_way),
     .e_fill_pass         (e_fill_pass),
     .e_victim            (e_victim),
     .e_install           (e_install),
@@ -772,6 +824,9 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .update_blind      (update_blind),
     .update_tag        (update_tag),
     .pool_free         (pool_free),
+    .w_update_valid    (w_update_valid),
+    .w_update_way      (w_update_way),
+    .w_update_set      (w_update_set),
     .pipe_claim        (pipe_rmap_claim),
     .pipe_chip_enable  (pipe_rmap_chip_enable),
     .pipe_write_enable (pipe_rmap_write_enable),
@@ -805,25 +860,43 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .error_syndrome    (rmap_error_syndrome)
   );
 
-  // PENDING-INVALIDATION TABLE
-  // LARGE PAGES CACHED
-  // A 4 KB invalidation must also remove the other fragments of a cached
-  // larger page, which sit in other sets. Once a large page has been filled
-  // the table sweeps for every page kind until the next core reset.
-  logic large_pages_cached;
-
+  // STAGE W
+  // E's row write and holder update are registered once more, so that the
+  // flop rows and the controller's clear logic are loaded from flops. Every
+  // stage takes W's row in as written.
   always_ff @(posedge clk_core) begin
-    if (core_reset[1])
-      large_pages_cached <= 1'b0;
-    else if (fill_taken && fill_offer_size != 2'd0)
-      large_pages_cached <= 1'b1;
+    if (core_reset[1]) begin
+      w_write <= 1'b0;
+      w_update_valid <= 1'b0;
+    end
+    else begin
+      w_write <= row_write;
+      w_update_valid <= update_valid;
+    end
   end
 
+  always_ff @(posedge clk_core) begin
+    w_set <= e_set;
+    w_row_valid <= row_valid;
+    w_row_held <= row_held;
+    w_row_tree <= row_tree;
+    w_update_way <= update_way;
+    w_update_set <= update_set;
+    w_record <= update_set_bits != 8'b0;
+  end
+
+  // A holder recorded in E in the cycle of the clear's grant lands with
+  // the clear, and keeps the held bit.
+  assign held_clear_live = held_clear && !(w_update_valid && w_record && w_update_set == held_clear_set
+                                           && w_update_way == held_clear_way);
+
+  // PENDING-INVALIDATION TABLE
   atu_inval u_inval (
     .clk              (clk_core),
     .reset            (core_reset[1]),
     .reset_early      (core_reset_synced),
-    .large_pages_cached (large_pages_cached),
+    .large_fill_taken (fill_taken && fill_offer_size != 2'd0),
+    .large_fill_held  (fill_held_large),
     .inv_req_valid    (inv_req_valid),
     .inv_req_ready    (inv_req_ready),
     .inv_req_data     (inv_req_data),
@@ -865,7 +938,10 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .sweep_vpage      (sweep_vpage),
     .query_context    (h_request[67:52]),
     .query_vpage      (h_request[51:0]),
-    .query_size       (h_op == OP_FILL ? h_size : 2'd0),
+    // A checkout may hit a fragment of a larger page whose size is known only from the way word, so it is
+    // compared at 1 GB. This can park a checkout of another page of the same 1 GB region until the entry
+    // retires, which costs nothing measurable and keeps the way data out of the pending match.
+    .query_size       (h_op == OP_FILL ? h_size : 2'd3),
     .covered          (covered),
     .evict_request    (evict_request),
     .evict_context    (evict_context),
@@ -887,6 +963,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .scan_valid       (scan_valid),
     .scan_set         (e_set),
     .scan_generation  (e_scan_generation),
+    .scan_large       (e_large),
     .table_valid      (table_valid),
     .table_freed      (table_freed),
     .table_free       (table_free),
@@ -975,16 +1052,22 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .offer_port     (fill_offer_port),
     .offer_request  (fill_offer_request),
     .offer_size     (fill_offer_size),
+    .offer_set_low  (fill_offer_set_low),
+    .offer_set_high (fill_offer_set_high),
+    .offer_pass     (fill_offer_pass),
+    .offer_victim   (fill_offer_victim),
+    .offer_needs_entry (fill_offer_needs_entry),
     .offer_taken    (fill_taken),
+    .row_valid      (fill_row_valid),
+    .row_held       (fill_row_held),
+    .row_tree       (fill_row_tree),
     .way_word       (fill_way_word),
     .rmap_word      (fill_rmap_word),
-    .installs       (fill_installs),
     .permitted      (fill_permitted),
     .status         (fill_status),
     .slot           (fill_slot),
-    .reserved       (fill_reserved),
-    .reserved_way   (fill_reserved_way),
     .stale          (fill_stale),
+    .holds_large    (fill_held_large),
     .victim_evicted (fill_victim_evicted),
     .victim_way     (e_victim),
     .victim_retry   (fill_victim_retry),
@@ -1040,7 +1123,20 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   );
 
   // EVENTS
-  // Registered once, so that the configuration block sits away from stage E.
+  // Errors are registered twice, once as they leave stage E and the
+  // controller and once merged, so that the configuration block sits away
+  // from both. A register read crosses from clk_fab in more cycles than
+  // the log lags.
+  logic [5:0] stage_error_event_q;
+  logic [7:0] stage_error_set_q;
+  logic [2:0] stage_error_way_q;
+  logic [6:0] stage_error_syndrome_q;
+  logic       rmap_error_valid_q;
+  logic [7:0] rmap_error_set_q;
+  logic [2:0] rmap_error_way_q;
+  logic [6:0] rmap_error_syndrome_q;
+  logic       fabric_error_q;
+  logic       inval_protocol_q;
   logic [5:0] error_event_q;
   logic [7:0] error_set_q;
   logic [2:0] error_way_q;
@@ -1052,6 +1148,10 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
 
   always_ff @(posedge clk_core) begin
     if (core_reset[4]) begin
+      stage_error_event_q <= '0;
+      rmap_error_valid_q <= 1'b0;
+      fabric_error_q <= 1'b0;
+      inval_protocol_q <= 1'b0;
       error_event_q <= '0;
       event_lookup_q <= 1'b0;
       event_hit_q <= 1'b0;
@@ -1059,10 +1159,14 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
       event_inval_q <= 1'b0;
     end
     else begin
-      error_event_q <= stage_error_event;
-      error_event_q[ERROR_REVERSE_MAP] <= stage_error_event[ERROR_REVERSE_MAP] || rmap_error_valid;
-      error_event_q[ERROR_FABRIC] <= event_fabric_error;
-      error_event_q[ERROR_PROTOCOL] <= stage_error_event[ERROR_PROTOCOL] || event_inval_protocol;
+      stage_error_event_q <= stage_error_event;
+      rmap_error_valid_q <= rmap_error_valid;
+      fabric_error_q <= event_fabric_error;
+      inval_protocol_q <= event_inval_protocol;
+      error_event_q <= stage_error_event_q;
+      error_event_q[ERROR_REVERSE_MAP] <= stage_error_event_q[ERROR_REVERSE_MAP] || rmap_error_valid_q;
+      error_event_q[ERROR_FABRIC] <= fabric_error_q;
+      error_event_q[ERROR_PROTOCOL] <= stage_error_event_q[ERROR_PROTOCOL] || inval_protocol_q;
       event_lookup_q <= event_lookup;
       event_hit_q <= event_hit;
       event_walk_q <= event_walk;
@@ -1071,15 +1175,21 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   end
 
   always_ff @(posedge clk_core) begin
-    if (stage_error_event != 6'b0) begin
-      error_set_q <= e_set;
-      error_way_q <= stage_error_way;
-      error_syndrome_q <= stage_error_syndrome;
+    stage_error_set_q <= e_set;
+    stage_error_way_q <= stage_error_way;
+    stage_error_syndrome_q <= stage_error_syndrome;
+    rmap_error_set_q <= rmap_error_set;
+    rmap_error_way_q <= rmap_error_way;
+    rmap_error_syndrome_q <= rmap_error_syndrome;
+    if (stage_error_event_q != 6'b0) begin
+      error_set_q <= stage_error_set_q;
+      error_way_q <= stage_error_way_q;
+      error_syndrome_q <= stage_error_syndrome_q;
     end
     else begin
-      error_set_q <= rmap_error_set;
-      error_way_q <= rmap_error_way;
-      error_syndrome_q <= rmap_error_syndrome;
+      error_set_q <= rmap_error_set_q;
+      error_way_q <= rmap_error_way_q;
+      error_syndrome_q <= rmap_error_syndrome_q;
     end
   end
 
