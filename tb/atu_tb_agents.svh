@@ -59,6 +59,7 @@
     reset_shootdown_expected = 1'b0;
     ports_open_cycle = -1;
     traffic_mode = TRAFFIC_NONE;
+    errors_injected = 1'b0;
     slot_count = 0;
     refresh_requested = 1'b0;
     failures = 0;
@@ -275,6 +276,8 @@
     if (shootdown.units == 2'b00) fail($sformatf("port %0d: shootdown %0d names no unit", port, shootdown.number));
     if (shootdown.error && shootdown.kind != KIND_ALL)
       fail($sformatf("port %0d: shootdown %0d with the error bit is of kind %0d", port, shootdown.number, shootdown.kind));
+    if (shootdown.error && !errors_injected)
+      fail($sformatf("port %0d: shootdown %0d with the error bit in a run without injected errors", port, shootdown.number));
     if (shootdown.number == 4'd15) begin
       if (!reset_shootdown_expected) fail($sformatf("port %0d: shootdown number 15 outside a reset", port));
       if (shootdown.kind != KIND_ALL || shootdown.units != 2'b11 || shootdown.eviction || shootdown.error)

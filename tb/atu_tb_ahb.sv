@@ -110,6 +110,8 @@ module atu_tb_ahb (
   int          finished;
   logic [31:0] finished_data;
   int          finished_result;
+  logic [31:0] finished_log_data [64];         // by ticket modulo 64, for accesses queued together
+  int          finished_log_result [64];
 
   initial begin
     submitted = 0;
@@ -140,6 +142,8 @@ module atu_tb_ahb (
         transfer(access.write, access.address, access.size, access.data, read_data, result);
         finished_data = read_data;
         finished_result = result;
+        finished_log_data[finished % 64] = read_data;
+        finished_log_result[finished % 64] = result;
         finished++;
       end
     end

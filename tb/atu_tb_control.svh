@@ -160,6 +160,20 @@
     wait_cycles(40);
     if (!bench_idle()) fail("activity after the run's end");
     for (int port = 0; port < port_count; port++) rsp_hold[port] = 1'b0;
+    if (!errors_injected) check_no_memory_errors();
+  endtask
+
+  // Without injection no way or reverse-map word may read back with an error.
+  task automatic check_no_memory_errors();
+    logic [31:0] status;
+    logic [31:0] data_counts;
+    logic [31:0] tag_counts;
+    ahb_read(REG_ERR_STATUS, status);
+    ahb_read(REG_ERR_COUNT0, data_counts);
+    ahb_read(REG_ERR_COUNT1, tag_counts);
+    if (status[3:0] != 4'h0 || data_counts != 32'h0 || tag_counts != 32'h0)
+      fail($sformatf("memory errors without injection: ERR_STATUS %08h, ERR_COUNT0 %08h, ERR_COUNT1 %08h", status,
+                     data_counts, tag_counts));
   endtask
 
   function automatic void finish_run();

@@ -35,6 +35,9 @@ package atu_tb_pkg;
   localparam int GROUP_DIRECT       = 12;
   localparam int GROUP_TABLE_ERROR  = 13;
   localparam int GROUP_TWO_MATCHES  = 14;
+  localparam int GROUP_NEIGHBOURS   = 15;
+  localparam int GROUP_LARGE_TABLE  = 16;
+  localparam int GROUP_HUGE_SET     = 17;
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID           = 12'h000;

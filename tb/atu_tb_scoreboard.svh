@@ -34,10 +34,10 @@
   lookup_t          lookups [MAX_LOOKUPS];
   memory_record_t   memory_records [MAX_RECORDS];
   coverage_vector_t coverage_vectors [400];
-  logic [63:0]      config_words [32];
+  logic [63:0]      config_words [64];
   int               lookup_count;
   int               record_count;
-  int               group_members [16][$];
+  int               group_members [32][$];
   logic [127:0]     moved_partition_entry;
   logic [44:0]      moved_partition_block;
   int               moved_partition_index;
@@ -78,7 +78,7 @@
     end
 
     for (int i = 0; i < lookup_count; i++) begin
-      if (lookups[i].group < 16) group_members[lookups[i].group].push_back(i);
+      if (lookups[i].group < 32) group_members[lookups[i].group].push_back(i);
     end
   endtask
 

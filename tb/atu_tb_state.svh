@@ -85,6 +85,7 @@
   longint ports_open_cycle;
   int     traffic_mode;
   longint watchdog_cycles;
+  bit     errors_injected;                     // the run injects way or reverse-map errors
 
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;

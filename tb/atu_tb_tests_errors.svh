@@ -180,6 +180,7 @@
     u_fabric.latency_max = 20;
     allow_corrected = 1'b1;
     allow_data_error = 1'b1;
+    errors_injected = 1'b1;
     errors_corrected();
     errors_uncorrectable();
     errors_parity_held();

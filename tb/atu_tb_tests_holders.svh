@@ -184,6 +184,193 @@
     wait_cycles(10);
   endtask
 
+  // Holders recorded one after another into an entry that already has one, in every way of a set, must
+  // all be shot down by the page's invalidation, and no other unit may be.
+  task automatic holders_sequential_records();
+    response_t response;
+    int        set_pages [$];
+    int        unit;
+    int        id;
+    longint    since;
+
+    for (int i = 0; i < 8; i++) begin
+      set_pages.push_back(member(GROUP_SAME_SET_A, i));
+      checkout_wait(unit_port(i), i % 2, set_pages[i], 0, response);
+      expect_response("sequential records fill", response, STATUS_OK, 0);
+    end
+    for (int step = 1; step < 4; step++) begin
+      for (int i = 0; i < 8; i++) begin
+        unit = (i + step) % 8;
+        checkout_wait(unit_port(unit), unit % 2, set_pages[i], 0, response);
+        expect_response("sequential record", response, STATUS_OK, 1);
+        wait_cycles(8);
+      end
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      since = cycle;
+      id = send_invalidation(KIND_PAGE, 2'd0, lookups[set_pages[i]].context_id, lookups[set_pages[i]].vpage, '0);
+      wait_ack(id);
+      for (int step = 0; step < 4; step++) begin
+        unit = (i + step) % 8;
+        if (!covered_shootdown_since(unit, set_pages[i], since))
+          fail($sformatf("way %0d: holder %0d of %0d recorded in turn was not shot down", i, step + 1, unit));
+      end
+      for (int step = 4; step < 8; step++) begin
+        unit = (i + step) % 8;
+        if (shootdowns_since(unit, since) != 0)
+          fail($sformatf("way %0d: unit %0d, which never held the page, was shot down", i, unit));
+      end
+    end
+    wait_cycles(10);
+  endtask
+
+  // Tree PLRU victim after every way was touched, oldest first: below each node, the half without the
+  // latest touch.
+  function automatic int plru_victim_after(input int order [8]);
+    int low;
+    int width;
+    int latest;
+    low = 0;
+    width = 8;
+    while (width > 1) begin
+      latest = -1;
+      for (int k = 0; k < 8; k++) if (order[k] >= low && order[k] < low + width) latest = order[k];
+      if (latest < low + width / 2) low += width / 2;
+      width /= 2;
+    end
+    return low;
+  endfunction
+
+  // Sets whose numbers differ in one bit get victims of different parity, so a set that takes another
+  // set's PLRU or held bits evicts the wrong way.
+  function automatic int planned_victim(input int set_index, input int pass);
+    return ((set_index >> 1) & 6) ^ (7 * pass) ^ int'(^set_index[7:0]);
+  endfunction
+
+  // The planned victim first, then the even and the odd offsets from it.
+  function automatic int touch_way(input int set_index, input int pass, input int k);
+    return planned_victim(set_index, pass) ^ (k < 4 ? 2 * k : 2 * k - 7);
+  endfunction
+
+  // R12 and victim choice in every set: eight ways held by eight units are touched in a known order,
+  // a ninth fill must evict the PLRU way with a shootdown, and every page is then invalidated. The
+  // second pass finds every set's valid, held and PLRU bits written by the first.
+  task automatic holders_every_set(input int pass);
+    localparam int BATCH = 32;
+    int        set_pages [256][$];
+    int        way_page [256][8];
+    int        ports [$];
+    int        tags [$];
+    int        order [8];
+    int        ids [$];
+    int        lookup;
+    int        page_set;
+    int        victim;
+    int        evicted;
+    int        wrong;
+    response_t responses [$];
+    longint    since;
+
+    foreach (group_members[GROUP_WORKING_SET][i]) begin
+      lookup = group_members[GROUP_WORKING_SET][i];
+      set_pages[lookups[lookup].cache_set].push_back(lookup);
+    end
+    foreach (group_members[GROUP_FRESH][i]) begin
+      lookup = group_members[GROUP_FRESH][i];
+      set_pages[lookups[lookup].cache_set].push_back(lookup);
+    end
+    u_fabric.latency_min = 4;
+    u_fabric.latency_max = 4;
+    for (int unit = 0; unit < 8; unit++) drain_latency[unit] = 2;
+
+    for (int first = 0; first < 256; first += BATCH) begin
+      // eight held ways
+      ports.delete();
+      tags.delete();
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int s = first; s < first + BATCH; s++) begin
+          if (set_pages[s].size() < 9) begin
+            fail($sformatf("bench: set %02h has %0d pages", s, set_pages[s].size()));
+            continue;
+          end
+          ports.push_back(unit_port(slot));
+          tags.push_back(lookup_checkout(unit_port(slot), slot % 2, set_pages[s][slot], 0));
+        end
+      end
+      wait_all(ports, tags, responses);
+      for (int s = first; s < first + BATCH; s++) for (int way = 0; way < 8; way++) way_page[s][way] = -1;
+      foreach (responses[i]) begin
+        expect_response("held way", responses[i], STATUS_OK, 0);
+        page_set = int'(responses[i].handle[7:0]);
+        way_page[page_set][responses[i].handle[10:8]] = set_pages[page_set][i / BATCH];
+      end
+
+      // touches in a planned order, each set's from one port in order
+      tags.delete();
+      ports.delete();
+      for (int k = 0; k < 8; k++) begin
+        for (int s = first; s < first + BATCH; s++) begin
+          if (way_page[s][touch_way(s, pass, k)] < 0) begin
+            fail($sformatf("set %02h: way %0d was not filled by the eight held pages", s, touch_way(s, pass, k)));
+            continue;
+          end
+          ports.push_back(0);
+          tags.push_back(lookup_checkout(0, 0, way_page[s][touch_way(s, pass, k)], 0));
+        end
+      end
+      wait_all(ports, tags, responses);
+      foreach (responses[i]) expect_response("planned touch", responses[i], STATUS_OK, 1);
+      wait_cycles(10);
+
+      // the ninth fill of every set
+      since = cycle;
+      ports.delete();
+      tags.delete();
+      for (int s = first; s < first + BATCH; s++) begin
+        ports.push_back(s % 4);
+        tags.push_back(lookup_checkout(s % 4, 1, set_pages[s][8], 0));
+      end
+      wait_all(ports, tags, responses);
+      foreach (responses[i]) expect_response("fill into a held set", responses[i], STATUS_OK, 0);
+      wait_cycles(40);
+      for (int s = first; s < first + BATCH; s++) begin
+        for (int j = 0; j < 8; j++) order[j] = touch_way(s, pass, j);
+        victim = plru_victim_after(order);
+        evicted = 0;
+        wrong = 0;
+        for (int unit = 0; unit < 8; unit++) begin
+          for (int i = sd_log_cycle[unit].size() - 1; i >= 0 && sd_log_cycle[unit][i] >= since; i--) begin
+            if (!sd_log_data[unit][i].eviction) continue;
+            for (int way = 0; way < 8; way++) begin
+              if (way_page[s][way] >= 0 && sd_log_data[unit][i].context_id == lookups[way_page[s][way]].context_id
+                  && sd_log_data[unit][i].vpage == lookups[way_page[s][way]].vpage) begin
+                if (way == victim) evicted++;
+                else wrong++;
+              end
+            end
+          end
+        end
+        if (evicted == 0 || wrong != 0)
+          fail($sformatf("set %02h: ninth fill into eight held ways gave %0d eviction shootdowns of PLRU way %0d and %0d of other ways",
+                         s, evicted, victim, wrong));
+      end
+
+      // every page ever installed
+      ids.delete();
+      for (int s = first; s < first + BATCH; s++) begin
+        for (int i = 0; i < 9; i++)
+          ids.push_back(send_invalidation(KIND_PAGE, 2'd0, lookups[set_pages[s][i]].context_id, lookups[set_pages[s][i]].vpage, '0));
+      end
+      foreach (ids[i]) wait_ack(ids[i]);
+    end
+
+    for (int unit = 0; unit < 8; unit++) drain_latency[unit] = 16;
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 20;
+    wait_cycles(10);
+  endtask
+
   task automatic test_holders();
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
@@ -194,4 +381,7 @@
     for (int offset = -4; offset <= 6; offset++) holders_checkout_ahead_of_fill(offset);
     holders_full_set(1);
     holders_full_set(3);
+    holders_sequential_records();
+    holders_every_set(0);
+    holders_every_set(1);
   endtask

@@ -1142,6 +1142,7 @@
     protocol_eviction();
     protocol_older_entry();
     protocol_release_all();
+    errors_injected = 1'b1;
     protocol_parity_widening();
     protocol_walk_restart();
     protocol_forwarding();

@@ -248,6 +248,81 @@
     wait_cycles(10);
   endtask
 
+  // Rule 4 at queue depths of one to four: with a port's responses held, its shootdown waits for exactly
+  // the responses queued ahead of it, and leaves once they have.
+  task automatic races_drain_depth();
+    response_t response;
+    int        held_page [4];
+    int        filler [4][4];
+    int        tags [4][$];
+    int        fills [$];
+    int        ids [4];
+    int        depth;
+    int        index;
+    longint    since;
+    longint    last_response;
+
+    for (int port = 0; port < 4; port++) begin
+      held_page[port] = member(GROUP_DIRECT, 44 + port);
+      for (int i = 0; i < 4; i++) begin
+        filler[port][i] = member(GROUP_DIRECT, 48 + 4 * port + i);
+        checkout_wait(port, 1, filler[port][i], 0, response);
+        expect_response("queue filler", response, STATUS_OK, -1);
+      end
+    end
+
+    for (int round = 0; round < 16; round++) begin
+      depth = 1 + (round + round / 8) % 4;
+      fills.delete();
+      for (int port = 0; port < 4; port++) fills.push_back(lookup_checkout(port, 0, held_page[port], 0));
+      foreach (fills[i]) begin
+        wait_response(fills[i], response);
+        expect_response("page to shoot down", response, STATUS_OK, 0);
+      end
+      wait_cycles(10);
+
+      for (int port = 0; port < 4; port++) begin
+        rsp_hold[port] = 1'b1;
+        tags[port].delete();
+        for (int i = 0; i < depth; i++) tags[port].push_back(lookup_checkout(port, 1, filler[port][(round + i) % 4], 0));
+      end
+      wait_cycles(depth + 12);
+      for (int port = 0; port < 4; port++) begin
+        if (send_queue[port].size() != 0 || offer_active[port])
+          fail($sformatf("port %0d: the %0d requests for the held queue were not all taken", port, depth));
+      end
+      since = cycle;
+      for (int port = 0; port < 4; port++)
+        ids[port] = send_invalidation(KIND_PAGE, 2'd0, lookups[held_page[port]].context_id, lookups[held_page[port]].vpage, '0);
+      wait_cycles(24);
+      for (int port = 0; port < 4; port++) begin
+        if (shootdowns_since(2 * port, since) != 0)
+          fail($sformatf("port %0d: shootdown taken with %0d older responses held", port, depth));
+        rsp_hold[port] = 1'b0;
+      end
+
+      for (int port = 0; port < 4; port++) begin
+        wait_ack(ids[port]);
+        last_response = -1;
+        foreach (tags[port][i]) begin
+          wait_response(tags[port][i], response);
+          expect_response("held response", response, STATUS_OK, 1);
+          if (ticket_cycle[tags[port][i] % MAX_TICKETS] > last_response) last_response = ticket_cycle[tags[port][i] % MAX_TICKETS];
+        end
+        index = -1;
+        for (int i = sd_log_cycle[2 * port].size() - 1; i >= 0 && sd_log_cycle[2 * port][i] >= since; i--) begin
+          if (shootdown_covers(sd_log_data[2 * port][i], lookups[held_page[port]].context_id, lookups[held_page[port]].vpage, 2'd0))
+            index = i;
+        end
+        if (index < 0) fail($sformatf("port %0d: no shootdown behind %0d held responses", port, depth));
+        else if (sd_log_cycle[2 * port][index] <= last_response)
+          fail($sformatf("port %0d: shootdown at edge %0d, ahead of a response held before it at edge %0d", port,
+                         sd_log_cycle[2 * port][index], last_response));
+      end
+    end
+    wait_cycles(20);
+  endtask
+
   task automatic test_races();
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
@@ -255,6 +330,7 @@
     races_invalidation_before_fill();
     races_older_entry();
     races_partition_move();
+    races_drain_depth();
 
     // large pages last, because a cached large page turns later 4 KB invalidations into sweeps
     races_large_page(member(GROUP_LARGE, 0), member(GROUP_LARGE, 1), 2'd2, 2'd2);

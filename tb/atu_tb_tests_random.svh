@@ -119,6 +119,79 @@
     expect_response("walk after the PTBASE change", response, STATUS_OK, 0);
     if (!u_fabric.read_count.exists(new_base)) fail("no partition-table read at the new PTBASE");
     ahb_expect(REG_STATUS, 32'h1, 32'h001F_0F01);
+    ahb_ptbase_during_fetches();
+  endtask
+
+  // A PTBASE write while every walk slot waits to fetch a partition-table entry. Walks that started before
+  // may use either table, and those that start after the write's response must use the new one, in
+  // which these partitions are not configured.
+  task automatic ahb_ptbase_during_fetches();
+    response_t   response;
+    int          early_pages [$];
+    int          late_pages [$];
+    int          tags [$];
+    int          seen [int];
+    int          lookup;
+    int          partition;
+    logic [44:0] old_base;
+    logic [44:0] new_base;
+    logic [127:0] entry;
+
+    foreach (group_members[GROUP_NEIGHBOURS][i]) begin
+      lookup = group_members[GROUP_NEIGHBOURS][i];
+      partition = int'(lookups[lookup].context_id[15:9]);
+      if (!seen.exists(partition)) seen[partition] = 0;
+      if (seen[partition] == 0) early_pages.push_back(lookup);
+      if (seen[partition] == 1) late_pages.push_back(lookup);
+      seen[partition]++;
+    end
+    foreach (group_members[GROUP_LARGE_TABLE][i]) begin
+      lookup = group_members[GROUP_LARGE_TABLE][i];
+      partition = int'(lookups[lookup].context_id[15:9]);
+      if (!seen.exists(partition)) seen[partition] = 0;
+      if (seen[partition] == 0) early_pages.push_back(lookup);
+      if (seen[partition] == 1) late_pages.push_back(lookup);
+      seen[partition]++;
+    end
+    if (early_pages.size() <= 8) fail($sformatf("bench: %0d partitions for eight walk slots", early_pages.size()));
+
+    // the new table: a copy in which the partitions of these pages are not configured
+    old_base = ptbase;
+    new_base = ptbase + 45'h8000;
+    for (int block = 0; block < 16; block++) begin
+      if (u_fabric.memory.exists(old_base + 45'(block))) u_fabric.memory[new_base + 45'(block)] = u_fabric.memory[old_base + 45'(block)];
+    end
+    foreach (seen[number]) begin
+      entry = u_fabric.read_entry(new_base + 45'(number / 8), number % 8);
+      entry[0] = 1'b0;
+      u_fabric.write_entry(new_base + 45'(number / 8), number % 8, entry);
+    end
+    u_fabric.region_base[u_fabric.region_count] = old_base;
+    u_fabric.region_size[u_fabric.region_count] = 4;
+    u_fabric.region_count++;
+    invalidate_wait(KIND_ALL, 2'd0, '0, '0);
+
+    u_fabric.ready_percent = 0;
+    foreach (early_pages[i]) tags.push_back(lookup_checkout(i % 4, i / 4 % 2, early_pages[i], 0));
+    wait_cycles(40);
+    set_ptbase(new_base);
+    u_fabric.ready_percent = 100;
+    foreach (tags[i]) wait_response(tags[i], response);
+    wait_cycles(10);
+
+    foreach (late_pages[i]) begin
+      checkout_wait(i % 4, 1, late_pages[i], 0, response);
+      expect_response($sformatf("walk of partition %0d after the PTBASE write", lookups[late_pages[i]].context_id[15:9]), response,
+                      STATUS_FAULT, 0);
+    end
+
+    set_ptbase(old_base);
+    u_fabric.region_count--;
+    invalidate_wait(KIND_ALL, 2'd0, '0, '0);
+    foreach (late_pages[i]) begin
+      checkout_wait(i % 4, 0, late_pages[i], 0, response);
+      expect_current("walk after PTBASE is restored", late_pages[i], response);
+    end
   endtask
 
   // RANDOM TRAFFIC

@@ -124,6 +124,40 @@
     ahb_expect(REG_ERR_IRQ_EN, after, 32'h3F);
   endtask
 
+  // Back-to-back accesses from the first edge after the two-flop reset synchronizer has let go, at several
+  // phases of the release: every access completes, every write lands once and every read returns it. The
+  // first address phase is sampled at the third clk_fab edge after rst_fab_n rises.
+  task automatic reset_fab_first_accesses(input int delay, input real phase, input int align);
+    int          tickets [4];
+    logic [31:0] values [2];
+
+    repeat (align) @(posedge clk_core);
+    #(fab_period * 0.19);
+    rst_fab_n = 1'b0;
+    repeat (6) @(posedge clk_fab);
+    #(fab_period * phase);
+    rst_fab_n = 1'b1;
+    repeat (1 + delay) @(posedge clk_fab);
+    @(negedge clk_fab);
+
+    values[0] = 32'(delay & 31) ^ 32'h15;
+    values[1] = 32'(delay & 31) ^ 32'h2A;
+    tickets[0] = u_ahb.submit(1'b1, REG_ERR_IRQ_EN, 3'd2, values[0]);
+    tickets[1] = u_ahb.submit(1'b0, REG_ERR_IRQ_EN, 3'd2, 32'h0);
+    tickets[2] = u_ahb.submit(1'b1, REG_ERR_IRQ_EN, 3'd2, values[1]);
+    tickets[3] = u_ahb.submit(1'b0, REG_ERR_IRQ_EN, 3'd2, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      while (u_ahb.finished <= tickets[i]) @(posedge clk_fab);
+      if (u_ahb.finished_log_result[tickets[i] % 64] != 0)
+        fail($sformatf("access %0d, address phase %0d clk_fab edges after a fabric reset: result %0d", i, 3 + delay,
+                       u_ahb.finished_log_result[tickets[i] % 64]));
+      else if (i % 2 == 1 && u_ahb.finished_log_data[tickets[i] % 64][5:0] != values[i / 2][5:0])
+        fail($sformatf("read after a fabric reset, first address phase at edge %0d, gives %02h, expected %02h", 3 + delay,
+                       u_ahb.finished_log_data[tickets[i] % 64][5:0], values[i / 2][5:0]));
+    end
+    ahb_write(REG_ERR_IRQ_EN, 32'h0);
+  endtask
+
   task automatic test_reset_fab();
     response_t response;
     request_t  request;
@@ -138,6 +172,15 @@
     next_random_modify = FOREVER;
     traffic_mode = TRAFFIC_RANDOM;
     for (int delay = 0; delay < 10; delay++) reset_fab_during_write(delay, delay % 2);
+    for (int delay = 0; delay < 12; delay++) begin
+      for (int phase = 0; phase < 3; phase++) reset_fab_first_accesses(delay, 0.1 + 0.3 * phase, 0);
+    end
+
+    // the first access at every alignment of the two clocks
+    for (int align = 1; align < 9; align++) begin
+      reset_fab_first_accesses(0, 0.25, align);
+      reset_fab_first_accesses(0, 0.75, align);
+    end
 
     // the interrupt level is held low during a fabric reset and returns after it
     traffic_mode = TRAFFIC_NONE;

@@ -145,6 +145,66 @@
     u_fabric.latency_max = 20;
   endtask
 
+  // Fragments of one 1 GB page that share a set are separate entries, each with its own real page, in
+  // whichever way they land.
+  task automatic walks_huge_set();
+    response_t response;
+    int        lookup;
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < group_members[GROUP_HUGE_SET].size(); i++) begin
+        lookup = member(GROUP_HUGE_SET, i);
+        checkout_wait(i % 4, round, lookup, 0, response);
+        expect_current("fragment of a 1 GB page in a shared set", lookup, response);
+        checkout_wait((i + 1) % 4, round, lookup, 0, response);
+        expect_current("second checkout of a fragment", lookup, response);
+      end
+    end
+    invalidate_wait(KIND_CONTEXT, 2'd0, lookups[member(GROUP_HUGE_SET, 0)].context_id, '0);
+    wait_cycles(10);
+  endtask
+
+  // The partition cache keeps each partition's own entry. Partitions whose numbers differ in one bit
+  // are fetched for the first time in descending order, then again in ascending order.
+  task automatic walks_neighbour_partitions();
+    response_t response;
+    int        partitions [$];
+    int        first [int];
+    int        lookup;
+    int        index;
+
+    foreach (group_members[GROUP_NEIGHBOURS][i]) begin
+      lookup = group_members[GROUP_NEIGHBOURS][i];
+      if (!first.exists(int'(lookups[lookup].aux))) begin
+        first[int'(lookups[lookup].aux)] = i;
+        partitions.push_back(int'(lookups[lookup].aux));
+      end
+    end
+    if (partitions.size() < 2) fail("bench: no neighbour partitions in the vectors");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int n = 0; n < partitions.size(); n++) begin
+        index = pass == 0 ? partitions.size() - 1 - n : n;
+        for (int page = 0; page < 2; page++) begin
+          lookup = member(GROUP_NEIGHBOURS, first[partitions[index]] + 2 * pass + page);
+          checkout_wait(n % 4, page, lookup, 0, response);
+          expect_current($sformatf("partition %0d", partitions[index]), lookup, response);
+        end
+      end
+      invalidate_wait(KIND_ALL, 2'd0, '0, '0);
+    end
+  endtask
+
+  // Tables of 2^20 and 2^24 groups, with pages in groups above 2^19.
+  task automatic walks_large_tables();
+    response_t response;
+    int        lookup;
+    for (int i = 0; i < group_members[GROUP_LARGE_TABLE].size(); i++) begin
+      lookup = member(GROUP_LARGE_TABLE, i);
+      checkout_wait(i % 4, i % 2, lookup, 0, response);
+      expect_current($sformatf("page %0d of partition %0d", i, lookups[lookup].aux), lookup, response);
+    end
+    wait_cycles(10);
+  endtask
+
   task automatic test_walks();
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
@@ -153,4 +213,7 @@
     walks_page_table();
     walks_fabric_errors();
     walks_all_slots();
+    walks_neighbour_partitions();
+    walks_large_tables();
+    walks_huge_set();
   endtask
