@@ -726,7 +726,7 @@ Where operations meet
    * - fabric beats of different walk slots
      - may interleave freely
    * - an AHB access and traffic at the accelerator ports
-     - independent; a PTBASE write takes effect for walks that start after the write's response
+     - independent; a PTBASE write takes effect for walks that start after the write's response, and the cached partition-table entries are dropped
    * - a checkout and a fill that evicts the entry it hits
      - the checkout's holder is recorded before the victim is chosen, so the entry is evicted with a shootdown
 
@@ -749,7 +749,7 @@ While a reset is held, a testbench keeps valid low on the ports of that domain.
    * - ``rst_fab_n`` low
      - after its synchronizer (at most four ``clk_fab`` edges) the AHB slave accepts no transfer, ``ahb_hreadyout`` is high and ``ahb_err_irq`` low; the core domain keeps running and its registers keep their values
    * - ``rst_fab_n`` released
-     - the next AHB access completes normally, even if one was crossing when the reset came
+     - the slave takes address phases from the third rising ``clk_fab`` edge after ``rst_fab_n`` rises, and the next AHB access completes normally, even if one was crossing when the reset came
 
 Requests, invalidations and fabric reads outstanding at a core reset are never answered, so units and the invalidation source treat them as lost.
 A core reset returns every register to its reset value, so software writes PTBASE again after it.

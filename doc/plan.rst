@@ -275,6 +275,9 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    A fill picks its victim from the flops in the cycle before its write.
    Its candidates are the invalid ways if there are any, else the ways without holders if there are any, else every way, and it takes the PLRU way if that is a candidate and the lowest-numbered candidate otherwise.
    Fills pass through the fill buffer one at a time, so no other fill reserves a way.
+   The PLRU state of a set is a binary tree of seven bits: bit 0 points to the half (ways 4 to 7 when set), bits 1 and 2 to the quarter within the lower and upper half, and bits 3 to 6 to the way within each quarter.
+   A checkout hit and a fill point every bit on the way's path away from that way.
+   After the initialization sweep each set's tree points to way ``set[2:0]``, so that first fills spread over the eight reverse-map macros.
    A victim with holders is evicted through an eviction entry (old page and its holders, with shootdowns and no ``inv_ack``) as rule 16 describes.
    An invalidation is acknowledged only after every older pending entry that overlaps it has retired, and after every eviction or error clear of an overlapping page that was allocated before the invalidation's own clear was written.
 #. **Ports in reset.**
