@@ -307,6 +307,7 @@ A unit may release a page only when none of its uses or checkouts of that page i
 It names the page and the handle that its checkout returned.
 If the entry at the handle still holds that page, the unit's holder bit is cleared and the response says RELEASED.
 Otherwise nothing changes and the response says STALE.
+An entry with a tag parity error does not hold the page, so its release is answered STALE.
 A release never causes a walk.
 
 Response
@@ -623,7 +624,7 @@ An access takes the handshake into the core domain and back, so it has wait stat
      - STATUS
      - RO
      - 0
-     - [0] ports open (initialization and reset shootdown done), [11:8] pending-invalidation table entries in use, eviction entries included, [20:16] walks in flight
+     - [0] ports open (initialization and reset shootdown done), [11:8] pending-invalidation table entries in use, eviction and error-clear entries included, [20:16] walks in flight
    * - 0x008
      - PTBASE_LO
      - RW
@@ -705,7 +706,7 @@ Where operations meet
      - outcome
    * - two checkouts of one page by different units, in consecutive cycles
      - both units become holders; a later invalidation shoots down both
-   * - a checkout that reaches stage H after the pending entry of an invalidation covering it is allocated (two ``clk_core`` edges after the invalidation is accepted)
+   * - a checkout that reaches stage H after the pending entry of an invalidation covering it is allocated (one ``clk_core`` edge after the invalidation is accepted)
      - the checkout waits until that invalidation is acknowledged, then is answered from the new page table
    * - a checkout that passed stage H before that pending entry was allocated
      - it can be answered with the old translation, and its unit is then shot down
@@ -717,6 +718,10 @@ Where operations meet
      - the victim's holders are shot down (eviction) before the invalidation table entry retires; the fill proceeds
    * - an invalidation of a page that an older pending invalidation or eviction also covers
      - it is acknowledged only after the older one retires
+   * - an invalidation accepted while a fill evicts an entry of an overlapping page, before the invalidation's clear is written
+     - it is acknowledged only after the eviction's holders have drained
+   * - an invalidation accepted while an entry whose shootdowns were widened to kind all is pending
+     - it is acknowledged only after that entry retires
    * - a response and a shootdown for one port
      - a shootdown leaves after every response that was queued for the port when the invalidation took effect
    * - a release and a checkout of one page by one unit
