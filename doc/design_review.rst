@@ -116,12 +116,12 @@ No clock tree, routed design or full sign-off pass exists yet, so the findings t
      - A cleared or evicted way has a tag parity error or an unreadable reverse-map word, so the page it held is unknown and a page shootdown would name the wrong page.
      - serious
      - The pending entry and its shootdowns become kind all with the error bit set (shootdown bit 79), and the entry is matched as kind all until it retires, also by later invalidations (rule 15).
-     - ``+test=errors`` passes; protocol ``parity_widening_case3`` fails (a widened entry is not matched as kind all by later invalidations), fix in progress
+     - ``+test=errors`` and protocol ``parity_widening_case3`` pass (the second failed until commit b1a31e5 matched a widened entry as kind all)
    * - C4
      - A fill that evicts a held entry reads the old page and holders in its write cycle, whose read data the macros do not define.
      - serious
      - A held victim is read in an earlier slot with its way kept for the fill, and the eviction entry is allocated there; the throughput budget counts that slot (rule 16). An invalidation of that page that is not yet cleared waits for the eviction (rule 10).
-     - ``+test=holders`` passes; protocol ``eviction_handoff`` fails (an eviction allocated after an invalidation of its page is not waited for), fix in progress
+     - ``+test=holders`` and protocol ``eviction_handoff`` pass (the second failed until commit b1a31e5 made an invalidation wait for a later eviction of its page)
    * - C5
      - The plan did not say whether one release ends one checkout or all of them, nor when a unit may send it.
      - minor

@@ -90,6 +90,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "buffers $buffers"
 
 # CONGESTION
-# A global route of the placed design gives the overflow by layer, as the router will meet it.
-source $::env(FASTROUTE_TCL)
-global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
+# A global route of the placed design gives the overflow by layer, as the router will meet it. It takes
+# about an hour at this size, so REPORT_CONGESTION=0 leaves it out of a timing-only report.
+if {![info exists ::env(REPORT_CONGESTION)] || $::env(REPORT_CONGESTION) != 0} {
+  source $::env(FASTROUTE_TCL)
+  global_route -verbose -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt
+}
