@@ -5,11 +5,9 @@ module atu_arbiter (
   // operations ahead in H and E
   input  logic         h_valid,
   input  logic [3:0]   h_op,
-  input  logic [1:0]   h_port,
   input  logic [7:0]   h_set,
   input  logic         e_valid,
   input  logic [3:0]   e_op,
-  input  logic [1:0]   e_port,
   input  logic [7:0]   e_set,
   input  logic         w_write,
   input  logic [7:0]   w_set,
@@ -75,7 +73,14 @@ module atu_arbiter (
 
   // IN-FLIGHT COUNTS
   // An operation granted now reaches E three cycles later, so the space it
-  // may need is counted against everything still in R, H and E.
+  // may need is counted against everything still in R, H and E. The
+  // pipeline never stalls, so each stage's needs are kept here in flags that
+  // move with it, and the counts start from flops.
+  logic [NUM_PORTS-1:0] respond_r;              // operation in R answers on port p
+  logic [NUM_PORTS-1:0] respond_h;
+  logic [NUM_PORTS-1:0] respond_e;
+  logic [2:0]           checkout_stages;        // R, H, E hold a checkout
+  logic [2:0]           update_stages;          // R, H, E may queue a holder update
   logic [2:0] responding_count [NUM_PORTS];
   logic [1:0] parking_count;
   logic [1:0] updating_count;
@@ -84,29 +89,18 @@ module atu_arbiter (
   logic       replay_ok;
   logic       pool_ok;
 
-  function automatic logic responds(input logic valid, input logic [3:0] op);
-    responds = valid && (op == OP_CHECKOUT || op == OP_RELEASE || op == OP_PROTOCOL || op == OP_FILL);
-  endfunction
-
-  function automatic logic may_update(input logic valid, input logic [3:0] op);
-    may_update = valid && (op == OP_CHECKOUT || op == OP_RELEASE);
-  endfunction
-
   function automatic logic reads_set(input logic valid, input logic [3:0] op, input logic [7:0] set, input logic [7:0] other);
     reads_set = valid && op != OP_MARKER && set == other;
   endfunction
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      responding_count[p] = 3'(responds(r_valid, r_op) && r_port == 2'(p))
-                            + 3'(responds(h_valid, h_op) && h_port == 2'(p))
-                            + 3'(responds(e_valid, e_op) && e_port == 2'(p));
+      responding_count[p] = 3'(respond_r[p]) + 3'(respond_h[p]) + 3'(respond_e[p]);
       response_room[p] = response_free[3*p +: 3];
       response_ok[p] = response_room[p] > responding_count[p];
     end
-    parking_count = 2'(r_valid && r_op == OP_CHECKOUT) + 2'(h_valid && h_op == OP_CHECKOUT)
-                    + 2'(e_valid && e_op == OP_CHECKOUT);
-    updating_count = 2'(may_update(r_valid, r_op)) + 2'(may_update(h_valid, h_op)) + 2'(may_update(e_valid, e_op));
+    parking_count = 2'(checkout_stages[0]) + 2'(checkout_stages[1]) + 2'(checkout_stages[2]);
+    updating_count = 2'(update_stages[0]) + 2'(update_stages[1]) + 2'(update_stages[2]);
     replay_ok = replay_free > 4'(parking_count);
     pool_ok = pool_free > 4'(updating_count) + 4'(w_update);
   end
@@ -251,6 +245,27 @@ module atu_arbiter (
       if (grant_port)
         last_port <= port_grant_index;
       sweep_hold <= grant_sweep_urgent;
+    end
+  end
+
+  // Every port request answers, as do fills and replays.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      respond_r <= '0;
+      respond_h <= '0;
+      respond_e <= '0;
+      checkout_stages <= '0;
+      update_stages <= '0;
+    end
+    else begin
+      respond_r <= ({NUM_PORTS{grant_fill}} & (NUM_PORTS'(1) << fill_port))
+                   | ({NUM_PORTS{grant_replay}} & (NUM_PORTS'(1) << replay_port))
+                   | ({NUM_PORTS{grant_port}} & port_grant);
+      respond_h <= respond_r;
+      respond_e <= respond_h;
+      checkout_stages <= {checkout_stages[1:0], grant_replay || (grant_port && selected_port_op == OP_CHECKOUT)};
+      update_stages <= {update_stages[1:0], grant_replay
+                        || (grant_port && (selected_port_op == OP_CHECKOUT || selected_port_op == OP_RELEASE))};
     end
   end
 

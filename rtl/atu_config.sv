@@ -57,10 +57,8 @@ module atu_config (
   logic [31:0] error_first;
   logic [15:0] error_count [6];
   logic [16:0] error_inject;
-  logic [31:0] perf_lookups;
-  logic [31:0] perf_hits;
-  logic [31:0] perf_walks;
-  logic [31:0] perf_invals;
+  logic [31:0] perf_count [4];                 // lookups, hits, walks, invalidations
+  logic [3:0]  perf_low_full;                   // low half of the count is all ones
 
   logic        write_request;
   logic [5:0]  status_clear;
@@ -146,22 +144,24 @@ module atu_config (
   end
 
   // PERFORMANCE COUNTERS
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      perf_lookups <= '0;
-      perf_hits <= '0;
-      perf_walks <= '0;
-      perf_invals <= '0;
-    end
-    else begin
-      if (event_lookup)
-        perf_lookups <= perf_lookups + 32'd1;
-      if (event_hit)
-        perf_hits <= perf_hits + 32'd1;
-      if (event_walk)
-        perf_walks <= perf_walks + 32'd1;
-      if (event_inval)
-        perf_invals <= perf_invals + 32'd1;
+  // The carry into the high half comes from a flag registered one event
+  // ahead, so each half is a 16-bit increment and the count stays exact.
+  logic [3:0] perf_event;
+
+  assign perf_event = {event_inval, event_walk, event_hit, event_lookup};
+
+  for (genvar index = 0; index < 4; index++) begin : g_perf_count
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        perf_count[index] <= '0;
+        perf_low_full[index] <= 1'b0;
+      end
+      else if (perf_event[index]) begin
+        perf_count[index][15:0] <= perf_count[index][15:0] + 16'd1;
+        if (perf_low_full[index])
+          perf_count[index][31:16] <= perf_count[index][31:16] + 16'd1;
+        perf_low_full[index] <= perf_count[index][15:0] == 16'hfffe;
+      end
     end
   end
 
@@ -183,10 +183,10 @@ module atu_config (
       WORD_ERR_COUNT1:   reg_rdata = {error_count[3], error_count[2]};
       WORD_ERR_COUNT2:   reg_rdata = {error_count[5], error_count[4]};
       WORD_ERR_INJECT:   reg_rdata = {15'b0, error_inject};
-      WORD_PERF_LOOKUPS: reg_rdata = perf_lookups;
-      WORD_PERF_HITS:    reg_rdata = perf_hits;
-      WORD_PERF_WALKS:   reg_rdata = perf_walks;
-      WORD_PERF_INVALS:  reg_rdata = perf_invals;
+      WORD_PERF_LOOKUPS: reg_rdata = perf_count[0];
+      WORD_PERF_HITS:    reg_rdata = perf_count[1];
+      WORD_PERF_WALKS:   reg_rdata = perf_count[2];
+      WORD_PERF_INVALS:  reg_rdata = perf_count[3];
       default:           word_mapped = 1'b0;
     endcase
   end

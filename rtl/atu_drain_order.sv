@@ -6,7 +6,7 @@ module atu_drain_order (
   input  logic [3:0]   push_number,
   input  logic [1:0]   push_units,
   input  logic         push_widen,               // widened in the cycle of the push, not yet in the table
-  input  logic [2:0]   responses_held,           // responses still queued after this edge
+  input  logic [2:0]   responses_held,           // responses queued before this edge's transfer
   input  logic         response_transfer,
   input  logic [591:0] entry_payload,            // PAYLOAD_WIDTH bits per table entry
   output logic         sd_valid,
@@ -37,7 +37,11 @@ module atu_drain_order (
 
   assign load_output = !sd_valid || sd_ready;
   assign head_ahead = ticket_ahead[read_pointer];
-  assign head_ready = count != 4'd0 && (head_ahead == 3'd0 || (head_ahead == 3'd1 && response_transfer));
+  // The head and the bypass wait for a queue that is empty at the start of
+  // the cycle, not for one that a transfer empties now. That costs a cycle
+  // in that case and keeps acc{p}_rsp_ready, which arrives late, out of the
+  // output register's load.
+  assign head_ready = count != 4'd0 && head_ahead == 3'd0;
   assign from_fifo = load_output && head_ready;
   assign bypass = load_output && push_valid && count == 4'd0 && responses_held == 3'd0;
   assign fifo_push = push_valid && !bypass;
@@ -65,7 +69,7 @@ module atu_drain_order (
       if (fifo_push && write_pointer == 3'(i)) begin
         ticket_number[i] <= push_number;
         ticket_units[i] <= push_units;
-        ticket_ahead[i] <= responses_held;
+        ticket_ahead[i] <= responses_held - 3'(response_transfer);
       end
       else if (response_transfer && ticket_ahead[i] != 3'd0)
         ticket_ahead[i] <= ticket_ahead[i] - 3'd1;
@@ -73,8 +77,9 @@ module atu_drain_order (
   end
 
   // OUTPUT REGISTER
-  assign load_number = from_fifo ? ticket_number[read_pointer] : push_number;
-  assign load_units = from_fifo ? ticket_units[read_pointer] : push_units;
+  // The word is chosen without acc{p}_sd_ready, which only enables the load.
+  assign load_number = head_ready ? ticket_number[read_pointer] : push_number;
+  assign load_units = head_ready ? ticket_units[read_pointer] : push_units;
 
   always_comb begin
     payload = '0;
@@ -84,7 +89,7 @@ module atu_drain_order (
     end
     if (load_number == 4'd15)
       payload = {4'b0, KIND_ALL, 68'b0};
-    if (!from_fifo && push_widen) begin
+    if (!head_ready && push_widen) begin
       payload[73] = 1'b1;
       payload[69:68] = KIND_ALL;
     end

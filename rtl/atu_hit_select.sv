@@ -149,7 +149,12 @@ module atu_hit_select (
 
   // A checkout one stage ahead records its holder only at the end of E, so
   // a probe here counts it in advance, even if that checkout ends otherwise.
-  assign ahead_holder = 8'(1) << {e_port, e_request[70]};
+  // Its way and unit are taken one-hot from registers of their own, so that
+  // no gate is shared with stage E's decodes of e_hit_way and the unit.
+  logic [7:0] e_select;
+  logic [7:0] e_unit_bit;
+
+  assign ahead_holder = e_unit_bit;
 
   always_comb begin
     selected_word = '0;
@@ -162,7 +167,7 @@ module atu_hit_select (
       selected_forward_set = selected_forward_set | (forward_set[8*way +: 8] & {8{select[way]}});
       selected_forward_clear = selected_forward_clear | (forward_clear[8*way +: 8] & {8{select[way]}});
     end
-    if (e_valid && e_op == OP_CHECKOUT && e_hit && e_set == h_set && select[e_hit_way])
+    if (e_valid && e_op == OP_CHECKOUT && e_hit && e_set == h_set && (select & e_select) != 8'b0)
       selected_forward_set = selected_forward_set | ahead_holder;
   end
 
@@ -225,6 +230,8 @@ module atu_hit_select (
     e_covered <= covered;
     e_hit <= hit;
     e_hit_way <= encode8(select);
+    e_select <= select;
+    e_unit_bit <= 8'(1) << {h_port, h_request[70]};
     e_word <= selected_word[127:71];
     e_rmap <= selected_rmap;
     e_forward_set <= selected_forward_set;

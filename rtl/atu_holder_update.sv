@@ -47,7 +47,7 @@ module atu_holder_update (
   input  logic [6:0]   inject_bit_b,
   input  logic         inject_flip_b,
   output logic         inject_taken,
-  // reverse-map errors found by a read
+  // reverse-map errors found by a read, one cycle later
   output logic         error_valid,
   output logic [7:0]   error_set,
   output logic [2:0]   error_way,
@@ -69,22 +69,16 @@ module atu_holder_update (
   // is written again with the merged mask.
   logic [NUM_POOL-1:0] slot_valid;
   logic [NUM_POOL-1:0] slot_locked;
-  logic [2:0]          slot_way [NUM_POOL];
+  logic [7:0]          slot_way [NUM_POOL];     // one-hot
   logic [7:0]          slot_set [NUM_POOL];
   logic [7:0]          slot_set_bits [NUM_POOL];
   logic [7:0]          slot_clear_bits [NUM_POOL];
   logic [NUM_POOL-1:0] slot_blind;
   logic [17:0]         slot_tag [NUM_POOL];
 
-  // Lowest set bit and its index over the pool
+  // Lowest set bit over the pool
   function automatic logic [NUM_POOL-1:0] first_slot(input logic [NUM_POOL-1:0] vector);
     first_slot = vector & ~(vector - NUM_POOL'(1));
-  endfunction
-
-  function automatic logic [3:0] slot_index(input logic [NUM_POOL-1:0] one_hot);
-    slot_index = '0;
-    for (int i = 0; i < NUM_POOL; i++)
-      slot_index = slot_index | (one_hot[i] ? 4'(i) : 4'b0);
   endfunction
 
   logic [NUM_POOL-1:0] merge_slot;
@@ -96,8 +90,8 @@ module atu_holder_update (
   always_comb begin
     for (int i = 0; i < NUM_POOL; i++) begin
       merge_slot[i] = update_valid && slot_valid[i] && !slot_locked[i]
-                      && slot_way[i] == update_way && slot_set[i] == update_set;
-      cancel_slot[i] = cancel_valid && slot_valid[i] && slot_way[i] == cancel_way && slot_set[i] == cancel_set;
+                      && slot_way[i][update_way] && slot_set[i] == update_set;
+      cancel_slot[i] = cancel_valid && slot_valid[i] && slot_way[i][cancel_way] && slot_set[i] == cancel_set;
     end
     allocate_slot = update_valid && merge_slot == '0 ? first_slot(~slot_valid) : '0;
   end
@@ -133,7 +127,7 @@ module atu_holder_update (
   always_ff @(posedge clk) begin
     for (int i = 0; i < NUM_POOL; i++) begin
       if (allocate_slot[i]) begin
-        slot_way[i] <= update_way;
+        slot_way[i] <= 8'(1) << update_way;
         slot_set[i] <= update_set;
         slot_set_bits[i] <= update_set_bits;
         slot_clear_bits[i] <= update_clear_bits;
@@ -157,7 +151,7 @@ module atu_holder_update (
 
   // ENGINES
   logic [1:0]  engine_state [NUM_WAYS];
-  logic [3:0]  engine_slot [NUM_WAYS];
+  logic [NUM_POOL-1:0] engine_slot [NUM_WAYS]; // one-hot
   logic [7:0]  engine_mask [NUM_WAYS];          // no reset
   logic [7:0]  engine_set [NUM_WAYS];           // no reset
 
@@ -171,7 +165,7 @@ module atu_holder_update (
   logic [7:0]  write_set [NUM_WAYS];
   logic [7:0]  pipe_fill_write;
   logic [7:0]  inject_way;
-  logic [3:0]  engine_pick [NUM_WAYS];
+  logic [NUM_POOL-1:0] engine_pick [NUM_WAYS];
 
   assign engine_clear_grant = first_one(engine_clear_request);
   assign pipe_fill_write = pipe_claim && pipe_write_fill ? pipe_write_enable : 8'b0;
@@ -183,23 +177,24 @@ module atu_holder_update (
     lock_slot = '0;
     for (int w = 0; w < NUM_WAYS; w++) begin
       if (engine_write[w])
-        retire_slot[engine_state[w] == ENGINE_IDLE ? engine_pick[w] : engine_slot[w]] = 1'b1;
+        retire_slot = retire_slot | (engine_state[w] == ENGINE_IDLE ? engine_pick[w] : engine_slot[w]);
       if (engine_read[w])
-        lock_slot[engine_pick[w]] = 1'b1;
+        lock_slot = lock_slot | engine_pick[w];
     end
   end
 
   for (genvar w = 0; w < NUM_WAYS; w++) begin : g_engine
     logic [NUM_POOL-1:0] candidates;
     logic [NUM_POOL-1:0] pick;
-    logic [3:0]          pick_index;
-    logic [3:0]          index;
+    logic [NUM_POOL-1:0] index;
     logic                macro_free;
     logic                slot_alive;
     logic [7:0]          current_set;
     logic [7:0]          current_set_bits;
     logic [7:0]          current_clear_bits;
     logic [17:0]         current_tag;
+    logic [17:0]         engine_tag;
+    logic                pick_blind;
     logic [25:0]         read_corrected;
     logic [6:0]          read_syndrome;
     logic                read_single;
@@ -209,7 +204,7 @@ module atu_holder_update (
     logic [7:0]          new_mask;
     logic [5:0]          new_check;
     logic [25:0]         new_data;
-    logic                others_pending;
+    logic                clear_blocked;
     logic                clear_cancelled;
 
     assign macro_free = !pipe_claim;
@@ -218,19 +213,34 @@ module atu_holder_update (
     // engine starts, so the pick need not skip a cancelled slot.
     always_comb begin
       for (int i = 0; i < NUM_POOL; i++)
-        candidates[i] = slot_valid[i] && slot_way[i] == 3'(w);
+        candidates[i] = slot_valid[i] && slot_way[i][w];
     end
 
     assign pick = first_slot(candidates);
-    assign pick_index = slot_index(pick);
-    assign engine_pick[w] = pick_index;
-    assign index = engine_state[w] == ENGINE_IDLE ? pick_index : engine_slot[w];
-    assign slot_alive = slot_valid[engine_slot[w]] && !cancel_slot[engine_slot[w]];
+    assign engine_pick[w] = pick;
+    assign index = engine_state[w] == ENGINE_IDLE ? pick : engine_slot[w];
+    // The engine's set is held from the start of its read, so a cancel is
+    // compared with that register rather than through the slot select.
+    assign slot_alive = (engine_slot[w] & slot_valid) != '0
+                        && !(cancel_valid && cancel_way == 3'(w) && cancel_set == engine_set[w]);
 
-    assign current_set = slot_set[index];
-    assign current_set_bits = slot_set_bits[index];
-    assign current_clear_bits = slot_clear_bits[index];
-    assign current_tag = slot_tag[index];
+    // The slots are selected one-hot, AND-OR, off any index decode.
+    always_comb begin
+      current_set = '0;
+      current_set_bits = '0;
+      current_clear_bits = '0;
+      current_tag = '0;
+      engine_tag = '0;
+      pick_blind = 1'b0;
+      for (int i = 0; i < NUM_POOL; i++) begin
+        current_set = current_set | (slot_set[i] & {8{index[i]}});
+        current_set_bits = current_set_bits | (slot_set_bits[i] & {8{index[i]}});
+        current_clear_bits = current_clear_bits | (slot_clear_bits[i] & {8{index[i]}});
+        current_tag = current_tag | (slot_tag[i] & {18{index[i]}});
+        engine_tag = engine_tag | (slot_tag[i] & {18{engine_slot[w][i]}});
+        pick_blind = pick_blind | (slot_blind[i] && pick[i]);
+      end
+    end
 
     atu_secded_decode #(.DATA_WIDTH(26), .CHECK_WIDTH(6)) u_decode (
       .data           (rmap_read_data[32*w +: 26]),
@@ -245,7 +255,7 @@ module atu_holder_update (
     // trusted, so it is treated like an unreadable one: every unit holds it.
     // Read data arrives only in ENGINE_READ, so the tag is taken from the
     // engine's own slot, off the pick.
-    assign read_stale = !read_double && read_corrected[25:8] != slot_tag[engine_slot[w]];
+    assign read_stale = !read_double && read_corrected[25:8] != engine_tag;
     assign old_mask = read_double || read_stale ? 8'hff : read_corrected[7:0];
     // The read word is decoded in one cycle and merged and written in a later
     // one, which keeps the macro's read data off its own write data pins.
@@ -258,11 +268,15 @@ module atu_holder_update (
       .check (new_check)
     );
 
+    // A mask written as zero leads to CLEAR, where the held bit is cleared
+    // only if no update of the entry is still queued. The check is made from
+    // the registered set in CLEAR rather than at the write, which keeps a
+    // second pool search off the write's pick.
     always_comb begin
-      others_pending = 1'b0;
+      clear_blocked = 1'b0;
       for (int i = 0; i < NUM_POOL; i++) begin
-        if (slot_valid[i] && 4'(i) != index && slot_way[i] == 3'(w) && slot_set[i] == current_set)
-          others_pending = 1'b1;
+        if (slot_valid[i] && slot_way[i][w] && slot_set[i] == engine_set[w])
+          clear_blocked = 1'b1;
       end
     end
 
@@ -279,14 +293,14 @@ module atu_holder_update (
       write_set[w] = current_set;
       case (engine_state[w])
         ENGINE_IDLE: begin
-          engine_read[w] = pick != '0 && macro_free && !slot_blind[pick_index];
-          engine_write[w] = pick != '0 && macro_free && slot_blind[pick_index];
+          engine_read[w] = pick != '0 && macro_free && !pick_blind;
+          engine_write[w] = pick != '0 && macro_free && pick_blind;
         end
         ENGINE_WRITE:
           engine_write[w] = slot_alive && macro_free;
         default: ;
       endcase
-      engine_clear_request[w] = engine_state[w] == ENGINE_CLEAR && !clear_cancelled;
+      engine_clear_request[w] = engine_state[w] == ENGINE_CLEAR && !clear_cancelled && !clear_blocked;
       engine_error[w] = engine_state[w] == ENGINE_READ && slot_alive && (read_single || read_double || read_stale);
       engine_syndrome[w] = read_syndrome;
     end
@@ -299,7 +313,7 @@ module atu_holder_update (
           ENGINE_IDLE:
             if (engine_read[w])
               engine_state[w] <= ENGINE_READ;
-            else if (engine_write[w] && new_mask == 8'b0 && !others_pending)
+            else if (engine_write[w] && new_mask == 8'b0)
               engine_state[w] <= ENGINE_CLEAR;
           ENGINE_READ:
             engine_state[w] <= slot_alive ? ENGINE_WRITE : ENGINE_IDLE;
@@ -307,9 +321,9 @@ module atu_holder_update (
             if (!slot_alive)
               engine_state[w] <= ENGINE_IDLE;
             else if (macro_free)
-              engine_state[w] <= new_mask == 8'b0 && !others_pending ? ENGINE_CLEAR : ENGINE_IDLE;
+              engine_state[w] <= new_mask == 8'b0 ? ENGINE_CLEAR : ENGINE_IDLE;
           default:
-            if (engine_clear_grant[w] || clear_cancelled)
+            if (engine_clear_grant[w] || clear_cancelled || clear_blocked)
               engine_state[w] <= ENGINE_IDLE;
         endcase
       end
@@ -317,10 +331,10 @@ module atu_holder_update (
 
     always_ff @(posedge clk) begin
       if (engine_state[w] == ENGINE_IDLE && engine_read[w])
-        engine_slot[w] <= pick_index;
+        engine_slot[w] <= pick;
       if (engine_state[w] == ENGINE_READ)
         engine_mask[w] <= old_mask;
-      if (engine_write[w])
+      if (engine_read[w] || engine_write[w])
         engine_set[w] <= current_set;
     end
 
@@ -374,7 +388,7 @@ module atu_holder_update (
       open_set_bits = '0;
       open_clear_bits = '0;
       for (int i = 0; i < NUM_POOL; i++) begin
-        if (slot_valid[i] && slot_way[i] == 3'(w) && slot_set[i] == forward_query_set) begin
+        if (slot_valid[i] && slot_way[i][w] && slot_set[i] == forward_query_set) begin
           if (slot_locked[i]) begin
             locked_set_bits = locked_set_bits | slot_set_bits[i];
             locked_clear_bits = locked_clear_bits | (slot_blind[i] ? 8'hff : slot_clear_bits[i]);
@@ -391,16 +405,41 @@ module atu_holder_update (
   end
 
   // ERRORS
+  // Each engine's error is registered before the first one is picked, which
+  // keeps the pick off the decode of the macro's read data.
+  logic [7:0] error_found;
+  logic [7:0] error_found_set [NUM_WAYS];       // no reset
+  logic [6:0] error_found_syndrome [NUM_WAYS];  // no reset
+  logic [7:0] error_first;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      error_found <= '0;
+    else
+      error_found <= engine_error;
+  end
+
+  // Set and syndrome are taken in every read cycle, so that the decode
+  // drives only the flag and no clock-gate enable.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      if (engine_state[w] == ENGINE_READ) begin
+        error_found_set[w] <= engine_set[w];
+        error_found_syndrome[w] <= engine_syndrome[w];
+      end
+    end
+  end
+
+  assign error_first = first_one(error_found);
+
   always_comb begin
-    error_valid = engine_error != 8'b0;
-    error_way = encode8(first_one(engine_error));
+    error_valid = error_found != 8'b0;
+    error_way = encode8(error_first);
     error_set = '0;
     error_syndrome = '0;
     for (int w = 0; w < NUM_WAYS; w++) begin
-      if (first_one(engine_error) == 8'(1) << w) begin
-        error_set = slot_set[engine_slot[w]];
-        error_syndrome = engine_syndrome[w];
-      end
+      error_set = error_set | (error_found_set[w] & {8{error_first[w]}});
+      error_syndrome = error_syndrome | (error_found_syndrome[w] & {7{error_first[w]}});
     end
   end
 

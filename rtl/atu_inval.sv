@@ -458,6 +458,11 @@ module atu_inval (
   logic [NUM_ENTRIES-1:0] ack_pick;
   logic                   ack_load;
   logic                   ack_load_entry;
+  logic                   ack_push;
+  logic [10:0]            ack_push_data;
+  logic                   ack_output_load;
+  logic                   ack_spare_valid;
+  logic [10:0]            ack_spare_data;
 
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++) begin
@@ -468,23 +473,37 @@ module atu_inval (
   end
 
   assign ack_pick = first_one(ack_ready);
-  assign ack_load = !inv_ack_valid || inv_ack_ready;
+  assign ack_load = !ack_spare_valid;
   assign ack_load_entry = ack_load && ack_pick != '0;
   assign ack_load_error = ack_load && ack_pick == '0 && head_valid && head_malformed;
   assign table_freed = (finished & ~entry_request) | (ack_load_entry ? ack_pick : '0);
+  assign ack_push = ack_load_entry || ack_load_error;
+  assign ack_push_data = ack_load_entry ? {1'b0, entry_id[encode8(ack_pick)]} : {1'b1, head[81:72]};
+
+  // ACKNOWLEDGMENT OUTPUT
+  // A spare register behind the output register takes an acknowledgment
+  // while the output waits, so the table retires entries from flops alone
+  // and inv_ack_ready, which arrives late, only moves the two registers.
+  assign ack_output_load = !inv_ack_valid || inv_ack_ready;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       inv_ack_valid <= 1'b0;
-    else if (ack_load)
-      inv_ack_valid <= ack_load_entry || ack_load_error;
+      ack_spare_valid <= 1'b0;
+    end
+    else if (ack_output_load) begin
+      inv_ack_valid <= ack_spare_valid || ack_push;
+      ack_spare_valid <= 1'b0;
+    end
+    else if (ack_push)
+      ack_spare_valid <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (ack_load_entry)
-      inv_ack_data <= {1'b0, entry_id[encode8(ack_pick)]};
-    else if (ack_load_error)
-      inv_ack_data <= {1'b1, head[81:72]};
+    if (ack_output_load && (ack_spare_valid || ack_push))
+      inv_ack_data <= ack_spare_valid ? ack_spare_data : ack_push_data;
+    if (ack_push && !ack_output_load)
+      ack_spare_data <= ack_push_data;
   end
 
   assign event_inval = ack_load_entry;

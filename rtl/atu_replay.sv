@@ -115,10 +115,12 @@ module atu_replay (
   assign replay_valid = offer != '0;
   assign replay_waiting = entry_valid != '0;
 
-  always_comb begin
-    replay_free = 4'(NUM_REPLAY);
-    for (int i = 0; i < NUM_REPLAY; i++)
-      replay_free = replay_free - 4'(entry_valid[i]);
+  // Kept as a count beside entry_valid, so the arbiter reads it from a flop.
+  always_ff @(posedge clk) begin
+    if (reset)
+      replay_free <= 4'(NUM_REPLAY);
+    else
+      replay_free <= replay_free - 4'(allocate != '0) + 4'(replay_taken && offer != '0);
   end
 
 endmodule

@@ -8,7 +8,7 @@ module atu_response_queue (
   input  logic        rsp_ready,
   output logic [79:0] rsp_data,
   output logic [2:0]  free,                      // entries free, output register included
-  output logic [2:0]  held_after                 // responses held after this edge's transfer
+  output logic [2:0]  held                       // responses held, output register included
 );
 
   import atu_pkg::*;
@@ -65,7 +65,14 @@ module atu_response_queue (
       rsp_data <= from_fifo ? fifo_data[read_pointer] : push_data;
   end
 
-  assign free = 3'(RESPONSE_DEPTH) - fifo_count - 3'(rsp_valid);
-  assign held_after = fifo_count + 3'(rsp_valid) - 3'(transfer);
+  // Kept as a count beside the queue, so the arbiter reads it from a flop.
+  always_ff @(posedge clk) begin
+    if (reset)
+      free <= 3'(RESPONSE_DEPTH);
+    else
+      free <= free - 3'(push_valid) + 3'(transfer);
+  end
+
+  assign held = fifo_count + 3'(rsp_valid);
 
 endmodule

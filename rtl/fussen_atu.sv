@@ -445,11 +445,9 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .reset          (core_reset[0]),
     .h_valid        (h_valid),
     .h_op           (h_op),
-    .h_port         (h_port),
     .h_set          (h_set),
     .e_valid        (e_valid),
     .e_op           (e_op),
-    .e_port         (e_port),
     .e_set          (e_set),
     .w_write        (w_write),
     .w_set          (w_set),
@@ -1008,7 +1006,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
       .rsp_ready  (rsp_ready[p]),
       .rsp_data   (rsp_data[80*p +: 80]),
       .free       (response_free[3*p +: 3]),
-      .held_after (responses_held[3*p +: 3])
+      .held       (responses_held[3*p +: 3])
     );
 
     atu_drain_order u_drain_order (
@@ -1131,10 +1129,6 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic [7:0] stage_error_set_q;
   logic [2:0] stage_error_way_q;
   logic [6:0] stage_error_syndrome_q;
-  logic       rmap_error_valid_q;
-  logic [7:0] rmap_error_set_q;
-  logic [2:0] rmap_error_way_q;
-  logic [6:0] rmap_error_syndrome_q;
   logic       fabric_error_q;
   logic       inval_protocol_q;
   logic [5:0] error_event_q;
@@ -1149,7 +1143,6 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   always_ff @(posedge clk_core) begin
     if (core_reset[4]) begin
       stage_error_event_q <= '0;
-      rmap_error_valid_q <= 1'b0;
       fabric_error_q <= 1'b0;
       inval_protocol_q <= 1'b0;
       error_event_q <= '0;
@@ -1160,11 +1153,10 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     end
     else begin
       stage_error_event_q <= stage_error_event;
-      rmap_error_valid_q <= rmap_error_valid;
       fabric_error_q <= event_fabric_error;
       inval_protocol_q <= event_inval_protocol;
       error_event_q <= stage_error_event_q;
-      error_event_q[ERROR_REVERSE_MAP] <= stage_error_event_q[ERROR_REVERSE_MAP] || rmap_error_valid_q;
+      error_event_q[ERROR_REVERSE_MAP] <= stage_error_event_q[ERROR_REVERSE_MAP] || rmap_error_valid;
       error_event_q[ERROR_FABRIC] <= fabric_error_q;
       error_event_q[ERROR_PROTOCOL] <= stage_error_event_q[ERROR_PROTOCOL] || inval_protocol_q;
       event_lookup_q <= event_lookup;
@@ -1178,18 +1170,15 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     stage_error_set_q <= e_set;
     stage_error_way_q <= stage_error_way;
     stage_error_syndrome_q <= stage_error_syndrome;
-    rmap_error_set_q <= rmap_error_set;
-    rmap_error_way_q <= rmap_error_way;
-    rmap_error_syndrome_q <= rmap_error_syndrome;
     if (stage_error_event_q != 6'b0) begin
       error_set_q <= stage_error_set_q;
       error_way_q <= stage_error_way_q;
       error_syndrome_q <= stage_error_syndrome_q;
     end
     else begin
-      error_set_q <= rmap_error_set_q;
-      error_way_q <= rmap_error_way_q;
-      error_syndrome_q <= rmap_error_syndrome_q;
+      error_set_q <= rmap_error_set;
+      error_way_q <= rmap_error_way;
+      error_syndrome_q <= rmap_error_syndrome;
     end
   end
 
