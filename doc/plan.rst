@@ -242,6 +242,7 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
 #. **Shootdowns behind responses.**
    A shootdown to a port leaves only after every response that the port's queue held when its probe, marker or held-victim read reached E has left.
    That covers every response of an operation that had passed H when the pending entry was allocated.
+   The queue judges this from its state at the start of the cycle, so a shootdown whose last older response leaves in the same cycle waits one cycle more, which keeps the port's ready input out of the word select.
    Context, partition, all and large-page kinds, and a 4 KB page while a larger page is cached, send a marker through A to E for this, and their shootdowns queue behind it.
 #. **Inclusion.**
    The cache includes every unit's copy.
