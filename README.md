@@ -1,27 +1,31 @@
 # Fussen-ATU
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
-It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros and about 50,000 standard cells, built with OpenROAD-flow-scripts and our own Tcl hooks.
+It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
+The block is not signed off: it is placed, but it has no clock tree, routing or GDS yet, and placed timing misses the core clock.
 
-![Layout of the routed block](runs/layout.png)
+![Placed layout of the block](runs/layout.png)
 
 ## Targets
 
+Figures name the run in `runs/` that made them and its commit.
+The RTL figures come from the sign-off command's bench check on the RTL, not yet from a final netlist.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | not yet measured | `+test=workload` |
-| workload hit rate | 94% to 96% | not yet measured | `+test=workload` |
-| hit latency | at most 7 cycles | not yet measured | `+test=latency`, final netlist |
-| shootdown latency | at most 7 cycles | not yet measured | `+test=latency`, final netlist |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | not yet measured | sign-off timing |
-| hold slack at SS and FF, 8 ps uncertainty | at least 0 | not yet measured | sign-off timing |
-| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | not yet measured | clock report |
-| clock skew across flops and macro clock pins | at most 80 ps | not yet measured | clock report |
-| hold buffers | at most 10% of cell area | not yet measured | hold-buffer script |
-| SLVT cells | at most 28% of cells | not yet measured | sign-off |
-| static IR drop | at most 2.5% per rail | not yet measured | sign-off `ir` |
-| starting utilization | 52% | not yet measured | floorplan |
-| standard cells | about 50,000 | not yet measured | synthesis |
+| sustained lookups per cycle | at least 0.9 | 0.9038 (RTL) | `walk_slots`, commit b1a31e5 |
+| workload hit rate | 94% to 96% | 94.41% (RTL) | `walk_slots`, commit b1a31e5 |
+| hit latency | at most 7 cycles | 5 (RTL) | `walk_slots`, commit b1a31e5 |
+| shootdown latency | at most 7 cycles | 6 (RTL) | `walk_slots`, commit b1a31e5 |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | -110.8 ps at placement, ideal clocks | `place_b1a31e5`, commit b1a31e5 |
+| hold slack at SS and FF | at least 0 | not measured (no clock tree) | |
+| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | not measured (no clock tree) | |
+| clock skew across flops and macro clock pins | at most 80 ps | not measured (no clock tree) | |
+| hold buffers | at most 10% of cell area | not measured (no clock tree) | |
+| SLVT cells | at most 28% of cells | 8.6% at placement (9,522 of 110,741) | `place_b1a31e5`, commit b1a31e5 |
+| static IR drop | at most 2.5% per rail | not measured (no routed design) | |
+| starting utilization | 52% | 52.0% | `place_walks8`, commit 31d3011 |
+| standard cells | about 50,000 | 110,033 after synthesis, NUM_WALKS = 8 | `place_b1a31e5`, commit b1a31e5 |
 
 ## Test
 
@@ -29,29 +33,44 @@ It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros and about 50,000 s
 make test
 ```
 
+`make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
+It takes about 50 minutes from an empty build folder on 8 threads.
+`make place` runs the flow through detailed placement, `make report` reports its timing by endpoint group, `make model` runs the Murphi models (about 11 minutes, outside CI), and `make signoff` runs every sign-off check.
+
 ## Contents
 
-- `rtl/`: the SystemVerilog of the block, one module per file
-- `tb/`: the self-checking testbench
-- `model/`: the reference model and the Murphi models of the invalidation protocol
-- `constraints/`: the SDC of each mode
-- `flow/`: the flow configuration and the floorplan, power grid, clock, repair and ECO scripts
-- `signoff/`: the sign-off configuration and the locked limits
-- `doc/`: the plan, the interface, the integration notes and the design review
-- `runs/`: the table of runs and a record of each run that decided something
-- `tests/`: test inputs written here (`cases/`) and taken from elsewhere (`fixtures/`)
+- `rtl/`: the SystemVerilog of the block, one module per file, and `rtl/sram_models/`, our models of the three SRAM shapes
+- `tb/`: the self-checking testbench, twelve runs
+- `model/`: the reference model, which generates the vectors in `tests/cases/`, and the Murphi models of the invalidation protocol
+- `constraints/`: the SDC of each mode, `func` and `shift`
+- `flow/`: the flow settings and the synthesis, scan, outline, floorplan, pin, power grid, placement and check scripts
+- `signoff/`: the sign-off configuration, the locked limits, the bump file and the list of open items (`pending`)
+- `doc/`: the plan (the specification), the interface, the integration notes, the design review and the protocol models
+- `runs/`: the table of runs (`runs.csv`), a record of each run that decided something, and the layout picture
 
 ## Tools
 
-- OpenROAD-flow-scripts with its ASAP7 platform
-- Yosys with its built-in `read_slang`
+- OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and Yosys (with its built-in `read_slang`)
 - Verilator 5
-- rumur, for the Murphi models
-- Icarus Verilog and Python 3
+- rumur, for the Murphi models (Debian package `rumur`)
+- KLayout, for the layout picture
 - `signoff`, the sign-off command, which the project needs and does not contain
 
 ## Status
 
-Nothing is closed yet.
-The specification and the design review are written, and the RTL, the testbench, the models and the flow are open.
-Every target above is open until it is measured on the routed block, and the block is not signed off.
+Closed:
+
+- the specification, the interface and the review table, with the six cases of the second plan review settled
+- the RTL at full size (NUM_WALKS = 8, the accepted value nearest the planned cell count)
+- the testbench: all twelve runs pass on the RTL, with the workload at 0.9038 lookups per cycle
+- both Murphi models pass, and every fix that they check is shown to be needed
+- the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
+
+Open (each miss is listed in `signoff/pending`):
+
+- Placed timing misses the core clock: -110.8 ps at commit b1a31e5 (`runs/place_b1a31e5.rst`), against the aim of -62 ps at placement. The next commit, 03e9b79, cuts the paths that record lists and reaches +304 ps in a no-wire timing, but is not placed yet.
+- The block has 110,033 cells after synthesis, more than twice the planned 50,000, although NUM_WALKS is at its smallest accepted value. The plan's section Cells says where the estimate was wrong.
+- The mutant check passes (26 of 30 and 19 of 20, `runs/mutants.rst`), but five survivors are listed there, and survivor 27 still needs a better test.
+- No clock tree, routing, GDS, ECO stage, final netlist, hand-off views or clock report yet, so timing, clocks, power, IR drop, DRC, LVS, equivalence, gate-level simulation and coverage have not run.
+- The crossing check could not run before a clock tree exists: on the placed database it passed 9 GB per mode without finishing.
+- CI takes about 50 minutes against the 20-minute aim, most of it synthesis and global placement.
