@@ -35,3 +35,16 @@ The run on a clean clone of commit ce83942 (RTL of b1a31e5, bench of a99ee5b):
   act up to four edges after the pin falls, so no test that follows it sees the difference.
 - 27 is new in this draw and has not been studied yet: a fill into a held victim that skips its
   victim read. It needs a better test.
+
+The run on a clean copy of commit 03e9b79 (the next RTL commit, with the same bench) also passes, with
+a slightly different draw where that commit rewrote expressions:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 768 s
+   note: survivor 9 (all): rtl/atu_holder_update.sv:337: 'engine_read[w] || engine_write[w]' inverted, in the logic of u_holder_update.engine_set
+   note: survivor 11 (all): rtl/atu_cdc_handshake.sv:72: '!fab_recovering' stuck at 1 ...
+   note: survivor 22 (all): rtl/atu_reset_sync.sv:21: u_core_reset_sync.test_mode inverted ...
+   note: survivor 27 (all): rtl/atu_fill_buffer.sv:199: u_fill_buffer.installs stuck at 0 ...
+
+Survivor 9 is new in that draw: it changes when an engine latches its set, and needs a better test too.

@@ -70,7 +70,7 @@ Open (each miss is listed in `signoff/pending`):
 
 - Placed timing misses the core clock: -110.8 ps at commit b1a31e5 (`runs/place_b1a31e5.rst`), against the aim of -62 ps at placement. The next commit, 03e9b79, cuts the paths that record lists and reaches +304 ps in a no-wire timing, but is not placed yet.
 - The block has 110,033 cells after synthesis, more than twice the planned 50,000, although NUM_WALKS is at its smallest accepted value. The plan's section Cells says where the estimate was wrong.
-- The mutant check passes (26 of 30 and 19 of 20, `runs/mutants.rst`), but five survivors are listed there, and survivor 27 still needs a better test.
+- The mutant check passes (26 of 30 at commit 03e9b79, `runs/mutants.rst`), but the survivors are listed there, and survivors 9 and 27 still need better tests.
 - No clock tree, routing, GDS, ECO stage, final netlist, hand-off views or clock report yet, so timing, clocks, power, IR drop, DRC, LVS, equivalence, gate-level simulation and coverage have not run.
 - The crossing check could not run before a clock tree exists: on the placed database it passed 9 GB per mode without finishing.
 - CI takes about 50 minutes against the 20-minute aim, most of it synthesis and global placement.
