@@ -4,3 +4,4 @@ place_walks16,detailed placement,-1121.2,-3317219.2,-10.7,gpl 0.193,,38930,place
 synthesis_walks8,synthesis,,,,,,30508,place_walks8.rst
 place_walks8,detailed placement,-1064.0,-3004845.5,-10.8,gpl 0.194 grt 2,,33820,place_walks8.rst
 place_b1a31e5,detailed placement,-110.8,-19333.2,-11.0,gpl 0.194,,33824,place_b1a31e5.rst
+place_03e9b79,detailed placement,-25.0,-1137.9,-10.7,gpl 0.193,,33551,place_03e9b79.rst
