@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 
-.PHONY: synth scan outline floorplan pdn global_place place gate report check early picture signoff model test \
+.PHONY: synth scan outline floorplan pdn global_place place cts global_route detail_route eco final views gate report check early picture signoff model test \
 	test_bench test_gate test_check test_early clean FORCE
 
 # STAGE KEYS
@@ -34,6 +34,8 @@ SYNTH_SETTINGS = VERILOG_FILES SYNTH_ARGS ASAP7_USE_VT ADDER_MAP_FILE ABC_AREA C
 SCAN_SETTINGS = SCAN_CHAINS
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA SOUTH_BAND MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORNERS
 PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS
+CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(eval $(call stage_key,synth,$(VERILOG_FILES) flow/synth.tcl $(SDC_FILE),,$(SYNTH_SETTINGS)))
 $(eval $(call stage_key,scan,$(RESULTS)/1_2_yosys.v flow/scan_insert.tcl flow/flow_constraints.tcl,,$(SCAN_SETTINGS)))
@@ -41,6 +43,11 @@ $(eval $(call stage_key,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc 
 $(eval $(call stage_key,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl,,))
 $(eval $(call stage_key,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,,$(PLACE_SETTINGS)))
 $(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb flow/place_supply.tcl,,))
+$(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_trunk.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/flow_constraints.tcl $(SDC_FILE),,$(CTS_SETTINGS)))
+$(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
+$(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
+$(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco.tcl,,))
+$(eval $(call stage_key,final,$(RESULTS)/5_2_route.odb flow/final_layers.tcl,,))
 
 # STAGES
 synth: $(RESULTS)/1_2_yosys.v
@@ -82,6 +89,41 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(KEYS)/detail_place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key
+	$(ORFS) do-4_1_cts do-4_cts
+
+global_route: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(KEYS)/global_route.key
+	$(ORFS) do-5_1_grt
+
+# The detailed route is kept as it is, and the ECO stage writes the database that the flow fills.
+detail_route: $(RESULTS)/5_2_detail_route.odb
+$(RESULTS)/5_2_detail_route.odb: $(KEYS)/detail_route.key
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+eco: $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_route.odb: $(KEYS)/eco.key
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+
+final: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(KEYS)/final.key
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, because a session with both corners
+# loaded gives the fast model the slow clock-to-output.
+VIEWS = $(WORK)/views
+views: $(RESULTS)/6_final.gds
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/fussen_atu.lef \
+		$(RESULTS)/fussen_atu_slow.lib $(RESULTS)/fussen_atu_fast.lib $(VIEWS)/
+	cp constraints/fussen_atu_func.sdc constraints/fussen_atu_shift.sdc $(VIEWS)/
+
 # CHECKS
 # Each check reads the placed database, or the one that PLACED_ODB names.
 PLACED_ODB ?= 3_place.odb
@@ -107,8 +149,19 @@ picture:
 	$(ORFS) run RUN_SCRIPT=flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture
 
 # SIGN-OFF AND MODEL
-signoff:
+# The whole sign-off: the command and our own checks on the final database, each run to its end.
+signoff: views
+	$(MAKE) --no-print-directory --keep-going signoff_command signoff_scan signoff_reset signoff_clock signoff_shares
+
+signoff_command:
 	signoff run signoff/fussen_atu.toml --out build/signoff/fussen_atu
+
+signoff_scan:
+	checks/scan_shift.sh $(RESULTS)/6_final.v build/checks/scan_shift
+
+signoff_reset:
+	checks/reset_x.sh $(RESULTS)/6_final.v build/checks/reset_x
+	checks/reset_x.sh --rtl build/checks/reset_x_rtl
 
 model:
 	model/murphi/run.sh

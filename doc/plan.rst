@@ -696,21 +696,23 @@ Clocking
 --------
 
 ``clk_core`` enters at the southwest corner, at the westmost slot of the south edge, far from most sinks.
-The clock tree is not built yet, so the figures in this section and in `Clock`_ are the plan.
+The first tree is built (see `Clock`_ for what it measures against the limits).
 
 - **Trunk.**
-  We build a trunk of large buffers from the port to the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
-  It runs east along the south band on M6 and north on M7, about 235 um, with a double-width, double-spacing rule and buffers about 70 um apart.
-  The point lies near the centroid of the sinks, because most of the flops are in the walker in the south band and the macro clock pins face south (see `Floorplan`_).
+  Three BUFx24 stages carry the clock from the port east along the south band and north towards the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
+  The wires have a double-width, double-spacing rule, and the stages stand about 90 um apart.
+  The point lies near the centroid of the sinks, because most of the flops are in the walker in the south band.
 - **Tree.**
-  Below the trunk the tree builder builds the whole tree, with clock wires estimated on M5, and every gated net is included in it.
-  Gated branches are then balanced against free ones (``insert_buffer -load_pins`` after the tree and before repair), because a builder given only tap nets leaves them unbalanced.
+  Below the trunk the tree builder builds the register tree and the trees of the larger clock gates, with clock wires estimated on M5.
 - **Clock gates.**
-  Synthesis inserts the gates from the register enables.
-  We use fewer, larger gates where a gate saves little power: one per group buffer beat of each walk slot, and one per group of sets for the valid, held and PLRU flops.
+  Synthesis inserts the gates from the register enables (434 of them).
+  A gate that enables 32 flops or fewer is sized up (ICGx3 or ICGx5) and drives its flops directly, because a tree of its own would add two buffer levels behind it.
+  A gate with a larger tree of its own is moved one level up the register tree.
   In shift mode ``scan_en`` enables every gate through its test enable pin.
+- **Balancing.**
+  After the tree, a leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets a BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
 - **Macro clock pins.**
-  The SRAM clock pins are hung on the register tree, not on a tree of their own, and are balanced to each shape's internal clock latency.
+  The SRAM clock pins are taken off the clock net before the tree is built and hung on the free leaf net whose driver is nearest, so they are clocked like the flops around them and balanced to each shape's internal clock latency.
 
 .. list-table:: Internal clock latency of the macros
    :header-rows: 1
@@ -738,6 +740,8 @@ Scan
 ~~~~
 
 Synthesis maps every flop to a flop without scan, and our own odb script swaps them to ``SDFH`` cells and stitches the chains by location within one clock domain.
+After the clock tree the core chains are stitched again by clock arrival (``flow/scan_restitch.tcl``): the core flops are sorted by arrival and cut into seven chains, each of which follows a serpentine over the core.
+A shift path then joins two flops whose clocks arrive close together, so it needs few hold buffers.
 
 - 8 chains: 7 on ``clk_core`` of about 3,560 flops each at eight walk slots, and 1 on ``clk_fab``.
 - ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge, with chain 7 on ``clk_fab``.
@@ -1040,8 +1044,10 @@ The arbiter must therefore never leave a slot empty while an operation is eligib
 Clock
 ~~~~~
 
-- Insertion: about 100 ps of trunk and 200 ps below it (four buffer levels of about 35 ps, a clock gate of about 40 ps and the leaves), so about 300 ps against the 350 ps limit from the corner port to every flop and macro clock pin.
-- Skew: 60 ps planned against 80 ps, across flops and macro clock pins together.
+- Planned: about 100 ps of trunk and 200 ps below it (four buffer levels of about 35 ps, a clock gate of about 40 ps and the leaves), so about 300 ps against the 350 ps limit, and 60 ps of skew against 80 ps.
+- Built (run ``cts_first_pass``, estimated at placement): 422 to 627 ps from the corner port to the flops and macro clock pins, a spread of 205 ps.
+  The trunk alone takes about 160 ps at SS, and the leaf level and the gated trees are slower than planned.
+  The miss is listed in ``signoff/pending``.
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop

@@ -48,9 +48,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_supply.tcl
 
+# CLOCK TREE
+# Our own trunk and tree settings are in the hooks. Timing is repaired in the post hook, once the port
+# budgets have been read again against the built tree.
+export PRE_CTS_TCL = flow/cts_trunk.tcl
+export POST_CTS_TCL = flow/cts_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = flow/global_route.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = flow/final_layers.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,187 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collects the nets of one clock below a net, through the tree's buffers and the clock gates. Each entry
+# is {net gated}, where gated tells whether a clock gate lies above the net.
+proc clock_tree_nets {net gated} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set found [list [list $net $gated]]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      lappend found {*}[clock_tree_nets [[$inst findITerm Y] getNet] $gated]
+    } elseif {[string match ICG* $master_name] && [[$term getMTerm] getName] eq "CLK"} {
+      lappend found {*}[clock_tree_nets [[$inst findITerm GCLK] getNet] 1]
+    }
+  }
+  return $found
+}
+
+proc flop_clock_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    if {[string match SDFH* [[[$term getInst] getMaster] getName]]} {
+      lappend pins "[[$term getInst] getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc report_sink_arrivals {label} {
+  set groups [dict create]
+  foreach entry [clock_tree_nets [[ord::get_db_block] findNet $::trunk_net] 0] {
+    lassign $entry net gated
+    foreach pin [flop_clock_pins $net] {
+      dict lappend groups [expr {$gated ? "gated flops" : "free flops"}] [get_property [get_pins $pin] arrival_max_rise]
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock]} {
+        dict lappend groups "macros" [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+      }
+    }
+  }
+  dict for {group values} $groups {
+    set values [lsort -real $values]
+    puts [format "cts %s: %-11s %6d sinks, arrival %6.1f to %6.1f ps" $label $group [llength $values] \
+      [lindex $values 0] [lindex $values end]]
+  }
+}
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+source constraints/fussen_atu_func.sdc
+source flow/flow_constraints.tcl
+# scan_en switches only in shift mode, whose 10 ns period gives it 5 ns. The flow times it against the
+# functional clock from the mean arrival, which bounds its tree far more tightly than shift does.
+set_input_delay {*}[at_mean_arrival clk_core] -max 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# LEAF NETS
+set free_leaves {}
+foreach entry [clock_tree_nets [$block findNet $::trunk_net] 0] {
+  lassign $entry net gated
+  if {!$gated && [flop_clock_pins $net] ne {}} {
+    lappend free_leaves $net
+  }
+}
+
+# MACRO CLOCK PINS
+# Each SRAM clock pin joins the free leaf net whose driver is nearest to it, so that it is clocked like
+# the flops around it. The macros state no internal clock latency.
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set pin [[$block findInst $inst_name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach net $free_leaves {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $net
+          set nearest_distance $distance
+        }
+      }
+    }
+  }
+  $pin connect $nearest
+  puts "cts: $inst_name clock on [$nearest getName], driver [expr {$nearest_distance / $dbu}] um away"
+}
+estimate_parasitics -placement
+report_sink_arrivals "before balancing"
+
+# LARGE CLOCK GATES
+# A gate with a tree of its own moves one level up the register tree, from its leaf net to the net that
+# feeds that leaf's buffer, because its gated tree adds two or three levels behind it.
+set raised 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_tree 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set gated_tree 1
+    }
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_driver [[$clock_pin getNet] getFirstOutput]
+  if {!$gated_tree || $leaf_driver eq "NULL" || ![string match clkbuf* [[$leaf_driver getInst] getName]]} {
+    continue
+  }
+  set upper_net [[[$leaf_driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper_net
+  incr raised
+}
+puts "cts: $raised clock gates with trees of their own raised one level"
+estimate_parasitics -placement
+report_sink_arrivals "after raising gates"
+
+# EARLY LEAVES
+# A leaf net whose latest flop still arrives well before nine tenths of all flops gets a buffer ahead of
+# its loads. The margin keeps the buffer from making that leaf the latest. Every leaf is judged from one
+# timing update, before any buffer goes in.
+set arrivals {}
+set leaves {}
+foreach entry [clock_tree_nets [$block findNet $::trunk_net] 0] {
+  set net [lindex $entry 0]
+  set pins [flop_clock_pins $net]
+  if {$pins eq {}} {
+    continue
+  }
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    lappend arrivals $arrival
+    set latest [expr {max($latest, $arrival)}]
+  }
+  lappend leaves [list [$net getName] $latest]
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+set delayed 0
+foreach leaf $leaves {
+  lassign $leaf net_name latest
+  if {$latest > $target - 60.0} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_name -load_pins $loads \
+    -buffer_name clk_balance_$delayed -net_name clk_balance_$delayed
+  incr delayed
+}
+puts "cts: nine tenths of the flops arrive by [format %.1f $target] ps, $delayed of [llength $leaves] leaf nets delayed"
+detailed_placement
+estimate_parasitics -placement
+report_sink_arrivals "after balancing"
+
+# SCAN CHAINS
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_sink_arrivals "after repair"
