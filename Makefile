@@ -163,6 +163,13 @@ signoff_reset:
 	checks/reset_x.sh $(RESULTS)/6_final.v build/checks/reset_x
 	checks/reset_x.sh --rtl build/checks/reset_x_rtl
 
+# The clock report is a hand-off view as well as a check.
+signoff_clock:
+	checks/clock_report.sh -odb $(RESULTS)/6_final.odb -spef $(RESULTS)/6_final.spef build/checks/clock_report.txt
+
+signoff_shares:
+	CELL_SHARES_ODB=$(RESULTS)/6_final.odb openroad -exit -no_init -no_splash -threads 4 checks/cell_shares.tcl
+
 model:
 	model/murphi/run.sh
 
