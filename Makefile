@@ -179,7 +179,7 @@ test:
 	$(MAKE) --no-print-directory --keep-going --jobs=4 --output-sync=target test_bench test_gate test_check test_early
 
 test_bench:
-	signoff run signoff/fussen_atu.toml --only lock,design,bench,mutants --out $(WORK)/signoff/ci
+	signoff run signoff/fussen_atu.toml --only lock,design,bench,coverage,mutants --out $(WORK)/signoff/ci
 
 test_gate test_check test_early: $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory $(@:test_%=%) PLACED_ODB=3_3_place_gp.odb

@@ -386,7 +386,8 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
   One entry is allocated per cycle, an error clear first, then an eviction, then an invalidation request.
 - An entry retires once every targeted unit has returned a drain acknowledgment with its number and its clears are written.
   An invalidation entry then raises ``inv_ack_valid`` with its id, after the older and evicting entries that rule 10 names have retired.
-- A full table holds ``inv_req_ready`` low.
+- A request waits for a free entry in a two-entry buffer behind the south pins, and ``inv_req_ready`` falls only when that buffer is full.
+  With the table full, two more invalidations are therefore taken before ``inv_req_ready`` drops.
   A held-victim read is not granted while the table is full, so the fill waits in the fill buffer.
 
 Table size

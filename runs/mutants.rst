@@ -48,3 +48,19 @@ a slightly different draw where that commit rewrote expressions:
    note: survivor 27 (all): rtl/atu_fill_buffer.sv:199: u_fill_buffer.installs stuck at 0 ...
 
 Survivor 9 is new in that draw: it changes when an engine latches its set, and needs a better test too.
+
+Survivors 9 and 27 got better tests in the existing runs. Survivor 9 breaks the set that ``ERR_FIRST``
+records when the reverse-map controller finds a bad word, so ``test=errors`` now injects a reverse-map
+error through the controller in each of the eight ways and reads the captured set, way and class.
+Survivor 27 lets a fill that must evict a held entry take pipeline slots while the pending-invalidation
+table is full. ``test=holders`` now fills the table, offers such a fill, and requires the ports to get
+at least 198 of 200 slots until the table frees.
+
+The run on the RTL of 03e9b79 with these tests:
+
+.. code-block:: text
+
+   PASS  mutants      684 s
+   caught 28 of 30 over all modules, 20 of 20 in control logic; survivors 11 and 22
+
+Survivors 11 and 22 stay, for the reasons given above.

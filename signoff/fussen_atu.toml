@@ -88,3 +88,9 @@ scheme = "qualified"
 from = ["u_cdc_handshake.core_held_error", "u_cdc_handshake.core_held_rdata"]
 to = ["u_cdc_handshake.access_error", "u_cdc_handshake.access_rdata"]
 reason = "the core side holds the result from reg_done until the request falls, and the fabric side captures it on its completion, which follows the synchronized acknowledge"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "atu_inval"
+text = ["if (init_taken) begin"]
+reason = "init_valid is high exactly in BRING_SWEEP and the arbiter grants it before every other source, so init_taken never falls during the initialization sweep"

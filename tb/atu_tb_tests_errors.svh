@@ -146,6 +146,125 @@
     ahb_write(REG_ERR_STATUS, 32'h3F);
   endtask
 
+  // A second holder's record reads the entry's unreadable reverse-map word. The controller logs the
+  // error at the entry's own set and way, and keeps every unit as a holder. Each way has its own
+  // engine, so every way is tried, each in an untouched set whose first fill takes way set[2:0]. Set 0
+  // is left out, because a log that lost the engine's set would read zero there.
+  task automatic errors_reverse_map_record();
+    response_t   response;
+    int          page;
+    int          lookup;
+    int          id;
+    longint      since;
+    logic [10:0] handle;
+    logic [31:0] first;
+    for (int way = 0; way < 8; way++) begin
+      page = -1;
+      foreach (group_members[GROUP_WORKING_SET][i]) begin
+        lookup = group_members[GROUP_WORKING_SET][i];
+        if (page < 0 && lookups[lookup].cache_set >= 8'd8 && lookups[lookup].cache_set < 8'd64
+            && lookups[lookup].cache_set[2:0] == 3'(way)) page = lookup;
+      end
+      if (page < 0) begin
+        fail($sformatf("bench: no working-set page for way %0d", way));
+        continue;
+      end
+      ahb_write(REG_ERR_STATUS, 32'h3F);
+      ahb_write(REG_ERR_INJECT, inject_word(1 + way % 3, 6, 1'b1));
+      checkout_wait(way % 4, 0, page, 0, response);
+      expect_response("fill with a reverse-map error", response, STATUS_OK, 0);
+      handle = response.handle;
+      if (handle[10:8] != 3'(way)) fail($sformatf("first fill of set %02h took way %0d", handle[7:0], handle[10:8]));
+      ahb_expect(REG_ERR_INJECT, 32'h0, 32'h1_FFFF);
+      ahb_expect(REG_ERR_STATUS, 32'h0, 32'h3F);
+      checkout_wait((way + 1) % 4, 1, page, 0, response);
+      expect_response("record into an unreadable reverse-map word", response, STATUS_OK, 1);
+      wait_cycles(20);
+      ahb_expect(REG_ERR_STATUS, 32'h8, 32'h3F);
+      ahb_read(REG_ERR_FIRST, first);
+      if (!first[31] || first[13:11] != 3'd3 || first[7:0] != handle[7:0] || first[10:8] != handle[10:8])
+        fail($sformatf("ERR_FIRST %08h after a reverse-map error in set %02h way %0d", first, handle[7:0], handle[10:8]));
+      since = cycle;
+      id = send_invalidation(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage, '0);
+      wait_ack(id);
+      for (int unit = 0; unit < 8; unit++) begin
+        if (!covered_shootdown_since(unit, page, since))
+          fail($sformatf("unit %0d not shot down after a record into an unreadable reverse-map word", unit));
+      end
+    end
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
+  // An uncorrectable error in an entry without holders clears it at once, and nobody is shot down.
+  task automatic errors_uncorrectable_unheld();
+    response_t response;
+    int        page;
+    int        tag;
+    longint    since;
+    page = member(GROUP_DIRECT, 58);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_RPAGE_BIT, WAY_ATTR_BIT, 1'b0));
+    checkout_wait(2, 0, page, 0, response);
+    expect_response("fill with a double error", response, STATUS_OK, 0);
+    tag = release_holding(2, 0, lookups[page].context_id, lookups[page].vpage);
+    wait_response(tag, response);
+    expect_response("release of the only holder", response, STATUS_RELEASED, -1);
+    wait_cycles(20);
+    since = cycle;
+    checkout_wait(2, 1, page, 0, response);
+    expect_response("hit on a double error without holders", response, STATUS_DATA, -1);
+    wait_cycles(40);
+    for (int unit = 0; unit < 8; unit++) begin
+      if (shootdowns_since(unit, since) != 0) fail($sformatf("unit %0d shot down for an entry without holders", unit));
+    end
+    checkout_wait(2, 1, page, 0, response);
+    expect_response("checkout after the clear", response, STATUS_OK, 0);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
+  // Rule 5 with the table full: the checkout that finds an uncorrectable error in a held entry parks
+  // until an entry frees for the error clear, and is then answered DATA.
+  task automatic errors_uncorrectable_table_full();
+    response_t responses [$];
+    response_t response;
+    int        ports [$];
+    int        tags [$];
+    int        slow_pages [$];
+    int        ids [$];
+    int        page;
+    int        tag;
+    longint    released;
+    page = member(GROUP_DIRECT, 57);
+    for (int i = 0; i < 8; i++) slow_pages.push_back(member(GROUP_DIRECT, 42 + i));
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_RPAGE_BIT, WAY_ATTR_BIT, 1'b0));
+    checkout_wait(0, 1, page, 0, response);
+    expect_response("fill with a double error", response, STATUS_OK, 0);
+    foreach (slow_pages[i]) begin
+      ports.push_back(3);
+      tags.push_back(lookup_checkout(3, 1, slow_pages[i], 0));
+    end
+    wait_all(ports, tags, responses);
+    foreach (responses[i]) expect_response("slow holder", responses[i], STATUS_OK, 0);
+    wait_cycles(20);
+    fill_table(7, slow_pages, ids);
+
+    tag = lookup_checkout(1, 0, page, 0);
+    wait_cycles(100);
+    if (ticket_seen[tag % MAX_TICKETS]) fail("double error in a held entry answered while the table was full");
+    released = cycle;
+    release_table(7);
+    wait_response(tag, response);
+    expect_response("double error after the table freed", response, STATUS_DATA, -1);
+    if (!response.replayed) fail("double error answered after a full table without the replayed bit");
+    foreach (ids[i]) wait_ack(ids[i]);
+    wait_cycles(40);
+    if (!covered_shootdown_since(1, page, released)) fail("holder of an entry cleared after a double error not shot down");
+    checkout_wait(1, 0, page, 0, response);
+    expect_response("checkout after the clear", response, STATUS_OK, 0);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
   // The log keeps the first error until ERR_STATUS is all clear, and the interrupt follows the enables.
   task automatic errors_log();
     response_t   response;
@@ -186,5 +305,8 @@
     errors_parity_held();
     errors_parity_neighbour();
     errors_reverse_map();
+    errors_reverse_map_record();
+    errors_uncorrectable_unheld();
+    errors_uncorrectable_table_full();
     errors_log();
   endtask

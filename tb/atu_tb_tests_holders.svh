@@ -98,6 +98,20 @@
     wait_response(tag, response);
     expect_response("release of the other page", response, STATUS_RELEASED, -1);
     wait_cycles(20);
+
+    // a release of an entry that has no holders left still holds the page
+    tag = send_request(0, make_release(1, lookups[other].context_id, lookups[other].vpage, other_handle), 1'b0);
+    wait_response(tag, response);
+    expect_response("release without holders", response, STATUS_RELEASED, -1);
+    wait_cycles(10);
+    checkout_wait(0, 0, other, 0, response);
+    expect_response("checkout after the second release", response, STATUS_OK, 1);
+    since = cycle;
+    id = send_invalidation(KIND_PAGE, 2'd0, lookups[other].context_id, lookups[other].vpage, '0);
+    wait_ack(id);
+    if (!covered_shootdown_since(0, other, since)) fail("unit 0 was not shot down after recording into a released entry");
+    if (shootdowns_since(1, since) != 0) fail("unit 1 was shot down after releasing the page twice");
+    wait_cycles(20);
   endtask
 
   // C1: a checkout of the only way without holders, timed around the fill that picks its victim.
@@ -371,6 +385,124 @@
     wait_cycles(10);
   endtask
 
+  // Eight page invalidations of pages that one unit holds fill the pending table, and stay until the
+  // unit's acknowledgments are let go.
+  task automatic fill_table(input int unit, input int pages [$], output int ids [$]);
+    int waited;
+    drain_latency[unit] = 1000000;
+    ids.delete();
+    foreach (pages[i]) ids.push_back(send_invalidation(KIND_PAGE, 2'd0, lookups[pages[i]].context_id, lookups[pages[i]].vpage, '0));
+    waited = 0;
+    while (!inval_accepted_flag[ids[ids.size() - 1]] && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!inval_accepted_flag[ids[ids.size() - 1]]) fail($sformatf("%0d invalidations not accepted", ids.size()));
+    while (drain_fifo[unit].size() < pages.size() && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (drain_fifo[unit].size() < pages.size())
+      fail($sformatf("unit %0d got %0d of %0d shootdowns", unit, drain_fifo[unit].size(), pages.size()));
+    ahb_expect(REG_STATUS, 32'h0000_0801, 32'h0000_0F01);
+  endtask
+
+  function automatic void release_table(input int unit);
+    foreach (drain_fifo[unit][i]) drain_fifo[unit][i].due = cycle;
+    drain_latency[unit] = 16;
+  endfunction
+
+  // R12 with the table full: the fill into eight held ways waits in the fill buffer, because its
+  // held-victim read is granted only with a free table entry, and meanwhile every slot goes to the
+  // port requests, one per cycle.
+  task automatic holders_full_table();
+    localparam int WINDOW = 200;
+    response_t responses [$];
+    response_t response;
+    int        ports [$];
+    int        tags [$];
+    int        set_pages [$];
+    int        slow_pages [$];
+    int        hit_pages [$];
+    int        hit_ports [$];
+    int        hit_tags [$];
+    int        ids [$];
+    int        fill_tag;
+    int        evictions;
+    longint    since;
+    longint    released;
+    longint    earlier;
+    longint    accepted;
+
+    for (int i = 0; i < 9; i++) set_pages.push_back(member(GROUP_SAME_SET_B, i));
+    for (int i = 0; i < 8; i++) slow_pages.push_back(member(GROUP_DIRECT, 42 + i));
+    for (int i = 0; i < 16; i++) hit_pages.push_back(member(GROUP_DIRECT, 20 + i));
+    for (int i = 0; i < 8; i++) begin
+      ports.push_back(unit_port(i));
+      tags.push_back(lookup_checkout(unit_port(i), i % 2, set_pages[i], 0));
+      ports.push_back(3);
+      tags.push_back(lookup_checkout(3, 1, slow_pages[i], 0));
+    end
+    foreach (hit_pages[i]) begin
+      ports.push_back(i % 4);
+      tags.push_back(lookup_checkout(i % 4, (i / 4) % 2, hit_pages[i], 0));
+    end
+    wait_all(ports, tags, responses);
+    foreach (responses[i]) expect_response("full table setup", responses[i], STATUS_OK, 0);
+    wait_cycles(20);
+    fill_table(7, slow_pages, ids);
+
+    // the ninth page's fill reaches the fill buffer and finds no table entry
+    since = cycle;
+    u_fabric.watch_block = lookups[set_pages[8]].reads == 3 ? lookups[set_pages[8]].secondary : lookups[set_pages[8]].primary;
+    u_fabric.watch_last_beat_cycle = -1;
+    fill_tag = lookup_checkout(0, 0, set_pages[8], 0);
+    while (u_fabric.watch_last_beat_cycle < 0 && cycle < since + 1000) @(negedge clk_core);
+    wait_cycles(10);
+    if (ticket_seen[fill_tag % MAX_TICKETS]) fail("fill into eight held ways answered while the table was full");
+
+    // hits from every port, measured over a window in the middle
+    for (int round = 0; round < WINDOW / 4 + 16; round++) begin
+      for (int port = 0; port < 4; port++) begin
+        hit_ports.push_back(port);
+        hit_tags.push_back(lookup_checkout(port, (round % 2), hit_pages[port + 4 * (round % 4)], 0));
+      end
+    end
+    wait_cycles(10);
+    earlier = 0;
+    for (int port = 0; port < 4; port++) earlier += accepted_requests[port];
+    wait_cycles(WINDOW);
+    accepted = -earlier;
+    for (int port = 0; port < 4; port++) accepted += accepted_requests[port];
+    $display("full table: %0d port requests accepted in %0d cycles while the fill waited", accepted, WINDOW);
+    if (accepted < WINDOW - 2)
+      fail($sformatf("%0d port requests in %0d cycles while a fill waited for a table entry", accepted, WINDOW));
+    wait_all(hit_ports, hit_tags, responses);
+    foreach (responses[i]) expect_response("hit beside the waiting fill", responses[i], STATUS_OK, 1);
+    if (ticket_seen[fill_tag % MAX_TICKETS]) fail("fill into eight held ways answered while the table was full");
+
+    // the slow unit drains, and the fill evicts with a shootdown
+    released = cycle;
+    release_table(7);
+    wait_response(fill_tag, response);
+    expect_response("fill after the table freed", response, STATUS_OK, 0);
+    foreach (ids[i]) wait_ack(ids[i]);
+    wait_cycles(40);
+    evictions = 0;
+    for (int unit = 0; unit < 8; unit++) begin
+      for (int i = sd_log_cycle[unit].size() - 1; i >= 0 && sd_log_cycle[unit][i] >= since; i--) begin
+        if (!sd_log_data[unit][i].eviction) continue;
+        evictions++;
+        if (sd_log_cycle[unit][i] <= released)
+          fail($sformatf("eviction shootdown at edge %0d, while the table was full until edge %0d", sd_log_cycle[unit][i], released));
+      end
+    end
+    if (evictions != 1) fail($sformatf("fill into a fully held set after a full table gave %0d eviction shootdowns", evictions));
+    invalidate_lookups_wait(set_pages);
+    invalidate_lookups_wait(hit_pages);
+    wait_cycles(10);
+  endtask
+
   task automatic test_holders();
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
@@ -384,4 +516,5 @@
     holders_sequential_records();
     holders_every_set(0);
     holders_every_set(1);
+    holders_full_table();
   endtask
