@@ -66,12 +66,12 @@ No clock tree, routed design or full sign-off pass exists yet, so the findings t
      - A trunk with a builder that clusters only below tap nets leaves gated branches unbalanced beyond the 80 ps skew limit, and the insertion estimate missed buffer levels and gates.
      - serious
      - The builder builds everything below the trunk with gated nets included; gated branches balanced before repair; fewer, larger gates; 300 ps budgeted.
-     - not yet run: no clock tree
+     - run ``cts_first_pass`` and the clock report on its database: the finding stands. Insertion is 627 ps and skew 205 ps at SS (424 and 159 ps at FF), estimated at placement, against 350 and 80 ps
    * - R10
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
      - Sources as points across each 16 um pad; denser M8 straps over the row; a standard-cell power estimate.
-     - not yet run: no routed design
+     - not yet run: the sign-off command's ``ir`` check needs the routed design
    * - R11
      - With the row centred, the 48 um south band is 75 to 85% full with the walker after growth, while the north band is 22% full.
      - serious
@@ -101,7 +101,7 @@ No clock tree, routed design or full sign-off pass exists yet, so the findings t
      - Every SRAM input needs 50 ps of hold at every corner, so hold buffers may reach 9 to 10% of cell area.
      - minor
      - None in the plan; watched from the first routed run.
-     - not yet run: no routed design
+     - ``checks/cell_shares.tcl`` on the first clock tree's database: hold buffers are 8.27% of cell area (23,731 cells), within the limit but near it, and repair left hold misses at the SRAM data inputs (run ``cts_first_pass``)
    * - C1
      - A checkout just ahead of a fill on the same set has not yet set its held bit when the fill picks its victim, so the entry it hit is evicted without a shootdown.
      - serious

@@ -58,6 +58,9 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
+# Timing was repaired after the tree with the placement's parasitics. The routed database is repaired
+# again by the ECO stage, with extracted parasitics, so global routing repairs nothing.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

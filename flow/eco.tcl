@@ -32,7 +32,8 @@ report_checks -path_delay min -group_path_count 5 -format end
 if {$setup < 0 || $hold < 0} {
   read_guides $::env(RESULTS_DIR)/route.guide
   global_route -start_incremental
-  repair_timing -hold -hold_margin 5 -verbose
+  # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
   repair_timing -setup -setup_margin 0 -verbose
   detailed_placement
   global_route -end_incremental

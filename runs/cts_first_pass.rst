@@ -83,7 +83,42 @@ insertion. The next tree needs fewer levels: a trunk of two stages with a wider 
 buffers, and clock gates placed beside their flops, with the pending-invalidation table's gates split
 by entry.
 
-The spread shows at once in hold. Repair after the tree found 97 setup misses (worst -163 ps, at
-clock-gate enables, because the raised gates are clocked early) and closed them to +10 ps. It then
-found 22,341 hold misses, almost all on scan-in pins, since the chains are stitched by location before
-the tree and a chain crosses branches that arrive up to 200 ps apart.
+The spread shows at once in hold. In trial 4, repair after the tree found 97 setup misses (worst -163
+ps, at clock-gate enables, because the raised gates are clocked early) and closed them to +10 ps. It
+then found 22,341 hold misses, most of them on scan-in pins, since the chains were stitched by location
+before the tree and a chain crossed branches that arrive up to 200 ps apart. That run was stopped.
+
+Trial 5 is trial 4 with the core chains stitched again by clock arrival after balancing
+(``flow/scan_restitch.tcl``). Each chain now spans 4 to 36 ps of arrival:
+
+.. code-block:: text
+
+   [INFO FLW-0922] Scan chain 0: 3623 flops, clock arrival 588.0 to 623.8 ps.
+   [INFO FLW-0922] Scan chain 3: 3623 flops, clock arrival 529.9 to 514.0 ps.
+   [INFO FLW-0922] Scan chain 6: 3624 flops, clock arrival 447.7 to 450.3 ps.
+   [INFO FLW-0923] Scan chains restitched by clock arrival, 7 unloaded buffers removed.
+   [INFO RSZ-0046] Found 21689 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 19468 hold buffers.
+
+The hold misses hardly fell, so most of them are not shift paths. They are the inputs, whose budgets
+count from the mean clock arrival, captured by flops that arrive up to 100 ps after the mean (the group
+buffers behind ``fab_rsp_data`` alone are 8,192 flops), and short paths between branches. Repair ran 88
+minutes, single-threaded for most of it, and stopped with the worst miss still at -101.6 ps on the data
+inputs of the partition-cache SRAMs, whose clocks hang on a leaf 48 to 70 um away.
+
+The database of trial 5 (``4_cts.odb``) went on to routing. Our own checks on it:
+
+.. code-block:: text
+
+   hold buffers, share of cell area        23731       1730.0     8.27%       10%
+   SLVT cells, share of cells              12329                  9.18%       28%
+   utilization, cells and macros                      35695.5    56.82%
+   SHARES PASS
+   CLOCK FAIL clk_core insertion 626.6 ps at slow is above 350 ps
+   CLOCK FAIL clk_core skew 205.0 ps at slow is above 80 ps
+   CLOCK FAIL clk_core insertion 423.9 ps at fast is above 350 ps
+   CLOCK FAIL clk_core skew 159.3 ps at fast is above 80 ps
+
+``clk_fab`` arrives at 91 to 118 ps with 27 ps of skew at SS. The standard cells grew from 107,282 at
+placement to 134,342, of which 23,731 are hold buffers.
