@@ -3,6 +3,7 @@ load_design 5_2_detail_route.odb 5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/eco_names.tcl
 
 # PARASITICS
 # The routed wires are extracted once and read for each corner, so that each corner is timed with them.

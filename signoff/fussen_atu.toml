@@ -89,6 +89,12 @@ from = ["u_cdc_handshake.core_held_error", "u_cdc_handshake.core_held_rdata"]
 to = ["u_cdc_handshake.access_error", "u_cdc_handshake.access_rdata"]
 reason = "the core side holds the result from reg_done until the request falls, and the fabric side captures it on its completion, which follows the synchronized acknowledge"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["fab_req_id[3]", "fab_req_id[4]"]
+reason = "fab_req_id[4:0] names the walk slot and keeps its width for 8 to 24 slots; at NUM_WALKS = 8 slot numbers stay below 8, so bits 3 and 4 are 0"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "atu_inval"
