@@ -136,6 +136,9 @@
     u_fabric.enabled = 1'b1;
     bench_running = 1'b1;
     wait_cycles(12);
+    // The fabric takes no read before the core reset has acted, because a netlist's flops start with
+    // any value and fab_req_valid is undefined until then.
+    u_fabric.accepting = 1'b1;
     @(negedge clk_fab);
     rst_fab_n = 1'b1;
     wait_cycles(4);

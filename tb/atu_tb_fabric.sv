@@ -19,6 +19,7 @@ module atu_tb_fabric (
 
   // SETTINGS
   bit     enabled;
+  bit     accepting;
   int     latency_min;
   int     latency_max;
   int     ready_percent;
@@ -75,6 +76,7 @@ module atu_tb_fabric (
 
   initial begin
     enabled = 1'b0;
+    accepting = 1'b0;
     latency_min = 20;
     latency_max = 20;
     ready_percent = 100;
@@ -286,7 +288,7 @@ module atu_tb_fabric (
 
   always @(posedge clk) begin
     if (enabled) begin
-      if (fab_req_valid && fab_req_ready) take_request();
+      if (accepting && fab_req_valid && fab_req_ready) take_request();
 
       if (presented >= 0 && fab_rsp_valid && fab_rsp_ready) begin
         if (read_block[presented] == watch_block && read_beat[presented] == 3) watch_last_beat_cycle = cycle;
