@@ -756,6 +756,7 @@ While a reset is held, a testbench keeps valid low on the ports of that domain.
    * - ``rst_fab_n`` released
      - the slave takes address phases from the third rising ``clk_fab`` edge after ``rst_fab_n`` rises, and the next AHB access completes normally, even if one was crossing when the reset came
 
+Until a reset has acted, the outputs of that domain carry the values of flops that may not yet be reset, which at power-up are undefined, so a neighbour must ignore them during the first four edges of a reset.
 Requests, invalidations and fabric reads outstanding at a core reset are never answered, so units and the invalidation source treat them as lost.
 A core reset returns every register to its reset value, so software writes PTBASE again after it.
 AHB accesses get ERROR until the crossing has recovered from the core reset, a few ``clk_fab`` cycles after ``rst_core_n`` rises, and are served normally from then on, while the initialization still runs.
