@@ -1,7 +1,8 @@
-# The picture shows the last database that the flow wrote: routed, or else placed.
-set stage 3_place
-if {[file exists $::env(RESULTS_DIR)/6_final.odb]} {
-  set stage 6_final
+# The picture shows the last database that the flow wrote.
+foreach stage {6_final 5_2_route 5_1_grt 4_cts 3_place} {
+  if {[file exists $::env(RESULTS_DIR)/$stage.odb]} {
+    break
+  }
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 set def_file $::env(OBJECTS_DIR)/layout_picture.def

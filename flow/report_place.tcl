@@ -1,9 +1,23 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(RESULTS_DIR)/3_place.sdc
+# REPORT_STAGE names another database: after the tree the clocks are propagated, and after global
+# routing the wires are estimated from its routes.
+set stage 3_place
+if {[info exists ::env(REPORT_STAGE)]} {
+  set stage $::env(REPORT_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+read_sdc $::env(RESULTS_DIR)/$stage.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$stage ne "3_place"} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
+if {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # TIMING
 report_worst_slack -max -digits 1

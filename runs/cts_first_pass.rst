@@ -107,6 +107,65 @@ buffers behind ``fab_rsp_data`` alone are 8,192 flops), and short paths between 
 minutes, single-threaded for most of it, and stopped with the worst miss still at -101.6 ps on the data
 inputs of the partition-cache SRAMs, whose clocks hang on a leaf 48 to 70 um away.
 
+``REPORT_STAGE=4_cts make report`` on that database (placement parasitics, propagated clocks):
+
+.. code-block:: text
+
+   worst slack max 9.8
+   worst slack min -100.9
+   tns min -61391.3
+
+The 8,082 hold misses left after repair, grouped by endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - total, ps
+     - worst, ps
+   * - ``u_walker`` scan inputs
+     - 5,856
+     - -35,350
+     - -31.9
+   * - partition-cache SRAM ``wd_in``
+     - 126
+     - -9,160
+     - -100.9
+   * - ``g_output`` scan inputs
+     - 722
+     - -6,387
+     - -26.7
+   * - ``g_port`` data inputs (request skid buffers)
+     - 96
+     - -3,983
+     - -46.0
+   * - ``u_walker`` data inputs
+     - 342
+     - -3,748
+     - -32.5
+   * - ``u_replay`` scan inputs
+     - 673
+     - -3,132
+     - -30.0
+
+Two faults of the tree scripts show here, and both are for the next tree:
+
+- A chain restitched by arrival still joins flops up to 36 ps apart, in location order, so a shift
+  path into a later flop misses hold by up to 32 ps. Within a chain the order must also follow the
+  arrival, or the window must be narrower.
+- The balancing step puts its buffer ahead of every load of an early leaf, the SRAM clock pins on it
+  included. The partition-cache macros hang on such a leaf, so their clocks arrive at 605 to 621 ps,
+  about 100 ps after the flops that write them. Macro clock pins must be hung after balancing, or kept
+  off the delayed loads.
+
+Hold repair stalled on the SRAM misses, which no buffer mends within setup, and so never reached most
+of the shift paths.
+
+The trunk buffers were also named like their output nets (``clk_core_trunk_0``), so the netlist written
+from this database cannot be read by Yosys. The ECO stage renames them (``flow/eco_names.tcl``); the
+tree script must name them apart.
+
 The database of trial 5 (``4_cts.odb``) went on to routing. Our own checks on it:
 
 .. code-block:: text
@@ -122,3 +181,35 @@ The database of trial 5 (``4_cts.odb``) went on to routing. Our own checks on it
 
 ``clk_fab`` arrives at 91 to 118 ps with 27 ps of skew at SS. The standard cells grew from 107,282 at
 placement to 134,342, of which 23,731 are hold buffers.
+
+Checks on the tree's netlist
+----------------------------
+
+With the trunk buffers renamed (``4_cts_names.odb``, written by ``flow/eco_names.tcl`` in a scratch
+session), the sign-off command's logic checks ran on the tree's database:
+``signoff run signoff/fussen_atu.toml --only equiv,structure,crossings,rtl -D stage=4_cts_names``.
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 57 s
+         fail constant_output: fab_req_id[3], fab_req_id[4]
+         fail unread_input: ahb_htrans[0]
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  crossings    8 of 8 items passed, 151 s
+
+The two constant bits of ``fab_req_id`` are the upper slot bits at eight walk slots, and are now listed
+under ``[[allow]]``. The unread ``ahb_htrans[0]`` breaks the plan's rule that no top input is left
+unread, and needs an RTL change. The ``rtl`` check had not finished when this record was written.
+
+Our own checks on the netlist written from it (``build/checks/cts_names.v``):
+
+.. code-block:: text
+
+   scan flops: 25477, on the chains: 25477, on no chain: 0, on two chains or twice: 0
+   PASS: scan shift, all 8 chains
+   PASS: reset X check on build/checks/cts_names.v, no unknown control output from 0 core cycles after the release
+
+The first gate-level run of the bench (``--only gatesim``) failed every run at cycle 1 from the third
+random start: the bench's fabric took a read while the core reset had not yet acted, from a netlist
+whose flops start at random values. The bench now takes no fabric read before the reset has acted, and
+the interface says that outputs are undefined until then.
