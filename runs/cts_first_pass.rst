@@ -212,4 +212,16 @@ Our own checks on the netlist written from it (``build/checks/cts_names.v``):
 The first gate-level run of the bench (``--only gatesim``) failed every run at cycle 1 from the third
 random start: the bench's fabric took a read while the core reset had not yet acted, from a netlist
 whose flops start at random values. The bench now takes no fabric read before the reset has acted, and
-the interface says that outputs are undefined until then.
+the interface says that outputs are undefined until then. The run again, on commit 7e1a6cb's bench:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 480 s
+   (each run passes from seed1, seed2, seed3 and ones, on the synthesized netlist and on the tree's)
+   FIGURE hit_latency_cycles 5
+   FIGURE shootdown_latency_cycles 6
+   FIGURE sustained_lookups_per_cycle 0.9038
+   FIGURE workload_hit_rate_pct 94.4113
+
+These are the latencies and the throughput measured on a netlist after the clock tree and hold repair,
+from every start. The final netlist's figures wait for the routed design.

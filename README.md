@@ -9,14 +9,14 @@ The block is not signed off: it has its first clock tree, which misses the inser
 ## Targets
 
 Figures name the run in `runs/` that made them and its commit.
-The RTL figures come from the sign-off command's bench check on the RTL, not yet from a final netlist.
+The RTL figures come from the sign-off command's bench check, and the netlist figures from its gate-level check on the netlist after the clock tree and hold repair (every run from three random starts and from all ones); no final netlist exists yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9038 (RTL) | `walk_slots`, commit b1a31e5 |
-| workload hit rate | 94% to 96% | 94.41% (RTL) | `walk_slots`, commit b1a31e5 |
-| hit latency | at most 7 cycles | 5 (RTL) | `walk_slots`, commit b1a31e5 |
-| shootdown latency | at most 7 cycles | 6 (RTL) | `walk_slots`, commit b1a31e5 |
+| sustained lookups per cycle | at least 0.9 | 0.9038 on the RTL and on the netlist after the clock tree | `walk_slots`, commit b1a31e5; `cts_first_pass`, commit 7e1a6cb |
+| workload hit rate | 94% to 96% | 94.41% on the RTL and on the netlist after the clock tree | `walk_slots`; `cts_first_pass` |
+| hit latency | at most 7 cycles | 5 on the RTL and on the netlist after the clock tree | `walk_slots`; `cts_first_pass` |
+| shootdown latency | at most 7 cycles | 6 on the RTL and on the netlist after the clock tree | `walk_slots`; `cts_first_pass` |
 | setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +10.1 ps after the clock tree and repair, placement parasitics | `cts_first_pass`, commit 6d351dc |
 | hold slack at SS and FF | at least 0 | -101.6 ps after the clock tree and repair, placement parasitics | `cts_first_pass`, commit 6d351dc |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 626.6 ps at SS, 423.9 ps at FF (estimated) | `cts_first_pass`, commit 6d351dc |
@@ -72,7 +72,7 @@ Closed:
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
 - placement at 1.25 ns within 5% of the period (setup WNS -25.0 ps at commit 03e9b79)
 - the clock tree, routing, ECO, final and view stages are scripted, and our own checks run from `make signoff`
-- on the first clock tree's database, the sign-off command's equivalence and crossing checks pass, and the scan shift simulation passes through all eight chains on the placed netlist
+- on the first clock tree's database, the sign-off command's equivalence, crossing and gate-level checks pass, and our scan shift simulation (all eight chains) and four-state reset check pass on its netlist
 
 Open (each miss is listed in `signoff/pending`):
 
