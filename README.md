@@ -4,7 +4,7 @@ Fussen-ATU is the accelerator translation unit of a server processor: a hashed p
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 The block is not signed off: it has its first clock tree, which misses the insertion and skew limits, and its first routing is running.
 
-![Placed layout of the block](runs/layout.png)
+![Layout of the block after the clock tree, macros in blue](runs/layout.png)
 
 ## Targets
 
@@ -80,6 +80,6 @@ Open (each miss is listed in `signoff/pending`):
 - Hold repair after the tree left -101.6 ps, mostly on inputs captured by late branches, and put 8.27% of the cell area into hold buffers.
 - The sign-off command's structure check fails on `ahb_htrans[0]`, which the RTL does not read. RTL freeze is not declared, since this and the clock results call for RTL and clock-gate changes.
 - The trunk buffers share their names with their nets, so a netlist written from the tree's database cannot be read. The ECO stage renames them (`flow/eco_names.tcl`) until the tree script names them apart.
-- Global routing of the first tree converges slowly on the north band's centre and the channel under it (2,804 overflows after five iterations, 557 after ten). No routed design, GDS, extracted timing, power, IR drop, DRC or LVS result exists yet, so no whole sign-off run has been made.
+- Global routing of the first tree converges slowly on the north band's centre and the channel under it (2,804 overflows after five iterations, 31 after 25, `runs/route_first_pass.rst`), because the placer packed the north logic into the band's middle. No routed design, GDS, extracted timing, power, IR drop, DRC or LVS result exists yet, so no whole sign-off run has been made.
 - The block has 108,940 cells after synthesis and 134,342 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
