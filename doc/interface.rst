@@ -162,7 +162,7 @@ In the tables ``p`` is 0 to 3, and each port name exists once for each ``p``.
    * - ``ahb_htrans``
      - in
      - 2
-     - transfer type
+     - transfer type; only single transfers (NONSEQ) are accepted
    * - ``ahb_hwrite``
      - in
      - 1
@@ -603,8 +603,8 @@ Registers
 ---------
 
 The registers are reached over AHB-Lite at ``ahb_haddr``.
-Only 32-bit accesses at word-aligned addresses are accepted.
-Any other access, an access to an address not listed, and any access while the core domain is in reset gets an ERROR response and changes nothing.
+Only single 32-bit accesses at word-aligned addresses are accepted.
+A SEQ transfer, which belongs to a burst, any other access, an access to an address not listed, and any access while the core domain is in reset gets an ERROR response and changes nothing.
 An access takes the handshake into the core domain and back, so it has wait states.
 
 .. list-table:: Register map

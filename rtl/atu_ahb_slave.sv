@@ -32,8 +32,10 @@ module atu_ahb_slave (
   logic address_phase;
   logic address_rejected;
 
+  // The registers take single transfers only. A SEQ transfer belongs to a burst and is answered
+  // with ERROR, like a wrong size.
   assign address_phase = hsel && hready && (htrans == TRANS_NONSEQ || htrans == TRANS_SEQ);
-  assign address_rejected = hsize != 3'd2 || haddr[1:0] != 2'b00 || core_in_reset;
+  assign address_rejected = htrans == TRANS_SEQ || hsize != 3'd2 || haddr[1:0] != 2'b00 || core_in_reset;
 
   // DATA PHASE STATE
   always_ff @(posedge clk) begin

@@ -48,16 +48,19 @@ module atu_tb_ahb (
 
   // One transfer. The master drives at the falling edge and samples at the rising edge: the address
   // phase until HREADYOUT takes it, then the data phase until HREADYOUT completes it.
-  // A fabric reset during the transfer abandons it.
+  // A fabric reset during the transfer abandons it. HTRANS is NONSEQ, or SEQ when seq is set.
+  // An ERROR response takes two cycles: HRESP high with HREADYOUT low, then both high.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
-                          input logic [31:0] write_data, output logic [31:0] read_data, output int result);
+                          input logic [31:0] write_data, output logic [31:0] read_data, output int result,
+                          input bit seq = 1'b0);
     int waits;
+    bit error_first;
     read_data = '0;
     result = RESULT_ABORTED;
     @(negedge clk);
     if (!reset_n) return;
     hsel = 1'b1;
-    htrans = 2'b10;
+    htrans = seq ? 2'b11 : 2'b10;
     haddr = address;
     hwrite = write;
     hsize = size;
@@ -81,10 +84,16 @@ module atu_tb_ahb (
     go_idle();
     hwdata = write ? write_data : 32'h0;
     waits = 0;
+    error_first = 1'b0;
     do begin
       @(posedge clk);
       if (!reset_n) return;
       if (!hreadyout) waits++;
+      if (error_first && !(hreadyout && hresp))
+        fail($sformatf("ERROR response at %03h: first cycle not followed by the second", address));
+      if (hreadyout && hresp && !error_first)
+        fail($sformatf("ERROR response at %03h without its first cycle", address));
+      error_first = !hreadyout && hresp;
       if (waits > TIMEOUT_CYCLES) begin
         fail($sformatf("data phase at %03h never completed", address));
         return;
@@ -103,6 +112,7 @@ module atu_tb_ahb (
     logic [11:0] address;
     logic [2:0]  size;
     logic [31:0] data;
+    logic        seq;
   } access_t;
 
   access_t     access_queue [$];
@@ -121,12 +131,13 @@ module atu_tb_ahb (
   end
 
   function automatic int submit(input bit write, input logic [11:0] address, input logic [2:0] size,
-                                input logic [31:0] data);
+                                input logic [31:0] data, input bit seq = 1'b0);
     access_t access;
     access.write = write;
     access.address = address;
     access.size = size;
     access.data = data;
+    access.seq = seq;
     access_queue.push_back(access);
     return submitted++;
   endfunction
@@ -139,7 +150,7 @@ module atu_tb_ahb (
       @(posedge clk);
       while (access_queue.size() > 0) begin
         access = access_queue.pop_front();
-        transfer(access.write, access.address, access.size, access.data, read_data, result);
+        transfer(access.write, access.address, access.size, access.data, read_data, result, access.seq);
         finished_data = read_data;
         finished_result = result;
         finished_log_data[finished % 64] = read_data;

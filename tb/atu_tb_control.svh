@@ -87,9 +87,9 @@
 
   // AHB ACCESS
   task automatic ahb_access(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] data,
-                            output logic [31:0] read_data, output int result);
+                            output logic [31:0] read_data, output int result, input bit seq = 1'b0);
     int ticket;
-    ticket = u_ahb.submit(write, address, size, data);
+    ticket = u_ahb.submit(write, address, size, data, seq);
     while (u_ahb.finished <= ticket) @(posedge clk_fab);
     read_data = u_ahb.finished_data;
     result = u_ahb.finished_result;
@@ -115,12 +115,15 @@
       fail($sformatf("register %03h reads %08h, expected %08h under mask %08h", address, data, expected, mask));
   endtask
 
-  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size);
+  // seq drives HTRANS = SEQ instead of NONSEQ.
+  task automatic ahb_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size,
+                                  input bit seq = 1'b0);
     logic [31:0] data;
     int          result;
-    ahb_access(write, address, size, 32'hFFFF_FFFF, data, result);
+    ahb_access(write, address, size, 32'hFFFF_FFFF, data, result, seq);
     if (result != 1)
-      fail($sformatf("%s of %03h size %0d: result %0d, expected ERROR", write ? "write" : "read", address, size, result));
+      fail($sformatf("%s%s of %03h size %0d: result %0d, expected ERROR", seq ? "SEQ " : "", write ? "write" : "read",
+                     address, size, result));
   endtask
 
   task automatic set_ptbase(input logic [44:0] value);

@@ -68,6 +68,14 @@
       ahb_expect_error(1'b0, REG_PTBASE_LO, 3'(size));
       ahb_expect_error(1'b1, REG_PTBASE_LO, 3'(size));
     end
+
+    // SEQ transfers belong to a burst: ERROR, and the NONSEQ read that follows finds the register unchanged
+    ahb_expect_error(1'b1, REG_PTBASE_LO, 3'd2, 1'b1);
+    ahb_expect(REG_PTBASE_LO, 32'h5A5A_A5A5, '1);
+    ahb_expect_error(1'b1, REG_ERR_IRQ_EN, 3'd2, 1'b1);
+    ahb_expect(REG_ERR_IRQ_EN, 32'h0, 32'h3F);
+    ahb_expect_error(1'b0, REG_PTBASE_LO, 3'd2, 1'b1);
+    ahb_expect_error(1'b0, REG_ID, 3'd2, 1'b1);
     ahb_expect(REG_PTBASE_LO, 32'h5A5A_A5A5, '1);
     ahb_expect(REG_PTBASE_HI, 32'h1FFF, 32'h1FFF);
     ahb_expect(REG_ERR_IRQ_EN, 32'h0, 32'h3F);
