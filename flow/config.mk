@@ -42,7 +42,9 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.62
+# The cells need about 44% of the area beside the macros once the tree is built. At a target of 0.62 the
+# placer packed the north band's middle and left its ends empty, and global routing overflowed there.
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl

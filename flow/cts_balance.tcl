@@ -73,42 +73,6 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# LEAF NETS
-set free_leaves {}
-foreach entry [clock_tree_nets [$block findNet $::trunk_net] 0] {
-  lassign $entry net gated
-  if {!$gated && [flop_clock_pins $net] ne {}} {
-    lappend free_leaves $net
-  }
-}
-
-# MACRO CLOCK PINS
-# Each SRAM clock pin joins the free leaf net whose driver is nearest to it, so that it is clocked like
-# the flops around it. The macros state no internal clock latency.
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
-  set pin [[$block findInst $inst_name] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 0
-  foreach net $free_leaves {
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        lassign [$term getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $net
-          set nearest_distance $distance
-        }
-      }
-    }
-  }
-  $pin connect $nearest
-  puts "cts: $inst_name clock on [$nearest getName], driver [expr {$nearest_distance / $dbu}] um away"
-}
-estimate_parasitics -placement
-report_sink_arrivals "before balancing"
-
 # LARGE CLOCK GATES
 # A gate with a tree of its own moves one level up the register tree, from its leaf net to the net that
 # feeds that leaf's buffer, because its gated tree adds two or three levels behind it.
@@ -174,6 +138,44 @@ puts "cts: nine tenths of the flops arrive by [format %.1f $target] ps, $delayed
 detailed_placement
 estimate_parasitics -placement
 report_sink_arrivals "after balancing"
+
+# LEAF NETS
+set free_leaves {}
+foreach entry [clock_tree_nets [$block findNet $::trunk_net] 0] {
+  lassign $entry net gated
+  if {!$gated && [flop_clock_pins $net] ne {}} {
+    lappend free_leaves $net
+  }
+}
+
+# MACRO CLOCK PINS
+# Each SRAM clock pin joins the free leaf net whose driver is nearest to it, so that it is clocked like
+# the flops around it. The macros state no internal clock latency. They are hung after the balancing,
+# because a balancing buffer put ahead of an SRAM clock pin clocked it 100 ps after the flops that
+# write it.
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name net_name
+  set pin [[$block findInst $inst_name] findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach net $free_leaves {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $net
+          set nearest_distance $distance
+        }
+      }
+    }
+  }
+  $pin connect $nearest
+  puts "cts: $inst_name clock on [$nearest getName], driver [expr {$nearest_distance / $dbu}] um away"
+}
+estimate_parasitics -placement
+report_sink_arrivals "with the SRAM clocks"
 
 # SCAN CHAINS
 source flow/scan_restitch.tcl

@@ -31,7 +31,7 @@ set driven_net $port_net
 set stage 0
 foreach point $trunk_points {
   lassign $point x y
-  set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_$stage]
+  set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_buffer_$stage]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driven_net

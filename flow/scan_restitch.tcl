@@ -62,16 +62,100 @@ set followers [dict values $second_stage]
 
 # ORDER BY CLOCK ARRIVAL
 # The core flops are sorted by clock arrival and cut into chains, so that each chain joins flops whose
-# clocks arrive within a narrow window and its shift paths need few hold buffers. Within a chain the
-# flops follow a serpentine over the core. A second stage takes its first stage's place.
+# clocks arrive within a narrow window. Within a chain the flops are taken leaf net by leaf net, latest
+# leaf first, so that a shift path never goes to a flop clocked more than a few ps after its source.
+# Leaves whose arrivals lie within one step are visited nearest first, to keep the chain short. A second
+# stage takes its first stage's place.
+set arrival_of [dict create]
 set keyed {}
 foreach inst $flops {
   if {[dict get $domain_of $inst] ne "clk_core" || $inst in $followers} {
     continue
   }
-  lappend keyed [list [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] $inst]
+  set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+  dict set arrival_of $inst $arrival
+  lappend keyed [list $arrival $inst]
 }
 set by_arrival [lmap item [lsort -real -decreasing -index 0 $keyed] {lindex $item 1}]
+
+proc restitch_by_leaf {insts arrival_of second_stage} {
+  set step 5.0
+
+  # Leaves, latest first
+  set members [dict create]
+  foreach inst $insts {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set leaves {}
+  dict for {net leaf_insts} $members {
+    set total 0.0
+    set x_total 0
+    set y_total 0
+    foreach inst $leaf_insts {
+      set total [expr {$total + [dict get $arrival_of $inst]}]
+      lassign [$inst getLocation] x y
+      incr x_total $x
+      incr y_total $y
+    }
+    set count [llength $leaf_insts]
+    lappend leaves [list [expr {$total / $count}] [expr {$x_total / $count}] [expr {$y_total / $count}] $leaf_insts]
+  }
+  set leaves [lsort -real -decreasing -index 0 $leaves]
+
+  # Windows of one step, each walked nearest leaf first
+  set result {}
+  set here_x 0
+  set here_y 0
+  set index 0
+  while {$index < [llength $leaves]} {
+    set window_start [lindex $leaves $index 0]
+    set window {}
+    while {$index < [llength $leaves] && [lindex $leaves $index 0] > $window_start - $step} {
+      lappend window [lindex $leaves $index]
+      incr index
+    }
+    while {[llength $window] > 0} {
+      set best 0
+      set best_distance -1
+      for {set i 0} {$i < [llength $window]} {incr i} {
+        lassign [lindex $window $i] arrival x y
+        set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      set leaf_insts [lindex $window $best 3]
+      set window [lreplace $window $best $best]
+
+      # Within the leaf, nearest flop first
+      set left {}
+      foreach inst $leaf_insts {
+        lassign [$inst getLocation] x y
+        lappend left [list $x $y $inst]
+      }
+      while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [lindex $left $i] x y
+          set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        lassign [lindex $left $best] here_x here_y inst
+        set left [lreplace $left $best $best]
+        lappend result $inst
+        if {[dict exists $second_stage $inst]} {
+          lappend result [dict get $second_stage $inst]
+        }
+      }
+    }
+  }
+  return $result
+}
 
 set core [$block getCoreArea]
 set band [expr {([$core yMax] - [$core yMin]) / ($chain_count * 4)}]
@@ -99,7 +183,7 @@ set total [llength $by_arrival]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set start [expr {$chain * $total / $core_chains}]
   set end [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [restitch_serpentine [lrange $by_arrival $start $end] $band $second_stage]
+  lappend chains [restitch_by_leaf [lrange $by_arrival $start $end] $arrival_of $second_stage]
 }
 set fabric_flops {}
 foreach inst $flops {
