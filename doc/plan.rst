@@ -713,7 +713,8 @@ The first tree is built (see `Clock`_ for what it measures against the limits).
 - **Balancing.**
   After the tree, a leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets a BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
 - **Macro clock pins.**
-  The SRAM clock pins are taken off the clock net before the tree is built and hung on the free leaf net whose driver is nearest, so they are clocked like the flops around them and balanced to each shape's internal clock latency.
+  The SRAM clock pins are taken off the clock net before the tree is built and hung, after balancing, on the free leaf net whose driver is nearest, so they are clocked like the flops around them and balanced to each shape's internal clock latency.
+  They are hung after balancing because a balancing buffer ahead of an SRAM clock pin clocks the macro later than the flops that write it, which the first tree showed as a -101 ps hold miss.
 
 .. list-table:: Internal clock latency of the macros
    :header-rows: 1
@@ -741,8 +742,10 @@ Scan
 ~~~~
 
 Synthesis maps every flop to a flop without scan, and our own odb script swaps them to ``SDFH`` cells and stitches the chains by location within one clock domain.
-After the clock tree the core chains are stitched again by clock arrival (``flow/scan_restitch.tcl``): the core flops are sorted by arrival and cut into seven chains, each of which follows a serpentine over the core.
-A shift path then joins two flops whose clocks arrive close together, so it needs few hold buffers.
+After the clock tree the core chains are stitched again by clock arrival (``flow/scan_restitch.tcl``): the core flops are sorted by arrival and cut into seven chains.
+Within a chain the flops are taken leaf net by leaf net, latest leaf first, and among leaves within 5 ps of each other the nearest comes next.
+A shift path then goes to a flop clocked at most a few ps after its source, so it needs few hold buffers.
+On the first tree this left 141 of 25,000 shift links with a capture clock more than 5 ps later (2,245 with a serpentine in each chain), for about 160 mm of chain wire instead of 72.
 
 - 8 chains: 7 on ``clk_core`` of about 3,560 flops each at eight walk slots, and 1 on ``clk_fab``.
 - ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge, with chain 7 on ``clk_fab``.
@@ -1146,7 +1149,7 @@ The sign-off command's ``bench`` check runs all twelve.
    * - ``+test=reset_fab``
      - a fabric reset during an AHB write that is crossing, then a write in the first fabric cycle after the reset, which must land; accesses from the first edge after the reset at several phases
    * - ``+test=ahb``
-     - every register's reset value and access type, ERROR responses, wait states, and ``PTBASE`` taking effect for later walks
+     - every register's reset value and access type, ERROR responses (unmapped, misaligned, wrong size and SEQ) and their two-cycle shape, wait states, and ``PTBASE`` taking effect for later walks
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random traffic on all ports with invalidations of every kind and size, page-table changes, releases, fabric delays, and requests and invalidations with reserved codes or fields, checked against the model
    * - ``+test=protocol``
