@@ -65,6 +65,8 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = flow/global_route.tcl
+# The floorplan stores the layer adjustments in the database, so global routing reads the script again.
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = flow/final_layers.tcl

@@ -56,5 +56,58 @@ north band's logic into its middle and left empty areas at its ends and in the e
 band. The next placement needs the north logic spread along the band (a lower target density, or
 padding on the hit-select cells), and the channel between the middle ways widened.
 
-Routing had not finished when this record was written, so no detailed routing, ECO, fill or GDS has
-run, and nothing here has been judged by the sign-off command's layout checks.
+That run was stopped during its second round of iterations.
+
+Second global routing
+---------------------
+
+The congestion was horizontal, so the upper horizontal layers were given a smaller reserve
+(``flow/global_route.tcl``: 0.10 on M4 and M6, 0.15 on M5 and M7, 0.25 on M3 and 0.30 on M2, where pin
+access needs room). The first attempt with the new script showed the same resources as before, because
+ORFS sources ``FASTROUTE_TCL`` only in the floorplan, which stores the adjustments in the database. The
+script is now also the ``PRE_GLOBAL_ROUTE_TCL`` hook, and the second run (``make global_route
+NUM_CORES=10``, same database) read it:
+
+.. code-block:: text
+
+   Layer     Direction    Resources     Resources    Reduction (%)      (first run)
+   M2         Horizontal    1719714       1146691          33.32%       28.22%
+   M4         Horizontal    1792553       1501333          16.25%       25.58%
+   M5         Vertical      1970769       1628931          17.35%       26.85%
+   M6         Horizontal    1564186       1371277          12.33%       32.39%
+   M7         Vertical      1521264       1173606          22.85%       32.27%
+
+.. list-table:: Overflow during the extra iterations
+   :header-rows: 1
+
+   * - iteration
+     - first run
+     - second run
+   * - 5
+     - 2,804
+     - 68
+   * - 10
+     - 557
+     - 7
+   * - end
+     - not reached
+     - 0
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1146691        494972           43.17%             0 /  0 /  0
+   M3             1736421        739132           42.57%             0 /  0 /  0
+   M4             1501333        597475           39.80%             0 /  0 /  0
+   M5             1628931        411843           25.28%             0 /  0 /  0
+   M6             1371277        463371           33.79%             0 /  0 /  0
+   M7             1173606         97333            8.29%             0 /  0 /  0
+   Total          8558259       2804126           32.77%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1928211 um
+   [INFO ANT-0002] Found 0 net violations.
+
+The stage took 28 minutes, 13 of them in pin access. The placement that packed the north band is
+unchanged, so the same hot spot now routes only because M4 and M6 keep fewer tracks in reserve. The
+next placement spreads the cells (target density 0.50), which removes the cause.
+
