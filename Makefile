@@ -117,8 +117,8 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key
 # loaded gives the fast model the slow clock-to-output.
 VIEWS = $(WORK)/views
 views: $(RESULTS)/6_final.gds
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/fussen_atu.lef \
 		$(RESULTS)/fussen_atu_slow.lib $(RESULTS)/fussen_atu_fast.lib $(VIEWS)/

@@ -28,15 +28,67 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # REPAIR
-# Only misses on the routed database are repaired here. The changed nets are routed again from their
-# guides, and every other wire stays as it is.
+# Only misses on the routed database are repaired here. The cells that were there stay where they are,
+# and only nets whose pins changed or moved lose their wires and are routed again from their guides.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
 if {$setup < 0 || $hold < 0} {
+  set pins_before [net_pins]
+  set cells_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+
   read_guides $::env(RESULTS_DIR)/route.guide
   global_route -start_incremental
   # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
   repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
   repair_timing -setup -setup_margin 0 -verbose
+
+  # New and resized cells are legalized around the cells that stayed.
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      continue
+    }
+    lassign [dict get $cells_before $name] master status
+    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  set rerouted 0
+  dict for {name terms} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+      continue
+    }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  utl::info FLW 932 "$rerouted routed nets lose their wires to the repair."
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -1,5 +1,7 @@
 include = ["signoff/fussen_atu.limits.toml", "signoff/fussen_atu_bumps.toml"]
 design = "design.json"
+# At 134,000 cells the layout checks need more than their stock time.
+patience = 3
 
 # The flow's work folder, and the database that the layout checks read. Before routing, -D stage=3_place
 # gives the placed database to the checks that need no wires (crossings, structure).
