@@ -111,3 +111,27 @@ The stage took 28 minutes, 13 of them in pin access. The placement that packed t
 unchanged, so the same hot spot now routes only because M4 and M6 keep fewer tracks in reserve. The
 next placement spreads the cells (target density 0.50), which removes the cause.
 
+
+Detailed routing
+----------------
+
+``make detail_route NUM_CORES=11`` on that global route was killed by the kernel for lack of memory
+after 53 minutes, in the 0th iteration, at 49 GB of the machine's 47 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0194] Start detail routing.
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:03:11, memory = 17540.84 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:07:31, memory = 33720.35 (MB).
+       Completing 60% with 44742 violations.
+       elapsed time = 00:27:30, memory = 43662.25 (MB).
+   Command terminated by signal 9
+   Out of memory: Killed process 16083 (openroad.bin) total-vm:49947368kB, anon-rss:48974100kB
+
+The design took 5.2 GB when routing began, and 28 GB more came in the first fifth of the iteration,
+before any violation, so most of the memory is the workers' own, held per thread. The first pass's
+database was not routed again: the second placement and tree (``runs/cts_second_pass.rst``) went on to
+routing instead, with fewer threads and glibc held to two memory arenas.

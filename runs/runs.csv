@@ -6,4 +6,5 @@ place_walks8,detailed placement,-1064.0,-3004845.5,-10.8,gpl 0.194 grt 2,,33820,
 place_b1a31e5,detailed placement,-110.8,-19333.2,-11.0,gpl 0.194,,33824,place_b1a31e5.rst
 place_03e9b79,detailed placement,-25.0,-1137.9,-10.7,gpl 0.193,,33551,place_03e9b79.rst
 cts_03e9b79,clock tree,10.1,0.0,-101.6,,,20928,cts_first_pass.rst
-route_03e9b79,global route (running),,,,31 after 25 iterations,,,route_first_pass.rst
+route_03e9b79,detailed route (killed: out of memory),,,,0,,20928,route_first_pass.rst
+cts_38ef3a4,clock tree,9.6,0.0,14.7,,,19989,cts_second_pass.rst

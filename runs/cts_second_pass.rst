@@ -1,0 +1,128 @@
+Second placement and clock tree
+===============================
+
+The frozen RTL (commit 38ef3a4, SEQ transfers answered with ERROR) placed and given its tree with the
+fixes that the first pass called for (``runs/cts_first_pass.rst``, ``runs/route_first_pass.rst``), all in
+commit 1b846c0:
+
+- target density 0.50 instead of 0.62, so that the placer spreads the north band's logic
+- SRAM clock pins hung on their nearest leaf after the early leaves are delayed, not before
+- shift chains ordered leaf net by leaf net, latest first, nearest leaf within 5 ps
+- trunk buffers named apart from their nets
+
+``make cts NUM_CORES=4`` from synthesis. Figures are at placement parasitics with the clock wires
+estimated on M5, so they are estimates until the routed design is extracted.
+
+Synthesis gave 108,612 cells (30,998 um2 with the macros). Global placement took 18 minutes and ended
+with less routing overflow in the placer's own estimate, for 9% more wire:
+
+.. code-block:: text
+
+                         density 0.62 (first pass)     density 0.50
+   GPL-0041 overflow     494.5                         316.7
+   GPL-0042 tiles        9116 (4.56%)                  6223 (3.11%)
+   GPL-0101 HPWL         1,012,046,458                 1,105,845,306
+
+The tree
+--------
+
+The tree has the same structure as the first one, so its insertion is almost the same. The skew fell,
+because the macros no longer hang on delayed leaves:
+
+.. code-block:: text
+
+   cts after balancing: free flops    6197 sinks, arrival  479.1 to  558.8 ps
+   cts after balancing: gated flops  19172 sinks, arrival  458.4 to  619.8 ps
+   cts with the SRAM clocks: macros    18 sinks, arrival  511.4 to  604.2 ps
+   [INFO FLW-0922] Scan chain 0: 3623 flops, clock arrival 619.1 to 590.5 ps.
+   [INFO FLW-0922] Scan chain 6: 3624 flops, clock arrival 496.2 to 465.1 ps.
+
+``checks/clock_report.sh -odb 4_cts.odb`` (per group in ``build/checks/``):
+
+.. list-table:: clk_core, in ps
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+     - limit
+   * - insertion at SS
+     - 626.6
+     - 619.8
+     - 350
+   * - skew at SS
+     - 205.0
+     - 161.4
+     - 80
+   * - insertion at FF
+     - 423.9
+     - 429.4
+     - 350
+   * - skew at FF
+     - 159.3
+     - 137.3
+     - 80
+
+.. code-block:: text
+
+   clock     group                         sinks      min     mean      max     skew
+   clk_core  fakeram7_128x64                   2    587.7    595.9    604.2     16.6
+   clk_core  fakeram7_256x32                   8    511.4    545.2    586.1     74.7
+   clk_core  fakeram_256x128                   8    515.1    534.2    562.5     47.4
+   clk_core  u_walker gated                11147    488.6    577.2    611.4    122.9
+   clk_core  u_way_state gated              2048    458.4    504.9    619.8    161.4
+   clk_core  all sinks                     25387    458.4    542.2    619.8    161.4
+   clk_fab   all sinks                       108     91.8    109.6    117.1     25.3
+
+The spread now comes from the gated trees, the walker's group buffers and the valid-bit rows, whose
+gates drive trees of their own two or three levels deep. Both clock limits stay missed and open.
+
+Repair after the tree
+---------------------
+
+Hold repair now closes. The first tree left 21,689 hold misses after restitching and repair stalled at
+-101.6 ps on the partition-cache inputs after 88 minutes. Here:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 154 endpoints with setup violations.
+   [INFO RSZ-0046] Found 7752 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10483 hold buffers.
+   Took 969 seconds: repair_timing -setup_margin 10 -hold_margin 15 -repair_tns 100 -verbose
+
+The worst hold miss before repair, -140.2 ps, was on the scan input of
+``u_way_state.valid_bits[0][276]``; its cause was not traced before repair closed it.
+
+``REPORT_STAGE=4_cts make report`` and ``checks/cell_shares.tcl`` on the tree's database:
+
+.. code-block:: text
+
+   worst slack max 9.6
+   worst slack min 14.7
+   tns max 0.0
+   tns min 0.0
+   standard cells                         121941      19989.4
+   hold buffers, share of cell area        10483        764.2     3.82%       10%
+   SLVT cells, share of cells              11749                  9.63%       28%
+   utilization, cells and macros                      34756.5    55.33%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - standard cells after the tree
+     - 134,342
+     - 121,941
+   * - hold buffers
+     - 19,468 (8.27% of cell area)
+     - 10,483 (3.82%)
+   * - setup and hold WNS after repair
+     - +9.8 and -100.9 ps
+     - +9.6 and +14.7 ps
+   * - repair time
+     - 88 minutes
+     - 16 minutes
+
+This database went on to global routing.
