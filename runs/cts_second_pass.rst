@@ -126,3 +126,24 @@ The worst hold miss before repair, -140.2 ps, was on the scan input of
      - 16 minutes
 
 This database went on to global routing.
+
+Global routing
+--------------
+
+``make global_route NUM_CORES=10`` routed the tree's database with no overflow, from 31 after five
+iterations and 3 after ten (68 and 7 on the first pass's database), in 20 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1146071        582372           50.81%             0 /  0 /  0
+   M3             1736421        831776           47.90%             0 /  0 /  0
+   M4             1501333        701685           46.74%             0 /  0 /  0
+   M5             1628931        422374           25.93%             0 /  0 /  0
+   M6             1371277        480941           35.07%             0 /  0 /  0
+   M7             1173606         87232            7.43%             0 /  0 /  0
+   Total          8557639       3106380           36.30%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2105259 um
+
+The wire is 9% longer than on the first pass (1.93 m), from the spread placement and the chains
+ordered by leaf, which need about 160 mm against 72.
