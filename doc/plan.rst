@@ -1171,3 +1171,13 @@ The sign-off command's ``bench`` check runs all twelve.
 - **Mutants and coverage.**
   The sign-off command's mutant check runs from the first landing whose testbench passes, and its coverage check (90% of lines and branches) from RTL freeze.
   A surviving mutant is answered with a better test.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 38ef3a4.
+Its last change answers a SEQ transfer on the AHB port with ERROR, so that ``ahb_htrans[0]`` is read, which the sign-off command's structure check asked for on the first tree's database.
+The hold and congestion misses of the first tree and global route came from the placement density, the order of the scan chains and the hanging of the SRAM clocks, which are flow scripts, and they closed without an RTL change (``runs/cts_second_pass.rst``).
+The clock insertion and skew misses come from the depth of the gated trees, and their next fix is in the tree scripts.
+Power and IR drop had not been measured at freeze, because no routed design existed yet.
+From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.

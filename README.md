@@ -2,30 +2,34 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off: it has its first clock tree, which misses the insertion and skew limits, and its first routing is running.
+The block is not signed off. Its RTL is frozen; its second clock tree misses the insertion and skew limits, and its first detailed route is running.
 
 ![Layout of the block after the clock tree, macros in blue](runs/layout.png)
 
 ## Targets
 
 Figures name the run in `runs/` that made them and its commit.
-The RTL figures come from the sign-off command's bench check, and the netlist figures from its gate-level check on the netlist after the clock tree and hold repair (every run from three random starts and from all ones); no final netlist exists yet.
+The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the first tree's netlist (every run from three random starts and from all ones); no final netlist exists yet.
+Figures after the clock tree are at placement parasitics, with the clock wires estimated on M5, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9038 on the RTL and on the netlist after the clock tree | `walk_slots`, commit b1a31e5; `cts_first_pass`, commit 7e1a6cb |
-| workload hit rate | 94% to 96% | 94.41% on the RTL and on the netlist after the clock tree | `walk_slots`; `cts_first_pass` |
-| hit latency | at most 7 cycles | 5 on the RTL and on the netlist after the clock tree | `walk_slots`; `cts_first_pass` |
-| shootdown latency | at most 7 cycles | 6 on the RTL and on the netlist after the clock tree | `walk_slots`; `cts_first_pass` |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +10.1 ps after the clock tree and repair, placement parasitics | `cts_first_pass`, commit 6d351dc |
-| hold slack at SS and FF | at least 0 | -101.6 ps after the clock tree and repair, placement parasitics | `cts_first_pass`, commit 6d351dc |
-| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 626.6 ps at SS, 423.9 ps at FF (estimated) | `cts_first_pass`, commit 6d351dc |
-| clock skew across flops and macro clock pins | at most 80 ps | 205.0 ps at SS, 159.3 ps at FF (estimated) | `cts_first_pass`, commit 6d351dc |
-| hold buffers | at most 10% of cell area | 8.27% (23,731 cells) | `cts_first_pass`, commit 6d351dc |
-| SLVT cells | at most 28% of cells | 9.18% after the clock tree (12,329 of 134,342) | `cts_first_pass`, commit 6d351dc |
+| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL and on the first tree's netlist | `rtl_freeze`, commit 38ef3a4; `cts_first_pass`, commit 7e1a6cb |
+| workload hit rate | 94% to 96% | 94.41% on the frozen RTL and on the first tree's netlist | `rtl_freeze`; `cts_first_pass` |
+| hit latency | at most 7 cycles | 5 on the frozen RTL and on the first tree's netlist | `rtl_freeze`; `cts_first_pass` |
+| shootdown latency | at most 7 cycles | 6 on the frozen RTL and on the first tree's netlist | `rtl_freeze`; `cts_first_pass` |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +9.6 ps after the second tree and repair (estimated) | `cts_second_pass`, commit 1b846c0 |
+| hold slack at SS and FF | at least 0 | +14.7 ps after the second tree and repair (estimated) | `cts_second_pass`, commit 1b846c0 |
+| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 619.8 ps at SS, 429.4 ps at FF (estimated) | `cts_second_pass`, commit 1b846c0 |
+| clock skew across flops and macro clock pins | at most 80 ps | 161.4 ps at SS, 137.3 ps at FF (estimated) | `cts_second_pass`, commit 1b846c0 |
+| hold buffers | at most 10% of cell area | 3.82% (10,483 cells) | `cts_second_pass`, commit 1b846c0 |
+| SLVT cells | at most 28% of cells | 9.63% after the tree (11,749 of 121,941) | `cts_second_pass`, commit 1b846c0 |
 | static IR drop | at most 2.5% per rail | not measured (no routed design) | |
-| starting utilization | 52% | 52.0%; 56.8% after the clock tree | `place_walks8`, commit 31d3011; `cts_first_pass` |
-| standard cells | about 50,000 | 108,940 after synthesis, NUM_WALKS = 8; 134,342 after the clock tree | `place_03e9b79`, `cts_first_pass` |
+| global routing overflow | none | 0 | `cts_second_pass`, commit 1b846c0 |
+| starting utilization | 52% | 52.0%; 55.3% after the tree | `place_walks8`, commit 31d3011; `cts_second_pass` |
+| standard cells | about 50,000 | 108,612 after synthesis, NUM_WALKS = 8; 121,941 after the tree | `cts_second_pass`, commit 1b846c0 |
+
+The core is 316.98 x 198.18 um inside a die of 321.30 x 202.50 um (65,063 um2), from `flow/outline.mk`.
 
 ## Test
 
@@ -62,24 +66,24 @@ It takes about 40 minutes from an empty build folder on 8 threads (2,348 s in th
 
 ## Status
 
+The RTL is frozen at commit 38ef3a4 (see the plan, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing test.
+
 Closed:
 
 - the specification, the interface and the review table, with the six cases of the second plan review settled
-- the RTL at full size (NUM_WALKS = 8, the accepted value nearest the planned cell count)
-- the testbench: all twelve runs pass on the RTL, with the workload at 0.9038 lookups per cycle; coverage 99.6% of lines and 99.3% of branches, in CI
-- mutants: 28 of 30 and 20 of 20 caught (`runs/mutants.rst`); survivors 11 and 22 are explained there
+- the RTL at full size (NUM_WALKS = 8, the accepted value nearest the planned cell count), frozen
+- the testbench: all twelve runs pass on the frozen RTL, with the workload at 0.9038 lookups per cycle; coverage 99.6% of lines and 99.2% of branches, in CI
+- mutants: 28 of 30 and 20 of 20 caught on the RTL before freeze (`runs/mutants.rst`); survivors 11 and 22 are explained there
 - both Murphi models pass, and every fix that they check is shown to be needed
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
 - placement at 1.25 ns within 5% of the period (setup WNS -25.0 ps at commit 03e9b79)
-- the clock tree, routing, ECO, final and view stages are scripted, and our own checks run from `make signoff`
-- on the first clock tree's database, the sign-off command's equivalence, crossing and gate-level checks pass, and our scan shift simulation (all eight chains) and four-state reset check pass on its netlist
+- after the second tree, setup and hold are met at placement parasitics, with 3.82% of the cell area in hold buffers (`runs/cts_second_pass.rst`)
+- global routing of the second tree's database has no overflow
+- on the second tree's database, the sign-off command's equivalence, structure and crossing checks pass; on the first tree's, its gate-level check, our scan shift simulation (all eight chains) and our four-state reset check pass
 
 Open (each miss is listed in `signoff/pending`):
 
-- The first clock tree (`runs/cts_first_pass.rst`) misses both clock limits: 627 ps of insertion against 350 and 205 ps of skew against 80, at SS, estimated at placement. The trunk alone takes about 160 ps, and the gated trees add two or three levels.
-- Hold repair after the tree left -101.6 ps, mostly on inputs captured by late branches, and put 8.27% of the cell area into hold buffers.
-- The sign-off command's structure check fails on `ahb_htrans[0]`, which the RTL does not read. RTL freeze is not declared, since this and the clock results call for RTL and clock-gate changes.
-- The trunk buffers share their names with their nets, so a netlist written from the tree's database cannot be read. The ECO stage renames them (`flow/eco_names.tcl`) until the tree script names them apart.
-- Global routing of the first tree converges slowly on the north band's centre and the channel under it (2,804 overflows after five iterations, 31 after 25, `runs/route_first_pass.rst`), because the placer packed the north logic into the band's middle. No routed design, GDS, extracted timing, power, IR drop, DRC or LVS result exists yet, so no whole sign-off run has been made.
-- The block has 108,940 cells after synthesis and 134,342 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
+- The clock tree misses both clock limits: 620 ps of insertion against 350 and 161 ps of skew against 80, at SS, estimated at placement. The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
+- No detailed route, GDS, extracted timing, power, IR drop, DRC or LVS result exists yet, so no whole sign-off run has been made. The first tree's detailed route ran out of memory (`runs/route_first_pass.rst`); the router is now held to two memory arenas and runs on eight threads (`NUM_CORES=8`).
+- The block has 108,612 cells after synthesis and 121,941 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
