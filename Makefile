@@ -98,17 +98,14 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/global_route.key
 	$(ORFS) do-5_1_grt
 
 # The detailed route is kept as it is, and the ECO stage writes the database that the flow fills.
-# The router grew from 5 GB to 34 GB in the first fifth of its first iteration on 11 threads, before
-# any violation, and ran out of memory later. That memory is held per thread, so glibc keeps two arenas.
-ROUTER_MEMORY = MALLOC_ARENA_MAX=2
 detail_route: $(RESULTS)/5_2_detail_route.odb
 $(RESULTS)/5_2_detail_route.odb: $(KEYS)/detail_route.key
-	$(ROUTER_MEMORY) $(ORFS) do-5_2_route
+	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
 eco: $(RESULTS)/5_2_route.odb
 $(RESULTS)/5_2_route.odb: $(KEYS)/eco.key
-	$(ROUTER_MEMORY) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(KEYS)/final.key

@@ -147,3 +147,21 @@ iterations and 3 after ten (68 and 7 on the first pass's database), in 20 minute
 
 The wire is 9% longer than on the first pass (1.93 m), from the spread placement and the chains
 ordered by leaf, which need about 160 mm against 72.
+
+Detailed routing and the router's memory
+----------------------------------------
+
+The first pass's detailed route ran out of memory (``runs/route_first_pass.rst``). Two settings were
+tried on this database, each judged in its first minutes:
+
+- ``MALLOC_ARENA_MAX=2`` on 8 threads, in case the growth was memory that each thread's arena kept.
+  Pin access then crawled: 10,000 of about 75,000 pin groups in 15 minutes, where the first pass had
+  finished all of them in 9.6 minutes on 11 threads. The run was stopped and the setting dropped.
+- No arena limit on 6 threads. Pin access took 20 minutes, beside a CI rehearsal. At a tenth of the 0th
+  iteration the router held as much as the first pass had on 11 threads, so its memory does not follow
+  the thread count:
+
+.. code-block:: text
+
+   6 threads, this database     Completing 10% with 0 violations.  memory = 17101.05 (MB)
+   11 threads, first pass       Completing 10% with 0 violations.  memory = 17540.84 (MB)

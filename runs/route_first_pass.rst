@@ -132,6 +132,5 @@ after 53 minutes, in the 0th iteration, at 49 GB of the machine's 47 GB:
    Out of memory: Killed process 16083 (openroad.bin) total-vm:49947368kB, anon-rss:48974100kB
 
 The design took 5.2 GB when routing began, and 28 GB more came in the first fifth of the iteration,
-before any violation, so most of the memory is the workers' own, held per thread. The first pass's
-database was not routed again: the second placement and tree (``runs/cts_second_pass.rst``) went on to
-routing instead, with fewer threads and glibc held to two memory arenas.
+before any violation. The first pass's database was not routed again: the second placement and tree
+(``runs/cts_second_pass.rst``) went on to routing instead, and its record follows the router's memory.
