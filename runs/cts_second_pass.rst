@@ -77,6 +77,18 @@ because the macros no longer hang on delayed leaves:
 The spread now comes from the gated trees, the walker's group buffers and the valid-bit rows, whose
 gates drive trees of their own two or three levels deep. Both clock limits stay missed and open.
 
+The gated trees also set the insertion of the free flops. Before balancing, the free flops arrived at
+430 to 526 ps and the gated ones at 425 to 620 ps; the balancing step then delays every leaf that is
+60 ps early against nine tenths of all flops, and most of those flops are the walker's gated ones. On
+the first tree's worst clock path the trunk took 163 ps, the builder's three upper levels 140 ps, the
+leaf buffer 105 ps and the gate with its own tree 230 ps. The next tree therefore needs:
+
+- the large gates cloned, one per leaf cluster, so that each gate drives its flops directly and no
+  gated tree remains, which removes two or three levels from the latest paths
+- larger leaf buffers or smaller clusters, since the BUFx8 leaves drive 30 to 90 fF in 70 to 105 ps
+- a faster trunk, with fewer stages on M7 at double width, and SLVT clock buffers, which the SLVT
+  share (9.63% of 28%) has room for
+
 Repair after the tree
 ---------------------
 
