@@ -98,14 +98,20 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/global_route.key
 	$(ORFS) do-5_1_grt
 
 # The detailed route is kept as it is, and the ECO stage writes the database that the flow fills.
+# The router runs on jemalloc (Debian package libjemalloc2). With glibc's allocator it kept what its
+# workers freed and ran out of 47 GB in its first iteration; with jemalloc it held 11 GB at the same point.
+JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER = LD_PRELOAD=$(JEMALLOC)
 detail_route: $(RESULTS)/5_2_detail_route.odb
 $(RESULTS)/5_2_detail_route.odb: $(KEYS)/detail_route.key
-	$(ORFS) do-5_2_route
+	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
+	$(ROUTER) $(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
 eco: $(RESULTS)/5_2_route.odb
 $(RESULTS)/5_2_route.odb: $(KEYS)/eco.key
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
+	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(KEYS)/final.key

@@ -177,3 +177,8 @@ tried on this database, each judged in its first minutes:
 
    6 threads, this database     Completing 10% with 0 violations.  memory = 17101.05 (MB)
    11 threads, first pass       Completing 10% with 0 violations.  memory = 17540.84 (MB)
+
+The 6-thread run was stopped at 32.1 GB at a fifth of the iteration (the first pass: 33.7 GB). The
+router was then run with jemalloc preloaded (``LD_PRELOAD`` of the Debian package libjemalloc2) on 8
+threads. Pin access took 10 minutes, and the memory fell back as workers finished, so glibc's allocator
+had been keeping what the workers freed:

@@ -61,6 +61,7 @@ It takes about 40 minutes from an empty build folder on 8 threads (2,348 s in th
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and Yosys (with its built-in `read_slang`)
 - Verilator 5, and Icarus Verilog for the four-state reset check
 - rumur, for the Murphi models (Debian package `rumur`)
+- jemalloc, which the detailed router and the ECO stage run on (Debian package `libjemalloc2`)
 - KLayout, for the layout picture
 - `signoff`, the sign-off command, which the project needs and does not contain
 
