@@ -182,3 +182,27 @@ The 6-thread run was stopped at 32.1 GB at a fifth of the iteration (the first p
 router was then run with jemalloc preloaded (``LD_PRELOAD`` of the Debian package libjemalloc2) on 8
 threads. Pin access took 10 minutes, and the memory fell back as workers finished, so glibc's allocator
 had been keeping what the workers freed:
+
+.. list-table:: Router memory in the 0th iteration, MB
+   :header-rows: 1
+
+   * - share done
+     - first pass, glibc, 11 threads
+     - this database, glibc, 6 threads
+     - this database, jemalloc, 8 threads
+   * - 10%
+     - 17,541
+     - 17,101
+     - 16,538
+   * - 20%
+     - 33,720
+     - 32,097
+     - 30,701
+   * - 30%
+     - 38,763
+     - stopped
+     - 10,879
+   * - 40%
+     - 38,879
+     -
+     - 25,932
