@@ -206,3 +206,21 @@ had been keeping what the workers freed:
      - 38,879
      -
      - 25,932
+   * - 50%
+     - 43,439
+     -
+     - 40,165
+   * - 60%
+     - 43,662
+     -
+     - 20,618
+   * - 70%
+     - 44,591, then out of memory
+     -
+     - 39,409
+
+On jemalloc the router rose and fell between 11 and 40 GB, and the machine's free memory fell to 3 GB
+at times, so the margin is small. Violations in the 0th iteration were 21,152 at 30% and 41,549 at 60%
+(44,742 at 60% on the first pass). The run reached 70% of the 0th iteration in 65 minutes, slowing from
+10 to 20 minutes a tenth, and was stopped there so that the gate-level and scan checks could run on the
+tree's netlist before this landing. No detailed route of the block exists yet.

@@ -30,5 +30,12 @@ On the second tree's database (``runs/cts_second_pass.rst``), with ``-D stage=4_
    PASS  equiv        6 of 6 items passed, 77 s
    PASS  crossings    8 of 8 items passed, 107 s
 
+Our own checks on the tree's netlist (written from ``4_cts.odb`` with ``write_verilog``):
+
+.. code-block:: text
+
+   checks/scan_shift.sh   scan shift: 8 passed, 0 failed, ran in 173 s (chains of 3,623 to 3,629 flops and 108)
+   checks/reset_x.sh      PASS: reset X check, no unknown control output from 0 core cycles after the release
+
 The one structure item that failed was the pending row for ``ahb_htrans[0]``, under which nothing fails
 any more, and the row was removed.

@@ -2,7 +2,7 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off. Its RTL is frozen; its second clock tree misses the insertion and skew limits, and its first detailed route is running.
+The block is not signed off. Its RTL is frozen; its second clock tree misses the insertion and skew limits, and it has no detailed route yet.
 
 ![Layout of the block after the clock tree, macros in blue](runs/layout.png)
 
@@ -80,11 +80,11 @@ Closed:
 - placement at 1.25 ns within 5% of the period (setup WNS -25.0 ps at commit 03e9b79)
 - after the second tree, setup and hold are met at placement parasitics, with 3.82% of the cell area in hold buffers (`runs/cts_second_pass.rst`)
 - global routing of the second tree's database has no overflow
-- on the second tree's database, the sign-off command's equivalence, structure and crossing checks pass; on the first tree's, its gate-level check, our scan shift simulation (all eight chains) and our four-state reset check pass
+- on the second tree's database, the sign-off command's equivalence, structure and crossing checks pass, and our scan shift simulation (all eight chains) and four-state reset check pass on its netlist (`runs/rtl_freeze.rst`)
 
 Open (each miss is listed in `signoff/pending`):
 
 - The clock tree misses both clock limits: 620 ps of insertion against 350 and 161 ps of skew against 80, at SS, estimated at placement. The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
-- No detailed route, GDS, extracted timing, power, IR drop, DRC or LVS result exists yet, so no whole sign-off run has been made. The first tree's detailed route ran out of memory (`runs/route_first_pass.rst`); the router is now held to two memory arenas and runs on eight threads (`NUM_CORES=8`).
+- No detailed route, GDS, extracted timing, power, IR drop, DRC or LVS result exists yet, so no whole sign-off run has been made. The first tree's detailed route ran out of memory on glibc's allocator (`runs/route_first_pass.rst`). On jemalloc the second tree's route stayed under 40 GB and reached 70% of its first iteration in 65 minutes before it was stopped for this landing (`runs/cts_second_pass.rst`).
 - The block has 108,612 cells after synthesis and 121,941 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
