@@ -30,6 +30,17 @@ On the second tree's database (``runs/cts_second_pass.rst``), with ``-D stage=4_
    PASS  equiv        6 of 6 items passed, 77 s
    PASS  crossings    8 of 8 items passed, 107 s
 
+The gate-level check on the synthesized netlist and on the tree's netlist
+(``--only gatesim -D stage=4_cts``), every run from three random starts and from all ones:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 510 s
+   FIGURE hit_latency_cycles 5
+   FIGURE shootdown_latency_cycles 6
+   FIGURE sustained_lookups_per_cycle 0.9038
+   FIGURE workload_hit_rate_pct 94.4113
+
 Our own checks on the tree's netlist (written from ``4_cts.odb`` with ``write_verilog``):
 
 .. code-block:: text

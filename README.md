@@ -9,15 +9,15 @@ The block is not signed off. Its RTL is frozen; its second clock tree misses the
 ## Targets
 
 Figures name the run in `runs/` that made them and its commit.
-The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the first tree's netlist (every run from three random starts and from all ones); no final netlist exists yet.
+The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized netlist and on the second tree's netlist (every run from three random starts and from all ones); no final netlist exists yet.
 Figures after the clock tree are at placement parasitics, with the clock wires estimated on M5, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL and on the first tree's netlist | `rtl_freeze`, commit 38ef3a4; `cts_first_pass`, commit 7e1a6cb |
-| workload hit rate | 94% to 96% | 94.41% on the frozen RTL and on the first tree's netlist | `rtl_freeze`; `cts_first_pass` |
-| hit latency | at most 7 cycles | 5 on the frozen RTL and on the first tree's netlist | `rtl_freeze`; `cts_first_pass` |
-| shootdown latency | at most 7 cycles | 6 on the frozen RTL and on the first tree's netlist | `rtl_freeze`; `cts_first_pass` |
+| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist and its tree's netlist | `rtl_freeze`, commit 38ef3a4 |
+| workload hit rate | 94% to 96% | 94.41% on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
+| hit latency | at most 7 cycles | 5 on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
+| shootdown latency | at most 7 cycles | 6 on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
 | setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +9.6 ps after the second tree and repair (estimated) | `cts_second_pass`, commit 1b846c0 |
 | hold slack at SS and FF | at least 0 | +14.7 ps after the second tree and repair (estimated) | `cts_second_pass`, commit 1b846c0 |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 619.8 ps at SS, 429.4 ps at FF (estimated) | `cts_second_pass`, commit 1b846c0 |
@@ -80,7 +80,7 @@ Closed:
 - placement at 1.25 ns within 5% of the period (setup WNS -25.0 ps at commit 03e9b79)
 - after the second tree, setup and hold are met at placement parasitics, with 3.82% of the cell area in hold buffers (`runs/cts_second_pass.rst`)
 - global routing of the second tree's database has no overflow
-- on the second tree's database, the sign-off command's equivalence, structure and crossing checks pass, and our scan shift simulation (all eight chains) and four-state reset check pass on its netlist (`runs/rtl_freeze.rst`)
+- on the second tree's database, the sign-off command's equivalence, structure, crossing and gate-level checks pass, and our scan shift simulation (all eight chains) and four-state reset check pass on its netlist (`runs/rtl_freeze.rst`)
 
 Open (each miss is listed in `signoff/pending`):
 
