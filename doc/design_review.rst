@@ -66,7 +66,7 @@ No clock tree, routed design or full sign-off pass exists yet, so the findings t
      - A trunk with a builder that clusters only below tap nets leaves gated branches unbalanced beyond the 80 ps skew limit, and the insertion estimate missed buffer levels and gates.
      - serious
      - The builder builds everything below the trunk with gated nets included; gated branches balanced before repair; fewer, larger gates; 300 ps budgeted.
-     - run ``cts_first_pass`` and the clock report on its database: the finding stands. Insertion is 627 ps and skew 205 ps at SS (424 and 159 ps at FF), estimated at placement, against 350 and 80 ps
+     - runs ``cts_first_pass`` and ``cts_second_pass`` and the clock report on their databases: the finding stands. Insertion is 620 ps and skew 161 ps at SS (429 and 137 ps at FF) on the second tree, estimated at placement, against 350 and 80 ps
    * - R10
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
@@ -101,7 +101,7 @@ No clock tree, routed design or full sign-off pass exists yet, so the findings t
      - Every SRAM input needs 50 ps of hold at every corner, so hold buffers may reach 9 to 10% of cell area.
      - minor
      - None in the plan; watched from the first routed run.
-     - ``checks/cell_shares.tcl`` on the first clock tree's database: hold buffers are 8.27% of cell area (23,731 cells), within the limit but near it, and repair left hold misses at the SRAM data inputs (run ``cts_first_pass``)
+     - ``checks/cell_shares.tcl`` on the first clock tree's database: hold buffers are 8.27% of cell area (23,731 cells), within the limit but near it, and repair left hold misses at the SRAM data inputs (run ``cts_first_pass``); on the second tree, with the SRAM clocks hung after balancing and the chains ordered by leaf arrival, 3.82% (10,483 cells) and no hold miss at placement parasitics (run ``cts_second_pass``)
    * - C1
      - A checkout just ahead of a fill on the same set has not yet set its held bit when the fill picks its victim, so the entry it hit is evicted without a shootdown.
      - serious

@@ -1049,8 +1049,9 @@ Clock
 ~~~~~
 
 - Planned: about 100 ps of trunk and 200 ps below it (four buffer levels of about 35 ps, a clock gate of about 40 ps and the leaves), so about 300 ps against the 350 ps limit, and 60 ps of skew against 80 ps.
-- Built (run ``cts_first_pass``, estimated at placement): 422 to 627 ps from the corner port to the flops and macro clock pins, a spread of 205 ps.
+- Built (run ``cts_second_pass``, estimated at placement): 458 to 620 ps from the corner port to the flops and macro clock pins at SS, a spread of 161 ps (the first tree: 422 to 627 ps, 205 ps).
   The trunk alone takes about 160 ps at SS, and the leaf level and the gated trees are slower than planned.
+  The gated trees set the insertion, because the free flops are balanced up to them.
   The miss is listed in ``signoff/pending``.
 - Our own clock report measures both per macro shape and per flop group.
 
