@@ -100,11 +100,15 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/global_route.key
 # The detailed route is kept as it is, and the ECO stage writes the database that the flow fills.
 # The router runs on jemalloc (Debian package libjemalloc2). With glibc's allocator it kept what its
 # workers freed and ran out of 47 GB in its first iteration; with jemalloc it held 11 GB at the same point.
+# Each quarter of the first iteration keeps its workers until the quarter ends, which peaks near 50 GB on
+# either allocator, so the route stops at once where memory and swap together are under 64 GB.
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER = LD_PRELOAD=$(JEMALLOC)
+ROUTER_MEMORY_KB = 67108864
 detail_route: $(RESULTS)/5_2_detail_route.odb
 $(RESULTS)/5_2_detail_route.odb: $(KEYS)/detail_route.key
 	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
+	@awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTER_MEMORY_KB)) {print "the detailed route needs 64 GB of memory and swap, and this machine has " int(total / 1048576) " GB"; exit 1}}' /proc/meminfo
 	$(ROUTER) $(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
@@ -159,8 +163,10 @@ picture:
 signoff: views
 	$(MAKE) --no-print-directory --keep-going signoff_command signoff_scan signoff_reset signoff_clock signoff_shares
 
+# SIGNOFF_FLAGS takes --record after a change that moves the main figures, and -j.
+SIGNOFF_FLAGS ?= -j 8
 signoff_command:
-	signoff run signoff/fussen_atu.toml --out build/signoff/fussen_atu
+	signoff run signoff/fussen_atu.toml $(SIGNOFF_FLAGS) --out build/signoff/fussen_atu
 
 signoff_scan:
 	checks/scan_shift.sh $(RESULTS)/6_final.v build/checks/scan_shift
