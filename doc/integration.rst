@@ -8,9 +8,9 @@ Signals use M1 to M7, and M8 and M9 carry power only.
 Views
 -----
 
-The block is not routed yet, so most hand-off views do not exist.
-The flow runs through synthesis, scan insertion, floorplan, power grid and placement, and the Makefile has no target for the clock tree, routing or the views.
-Its results are in ``build/orfs/results/asap7/fussen_atu/base/``.
+The block has a clock tree and a global route but no finished detailed route, so the layout views do not exist yet.
+``make views`` builds them all from the routed block into ``build/orfs/views/``.
+The flow's results are in ``build/orfs/results/asap7/fussen_atu/base/``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -19,26 +19,26 @@ Its results are in ``build/orfs/results/asap7/fussen_atu/base/``.
      - file
      - status
    * - layout
-     - ``fussen_atu.gds``, merged with the standard cell and macro layouts
-     - not built (no routed design)
+     - ``6_final.gds``, merged with the standard cell and macro layouts
+     - not built (no detailed route)
    * - abstract
      - ``fussen_atu.lef``, with pins, M1 to M7 obstructions, M8 and M9 power straps
      - not built
    * - timing model
-     - ``fussen_atu_ss.lib``, ``fussen_atu_ff.lib``, extracted from the routed block
+     - ``fussen_atu_slow.lib``, ``fussen_atu_fast.lib``, one session for each corner, written without the ports' driving cells
      - not built
    * - netlist
-     - final netlist with scan
-     - not built; ``make synth`` writes the synthesized netlist ``1_2_yosys.v`` without scan, and the scan flops and chains exist only in the placed database
+     - ``6_final.v``, the final netlist with scan
+     - not built; ``4_cts.odb`` holds the scan flops, chains and clock tree
    * - parasitics
-     - ``fussen_atu.spef``, extracted from the routed layout
+     - ``6_final.spef``, extracted from the routed layout
      - not built
    * - constraints
      - ``constraints/fussen_atu_func.sdc``, ``constraints/fussen_atu_shift.sdc``
      - written, one file per mode
    * - clock report
-     - insertion and skew per macro shape and per flop group
-     - not built (no clock tree)
+     - insertion and skew per macro shape and per flop group, written by ``checks/clock_report.sh``
+     - at estimated parasitics after the tree (``runs/cts_second_pass.rst``)
 
 Figures in the timing model will rest in part on the typical-only SRAM views and are estimates.
 
@@ -55,16 +55,22 @@ Figures in the timing model will rest in part on the typical-only SRAM views and
      - floorplan with pins, macros and taps, then the power grid and the sign-off power sources (``2_floorplan.odb``)
    * - ``global_place``, ``place`` (the default)
      - globally placed database with scan chains stitched, then the detailed placement (``3_place.odb``) and the ``gate`` check
+   * - ``cts``, ``global_route``
+     - the trunk, the tree below it, the balancing of gated branches and SRAM clocks, restitched chains and timing repair (``4_cts.odb``), then the global route (``5_1_grt.odb``)
+   * - ``detail_route``, ``eco``
+     - the detailed route (``5_2_detail_route.odb``), which needs 64 GB of memory and swap together and runs on jemalloc, then the ECO stage on it (``5_2_route.odb``)
+   * - ``final``, ``views``
+     - fill, the final database, extraction and GDS, then the hand-off views
    * - ``gate``, ``check``, ``early``
      - the placed design against its constraints, macros and supplies; against the floorplan and scan targets; and the sign-off command's early checks
    * - ``report``, ``picture``
      - timing, area and congestion of the placed design for the run records, and the layout picture
    * - ``test``
-     - what CI runs: the sign-off command's ``lock``, ``design`` and ``bench`` checks beside the flow to global placement, and ``gate``, ``check`` and ``early`` on that database
+     - what CI runs: the sign-off command's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks beside the flow to global placement, and ``gate``, ``check`` and ``early`` on that database
    * - ``model``
      - the Murphi models (``model/murphi/run.sh``)
    * - ``signoff``
-     - every check of the sign-off command, which fails until the block is routed
+     - everything above, then the whole sign-off run and our own checks in ``checks/``
 
 Clocks and resets
 -----------------

@@ -9,3 +9,4 @@ cts_03e9b79,clock tree,10.1,0.0,-101.6,,,20928,cts_first_pass.rst
 route_03e9b79,detailed route (killed: out of memory),,,,0,,20928,route_first_pass.rst
 cts_38ef3a4,clock tree,9.6,0.0,14.7,,,19989,cts_second_pass.rst
 route_38ef3a4,detailed route (stopped at 70% of iteration 0),,,,0,,19989,cts_second_pass.rst
+route_2a3c8db,detailed route (25 iterations; 14 threads; 5.5 h),,,,0,0,,route_second_pass.rst

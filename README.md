@@ -2,7 +2,7 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off. Its RTL is frozen; its second clock tree misses the insertion and skew limits, and it has no detailed route yet.
+The block is not signed off. Its RTL is frozen, its second clock tree misses the insertion and skew limits, and its detailed route is clean but has not yet been taken through the ECO stage to GDS.
 
 ![Layout of the block after the clock tree, macros in blue](runs/layout.png)
 
@@ -24,8 +24,9 @@ Figures after the clock tree are at placement parasitics, with the clock wires e
 | clock skew across flops and macro clock pins | at most 80 ps | 161.4 ps at SS, 137.3 ps at FF (estimated) | `cts_second_pass`, commit 1b846c0 |
 | hold buffers | at most 10% of cell area | 3.82% (10,483 cells) | `cts_second_pass`, commit 1b846c0 |
 | SLVT cells | at most 28% of cells | 9.63% after the tree (11,749 of 121,941) | `cts_second_pass`, commit 1b846c0 |
-| static IR drop | at most 2.5% per rail | not measured (no routed design) | |
+| static IR drop | at most 2.5% per rail | not measured (no GDS or final netlist yet) | |
 | global routing overflow | none | 0 | `cts_second_pass`, commit 1b846c0 |
+| detailed routing violations | none | 0 after 25 iterations, 0 antenna violations (router's own count) | `route_second_pass`, commit 2a3c8db |
 | starting utilization | 52% | 52.0%; 55.3% after the tree | `place_walks8`, commit 31d3011; `cts_second_pass` |
 | standard cells | about 50,000 | 108,612 after synthesis, NUM_WALKS = 8; 121,941 after the tree | `cts_second_pass`, commit 1b846c0 |
 
@@ -61,7 +62,7 @@ It takes about 40 minutes from an empty build folder on 8 threads (2,348 s in th
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and Yosys (with its built-in `read_slang`)
 - Verilator 5, and Icarus Verilog for the four-state reset check
 - rumur, for the Murphi models (Debian package `rumur`)
-- jemalloc, which the detailed router and the ECO stage run on (Debian package `libjemalloc2`)
+- jemalloc, which the detailed router and the ECO stage run on (Debian package `libjemalloc2`); the detailed route also needs 64 GB of memory and swap together
 - KLayout, for the layout picture
 - `signoff`, the sign-off command, which the project needs and does not contain
 
@@ -85,6 +86,6 @@ Closed:
 Open (each miss is listed in `signoff/pending`):
 
 - The clock tree misses both clock limits: 620 ps of insertion against 350 and 161 ps of skew against 80, at SS, estimated at placement. The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
-- No detailed route, GDS, extracted timing, power, IR drop, DRC or LVS result exists yet, so no whole sign-off run has been made. The first tree's detailed route ran out of memory on glibc's allocator (`runs/route_first_pass.rst`). On jemalloc the second tree's route stayed under 40 GB and reached 70% of its first iteration in 65 minutes before it was stopped for this landing (`runs/cts_second_pass.rst`).
+- The second tree's database is routed in detail with no router or antenna violation after 25 iterations, in 5.5 hours on 14 threads, with a peak of 47.8 GB that needed a swap file on this 47 GB machine (`runs/route_second_pass.rst`, commit 2a3c8db). The ECO stage, fill, GDS and views have not run on it, so extracted timing, power, IR drop, DRC, LVS and the whole sign-off run are still to come.
 - The block has 108,612 cells after synthesis and 121,941 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
