@@ -10,3 +10,5 @@ route_03e9b79,detailed route (killed: out of memory),,,,0,,20928,route_first_pas
 cts_38ef3a4,clock tree,9.6,0.0,14.7,,,19989,cts_second_pass.rst
 route_38ef3a4,detailed route (stopped at 70% of iteration 0),,,,0,,19989,cts_second_pass.rst
 route_2a3c8db,detailed route (25 iterations; 14 threads; 5.5 h),,,,0,0,,route_second_pass.rst
+cts_47c7928,clock tree (rebuild; logged figures as cts_38ef3a4; slack not rerun),,,,,,,rebuild_47c7928.rst
+grt_47c7928,global route (rebuild),,,,0,,,rebuild_47c7928.rst

@@ -2,7 +2,7 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off. Its RTL is frozen, its second clock tree misses the insertion and skew limits, and its detailed route is clean but has not yet been taken through the ECO stage to GDS.
+The block is not signed off. Its RTL is frozen and its second clock tree misses the insertion and skew limits. Its detailed route came out clean, but that database was lost with a change of machine. The flow has been rebuilt exactly to the global route, and the detailed route, ECO stage and GDS are still to run.
 
 ![Layout of the block after the clock tree, macros in blue](runs/layout.png)
 
@@ -86,6 +86,6 @@ Closed:
 Open (each miss is listed in `signoff/pending`):
 
 - The clock tree misses both clock limits: 620 ps of insertion against 350 and 161 ps of skew against 80, at SS, estimated at placement. The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
-- The second tree's database is routed in detail with no router or antenna violation after 25 iterations, in 5.5 hours on 14 threads, with a peak of 47.8 GB that needed a swap file on this 47 GB machine (`runs/route_second_pass.rst`, commit 2a3c8db). The ECO stage, fill, GDS and views have not run on it, so extracted timing, power, IR drop, DRC, LVS and the whole sign-off run are still to come.
+- The second tree's database was routed in detail with no router or antenna violation after 25 iterations, in 5.5 hours on 14 threads, with a peak of 47.8 GB that needed a swap file on this 47 GB machine (`runs/route_second_pass.rst`, commit 2a3c8db). That database was lost with a change of machine. The rebuild from commit 47c7928 repeated the tree and the global route exactly (`runs/rebuild_47c7928.rst`), but the route does not fit in one working session with the stages after it, so it is to be split in two stages. The ECO stage, fill, GDS and views have never run, so extracted timing, power, IR drop, DRC, LVS and the whole sign-off run are still to come.
 - The block has 108,612 cells after synthesis and 121,941 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
