@@ -46,7 +46,25 @@ proc net_pins {} {
   return $pins
 }
 
-if {$setup < 0 || $hold < 0} {
+# ROUTER VIOLATIONS
+# Nets that the detailed route left with violations lose their wires and are routed again with the repair.
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+set drc_nets [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+utl::info FLW 933 "[llength $drc_nets] nets have router violations: $drc_nets"
+set repair [expr {$setup < 0 || $hold < 0}]
+
+if {$repair || [llength $drc_nets] > 0} {
   set pins_before [net_pins]
   set cells_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -55,9 +73,11 @@ if {$setup < 0 || $hold < 0} {
 
   read_guides $::env(RESULTS_DIR)/route.guide
   global_route -start_incremental
-  # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
-  repair_timing -setup -setup_margin 0 -verbose
+  if {$repair} {
+    # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
+    repair_timing -setup -setup_margin 0 -verbose
+  }
 
   # New and resized cells are legalized around the cells that stayed.
   set held {}
@@ -82,6 +102,13 @@ if {$setup < 0 || $hold < 0} {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
       continue
     }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  foreach name $drc_nets {
     set wire [[[ord::get_db_block] findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
