@@ -46,7 +46,7 @@ $(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb flow/place_supp
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_trunk.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/flow_constraints.tcl $(SDC_FILE),,$(CTS_SETTINGS)))
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
-$(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco.tcl flow/eco_names.tcl,,))
+$(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))
 $(eval $(call stage_key,final,$(RESULTS)/5_2_route.odb flow/final_layers.tcl,,))
 
 # STAGES

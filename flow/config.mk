@@ -70,6 +70,9 @@ export FASTROUTE_TCL = flow/global_route.tcl
 # The floorplan stores the layer adjustments in the database, so global routing reads the script again.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
+# ECO
+export ECO_REPAIR ?= 1
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = flow/final_layers.tcl
 

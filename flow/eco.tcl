@@ -18,8 +18,8 @@ proc report_slack {label} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   puts [format "eco %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label \
-    [expr {min($setup, 0.0)}] [sta::total_negative_slack_cmd max] [expr {min($hold, 0.0)}] \
-    [sta::total_negative_slack_cmd min]]
+    [expr {min($setup, 0.0) * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {min($hold, 0.0) * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
   return [list $setup $hold]
 }
 
@@ -62,7 +62,8 @@ proc violation_nets {report} {
 
 set drc_nets [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 utl::info FLW 933 "[llength $drc_nets] nets have router violations: $drc_nets"
-set repair [expr {$setup < 0 || $hold < 0}]
+# ECO_REPAIR = 0 leaves timing as routed, where its misses are the route's to fix and not the resizer's.
+set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0)}]
 
 if {$repair || [llength $drc_nets] > 0} {
   set pins_before [net_pins]
