@@ -12,3 +12,7 @@ route_38ef3a4,detailed route (stopped at 70% of iteration 0),,,,0,,19989,cts_sec
 route_2a3c8db,detailed route (25 iterations; 14 threads; 5.5 h),,,,0,0,,route_second_pass.rst
 cts_47c7928,clock tree (rebuild; logged figures as cts_38ef3a4; slack not rerun),,,,,,,rebuild_47c7928.rst
 grt_47c7928,global route (rebuild),,,,0,,,rebuild_47c7928.rst
+cts_70c8659,clock tree (OpenROAD 26Q2 rebuild),11.3,0.0,-15.8,,,19997,route_third_pass.rst
+grt_8d9c139,global route (M2 0.65 M3 0.50; global-route parasitics),-939.1,-573111.3,-243.1,0,,,route_third_pass.rst
+grt_base_70c8659,global route (M2 0.30 M3 0.25; global-route parasitics),-264.7,-63962.6,-158.0,0,,,route_third_pass.rst
+route_8d9c139,detailed route (64 iterations; 14 threads; 2.5 h),-1188.9,-999219.5,-269.8,0,3,,route_third_pass.rst

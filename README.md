@@ -2,15 +2,15 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off. Its RTL is frozen and its second clock tree misses the insertion and skew limits. Its detailed route came out clean, but that database was lost with a change of machine. The flow has been rebuilt exactly to the global route, and the detailed route, ECO stage and GDS are still to run.
+The block is not signed off. Its RTL is frozen, its clock tree misses the insertion and skew limits, and its routed database misses setup by 1.19 ns and hold by 270 ps once extracted, because the global route detours nets that cross the macro row. The ECO stage, GDS and a whole sign-off run are still to come on it.
 
-![Layout of the block after the clock tree, macros in blue](runs/layout.png)
+![Layout of the block after detailed routing (commit 8d9c139), macros in blue](runs/layout.png)
 
 ## Targets
 
 Figures name the run in `runs/` that made them and its commit.
 The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized netlist and on the second tree's netlist (every run from three random starts and from all ones); no final netlist exists yet.
-Figures after the clock tree are at placement parasitics, with the clock wires estimated on M5, so they are estimates.
+The flow was rebuilt on OpenROAD 26Q2 at commit 70c8659. Figures after the clock tree are at placement parasitics, with the clock wires estimated on M5, so they are estimates. Routed figures come from the ECO stage's extraction of the detailed route.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,17 +18,17 @@ Figures after the clock tree are at placement parasitics, with the clock wires e
 | workload hit rate | 94% to 96% | 94.41% on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
 | hit latency | at most 7 cycles | 5 on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
 | shootdown latency | at most 7 cycles | 6 on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +9.6 ps after the second tree and repair (estimated) | `cts_second_pass`, commit 1b846c0 |
-| hold slack at SS and FF | at least 0 | +14.7 ps after the second tree and repair (estimated) | `cts_second_pass`, commit 1b846c0 |
-| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 619.8 ps at SS, 429.4 ps at FF (estimated) | `cts_second_pass`, commit 1b846c0 |
-| clock skew across flops and macro clock pins | at most 80 ps | 161.4 ps at SS, 137.3 ps at FF (estimated) | `cts_second_pass`, commit 1b846c0 |
-| hold buffers | at most 10% of cell area | 3.82% (10,483 cells) | `cts_second_pass`, commit 1b846c0 |
-| SLVT cells | at most 28% of cells | 9.63% after the tree (11,749 of 121,941) | `cts_second_pass`, commit 1b846c0 |
-| static IR drop | at most 2.5% per rail | not measured (no GDS or final netlist yet) | |
-| global routing overflow | none | 0 | `cts_second_pass`, commit 1b846c0 |
-| detailed routing violations | none | 0 after 25 iterations, 0 antenna violations (router's own count) | `route_second_pass`, commit 2a3c8db |
-| starting utilization | 52% | 52.0%; 55.3% after the tree | `place_walks8`, commit 31d3011; `cts_second_pass` |
-| standard cells | about 50,000 | 108,612 after synthesis, NUM_WALKS = 8; 121,941 after the tree | `cts_second_pass`, commit 1b846c0 |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +11.3 ps after the tree (estimated); -1188.9 ps routed and extracted | `route_third_pass`, commits 70c8659 and 8d9c139 |
+| hold slack at SS and FF | at least 0 | -15.8 ps after the tree (estimated); -269.8 ps routed and extracted | `route_third_pass`, commits 70c8659 and 8d9c139 |
+| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 616.8 ps at SS, 417.7 ps at FF (estimated) | `route_third_pass`, commit 70c8659 |
+| clock skew across flops and macro clock pins | at most 80 ps | 207.6 ps at SS, 158.2 ps at FF (estimated) | `route_third_pass`, commit 70c8659 |
+| hold buffers | at most 10% of cell area | 3.88% (10,653 cells) after the tree | `route_third_pass`, commit 70c8659 |
+| SLVT cells | at most 28% of cells | 9.61% after the tree (11,732 of 122,088) | `route_third_pass`, commit 70c8659 |
+| static IR drop | at most 2.5% per rail | not measured (no final database yet) | |
+| global routing overflow | none | 0 | `route_third_pass`, commit 8d9c139 |
+| detailed routing violations | none | 3 on one net after 64 iterations, 0 antenna violations (router's own count) | `route_third_pass`, commit 8d9c139 |
+| starting utilization | 52% | 52.0%; 55.3% after the tree | `place_walks8`, commit 31d3011; `route_third_pass` |
+| standard cells | about 50,000 | 108,612 after synthesis, NUM_WALKS = 8; 122,088 after the tree | `route_third_pass`, commit 70c8659 |
 
 The core is 316.98 x 198.18 um inside a die of 321.30 x 202.50 um (65,063 um2), from `flow/outline.mk`.
 
@@ -41,6 +41,7 @@ make test
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
 It takes about 40 minutes from an empty build folder on 8 threads (2,348 s in the last landing's CI, before coverage was added).
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
+`make eco ECO_REPAIR=0` leaves timing as routed and only routes again the nets that the detailed route left with violations.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
 `make signoff` builds everything and runs the sign-off command and our own checks in `checks/`: the scan shift simulation through every chain, the four-state reset check in Icarus, the clock report per macro shape and flop group, and the hold-buffer, SLVT and utilization shares.
 `make report` reports placed timing by endpoint group and `make model` runs the Murphi models (about 11 minutes, outside CI).
@@ -79,13 +80,15 @@ Closed:
 - both Murphi models pass, and every fix that they check is shown to be needed
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
 - placement at 1.25 ns within 5% of the period (setup WNS -25.0 ps at commit 03e9b79)
-- after the second tree, setup and hold are met at placement parasitics, with 3.82% of the cell area in hold buffers (`runs/cts_second_pass.rst`)
-- global routing of the second tree's database has no overflow
+- after the second tree, setup and hold were met at placement parasitics on the earlier OpenROAD release, with 3.82% of the cell area in hold buffers (`runs/cts_second_pass.rst`); on 26Q2 the same scripts leave hold at -15.8 ps on the first partition-cache macro's inputs
+- global routing has no overflow
 - on the second tree's database, the sign-off command's equivalence, structure, crossing and gate-level checks pass, and our scan shift simulation (all eight chains) and four-state reset check pass on its netlist (`runs/rtl_freeze.rst`)
 
 Open (each miss is listed in `signoff/pending`):
 
-- The clock tree misses both clock limits: 620 ps of insertion against 350 and 161 ps of skew against 80, at SS, estimated at placement. The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
-- The second tree's database was routed in detail with no router or antenna violation after 25 iterations, in 5.5 hours on 14 threads, with a peak of 47.8 GB that needed a swap file on this 47 GB machine (`runs/route_second_pass.rst`, commit 2a3c8db). That database was lost with a change of machine. The rebuild from commit 47c7928 repeated the tree and the global route exactly (`runs/rebuild_47c7928.rst`), but the route does not fit in one working session with the stages after it, so it is to be split in two stages. The ECO stage, fill, GDS and views have never run, so extracted timing, power, IR drop, DRC, LVS and the whole sign-off run are still to come.
-- The block has 108,612 cells after synthesis and 121,941 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
+- The clock tree misses both clock limits: 617 ps of insertion against 350 and 208 ps of skew against 80, at SS, estimated at placement on OpenROAD 26Q2 (162 ps of skew on the earlier release). The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
+- The detailed route now takes 2.5 hours on 14 threads, against 5.5 before, on the newer router and with global routing holding back more of M2 and M3 (`runs/route_third_pass.rst`, commit 8d9c139). It still peaks near 48 GB, so it needs a swap file on this 47 GB machine, and it ended with three violations on one net, which the ECO stage routes again.
+- That setting made the global router detour nets across the macro row (1,047 nets with guides over 2.5 times their half perimeter, against 303), and the routed database misses setup by 1,188.9 ps and hold by 269.8 ps once extracted. Timed with global-route parasitics, the earlier setting misses setup by 264.7 ps, and the global route's own repair had taken that to -80 ps (with a 10 ps margin) when it was stopped. The next route is to be judged at global route by this timing.
+- The ECO stage's setup repair stopped on RSZ-0074 on this database, so `make eco ECO_REPAIR=0` leaves timing as routed. Its router, which reruns the whole design for one net, was twice killed for memory while other runs shared the machine. Fill, GDS, views, power, IR drop, DRC, LVS and the whole sign-off run have not run on a routed database.
+- The block has 108,612 cells after synthesis and 122,088 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
