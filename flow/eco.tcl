@@ -62,10 +62,13 @@ proc violation_nets {report} {
 
 set drc_nets [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 utl::info FLW 933 "[llength $drc_nets] nets have router violations: $drc_nets"
-# ECO_REPAIR = 0 leaves timing as routed, where its misses are the route's to fix and not the resizer's.
-set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0)}]
+set repair [expr {$setup < 0 || $hold < 0}]
 
-if {$repair || [llength $drc_nets] > 0} {
+# ECO_REPAIR = 0 keeps the routed database as it is, where its misses are the route's to fix and not the
+# resizer's. Its router pass reruns the whole design and needs as much memory as the detailed route.
+if {!$::env(ECO_REPAIR)} {
+  utl::info FLW 934 "ECO_REPAIR is 0, so the routed database is kept as it is."
+} elseif {$repair || [llength $drc_nets] > 0} {
   set pins_before [net_pins]
   set cells_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

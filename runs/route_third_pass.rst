@@ -252,12 +252,19 @@ stage now takes ECO_REPAIR (1 by default), and this pass ran with ECO_REPAIR = 0
 again the one net that the router had left with violations.
 
 The stage's router reruns every iteration over the whole design even for one net, and its memory rose
-to the full route's profile (35 GB at 10% of its 0th iteration). It was killed for memory twice, at 29.6
-and 44.8 GB resident, while the CI checks and the global-route trial shared the machine:
+to the full route's profile (35 GB at 10% of its 0th iteration, 46.6 GB at 20%). It was killed for
+memory three times: at 29.6 and 44.8 GB resident while the CI checks and the global-route trial shared
+the machine, and at 47.5 GB when it ran alone. The 24 GB swap file held less than 1 MB each time, so
+the kernel killed the router before it swapped:
 
 .. code-block:: text
 
    Out of memory: Killed process 30467 (openroad.bin) total-vm:63227392kB, anon-rss:29575856kB
    Out of memory: Killed process 5543 (openroad.bin) total-vm:80916484kB, anon-rss:44841268kB
+   Out of memory: Killed process 6581 (openroad.bin) total-vm:86577156kB, anon-rss:47503256kB
+   oom-kill:constraint=CONSTRAINT_NONE,nodemask=(null),cpuset=/,mems_allowed=0,global_oom
 
-The ECO stage must run alone on this machine, like the detailed route.
+The detailed route itself went through at a peak of 49.0 GB on the same machine, so whether a router
+run survives depends on how fast memory is claimed at the peak, and we have not found why the swap is
+not used. ``ECO_REPAIR = 0`` now keeps the routed database as it is, with no router pass, so that the
+fill, GDS, views and sign-off run could follow on this pass. The three violations stay in it.

@@ -41,7 +41,7 @@ make test
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
 It takes about 40 minutes from an empty build folder on 8 threads (2,348 s in the last landing's CI, before coverage was added).
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
-`make eco ECO_REPAIR=0` leaves timing as routed and only routes again the nets that the detailed route left with violations.
+`make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
 `make signoff` builds everything and runs the sign-off command and our own checks in `checks/`: the scan shift simulation through every chain, the four-state reset check in Icarus, the clock report per macro shape and flop group, and the hold-buffer, SLVT and utilization shares.
 `make report` reports placed timing by endpoint group and `make model` runs the Murphi models (about 11 minutes, outside CI).
@@ -89,6 +89,6 @@ Open (each miss is listed in `signoff/pending`):
 - The clock tree misses both clock limits: 617 ps of insertion against 350 and 208 ps of skew against 80, at SS, estimated at placement on OpenROAD 26Q2 (162 ps of skew on the earlier release). The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
 - The detailed route now takes 2.5 hours on 14 threads, against 5.5 before, on the newer router and with global routing holding back more of M2 and M3 (`runs/route_third_pass.rst`, commit 8d9c139). It still peaks near 48 GB, so it needs a swap file on this 47 GB machine, and it ended with three violations on one net, which the ECO stage routes again.
 - That setting made the global router detour nets across the macro row (1,047 nets with guides over 2.5 times their half perimeter, against 303), and the routed database misses setup by 1,188.9 ps and hold by 269.8 ps once extracted. Timed with global-route parasitics, the earlier setting misses setup by 264.7 ps, and the global route's own repair had taken that to -80 ps (with a 10 ps margin) when it was stopped. The next route is to be judged at global route by this timing.
-- The ECO stage's setup repair stopped on RSZ-0074 on this database, so `make eco ECO_REPAIR=0` leaves timing as routed. Its router, which reruns the whole design for one net, was twice killed for memory while other runs shared the machine. Fill, GDS, views, power, IR drop, DRC, LVS and the whole sign-off run have not run on a routed database.
+- The ECO stage's setup repair stopped on RSZ-0074 on this database, and its router pass for the one net was killed for memory three times, once running alone with the swap file unused. This pass therefore ran `make eco ECO_REPAIR=0`, which keeps the routed database as it is, with its three router violations.
 - The block has 108,612 cells after synthesis and 122,088 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
