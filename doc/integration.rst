@@ -8,8 +8,8 @@ Signals use M1 to M7, and M8 and M9 carry power only.
 Views
 -----
 
-The block has a clock tree and a global route but no finished detailed route, so the layout views do not exist yet.
-``make views`` builds them all from the routed block into ``build/orfs/views/``.
+``make views`` builds every view from the routed block into ``build/orfs/views/``.
+The views of the first full pass (``runs/route_third_pass.rst``) come from a database that misses setup by 1.19 ns and hold by 270 ps and holds three router violations on one net, so they serve only to try the top's flow and are not for sign-off.
 The flow's results are in ``build/orfs/results/asap7/fussen_atu/base/``.
 
 .. list-table:: Hand-off views
@@ -20,19 +20,19 @@ The flow's results are in ``build/orfs/results/asap7/fussen_atu/base/``.
      - status
    * - layout
      - ``6_final.gds``, merged with the standard cell and macro layouts
-     - not built (no detailed route)
+     - built on the first full pass
    * - abstract
      - ``fussen_atu.lef``, with pins, M1 to M7 obstructions, M8 and M9 power straps
-     - not built
+     - built on the first full pass
    * - timing model
      - ``fussen_atu_slow.lib``, ``fussen_atu_fast.lib``, one session for each corner, written without the ports' driving cells
-     - not built
+     - built on the first full pass
    * - netlist
      - ``6_final.v``, the final netlist with scan
-     - not built; ``4_cts.odb`` holds the scan flops, chains and clock tree
+     - built on the first full pass
    * - parasitics
      - ``6_final.spef``, extracted from the routed layout
-     - not built
+     - built on the first full pass
    * - constraints
      - ``constraints/fussen_atu_func.sdc``, ``constraints/fussen_atu_shift.sdc``
      - written, one file per mode
@@ -58,7 +58,7 @@ Figures in the timing model will rest in part on the typical-only SRAM views and
    * - ``cts``, ``global_route``
      - the trunk, the tree below it, the balancing of gated branches and SRAM clocks, restitched chains and timing repair (``4_cts.odb``), then the global route (``5_1_grt.odb``)
    * - ``detail_route``, ``eco``
-     - the detailed route (``5_2_detail_route.odb``), which needs 64 GB of memory and swap together and runs on jemalloc, then the ECO stage on it (``5_2_route.odb``)
+     - the detailed route (``5_2_detail_route.odb``), which needs 64 GB of memory and swap together and runs on jemalloc, then the ECO stage on it (``5_2_route.odb``); ``ECO_REPAIR=0`` keeps the routed database as it is
    * - ``final``, ``views``
      - fill, the final database, extraction and GDS, then the hand-off views
    * - ``gate``, ``check``, ``early``
@@ -148,5 +148,4 @@ Scan
 Clock report
 ------------
 
-The clock report is not built yet, because no clock tree exists.
-It is to be handed off with the views and give the insertion delay from the ``clk_core`` pin and the skew for each macro shape and each flop group, at both corners, against the 350 ps insertion and 80 ps skew limits, and the mean arrival at the port registers on which the port budgets rest.
+``checks/clock_report.sh`` writes the clock report (``make signoff_clock``, into ``build/checks/clock_report.txt``). It is handed off with the views and gives the insertion delay from the ``clk_core`` pin and the skew for each macro shape and each flop group, at both corners, against the 350 ps insertion and 80 ps skew limits, and the mean arrival at the port registers on which the port budgets rest.
