@@ -268,3 +268,66 @@ The detailed route itself went through at a peak of 49.0 GB on the same machine,
 run survives depends on how fast memory is claimed at the peak, and we have not found why the swap is
 not used. ``ECO_REPAIR = 0`` now keeps the routed database as it is, with no router pass, so that the
 fill, GDS, views and sign-off run could follow on this pass. The three violations stay in it.
+
+Final stage and sign-off run
+----------------------------
+
+``make final`` filled the rows, extracted the routed database and merged the GDS (8 minutes), and
+``make views`` wrote the LEF, both timing models, the netlist and the SPEF. Then
+``make signoff SIGNOFF_FLAGS="--record -j 10" ECO_REPAIR=0`` ran the whole sign-off run on this
+database, its first. Checks that passed: lock, design, bench (16 of 16), coverage, mutants, gatesim on
+the final netlist (24 of 24), size, equiv, structure, crossings, placement, macros, grid, power,
+parasitics and corners. The misses, as the command printed them:
+
+.. code-block:: text
+
+   FAIL  slack        19 of 36 items passed
+           fail setup/func/SS: -1.1889 ns (at least 0), u_holder_update.error_found[2]$_SDFF_PP0_/QN to error_syndrome_q[2]$_DFF_P_/D; 5973 of 52976 endpoints miss, by 968.4 ns in all
+           fail hold/func/FF: -0.2454 ns (at least 0), g_output[1].u_response_queue.fifo_data[0][72]$_DFFE_PP_/QN to u_way_state.valid_bits[0][119]$_DFFE_PP_/SI; 2475 of 52888 endpoints miss, by 128.8 ns in all
+           fail pulse_width/func/SS: -0.34723 ns (at least 0), u_holder_update.engine_mask[0][11]$_SDFFCE_PP1P_/CLK; 27 of 25477 endpoints miss, by 8.94 ns in all
+           fail output_setup/func/SS: -0.31088 ns (at least 0), u_holder_update.engine_set[0][28]$_DFFE_PP_/QN to scan_out[6]; 2 of 759 endpoints miss
+   FAIL  electrical   0 of 13 items passed
+           fail slew/func/SS: 5289 pins over; worst u_holder_update.engine_mask[1][9]$_SDFFCE_PP1P_/SI 2.095 ns (at most 0.32)
+           fail capacitance/func/SS: 47 pins over; worst u_holder_update.slot_tag[2][24]$_DFFE_PP_/QN 112.2 fF (at most 46.08)
+   FAIL  drc          2 of 9 items passed
+           fail gds/wires: 22 wires, vias or pins of the database are missing from the GDS: on M2 at 224.574 12.303 um, ...
+           fail rule/M2.S.6: 665 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+           fail rule/M3.S.6: 3257 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+           fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm'
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (136.22, 100.65) in fussen_atu, (136.25, 100.65) in fussen_atu
+           fail rule/V1.M2.EN.2: 38937 of 'enclosure of V1 by M2 on one side : 5nm'
+           fail rule/V1.S.3: 22 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm'
+           note: the deck ran on 139 of the die's 693 windows; --seed draws others
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 22 wires, vias or pins of the database are missing from the GDS
+   FAIL  rtl          3 of 6 items passed
+           fail outputs: 1 of 753 outputs differ from the RTL: fab_rsp_ready
+           fail registers: 14528 of 18748 registers' next states differ from the RTL
+           fail macros: 898 of 1604 macro inputs differ from the RTL
+           note: 7114 registers of the RTL have no partner: u_way_state.valid_bits[255][7], ...
+
+What we read from them:
+
+- Setup, hold, pulse width, slew and capacitance misses all follow from the global route's detours
+  and from a flow that repairs nothing after the tree on this pass. The worst slews are on scan inputs
+  (SI), whose restitched chain nets run long.
+- The M5 bend is the net that the router left with three violations, which this pass did not route
+  again. The 22 shapes missing from the GDS are all on M2 and were not traced. The spacing and V1
+  enclosure rules on M2 and M3 break by the thousand in a sample of 139 windows, where stock blocks
+  break none, so the router's M2 and M3 shapes on this release are a lead; we have not looked at one
+  yet.
+- The rtl check found 7,114 registers of the RTL with no partner in the final netlist, and then
+  thousands of next states and macro inputs that differ. The equiv check (final netlist against the
+  synthesized one) and gatesim on the final netlist pass, so the cause may lie in how registers of
+  this release's synthesis are paired with the RTL's. We have not checked that, and it stays a miss
+  until it is traced.
+
+When this record was written the run was still timing the shift and functional modes for its audit,
+so the routing, ir, clocks, sdc, constrained, exceptions, goals and record checks had not reported, and
+our own scripts (scan shift, four-state reset, clock report and cell shares) had not run on the final
+database. IR drop is therefore still not measured.
+
+What comes next, in order: global routing judged by its timing (the earlier layer setting, with the
+global route's own repair), then the detailed route, the ECO stage run alone with its repair, and a
+second whole run; the DRC classes on M2 and M3 and the rtl check's register pairing are to be traced
+on that database.

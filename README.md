@@ -2,7 +2,7 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off. Its RTL is frozen, its clock tree misses the insertion and skew limits, and its routed database misses setup by 1.19 ns and hold by 270 ps once extracted, because the global route detours nets that cross the macro row. The ECO stage, GDS and a whole sign-off run are still to come on it.
+The block is not signed off. Its RTL is frozen and its clock tree misses the insertion and skew limits. Its first full pass reached GDS, views and a whole sign-off run, which fails on timing (setup -1.19 ns), slew, DRC, LVS and the RTL comparison, chiefly because the global route detours nets that cross the macro row and nothing was repaired after the tree on that pass.
 
 ![Layout of the block after detailed routing (commit 8d9c139), macros in blue](runs/layout.png)
 
@@ -10,7 +10,7 @@ The block is not signed off. Its RTL is frozen, its clock tree misses the insert
 
 Figures name the run in `runs/` that made them and its commit.
 The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized netlist and on the second tree's netlist (every run from three random starts and from all ones); no final netlist exists yet.
-The flow was rebuilt on OpenROAD 26Q2 at commit 70c8659. Figures after the clock tree are at placement parasitics, with the clock wires estimated on M5, so they are estimates. Routed figures come from the ECO stage's extraction of the detailed route.
+The flow was rebuilt on OpenROAD 26Q2 at commit 70c8659. Figures after the clock tree are at placement parasitics, with the clock wires estimated on M5, so they are estimates. Sign-off figures come from the first whole sign-off run, on the unrepaired routed database (commit e79ba04).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -18,8 +18,8 @@ The flow was rebuilt on OpenROAD 26Q2 at commit 70c8659. Figures after the clock
 | workload hit rate | 94% to 96% | 94.41% on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
 | hit latency | at most 7 cycles | 5 on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
 | shootdown latency | at most 7 cycles | 6 on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +11.3 ps after the tree (estimated); -1188.9 ps routed and extracted | `route_third_pass`, commits 70c8659 and 8d9c139 |
-| hold slack at SS and FF | at least 0 | -15.8 ps after the tree (estimated); -269.8 ps routed and extracted | `route_third_pass`, commits 70c8659 and 8d9c139 |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +11.3 ps after the tree (estimated); -1188.9 ps at sign-off | `route_third_pass`, commits 70c8659 and e79ba04 |
+| hold slack at SS and FF | at least 0 | -15.8 ps after the tree (estimated); -269.8 ps at SS and -245.4 ps at FF at sign-off | `route_third_pass`, commits 70c8659 and e79ba04 |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 616.8 ps at SS, 417.7 ps at FF (estimated) | `route_third_pass`, commit 70c8659 |
 | clock skew across flops and macro clock pins | at most 80 ps | 207.6 ps at SS, 158.2 ps at FF (estimated) | `route_third_pass`, commit 70c8659 |
 | hold buffers | at most 10% of cell area | 3.88% (10,653 cells) after the tree | `route_third_pass`, commit 70c8659 |
@@ -90,5 +90,6 @@ Open (each miss is listed in `signoff/pending`):
 - The detailed route now takes 2.5 hours on 14 threads, against 5.5 before, on the newer router and with global routing holding back more of M2 and M3 (`runs/route_third_pass.rst`, commit 8d9c139). It still peaks near 48 GB, so it needs a swap file on this 47 GB machine, and it ended with three violations on one net, which the ECO stage routes again.
 - That setting made the global router detour nets across the macro row (1,047 nets with guides over 2.5 times their half perimeter, against 303), and the routed database misses setup by 1,188.9 ps and hold by 269.8 ps once extracted. Timed with global-route parasitics, the earlier setting misses setup by 264.7 ps, and the global route's own repair had taken that to -80 ps (with a 10 ps margin) when it was stopped. The next route is to be judged at global route by this timing.
 - The ECO stage's setup repair stopped on RSZ-0074 on this database, and its router pass for the one net was killed for memory three times, once running alone with the swap file unused. This pass therefore ran `make eco ECO_REPAIR=0`, which keeps the routed database as it is, with its three router violations.
+- The first whole sign-off run (`make signoff`, commit e79ba04) passed lock, design, bench, coverage, mutants, gatesim on the final netlist, size, equiv, structure, crossings, placement, macros, grid, power, parasitics and corners. It failed slack, electrical (5,289 pins over the slew limit), drc (V1 enclosure and M2 and M3 corner spacing by the thousand in a sample of windows, and 22 M2 shapes missing from the GDS), lvs (those 22 shapes) and rtl (7,114 RTL registers without a partner, while equiv passes), each listed in `signoff/pending` with its figure. The run had not finished its remaining checks when this was written (see `runs/route_third_pass.rst`).
 - The block has 108,612 cells after synthesis and 122,088 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
