@@ -322,10 +322,24 @@ What we read from them:
   this release's synthesis are paired with the RTL's. We have not checked that, and it stays a miss
   until it is traced.
 
+Our own scripts on the final database, run while the command was still busy:
+
+.. code-block:: text
+
+   checks/scan_shift.sh       PASS: scan shift, all 8 chains (6_final.v, 3,623 to 3,628 flops on chains 0 to 6, 108 on chain 7)
+   checks/reset_x.sh          PASS on 6_final.v and on the RTL, no unknown control output after the release
+   checks/cell_shares.tcl     hold buffers 3.88% (10,653) of cell area, SLVT 9.61% of cells: SHARES PASS
+   checks/clock_report.sh     CLOCK FAIL clk_core insertion 889.4 ps at slow is above 350 ps
+                              CLOCK FAIL clk_core skew 439.2 ps at slow is above 80 ps
+                              CLOCK FAIL clk_core insertion 701.6 ps at fast is above 350 ps
+                              CLOCK FAIL clk_core skew 421.4 ps at fast is above 80 ps
+
+The routed clock adds 273 ps of insertion at SS to the tree's estimate. The spread among the way macros'
+clock pins alone grew to 239.5 ps (482.7 to 722.2 ps), because clock nets across the row are detoured
+like the data nets.
+
 When this record was written the run was still timing the shift and functional modes for its audit,
-so the routing, ir, clocks, sdc, constrained, exceptions, goals and record checks had not reported, and
-our own scripts (scan shift, four-state reset, clock report and cell shares) had not run on the final
-database. IR drop is therefore still not measured.
+so the routing, ir, clocks, sdc, constrained, exceptions, goals and record checks had not reported. IR drop is therefore still not measured.
 
 What comes next, in order: global routing judged by its timing (the earlier layer setting, with the
 global route's own repair), then the detailed route, the ECO stage run alone with its repair, and a

@@ -20,11 +20,11 @@ The flow was rebuilt on OpenROAD 26Q2 at commit 70c8659. Figures after the clock
 | shootdown latency | at most 7 cycles | 6 on the frozen RTL and both netlists | `rtl_freeze`, commit 38ef3a4 |
 | setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +11.3 ps after the tree (estimated); -1188.9 ps at sign-off | `route_third_pass`, commits 70c8659 and e79ba04 |
 | hold slack at SS and FF | at least 0 | -15.8 ps after the tree (estimated); -269.8 ps at SS and -245.4 ps at FF at sign-off | `route_third_pass`, commits 70c8659 and e79ba04 |
-| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 616.8 ps at SS, 417.7 ps at FF (estimated) | `route_third_pass`, commit 70c8659 |
-| clock skew across flops and macro clock pins | at most 80 ps | 207.6 ps at SS, 158.2 ps at FF (estimated) | `route_third_pass`, commit 70c8659 |
-| hold buffers | at most 10% of cell area | 3.88% (10,653 cells) after the tree | `route_third_pass`, commit 70c8659 |
-| SLVT cells | at most 28% of cells | 9.61% after the tree (11,732 of 122,088) | `route_third_pass`, commit 70c8659 |
-| static IR drop | at most 2.5% per rail | not measured (no final database yet) | |
+| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 616.8 ps at SS, 417.7 ps at FF after the tree (estimated); 889.4 and 701.6 ps routed and extracted | `route_third_pass`, commits 70c8659 and e79ba04 |
+| clock skew across flops and macro clock pins | at most 80 ps | 207.6 ps at SS, 158.2 ps at FF after the tree (estimated); 439.2 and 421.4 ps routed and extracted | `route_third_pass`, commits 70c8659 and e79ba04 |
+| hold buffers | at most 10% of cell area | 3.88% (10,653 cells), the same on the final database | `route_third_pass`, commit e79ba04 |
+| SLVT cells | at most 28% of cells | 9.61% (11,732 of 122,088), the same on the final database | `route_third_pass`, commit e79ba04 |
+| static IR drop | at most 2.5% per rail | not measured (the sign-off run's ir check had not reported) | |
 | global routing overflow | none | 0 | `route_third_pass`, commit 8d9c139 |
 | detailed routing violations | none | 3 on one net after 64 iterations, 0 antenna violations (router's own count) | `route_third_pass`, commit 8d9c139 |
 | starting utilization | 52% | 52.0%; 55.3% after the tree | `place_walks8`, commit 31d3011; `route_third_pass` |
@@ -86,10 +86,10 @@ Closed:
 
 Open (each miss is listed in `signoff/pending`):
 
-- The clock tree misses both clock limits: 617 ps of insertion against 350 and 208 ps of skew against 80, at SS, estimated at placement on OpenROAD 26Q2 (162 ps of skew on the earlier release). The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
+- The clock tree misses both clock limits: 617 ps of insertion against 350 and 208 ps of skew against 80, at SS, estimated at placement on OpenROAD 26Q2 (162 ps of skew on the earlier release), and 889 ps and 439 ps once routed and extracted, since the clock nets across the macro row are detoured too. The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
 - The detailed route now takes 2.5 hours on 14 threads, against 5.5 before, on the newer router and with global routing holding back more of M2 and M3 (`runs/route_third_pass.rst`, commit 8d9c139). It still peaks near 48 GB, so it needs a swap file on this 47 GB machine, and it ended with three violations on one net, which the ECO stage routes again.
 - That setting made the global router detour nets across the macro row (1,047 nets with guides over 2.5 times their half perimeter, against 303), and the routed database misses setup by 1,188.9 ps and hold by 269.8 ps once extracted. Timed with global-route parasitics, the earlier setting misses setup by 264.7 ps, and the global route's own repair had taken that to -80 ps (with a 10 ps margin) when it was stopped. The next route is to be judged at global route by this timing.
 - The ECO stage's setup repair stopped on RSZ-0074 on this database, and its router pass for the one net was killed for memory three times, once running alone with the swap file unused. This pass therefore ran `make eco ECO_REPAIR=0`, which keeps the routed database as it is, with its three router violations.
-- The first whole sign-off run (`make signoff`, commit e79ba04) passed lock, design, bench, coverage, mutants, gatesim on the final netlist, size, equiv, structure, crossings, placement, macros, grid, power, parasitics and corners. It failed slack, electrical (5,289 pins over the slew limit), drc (V1 enclosure and M2 and M3 corner spacing by the thousand in a sample of windows, and 22 M2 shapes missing from the GDS), lvs (those 22 shapes) and rtl (7,114 RTL registers without a partner, while equiv passes), each listed in `signoff/pending` with its figure. The run had not finished its remaining checks when this was written (see `runs/route_third_pass.rst`).
+- The first whole sign-off run (`make signoff`, commit e79ba04) passed lock, design, bench, coverage, mutants, gatesim on the final netlist, size, equiv, structure, crossings, placement, macros, grid, power, parasitics and corners. It failed slack, electrical (5,289 pins over the slew limit), drc (V1 enclosure and M2 and M3 corner spacing by the thousand in a sample of windows, and 22 M2 shapes missing from the GDS), lvs (those 22 shapes) and rtl (7,114 RTL registers without a partner, while equiv passes), each listed in `signoff/pending` with its figure. The run had not finished its routing, ir, clocks, sdc, constrained, exceptions, goals and record checks when this was written (`runs/route_third_pass.rst`). On the final netlist our scan shift simulation (all eight chains) and four-state reset check pass, the cell shares are within their limits, and the clock report fails both clock limits.
 - The block has 108,612 cells after synthesis and 122,088 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
