@@ -338,8 +338,21 @@ The routed clock adds 273 ps of insertion at SS to the tree's estimate. The spre
 clock pins alone grew to 239.5 ps (482.7 to 722.2 ps), because clock nets across the row are detoured
 like the data nets.
 
-When this record was written the run was still timing the shift and functional modes for its audit,
-so the routing, ir, clocks, sdc, constrained, exceptions, goals and record checks had not reported. IR drop is therefore still not measured.
+Later in the run the exceptions, constrained, sdc and ir checks passed, and clocks failed:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.17921 ns (at most 0.0625), u_fill_buffer.record[93]$_DFFE_PP_/CLK at 0.7184, mean 0.5392; 832 of 2382 port registers over
+           fail slew/func/TT: 941.38 ps (at most 60), u_holder_update.engine_mask[0][11]$_SDFFCE_PP1P_/CLK; 3711 of 25477 pins over
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD at the 168 points of power.sources; VSS at the 144 points of power.sources
+
+   VDD.log   Worstcase IR drop: 7.78e-03 V    Percentage drop  : 1.11 %
+   VSS.log   Worstcase IR drop: 1.33e-02 V    Percentage drop  : 1.89 %
+
+When this record was written the run was still in its routing check, so routing, goals, record and
+the checks after them had not reported and the run has no verdict.
 
 What comes next, in order: global routing judged by its timing (the earlier layer setting, with the
 global route's own repair), then the detailed route, the ECO stage run alone with its repair, and a

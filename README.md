@@ -24,7 +24,7 @@ The flow was rebuilt on OpenROAD 26Q2 at commit 70c8659. Figures after the clock
 | clock skew across flops and macro clock pins | at most 80 ps | 207.6 ps at SS, 158.2 ps at FF after the tree (estimated); 439.2 and 421.4 ps routed and extracted | `route_third_pass`, commits 70c8659 and e79ba04 |
 | hold buffers | at most 10% of cell area | 3.88% (10,653 cells), the same on the final database | `route_third_pass`, commit e79ba04 |
 | SLVT cells | at most 28% of cells | 9.61% (11,732 of 122,088), the same on the final database | `route_third_pass`, commit e79ba04 |
-| static IR drop | at most 2.5% per rail | not measured (the sign-off run's ir check had not reported) | |
+| static IR drop | at most 2.5% per rail | 1.11% on VDD and 1.89% on VSS, static, at the workload's power, sources at the bump pads (SRAM power is an estimate) | `route_third_pass`, commit e79ba04 |
 | global routing overflow | none | 0 | `route_third_pass`, commit 8d9c139 |
 | detailed routing violations | none | 3 on one net after 64 iterations, 0 antenna violations (router's own count) | `route_third_pass`, commit 8d9c139 |
 | starting utilization | 52% | 52.0%; 55.3% after the tree | `place_walks8`, commit 31d3011; `route_third_pass` |
@@ -90,6 +90,6 @@ Open (each miss is listed in `signoff/pending`):
 - The detailed route now takes 2.5 hours on 14 threads, against 5.5 before, on the newer router and with global routing holding back more of M2 and M3 (`runs/route_third_pass.rst`, commit 8d9c139). It still peaks near 48 GB, so it needs a swap file on this 47 GB machine, and it ended with three violations on one net, which the ECO stage routes again.
 - That setting made the global router detour nets across the macro row (1,047 nets with guides over 2.5 times their half perimeter, against 303), and the routed database misses setup by 1,188.9 ps and hold by 269.8 ps once extracted. Timed with global-route parasitics, the earlier setting misses setup by 264.7 ps, and the global route's own repair had taken that to -80 ps (with a 10 ps margin) when it was stopped. The next route is to be judged at global route by this timing.
 - The ECO stage's setup repair stopped on RSZ-0074 on this database, and its router pass for the one net was killed for memory three times, once running alone with the swap file unused. This pass therefore ran `make eco ECO_REPAIR=0`, which keeps the routed database as it is, with its three router violations.
-- The first whole sign-off run (`make signoff`, commit e79ba04) passed lock, design, bench, coverage, mutants, gatesim on the final netlist, size, equiv, structure, crossings, placement, macros, grid, power, parasitics and corners. It failed slack, electrical (5,289 pins over the slew limit), drc (V1 enclosure and M2 and M3 corner spacing by the thousand in a sample of windows, and 22 M2 shapes missing from the GDS), lvs (those 22 shapes) and rtl (7,114 RTL registers without a partner, while equiv passes), each listed in `signoff/pending` with its figure. The run had not finished its routing, ir, clocks, sdc, constrained, exceptions, goals and record checks when this was written (`runs/route_third_pass.rst`). On the final netlist our scan shift simulation (all eight chains) and four-state reset check pass, the cell shares are within their limits, and the clock report fails both clock limits.
+- The first whole sign-off run (`make signoff`, commit e79ba04) passed lock, design, bench, coverage, mutants, gatesim on the final netlist, size, equiv, structure, crossings, placement, macros, grid, power, ir, parasitics, corners, sdc, constrained and exceptions. It failed slack, clocks (port skew 179 ps against 62.5, clock slew up to 941 ps), electrical (5,289 pins over the slew limit), drc (V1 enclosure and M2 and M3 corner spacing by the thousand in a sample of windows, and 22 M2 shapes missing from the GDS), lvs (those 22 shapes) and rtl (7,114 RTL registers without a partner, while equiv passes), each listed in `signoff/pending` with its figure. The run had not finished its routing, goals, record and later checks when this was written, so it has no verdict yet (`runs/route_third_pass.rst`). On the final netlist our scan shift simulation (all eight chains) and four-state reset check pass, the cell shares are within their limits, and the clock report fails both clock limits.
 - The block has 108,612 cells after synthesis and 122,088 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
 - CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
