@@ -17,3 +17,4 @@ grt_8d9c139,global route (M2 0.65 M3 0.50; global-route parasitics),-939.1,-5731
 grt_base_70c8659,global route (M2 0.30 M3 0.25; global-route parasitics),-264.7,-63962.6,-158.0,0,,,route_third_pass.rst
 route_8d9c139,detailed route (64 iterations; 14 threads; 2.5 h),-1188.9,-999219.5,-269.8,0,3,,route_third_pass.rst
 signoff_e79ba04,whole sign-off run (first; unrepaired routed database),-1188.9,-968400.0,-269.8,0,42889 in 139 of 693 windows,,route_third_pass.rst
+signoff_3e353f2,whole sign-off run to its verdict (FAIL; database of commit e79ba04),-1188.9,-968400.0,-269.8,0,42889 DRC markers in 139 of 693 windows and 71315 router-rule violations,19997,signoff_e79ba04.rst
