@@ -3,7 +3,14 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # GENERIC SYNTHESIS
-synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$::env(SYNTH_ARGS)
+# Register arrays are mapped to flops one word at a time, before the memory passes can merge their words.
+# Merged, an array's flops were named as bits of a single word (valid_bits[0][2047]), which no RTL register
+# matches by name.
+synth -flatten -top $::env(DESIGN_NAME) -run :coarse {*}$::env(SYNTH_ARGS)
+yosys proc
+flatten
+memory_map
+synth -flatten -top $::env(DESIGN_NAME) -run coarse:fine {*}$::env(SYNTH_ARGS)
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
 chformal -remove
 delete t:\$print
