@@ -700,18 +700,19 @@ Clocking
 The first tree is built (see `Clock`_ for what it measures against the limits).
 
 - **Trunk.**
-  Three BUFx24 stages carry the clock from the port east along the south band and north towards the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
+  Three SLVT BUFx24 stages carry the clock from the port east along the south band and north towards the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
   The wires have a double-width, double-spacing rule, and the stages stand about 90 um apart.
   The point lies near the centroid of the sinks, because most of the flops are in the walker in the south band.
 - **Tree.**
-  Below the trunk the tree builder builds the register tree and the trees of the larger clock gates, with clock wires estimated on M5.
+  Below the trunk the tree builder builds one tree to the flops and the clock gates, with SLVT buffers and with clock wires estimated on M5.
 - **Clock gates.**
   Synthesis inserts the gates from the register enables (434 of them).
-  A gate that enables 32 flops or fewer is sized up (ICGx3 or ICGx5) and drives its flops directly, because a tree of its own would add two buffer levels behind it.
-  A gate with a larger tree of its own is moved one level up the register tree.
+  Every gate drives its flops directly, with no tree behind it, because a tree of its own put two or three buffer levels on the latest clock paths of the first two trees.
+  A gate that enables 32 flops or fewer is sized up (SLVT ICGx3 or ICGx5).
+  A larger gate is copied once for each group of up to 24 of its flops, grouped by location, and each copy sits at the centre of its group and shares the gate's enables (654 copies of the 434 gates at commit 7256e85).
   In shift mode ``scan_en`` enables every gate through its test enable pin.
 - **Balancing.**
-  After the tree, a leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets a BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
+  After the tree, a leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets an SLVT BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
 - **Macro clock pins.**
   The SRAM clock pins are taken off the clock net before the tree is built and hung, after balancing, on the free leaf net whose driver is nearest, so they are clocked like the flops around them and balanced to each shape's internal clock latency.
   They are hung after balancing because a balancing buffer ahead of an SRAM clock pin clocks the macro later than the flops that write it, which the first tree showed as a -101 ps hold miss.

@@ -73,34 +73,6 @@ set_input_delay {*}[at_mean_arrival clk_core] -max 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# LARGE CLOCK GATES
-# A gate with a tree of its own moves one level up the register tree, from its leaf net to the net that
-# feeds that leaf's buffer, because its gated tree adds two or three levels behind it.
-set raised 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gated_tree 0
-  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
-      set gated_tree 1
-    }
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf_driver [[$clock_pin getNet] getFirstOutput]
-  if {!$gated_tree || $leaf_driver eq "NULL" || ![string match clkbuf* [[$leaf_driver getInst] getName]]} {
-    continue
-  }
-  set upper_net [[[$leaf_driver getInst] findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $upper_net
-  incr raised
-}
-puts "cts: $raised clock gates with trees of their own raised one level"
-estimate_parasitics -placement
-report_sink_arrivals "after raising gates"
-
 # EARLY LEAVES
 # A leaf net whose latest flop still arrives well before nine tenths of all flops gets a buffer ahead of
 # its loads. The margin keeps the buffer from making that leaf the latest. Every leaf is judged from one
@@ -130,7 +102,7 @@ foreach leaf $leaves {
     continue
   }
   set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $net_name -load_pins $loads \
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net $net_name -load_pins $loads \
     -buffer_name clk_balance_$delayed -net_name clk_balance_$delayed
   incr delayed
 }

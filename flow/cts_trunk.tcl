@@ -23,7 +23,7 @@ puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
 # Three BUFx24 stages about 90 um apart carry clk_core from the corner port east along the south band and
 # north to the macro row's south edge under its centre, near the centroid of the sinks. A stage costs
 # about 40 ps at SS, so the trunk has no more stages than its wire length needs.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set trunk_points {{4.0 3.0} {90.0 3.0} {160.0 40.0}}
 set port_net [$block findNet clk_core]
 set sinks [$port_net getITerms]
@@ -54,34 +54,89 @@ for {set index 0} {$index < $stage} {incr index} {
   assign_ndr -ndr clock_trunk -net clk_core_trunk_$index
 }
 
-# SMALL CLOCK GATES
-# Most gates enable 8 to 32 flops. Such a gate is sized up to drive its flops itself, because a tree of
-# its own would add two buffer levels behind it. Larger gated nets get a tree from the builder.
-set clock_nets [list $::trunk_net clk_fab]
-set direct_gates 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+# CLOCK GATES
+# Every gate drives its flops directly. A gate of more than 32 flops is copied, one copy for each group of
+# up to 24 of its flops by location, because a gated tree of its own put two or three buffer levels behind
+# the gate on the latest clock paths. The copies share the gate's enable and test enable.
+proc location_groups {terms size} {
+  set points {}
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    lappend points [list $term $x $y]
   }
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set load_count [expr {[llength [$gated_net getITerms]] - 1}]
-  if {$load_count <= 16} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
-    incr direct_gates
-  } elseif {$load_count <= 32} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
-    incr direct_gates
-  } else {
-    lappend clock_nets [$gated_net getName]
+  set group_count [expr {int(ceil(double([llength $points]) / $size))}]
+  set column_count [expr {int(ceil(sqrt($group_count)))}]
+  set column_size [expr {int(ceil(double([llength $points]) / $column_count))}]
+  set groups {}
+  set points [lsort -real -index 1 $points]
+  for {set first 0} {$first < [llength $points]} {incr first $column_size} {
+    set column [lsort -real -index 2 [lrange $points $first [expr {$first + $column_size - 1}]]]
+    set count [expr {int(ceil(double([llength $column]) / $size))}]
+    set step [expr {int(ceil(double([llength $column]) / $count))}]
+    for {set start 0} {$start < [llength $column]} {incr start $step} {
+      lappend groups [lmap point [lrange $column $start [expr {$start + $step - 1}]] { lindex $point 0 }]
+    }
+  }
+  return $groups
+}
+
+proc move_to_centroid {inst terms} {
+  set sum_x 0
+  set sum_y 0
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $terms])}] [expr {round($sum_y / [llength $terms])}]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_small [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set gate_large [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
-puts "cts: $direct_gates clock gates drive their flops directly"
-puts "cts: [llength $clock_nets] nets given to the tree builder"
+set copies 0
+foreach inst $gates {
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set loads [lsearch -all -inline -not -exact [$gated_net getITerms] [$inst findITerm GCLK]]
+  if {[llength $loads] <= 32} {
+    $inst swapMaster [expr {[llength $loads] <= 16 ? $gate_small : $gate_large}]
+    continue
+  }
+  set groups [location_groups $loads 24]
+  $inst swapMaster [expr {[llength [lindex $groups 0]] <= 16 ? $gate_small : $gate_large}]
+  move_to_centroid $inst [lindex $groups 0]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set name "[$inst getName]_copy_$index"
+    set copy [odb::dbInst_create $block [expr {[llength $group] <= 16 ? $gate_small : $gate_large}] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_clock]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach term $group {
+      $term disconnect
+      $term connect $copy_net
+    }
+    move_to_centroid $copy $group
+    incr copies
+  }
+}
+puts "cts: [llength $gates] clock gates drive their flops directly, with $copies copies of the large ones"
+set clock_nets [list $::trunk_net clk_fab]
 
 set ::env(CTS_ARGS) [list \
   -clk_nets $clock_nets \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
