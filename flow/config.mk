@@ -60,9 +60,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
-# Timing was repaired after the tree with the placement's parasitics. The routed database is repaired
-# again by the ECO stage, with extracted parasitics, so global routing repairs nothing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The global router assigns layers by wire resistance, so that long nets go up. Without it the nets that
+# cross the macro row missed setup by 265 ps at global route. Timing is repaired again with the global
+# route's parasitics, and once more by the ECO stage with extracted ones.
+export ENABLE_RESISTANCE_AWARE = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
