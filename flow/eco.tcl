@@ -80,7 +80,9 @@ if {!$::env(ECO_REPAIR)} {
   if {$repair} {
     # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
     repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
-    repair_timing -setup -setup_margin 0 -verbose
+    # Setup is repaired by sizing, threshold swaps and pin swaps only. Buffering on the routed database
+    # stopped on RSZ-0074, where a net's guides reached 2 of its 6 pins.
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   }
 
   # New and resized cells are legalized around the cells that stayed.
