@@ -1050,10 +1050,11 @@ Clock
 ~~~~~
 
 - Planned: about 100 ps of trunk and 200 ps below it (four buffer levels of about 35 ps, a clock gate of about 40 ps and the leaves), so about 300 ps against the 350 ps limit, and 60 ps of skew against 80 ps.
-- Built (run ``cts_second_pass``, estimated at placement): 458 to 620 ps from the corner port to the flops and macro clock pins at SS, a spread of 161 ps (the first tree: 422 to 627 ps, 205 ps).
-  The trunk alone takes about 160 ps at SS, and the leaf level and the gated trees are slower than planned.
-  The gated trees set the insertion, because the free flops are balanced up to them.
-  The miss is listed in ``signoff/pending``.
+- Built (run ``route_fourth_pass``, estimated at placement): 361 to 499 ps from the corner port to the flops and macro clock pins at SS, a spread of 138 ps, and 248 to 365 ps at FF.
+  The first two trees, whose large clock gates drove trees of their own, gave 422 to 627 ps and 458 to 620 ps at SS.
+  The SLVT trunk takes 146 ps at SS, and four to five buffer levels and a gate lie below it.
+  Once routed, the first pass's tree reached 889 ps (``signoff_e79ba04``), because the clock nets across the macro row were detoured.
+  Three trees have missed both limits, and the miss is listed in ``signoff/pending`` with its best figure.
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop
@@ -1182,4 +1183,5 @@ Its last change answers a SEQ transfer on the AHB port with ERROR, so that ``ahb
 The hold and congestion misses of the first tree and global route came from the placement density, the order of the scan chains and the hanging of the SRAM clocks, which are flow scripts, and they closed without an RTL change (``runs/cts_second_pass.rst``).
 The clock insertion and skew misses come from the depth of the gated trees, and their next fix is in the tree scripts.
 Power and IR drop had not been measured at freeze, because no routed design existed yet.
+The first whole sign-off run found RTL registers without a partner in the final netlist, and the cause was in synthesis, which named the flops of register arrays as bits of one merged word (``runs/route_fourth_pass.rst``), so no RTL change followed.
 From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.

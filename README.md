@@ -2,33 +2,34 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off. Its RTL is frozen and its clock tree misses the insertion and skew limits. Its first full pass reached GDS, views and a whole sign-off run, which fails on timing (setup -1.19 ns), slew, DRC, LVS and the RTL comparison, chiefly because the global route detours nets that cross the macro row and nothing was repaired after the tree on that pass.
+The block is not signed off. Its RTL is frozen. The first full pass reached GDS, the views and a whole sign-off run, which gave SIGNOFF FAIL: the routing check fails, and slack (setup -1.19 ns), clocks, slew, DRC, LVS and the RTL comparison are open, chiefly because the global route detoured nets across the macro row and nothing was repaired after the tree on that pass. The second pass fixes the register names in synthesis, builds a third clock tree and routes globally by wire resistance, and met setup and hold at global route; the routed and extracted block misses setup by 122.9 ps and meets hold (`runs/route_fourth_pass.rst`). Its ECO repair, final stage and sign-off run have not run yet.
 
-![Layout of the block after detailed routing (commit 8d9c139), macros in blue](runs/layout.png)
+![Layout of the block after detailed routing on the second pass (commit f4e9d3f), macros in blue](runs/layout.png)
 
 ## Targets
 
 Figures name the run in `runs/` that made them and its commit.
 The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized and final netlists (every run from three random starts and from all ones).
-The flow was rebuilt on OpenROAD 26Q2 at commit 70c8659. Figures after the clock tree are at placement parasitics, with the clock wires estimated on M5, so they are estimates. Sign-off figures come from the first whole sign-off run, on the unrepaired routed database (commit e79ba04).
+Sign-off figures come from the whole sign-off run on the first pass's unrepaired routed database (run `signoff_e79ba04`, commit 3e353f2 on the database of commit e79ba04).
+Figures of the second pass after the tree are at placement parasitics with the clock wires estimated on M5, and after global routing at the global route's parasitics, so they are estimates (run `route_fourth_pass`, commits 3a65472 and f4e9d3f).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `route_third_pass`, commit e79ba04 |
-| workload hit rate | 94% to 96% | 94.41% on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `route_third_pass`, commit e79ba04 |
-| hit latency | at most 7 cycles | 5 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `route_third_pass`, commit e79ba04 |
-| shootdown latency | at most 7 cycles | 6 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `route_third_pass`, commit e79ba04 |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +11.3 ps after the tree (estimated); -1188.9 ps at sign-off | `route_third_pass`, commits 70c8659 and e79ba04 |
-| hold slack at SS and FF | at least 0 | -15.8 ps after the tree (estimated); -269.8 ps at SS and -245.4 ps at FF at sign-off | `route_third_pass`, commits 70c8659 and e79ba04 |
-| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 616.8 ps at SS, 417.7 ps at FF after the tree (estimated); 889.4 and 701.6 ps routed and extracted | `route_third_pass`, commits 70c8659 and e79ba04 |
-| clock skew across flops and macro clock pins | at most 80 ps | 207.6 ps at SS, 158.2 ps at FF after the tree (estimated); 439.2 and 421.4 ps routed and extracted | `route_third_pass`, commits 70c8659 and e79ba04 |
-| hold buffers | at most 10% of cell area | 3.88% (10,653 cells), the same on the final database | `route_third_pass`, commit e79ba04 |
-| SLVT cells | at most 28% of cells | 9.61% (11,732 of 122,088), the same on the final database | `route_third_pass`, commit e79ba04 |
-| static IR drop | at most 2.5% per rail | 1.11% on VDD and 1.89% on VSS, static, at the workload's power, sources at the bump pads (SRAM power is an estimate) | `route_third_pass`, commit e79ba04 |
-| global routing overflow | none | 0 | `route_third_pass`, commit 8d9c139 |
-| detailed routing violations | none | 3 on one net after 64 iterations, 0 antenna violations (router's own count) | `route_third_pass`, commit 8d9c139 |
-| starting utilization | 52% | 52.0%; 55.3% after the tree | `place_walks8`, commit 31d3011; `route_third_pass` |
-| standard cells | about 50,000 | 108,612 after synthesis, NUM_WALKS = 8; 122,088 after the tree | `route_third_pass`, commit 70c8659 |
+| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
+| workload hit rate | 94% to 96% | 94.41% on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
+| hit latency | at most 7 cycles | 5 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
+| shootdown latency | at most 7 cycles | 6 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | -1188.9 ps at sign-off (first pass); +10.0 ps at global route (estimated) and -122.9 ps routed and extracted before the ECO stage (second pass) | `signoff_e79ba04`; `route_fourth_pass`, commit f4e9d3f |
+| hold slack at SS and FF | at least 0 | -269.8 ps at SS and -245.4 ps at FF at sign-off (first pass); +15.0 ps at global route (estimated) and +2.3 ps routed and extracted before the ECO stage (second pass) | `signoff_e79ba04`; `route_fourth_pass`, commit f4e9d3f |
+| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 889.4 ps at SS and 701.6 ps at FF routed and extracted (first pass); 498.6 and 365.0 ps after the third tree (estimated) | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
+| clock skew across flops and macro clock pins | at most 80 ps | 439.2 ps at SS and 421.4 ps at FF routed and extracted (first pass); 137.6 and 117.2 ps after the third tree (estimated) | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
+| hold buffers | at most 10% of cell area | 3.88% (10,653 cells) on the first pass's final database; 2.90% (7,769) after the third tree | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
+| SLVT cells | at most 28% of cells | 9.61% (11,732 of 122,088) on the first pass's final database; 8.49% (9,909) after the third tree | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
+| static IR drop | at most 2.5% per rail | 1.11% on VDD and 1.89% on VSS, static, at the workload's power, sources at the bump pads (SRAM power is an estimate) | `signoff_e79ba04` |
+| global routing overflow | none | 0 | `route_fourth_pass`, commit f4e9d3f |
+| detailed routing violations | none | 3 by the router's count and 71,315 by the sign-off routing check (first pass); 12 by the router's count after 64 iterations (second pass) | `signoff_e79ba04`; `route_fourth_pass` |
+| starting utilization | 52% | 52.0%; 53.3% at global placement on the second pass's netlist | `place_walks8`, commit 31d3011; `route_fourth_pass` |
+| standard cells | about 50,000 | 107,678 after synthesis, NUM_WALKS = 8 (second pass); 122,088 on the first pass's final database | `route_fourth_pass`, commit 7256e85; `signoff_e79ba04` |
 
 The core is 316.98 x 198.18 um inside a die of 321.30 x 202.50 um (65,063 um2), from `flow/outline.mk`.
 
@@ -79,17 +80,15 @@ Closed:
 - mutants: 28 of 30 and 20 of 20 caught on the RTL before freeze (`runs/mutants.rst`); survivors 11 and 22 are explained there
 - both Murphi models pass, and every fix that they check is shown to be needed
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
-- placement at 1.25 ns within 5% of the period (setup WNS -25.0 ps at commit 03e9b79)
-- after the second tree, setup and hold were met at placement parasitics on the earlier OpenROAD release, with 3.82% of the cell area in hold buffers (`runs/cts_second_pass.rst`); on 26Q2 the same scripts leave hold at -15.8 ps on the first partition-cache macro's inputs
-- global routing has no overflow
-- on the second tree's database, the sign-off command's equivalence, structure, crossing and gate-level checks pass, and our scan shift simulation (all eight chains) and four-state reset check pass on its netlist (`runs/rtl_freeze.rst`)
+- a whole sign-off run on a routed database, to its verdict (`runs/signoff_e79ba04.rst`): 21 checks pass, among them bench, gatesim on the final netlist, equiv, crossings, power, ir (1.11% on VDD, 1.89% on VSS) and goals; on the same database our scan shift simulation (all eight chains) and four-state reset check pass and the cell shares are within their limits
+- global routing has no overflow, and on the second pass it meets setup and hold at the global route's parasitics with its own repair (`runs/route_fourth_pass.rst`)
 
 Open (each miss is listed in `signoff/pending`):
 
-- The clock tree misses both clock limits: 617 ps of insertion against 350 and 208 ps of skew against 80, at SS, estimated at placement on OpenROAD 26Q2 (162 ps of skew on the earlier release), and 889 ps and 439 ps once routed and extracted, since the clock nets across the macro row are detoured too. The trunk takes about 160 ps, and the gated trees of the group buffers and valid-bit rows add two or three levels.
-- The detailed route now takes 2.5 hours on 14 threads, against 5.5 before, on the newer router and with global routing holding back more of M2 and M3 (`runs/route_third_pass.rst`, commit 8d9c139). It still peaks near 48 GB, so it needs a swap file on this 47 GB machine, and it ended with three violations on one net, which the ECO stage routes again.
-- That setting made the global router detour nets across the macro row (1,047 nets with guides over 2.5 times their half perimeter, against 303), and the routed database misses setup by 1,188.9 ps and hold by 269.8 ps once extracted. Timed with global-route parasitics, the earlier setting misses setup by 264.7 ps, and the global route's own repair had taken that to -80 ps (with a 10 ps margin) when it was stopped. The next route is to be judged at global route by this timing.
-- The ECO stage's setup repair stopped on RSZ-0074 on this database, and its router pass for the one net was killed for memory three times, once running alone with the swap file unused. This pass therefore ran `make eco ECO_REPAIR=0`, which keeps the routed database as it is, with its three router violations.
-- The first whole sign-off run (`make signoff`, commit e79ba04) passed lock, design, bench, coverage, mutants, gatesim on the final netlist, size, equiv, structure, crossings, placement, macros, grid, power, ir, parasitics, corners, sdc, constrained and exceptions. It failed slack, clocks (port skew 179 ps against 62.5, clock slew up to 941 ps), electrical (5,289 pins over the slew limit), drc (V1 enclosure and M2 and M3 corner spacing by the thousand in a sample of windows, and 22 M2 shapes missing from the GDS), lvs (those 22 shapes) and rtl (7,114 RTL registers without a partner, while equiv passes), each listed in `signoff/pending` with its figure. The run had not finished its routing, goals, record and later checks when this was written, so it has no verdict yet (`runs/route_third_pass.rst`). On the final netlist our scan shift simulation (all eight chains) and four-state reset check pass, the cell shares are within their limits, and the clock report fails both clock limits.
-- The block has 108,612 cells after synthesis and 122,088 after the tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
-- CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement.
+- The first pass's sign-off run gave SIGNOFF FAIL. The routing check fails with 71,315 violations of the router's rules where the router counted 3, most of them M2 minimum area at V1 and V2 stacked on a pin, which also show as V1 enclosure markers in the DRC deck. Slack (setup -1188.9 ps, hold -269.8 ps), electrical (5,289 pins over the slew limit), clocks (port skew 179 ps against 62.5), drc, lvs (22 M2 shapes missing from the GDS) and rtl are open with their figures. That database was globally routed with M2 and M3 held back at 0.65 and 0.50, which detoured 1,047 nets across the macro row, and nothing was repaired after the tree.
+- The rtl check's 7,114 unpaired registers came from synthesis, which merged the words of register arrays and named their flops as bits of one word. Synthesis now maps the arrays word by word (commit 7256e85). On this pass's tree database the rtl check alone passes every comparison (753 of 753 outputs, every register paired), with 4,990 of 78,921 compare points resting on random cycles instead of a proof; the row stays open until a whole run on the new final netlist.
+- The clock tree misses both clock limits after three attempts. The third tree drives every flop from its clock gate directly, with copies of the large gates, and is SLVT: 498.6 ps of insertion and 137.6 ps of skew at SS, estimated, against 350 and 80 (617 and 208 on the first pass's tree). The trunk from the corner port takes 146 ps.
+- The second pass's detailed route took 2 h 3 min on 14 threads and ended with 12 Rect Only violations on M5 on two nets, one of them a trunk net. Extracted, it misses setup by 122.9 ps (TNS -10.9 ns, worst at the arbiter's set registers) and meets hold; it has had no ECO repair. The route still peaks near 48 GB, so it needs a swap file on this 47 GB machine.
+- The ECO stage now repairs setup on the routed database only by sizing and threshold and pin swaps, since buffering there stopped on RSZ-0074; this has not yet run. Its router pass reruns the whole design and needs as much memory as the detailed route.
+- The block has 107,678 cells after synthesis and 116,648 after the third tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
+- CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement; synthesis now peaks at 12 GB.
