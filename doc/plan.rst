@@ -700,18 +700,19 @@ Clocking
 The first tree is built (see `Clock`_ for what it measures against the limits).
 
 - **Trunk.**
-  Three BUFx24 stages carry the clock from the port east along the south band and north towards the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
+  Three SLVT BUFx24 stages carry the clock from the port east along the south band and north towards the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
   The wires have a double-width, double-spacing rule, and the stages stand about 90 um apart.
   The point lies near the centroid of the sinks, because most of the flops are in the walker in the south band.
 - **Tree.**
-  Below the trunk the tree builder builds the register tree and the trees of the larger clock gates, with clock wires estimated on M5.
+  Below the trunk the tree builder builds one tree to the flops and the clock gates, with SLVT buffers and with clock wires estimated on M5.
 - **Clock gates.**
   Synthesis inserts the gates from the register enables (434 of them).
-  A gate that enables 32 flops or fewer is sized up (ICGx3 or ICGx5) and drives its flops directly, because a tree of its own would add two buffer levels behind it.
-  A gate with a larger tree of its own is moved one level up the register tree.
+  Every gate drives its flops directly, with no tree behind it, because a tree of its own put two or three buffer levels on the latest clock paths of the first two trees.
+  A gate that enables 32 flops or fewer is sized up (SLVT ICGx3 or ICGx5).
+  A larger gate is copied once for each group of up to 24 of its flops, grouped by location, and each copy sits at the centre of its group and shares the gate's enables (654 copies of the 434 gates at commit 7256e85).
   In shift mode ``scan_en`` enables every gate through its test enable pin.
 - **Balancing.**
-  After the tree, a leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets a BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
+  After the tree, a leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets an SLVT BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
 - **Macro clock pins.**
   The SRAM clock pins are taken off the clock net before the tree is built and hung, after balancing, on the free leaf net whose driver is nearest, so they are clocked like the flops around them and balanced to each shape's internal clock latency.
   They are hung after balancing because a balancing buffer ahead of an SRAM clock pin clocks the macro later than the flops that write it, which the first tree showed as a -101 ps hold miss.
@@ -1049,10 +1050,11 @@ Clock
 ~~~~~
 
 - Planned: about 100 ps of trunk and 200 ps below it (four buffer levels of about 35 ps, a clock gate of about 40 ps and the leaves), so about 300 ps against the 350 ps limit, and 60 ps of skew against 80 ps.
-- Built (run ``cts_second_pass``, estimated at placement): 458 to 620 ps from the corner port to the flops and macro clock pins at SS, a spread of 161 ps (the first tree: 422 to 627 ps, 205 ps).
-  The trunk alone takes about 160 ps at SS, and the leaf level and the gated trees are slower than planned.
-  The gated trees set the insertion, because the free flops are balanced up to them.
-  The miss is listed in ``signoff/pending``.
+- Built (run ``route_fourth_pass``, estimated at placement): 361 to 499 ps from the corner port to the flops and macro clock pins at SS, a spread of 138 ps, and 248 to 365 ps at FF.
+  The first two trees, whose large clock gates drove trees of their own, gave 422 to 627 ps and 458 to 620 ps at SS.
+  The SLVT trunk takes 146 ps at SS, and four to five buffer levels and a gate lie below it.
+  Once routed, the first pass's tree reached 889 ps (``signoff_e79ba04``), because the clock nets across the macro row were detoured.
+  Three trees have missed both limits, and the miss is listed in ``signoff/pending`` with its best figure.
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop
@@ -1181,4 +1183,5 @@ Its last change answers a SEQ transfer on the AHB port with ERROR, so that ``ahb
 The hold and congestion misses of the first tree and global route came from the placement density, the order of the scan chains and the hanging of the SRAM clocks, which are flow scripts, and they closed without an RTL change (``runs/cts_second_pass.rst``).
 The clock insertion and skew misses come from the depth of the gated trees, and their next fix is in the tree scripts.
 Power and IR drop had not been measured at freeze, because no routed design existed yet.
+The first whole sign-off run found RTL registers without a partner in the final netlist, and the cause was in synthesis, which named the flops of register arrays as bits of one merged word (``runs/route_fourth_pass.rst``), so no RTL change followed.
 From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.
