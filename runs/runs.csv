@@ -18,3 +18,9 @@ grt_base_70c8659,global route (M2 0.30 M3 0.25; global-route parasitics),-264.7,
 route_8d9c139,detailed route (64 iterations; 14 threads; 2.5 h),-1188.9,-999219.5,-269.8,0,3,,route_third_pass.rst
 signoff_e79ba04,whole sign-off run (first; unrepaired routed database),-1188.9,-968400.0,-269.8,0,42889 in 139 of 693 windows,,route_third_pass.rst
 signoff_3e353f2,whole sign-off run to its verdict (FAIL; database of commit e79ba04),-1188.9,-968400.0,-269.8,0,42889 DRC markers in 139 of 693 windows and 71315 router-rule violations,19997,signoff_e79ba04.rst
+synth_7256e85,synthesis (register arrays mapped word by word),,,,,,30925,route_fourth_pass.rst
+cts_3a65472,clock tree (third tree; gates copied; SLVT),10.0,0.0,15.0,,,,route_fourth_pass.rst
+grt_e1_70c8659,global route trial (M2 0.30 M3 0.25; by resistance; global-route parasitics; no repair),-16.6,-130.2,-70.1,0,,,route_fourth_pass.rst
+grt_e3_70c8659,global route trial (M2 0.50 M3 0.40; by resistance; global-route parasitics; no repair),-67.3,-2019.3,-75.6,0,,,route_fourth_pass.rst
+grt_f4e9d3f,global route with repair (global-route parasitics),10.0,0.0,15.0,0,,,route_fourth_pass.rst
+route_f4e9d3f,detailed route (64 iterations; 14 threads; 2.0 h; extracted; no ECO repair),-122.9,-10900.3,2.3,0,12,,route_fourth_pass.rst
