@@ -86,7 +86,7 @@ Closed:
 Open (each miss is listed in `signoff/pending`):
 
 - The first pass's sign-off run gave SIGNOFF FAIL. The routing check fails with 71,315 violations of the router's rules where the router counted 3, most of them M2 minimum area at V1 and V2 stacked on a pin, which also show as V1 enclosure markers in the DRC deck. Slack (setup -1188.9 ps, hold -269.8 ps), electrical (5,289 pins over the slew limit), clocks (port skew 179 ps against 62.5), drc, lvs (22 M2 shapes missing from the GDS) and rtl are open with their figures. That database was globally routed with M2 and M3 held back at 0.65 and 0.50, which detoured 1,047 nets across the macro row, and nothing was repaired after the tree.
-- The rtl check's 7,114 unpaired registers came from synthesis, which merged the words of register arrays and named their flops as bits of one word. Synthesis now maps the arrays word by word (commit 7256e85). On this pass's tree database the rtl check alone passes every comparison (753 of 753 outputs, every register paired), with 4,990 of 78,921 compare points resting on random cycles instead of a proof; the row stays open until a whole run on the new final netlist.
+- The rtl check's 7,114 unpaired registers came from synthesis, which merged the words of register arrays and named their flops as bits of one word. Synthesis now maps the arrays word by word (commit 7256e85). On the second pass's tree database the rtl check alone passes every comparison (753 of 753 outputs, every register paired), with 4,990 of 78,921 compare points resting on random cycles instead of a proof; the row stays open until a whole run on the new final netlist.
 - The clock tree misses both clock limits after three attempts. The third tree drives every flop from its clock gate directly, with copies of the large gates, and is SLVT: 498.6 ps of insertion and 137.6 ps of skew at SS, estimated, against 350 and 80 (617 and 208 on the first pass's tree). The trunk from the corner port takes 146 ps.
 - The second pass's detailed route took 2 h 3 min on 14 threads and ended with 12 Rect Only violations on M5 on two nets, one of them a trunk net. Extracted, it misses setup by 122.9 ps (TNS -10.9 ns, worst at the arbiter's set registers) and meets hold; it has had no ECO repair. The route still peaks near 48 GB, so it needs a swap file on this 47 GB machine.
 - The ECO stage now repairs setup on the routed database only by sizing and threshold and pin swaps, since buffering there stopped on RSZ-0074; this has not yet run. Its router pass reruns the whole design and needs as much memory as the detailed route.
