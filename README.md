@@ -40,7 +40,7 @@ make test
 ```
 
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
-It takes about 40 minutes from an empty build folder on 8 threads (2,348 s in the last landing's CI, before coverage was added).
+It takes about 24 minutes from an empty build folder on 8 threads (23 min 49 s for `.ci/run` on a clean clone at commit 2238f56).
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
@@ -91,4 +91,4 @@ Open (each miss is listed in `signoff/pending`):
 - The second pass's detailed route took 2 h 3 min on 14 threads and ended with 12 Rect Only violations on M5 on two nets, one of them a trunk net. Extracted, it misses setup by 122.9 ps (TNS -10.9 ns, worst at the arbiter's set registers) and meets hold; it has had no ECO repair. The route still peaks near 48 GB, so it needs a swap file on this 47 GB machine.
 - The ECO stage now repairs setup on the routed database only by sizing and threshold and pin swaps, since buffering there stopped on RSZ-0074; this has not yet run. Its router pass reruns the whole design and needs as much memory as the detailed route.
 - The block has 107,678 cells after synthesis and 116,648 after the third tree, against about 50,000 planned, although NUM_WALKS is at its smallest accepted value.
-- CI takes about 40 minutes against the 20-minute aim, most of it synthesis and global placement; synthesis now peaks at 12 GB.
+- CI takes about 24 minutes against the 20-minute aim, most of it synthesis and global placement; synthesis now peaks at 12 GB.
