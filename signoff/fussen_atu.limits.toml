@@ -1,7 +1,7 @@
 # Fussen-ATU, flat block: the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 100000                      # twice the planned 50,000
+cells = 100000                      # synthesized cells may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 2.5
@@ -94,3 +94,9 @@ max = 7
 [[goal]]
 figure = "bench_max_shootdown_latency_cycles"
 max = 7
+
+# OUTLINE
+# Fixed at RTL freeze: 1.6:1 at 52% starting utilization gave a die of 321.30 x 202.50 um.
+[[goal]]
+figure = "die_area_um2"
+max = 65100
