@@ -970,6 +970,47 @@ Halving the slots saves 9,500 flops and 22,000 cells, and the block is still mor
 The outline is derived from this size (see `Floorplan`_).
 The sustained workload needs about 0.046 walks per cycle of about 110 cycles each, so 5.1 slots are busy on average and all 8 are busy about 14% of the time (Poisson).
 
+The planned size is corrected to the measured one.
+The requirement's figure of about 50,000 cells was an estimate made before the RTL, and ``NUM_WALKS`` is at its floor, so the block is sized at 107,678 cells after synthesis (commit 7256e85, flat) and about 116,600 once the tree and its repair are in (run record *Second full pass*).
+The flat netlist cannot be split by unit, so the table below comes from the same synthesis script run without flattening (run record *Cells by unit*, 122,593 cells), which keeps each unit's cells apart but loses the 15,000 cells that flat optimization saves across unit boundaries.
+
+.. list-table:: Cells by unit at NUM_WALKS = 8, hierarchical synthesis
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - walker (8 slots of 2,611 cells, group select, match, hash, partition cache)
+     - 37,580
+     - 11,549
+   * - valid and held bits (``u_way_state``)
+     - 18,889
+     - 4,096
+   * - holder update engines
+     - 17,230
+     - 1,020
+   * - pending-invalidation table
+     - 11,541
+     - 1,558
+   * - PLRU
+     - 10,609
+     - 1,792
+   * - response queues and drain ordering, 4 ports
+     - 10,336
+     - 2,296
+   * - replay, ports, way match and the macros, hit select, configuration
+     - 10,406
+     - 2,412
+   * - lookup result, fill buffer, read stage, arbiter, AHB, crossings and resets
+     - 6,002
+     - 928
+   * - total
+     - 122,593
+     - 25,651
+
+The walker and the per-set rows of ``u_way_state``, ``u_plru`` and the holder update are three quarters of the block.
+Each of the last three is a 256-row array read and written by row in one cycle, so its read and write multiplexers cost several cells for every flop.
+
 Hit path at SS
 ~~~~~~~~~~~~~~
 
