@@ -6,12 +6,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/eco_names.tcl
 
 # PARASITICS
-# The routed wires are extracted once and read for each corner, so that each corner is timed with them.
-set spef $::env(RESULTS_DIR)/5_2_eco_in.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# The routed wires were extracted by eco_extract.tcl, and each corner is timed with them.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_in.spef
 }
 
 proc report_slack {label} {
@@ -30,6 +27,29 @@ report_checks -path_delay min -group_path_count 5 -format end
 # REPAIR
 # Only misses on the routed database are repaired here. The cells that were there stay where they are,
 # and only nets whose pins changed or moved lose their wires and are routed again from their guides.
+# Masters that differ only in threshold voltage have the same pin shapes, so a swap between them keeps
+# the wires. A net is routed again only where a pin's master shape or place changed.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+proc footprint {master} {
+  set shapes [pin_shapes $master]
+  if {![dict exists $::footprints $shapes]} {
+    dict set ::footprints $shapes [dict size $::footprints]
+  }
+  return [dict get $::footprints $shapes]
+}
+set ::footprints [dict create]
+
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -39,7 +59,7 @@ proc net_pins {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -47,7 +67,9 @@ proc net_pins {} {
 }
 
 # ROUTER VIOLATIONS
-# Nets that the detailed route left with violations lose their wires and are routed again with the repair.
+# They are listed and not routed again here. With the wires of the two nets that the route left with
+# violations destroyed, the incremental route still ran workers over the whole die and held 33.6 GB at
+# 20% of its first iteration, as much as the full route.
 proc violation_nets {report} {
   set names {}
   set file [open $report]
@@ -62,28 +84,62 @@ proc violation_nets {report} {
 
 set drc_nets [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 utl::info FLW 933 "[llength $drc_nets] nets have router violations: $drc_nets"
-set repair [expr {$setup < 0 || $hold < 0}]
+set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0)}]
 
-# ECO_REPAIR = 0 keeps the routed database as it is, where its misses are the route's to fix and not the
-# resizer's. Its router pass reruns the whole design and needs as much memory as the detailed route.
+# ECO_REPAIR = 0 keeps the routed database as it is.
+set rerouted 0
 if {!$::env(ECO_REPAIR)} {
   utl::info FLW 934 "ECO_REPAIR is 0, so the routed database is kept as it is."
-} elseif {$repair || [llength $drc_nets] > 0} {
+} elseif {$repair} {
   set pins_before [net_pins]
   set cells_before [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] [$inst getPlacementStatus]]
   }
 
   read_guides $::env(RESULTS_DIR)/route.guide
   global_route -start_incremental
-  if {$repair} {
-    # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
-    repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
-    # Setup is repaired by sizing, threshold swaps and pin swaps only. Buffering on the routed database
-    # stopped on RSZ-0074, where a net's guides reached 2 of its 6 pins.
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+
+  # Setup is repaired by threshold swaps alone, which keep every pin shape and so every wire. Buffering
+  # on the routed database stopped on RSZ-0074, where a net's guides reached 2 of its 6 pins.
+  # repair_timing times every net that it touches with estimated parasitics, and its swaps that closed
+  # setup in its own session still missed by 114.6 ps with the extracted ones. So the swaps are made here,
+  # where the routed parasitics stay in force: each round moves every RVT or LVT cell on a failing path
+  # to SLVT, down to a margin that covers the difference from sign-off's timing.
+  set setup_margin 10
+  set swaps 0
+  for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1 -corner slow]
+    set faster [dict create]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isSequential]} {
+          continue
+        }
+        set name [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+        if {$name ne [[$inst getMaster] getName] && [[ord::get_db] findMaster $name] ne "NULL"} {
+          dict set faster [$inst getName] $name
+        }
+      }
+    }
+    if {[dict size $faster] == 0} {
+      break
+    }
+    dict for {inst master} $faster {
+      replace_cell [get_cells $inst] [lindex [get_lib_cells */$master] 0]
+    }
+    incr swaps [dict size $faster]
+    utl::info FLW 935 [format "Round %d: %d endpoints within the margin, %d cells to SLVT, setup WNS %.1f ps." \
+      $round [llength $ends] [dict size $faster] [expr {[sta::worst_slack_cmd max] * 1e12}]]
   }
+  utl::info FLW 936 "$swaps cells swapped to SLVT."
+
+  # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
+  repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
 
   # New and resized cells are legalized around the cells that stayed.
   set held {}
@@ -92,8 +148,8 @@ if {!$::env(ECO_REPAIR)} {
     if {![dict exists $cells_before $name]} {
       continue
     }
-    lassign [dict get $cells_before $name] master status
-    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
+    lassign [dict get $cells_before $name] shapes status
+    if {$shapes == [footprint [$inst getMaster]] && $status eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -103,7 +159,6 @@ if {!$::env(ECO_REPAIR)} {
     $inst setPlacementStatus PLACED
   }
 
-  set rerouted 0
   dict for {name terms} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
       continue
@@ -114,22 +169,26 @@ if {!$::env(ECO_REPAIR)} {
       incr rerouted
     }
   }
-  foreach name $drc_nets {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
   utl::info FLW 932 "$rerouted routed nets lose their wires to the repair."
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+  if {$rerouted > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   }
+}
+
+# Where no wire changed, the routed parasitics still hold and the repair is timed with them.
+if {$repair && $rerouted == 0} {
   report_slack "after repair"
 }
 
+# The database is written before any extraction, which would drop the router's patches.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+if {$rerouted > 0} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_eco_out.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_out.spef
+  }
+  report_slack "after repair"
+}
