@@ -117,7 +117,7 @@ if {!$::env(ECO_REPAIR)} {
           continue
         }
         set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-        if {[[$inst getMaster] isSequential]} {
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
           continue
         }
         set name [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
