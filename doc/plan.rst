@@ -742,14 +742,29 @@ In shift mode both clocks run at 10 ns.
 Scan
 ~~~~
 
-Synthesis maps every flop to a flop without scan, and our own odb script swaps them to ``SDFH`` cells and stitches the chains by location within one clock domain.
+Synthesis maps every flop to a flop without scan, and our own odb script swaps them to ``SDFH`` cells.
+After global placement ``flow/scan_stitch.tcl`` stitches the chains by location within one clock domain.
+Seen from the scan ports, the core is cut into seven sectors of equal flop count, one per core chain, dealt out from south to north in the order of the chains' ports.
+A chain runs out along one half of its sector and back along the other, in rings about the ports, so its first and last flops lie beside its ports.
+
 After the clock tree the core chains are stitched again by clock arrival (``flow/scan_restitch.tcl``): the core flops are sorted by arrival and cut into seven chains.
 Within a chain the flops are taken leaf net by leaf net, latest leaf first, and among leaves within 5 ps of each other the nearest comes next.
 A shift path then goes to a flop clocked at most a few ps after its source, so it needs few hold buffers.
 On the first tree this left 141 of 25,000 shift links with a capture clock more than 5 ps later (2,245 with a serpentine in each chain), for about 160 mm of chain wire instead of 72.
 
+The ends of each core chain are chosen apart from the walk:
+
+- The head is the flop nearest ``scan_in``, among flops clocked no more than 5 ps before the chain's latest arrival.
+- The tail is the flop nearest ``scan_out``, among flops clocked no more than 5 ps after the chain's earliest arrival.
+- Either may come from another chain, so lengths differ by a few flops.
+- The scan-out buffer is moved onto the tail, and any buffers that repair had put between it and the port are removed.
+
+The scan-out buffer used to stay where the first stitch had ended its chain, and that detour cost ``scan_out[6]`` 310.9 ps of output setup at sign-off (run record *Scan chain ends beside their ports*).
+A synchronizer's second stage always follows its first stage, and no chain ends on a first stage, which includes the handshake's held data flops.
+
 - 8 chains: 7 on ``clk_core`` of about 3,560 flops each at eight walk slots, and 1 on ``clk_fab``.
-- ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge, with chain 7 on ``clk_fab``.
+- ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge, below the macro row, with chain 7 on ``clk_fab``.
+  The fabric flops sit above the row, so chain 7's ends are about 98 um from its ports.
 - ``test_mode`` makes each reset follow its pin, and ``scan_en`` selects shift.
 
 Floorplan

@@ -78,9 +78,8 @@ foreach inst $flops {
 }
 set by_arrival [lmap item [lsort -real -decreasing -index 0 $keyed] {lindex $item 1}]
 
-proc restitch_by_leaf {insts arrival_of second_stage} {
-  set step 5.0
-
+set step 5.0
+proc restitch_by_leaf {insts arrival_of second_stage step here_x here_y} {
   # Leaves, latest first
   set members [dict create]
   foreach inst $insts {
@@ -104,8 +103,6 @@ proc restitch_by_leaf {insts arrival_of second_stage} {
 
   # Windows of one step, each walked nearest leaf first
   set result {}
-  set here_x 0
-  set here_y 0
   set index 0
   while {$index < [llength $leaves]} {
     set window_start [lindex $leaves $index 0]
@@ -157,46 +154,151 @@ proc restitch_by_leaf {insts arrival_of second_stage} {
   return $result
 }
 
-set core [$block getCoreArea]
-set band [expr {([$core yMax] - [$core yMin]) / ($chain_count * 4)}]
-proc restitch_serpentine {insts band second_stage} {
-  set keyed {}
-  foreach inst $insts {
+# CHAIN ENDS
+# Each core chain starts at the flop nearest its scan_in port and ends at the flop nearest its scan_out
+# port, so that neither port path crosses the die. The head may be any flop clocked at most one step
+# before the chain's latest arrival and the tail any flop clocked at most one step after its earliest,
+# taken from another chain when nearer, so that neither end link shifts into a clock more than a step
+# later. Tails are chosen from the last chain back and heads from the first chain on, because those
+# chains have the fewest candidates.
+proc port_place {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_free {candidates port reserved} {
+  lassign [port_place $port] port_x port_y
+  set best ""
+  set best_distance -1
+  foreach inst $candidates {
+    if {[dict exists $reserved $inst]} {
+      continue
+    }
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-  }
-  set result {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    set inst [lindex $item 2]
-    lappend result $inst
-    if {[dict exists $second_stage $inst]} {
-      lappend result [dict get $second_stage $inst]
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
     }
   }
-  return $result
+  return $best
+}
+
+set core_chains [expr {$chain_count - 1}]
+set total [llength $by_arrival]
+set slices {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend slices [lrange $by_arrival [expr {$chain * $total / $core_chains}] [expr {($chain + 1) * $total / $core_chains - 1}]]
+}
+set reserved [dict create]
+set tails [dict create]
+for {set chain [expr {$core_chains - 1}]} {$chain >= 0} {incr chain -1} {
+  set earliest [dict get $arrival_of [lindex $slices $chain end]]
+  set candidates {}
+  for {set index [expr {$total - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $by_arrival $index]
+    if {[dict get $arrival_of $inst] > $earliest + $step} {
+      break
+    }
+    if {![dict exists $first_stage_of $inst] || [dict exists $second_stage $inst]} {
+      lappend candidates $inst
+    }
+  }
+  set tail [nearest_free $candidates "scan_out\[$chain\]" $reserved]
+  dict set tails $chain $tail
+  dict set reserved $tail 1
+}
+set heads [dict create]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set latest [dict get $arrival_of [lindex $slices $chain 0]]
+  set candidates {}
+  foreach inst $by_arrival {
+    if {[dict get $arrival_of $inst] < $latest - $step} {
+      break
+    }
+    lappend candidates $inst
+  }
+  set head [nearest_free $candidates "scan_in\[$chain\]" $reserved]
+  dict set heads $chain $head
+  dict set reserved $head 1
+}
+
+proc with_follower {inst second_stage} {
+  if {[dict exists $second_stage $inst]} {
+    return [list $inst [dict get $second_stage $inst]]
+  }
+  return [list $inst]
 }
 
 set chains {}
-set core_chains [expr {$chain_count - 1}]
-set total [llength $by_arrival]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set start [expr {$chain * $total / $core_chains}]
-  set end [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend chains [restitch_by_leaf [lrange $by_arrival $start $end] $arrival_of $second_stage]
+  set head [dict get $heads $chain]
+  set body {}
+  foreach inst [lindex $slices $chain] {
+    if {![dict exists $reserved $inst]} {
+      lappend body $inst
+    }
+  }
+  lappend chains [concat [with_follower $head $second_stage] \
+    [restitch_by_leaf $body $arrival_of $second_stage $step {*}[$head getLocation]] \
+    [with_follower [dict get $tails $chain] $second_stage]]
 }
-set fabric_flops {}
+
+# FABRIC CHAIN
+# As at global placement, the fabric chain runs out along one half of its flops and back along the other,
+# in rings about its ports. A first stage without a second stage in its own domain (held handshake data)
+# must not end it, so the nearest flop before such a stage is moved to the end.
+set fabric_chain [expr {$chain_count - 1}]
+set core [$block getCoreArea]
+set ring [expr {([$core yMax] - [$core yMin]) / ($chain_count * 4)}]
+lassign [port_place "scan_in\[$fabric_chain\]"] in_x in_y
+lassign [port_place "scan_out\[$fabric_chain\]"] out_x out_y
+set center_x [expr {($in_x + $out_x) / 2}]
+set center_y [expr {($in_y + $out_y) / 2}]
+set keyed {}
+set outer 0
 foreach inst $flops {
   if {[dict get $domain_of $inst] eq "clk_fab" && $inst ni $followers} {
-    lappend fabric_flops $inst
+    lassign [$inst getLocation] x y
+    set radius [expr {int(hypot($x - $center_x, $y - $center_y) / $ring)}]
+    set outer [expr {max($outer, $radius)}]
+    lappend keyed [list $radius [expr {atan2($y - $center_y, $x - $center_x)}] $inst]
   }
 }
-lappend chains [restitch_serpentine $fabric_flops $band $second_stage]
+set keyed [lsort -real -index 1 $keyed]
+set half [expr {[llength $keyed] / 2}]
+set fabric_order {}
+foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] direction {1 -1} {
+  set ordered {}
+  foreach item $part {
+    lassign $item radius angle inst
+    lappend ordered [list [expr {$direction * $radius}] [expr {($outer - $radius) % 2 ? -$angle : $angle}] $inst]
+  }
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {
+    lappend fabric_order [lindex $item 2]
+  }
+}
+if {$in_y > $out_y} {
+  set fabric_order [lreverse $fabric_order]
+}
+set fabric_order [concat {*}[lmap inst $fabric_order {with_follower $inst $second_stage}]]
+set index [expr {[llength $fabric_order] - 1}]
+if {[dict exists $first_stage_of [lindex $fabric_order $index]]} {
+  while {[incr index -1] >= 0} {
+    set inst [lindex $fabric_order $index]
+    if {![dict exists $first_stage_of $inst] && $inst ni $followers} {
+      set fabric_order [concat [lreplace $fabric_order $index $index] [list $inst]]
+      break
+    }
+  }
+}
+lappend chains $fabric_order
 
 # STITCH
 foreach inst $flops {
   [$inst findITerm SI] disconnect
 }
+set stale_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set last [lindex $members end]
@@ -211,6 +313,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_buffer [$block findInst scan_out_buffer_$chain]
   [$out_buffer findITerm A] disconnect
   [$out_buffer findITerm A] connect $previous
+  $out_buffer setLocation {*}[$last getLocation]
+  $out_buffer setPlacementStatus PLACED
+
+  # Buffers that repair put between the scan-out buffer and its port lie along the old chain's end, so
+  # they are cut off here and removed below, and the scan-out buffer drives the port itself.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set port_driver [$port_net getFirstOutput]
+  if {[$port_driver getInst] ne $out_buffer} {
+    $port_driver disconnect
+    lappend stale_nets [[$out_buffer findITerm Y] getNet]
+    [$out_buffer findITerm Y] disconnect
+    [$out_buffer findITerm Y] connect $port_net
+  }
   set first_arrival [get_property [get_pins "[[lindex $members 0] getName]/CLK"] arrival_max_rise]
   set last_arrival [get_property [get_pins "[$last getName]/CLK"] arrival_max_rise]
   utl::info FLW 922 [format "Scan chain %d: %d flops, clock arrival %.1f to %.1f ps." $chain [llength $members] \
@@ -241,6 +356,11 @@ while {$found} {
     }
     incr removed
     set found 1
+  }
+}
+foreach net $stale_nets {
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
   }
 }
 utl::info FLW 923 "Scan chains restitched by clock arrival, $removed unloaded buffers removed."

@@ -98,18 +98,66 @@ foreach inst $flops {
 set followers [dict values $second_stage]
 
 # ORDER BY LOCATION
-# Flops are ordered along a serpentine over bands of the core, so that each chain covers one region.
+# Seen from the scan ports, the core is cut into sectors of equal flop count, one per chain. A chain runs
+# out along one half of its sector and back along the other, in rings about the ports, so that its first
+# and last flops both lie beside its ports on the west edge.
 set core [$block getCoreArea]
-set band [expr {([$core yMax] - [$core yMin]) / ($chain_count * 4)}]
-proc serpentine_order {insts band} {
+set ring [expr {([$core yMax] - [$core yMin]) / ($chain_count * 4)}]
+
+proc port_place {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ports_center {chains} {
+  set x_total 0
+  set y_total 0
+  foreach chain $chains {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      lassign [port_place $name] x y
+      incr x_total $x
+      incr y_total $y
+    }
+  }
+  set count [expr {2 * [llength $chains]}]
+  return [list [expr {$x_total / $count}] [expr {$y_total / $count}]]
+}
+
+proc by_angle {insts center} {
+  lassign $center center_x center_y
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list [expr {atan2($y - $center_y, $x - $center_x)}] $inst]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+  return [lmap item [lsort -real -index 0 $keyed] {lindex $item 1}]
+}
+
+# Out along the southern half and back along the northern one. Ring directions alternate counted from
+# the outermost ring, so that the turn at the far end stays short.
+proc out_and_back {insts center ring} {
+  lassign $center center_x center_y
+  set keyed {}
+  set outer 0
+  foreach inst [by_angle $insts $center] {
+    lassign [$inst getLocation] x y
+    set radius [expr {int(hypot($x - $center_x, $y - $center_y) / $ring)}]
+    set outer [expr {max($outer, $radius)}]
+    lappend keyed [list $radius [expr {atan2($y - $center_y, $x - $center_x)}] $inst]
+  }
+  set half [expr {[llength $keyed] / 2}]
+  set result {}
+  foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] direction {1 -1} {
+    set ordered {}
+    foreach item $part {
+      lassign $item radius angle inst
+      lappend ordered [list [expr {$direction * $radius}] [expr {($outer - $radius) % 2 ? -$angle : $angle}] $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $ordered]] {
+      lappend result [lindex $item 2]
+    }
+  }
+  return $result
 }
 
 proc with_followers {order second_stage followers} {
@@ -126,6 +174,33 @@ proc with_followers {order second_stage followers} {
   return $result
 }
 
+# A first stage without a second stage in its own domain (held handshake data) must not end a chain, so
+# the nearest flop before it that is no synchronizer stage is moved to the end.
+proc clear_end {order first_stage_of followers} {
+  set index [expr {[llength $order] - 1}]
+  if {![dict exists $first_stage_of [lindex $order $index]]} {
+    return $order
+  }
+  while {$index > 0} {
+    incr index -1
+    set inst [lindex $order $index]
+    if {![dict exists $first_stage_of $inst] && $inst ni $followers} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  return $order
+}
+
+proc chain_order {chain insts center ring second_stage followers first_stage_of} {
+  set order [out_and_back $insts $center $ring]
+  lassign [port_place "scan_in\[$chain\]"] in_x in_y
+  lassign [port_place "scan_out\[$chain\]"] out_x out_y
+  if {$in_y > $out_y} {
+    set order [lreverse $order]
+  }
+  return [clear_end [with_followers $order $second_stage $followers] $first_stage_of $followers]
+}
+
 set core_flops {}
 set fabric_flops {}
 foreach inst $flops {
@@ -135,24 +210,37 @@ foreach inst $flops {
     lappend fabric_flops $inst
   }
 }
-set core_order [with_followers [serpentine_order $core_flops $band] $second_stage $followers]
-set fabric_order [with_followers [serpentine_order $fabric_flops $band] $second_stage $followers]
 
 # SPLIT INTO CHAINS
-set chains {}
+# Sectors are dealt out from south to north in the order of the chains' ports.
 set core_chains [expr {$chain_count - 1}]
+set core_list {}
+set port_levels {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend core_list $chain
+  lappend port_levels [list [lindex [ports_center $chain] 1] $chain]
+}
+set core_center [ports_center $core_list]
+set core_order [with_followers [by_angle $core_flops $core_center] $second_stage $followers]
+set sectors {}
 set total [llength $core_order]
 set start 0
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set end [expr {($chain + 1) * $total / $core_chains}]
+for {set sector 0} {$sector < $core_chains} {incr sector} {
+  set end [expr {($sector + 1) * $total / $core_chains}]
   # Never cut between a first stage and its second stage.
   while {$end < $total && [dict exists $second_stage [lindex $core_order [expr {$end - 1}]]]} {
     incr end
   }
-  lappend chains [lrange $core_order $start [expr {$end - 1}]]
+  lappend sectors [lrange $core_order $start [expr {$end - 1}]]
   set start $end
 }
-lappend chains $fabric_order
+set chains [lrepeat $chain_count {}]
+foreach level [lsort -real -index 0 $port_levels] sector $sectors {
+  set chain [lindex $level 1]
+  lset chains $chain [chain_order $chain $sector $core_center $ring $second_stage $followers $first_stage_of]
+}
+lset chains $fabric_chain [chain_order $fabric_chain $fabric_flops [ports_center $fabric_chain] $ring \
+  $second_stage $followers $first_stage_of]
 
 # STITCH
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
