@@ -17,7 +17,8 @@ ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 
-.PHONY: synth scan outline floorplan pdn global_place place cts global_route detail_route eco final views gate report check early picture signoff model test \
+.PHONY: synth scan outline floorplan pdn global_place place cts global_route detail_route eco final views view_check view_check_bad \
+	signoff_views clock_doc gate report check early picture signoff model test \
 	test_bench test_gate test_check test_early clean FORCE
 
 # STAGE KEYS
@@ -46,7 +47,7 @@ $(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb flow/place_supp
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_trunk.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/flow_constraints.tcl $(SDC_FILE),,$(CTS_SETTINGS)))
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
-$(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))
+$(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))
 $(eval $(call stage_key,final,$(RESULTS)/5_2_route.odb flow/final_layers.tcl,,))
 
 # STAGES
@@ -99,22 +100,33 @@ $(RESULTS)/5_1_grt.odb: $(KEYS)/global_route.key
 
 # The detailed route is kept as it is, and the ECO stage writes the database that the flow fills.
 # The router runs on jemalloc (Debian package libjemalloc2). With glibc's allocator it kept what its
-# workers freed and ran out of 47 GB in its first iteration; with jemalloc it held 11 GB at the same point.
-# Each quarter of the first iteration keeps its workers until the quarter ends, which peaks near 50 GB on
-# either allocator, so the route stops at once where memory and swap together are under 64 GB.
+# workers freed and ran out of 47 GB in its first iteration.
+# Each quarter of an iteration keeps every worker that it has run until the quarter ends, so the router's
+# memory grows with the die's area and hardly with its threads: 17.5 GB at 10% of the first iteration on
+# 14 threads and 14.7 GB on 4, and a peak of 47.8 GiB (50.1 GB) on 14. That is more than the 49.5 GB of
+# this machine, so the route needs 56 GB of memory and swap together. Where a machine has less, the route
+# adds a swap file, which needs root.
 JEMALLOC = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ROUTER = LD_PRELOAD=$(JEMALLOC)
-ROUTER_MEMORY_KB = 67108864
+ROUTER_MEMORY_KB = 58720256
+ROUTER_SWAP_FILE ?= /var/cache/fussen_route.swap
 detail_route: $(RESULTS)/5_2_detail_route.odb
 $(RESULTS)/5_2_detail_route.odb: $(KEYS)/detail_route.key
 	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
-	@awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {if (total < $(ROUTER_MEMORY_KB)) {print "the detailed route needs 64 GB of memory and swap, and this machine has " int(total / 1048576) " GB"; exit 1}}' /proc/meminfo
+	@short=$$(awk '/^(MemTotal|SwapTotal):/ {total += $$2} END {print $(ROUTER_MEMORY_KB) - total}' /proc/meminfo); \
+	if [ $$short -gt 0 ]; then \
+	  echo "the detailed route needs 56 GB of memory and swap: adding $$((short / 1048576 + 1)) GB of swap in $(ROUTER_SWAP_FILE)"; \
+	  fallocate -l $$((short / 1048576 + 1))G $(ROUTER_SWAP_FILE) && chmod 600 $(ROUTER_SWAP_FILE) && \
+	  mkswap $(ROUTER_SWAP_FILE) > /dev/null && swapon $(ROUTER_SWAP_FILE) || \
+	  { echo "no swap could be added (it needs root): the detailed route cannot finish on this machine"; exit 1; }; \
+	fi
 	$(ROUTER) $(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
 eco: $(RESULTS)/5_2_route.odb
 $(RESULTS)/5_2_route.odb: $(KEYS)/eco.key
 	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 final: $(RESULTS)/6_final.gds
@@ -123,16 +135,54 @@ $(RESULTS)/6_final.gds: $(KEYS)/final.key
 	$(ORFS) do-gds
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, because a session with both corners
-# loaded gives the fast model the slow clock-to-output.
+# Every view comes from the final database. Each corner's timing model is written in a session of its own
+# with only that corner's Liberty loaded (with both loaded, the fast model gets the slow clock-to-output),
+# from the functional SDC without its driving cells (write_timing_model counts the clock port's driver into
+# every arc), and is then brought to the block's own port timing (flow/views.tcl). ASAP7 has one extraction
+# rule set, so each corner's SPEF is the final stage's one extraction under the corner's name.
 VIEWS = $(WORK)/views
+VIEW_NAMES = fussen_atu.gds fussen_atu.lef fussen_atu_slow.lib fussen_atu_fast.lib fussen_atu.v \
+	fussen_atu_slow.spef fussen_atu_fast.spef fussen_atu_func.sdc fussen_atu_shift.sdc
 views: $(RESULTS)/6_final.gds
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/fussen_atu.lef \
-		$(RESULTS)/fussen_atu_slow.lib $(RESULTS)/fussen_atu_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fussen_atu.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fussen_atu.v
+	cp $(RESULTS)/fussen_atu.lef $(RESULTS)/fussen_atu_slow.lib $(RESULTS)/fussen_atu_fast.lib \
+		$(RESULTS)/fussen_atu_slow.spef $(RESULTS)/fussen_atu_fast.spef $(VIEWS)/
 	cp constraints/fussen_atu_func.sdc constraints/fussen_atu_shift.sdc $(VIEWS)/
+	cd $(VIEWS) && ls -l $(VIEW_NAMES)
+
+# The views against the block's own timing at SS and FF, port group by port group (VIEW PASS or VIEW FAIL),
+# after 'make views'. The flat side is one openroad session a corner on the final database, one after the
+# other (about 2 minutes and 3 GB each). VIEW_CHECK_FLAGS takes -tolerance PS and -reference DIR.
+VIEW_CHECK_FLAGS ?=
+view_check:
+	checks/view_check.sh -views $(VIEWS) -odb $(RESULTS)/6_final.odb -spef $(RESULTS)/6_final.spef \
+		$(VIEW_CHECK_FLAGS) build/checks/view_check.txt
+
+# The deliberately wrong view: the view check must fail on the slow drain group alone. It takes the flat side
+# from the last 'make view_check' when that measured the same database.
+view_check_bad:
+	tests/cases/view_check_shifted_drain.sh -views $(VIEWS) -odb $(RESULTS)/6_final.odb -spef $(RESULTS)/6_final.spef \
+		-reference build/checks/view_check.txt.work build/checks/view_check_bad.txt
+
+# The check first, then the wrong view, which takes its flat side.
+signoff_views:
+	$(MAKE) --no-print-directory view_check
+	$(MAKE) --no-print-directory view_check_bad
+
+# doc/clock_report.rst, generated from the clock report of a database (the final one by default). The report's
+# verdict against the limits does not stop the document; a report that lacks a corner or a clock does.
+CLOCK_DOC_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_DOC_SPEF ?= $(RESULTS)/6_final.spef
+CLOCK_DOC_JOBS ?= 2
+clock_doc:
+	checks/clock_report.sh -jobs $(CLOCK_DOC_JOBS) -odb $(CLOCK_DOC_ODB) -spef $(CLOCK_DOC_SPEF) \
+		build/checks/clock_report_doc.txt || true
+	checks/clock_report_rst.py build/checks/clock_report_doc.txt doc/clock_report.rst
 
 # CHECKS
 # Each check reads the placed database, or the one that PLACED_ODB names.
@@ -161,7 +211,7 @@ picture:
 # SIGN-OFF AND MODEL
 # The whole sign-off: the command and our own checks on the final database, each run to its end.
 signoff: views
-	$(MAKE) --no-print-directory --keep-going signoff_command signoff_scan signoff_reset signoff_clock signoff_shares
+	$(MAKE) --no-print-directory --keep-going signoff_command signoff_scan signoff_reset signoff_clock signoff_shares signoff_views
 
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, and -j.
 SIGNOFF_FLAGS ?= -j 8

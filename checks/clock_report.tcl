@@ -180,6 +180,73 @@ foreach sink [lsort [array names sinks]] {
 }
 close $sink_file
 
+# PORT REGISTERS
+# The registers on port paths: those that a data input reaches through logic alone, and those that reach a
+# data output so. The top balances its clock to their mean arrival. Clocks, resets and the test controls,
+# which case analysis holds in this mode, start no port path.
+set not_data {clk_core clk_fab rst_core_n rst_fab_n test_mode scan_en}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $not_data} {
+    lappend data_inputs $port
+  }
+}
+set port_sinks {}
+set port_arrivals {}
+# The instance of a pin, or "" for a port (the flat netlist's instance names hold no '/').
+proc instance_of {pin} {
+  set name [string map {\\ {}} [get_full_name $pin]]
+  return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  if {[instance_of $pin] ne ""} {
+    dict set port_sinks [instance_of $pin] input 1
+  }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[instance_of $pin] ne ""} {
+    dict set port_sinks [instance_of $pin] output 1
+  }
+}
+set port_file [open $output.ports w]
+foreach sink [lsort [array names sinks]] {
+  # The database's names escape brackets with a backslash, and the timer's come without.
+  set inst [string map {\\ {}} [string range $sink 0 [expr {[string last / $sink] - 1}]]]
+  if {![dict exists $port_sinks $inst]} {
+    continue
+  }
+  lassign $sinks($sink) clock group kind falling
+  set pin [get_pins $sink]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+    continue
+  }
+  set sides [lsort [dict keys [dict get $port_sinks $inst]]]
+  dict lappend port_arrivals $clock [list $late $early]
+  puts $port_file [format "%s %s %s %.1f %.1f" $clock [get_full_name $pin] [join $sides ,] $late $early]
+  dict unset port_sinks $inst
+}
+close $port_file
+# Port paths that end or start at anything but a measured sink, such as a clock gate's enable, are counted.
+set other_port_ends [dict size $port_sinks]
+
+set other_file [open $output.other_port_ends w]
+foreach inst [lsort [dict keys $port_sinks]] {
+  puts $other_file "$inst [join [lsort [dict keys [dict get $port_sinks $inst]]] ,]"
+}
+close $other_file
+
+# The arrival at each clock's pin. The timer gives a clock's source pin the ideal edge, and the SDC's driving
+# cell only sets the slew there, so this is 0 and every arrival above counts from the pin; it is checked.
+foreach clock $clocks {
+  set port_pin [[sta::top_instance] find_pin [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  foreach side {max min} {
+    set found [get_property $port_pin arrival_${side}_rise]
+    set pin_arrival($clock,$side) [expr {[string is double -strict $found] && abs($found) < 1e6 ? $found : ""}]
+  }
+}
+
 # CROSS-CHECK
 # The tool's own latency report must agree with the latest late and the earliest early arrival.
 utl::teeStringBegin
@@ -207,7 +274,7 @@ foreach clock $clocks {
 }
 
 # SUMMARY
-set corner_title [dict get {slow "SS, 0.63 V, 100 C" fast "FF"} $corner]
+set corner_title [dict get {slow "SS, 0.63 V, 100 C" fast "FF, 0.77 V, 0 C"} $corner]
 set summary [open $output.summary w]
 puts $summary "Corner $corner ($corner_title), parasitics $parasitics"
 puts $summary ""
@@ -233,6 +300,34 @@ foreach clock $clocks {
     }
   }
 }
+puts $summary ""
+puts $summary "Port registers: the flops and macros on port paths. Late arrivals of the rising edge as above (min, mean, max,"
+puts $summary "spread), the mean early arrival, and the midway mean between late and early, as the SDC's port budgets take it:"
+puts $summary "the latency that the top balances to. The last column is the SDC's own reference, the midway mean over all"
+puts $summary "of the clock's flops."
+puts $summary ""
+puts $summary [format "%-9s %9s %8s %8s %8s %8s %8s %8s %8s" clock registers min mean max spread early midway "all regs"]
+foreach clock $clocks {
+  if {![dict exists $port_arrivals $clock]} {
+    lappend failures "$clock clocks no port register"
+    continue
+  }
+  set lates [lmap pair [dict get $port_arrivals $clock] {lindex $pair 0}]
+  set earlies [lmap pair [dict get $port_arrivals $clock] {lindex $pair 1}]
+  set count [llength $lates]
+  set late_mean [expr {[::tcl::mathop::+ {*}$lates] / double($count)}]
+  set early_mean [expr {[::tcl::mathop::+ {*}$earlies] / double($count)}]
+  set midway [expr {($late_mean + $early_mean) / 2}]
+  set low [tcl::mathfunc::min {*}$lates]
+  set high [tcl::mathfunc::max {*}$lates]
+  if {$pin_arrival($clock,max) eq "" || $pin_arrival($clock,min) eq "" ||
+      abs($pin_arrival($clock,max)) > 0.05 || abs($pin_arrival($clock,min)) > 0.05} {
+    lappend failures "$clock arrives at its own pin at $pin_arrival($clock,min) to $pin_arrival($clock,max) ps, not at 0"
+  }
+  puts $summary [format "%-9s %9d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $count $low $late_mean \
+    $high [expr {$high - $low}] $early_mean $midway [mean_clock_arrival $clock]]
+}
+puts $summary [format "(%d port path ends are no flop or macro clocked by these trees: clock gate enables and the like)" $other_port_ends]
 puts $summary ""
 foreach failure [lrange $failures 0 49] {
   puts $summary "FAIL $failure"
