@@ -97,8 +97,9 @@ if {!$::env(ECO_REPAIR)} {
     dict set cells_before [$inst getName] [list [footprint [$inst getMaster]] [$inst getPlacementStatus]]
   }
 
+  # A swap calls the global router back, which needs its routes loaded. Its incremental mode is kept for
+  # a hold repair alone, since at its end it takes the wires off every net that a swap touched.
   read_guides $::env(RESULTS_DIR)/route.guide
-  global_route -start_incremental
 
   # Setup is repaired by threshold swaps alone, which keep every pin shape and so every wire. Buffering
   # on the routed database stopped on RSZ-0074, where a net's guides reached 2 of its 6 pins.
@@ -138,39 +139,48 @@ if {!$::env(ECO_REPAIR)} {
   }
   utl::info FLW 936 "$swaps cells swapped to SLVT."
 
-  # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
-  repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
+  if {[sta::worst_slack_cmd min] < 0} {
+    global_route -start_incremental
 
-  # New and resized cells are legalized around the cells that stayed.
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-      continue
+    # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
+    repair_timing -hold -hold_margin 0 -max_buffer_percent 3 -verbose
+
+    # New cells are legalized around the cells that stayed.
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells_before $name]} {
+        continue
+      }
+      lassign [dict get $cells_before $name] shapes status
+      if {$shapes == [footprint [$inst getMaster]] && $status eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
     }
-    lassign [dict get $cells_before $name] shapes status
-    if {$shapes == [footprint [$inst getMaster]] && $status eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
     }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+
+    dict for {name terms} [net_pins] {
+      if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+        continue
+      }
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
   }
 
-  dict for {name terms} [net_pins] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
-      continue
-    }
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr rerouted
     }
   }
-  utl::info FLW 932 "$rerouted routed nets lose their wires to the repair."
-  global_route -end_incremental
+  utl::info FLW 932 "$rerouted nets have no wires and are routed again."
   if {$rerouted > 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   }
