@@ -102,7 +102,29 @@ or LVT cell on a path within the margin moves to SLVT, and the paths are timed a
    vt swap round 4: 1 endpoints, 11 cells, setup WNS 0.5 ps, TNS 0.0 ps, hold WNS 2.3 ps
 
 That trial (no margin, 1,003 cells) read +0.5 ps setup and +2.3 ps hold again in a fresh session. The
-stage itself swaps down to a margin of 10 ps.
+stage itself swaps down to a margin of 10 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0935] Round 0: 473 endpoints within the margin, 1158 cells to SLVT, setup WNS -59.5 ps.
+   [INFO FLW-0935] Round 5: 1 endpoints within the margin, 12 cells to SLVT, setup WNS 10.6 ps.
+   [INFO FLW-0936] 1285 cells swapped to SLVT.
+   [INFO FLW-0932] 0 nets have no wires and are routed again.
+
+The first run of that stage still called ``global_route -start_incremental`` and ``-end_incremental``
+around the swaps. At its end the global router took the wires off every net that a swap had touched, and
+since the stage had destroyed no wire itself, it skipped the detailed route. The whole sign-off run on
+that database stopped being useful at its lvs check:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 446 s
+           fail opens: 3008 of 119629 nets open: net29313 (_118316_/C on M1 at 31.995 63.045 um does not reach place29313/A), ...
+
+The 3,008 nets had no wire in ``6_final.odb`` and every one in ``5_2_detail_route.odb``. The stage now
+loads the global routes for the router's callbacks but enters incremental mode only for a hold repair,
+and it counts the signal nets without wires before it writes the database and routes them if there are
+any. We stopped that sign-off run and built the final database again.
 
 Memory of the detailed route
 ----------------------------
