@@ -701,7 +701,7 @@ The first tree is built (see `Clock`_ for what it measures against the limits).
 
 - **Trunk.**
   Three SLVT BUFx24 stages carry the clock from the port east along the south band and north towards the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
-  The wires have a double-width, double-spacing rule, and the stages stand about 90 um apart.
+  The wires have a double-spacing rule at minimum width, since the deck forbids wires of twice the minimum width on M5 to M7, and the stages stand about 90 um apart.
   The point lies near the centroid of the sinks, because most of the flops are in the walker in the south band.
 - **Tree.**
   Below the trunk the tree builder builds one tree to the flops and the clock gates, with SLVT buffers and with clock wires estimated on M5.

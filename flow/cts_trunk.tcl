@@ -48,8 +48,10 @@ foreach sink $sinks {
 }
 puts "cts: trunk of $stage buffers drives [llength $sinks] sinks from $::trunk_net"
 
-# Double width and spacing on the trunk's wires
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# Double spacing on the trunk's wires
+# The width stays at the minimum, because the deck forbids an even multiple of the minimum width on M5 to
+# M7 (M5.W.3, M7.W.3), and the router left the wider wires with bends on M5, which M5.AUX.3 forbids.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 for {set index 0} {$index < $stage} {incr index} {
   assign_ndr -ndr clock_trunk -net clk_core_trunk_$index
 }
