@@ -126,6 +126,44 @@ loads the global routes for the router's callbacks but enters incremental mode o
 and it counts the signal nets without wires before it writes the database and routes them if there are
 any. We stopped that sign-off run and built the final database again.
 
+Final database of commit 2155dca
+--------------------------------
+
+The ECO stage of commit 2155dca ran on the second pass's route, and the final stage filled, extracted
+and streamed it (``6_final.odb``, with no signal net left without wires). Our own checks on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``checks/scan_shift.sh``)
+     - pass, all eight chains
+   * - four-state reset (``checks/reset_x.sh``, netlist and RTL)
+     - pass
+   * - hold buffers
+     - 2.95% of cell area (7,950 cells), limit 10%
+   * - SLVT cells
+     - 9.58% (11,248 of 117,459), limit 28%
+   * - utilization
+     - 54.78%
+   * - ``clk_core`` insertion (``checks/clock_report.sh``)
+     - 497.0 ps at SS and 336.7 ps at FF, limit 350 ps: fail at SS
+   * - ``clk_core`` skew
+     - 156.5 ps at SS and 105.3 ps at FF, limit 80 ps: fail
+   * - macro clock pins at SS, by shape (mean)
+     - 128x64 440 ps, 256x32 397 ps, 256x128 385 ps (361.5 to 443.3 ps over all 18)
+   * - ``clk_fab`` insertion
+     - 94.2 ps at SS and 59.6 ps at FF
+   * - port-register latency for the top to balance
+     - 365.8 ps at SS and 248.5 ps at FF
+
+``doc/clock_report.rst`` was generated from that report. The whole sign-off run on this database
+(``signoff run signoff/fussen_atu.toml --record -j 10``) had passed lock, design, bench, size, structure,
+placement, grid, coverage, equiv and crossings when the machine it ran on was replaced, and the run and
+the database were lost with it. Its remaining checks did not run. The logs of the checks above were lost
+too, so the figures stand here without their lines.
+
 Memory of the detailed route
 ----------------------------
 

@@ -24,3 +24,6 @@ grt_e1_70c8659,global route trial (M2 0.30 M3 0.25; by resistance; global-route 
 grt_e3_70c8659,global route trial (M2 0.50 M3 0.40; by resistance; global-route parasitics; no repair),-67.3,-2019.3,-75.6,0,,,route_fourth_pass.rst
 grt_f4e9d3f,global route with repair (global-route parasitics),10.0,0.0,15.0,0,,,route_fourth_pass.rst
 route_f4e9d3f,detailed route (64 iterations; 14 threads; 2.0 h; extracted; no ECO repair),-122.9,-10900.3,2.3,0,12,,route_fourth_pass.rst
+layout_f4e9d3f,layout checks only (ECO_REPAIR=0; database written before extraction),,,,0,5 DRC markers in 139 of 693 windows and 12 router-rule violations,,eco_second_pass.rst
+eco_2155dca,ECO stage (1285 threshold swaps; timed in its own session with the extracted SPEF),10.6,0.0,,,,,eco_second_pass.rst
+final_2155dca,final database (own checks; the whole sign-off run was lost with the machine),,,,,,,eco_second_pass.rst
