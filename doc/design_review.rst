@@ -10,8 +10,8 @@ Every fix is now part of the plan, and the rule numbers below are those of the p
 The status column says what has run.
 The testbench runs are those of the sign-off command's ``bench`` check on the RTL, and the protocol tests are the named tests of ``+test=protocol``.
 Both Murphi models pass ``model/murphi/run.sh`` (24 checks, about 11 minutes), and each counterexample that a cleared fix gives is one of the protocol tests.
-The layout has reached global and detailed placement at eight walk slots.
-No clock tree, routed design or full sign-off pass exists yet, so the findings that need them have not run.
+Three clock trees have been built and two passes routed.
+The first pass's routed database went through a whole sign-off run (``signoff_e79ba04``), and the second pass's went through the ECO stage and our own checks (``final_2155dca``, record *ECO stage on the second pass*).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -66,17 +66,17 @@ No clock tree, routed design or full sign-off pass exists yet, so the findings t
      - A trunk with a builder that clusters only below tap nets leaves gated branches unbalanced beyond the 80 ps skew limit, and the insertion estimate missed buffer levels and gates.
      - serious
      - The builder builds everything below the trunk with gated nets included; gated branches balanced before repair; fewer, larger gates; 300 ps budgeted.
-     - runs ``cts_first_pass`` and ``cts_second_pass`` and the clock report on their databases: the finding stands. Insertion is 620 ps and skew 161 ps at SS (429 and 137 ps at FF) on the second tree, estimated at placement, against 350 and 80 ps
+     - the clock report on each tree: the finding stands. The third tree, routed, extracted and repaired, gives 497.0 ps of insertion and 156.5 ps of skew at SS (336.7 and 105.3 ps at FF) against 350 and 80 ps (``final_2155dca``); the second gave 620 and 161 ps at SS estimated at placement (``cts_second_pass``). A fourth structure is planned that differs in kind from the trunk with the builder below it
    * - R10
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
      - Sources as points across each 16 um pad; denser M8 straps over the row; a standard-cell power estimate.
-     - not yet run: the sign-off command's ``ir`` check needs the routed design
+     - the sign-off command's ``ir`` check with the bump sources on the first pass's routed database: 1.11% on VDD and 1.89% on VSS at the workload's power, against 2.5% (``signoff_e79ba04``; the SRAM power is an estimate)
    * - R11
      - With the row centred, the 48 um south band is 75 to 85% full with the walker after growth, while the north band is 22% full.
      - serious
      - The row moves north, and the south band takes two thirds of the height beside it (76.14 um against 38.04 um for the north band in the outline derived at eight walk slots).
-     - first placement maps at eight walk slots: placed utilization 53.8%, overflow 0.194 at global placement
+     - first placement maps at eight walk slots: placed utilization 53.8%, overflow 0.194 at global placement; both passes routed globally without overflow (``route_third_pass``, ``route_fourth_pass``)
    * - R12
      - Once the cache is full and nothing releases, every fill evicts a held entry through the invalidation path, at 0.045 per cycle on 8 entries.
      - serious
@@ -101,7 +101,7 @@ No clock tree, routed design or full sign-off pass exists yet, so the findings t
      - Every SRAM input needs 50 ps of hold at every corner, so hold buffers may reach 9 to 10% of cell area.
      - minor
      - None in the plan; watched from the first routed run.
-     - ``checks/cell_shares.tcl`` on the first clock tree's database: hold buffers are 8.27% of cell area (23,731 cells), within the limit but near it, and repair left hold misses at the SRAM data inputs (run ``cts_first_pass``); on the second tree, with the SRAM clocks hung after balancing and the chains ordered by leaf arrival, 3.82% (10,483 cells) and no hold miss at placement parasitics (run ``cts_second_pass``)
+     - ``checks/cell_shares.tcl`` on the first clock tree's database: hold buffers are 8.27% of cell area (23,731 cells), within the limit but near it, and repair left hold misses at the SRAM data inputs (run ``cts_first_pass``); on the second tree, with the SRAM clocks hung after balancing and the chains ordered by leaf arrival, 3.82% (10,483 cells) and no hold miss at placement parasitics (run ``cts_second_pass``); on the routed and repaired final database of the third tree, 2.95% (7,950 cells) with hold met (``final_2155dca``)
    * - C1
      - A checkout just ahead of a fill on the same set has not yet set its held bit when the fill picks its victim, so the entry it hit is evicted without a shootdown.
      - serious
