@@ -44,7 +44,7 @@ $(eval $(call stage_key,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc 
 $(eval $(call stage_key,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl,,))
 $(eval $(call stage_key,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,,$(PLACE_SETTINGS)))
 $(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb flow/place_supply.tcl,,))
-$(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_trunk.tcl flow/cts_balance.tcl flow/scan_restitch.tcl flow/flow_constraints.tcl $(SDC_FILE),,$(CTS_SETTINGS)))
+$(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_trunk.tcl flow/cts_balance.tcl flow/cts_report.tcl flow/scan_restitch.tcl flow/flow_constraints.tcl $(SDC_FILE),,$(CTS_SETTINGS)))
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))

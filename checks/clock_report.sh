@@ -50,11 +50,11 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # CORNERS
-# The sessions run side by side with two threads each, or one after the other with four (-jobs 1). A
+# The sessions run side by side with two threads each, or one after the other with three (-jobs 1). A
 # calling make's flags are not passed on, so that its variables cannot reach the flow's settings, and the
 # flow's folders are made inside the report's work folder.
 case $corner_jobs in
-  1) threads=4 ;;
+  1) threads=3 ;;
   2) threads=2 ;;
   *) echo "clock_report: -jobs is 1 or 2" >&2; exit 2 ;;
 esac

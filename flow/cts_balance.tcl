@@ -111,43 +111,12 @@ detailed_placement
 estimate_parasitics -placement
 report_sink_arrivals "after balancing"
 
-# LEAF NETS
-set free_leaves {}
-foreach entry [clock_tree_nets [$block findNet $::trunk_net] 0] {
-  lassign $entry net gated
-  if {!$gated && [flop_clock_pins $net] ne {}} {
-    lappend free_leaves $net
-  }
-}
-
 # MACRO CLOCK PINS
-# Each SRAM clock pin joins the free leaf net whose driver is nearest to it, so that it is clocked like
-# the flops around it. The macros state no internal clock latency. They are hung after the balancing,
-# because a balancing buffer put ahead of an SRAM clock pin clocked it 100 ps after the flops that
-# write it.
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name net_name
-  set pin [[$block findInst $inst_name] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
-  set nearest_distance 0
-  foreach net $free_leaves {
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        lassign [$term getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $net
-          set nearest_distance $distance
-        }
-      }
-    }
-  }
-  $pin connect $nearest
-  puts "cts: $inst_name clock on [$nearest getName], driver [expr {$nearest_distance / $dbu}] um away"
-}
-estimate_parasitics -placement
+# Each SRAM clock pin has its own leaf buffer at its tap (flow/cts_trunk.tcl), so the balancing above leaves
+# it alone: a balancing buffer ahead of an SRAM clock pin had clocked it 100 ps after the flops that write it.
 report_sink_arrivals "with the SRAM clocks"
+source flow/cts_report.tcl
+report_tree_stages
 
 # SCAN CHAINS
 source flow/scan_restitch.tcl

@@ -1,142 +1,359 @@
-# CLOCK WIRE ESTIMATE
-# The tree's wires run on M5, whose resistance is well below the platform's clock default.
+# CLOCK DISTRIBUTION (fourth tree)
+# clk_core is distributed by this script, not by the tree builder: a trunk from the corner port to a root
+# under the macro row, an H-tree over an 8 x 8 grid of tap regions, a tap buffer for each group of up to
+# 20 leaf drivers in a region, and one leaf driver for each group of up to 24 flops: a clock gate copy for
+# gated flops, a BUFx4f for free flops and for each SRAM clock pin. Every sink then lies behind the same
+# number of stages, and each stage covers its share of the distance. The stage budget is in the plan,
+# section Clock.
+# The tree builder still builds clk_fab's small tree.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set core [$block getCoreArea]
 
-# MACRO CLOCK PINS
-# The tree builder gives SRAMs a tree of their own and clocks it early, so their clock pins leave the
-# net here and are hung on the register tree once it is built (flow/cts_balance.tcl).
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set node_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set tap_master [$db findMaster BUFx24_ASAP7_75t_SL]
+# A leaf driver is sized by its flop count, so that leaves of 12 flops and of 24 take about the same time.
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set large_leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set large_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set large_leaf_flops 12
+set columns 8
+set rows 8
+set flops_per_leaf 24
+set leaves_per_tap 16
+set taps_per_node 6
+set leaf_span 40.0
+set tap_span 30.0
+set trunk_stage_length 120.0
+
+# Splits pins into compact groups of at most size pins and at most span um across: the set is cut across
+# its longer side, in the ratio of the groups that each part will hold, until every part is small enough.
+proc compact_groups {terms size span} {
+  if {[llength $terms] <= 1} {
+    return [list $terms]
   }
-  set pin [$inst findITerm clk]
-  lappend ::sram_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
-}
-puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
-
-# TRUNK
-# Three BUFx24 stages about 90 um apart carry clk_core from the corner port east along the south band and
-# north to the macro row's south edge under its centre, near the centroid of the sinks. A stage costs
-# about 40 ps at SS, so the trunk has no more stages than its wire length needs.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set trunk_points {{4.0 3.0} {90.0 3.0} {160.0 40.0}}
-set port_net [$block findNet clk_core]
-set sinks [$port_net getITerms]
-set driven_net $port_net
-set stage 0
-foreach point $trunk_points {
-  lassign $point x y
-  set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_buffer_$stage]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $driven_net
-  set driven_net [odb::dbNet_create $block clk_core_trunk_$stage]
-  $driven_net setSigType CLOCK
-  [$buffer findITerm Y] connect $driven_net
-  incr stage
-}
-set ::trunk_net [$driven_net getName]
-
-foreach sink $sinks {
-  $sink disconnect
-  $sink connect $driven_net
-}
-puts "cts: trunk of $stage buffers drives [llength $sinks] sinks from $::trunk_net"
-
-# Double spacing on the trunk's wires
-# The width stays at the minimum, because the deck forbids an even multiple of the minimum width on M5 to
-# M7 (M5.W.3, M7.W.3), and the router left the wider wires with bends on M5, which M5.AUX.3 forbids.
-create_ndr -name clock_trunk -spacing {M5:M7 *2}
-for {set index 0} {$index < $stage} {incr index} {
-  assign_ndr -ndr clock_trunk -net clk_core_trunk_$index
-}
-
-# CLOCK GATES
-# Every gate drives its flops directly. A gate of more than 32 flops is copied, one copy for each group of
-# up to 24 of its flops by location, because a gated tree of its own put two or three buffer levels behind
-# the gate on the latest clock paths. The copies share the gate's enable and test enable.
-proc location_groups {terms size} {
   set points {}
   foreach term $terms {
     lassign [$term getAvgXY] found x y
     lappend points [list $term $x $y]
   }
-  set group_count [expr {int(ceil(double([llength $points]) / $size))}]
-  set column_count [expr {int(ceil(sqrt($group_count)))}]
-  set column_size [expr {int(ceil(double([llength $points]) / $column_count))}]
-  set groups {}
-  set points [lsort -real -index 1 $points]
-  for {set first 0} {$first < [llength $points]} {incr first $column_size} {
-    set column [lsort -real -index 2 [lrange $points $first [expr {$first + $column_size - 1}]]]
-    set count [expr {int(ceil(double([llength $column]) / $size))}]
-    set step [expr {int(ceil(double([llength $column]) / $count))}]
-    for {set start 0} {$start < [llength $column]} {incr start $step} {
-      lappend groups [lmap point [lrange $column $start [expr {$start + $step - 1}]] { lindex $point 0 }]
-    }
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set count [llength $points]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$count <= $size && max($width, $height) <= $span * $dbu} {
+    return [list $terms]
   }
-  return $groups
+  set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set groups [expr {max(2, int(ceil(double($count) / $size)))}]
+  set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  return [concat \
+    [compact_groups [lmap point [lrange $points 0 [expr {$first - 1}]] {lindex $point 0}] $size $span] \
+    [compact_groups [lmap point [lrange $points $first end] {lindex $point 0}] $size $span]]
 }
 
-proc move_to_centroid {inst terms} {
-  set sum_x 0
-  set sum_y 0
+proc centroid {terms} {
+  set sum_x 0.0
+  set sum_y 0.0
   foreach term $terms {
     lassign [$term getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  $inst setLocation [expr {round($sum_x / [llength $terms])}] [expr {round($sum_y / [llength $terms])}]
+  return [list [expr {round($sum_x / [llength $terms])}] [expr {round($sum_y / [llength $terms])}]]
+}
+
+proc place_at {inst point} {
+  $inst setLocation {*}$point
   $inst setPlacementStatus PLACED
 }
 
-set gate_small [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
-set gate_large [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
-set gates {}
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The tap region (column and row of the grid) of a point in database units.
+proc tap_region {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set column [expr {int(($x - [$core xMin]) * $::tree_columns / double([$core dx]))}]
+  set row [expr {int(($y - [$core yMin]) * $::tree_rows / double([$core dy]))}]
+  return [list [expr {min(max($column, 0), $::tree_columns - 1)}] [expr {min(max($row, 0), $::tree_rows - 1)}]]
+}
+set ::tree_columns $columns
+set ::tree_rows $rows
+
+# MACRO CLOCK PINS
+# The tree builder gave SRAMs a tree of their own, so their clock pins leave the port net here and get a
+# leaf buffer of their own at their tap below.
+set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend sram_pins $pin
   }
 }
-set copies 0
-foreach inst $gates {
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set loads [lsearch -all -inline -not -exact [$gated_net getITerms] [$inst findITerm GCLK]]
-  if {[llength $loads] <= 32} {
-    $inst swapMaster [expr {[llength $loads] <= 16 ? $gate_small : $gate_large}]
-    continue
+
+# SINKS ON THE PORT NET
+set port_net [$block findNet clk_core]
+set free_pins {}
+set gates {}
+set other {}
+foreach term [$port_net getITerms] {
+  set master_name [[[$term getInst] getMaster] getName]
+  if {[string match ICG* $master_name] && [[$term getMTerm] getName] eq "CLK"} {
+    lappend gates [$term getInst]
+  } elseif {[string match SDFH* $master_name]} {
+    lappend free_pins $term
+  } else {
+    lappend other $term
   }
-  set groups [location_groups $loads 24]
-  $inst swapMaster [expr {[llength [lindex $groups 0]] <= 16 ? $gate_small : $gate_large}]
-  move_to_centroid $inst [lindex $groups 0]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$inst getName]_copy_$index"
-    set copy [odb::dbInst_create $block [expr {[llength $group] <= 16 ? $gate_small : $gate_large}] $name]
-    foreach pin {CLK ENA SE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+}
+# clk_fab's clock gates are sized and copied like clk_core's below, and the tree builder builds their tree.
+set fabric_gates {}
+foreach term [[$block findNet clk_fab] getITerms] {
+  if {[string match ICG* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+    lappend fabric_gates [$term getInst]
+  }
+}
+if {[llength $other]} {
+  utl::error FLW 930 "clk_core drives [llength $other] pins that are neither flops nor clock gates, e.g. [[[lindex $other 0] getInst] getName]"
+}
+puts "cts: clk_core drives [llength $free_pins] free flops, [llength $gates] clock gates and [llength $sram_pins] SRAM clock pins"
+
+# LEAF DRIVERS
+# A gate's flops are split into groups of up to 24 by location. The gate keeps its first group, and a copy,
+# which shares its enables, takes each other group. Free flops are split the same way, and each group gets
+# a leaf buffer. Each leaf driver stands at the centre of its flops and belongs to the tap region there.
+set leaves [dict create]
+set copies 0
+foreach inst [concat $gates $fabric_gates] {
+  set gclk [$inst findITerm GCLK]
+  set loads [lsearch -all -inline -not -exact [[$gclk getNet] getITerms] $gclk]
+  set first 1
+  foreach group [compact_groups $loads $flops_per_leaf $leaf_span] {
+    set master [expr {[llength $group] > $large_leaf_flops ? $large_gate_master : $gate_master}]
+    if {$first} {
+      set driver $inst
+      $driver swapMaster $master
+      set first 0
+    } else {
+      incr copies
+      set driver [odb::dbInst_create $block $master "[$inst getName]_copy_$copies"]
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [clock_net "[$inst getName]_copy_${copies}_clock"]
+      [$driver findITerm GCLK] connect $copy_net
+      foreach term $group {
+        $term disconnect
+        $term connect $copy_net
+      }
     }
-    set copy_net [odb::dbNet_create $block ${name}_clock]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
+    set point [centroid $group]
+    place_at $driver $point
+    if {$inst in $gates} {
+      dict lappend leaves [tap_region {*}$point] [$driver findITerm CLK]
+    }
+  }
+}
+
+set leaf_buffers 0
+foreach group [compact_groups $free_pins $flops_per_leaf $leaf_span] {
+  set master [expr {[llength $group] > $large_leaf_flops ? $large_leaf_master : $leaf_master}]
+  set buffer [odb::dbInst_create $block $master clk_core_leaf_$leaf_buffers]
+  set net [clock_net clk_core_leaf_$leaf_buffers]
+  [$buffer findITerm Y] connect $net
+  foreach term $group {
+    $term disconnect
+    $term connect $net
+  }
+  set point [centroid $group]
+  place_at $buffer $point
+  dict lappend leaves [tap_region {*}$point] [$buffer findITerm A]
+  incr leaf_buffers
+}
+foreach pin $sram_pins {
+  set buffer [odb::dbInst_create $block $large_leaf_master clk_core_leaf_$leaf_buffers]
+  set net [clock_net clk_core_leaf_$leaf_buffers]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  place_at $buffer [centroid [list $pin]]
+  dict lappend leaves [tap_region {*}[lrange [$pin getAvgXY] 1 2]] [$buffer findITerm A]
+  incr leaf_buffers
+}
+puts "cts: [llength $gates] clk_core and [llength $fabric_gates] clk_fab clock gates with $copies copies, $leaf_buffers leaf buffers for free flops and SRAMs"
+
+# TAPS
+# A region's leaf drivers are split into groups of up to 20 by location, and each group gets a tap buffer
+# at its centre. The tap buffers of a region share the H-tree's input of that region.
+set tap_inputs [dict create]
+set tap_count 0
+dict for {region terms} $leaves {
+  lassign $region column row
+  foreach group [compact_groups $terms $leaves_per_tap $tap_span] {
+    set buffer [odb::dbInst_create $block $tap_master clk_core_tap_${column}_${row}_$tap_count]
+    set net [clock_net clk_core_tap_${column}_${row}_$tap_count]
+    [$buffer findITerm Y] connect $net
     foreach term $group {
       $term disconnect
-      $term connect $copy_net
+      $term connect $net
     }
-    move_to_centroid $copy $group
-    incr copies
+    place_at $buffer [centroid $group]
+    dict lappend tap_inputs $region [$buffer findITerm A]
+    incr tap_count
   }
 }
-puts "cts: [llength $gates] clock gates drive their flops directly, with $copies copies of the large ones"
-set clock_nets [list $::trunk_net clk_fab]
+puts "cts: $tap_count tap buffers in [dict size $tap_inputs] of [expr {$columns * $rows}] tap regions"
 
+# H-TREE
+# A node drives the centres of its child blocks of tap regions: the whole grid splits into its west and
+# east halves, each half into its south and north quarters, and each quarter into four blocks of 2 x 2
+# regions, each of which drives its four regions' tap buffers. Blocks without sinks are left out. Wires
+# from a node to its child nodes are equal, so each level adds the same delay on every path.
+proc block_centre {block} {
+  lassign $block column row width height
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [expr {round([$core xMin] + ($column + $width / 2.0) * [$core dx] / $::tree_columns)}] \
+    [expr {round([$core yMin] + ($row + $height / 2.0) * [$core dy] / $::tree_rows)}]]
+}
+# Splits of a block of columns x rows regions, from the root down: {columns rows} of the children.
+set splits {{2 1} {1 2} {2 2} {2 2}}
+set tree_nets {}
+set node_count 0
+# Each level is a list of {block input} where the input is the node buffer's input pin that feeds it.
+set root [odb::dbInst_create $block $node_master clk_core_root]
+set level [list [list [list 0 0 $columns $rows] [$root findITerm A]]]
+set root_block [lindex $level 0 0]
+foreach split $splits {
+  lassign $split across up
+  set next {}
+  foreach item $level {
+    lassign $item parent input
+    lassign $parent column row width height
+    set child_width [expr {$width / $across}]
+    set child_height [expr {$height / $up}]
+    set children {}
+    for {set i 0} {$i < $across} {incr i} {
+      for {set j 0} {$j < $up} {incr j} {
+        set child [list [expr {$column + $i * $child_width}] [expr {$row + $j * $child_height}] $child_width $child_height]
+        # A child takes part only if a tap region inside it has a tap buffer.
+        set used 0
+        foreach region [dict keys $tap_inputs] {
+          lassign $region c r
+          if {$c >= [lindex $child 0] && $c < [lindex $child 0] + $child_width &&
+              $r >= [lindex $child 1] && $r < [lindex $child 1] + $child_height} {
+            set used 1
+          }
+        }
+        if {$used} {
+          lappend children $child
+        }
+      }
+    }
+    set driver [$input getInst]
+    set net [clock_net "[$driver getName]_out"]
+    [$driver findITerm Y] connect $net
+    lappend tree_nets $net
+    if {$child_width == 1 && $child_height == 1} {
+      # The last level: a node drives at most six tap buffers, and a block with more gets parallel nodes at
+      # the same place, each driving a compact group of them.
+      set taps {}
+      foreach child $children {
+        lappend taps {*}[dict get $tap_inputs [lrange $child 0 1]]
+      }
+      set first 1
+      foreach group [compact_groups $taps $taps_per_node 1000.0] {
+        if {!$first} {
+          set node [odb::dbInst_create $block $node_master clk_core_node_$node_count]
+          incr node_count
+          place_at $node [$driver getLocation]
+          [$node findITerm A] connect [$input getNet]
+          set net [clock_net "[$node getName]_out"]
+          [$node findITerm Y] connect $net
+          lappend tree_nets $net
+        }
+        set first 0
+        foreach term $group {
+          $term connect $net
+        }
+      }
+      continue
+    }
+    foreach child $children {
+      set node [odb::dbInst_create $block $node_master clk_core_node_$node_count]
+      incr node_count
+      place_at $node [block_centre $child]
+      [$node findITerm A] connect $net
+      lappend next [list $child [$node findITerm A]]
+    }
+  }
+  set level $next
+}
+
+# ROOT AND TRUNK
+# The root stands under the macro row's south edge below the grid's centre, where the row has no cells. Its
+# wires to the two halves' nodes are equal. The trunk runs from the corner port east along the south
+# band and north to the root, with a stage every 120 um or less.
+set row_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > [$core yMin] + [$core dy] / 4} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+lassign [block_centre $root_block] root_x root_y
+set root_y [expr {$row_bottom - round(4.0 * $dbu)}]
+place_at $root [list $root_x $root_y]
+
+set port [$block findBTerm clk_core]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set start_y [expr {max([$port_box yMax], [$core yMin])}]
+set east [expr {$root_x - $start_x}]
+set north [expr {$root_y - $start_y}]
+set length [expr {(abs($east) + abs($north)) / double($dbu)}]
+set stages [expr {int(ceil($length / $trunk_stage_length))}]
+set driven $port_net
+set path_length [expr {abs($east) + abs($north)}]
+for {set stage 0} {$stage < $stages} {incr stage} {
+  # Stage k stands k / stages of the way along the path, east first and then north.
+  set along [expr {$path_length * $stage / $stages}]
+  if {$along <= abs($east)} {
+    set point [list [expr {$start_x + ($east < 0 ? -$along : $along)}] $start_y]
+  } else {
+    set point [list $root_x [expr {$start_y + ($north < 0 ? -1 : 1) * ($along - abs($east))}]]
+  }
+  set buffer [odb::dbInst_create $block $trunk_master clk_core_trunk_buffer_$stage]
+  place_at $buffer $point
+  [$buffer findITerm A] connect $driven
+  set driven [clock_net clk_core_trunk_$stage]
+  [$buffer findITerm Y] connect $driven
+  lappend tree_nets $driven
+}
+[$root findITerm A] connect $driven
+puts "cts: trunk of $stages stages over [format %.1f $length] um to the root at ([format %.1f [expr {$root_x / double($dbu)}]], [format %.1f [expr {$root_y / double($dbu)}]]), $node_count H-tree nodes"
+
+# Double spacing on the trunk's and the H-tree's wires
+# The width stays at the minimum, because the deck forbids an even multiple of the minimum width on M5 to
+# M7 (M5.W.3, M7.W.3), and the router left the wider wires with bends on M5, which M5.AUX.3 forbids.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
+foreach net $tree_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The tree builder builds only clk_fab's tree.
+set ::trunk_net clk_core
 set ::env(CTS_ARGS) [list \
-  -clk_nets $clock_nets \
+  -clk_nets clk_fab \
   -root_buf BUFx12_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
