@@ -16,8 +16,12 @@ set core [$block getCoreArea]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set node_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx24_ASAP7_75t_SL]
+# A leaf driver is sized by its flop count, so that leaves of 12 flops and of 24 take about the same time.
 set leaf_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set large_leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+set large_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
+set large_leaf_flops 12
 set columns 8
 set rows 8
 set flops_per_leaf 24
@@ -114,6 +118,13 @@ foreach term [$port_net getITerms] {
     lappend other $term
   }
 }
+# clk_fab's clock gates are sized and copied like clk_core's below, and the tree builder builds their tree.
+set fabric_gates {}
+foreach term [[$block findNet clk_fab] getITerms] {
+  if {[string match ICG* [[[$term getInst] getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+    lappend fabric_gates [$term getInst]
+  }
+}
 if {[llength $other]} {
   utl::error FLW 930 "clk_core drives [llength $other] pins that are neither flops nor clock gates, e.g. [[[lindex $other 0] getInst] getName]"
 }
@@ -125,18 +136,19 @@ puts "cts: clk_core drives [llength $free_pins] free flops, [llength $gates] clo
 # a leaf buffer. Each leaf driver stands at the centre of its flops and belongs to the tap region there.
 set leaves [dict create]
 set copies 0
-foreach inst $gates {
+foreach inst [concat $gates $fabric_gates] {
   set gclk [$inst findITerm GCLK]
   set loads [lsearch -all -inline -not -exact [[$gclk getNet] getITerms] $gclk]
-  $inst swapMaster $gate_master
   set first 1
   foreach group [compact_groups $loads $flops_per_leaf $leaf_span] {
+    set master [expr {[llength $group] > $large_leaf_flops ? $large_gate_master : $gate_master}]
     if {$first} {
       set driver $inst
+      $driver swapMaster $master
       set first 0
     } else {
       incr copies
-      set driver [odb::dbInst_create $block $gate_master "[$inst getName]_copy_$copies"]
+      set driver [odb::dbInst_create $block $master "[$inst getName]_copy_$copies"]
       foreach pin {CLK ENA SE} {
         [$driver findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
@@ -149,13 +161,16 @@ foreach inst $gates {
     }
     set point [centroid $group]
     place_at $driver $point
-    dict lappend leaves [tap_region {*}$point] [$driver findITerm CLK]
+    if {$inst in $gates} {
+      dict lappend leaves [tap_region {*}$point] [$driver findITerm CLK]
+    }
   }
 }
 
 set leaf_buffers 0
 foreach group [compact_groups $free_pins $flops_per_leaf $leaf_span] {
-  set buffer [odb::dbInst_create $block $leaf_master clk_core_leaf_$leaf_buffers]
+  set master [expr {[llength $group] > $large_leaf_flops ? $large_leaf_master : $leaf_master}]
+  set buffer [odb::dbInst_create $block $master clk_core_leaf_$leaf_buffers]
   set net [clock_net clk_core_leaf_$leaf_buffers]
   [$buffer findITerm Y] connect $net
   foreach term $group {
@@ -168,7 +183,7 @@ foreach group [compact_groups $free_pins $flops_per_leaf $leaf_span] {
   incr leaf_buffers
 }
 foreach pin $sram_pins {
-  set buffer [odb::dbInst_create $block $leaf_master clk_core_leaf_$leaf_buffers]
+  set buffer [odb::dbInst_create $block $large_leaf_master clk_core_leaf_$leaf_buffers]
   set net [clock_net clk_core_leaf_$leaf_buffers]
   [$buffer findITerm Y] connect $net
   $pin connect $net
@@ -176,7 +191,7 @@ foreach pin $sram_pins {
   dict lappend leaves [tap_region {*}[lrange [$pin getAvgXY] 1 2]] [$buffer findITerm A]
   incr leaf_buffers
 }
-puts "cts: [llength $gates] clock gates with $copies copies, $leaf_buffers leaf buffers for free flops and SRAMs"
+puts "cts: [llength $gates] clk_core and [llength $fabric_gates] clk_fab clock gates with $copies copies, $leaf_buffers leaf buffers for free flops and SRAMs"
 
 # TAPS
 # A region's leaf drivers are split into groups of up to 20 by location, and each group gets a tap buffer
