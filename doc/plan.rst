@@ -697,25 +697,35 @@ Clocking
 --------
 
 ``clk_core`` enters at the southwest corner, at the westmost slot of the south edge, far from most sinks.
-The first tree is built (see `Clock`_ for what it measures against the limits).
+The stage budget is derived in `Clock`_, with what the tree measures against the limits.
 
-- **Trunk.**
-  Three SLVT BUFx24 stages carry the clock from the port east along the south band and north towards the point (158.5, 76.1) in core coordinates, at the south edge of the macro row under its centre.
-  The wires have a double-spacing rule at minimum width, since the deck forbids wires of twice the minimum width on M5 to M7, and the stages stand about 90 um apart.
-  The point lies near the centroid of the sinks, because most of the flops are in the walker in the south band.
-- **Tree.**
-  Below the trunk the tree builder builds one tree to the flops and the clock gates, with SLVT buffers and with clock wires estimated on M5.
-- **Clock gates.**
-  Synthesis inserts the gates from the register enables (434 of them).
-  Every gate drives its flops directly, with no tree behind it, because a tree of its own put two or three buffer levels on the latest clock paths of the first two trees.
-  A gate that enables 32 flops or fewer is sized up (SLVT ICGx3 or ICGx5).
-  A larger gate is copied once for each group of up to 24 of its flops, grouped by location, and each copy sits at the centre of its group and shares the gate's enables (654 copies of the 434 gates at commit 7256e85).
-  In shift mode ``scan_en`` enables every gate through its test enable pin.
+The three earlier trees were one structure, a trunk of three SLVT BUFx24 stages from the port to a point under the macro row, with the tree builder below it.
+On the third the earliest free flop already arrived at 361 ps at SS after the tree (run ``route_fourth_pass``), and its routed, extracted insertion was 497.0 ps (run ``final_2155dca``), so no balancing below that trunk could reach 350 ps.
+The fourth tree is built by ``flow/cts_trunk.tcl`` alone, and every ``clk_core`` sink lies behind the same stages:
+
+- **Leaf drivers.**
+  The flops of each clock gate are split into compact groups of up to 24 within 40 um, and each group gets its own copy of the gate at its centre, sharing the gate's enables.
+  Free flops are grouped the same way and get a leaf buffer each.
+  A driver of more than 12 flops is an ICGx8DC or BUFx12f, a smaller one an ICGx5 or BUFx4f, so that large and small leaves take about the same time.
+  In shift mode ``scan_en`` enables every gate copy through its test enable pin.
+  Each SRAM clock pin gets a BUFx12f leaf buffer of its own, so the macros are clocked like the flops and balanced to each shape's internal latency (table below).
+- **Taps.**
+  The core is divided into 8 x 8 tap regions.
+  The leaf drivers of a region are split into compact groups of up to 16, each with an SLVT BUFx24 tap buffer at its centre.
+- **H-tree.**
+  From the root, the grid splits into west and east halves, each half into south and north quarters, and each quarter into four blocks of 2 x 2 regions.
+  A BUFx24 node stands at the centre of each part, so that the wires from a node to its children are equal and each level adds the same delay on every path.
+  A block node drives at most six tap buffers, and a block with more gets parallel nodes.
+  Parts without sinks are left out.
+- **Root and trunk.**
+  The root stands 4 um below the macro row's south edge, under the grid's centre.
+  Two SLVT BUFx16f stages carry the clock from the port east along the south band and north to it, one stage every 120 um or less.
+- **Wires.**
+  The trunk and H-tree nets have a double-spacing rule at minimum width, since the deck forbids wires of twice the minimum width on M5 to M7 and any bend there.
 - **Balancing.**
-  After the tree, a leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets an SLVT BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
-- **Macro clock pins.**
-  The SRAM clock pins are taken off the clock net before the tree is built and hung, after balancing, on the free leaf net whose driver is nearest, so they are clocked like the flops around them and balanced to each shape's internal clock latency.
-  They are hung after balancing because a balancing buffer ahead of an SRAM clock pin clocks the macro later than the flops that write it, which the first tree showed as a -101 ps hold miss.
+  A leaf net whose latest flop arrives at least 60 ps before nine tenths of the flops gets an SLVT BUFx8 ahead of its loads (``insert_buffer -load_pins``), before timing repair.
+  On the fourth tree no leaf needed one.
+- ``clk_fab``'s three clock gates are sized and copied the same way, and the tree builder builds ``clk_fab``'s small tree below them.
 
 .. list-table:: Internal clock latency of the macros
    :header-rows: 1
@@ -1105,12 +1115,105 @@ The arbiter must therefore never leave a slot empty while an operation is eligib
 Clock
 ~~~~~
 
-- Planned: about 100 ps of trunk and 200 ps below it (four buffer levels of about 35 ps, a clock gate of about 40 ps and the leaves), so about 300 ps against the 350 ps limit, and 60 ps of skew against 80 ps.
-- Built (run ``route_fourth_pass``, estimated at placement): 361 to 499 ps from the corner port to the flops and macro clock pins at SS, a spread of 138 ps, and 248 to 365 ps at FF.
-  The first two trees, whose large clock gates drove trees of their own, gave 422 to 627 ps and 458 to 620 ps at SS.
-  The SLVT trunk takes 146 ps at SS, and four to five buffer levels and a gate lie below it.
-  Once routed, the first pass's tree reached 889 ps (``signoff_e79ba04``), because the clock nets across the macro row were detoured.
-  Three trees have missed both limits, and the miss is listed in ``signoff/pending`` with its best figure.
+The first plan allowed about 100 ps of trunk and 200 ps below it, so about 300 ps against the 350 ps limit.
+Three trees built on that plan reached 889 ps routed on the first pass (``signoff_e79ba04``, with the clock nets across the macro row detoured), and 497.0 ps at SS and 336.7 ps at FF routed on the second (``final_2155dca``), so the budget is now derived stage by stage.
+
+The farthest tap region's centre lies at (299.3, 187.9) in die coordinates and the port at (2.65, 0.20), so every path of a balanced tree is about 484 um long, 230 um from the port to the root and 225 um down the H-tree, plus the local wires.
+The long wires run on M6 and M7 at minimum width, at 12.2 ohm/um (the platform's 11.9 and 12.5) and 0.196 fF/um (the extraction of the second pass's routed nets).
+The flow and our clock report estimate every clock wire on M5 before routing, at 19.3 ohm/um and 0.172 fF/um, so the budget is given for both.
+Each stage's delay is the Liberty delay of its SLVT cell at its input slew and total load, plus the Elmore delay of its wire to the farthest load (``doc/clock_budget/budget.py``).
+
+.. list-table:: Stage budget from the corner port to the farthest flop, in ps without the 5% late derate
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - wire
+     - SS, M5 estimate
+     - SS, M6/M7
+     - FF, M5 estimate
+     - FF, M6/M7
+   * - trunk, first stage
+     - BUFx16f
+     - 115 um
+     - 51.2
+     - 44.0
+     - 43.9
+     - 35.9
+   * - trunk, second stage
+     - BUFx16f
+     - 115 um to the root
+     - 57.9
+     - 49.1
+     - 47.8
+     - 38.8
+   * - root to the halves
+     - BUFx24
+     - 2 x 110.5 um
+     - 65.1
+     - 56.8
+     - 52.3
+     - 43.8
+   * - half to its quarters
+     - BUFx24
+     - 2 x 49.5 um
+     - 41.2
+     - 38.3
+     - 29.6
+     - 26.7
+   * - quarter to its four blocks
+     - BUFx24
+     - 4 x 64.4 um
+     - 43.5
+     - 41.2
+     - 32.3
+     - 29.3
+   * - block to its tap buffers
+     - BUFx24
+     - 4 x 32.2 um
+     - 37.1
+     - 36.1
+     - 25.9
+     - 24.3
+   * - tap buffer to up to 16 leaf drivers
+     - BUFx24
+     - about 60 um
+     - 36.0
+     - 36.1
+     - 24.2
+     - 23.9
+   * - leaf driver to up to 24 flops
+     - ICGx5
+     - about 73 um
+     - 44.6
+     - 46.0
+     - 26.1
+     - 26.6
+   * - total
+     -
+     -
+     - 376.5
+     - 347.6
+     - 282.0
+     - 249.4
+   * - total with the late derate
+     -
+     -
+     - 395.3
+     - 365.0
+     - 296.1
+     - 261.8
+
+- At SS the budget does not reach 350 ps on this outline with minimum-width wires from the corner port: 365.0 ps derated on M6/M7.
+  At FF it meets the limit with 88 ps to spare.
+- The floor for the distance alone is a line of BUFx12f repeaters every 125 um, 199.7 ps over 484 um at SS on M6/M7.
+  With the tap and leaf stages that is 296 ps derated, so the H-tree's branching, whose four middle stages cover only 32 to 110 um each, costs about 70 ps over the floor.
+- Two changes would close SS on paper.
+  With ``clk_core`` at the middle of the south edge, one 72 um trunk stage replaces two, for 294.7 ps derated, but the requirements place the port at the southwest corner.
+  Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 332.5 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um that no extraction has confirmed yet.
+- Skew is planned within 80 ps at both corners, because every sink lies behind the same stages.
+- Built (runs ``tree4_36970f8`` and ``tree4_348da4b``): after global routing the fourth tree gives 303.0 to 373.2 ps at SS (skew 70.2 ps) and 220.0 to 273.0 ps at FF (skew 53.0 ps), within 8 ps of the M6/M7 budget.
+  It meets skew at both corners and insertion at FF, and misses insertion at SS by 23.2 ps, which is listed in ``signoff/pending``.
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop
