@@ -1,11 +1,6 @@
-# CLOCK DISTRIBUTION (fourth tree)
-# clk_core is distributed by this script, not by the tree builder: a trunk from the corner port to a root
-# under the macro row, an H-tree over an 8 x 8 grid of tap regions, a tap buffer for each group of up to
-# 20 leaf drivers in a region, and one leaf driver for each group of up to 24 flops: a clock gate copy for
-# gated flops, a BUFx4f for free flops and for each SRAM clock pin. Every sink then lies behind the same
-# number of stages, and each stage covers its share of the distance. The stage budget is in the plan,
-# section Clock.
-# The tree builder still builds clk_fab's small tree.
+# CLOCK DISTRIBUTION
+# clk_core is distributed here and not by the tree builder, so that every sink lies behind the same stages
+# (leaf driver, tap buffer, four H-tree levels, root and trunk). The builder builds only clk_fab's tree.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
@@ -194,7 +189,7 @@ foreach pin $sram_pins {
 puts "cts: [llength $gates] clk_core and [llength $fabric_gates] clk_fab clock gates with $copies copies, $leaf_buffers leaf buffers for free flops and SRAMs"
 
 # TAPS
-# A region's leaf drivers are split into groups of up to 20 by location, and each group gets a tap buffer
+# A region's leaf drivers are split into groups of up to 16 by location, and each group gets a tap buffer
 # at its centre. The tap buffers of a region share the H-tree's input of that region.
 set tap_inputs [dict create]
 set tap_count 0

@@ -2,34 +2,39 @@
 
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
-The block is not signed off. Its RTL is frozen. The first full pass reached GDS, the views and a whole sign-off run, which gave SIGNOFF FAIL: the routing check fails, and slack (setup -1.19 ns), clocks, slew, DRC, LVS and the RTL comparison are open, chiefly because the global route detoured nets across the macro row and nothing was repaired after the tree on that pass. The second pass fixes the register names in synthesis, builds a third clock tree and routes globally by wire resistance, and met setup and hold at global route; the routed and extracted block misses setup by 122.9 ps and meets hold (`runs/route_fourth_pass.rst`). Its ECO repair, final stage and sign-off run have not run yet.
+
+The block is not signed off. Its RTL is frozen at commit 38ef3a4.
+Two passes have been routed. The first went through a whole sign-off run (SIGNOFF FAIL, run `signoff_e79ba04`). The second was repaired by the ECO stage to setup and hold met at the extracted parasitics, and its final database passed our scan, reset and cell-share checks but missed the clock limits: 497.0 ps of insertion and 156.5 ps of skew at SS against 350 and 80 (run `final_2155dca`). Its whole sign-off run was lost with the machine it ran on before it reached a verdict.
+Release 1.0 has not been reached: the clean-checkout `make signoff` at commit 64698e4 had reached the detailed route when this revision was written (see Release 1.0 below).
 
 ![Layout of the block after detailed routing on the second pass (commit f4e9d3f), macros in blue](runs/layout.png)
 
 ## Targets
 
-Figures name the run in `runs/` that made them and its commit.
-The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized and final netlists (every run from three random starts and from all ones).
-Sign-off figures come from the whole sign-off run on the first pass's unrepaired routed database (run `signoff_e79ba04`, commit 3e353f2 on the database of commit e79ba04).
-Figures of the second pass after the tree are at placement parasitics with the clock wires estimated on M5, and after global routing at the global route's parasitics, so they are estimates (run `route_fourth_pass`, commits 3a65472 and f4e9d3f).
+Figures name the run in `runs/` that made them (`runs/runs.csv`) and its commit.
+The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized and final netlists of the first pass (every run from three random starts and from all ones).
+Sign-off figures come from the whole sign-off run on the first pass's unrepaired routed database (run `signoff_e79ba04`).
+The second pass's figures come from its ECO'd final database (runs `eco_2155dca` and `final_2155dca`, commit 2155dca, record `runs/eco_second_pass.rst`), timed with the extracted parasitics by the ECO stage and measured by our own checks.
+Figures at global route are estimates at the global route's parasitics (run `grt_64698e4`, the release build).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
-| workload hit rate | 94% to 96% | 94.41% on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
-| hit latency | at most 7 cycles | 5 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
-| shootdown latency | at most 7 cycles | 6 on the frozen RTL, its synthesized netlist and the final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | -1188.9 ps at sign-off (first pass); +10.0 ps at global route (estimated) and -122.9 ps routed and extracted before the ECO stage (second pass) | `signoff_e79ba04`; `route_fourth_pass`, commit f4e9d3f |
-| hold slack at SS and FF | at least 0 | -269.8 ps at SS and -245.4 ps at FF at sign-off (first pass); +15.0 ps at global route (estimated) and +2.3 ps routed and extracted before the ECO stage (second pass) | `signoff_e79ba04`; `route_fourth_pass`, commit f4e9d3f |
-| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 889.4 ps at SS and 701.6 ps at FF routed and extracted (first pass); 498.6 and 365.0 ps after the third tree (estimated) | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
-| clock skew across flops and macro clock pins | at most 80 ps | 439.2 ps at SS and 421.4 ps at FF routed and extracted (first pass); 137.6 and 117.2 ps after the third tree (estimated) | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
-| hold buffers | at most 10% of cell area | 3.88% (10,653 cells) on the first pass's final database; 2.90% (7,769) after the third tree | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
-| SLVT cells | at most 28% of cells | 9.61% (11,732 of 122,088) on the first pass's final database; 8.49% (9,909) after the third tree | `signoff_e79ba04`; `route_fourth_pass`, commit 3a65472 |
+| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist and the first pass's final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_e79ba04` |
+| workload hit rate | 94% to 96% | 94.41% on the same three | `rtl_freeze`; `signoff_e79ba04` |
+| hit latency | at most 7 cycles | 5 on the same three | `rtl_freeze`; `signoff_e79ba04` |
+| shootdown latency | at most 7 cycles | 6 on the same three | `rtl_freeze`; `signoff_e79ba04` |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +10.6 ps after the ECO stage's threshold swaps, extracted (second pass); +10.4 ps at global route (release build, estimated); -1188.9 ps at sign-off (first pass, unrepaired) | `eco_2155dca`; `grt_64698e4`; `signoff_e79ba04` |
+| hold slack at SS and FF | at least 0 | met after the ECO stage, +2.3 ps extracted before it (second pass); +15.0 ps at global route (release build, estimated); -269.8 ps at sign-off (first pass) | `eco_2155dca`, `route_f4e9d3f`; `grt_64698e4`; `signoff_e79ba04` |
+| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 497.0 ps at SS and 336.7 ps at FF, routed and extracted (second pass); 530.5 ps at SS after the tree (release build, estimated) | `final_2155dca`; `cts_64698e4` |
+| clock skew across flops and macro clock pins | at most 80 ps | 156.5 ps at SS and 105.3 ps at FF, routed and extracted (second pass) | `final_2155dca` |
+| hold buffers | at most 10% of cell area | 2.95% (7,950 cells) | `final_2155dca` |
+| SLVT cells | at most 28% of cells | 9.58% (11,248 of 117,459) | `final_2155dca` |
 | static IR drop | at most 2.5% per rail | 1.11% on VDD and 1.89% on VSS, static, at the workload's power, sources at the bump pads (SRAM power is an estimate) | `signoff_e79ba04` |
-| global routing overflow | none | 0 | `route_fourth_pass`, commit f4e9d3f |
-| detailed routing violations | none | 3 by the router's count and 71,315 by the sign-off routing check (first pass); 12 by the router's count after 64 iterations (second pass) | `signoff_e79ba04`; `route_fourth_pass` |
-| starting utilization | 52% | 52.0%; 53.3% at global placement on the second pass's netlist | `place_walks8`, commit 31d3011; `route_fourth_pass` |
-| standard cells | about 50,000 | 107,678 after synthesis, NUM_WALKS = 8 (second pass); 122,088 on the first pass's final database | `route_fourth_pass`, commit 7256e85; `signoff_e79ba04` |
+| global routing overflow | none | 0 | `grt_64698e4`, commit 64698e4 |
+| routing violations | none | 12 Rect Only on M5 by the router and the sign-off routing check, all on the clock trunk's double-width wires (second pass); 71,315 at sign-off on the first pass, whose database was written after extraction | `layout_f4e9d3f`; `signoff_e79ba04` |
+| DRC | no class beyond a stock block's | 5 markers in the command's sample of 139 of 693 windows, all on the trunk's double-width wires (second pass) | `layout_f4e9d3f` |
+| starting utilization | 52% | 52.0%; 53.3% at global placement | `place_walks8`, commit 31d3011; `route_fourth_pass` |
+| standard cells | about 50,000 (the plan's estimate before the RTL, corrected to about 108,000 after synthesis) | 107,678 after synthesis at NUM_WALKS = 8; 117,459 on the second pass's final database | `synth_7256e85`; `final_2155dca` |
 
 The core is 316.98 x 198.18 um inside a die of 321.30 x 202.50 um (65,063 um2), from `flow/outline.mk`.
 
@@ -40,7 +45,7 @@ make test
 ```
 
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
-It takes about 24 minutes from an empty build folder on 8 threads (23 min 49 s for `.ci/run` on a clean clone at commit 2238f56).
+It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, and 39 min at commit 64698e4 beside the release build's 12 threads.
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
@@ -64,7 +69,7 @@ It takes about 24 minutes from an empty build folder on 8 threads (23 min 49 s f
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and Yosys (with its built-in `read_slang`)
 - Verilator 5, and Icarus Verilog for the four-state reset check
 - rumur, for the Murphi models (Debian package `rumur`)
-- jemalloc, which the detailed router and the ECO stage run on (Debian package `libjemalloc2`); the detailed route also needs 64 GB of memory and swap together
+- jemalloc, which the detailed router and the ECO stage run on (Debian package `libjemalloc2`); the detailed route needs 56 GB of memory and swap together (its peak was 47.8 GiB), and `make detail_route` adds a swap file where the machine has less, which needs root
 - KLayout, for the layout picture
 - `signoff`, the sign-off command, which the project needs and does not contain
 
