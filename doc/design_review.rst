@@ -5,6 +5,7 @@ The plan was reviewed before any design work, independently of its writing, agai
 Only faults that could be shown with a concrete case worked step by step were reported.
 Findings R1 to R12 are serious and m1 to m4 minor.
 A second review of the fixed plan settled six further cases, listed as C1 to C6, and the protocol models found three more, listed as P1 to P3.
+The fourth clock tree was reviewed the same way against the requirements and the plan, and its findings are T1 to T6.
 Every fix is now part of the plan, and the rule numbers below are those of the plan, section Where operations meet.
 
 The status column says what has run.
@@ -66,7 +67,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - A trunk with a builder that clusters only below tap nets leaves gated branches unbalanced beyond the 80 ps skew limit, and the insertion estimate missed buffer levels and gates.
      - serious
      - The builder builds everything below the trunk with gated nets included; gated branches balanced before repair; fewer, larger gates; 300 ps budgeted.
-     - the clock report on each tree: the finding stands. The third tree, routed, extracted and repaired, gives 497.0 ps of insertion and 156.5 ps of skew at SS (336.7 and 105.3 ps at FF) against 350 and 80 ps (``final_2155dca``); the second gave 620 and 161 ps at SS estimated at placement (``cts_second_pass``). A fourth structure is planned that differs in kind from the trunk with the builder below it
+     - the clock report on each tree: the finding stands. The third tree, routed, extracted and repaired, gives 497.0 ps of insertion and 156.5 ps of skew at SS (336.7 and 105.3 ps at FF) against 350 and 80 ps (``final_2155dca``); the second gave 620 and 161 ps at SS estimated at placement (``cts_second_pass``). The fourth tree, a trunk and H-tree built by script, gives 373.2 ps and 70.2 ps at SS (273.0 and 53.0 ps at FF) at global route, estimated (``grt_tree4_36970f8``), and is not yet routed
    * - R10
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
@@ -147,6 +148,36 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - serious
      - A checkout just behind a fill sees the fill's way, and a miss with a walk of its page in flight parks on that walk, so a page is installed once (rules 7, 19).
      - protocol ``duplicate_fill`` passes
+   * - T1
+     - A tap buffer drives 16 leaf drivers that are all ICGx8DC (a gate of 1,024 flops gives 43 leaves of 24). Their clock pins load it with about 107 fF at SS, so the tap and leaf take about 101 ps against the budget's 82, and the path reaches about 384 ps derated against 365.0.
+     - serious
+     - Limit a tap by its load (about 60 fF, or eight ICGx8DC) instead of a count of 16, and budget the tap and leaf rows at the worst load that the rules allow.
+     - open: the fourth tree still groups taps by count; the clock report after its global route reads 373.2 ps at SS (``grt_tree4_36970f8``)
+   * - T2
+     - The skew of 70.2 ps is the spread of late-derated arrivals. With the earliest sink early-derated (303.0 x 0.95 / 1.05 = 274.1 ps) and 13.2 ps of common-path credit, the skew at SS is about 86 ps against 80.
+     - serious
+     - State the skew's definition in the plan and the clock report, balance tap groups by load, and lower the balancing threshold from 60 ps to about 20 ps.
+     - open: our clock report still measures late arrivals only
+   * - T3
+     - Wires of five times the minimum width on the trunk and the root's level give 332.2 ps at an assumed 0.30 fF/um, but with T1's tap load the path is 351.2 ps, and the change breaks even only up to about 0.29 fF/um.
+     - serious
+     - Plan the wide wires together with T1's tap load limit (331.8 ps), and extract a 0.160 um M6/M7 net before relying on its capacitance.
+     - open: not built
+   * - T4
+     - The budget takes every stage as SLVT, while the plan named SLVT for some stages only and said that clock buffers are LVT. LVT nodes and leaves would add about 41 ps derated.
+     - serious
+     - The plan names SLVT for every cell of the distribution (about 2,200 cells, 1.8%), as the script builds it.
+     - plan corrected; the SLVT share is measured by ``checks/cell_shares.tcl``
+   * - T5
+     - The block nodes at (39.62, 123.86) and (277.36, 123.86) fall inside reverse-map columns 2/3 and 4/5, so each must move at least 6.3 um, which lengthens one branch by about 1 ps.
+     - minor
+     - None: detailed placement moves them to the channel, and 1 ps is within the skew budget.
+     - the clock report per flop group
+   * - T6
+     - The macros' latency, clock-to-output and 50 ps input hold come from typical-only views used unchanged at SS and FF.
+     - minor
+     - The plan marks them as estimates.
+     - plan corrected
 
 The review also raised two points that it could not show.
 A walk's response sent outside the pipeline could be overtaken by a younger probe's shootdown, so the plan answers it from the fill's stage E, and ``pipeline.m`` passes its order check with that.

@@ -744,6 +744,7 @@ The fourth tree is built by ``flow/cts_trunk.tcl`` alone, and every ``clk_core``
      - Liberty view, as above
 
 A macro clock pin is therefore balanced like a flop clock pin.
+The three views are typical only (0.7 V, 25 C) and are used unchanged at SS and FF, so the 0 ps latency, the macros' clock-to-output and their 50 ps input hold are estimates.
 If a later view states a latency, the target for that shape moves by it.
 
 ``clk_fab`` is a small local tree near the west edge for about 110 flops.
@@ -1211,7 +1212,9 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
 - Two changes would close SS on paper.
   With ``clk_core`` at the middle of the south edge, one 72 um trunk stage replaces two, for 294.7 ps derated, but the requirements place the port at the southwest corner.
   Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 332.5 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um that no extraction has confirmed yet.
-- Skew is planned within 80 ps at both corners, because every sink lies behind the same stages.
+- Every sink lies behind the same stages, which keeps the spread of late arrivals within 80 ps at both corners.
+  Judged with the earliest sink early-derated and common-path credit, the skew at SS is about 86 ps (review T2).
+- The tap row assumes light leaf drivers. A tap that drives 16 ICGx8DC carries about 107 fF and adds about 19 ps, so taps must be limited by load (review T1).
 - Built (runs ``tree4_36970f8`` and ``tree4_348da4b``): after global routing the fourth tree gives 303.0 to 373.2 ps at SS (skew 70.2 ps) and 220.0 to 273.0 ps at FF (skew 53.0 ps), within 8 ps of the M6/M7 budget.
   It meets skew at both corners and insertion at FF, and misses insertion at SS by 23.2 ps, which is listed in ``signoff/pending``.
 - Our own clock report measures both per macro shape and per flop group.
@@ -1231,7 +1234,8 @@ Other limits
 - Hold buffers are at most 10% of cell area.
   Every SRAM input needs 50 ps of hold at every corner, so hold buffers near the pin edges are a known risk.
 - SLVT cells are at most 28% of the cells.
-  LVT is the first Vt, so flops and clock buffers are LVT.
+  LVT is the first Vt, so synthesis maps the flops to LVT.
+  Every cell of the ``clk_core`` distribution is SLVT (the trunk, root, H-tree nodes, tap buffers, leaf buffers, clock gates and their copies), about 2,200 cells or 1.8% of the cells.
 - Timing is signed off at SS (0.63 V, 100 C) and FF with 5% OCV, with 40 ps of setup and 8 ps of hold uncertainty.
   The port budgets are given in the integration notes, section Port timing.
 

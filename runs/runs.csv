@@ -27,3 +27,9 @@ route_f4e9d3f,detailed route (64 iterations; 14 threads; 2.0 h; extracted; no EC
 layout_f4e9d3f,layout checks only (ECO_REPAIR=0; database written before extraction),,,,0,5 DRC markers in 139 of 693 windows and 12 router-rule violations,,eco_second_pass.rst
 eco_2155dca,ECO stage (1285 threshold swaps; timed in its own session with the extracted SPEF),10.6,0.0,,,,,eco_second_pass.rst
 final_2155dca,final database (own checks; the whole sign-off run was lost with the machine),,,,,,,eco_second_pass.rst
+synth_64698e4,synthesis (release build),,,,,,30925,release_64698e4.rst
+cts_64698e4,clock tree (third tree; trunk at double spacing; release build),10.1,0.0,15.0,,,,release_64698e4.rst
+grt_64698e4,global route with repair (release build; global-route parasitics),10.4,0.0,15.0,0,,,release_64698e4.rst
+tree4_36970f8,clock tree (fourth tree; first trial),10.7,0.0,15.0,,,,tree4_trials.rst
+grt_tree4_36970f8,global route with repair (fourth tree; global-route parasitics),10.2,0.0,15.0,0,,,tree4_trials.rst
+tree4_348da4b,clock tree (fourth tree; second trial),10.1,0.0,15.0,,,,tree4_trials.rst

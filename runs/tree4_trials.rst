@@ -1,0 +1,158 @@
+Fourth clock tree: trials at the tree stage and at global route
+================================================================
+
+The fourth tree replaces the trunk with the tree builder below it by a distribution that
+``flow/cts_trunk.tcl`` builds alone: leaf drivers for groups of up to 24 flops, tap buffers in 8 x 8
+regions, four H-tree levels, a root under the macro row and a two-stage trunk from the corner port (plan,
+sections Clocking and Clock). We ran it on a copy of the release build's ``3_place.odb`` (commit 64698e4,
+``runs/release_64698e4.rst``) on 3 threads, in two trials:
+
+- ``tree4_36970f8``: the first script, with ICGx5 and BUFx4f leaf drivers and ``clk_fab``'s gates left as
+  synthesis sized them. Tree stage and global route.
+- ``tree4_348da4b``: leaf drivers of more than 12 flops sized up to ICGx8DC or BUFx12f, and ``clk_fab``'s
+  three gates sized and copied like ``clk_core``'s. Tree stage only.
+
+``checks/clock_report.sh -jobs 1`` measured each ``4_cts.odb`` with the clock wires estimated on M5, and the
+first trial's ``5_1_grt.odb`` with a SPEF written from the global route's guides in the database.
+
+Results
+-------
+
+.. list-table:: clk_core, derated late arrivals in ps (limits 350 ps insertion and 80 ps skew)
+   :header-rows: 1
+
+   * - run
+     - corner
+     - all sinks
+     - skew
+     - 128x64
+     - 256x32
+     - 256x128
+   * - third tree, tree stage (``cts_64698e4``)
+     - SS / FF
+     - up to 530.5 / 377.1
+     - 170.0 / 129.6
+     -
+     -
+     -
+   * - ``tree4_36970f8``, tree stage
+     - SS
+     - 345.7 to 418.3
+     - 72.6
+     - 390.2 to 392.8
+     - 372.0 to 398.4
+     - 368.7 to 398.0
+   * - ``tree4_36970f8``, tree stage
+     - FF
+     - 259.5 to 312.7
+     - 53.2
+     - 287.0 to 290.1
+     - 271.0 to 293.8
+     - 269.7 to 293.6
+   * - ``tree4_36970f8``, global route
+     - SS
+     - 303.0 to 373.2
+     - 70.2
+     - 344.9 to 348.1
+     - 332.8 to 351.5
+     - 332.3 to 349.8
+   * - ``tree4_36970f8``, global route
+     - FF
+     - 220.0 to 273.0
+     - 53.0
+     - 245.2 to 248.4
+     - 234.5 to 251.0
+     - 235.7 to 249.6
+   * - ``tree4_348da4b``, tree stage
+     - SS
+     - 345.7 to 415.3
+     - 69.6
+     - 386.4 to 390.1
+     - 354.8 to 387.7
+     - 348.9 to 384.8
+   * - ``tree4_348da4b``, tree stage
+     - FF
+     - 259.5 to 316.9
+     - 57.4
+     - 290.7 to 292.2
+     - 263.9 to 291.8
+     - 260.5 to 288.2
+
+The clock report of ``tree4_36970f8`` after global route, at SS:
+
+.. code-block:: text
+
+   clk_core  u_walker gated                11147    315.1    349.4    373.2     58.1
+   clk_core  u_way_state gated              2048    323.3    351.0    366.1     42.8
+   clk_core  all flops                     25344    303.0    342.6    373.2     70.2
+   clk_core  all macros                       18    332.3    342.8    351.5     19.1
+   clk_core       2363    311.3    340.0    364.3     53.0    293.9    317.0    319.4
+   CLOCK FAIL clk_core insertion 373.2 ps at slow is above 350 ps
+   CLOCK FAIL clk_fab skew 116.1 ps at slow is above 80 ps
+
+The latest path of ``tree4_36970f8`` at the tree stage spends 99.6 ps in the trunk, 63.4 from the root to
+a half, 46.3 to a quarter, 55.7 to a block, 50.1 to a tap, 39.8 to a leaf driver and 63.4 in the leaf,
+against 114, 68, 43, 46, 39, 38 and 47 ps in the budget with the derate. The leaf and the last two
+branching levels lose most against the budget, because a leaf driver's flops span up to 40 um and parallel
+nodes load the quarter's net. The port registers' late arrivals span 53.0 ps at SS, inside the sign-off
+command's 62.5 ps about their mean.
+
+``clk_fab``'s skew of 116.1 ps in the first trial came from its three clock gates, which the script no
+longer sized once the tree builder left ``clk_core``. The second trial sizes and copies them, and its
+``clk_fab`` skew is 11.2 ps at SS and 6.2 ps at FF at the tree stage.
+
+.. list-table:: Timing after each stage (worst slack over both corners, from the repair logs)
+   :header-rows: 1
+
+   * - run
+     - stage
+     - setup
+     - hold
+     - hold buffers
+   * - third tree (``cts_64698e4``)
+     - tree
+     - +10.1 ps
+     - +15.0 ps
+     - 7,893
+   * - ``tree4_36970f8``
+     - tree
+     - +10.7 ps
+     - +15.0 ps
+     - 6,327
+   * - ``tree4_36970f8``
+     - global route, before its repair
+     - -52.2 ps
+     - -4.5 ps
+     -
+   * - ``tree4_36970f8``
+     - global route, after its repair
+     - +10.2 ps
+     - +15.0 ps
+     - 207 more
+   * - ``tree4_348da4b``
+     - tree
+     - +10.1 ps
+     - +15.0 ps
+     - 6,390
+
+The first trial's global route ended without overflow. Each trial has 317 leaf buffers, about 164 tap
+buffers, 38 H-tree nodes, two trunk stages and the root, and 1,245 to 1,247 clock gate copies. The
+balancing step delayed none of the 1,975 leaf nets.
+
+Verdict
+-------
+
+The fourth tree meets skew at both corners and insertion at FF at global route, and misses insertion at SS
+by 23.2 ps, as its budget predicted (365.0 ps derated on M6/M7). It is the flow's tree from commit 3e8053a
+on. The third tree's 497.0 ps routed (``final_2155dca``) stays the best routed figure until the fourth is
+routed.
+
+Not run
+-------
+
+- The second trial's global route, and any detailed route or extraction of the fourth tree.
+- The layers that the global router gave the trunk and H-tree nets were not read.
+- The deck's width and bend rules on the tree's nets, since nothing was routed in detail.
+- The five-times-width trunk and the port at the middle of the south edge exist only in the budget.
+- The fast corner's report after global route read the same guide SPEF as the slow one, since ASAP7 has one
+  extraction rule set.
