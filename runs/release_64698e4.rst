@@ -115,7 +115,79 @@ With double spacing at minimum width the router closed every violation, and it n
 of 64. The router peaked at 43.8 GiB (47.0 GB) resident on 12 threads, against the machine's 49.5 GB,
 and used up to 3 GB of the swap file while the trials ran beside it.
 
+ECO stage and final database
+----------------------------
+
+Extracted, the routed database missed setup by 97.2 ps (the second pass: 122.9 ps) and met hold, so the
+ECO stage swapped cells to SLVT on the paths within its 10 ps margin, timed with the extracted SPEF:
+
+.. code-block:: text
+
+   eco routed: setup WNS -97.2 ps, TNS -9297.4 ps, hold WNS 0.0 ps, TNS 0.0 ps
+   [INFO FLW-0935] Round 0: 373 endpoints within the margin, 849 cells to SLVT, setup WNS -29.0 ps.
+   [INFO FLW-0935] Round 2: 4 endpoints within the margin, 16 cells to SLVT, setup WNS 10.3 ps.
+   [INFO FLW-0936] 927 cells swapped to SLVT.
+   [INFO FLW-0932] 0 nets have no wires and are routed again.
+
+The final stage filled, extracted and wrote ``6_final.odb`` at 15:26. Our own checks on it, run by hand
+beside the views with the same commands as ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release build (``final_64698e4``)
+     - second pass (``final_2155dca``)
+   * - scan shift, all eight chains
+     - pass (175 s)
+     - pass
+   * - four-state reset on the final netlist
+     - pass (64 s)
+     - pass
+   * - hold buffers, share of cell area
+     - 2.99% (8,060 cells)
+     - 2.95% (7,950)
+   * - SLVT cells
+     - 9.26% (10,889 of 117,606)
+     - 9.58% (11,248 of 117,459)
+   * - utilization
+     - 54.80%
+     - 54.78%
+   * - ``clk_core`` insertion at SS and FF
+     - 472.1 and 317.7 ps: fail at SS
+     - 497.0 and 336.7 ps
+   * - ``clk_core`` skew at SS and FF
+     - 144.1 and 97.6 ps: fail
+     - 156.5 and 105.3 ps
+   * - ``clk_fab`` insertion and skew at SS
+     - 92.7 and 19.3 ps
+     - 94.2 ps
+   * - port-register latency to balance to, SS and FF
+     - 358.4 and 241.7 ps
+     - 365.8 and 248.5 ps
+
+.. code-block:: text
+
+   clk_core  fakeram7_128x64                   2    430.8    434.0    437.1      6.3
+   clk_core  fakeram7_256x32                   8    364.7    386.4    428.5     63.8
+   clk_core  fakeram_256x128                   8    347.3    376.7    404.3     57.0
+   clk_core  all sinks                     25362    328.0    384.7    472.1    144.1
+   CLOCK FAIL clk_core insertion 472.1 ps at slow is above 350 ps
+   SHARES PASS
+   PASS: scan shift, all 8 chains
+   PASS: reset X check on build/orfs/results/asap7/fussen_atu/base/6_final.v, no unknown control output from 0 core cycles after the release
+
+``doc/clock_report.rst`` is generated from this clock report. The routed third tree reads 25 ps less
+insertion than on the second pass, and the partition-cache macros (the 128x64 shape) are still its latest
+macros.
+
 Not run
 -------
 
-NOT_RUN_TEXT
+- The views were being written, and the view check had not run, when this record was written.
+- The whole sign-off run (``make signoff``'s ``signoff_command``) follows the views and takes about two
+  hours, so it did not reach a verdict in this session, and neither did the gate-level runs on this final
+  netlist. The sign-off classes slack, electrical, clocks, routing, drc, lvs and rtl stand at their earlier
+  figures in ``signoff/pending``.
+- The ECO stage's setup figure is from its own session with the extracted SPEF, not from a fresh session or
+  the sign-off command.

@@ -33,3 +33,6 @@ grt_64698e4,global route with repair (release build; global-route parasitics),10
 tree4_36970f8,clock tree (fourth tree; first trial),10.7,0.0,15.0,,,,tree4_trials.rst
 grt_tree4_36970f8,global route with repair (fourth tree; global-route parasitics),10.2,0.0,15.0,0,,,tree4_trials.rst
 tree4_348da4b,clock tree (fourth tree; second trial),10.1,0.0,15.0,,,,tree4_trials.rst
+route_64698e4,detailed route (9 passes; 12 threads; 2 h 42 min; peak 43.8 GiB),,,,0,0,,release_64698e4.rst
+eco_64698e4,ECO stage (927 threshold swaps; extracted before them -97.2 ps; timed in its own session with the extracted SPEF),10.3,0.0,0.0,,,,release_64698e4.rst
+final_64698e4,final database (own checks; clock FAIL 472.1 ps and 144.1 ps at SS; the whole sign-off run not reached),,,,,,34423,release_64698e4.rst
