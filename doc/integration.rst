@@ -8,8 +8,9 @@ on the south edge, and AHB, ``clk_fab`` and scan on the west edge; the east edge
 Signals use M1 to M7, and M8 and M9 carry power only.
 
 The block is not signed off (README, Status). Every figure below names the database it comes from.
-Figures of the first full pass come from a database that misses setup by 1.19 ns and hold by 270 ps,
-so views from it serve only to try the top's flow, not for sign-off.
+The release build's final database (commit 64698e4) meets setup and hold with the extracted parasitics in
+the ECO stage's own session but misses the clock limits, and no sign-off run has reached a verdict on it,
+so views from it serve to try the top's flow, not for sign-off.
 
 Instances and orientation
 -------------------------
@@ -174,10 +175,10 @@ Clocks and resets
 The clock report (``doc/clock_report.rst``) gives the insertion from each clock pin and the skew per macro
 shape and per flop group at SS and FF, and the latency that the top balances to: the mean arrival at the port
 registers (the flops on port paths; no SRAM is one), midway between early and late, counted from the block's
-clock pin. On the first pass's database (``doc/clock_report.rst`` as committed, generated from
-``build/orfs_first_pass``):
+clock pin. On the release build's final database (``doc/clock_report.rst``, commit 64698e4, run
+``final_64698e4``), with the third tree:
 
-.. list-table:: Clock figures of the first pass (routed and extracted; limits from the plan)
+.. list-table:: Clock figures of the release build (routed and extracted; limits from the plan)
    :header-rows: 1
 
    * - clock, corner
@@ -187,37 +188,39 @@ clock pin. On the first pass's database (``doc/clock_report.rst`` as committed, 
      - their late spread
      - latency to balance to
    * - ``clk_core``, SS
-     - 889.4 ps (limit 350)
-     - 439.2 ps (limit 80)
-     - 2,382
-     - 282.1 ps
-     - 535.7 ps
+     - 472.1 ps (limit 350)
+     - 144.1 ps (limit 80)
+     - 2,363
+     - 139.1 ps
+     - 358.4 ps
    * - ``clk_core``, FF
-     - 701.6 ps (limit 350)
-     - 421.4 ps (limit 80)
-     - 2,382
-     - 227.1 ps
-     - 370.9 ps
+     - 317.7 ps (limit 350)
+     - 97.6 ps (limit 80)
+     - 2,363
+     - 93.0 ps
+     - 241.7 ps
    * - ``clk_fab``, SS
-     - 115.9 ps
-     - 24.8 ps
-     - 80
-     - 24.8 ps
-     - 100.3 ps
+     - 92.7 ps
+     - 19.3 ps
+     - 79
+     - 18.7 ps
+     - 79.3 ps
    * - ``clk_fab``, FF
-     - 67.5 ps
-     - 14.9 ps
-     - 80
-     - 14.9 ps
-     - 58.8 ps
+     - 58.2 ps
+     - 11.4 ps
+     - 79
+     - 10.9 ps
+     - 49.8 ps
 
 The top balances its own tree so that its edge reaches the block's clock pin that much ahead of the
 registers that talk to the block's ports, at each corner. The timing model's setup, hold and clock-to-output
 arcs are referred to the same clock pin, so they hold the block's latency already; the spread of the port
 registers is what the port budgets absorb. The sign-off command's clocks check holds every port register
-within 62.5 ps (5% of the period) of the mean; on the first pass the worst is 179.2 ps from it at SS
-(``signoff/pending``, row ``fussen_atu:clocks``). The ``clk_core`` figures miss the plan's limits, as
-``signoff/pending`` lists; the report is to be generated again on the final database (``make clock_doc``).
+within 62.5 ps (5% of the period) of the mean; on the first pass the worst was 179.2 ps from it at SS
+(``signoff/pending``, row ``fussen_atu:clocks``), and the command has not yet run on the release build.
+The ``clk_core`` figures miss the plan's limits, as ``signoff/pending`` lists. The fourth tree, which the
+flow builds from commit 3e8053a on, gave a port-register spread of 53.0 ps and a latency of 317.0 ps at SS
+at global route (estimate, run ``grt_tree4_36970f8``), so the figures above will move once it is routed.
 
 Resets, as the interface states them (section Resets) and the plan builds them (section Clock domains and
 resets):
@@ -562,7 +565,7 @@ Clock report
 ``doc/clock_report.rst`` is generated, never edited: ``make clock_doc`` runs ``checks/clock_report.sh`` on
 the final database and ``checks/clock_report_rst.py`` turns its text report into the document, which names
 the script, the database and the commit it came from. The version in the repository was generated from the
-first pass's database; regenerate it once the final database exists. ``make signoff_clock`` runs the same
+release build's final database (commit 64698e4). ``make signoff_clock`` runs the same
 report as a check against the plan's 350 ps insertion and 80 ps skew (``CLOCK PASS`` or ``CLOCK FAIL``). The
 report covers ``clk_core`` and ``clk_fab`` at SS and FF: the insertion from each clock pin to every flop and
 SRAM clock pin, the skew per SRAM shape and per flop group (free and gated), and the port registers' arrivals
