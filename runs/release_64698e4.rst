@@ -181,13 +181,47 @@ beside the views with the same commands as ``make signoff``:
 insertion than on the second pass, and the partition-cache macros (the 128x64 shape) are still its latest
 macros.
 
+Views and view check
+--------------------
+
+``make views`` wrote every view from the final database in about 9 minutes, the slow and fast timing
+models each in a session of its own. Our view check on them, and on the deliberately wrong view, ran by
+hand with the commands of ``make signoff_views``:
+
+.. code-block:: text
+
+   VIEW PASS 7 groups at slow and fast within 2 ps; worst difference 0.01 ps (fast shootdown, clock-to-output of acc3_sd_valid fall, block 317.78 ps, model 317.79 ps)
+   VIEW FAIL 1 faults; worst difference 20.00 ps (slow drain, hold of acc3_drain_data[3] fall, block 246.92 ps, model 266.92 ps)
+   TEST PASS the view check fails on the moved drain arcs alone: FAULT slow drain: hold of acc3_drain_data[3] fall, block 246.92 ps, model 266.92 ps, off by +20.00 ps
+
+Whole sign-off run
+------------------
+
+``make signoff`` went on to ``signoff run signoff/fussen_atu.toml -j 12 --record`` at 15:51. By 16:21,
+when this record was written, these checks had ended:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 131 s
+   PASS  placement    4 of 4 items passed, 151 s
+   PASS  structure    7 of 7 items passed, 154 s
+   PASS  bench        16 of 16 items passed, 186 s
+   PASS  grid         7 of 7 items passed, 263 s
+   PASS  coverage     4 of 4 items passed, 297 s
+   PASS  crossings    8 of 8 items passed, 383 s
+   PASS  equiv        6 of 6 items passed, 392 s
+   PASS  lvs          7 of 7 items passed, 1753 s
+
+The lock check has nothing to compare in a clone outside the project's own folder, and it passes in the
+project's checkout. The other checks were still running and were stopped with the session.
+
 Not run
 -------
 
-- The views were being written, and the view check had not run, when this record was written.
-- The whole sign-off run (``make signoff``'s ``signoff_command``) follows the views and takes about two
-  hours, so it did not reach a verdict in this session, and neither did the gate-level runs on this final
-  netlist. The sign-off classes slack, electrical, clocks, routing, drc, lvs and rtl stand at their earlier
-  figures in ``signoff/pending``.
+- The whole sign-off run did not reach a verdict, and the gate-level runs on this final netlist did not
+  end. The sign-off classes slack, electrical, clocks, routing, drc and rtl stand at their earlier figures in
+  ``signoff/pending``.
 - The ECO stage's setup figure is from its own session with the extracted SPEF, not from a fresh session or
   the sign-off command.

@@ -77,7 +77,7 @@ It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s f
 Release 1.0 has not been reached, and the block is not signed off.
 `make signoff NUM_CORES=12 SIGNOFF_FLAGS="-j 12 --record"` ran from a clean clone at commit 64698e4 on a new machine of 15 cores and 48 GiB with no swap, to which a 24 GB swap file was added by hand for work beside it (`runs/release_64698e4.rst`).
 It built the block to the final database in 4 h 50 min: synthesis 17 min, placement 20 min, clock tree 16 min, global route 58 min, detailed route 2 h 42 min (peak 43.8 GiB), then the ECO and final stages.
-The views and the whole sign-off run were still running when this revision was written, so no verdict is recorded.
+The views were written and our view check passes on them (within 0.01 ps at both corners). The whole sign-off run had passed design, size, placement, structure, bench, grid, coverage, crossings, equiv and lvs when this revision was written, and its other checks had not ended, so no verdict is recorded.
 The later commits change the clock tree (the fourth tree, from commit 3e8053a), which no full build has used yet.
 
 Open items, each in `signoff/pending` with its figure:
@@ -107,6 +107,6 @@ Open (each miss is listed in `signoff/pending`):
 
 - The clock limits at SS. The third tree, a trunk with the tree builder below it, reads 472.1 ps and 144.1 ps routed. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers, tap buffers in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk) and reads 373.2 ps at SS at global route. Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and the review found that taps must be limited by load (T1) and skew judged with the early derate (T2). Wider trunk wires with load-limited taps are the remaining change on paper (T3).
 - The fourth tree has not been routed or extracted.
-- No whole sign-off run has reached a verdict since the first pass. The second pass's run was lost with its machine, and the release build's had not ended. The throughput and latencies on the final netlist of the release build, and the view check on its views, are therefore not yet measured.
+- No whole sign-off run has reached a verdict since the first pass. The second pass's run was lost with its machine, and the release build's had not ended. The throughput and latencies on the release build's final netlist are therefore not yet measured.
 - The global route's repair uses the platform's layer values, which give 8% less capacitance per net than the extraction at the median and 40 to 50% less on long M6 and M7 runs (`runs/eco_second_pass.rst`). The ECO stage's swaps make up the difference (-97.2 ps to +10.3 ps), and fitted layer values are not yet in the flow.
 - CI takes about 20 minutes with the machine otherwise idle, at the aim.
