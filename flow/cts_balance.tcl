@@ -74,9 +74,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # EARLY LEAVES
-# A leaf net whose latest flop still arrives well before nine tenths of all flops gets a buffer ahead of
-# its loads. The margin keeps the buffer from making that leaf the latest. Every leaf is judged from one
-# timing update, before any buffer goes in.
+# A leaf net whose latest flop arrives 20 ps or more before nine tenths of all flops gets a buffer ahead of
+# its loads. The early-derated arrival of such a leaf would otherwise set the skew with OCV. Every leaf is
+# judged from one timing update, before any buffer goes in.
 set arrivals {}
 set leaves {}
 foreach entry [clock_tree_nets [$block findNet $::trunk_net] 0] {
@@ -98,7 +98,7 @@ set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
 set delayed 0
 foreach leaf $leaves {
   lassign $leaf net_name latest
-  if {$latest > $target - 60.0} {
+  if {$latest > $target - 20.0} {
     continue
   }
   set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]

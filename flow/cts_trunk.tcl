@@ -21,21 +21,27 @@ set columns 8
 set rows 8
 set flops_per_leaf 24
 set leaves_per_tap 16
+# A tap's leaf pins may load it with 48 fF (eight ICGx8DC), which its wire brings to about 60 fF.
+set tap_pin_load 48.0
 set taps_per_node 6
 set leaf_span 40.0
 set tap_span 30.0
 set trunk_stage_length 120.0
 
-# Splits pins into compact groups of at most size pins and at most span um across: the set is cut across
-# its longer side, in the ratio of the groups that each part will hold, until every part is small enough.
-proc compact_groups {terms size span} {
+# Splits pins into compact groups of at most size pins, at most load fF of pin capacitance and at most span
+# um across: the set is cut across its longer side, in the ratio of the groups that each part will hold,
+# until every part is small enough.
+proc compact_groups {terms size span {load 0.0}} {
   if {[llength $terms] <= 1} {
     return [list $terms]
   }
   set points {}
+  set total_load 0.0
   foreach term $terms {
     lassign [$term getAvgXY] found x y
-    lappend points [list $term $x $y]
+    set pin_load [expr {$load > 0.0 ? [pin_capacitance $term] : 0.0}]
+    set total_load [expr {$total_load + $pin_load}]
+    lappend points [list $term $x $y $pin_load]
   }
   set xs [lsort -integer [lmap point $points {lindex $point 1}]]
   set ys [lsort -integer [lmap point $points {lindex $point 2}]]
@@ -43,15 +49,45 @@ proc compact_groups {terms size span} {
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
   set count [llength $points]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {$count <= $size && max($width, $height) <= $span * $dbu} {
+  if {$count <= $size && max($width, $height) <= $span * $dbu && ($load <= 0.0 || $total_load <= $load)} {
     return [list $terms]
   }
   set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
   set groups [expr {max(2, int(ceil(double($count) / $size)))}]
+  if {$load > 0.0} {
+    set groups [expr {max($groups, int(ceil($total_load / $load)))}]
+  }
   set first [expr {round(double($count) * ($groups / 2) / $groups)}]
+  if {$load > 0.0} {
+    # Cut where the first part holds its share of the load.
+    set share [expr {$total_load * ($groups / 2) / $groups}]
+    set sum 0.0
+    set first 0
+    foreach point $points {
+      if {$first > 0 && $sum + [lindex $point 3] / 2.0 > $share} {
+        break
+      }
+      set sum [expr {$sum + [lindex $point 3]}]
+      incr first
+    }
+    set first [expr {min(max($first, 1), $count - 1)}]
+  }
   return [concat \
-    [compact_groups [lmap point [lrange $points 0 [expr {$first - 1}]] {lindex $point 0}] $size $span] \
-    [compact_groups [lmap point [lrange $points $first end] {lindex $point 0}] $size $span]]
+    [compact_groups [lmap point [lrange $points 0 [expr {$first - 1}]] {lindex $point 0}] $size $span $load] \
+    [compact_groups [lmap point [lrange $points $first end] {lindex $point 0}] $size $span $load]]
+}
+
+# The largest capacitance of an instance pin over the loaded libraries, in fF.
+proc pin_capacitance {term} {
+  set name "[[[$term getInst] getMaster] getName]/[[$term getMTerm] getName]"
+  if {![info exists ::pin_capacitances($name)]} {
+    set values [lmap lib_pin [get_lib_pins */$name] {get_property $lib_pin capacitance}]
+    if {$values eq {}} {
+      utl::error FLW 931 "no library gives the capacitance of $name"
+    }
+    set ::pin_capacitances($name) [tcl::mathfunc::max {*}$values]
+  }
+  return $::pin_capacitances($name)
 }
 
 proc centroid {terms} {
@@ -189,13 +225,14 @@ foreach pin $sram_pins {
 puts "cts: [llength $gates] clk_core and [llength $fabric_gates] clk_fab clock gates with $copies copies, $leaf_buffers leaf buffers for free flops and SRAMs"
 
 # TAPS
-# A region's leaf drivers are split into groups of up to 16 by location, and each group gets a tap buffer
-# at its centre. The tap buffers of a region share the H-tree's input of that region.
+# A region's leaf drivers are split by location into groups of up to 16 and up to 48 fF of pin load, and
+# each group gets a tap buffer at its centre. The tap buffers of a region share the H-tree's input of that
+# region.
 set tap_inputs [dict create]
 set tap_count 0
 dict for {region terms} $leaves {
   lassign $region column row
-  foreach group [compact_groups $terms $leaves_per_tap $tap_span] {
+  foreach group [compact_groups $terms $leaves_per_tap $tap_span $tap_pin_load] {
     set buffer [odb::dbInst_create $block $tap_master clk_core_tap_${column}_${row}_$tap_count]
     set net [clock_net clk_core_tap_${column}_${row}_$tap_count]
     [$buffer findITerm Y] connect $net
