@@ -1213,10 +1213,13 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   With ``clk_core`` at the middle of the south edge, one 72 um trunk stage replaces two, for 294.7 ps derated, but the requirements place the port at the southwest corner.
   Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 332.5 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um that no extraction has confirmed yet.
 - Every sink lies behind the same stages, which keeps the spread of late arrivals within 80 ps at both corners.
-  Judged with the earliest sink early-derated and common-path credit, the skew at SS is about 86 ps (review T2).
-- The tap row assumes light leaf drivers. A tap that drives 16 ICGx8DC carries about 107 fF and adds about 19 ps, so taps must be limited by load (review T1).
-- Built (runs ``tree4_36970f8`` and ``tree4_348da4b``): after global routing the fourth tree gives 303.0 to 373.2 ps at SS (skew 70.2 ps) and 220.0 to 273.0 ps at FF (skew 53.0 ps), within 8 ps of the M6/M7 budget.
-  It meets skew at both corners and insertion at FF, and misses insertion at SS by 23.2 ps, which is listed in ``signoff/pending``.
+- The skew that the limit is judged on is the spread of the late-derated arrivals at one corner.
+  The clock report lists beside it the latest late arrival less the earliest early one, with no common-path credit, which bounds what the derates can add (review T2).
+  Leaf nets that arrive 20 ps or more before nine tenths of the flops get a delay buffer, so that few sinks sit far below the rest.
+- A tap that drives 16 ICGx8DC carries about 107 fF and adds about 19 ps, so taps are limited to 48 fF of leaf pin load as well as 16 leaves (review T1).
+  That takes 224 taps instead of 164, and 49 H-tree nodes instead of 38.
+- Built (runs ``tree4_36970f8``, ``tree4_348da4b`` and ``tree4_e7b72fe``): after global routing the third trial gives 315.1 to 366.8 ps at SS (skew 51.7 ps, 89.9 ps with OCV) and 227.9 to 268.2 ps at FF (skew 40.2 ps, 68.0 ps with OCV).
+  It meets skew at both corners and insertion at FF, and misses insertion at SS by 16.8 ps, which is listed in ``signoff/pending``.
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop

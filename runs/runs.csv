@@ -36,3 +36,5 @@ tree4_348da4b,clock tree (fourth tree; second trial),10.1,0.0,15.0,,,,tree4_tria
 route_64698e4,detailed route (9 passes; 12 threads; 2 h 42 min; peak 43.8 GiB),,,,0,0,,release_64698e4.rst
 eco_64698e4,ECO stage (927 threshold swaps; extracted before them -97.2 ps; timed in its own session with the extracted SPEF),10.3,0.0,0.0,,,,release_64698e4.rst
 final_64698e4,final database (own checks; clock FAIL 472.1 ps and 144.1 ps at SS; the whole sign-off run not reached),,,,,,34423,release_64698e4.rst
+tree4_e7b72fe,clock tree (fourth tree; third trial; taps limited by load),10.2,0.0,15.0,,,,tree4_trials.rst
+grt_tree4_e7b72fe,global route with repair (fourth tree; third trial; global-route parasitics),10.1,0.0,15.0,0,,,tree4_trials.rst
