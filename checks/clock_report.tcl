@@ -301,6 +301,19 @@ foreach clock $clocks {
   }
 }
 puts $summary ""
+puts $summary "Skew with OCV: the latest late arrival less the earliest early arrival over all sinks of a clock, with no"
+puts $summary "credit for the common path, so an upper bound. The limit is judged on the late arrivals above."
+puts $summary ""
+puts $summary [format "%-9s %8s %8s %8s" clock earliest latest skew]
+foreach clock $clocks {
+  if {![dict exists $early_arrivals $clock]} {
+    continue
+  }
+  set earliest [tcl::mathfunc::min {*}[dict get $early_arrivals $clock]]
+  set latest [tcl::mathfunc::max {*}[dict get $arrivals [list $clock "all sinks"]]]
+  puts $summary [format "%-9s %8.1f %8.1f %8.1f" $clock $earliest $latest [expr {$latest - $earliest}]]
+}
+puts $summary ""
 puts $summary "Port registers: the flops and macros on port paths. Late arrivals of the rising edge as above (min, mean, max,"
 puts $summary "spread), the mean early arrival, and the midway mean between late and early, as the SDC's port budgets take it:"
 puts $summary "the latency that the top balances to. The last column is the SDC's own reference, the midway mean over all"

@@ -10,6 +10,8 @@ PROSE = {
     "spread), the mean early arrival, and the midway mean between late and early, as the SDC's port budgets take it:",
     "the latency that the top balances to. The last column is the SDC's own reference, the midway mean over all",
     "of the clock's flops.",
+    "Skew with OCV: the latest late arrival less the earliest early arrival over all sinks of a clock, with no",
+    "credit for the common path, so an upper bound. The limit is judged on the late arrivals above.",
 }
 
 
@@ -44,7 +46,7 @@ def parse(path):
         if match:
             corner = match.group(1)
             report["corners"][corner] = {"title": match.group(2), "parasitics": match.group(3),
-                                         "groups": [], "ports": {}, "odd_ends": None}
+                                         "groups": [], "ocv": {}, "ports": {}, "odd_ends": None}
             section = "groups"
             continue
         if corner is None:
@@ -53,6 +55,9 @@ def parse(path):
         entry = report["corners"][corner]
         if re.fullmatch(r"clock\s+group\s+sinks\s+min\s+mean\s+max\s+skew", line):
             section = "groups"
+            continue
+        if re.fullmatch(r"clock\s+earliest\s+latest\s+skew", line):
+            section = "ocv"
             continue
         if re.fullmatch(r"clock\s+registers\s+min\s+mean\s+max\s+spread\s+early\s+midway\s+all regs", line):
             section = "ports"
@@ -81,6 +86,10 @@ def parse(path):
             entry["groups"].append((match.group(1), match.group(2), int(match.group(3)),
                                     *map(float, match.groups()[3:])))
             continue
+        match = re.fullmatch(rf"(clk_\w+)" + rf"\s+{number_re}" * 3, line)
+        if match and section == "ocv":
+            entry["ocv"][match.group(1)] = tuple(map(float, match.groups()[1:]))
+            continue
         match = re.fullmatch(rf"(clk_\w+)\s+(\d+)" + rf"\s+{number_re}" * 7, line)
         if match and section == "ports":
             entry["ports"][match.group(1)] = (int(match.group(2)), *map(float, match.groups()[2:]))
@@ -100,6 +109,8 @@ def parse(path):
             groups = [group for group in entry["groups"] if group[0] == clock]
             if not any(group[1] == "all sinks" for group in groups):
                 raise Fault(f"{path}: {corner} gives no 'all sinks' row for {clock}")
+            if clock not in entry["ocv"]:
+                raise Fault(f"{path}: {corner} gives no skew with OCV for {clock}")
             if clock not in entry["ports"]:
                 raise Fault(f"{path}: {corner} gives no port registers for {clock}")
     if report["verdict"] is None:
@@ -155,11 +166,18 @@ def write(report, source, path):
         for clock in CLOCKS:
             total = next(group for group in entry["groups"] if group[0] == clock and group[1] == "all sinks")
             ports = entry["ports"][clock]
+            ocv = entry["ocv"][clock]
             rows.append([f"``{clock}``", f"{corner} ({title})", f"{total[2]:,}", f"{total[3]:.1f}", f"{total[5]:.1f}",
-                         f"{total[6]:.1f}", f"{ports[0]:,}", f"{ports[4]:.1f}", f"{ports[6]:.1f}"])
+                         f"{total[6]:.1f}", f"{ocv[2]:.1f}", f"{ports[0]:,}", f"{ports[4]:.1f}", f"{ports[6]:.1f}"])
     out += table("Clock trees and the latency to balance to",
                  ["clock", "corner", "sinks", "earliest sink", "insertion (latest sink)", "skew",
-                  "port registers", "port-register spread", "latency to balance to"], rows)
+                  "skew with OCV (bound)", "port registers", "port-register spread", "latency to balance to"], rows)
+    out += [
+        "The skew with OCV is the latest late arrival less the earliest early arrival, with no credit for the",
+        "common path, so it bounds the skew that the derates can add. The limit is judged on the skew of the late",
+        "arrivals.",
+        "",
+    ]
     out += [
         "The latency to balance to is the mean arrival at the port registers (the flops and SRAMs on port paths),",
         "midway between their early and late arrivals as the SDC's port budgets take it. It counts from the block's",
