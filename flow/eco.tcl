@@ -84,7 +84,33 @@ proc violation_nets {report} {
 
 set drc_nets [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 utl::info FLW 933 "[llength $drc_nets] nets have router violations: $drc_nets"
-set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0)}]
+
+# SLEW
+# The extracted wires carry more capacitance than the layer values that the repair before routing used,
+# so some pins see more than Liberty's 320 ps. The drivers of their nets move to SLVT, which keeps every
+# pin shape and wire. The pins are read from the slew report, since the timer gives no list of them.
+proc slew_drivers {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set text [utl::teeStringEnd]
+  set drivers [dict create]
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]] || [lindex $line 3] >= 0} {
+      continue
+    }
+    incr pins
+    set net [get_nets -of_objects [get_pins [lindex $line 0]]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [list $pins [dict keys $drivers]]
+}
+
+lassign [slew_drivers] slew_pins slew_cells
+utl::info FLW 937 "[llength $slew_cells] drivers of $slew_pins pins over the slew limit."
+set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $slew_pins > 0)}]
 
 # ECO_REPAIR = 0 keeps the routed database as it is.
 set rerouted 0
@@ -100,6 +126,18 @@ if {!$::env(ECO_REPAIR)} {
   # A swap calls the global router back, which needs its routes loaded. Its incremental mode is kept for
   # a hold repair alone, since at its end it takes the wires off every net that a swap touched.
   read_guides $::env(RESULTS_DIR)/route.guide
+
+  set slew_swaps 0
+  foreach name $slew_cells {
+    set cell [get_cells $name]
+    set master [regsub {_ASAP7_75t_(R|L)$} [get_property $cell ref_name] {_ASAP7_75t_SL}]
+    if {$master ne [get_property $cell ref_name] && [[ord::get_db] findMaster $master] ne "NULL"} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      incr slew_swaps
+    }
+  }
+  lassign [slew_drivers] slew_pins slew_cells
+  utl::info FLW 938 "$slew_swaps slew drivers swapped to SLVT, $slew_pins pins over the slew limit remain."
 
   # Setup is repaired by threshold swaps alone, which keep every pin shape and so every wire. Buffering
   # on the routed database stopped on RSZ-0074, where a net's guides reached 2 of its 6 pins.
