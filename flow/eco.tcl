@@ -88,27 +88,30 @@ utl::info FLW 933 "[llength $drc_nets] nets have router violations: $drc_nets"
 # SLEW
 # The extracted wires carry more capacitance than the layer values that the repair before routing used,
 # so some pins see more than Liberty's 320 ps. The drivers of their nets move to SLVT, which keeps every
-# pin shape and wire. The pins are read from the slew report, since the timer gives no list of them.
-proc slew_drivers {} {
-  utl::teeStringBegin
-  report_check_types -max_slew -violators -digits 1
-  set text [utl::teeStringEnd]
+# pin shape and wire. The pins are read from the slew report, since the timer gives no list of them, and
+# their drivers are found in the database, because the timer's net and pin queries here crashed the stage
+# under jemalloc.
+proc slew_drivers {report} {
+  report_check_types -max_slew -violators -digits 1 > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
   set drivers [dict create]
   set pins 0
-  foreach line [split $text "\n"] {
+  foreach line $lines {
     if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]] || [lindex $line 3] >= 0} {
       continue
     }
     incr pins
-    set net [get_nets -of_objects [get_pins [lindex $line 0]]]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set driver [[[sta::sta_to_db_pin [get_pins [lindex $line 0]]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
     }
   }
   return [list $pins [dict keys $drivers]]
 }
 
-lassign [slew_drivers] slew_pins slew_cells
+lassign [slew_drivers $::env(REPORTS_DIR)/5_2_eco_slew_routed.rpt] slew_pins slew_cells
 utl::info FLW 937 "[llength $slew_cells] drivers of $slew_pins pins over the slew limit."
 set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $slew_pins > 0)}]
 
@@ -129,14 +132,14 @@ if {!$::env(ECO_REPAIR)} {
 
   set slew_swaps 0
   foreach name $slew_cells {
-    set cell [get_cells $name]
-    set master [regsub {_ASAP7_75t_(R|L)$} [get_property $cell ref_name] {_ASAP7_75t_SL}]
-    if {$master ne [get_property $cell ref_name] && [[ord::get_db] findMaster $master] ne "NULL"} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    set inst [[ord::get_db_block] findInst $name]
+    set master [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+    if {$master ne [[$inst getMaster] getName] && [[ord::get_db] findMaster $master] ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
       incr slew_swaps
     }
   }
-  lassign [slew_drivers] slew_pins slew_cells
+  lassign [slew_drivers $::env(REPORTS_DIR)/5_2_eco_slew_swapped.rpt] slew_pins slew_cells
   utl::info FLW 938 "$slew_swaps slew drivers swapped to SLVT, $slew_pins pins over the slew limit remain."
 
   # Setup is repaired by threshold swaps alone, which keep every pin shape and so every wire. Buffering
