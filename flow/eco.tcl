@@ -84,7 +84,36 @@ proc violation_nets {report} {
 
 set drc_nets [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
 utl::info FLW 933 "[llength $drc_nets] nets have router violations: $drc_nets"
-set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0)}]
+
+# SLEW
+# The extracted wires carry more capacitance than the layer values that the repair before routing used,
+# so some pins see more than Liberty's 320 ps. The drivers of their nets move to SLVT, which keeps every
+# pin shape and wire. The pins are read from the slew report, since the timer gives no list of them, and
+# their drivers are found in the database, because the timer's net and pin queries here crashed the stage
+# under jemalloc.
+proc slew_drivers {report} {
+  report_check_types -max_slew -violators -digits 1 > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set drivers [dict create]
+  set pins 0
+  foreach line $lines {
+    if {[llength $line] < 4 || ![string is double -strict [lindex $line 1]] || [lindex $line 3] >= 0} {
+      continue
+    }
+    incr pins
+    set driver [[[sta::sta_to_db_pin [get_pins [lindex $line 0]]] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] 1
+    }
+  }
+  return [list $pins [dict keys $drivers]]
+}
+
+lassign [slew_drivers $::env(REPORTS_DIR)/5_2_eco_slew_routed.rpt] slew_pins slew_cells
+utl::info FLW 937 "[llength $slew_cells] drivers of $slew_pins pins over the slew limit."
+set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $slew_pins > 0)}]
 
 # ECO_REPAIR = 0 keeps the routed database as it is.
 set rerouted 0
@@ -100,6 +129,18 @@ if {!$::env(ECO_REPAIR)} {
   # A swap calls the global router back, which needs its routes loaded. Its incremental mode is kept for
   # a hold repair alone, since at its end it takes the wires off every net that a swap touched.
   read_guides $::env(RESULTS_DIR)/route.guide
+
+  set slew_swaps 0
+  foreach name $slew_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL}]
+    if {$master ne [[$inst getMaster] getName] && [[ord::get_db] findMaster $master] ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr slew_swaps
+    }
+  }
+  lassign [slew_drivers $::env(REPORTS_DIR)/5_2_eco_slew_swapped.rpt] slew_pins slew_cells
+  utl::info FLW 938 "$slew_swaps slew drivers swapped to SLVT, $slew_pins pins over the slew limit remain."
 
   # Setup is repaired by threshold swaps alone, which keep every pin shape and so every wire. Buffering
   # on the routed database stopped on RSZ-0074, where a net's guides reached 2 of its 6 pins.
