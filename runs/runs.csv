@@ -38,4 +38,4 @@ eco_64698e4,ECO stage (927 threshold swaps; extracted before them -97.2 ps; time
 final_64698e4,final database (own checks; clock FAIL 472.1 ps and 144.1 ps at SS; the whole sign-off run not reached),,,,,,34423,release_64698e4.rst
 tree4_e7b72fe,clock tree (fourth tree; third trial; taps limited by load),10.2,0.0,15.0,,,,tree4_trials.rst
 grt_tree4_e7b72fe,global route with repair (fourth tree; third trial; global-route parasitics),10.1,0.0,15.0,0,,,tree4_trials.rst
-signoff_64698e4,whole sign-off run on the release build's final database (SIGNOFF FAIL; 22 passed; clocks and electrical open; slack routing drc rtl fail only on stale pending rows),10.3,0.0,2.4,,0,19656,signoff_64698e4.rst
+signoff_64698e4,whole sign-off run on the release build's final database (SIGNOFF FAIL; 22 passed; clocks and electrical open; slack routing drc rtl fail only on stale pending rows),10.3,0.0,2.4,,0,,signoff_64698e4.rst
