@@ -147,7 +147,13 @@ drivers carries about 107 fF, and that the earliest sinks set the skew once the 
 Commit e7b72fe limits each tap to 48 fF of leaf pin load (eight ICGx8DC, about 60 fF with its wire) as well
 as 16 leaves, and delays every leaf net whose latest flop arrives 20 ps or more before nine tenths of the
 flops, where the threshold was 60 ps. The clock report gained the skew with OCV, the latest late arrival
-less the earliest early one, with no common-path credit (commit 88deeb1).
+less the earliest early one, with no common-path credit (commit 88deeb1). Its converter to
+``doc/clock_report.rst`` now needs those lines, and on the release build's report of commit 64698e4, which
+has none, it stops as it should:
+
+.. code-block:: text
+
+   clock_report_rst: build/own/clock_report.txt: slow gives no skew with OCV for clk_core; /tmp/cr_old.rst is not written
 
 ``tree4_e7b72fe`` ran ``make cts`` and ``make global_route`` on 4 threads in a clean clone whose placed
 stages were copied from the release build (their keys unchanged), and the clock report read a SPEF written

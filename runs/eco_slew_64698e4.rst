@@ -1,0 +1,66 @@
+ECO stage: slew step on the release build's route
+=================================================
+
+The whole run on the release build (``runs/signoff_64698e4.rst``) left 701 pins at SS over Liberty's
+320 ps slew limit, on 169 nets. We listed their drivers from the final database with
+``report_check_types -max_slew -violators``: 46 SDFHx1 outputs, 61 BUFx2 to BUFx5, and inverters and AO
+gates, almost all LVT or RVT. The extraction gives these nets more capacitance than the layer values with
+which the repair before routing sized them.
+
+From the Liberty tables at SS, an SLVT driver's output transition is about 0.86 of the LVT one and 0.70 of
+the RVT one, and the SLVT masters keep the pin shapes, so the wires stay. The ECO stage
+(``flow/eco.tcl``, commits 50e7cd5 and 469bb47) now reads the slew report with the extracted parasitics,
+moves every driver of a net over the limit to SLVT, and then runs its setup rounds as before. The first
+version crashed the stage twice, under jemalloc, after the report was written (``Signal 11 received``); the
+same queries ran through in a session without jemalloc. The drivers are now found in the database from the
+report's pins, and that version ran through.
+
+We ran ``make eco`` and ``make final`` on a copy of the release build's routed database (``eco_slew_64698e4``,
+branch commit 469bb47 over 64698e4, so the earlier stages' keys are unchanged):
+
+.. code-block:: text
+
+   eco routed: setup WNS -97.2 ps, TNS -9297.4 ps, hold WNS 0.0 ps, TNS 0.0 ps
+   [INFO FLW-0937] 179 drivers of 751 pins over the slew limit.
+   [INFO FLW-0938] 175 slew drivers swapped to SLVT, 307 pins over the slew limit remain.
+   [INFO FLW-0935] Round 0: 356 endpoints within the margin, 804 cells to SLVT, setup WNS -29.0 ps.
+   [INFO FLW-0935] Round 1: 14 endpoints within the margin, 63 cells to SLVT, setup WNS -8.3 ps.
+   [INFO FLW-0935] Round 2: 2 endpoints within the margin, 9 cells to SLVT, setup WNS 10.4 ps.
+   [INFO FLW-0936] 876 cells swapped to SLVT.
+   [INFO FLW-0932] 0 nets have no wires and are routed again.
+
+The stage's session holds the slow and fast corners, so its 751 pins count both, against 701 at SS in the
+sign-off run. The slew swaps took the setup slack from -97.2 to -29.0 ps before the first setup round, and
+the setup rounds then needed 876 swaps where they had needed 927. Of the 307 pins left, 137 are above 350 ps
+and 7 above 380 ps. Their slews hardly moved with the driver: ``_132623_/B``, on a BUFx3 net, went from
+429.9 to 409.6 ps, because most of its slew builds along the wire. Those nets need a buffer, which on the
+routed database means routing them again, so the fix belongs before routing.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO stage without the slew step (``eco_64698e4``)
+     - with it (``eco_slew_64698e4``)
+   * - pins over the slew limit in the ECO session (SS and FF)
+     - 751 (counted before the swaps)
+     - 307 after the slew swaps
+   * - SLVT swaps
+     - 927
+     - 175 for slew and 876 for setup
+   * - setup with the extracted parasitics
+     - +10.3 ps
+     - +10.4 ps
+   * - hold
+     - met
+     - met
+
+Not run
+-------
+
+- The whole sign-off run on this final database.
+- A repair of slew before routing with the extraction's capacitance, through fitted layer values or a slew
+  margin, which the remaining pins need.
