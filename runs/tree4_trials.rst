@@ -149,7 +149,7 @@ as 16 leaves, and delays every leaf net whose latest flop arrives 20 ps or more 
 flops, where the threshold was 60 ps. The clock report gained the skew with OCV, the latest late arrival
 less the earliest early one, with no common-path credit (commit 88deeb1). Its converter to
 ``doc/clock_report.rst`` now needs those lines, and on the release build's report of commit 64698e4, which
-has none, it stops as it should:
+has none, it stops as it should (the path shortened to the release build's checkout):
 
 .. code-block:: text
 
