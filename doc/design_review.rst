@@ -11,8 +11,8 @@ Every fix is now part of the plan, and the rule numbers below are those of the p
 The status column says what has run.
 The testbench runs are those of the sign-off command's ``bench`` check on the RTL, and the protocol tests are the named tests of ``+test=protocol``.
 Both Murphi models pass ``model/murphi/run.sh`` (24 checks, about 11 minutes), and each counterexample that a cleared fix gives is one of the protocol tests.
-Three clock trees have been built and two passes routed.
-The first pass's routed database went through a whole sign-off run (``signoff_e79ba04``), and the second pass's went through the ECO stage and our own checks (``final_2155dca``, record *ECO stage on the second pass*).
+Four clock trees have been built and three passes routed.
+The first pass's routed database went through a whole sign-off run (``signoff_e79ba04``), the second pass's through the ECO stage and our own checks (``final_2155dca``, record *ECO stage on the second pass*), and the release build's through both (``final_64698e4`` and ``signoff_64698e4``).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -72,7 +72,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
      - Sources as points across each 16 um pad; denser M8 straps over the row; a standard-cell power estimate.
-     - the sign-off command's ``ir`` check with the bump sources on the first pass's routed database: 1.11% on VDD and 1.89% on VSS at the workload's power, against 2.5% (``signoff_e79ba04``; the SRAM power is an estimate)
+     - the sign-off command's ``ir`` check with the bump sources on the release build's routed database: 1.02% on VDD and 1.91% on VSS at the workload's power, against 2.5% (``signoff_64698e4``; the SRAM power is an estimate)
    * - R11
      - With the row centred, the 48 um south band is 75 to 85% full with the walker after growth, while the north band is 22% full.
      - serious
