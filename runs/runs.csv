@@ -39,3 +39,4 @@ final_64698e4,final database (own checks; clock FAIL 472.1 ps and 144.1 ps at SS
 tree4_e7b72fe,clock tree (fourth tree; third trial; taps limited by load),10.2,0.0,15.0,,,,tree4_trials.rst
 grt_tree4_e7b72fe,global route with repair (fourth tree; third trial; global-route parasitics),10.1,0.0,15.0,0,,,tree4_trials.rst
 signoff_64698e4,whole sign-off run on the release build's final database (SIGNOFF FAIL; 22 passed; clocks and electrical open; slack routing drc rtl fail only on stale pending rows),10.3,0.0,2.4,,0,,signoff_64698e4.rst
+route_tree4_e7b72fe,detailed route (fourth tree; third trial; 14 threads; stopped in its second iteration; 86460 violations after the first; peak 44532 MB),,,,,,,tree4_trials.rst

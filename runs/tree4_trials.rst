@@ -205,6 +205,17 @@ but the 61 extra taps need 11 more parallel block nodes, and these load the quar
 107 ps of slew at a block node's input on the tree stage's latest path). The skew of late arrivals fell
 from 70.2 to 51.7 ps, and the bound with OCV is 89.9 ps, against the review's estimate of 86.
 
+The third trial's detailed route was started from that global route on 14 threads, beside the whole
+sign-off run of the release build. Its first iteration took 53 min 35 s, peaked at 44,532 MB and ended with
+86,460 violations (the release build's route had 74,885). At that pace the route would have ended after the
+session's landing time, so it was stopped 13 minutes into its second iteration. The global route's database
+stays in the build's work folder, and the route starts again from it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 86460.
+   [INFO DRT-0267] cpu time = 10:28:22, elapsed time = 00:53:35, memory = 3719.66 (MB), peak = 44532.21 (MB)
+
 Verdict
 -------
 
@@ -215,7 +226,7 @@ M6/M7). It is the flow's tree from commit 3e8053a on, with the third trial's rul
 Not run
 -------
 
-- The second trial's global route.
+- The second trial's global route, and the third trial's detailed route, which was stopped.
 - The layers that the global router gave the trunk and H-tree nets were not read.
 - The deck's width and bend rules on the tree's nets, since nothing was routed in detail.
 - The five-times-width trunk and the port at the middle of the south edge exist only in the budget.
