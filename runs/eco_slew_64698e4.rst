@@ -36,6 +36,12 @@ and 7 above 380 ps. Their slews hardly moved with the driver: ``_132623_/B``, on
 429.9 to 409.6 ps, because most of its slew builds along the wire. Those nets need a buffer, which on the
 routed database means routing them again, so the fix belongs before routing.
 
+To size that fix, we read the 701 pins' slews on the release build's ``5_1_grt.odb`` with the global
+route's estimate (``estimate_parasitics -global_routing``, the parasitics that its repair used). The
+extracted slew is 1.22 times the estimate at the median, 1.09 at the tenth percentile, 1.33 at the
+ninetieth and 1.57 at most. The estimate put the median pin at 288.6 ps and only 7 of the 701 above 320 ps.
+A slew margin of about 25% in the repair before routing would cover nine in ten of these pins.
+
 Results
 -------
 
@@ -62,5 +68,5 @@ Not run
 -------
 
 - The whole sign-off run on this final database.
-- A repair of slew before routing with the extraction's capacitance, through fitted layer values or a slew
-  margin, which the remaining pins need.
+- A repair of slew before routing with a margin of about 25% or with fitted layer values, which the
+  remaining pins need. It changes every stage from placement on, so it waits for the next full build.
