@@ -64,6 +64,39 @@ Results
      - met
      - met
 
+Sign-off checks on this final database
+--------------------------------------
+
+``signoff run signoff/fussen_atu.toml -D work=<this build> -j 10 --only electrical,clocks,slack`` on the
+final database of ``eco_slew_64698e4`` (run ``signoff_eco_slew_64698e4``; a partial run, so no sign-off):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 1590 s
+           fail slew/func/SS: 266 pins over; worst _183430_/ENA 0.4113 ns (at most 0.32), _132623_/B 0.4096 ns (at most 0.32)
+           fail slew/func/TT: 155 pins over; worst _132623_/B 0.3763 ns (at most 0.32), _133736_/B 0.3755 ns (at most 0.32)
+           fail slew/func/FF: 183 pins over; worst _176486_/A2 0.3798 ns (at most 0.32), _177287_/A2 0.3797 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 1595 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins over the slew limit (func mode)
+     - release build (``signoff_64698e4``)
+     - with the slew step (``signoff_eco_slew_64698e4``)
+   * - SS
+     - 701, worst 429.9 ps
+     - 266, worst 411.3 ps
+   * - TT
+     - 174, worst 385.3 ps
+     - 155, worst 376.3 ps
+   * - FF
+     - 195, worst 382.3 ps
+     - 183, worst 379.8 ps
+
+Slack still passes in every mode and corner. At TT and FF the step gains little, since the pins over the
+limit there are the ones whose slew the wire sets.
+
 Not run
 -------
 

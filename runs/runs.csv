@@ -40,3 +40,5 @@ tree4_e7b72fe,clock tree (fourth tree; third trial; taps limited by load),10.2,0
 grt_tree4_e7b72fe,global route with repair (fourth tree; third trial; global-route parasitics),10.1,0.0,15.0,0,,,tree4_trials.rst
 signoff_64698e4,whole sign-off run on the release build's final database (SIGNOFF FAIL; 22 passed; clocks and electrical open; slack routing drc rtl fail only on stale pending rows),10.3,0.0,2.4,,0,,signoff_64698e4.rst
 route_tree4_e7b72fe,detailed route (fourth tree; third trial; 14 threads; stopped in its second iteration; 86460 violations after the first; peak 44532 MB),,,,,,,tree4_trials.rst
+eco_slew_64698e4,ECO stage with the slew step on the release build's route (175 slew swaps; 876 setup swaps),10.4,0.0,0.0,,,,eco_slew_64698e4.rst
+signoff_eco_slew_64698e4,sign-off electrical and slack on its final database (--only; slew 266 pins at SS; slack pass),,,,,,,eco_slew_64698e4.rst

@@ -108,6 +108,6 @@ Open (each miss is listed in `signoff/pending`):
 
 - The clock limits at SS. The third tree, a trunk with the tree builder below it, reads 472.1 ps and 144.1 ps routed. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk) and reads 366.8 ps and 51.7 ps at SS at global route. Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and wider trunk wires are the remaining change on paper (review T3).
 - The fourth tree has not been routed to the end: the third trial's detailed route was stopped in its second iteration to land within the session (86,460 violations after the first, `runs/tree4_trials.rst`), and it restarts from the cached global route.
-- Slew: 701 pins at SS on the release build. The global route's repair uses the platform's layer values, which give 8% less capacitance per net than the extraction at the median and 40 to 50% less on long M6 and M7 runs (`runs/eco_second_pass.rst`). The ECO stage now moves the drivers of such nets to SLVT, which left 307 pins over on the release build's route in its own session (`runs/eco_slew_64698e4.rst`); the rest need buffers before routing, from a slew margin of about 25% (the extracted slews are 1.22 times the global route's estimate at the median and 1.33 at the ninetieth percentile) or fitted layer values, which are not yet in the flow.
+- Slew: 701 pins at SS on the release build. The global route's repair uses the platform's layer values, which give 8% less capacitance per net than the extraction at the median and 40 to 50% less on long M6 and M7 runs (`runs/eco_second_pass.rst`). The ECO stage now moves the drivers of such nets to SLVT, which takes the release build's route to 266 pins at SS with slack still met (run `signoff_eco_slew_64698e4`, `runs/eco_slew_64698e4.rst`); the rest need buffers before routing, from a slew margin of about 25% (the extracted slews are 1.22 times the global route's estimate at the median and 1.33 at the ninetieth percentile) or fitted layer values, which are not yet in the flow.
 - Clock slew at TT and one port register on the release build's third tree.
 - CI takes about 20 minutes with the machine otherwise idle, at the aim.
