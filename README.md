@@ -31,7 +31,7 @@ Figures of the fourth tree are estimates at the global route's parasitics (`runs
 | global routing overflow | none | 0 | `grt_64698e4` |
 | routing violations | none | pass, by the sign-off routing check | `signoff_64698e4` |
 | DRC | no class beyond a stock block's | pass, in the command's sample of 139 of 693 windows | `signoff_64698e4` |
-| slew and capacitance | Liberty's limits | 701 pins over the 320 ps slew limit at SS (worst 429.9 ps), capacitance met | `signoff_64698e4` |
+| slew and capacitance | Liberty's limits | 701 pins over the 320 ps slew limit at SS (worst 429.9 ps), capacitance met; 266 pins (worst 411.3 ps) after the ECO stage's slew step on the same route | `signoff_64698e4`; `signoff_eco_slew_64698e4` |
 | starting utilization | 52% | 52.0%; 54.80% on the final database | `place_walks8`, commit 31d3011; `final_64698e4` |
 | standard cells | about 50,000 (the plan's estimate before the RTL, corrected to about 108,000 after synthesis) | 107,678 after synthesis at NUM_WALKS = 8; 117,606 on the final database | `synth_64698e4`; `final_64698e4` |
 
