@@ -77,6 +77,8 @@ final database of ``eco_slew_64698e4`` (run ``signoff_eco_slew_64698e4``; a part
            fail slew/func/TT: 155 pins over; worst _132623_/B 0.3763 ns (at most 0.32), _133736_/B 0.3755 ns (at most 0.32)
            fail slew/func/FF: 183 pins over; worst _176486_/A2 0.3798 ns (at most 0.32), _177287_/A2 0.3797 ns (at most 0.32)
    PASS  slack        36 of 36 items passed, 1595 s
+   OPEN  clocks       12 of 16 items passed, 4637 s
+   figures: period_ns=1.25 setup_slack_ns=0.010359 hold_slack_ns=0.00238
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +96,8 @@ final database of ``eco_slew_64698e4`` (run ``signoff_eco_slew_64698e4``; a part
      - 195, worst 382.3 ps
      - 183, worst 379.8 ps
 
-Slack still passes in every mode and corner. At TT and FF the step gains little, since the pins over the
+Slack still passes in every mode and corner (setup +10.4 ps, hold +2.4 ps), and the clocks check gives the
+same misses as the release build, since the step changes no clock cell. At TT and FF the step gains little, since the pins over the
 limit there are the ones whose slew the wire sets.
 
 Not run
