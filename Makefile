@@ -35,15 +35,16 @@ SYNTH_SETTINGS = VERILOG_FILES SYNTH_ARGS ASAP7_USE_VT ADDER_MAP_FILE ABC_AREA C
 SCAN_SETTINGS = SCAN_CHAINS
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA SOUTH_BAND MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORNERS
 PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHAINS
+RESIZE_SETTINGS = SLEW_MARGIN
 CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE
+ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE SLEW_MARGIN
 
 $(eval $(call stage_key,synth,$(VERILOG_FILES) flow/synth.tcl $(SDC_FILE),,$(SYNTH_SETTINGS)))
 $(eval $(call stage_key,scan,$(RESULTS)/1_2_yosys.v flow/scan_insert.tcl flow/flow_constraints.tcl,,$(SCAN_SETTINGS)))
 $(eval $(call stage_key,floorplan,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/pins.tcl flow/macros.tcl,,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage_key,pdn,$(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl,,))
 $(eval $(call stage_key,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl,,$(PLACE_SETTINGS)))
-$(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb flow/place_supply.tcl,,))
+$(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb flow/place_supply.tcl,,$(RESIZE_SETTINGS)))
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_trunk.tcl flow/cts_balance.tcl flow/cts_report.tcl flow/scan_restitch.tcl flow/flow_constraints.tcl $(SDC_FILE),,$(CTS_SETTINGS)))
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
