@@ -162,7 +162,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - Wires of five times the minimum width on the trunk and the root's level give 332.2 ps at an assumed 0.30 fF/um, but with T1's tap load the path is 351.2 ps, and the change breaks even only up to about 0.29 fF/um.
      - serious
      - Plan the wide wires together with T1's tap load limit (331.8 ps), and extract a 0.160 um M6/M7 net before relying on its capacitance.
-     - open: not built
+     - closed without a build: the platform's extraction rules give a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, so sign-off would read no gain (``runs/route_tree4_2e2994b.rst``)
    * - T4
      - The budget takes every stage as SLVT, while the plan named SLVT for some stages only and said that clock buffers are LVT. LVT nodes and leaves would add about 41 ps derated.
      - serious

@@ -1211,7 +1211,8 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   With the tap and leaf stages that is 296 ps derated, so the H-tree's branching, whose four middle stages cover only 32 to 110 um each, costs about 70 ps over the floor.
 - Two changes would close SS on paper.
   With ``clk_core`` at the middle of the south edge, one 72 um trunk stage replaces two, for 294.7 ps derated, but the requirements place the port at the southwest corner.
-  Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 332.5 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um that no extraction has confirmed yet.
+  Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 332.5 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um.
+  The platform's extraction rules, which sign-off uses, hold one width a layer, and a 0.160 um M6 wire extracts with the resistance and capacitance of a 0.032 um one (``runs/route_tree4_2e2994b.rst``), so the wide wires would gain nothing in any figure that is measured here, and they are not built.
 - Every sink lies behind the same stages, which keeps the spread of late arrivals within 80 ps at both corners.
 - The skew that the limit is judged on is the spread of the late-derated arrivals at one corner.
   The clock report lists beside it the latest late arrival less the earliest early one, with no common-path credit, which bounds what the derates can add (review T2).
