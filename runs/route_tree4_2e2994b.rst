@@ -110,3 +110,22 @@ The platform's extraction rules hold one width for each layer (0.032 um on M6 an
 extracts with the same resistance and capacitance as the narrow one. Wider wires would cut the trunk's
 delay in silicon but not in any figure that the sign-off command or our clock report reads, so T3 gives
 nothing here and is not built.
+
+Clock nets on M6 and M7 alone
+-----------------------------
+
+The long H-tree wires reach M4 and M5 too, whose resistance is 1.6 times that of M6 and M7 (19.3 and
+20.3 against 11.9 and 12.5 ohm/um in the platform's layer values). A copy of this build's tree-stage
+database was routed globally with ``MIN_CLK_ROUTING_LAYER=M6`` on one thread beside the detailed route
+(run ``grt_clkm6_2e2994b``). Every clock net then rises to M6 at each of its 25,000 sinks, and the router
+could not clear the overflow in its extra iterations:
+
+.. code-block:: text
+
+   M6             1371277        501524           36.57%             2 /  1 / 109
+   M7             1173606        194736           16.59%             0 /  2 / 356
+   Total          8550723       3180631           37.20%             3 /  3 / 466
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The global router has no layer range for single nets, so the change cannot be kept to the trunk and the
+H-tree, and it is dropped.

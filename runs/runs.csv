@@ -43,3 +43,4 @@ route_tree4_e7b72fe,detailed route (fourth tree; third trial; 14 threads; stoppe
 eco_slew_64698e4,ECO stage with the slew step on the release build's route (175 slew swaps; 876 setup swaps),10.4,0.0,0.0,,,,eco_slew_64698e4.rst
 signoff_eco_slew_64698e4,sign-off electrical and slack on its final database (--only; slew 266 pins at SS; slack pass),,,,,,,eco_slew_64698e4.rst
 grt_tree4_2e2994b,global route with repair (fourth tree; slew margin 25%; 1751 slew buffers; global-route parasitics; clk_core 370.4 ps at SS),10.9,0.0,15.0,0,,,route_tree4_2e2994b.rst
+grt_clkm6_2e2994b,global route with clock nets on M6 and M7 alone (fourth tree; failed with overflow 466; GRT-0116),,,,466,,,route_tree4_2e2994b.rst
