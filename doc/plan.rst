@@ -1221,6 +1221,9 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   That takes 224 taps instead of 164, and 49 H-tree nodes instead of 38.
 - Built (runs ``tree4_36970f8``, ``tree4_348da4b`` and ``tree4_e7b72fe``): after global routing the third trial gives 315.1 to 366.8 ps at SS (skew 51.7 ps, 89.9 ps with OCV) and 227.9 to 268.2 ps at FF (skew 40.2 ps, 68.0 ps with OCV).
   It meets skew at both corners and insertion at FF, and misses insertion at SS by 16.8 ps, which is listed in ``signoff/pending``.
+  The full build of commit 2e2994b gives 370.4 ps and 51.1 ps at SS at global route (``grt_tree4_2e2994b``).
+- The leaf drivers stand at the centres of their flops, so the many small gates of the way-state bits gather in two 20 x 20 um windows of the north band at a density of 0.70, where the detailed route of that build still had 1,325 violations after 11 iterations (``runs/route_tree4_2e2994b.rst``).
+  The leaf drivers must be spread there before routing.
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop

@@ -129,3 +129,82 @@ could not clear the overflow in its extra iterations:
 
 The global router has no layer range for single nets, so the change cannot be kept to the trunk and the
 H-tree, and it is dropped.
+
+Detailed route
+--------------
+
+The detailed route ran on 14 threads from 00:43 and had not converged when the session's time ran out:
+
+.. list-table:: Minutes on 14 threads, and violations after each iteration
+   :header-rows: 1
+
+   * - iteration
+     - this build
+     - release build (third tree), for comparison
+   * - 0
+     - 21.1, 85,298
+     -
+   * - 1
+     - 29.1, 27,378
+     -
+   * - 2
+     - 20.4, 24,588
+     -
+   * - 3
+     - 11.7, 6,978
+     -
+   * - 4
+     - 7.7, 4,442
+     -
+   * - 5 to 7
+     - 20.1, 3,483, 3,146 and 2,685
+     -
+   * - 8 to 11
+     - 63.5, 2,404, 1,999, 1,497 and 1,325
+     - none left after the 9th
+
+The router's peak was 47,571 MB in its 0th iteration (the machine's 48 GiB and 6.8 GB of the added
+swap), and the 14 threads averaged less than two in the 11th iteration, since few regions were left.
+
+The violations sit in two places. Of the 1,497 markers after the 10th iteration, 956 lie in the window
+from (20, 160) to (40, 180) um and 529 in the window from (60, 160) to (80, 180) um, in the north band
+above reverse-map columns 0/1 and 2/3. The global route's first pass already listed its overflow there
+(horizontal congestion at (67.3, 173.9) um). The cells in those windows on ``5_1_grt.odb``:
+
+.. code-block:: text
+
+   region (20,160)-(40,180): 1258 cells, 280.0 um2, density 0.70
+     u_way_state 326 OA33x2 254 ICGx5 236 AND4x1 61 tap 44 OR3x1 34 OA22x2 33 AND5x1 17
+   region (60,160)-(80,180): 1246 cells, 280.0 um2, density 0.70
+     u_way_state 344 ICGx5 222 OA33x2 222 AND4x1 52 OR3x1 46 tap 44 OA22x2 43 AND5x1 23
+   region (120,160)-(140,180): 1465 cells, 205.3 um2, density 0.51
+   region (200,160)-(220,180): 1290 cells, 169.9 um2, density 0.42
+
+By kind of cell (flops, clock gates and their copies, buffers of every purpose, tap cells, other logic):
+
+.. code-block:: text
+
+   window 20 160 40 180:   flop 326  gate 236  buffer 227  tap 44  other 425
+   window 60 160 80 180:   flop 344  gate 222  buffer 188  tap 44  other 448
+   window 120 160 140 180: flop 122  gate  26  buffer 116  tap 31  other 1170
+   window 200 160 220 180: flop  94  gate   8  buffer 125  tap 44  other 1019
+
+The valid and held bits of ``u_way_state`` are gated per set, so their gates are many and small. The
+fourth tree sizes each of them ICGx5 or larger and places it at the centre of its flops after placement,
+so 458 gates stand in these two windows among the flops they clock, against 8 to 26 in the windows
+beside them, and detailed placement packs the windows to 0.70. The third tree also moved gates to their
+flops but sized the small ones ICGx3, which is 10% narrower. The release build's density in these
+windows was not measured, since its database is not on this machine, so the share of the slew margin's
+buffers (1.6 to 1.9 times as many buffers as beside them, hold buffers included) is not separated.
+
+The next build must spread the fourth tree's leaf drivers before routing: legalize them with padding or
+a density screen over the way-state windows, or merge the way-state gates of neighbouring sets into fewer,
+larger gates. The tree stage or global route then judges it by the density of these windows and the
+global route's overflow report.
+
+Not run
+-------
+
+- The ECO stage, the final stage and the views on this build, since the route did not end.
+- The clock report on a routed, extracted fourth tree, and the sign-off command on this build. The
+  slew margin's effect on the extracted slews is therefore not yet measured.
