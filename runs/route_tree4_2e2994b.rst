@@ -162,6 +162,9 @@ The detailed route ran on 14 threads from 00:43 and had not converged when the s
    * - 8 to 11
      - 63.5, 2,404, 1,999, 1,497 and 1,325
      - none left after the 9th
+   * - 12
+     - 20.5, 982
+     -
 
 The router's peak was 47,571 MB in its 0th iteration (the machine's 48 GiB and 6.8 GB of the added
 swap), and the 14 threads averaged less than two in the 11th iteration, since few regions were left.
@@ -201,6 +204,19 @@ The next build must spread the fourth tree's leaf drivers before routing: legali
 a density screen over the way-state windows, or merge the way-state gates of neighbouring sets into fewer,
 larger gates. The tree stage or global route then judges it by the density of these windows and the
 global route's overflow report.
+
+Spreading the leaf drivers: a first trial
+-----------------------------------------
+
+A trial (``cts_spread_2e2994b``, 8 threads, not committed) took this build's placed database through the
+tree stage with one change at the end of the tree script: the trunk, root, H-tree nodes and taps were
+fixed, the 1,977 clock gates, gate copies and leaf buffers were unplaced, and
+``global_placement -incremental -density 0.50`` placed them again with every other cell. Without the
+unplacing the placer skips incremental mode, since every instance is placed (GPL-0156). With it the
+placement converged, and the detailed placement that follows moved cells 0.2 um on average and 18.4 um
+at most. The hold repair after the tree then stood at -42.2 ps after about 5,500 buffers and 20 minutes,
+where the unspread tree ended at +15.0 ps with 7,491 buffers in 12.7 minutes, and the trial was stopped
+there to land within the session. Its window densities and its global route are not measured.
 
 Not run
 -------
