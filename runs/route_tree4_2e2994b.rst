@@ -133,7 +133,7 @@ H-tree, and it is dropped.
 Detailed route
 --------------
 
-The detailed route ran on 14 threads from 00:43 and had not converged when the session's time ran out:
+The detailed route ran on 14 threads from 00:43 and was stopped unconverged after 3 h 34 min, when the machine time for this build ended:
 
 .. list-table:: Minutes on 14 threads, and violations after each iteration
    :header-rows: 1
@@ -216,7 +216,7 @@ unplacing the placer skips incremental mode, since every instance is placed (GPL
 placement converged, and the detailed placement that follows moved cells 0.2 um on average and 18.4 um
 at most. The hold repair after the tree then stood at -42.2 ps after about 5,500 buffers and 20 minutes,
 where the unspread tree ended at +15.0 ps with 7,491 buffers in 12.7 minutes, and the trial was stopped
-there to land within the session. Its window densities and its global route are not measured.
+there for lack of machine time. Its window densities and its global route are not measured.
 
 Not run
 -------
