@@ -133,7 +133,7 @@ H-tree, and it is dropped.
 Detailed route
 --------------
 
-The detailed route ran on 14 threads from 00:43 and was stopped unconverged after 3 h 34 min, when the machine time for this build ended:
+The detailed route ran on 14 threads from 00:43 and was stopped unconverged after 3 h 33 min, when the machine time for this build ended:
 
 .. list-table:: Minutes on 14 threads, and violations after each iteration
    :header-rows: 1

@@ -4,7 +4,7 @@ Fussen-ATU is the accelerator translation unit of a server processor: a hashed p
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 The block is not signed off. Its RTL is frozen at commit 38ef3a4.
-The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass, and the four rows of `signoff/pending` that listed them are removed. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5). Our own clock report misses with the release build's third tree, 472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80 (run `final_64698e4`). The fourth tree, a trunk and H-tree built by script, meets skew at both corners and insertion at FF at global route, and misses insertion at SS by 16.8 ps (run `grt_tree4_e7b72fe`) and by 20.4 ps in the full build of commit 2e2994b (run `grt_tree4_2e2994b`). That build's detailed route was stopped unconverged after 3 h 34 min (1,325 violations after 11 iterations, in two crowded windows of clock gates, `runs/route_tree4_2e2994b.rst`).
+The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass, and the four rows of `signoff/pending` that listed them are removed. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5). Our own clock report misses with the release build's third tree, 472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80 (run `final_64698e4`). The fourth tree, a trunk and H-tree built by script, meets skew at both corners and insertion at FF at global route, and misses insertion at SS by 16.8 ps (run `grt_tree4_e7b72fe`) and by 20.4 ps in the full build of commit 2e2994b (run `grt_tree4_2e2994b`). That build's detailed route was stopped unconverged after 3 h 33 min (1,325 violations after 11 iterations, in two crowded windows of clock gates, `runs/route_tree4_2e2994b.rst`).
 
 ![Layout of the release build's final database (commit 64698e4), macros in blue](runs/layout.png)
 
@@ -80,7 +80,7 @@ It built the block to the final database in 4 h 50 min: synthesis 17 min, placem
 The views were written and our view check passes on them (within 0.01 ps at both corners).
 The session that ran it ended during the sign-off command, so the command ran again, whole, on that final database (3 h 4 min on 10 threads, `runs/signoff_64698e4.rst`): SIGNOFF FAIL, with 22 checks passed, four failed only on pending rows that no longer match a miss (now removed), and clocks and electrical open.
 A clean-checkout `make signoff` therefore takes about 8 hours on this machine.
-The later commits change the clock tree (the fourth tree, from commit 3e8053a), add a slew step to the ECO stage and a 25% slew margin to the repairs before routing (commit 2e2994b). The full build of commit 2e2994b reached the detailed route, which was stopped unconverged after 3 h 34 min (`runs/route_tree4_2e2994b.rst`).
+The later commits change the clock tree (the fourth tree, from commit 3e8053a), add a slew step to the ECO stage and a 25% slew margin to the repairs before routing (commit 2e2994b). The full build of commit 2e2994b reached the detailed route, which was stopped unconverged after 3 h 33 min (`runs/route_tree4_2e2994b.rst`).
 
 Open items, each in `signoff/pending` with its figure:
 
