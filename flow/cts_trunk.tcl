@@ -106,6 +106,129 @@ proc place_at {inst point} {
   $inst setPlacementStatus PLACED
 }
 
+# ROOM FOR THE LEAF DRIVERS
+# The way-state valid bits are gated per set, and each set's flops lie in two clusters 40 um apart, so their
+# gates and gate copies at the flops' centres packed two 20 um windows of the north band from 0.47 to 0.70,
+# where the detailed route then did not converge (runs/route_tree4_2e2994b.rst). A leaf driver therefore
+# goes to the nearest 5 um bin whose cells, the drivers already placed included, fill at most 55% of its
+# free area: the placement target of 0.50 and about 0.05 for the hold and repair buffers that follow.
+set ::bin_size [expr {round(5.0 * $dbu)}]
+set ::bin_fill 0.55
+set ::bin_rings 4
+set ::bin_columns [expr {int(ceil(double([$core dx]) / $::bin_size))}]
+set ::bin_rows [expr {int(ceil(double([$core dy]) / $::bin_size))}]
+
+proc bin_box {column row} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [expr {[$core xMin] + $column * $::bin_size}]
+  set y0 [expr {[$core yMin] + $row * $::bin_size}]
+  return [list $x0 $y0 [expr {min($x0 + $::bin_size, [$core xMax])}] [expr {min($y0 + $::bin_size, [$core yMax])}]]
+}
+
+proc bin_of {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set column [expr {min(max(int(($x - [$core xMin]) / $::bin_size), 0), $::bin_columns - 1)}]
+  set row [expr {min(max(int(($y - [$core yMin]) / $::bin_size), 0), $::bin_rows - 1)}]
+  return [list $column $row]
+}
+
+proc overlap {box left bottom right top} {
+  lassign $box x0 y0 x1 y1
+  set dx [expr {min($x1, $right) - max($x0, $left)}]
+  set dy [expr {min($y1, $top) - max($y0, $bottom)}]
+  return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
+}
+
+# Free area of each bin, without macros and their halos, and the area of the cells placed in it. Clock
+# gates are left out, since each of them is placed again below.
+array unset ::bin_free
+array unset ::bin_used
+for {set column 0} {$column < $::bin_columns} {incr column} {
+  for {set row 0} {$row < $::bin_rows} {incr row} {
+    lassign [bin_box $column $row] x0 y0 x1 y1
+    set ::bin_free($column,$row) [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    set ::bin_used($column,$row) 0.0
+  }
+}
+set halo [expr {round(1.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set left [expr {[$box xMin] - $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    lassign [bin_of $left $bottom] first_column first_row
+    lassign [bin_of $right $top] last_column last_row
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      for {set row $first_row} {$row <= $last_row} {incr row} {
+        set ::bin_free($column,$row) [expr {$::bin_free($column,$row) - [overlap [bin_box $column $row] $left $bottom $right $top]}]
+      }
+    }
+  } elseif {[$inst isPlaced] && ![string match ICG* [$master getName]]} {
+    set bin [join [bin_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] ,]
+    set ::bin_used($bin) [expr {$::bin_used($bin) + double([$box getDX]) * [$box getDY]}]
+  }
+}
+
+# The point nearest to the given one, in a bin with room for the instance. Bins are searched ring by ring
+# around the point's own bin, up to four rings away, and the point stays where it is if none has room.
+proc room_near {inst point} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set area [expr {double($width) * $height}]
+  lassign $point x y
+  lassign [bin_of $x $y] home_column home_row
+  set best {}
+  set best_distance 0
+  for {set ring 0} {$ring <= $::bin_rings} {incr ring} {
+    if {$best ne {} && $best_distance < ($ring - 1) * $::bin_size} {
+      break
+    }
+    for {set column [expr {$home_column - $ring}]} {$column <= $home_column + $ring} {incr column} {
+      for {set row [expr {$home_row - $ring}]} {$row <= $home_row + $ring} {incr row} {
+        if {max(abs($column - $home_column), abs($row - $home_row)) != $ring} {
+          continue
+        }
+        if {$column < 0 || $row < 0 || $column >= $::bin_columns || $row >= $::bin_rows} {
+          continue
+        }
+        if {$::bin_used($column,$row) + $area > $::bin_fill * $::bin_free($column,$row)} {
+          continue
+        }
+        lassign [bin_box $column $row] x0 y0 x1 y1
+        set near_x [expr {min(max($x, $x0), max($x0, $x1 - $width))}]
+        set near_y [expr {min(max($y, $y0), max($y0, $y1 - $height))}]
+        set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$best eq {} || $distance < $best_distance} {
+          set best [list $near_x $near_y $column $row]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    incr ::drivers_without_room
+    set bin [join [bin_of $x $y] ,]
+    set ::bin_used($bin) [expr {$::bin_used($bin) + $area}]
+    return $point
+  }
+  lassign $best near_x near_y column row
+  set ::bin_used($column,$row) [expr {$::bin_used($column,$row) + $area}]
+  if {$best_distance > 0} {
+    incr ::drivers_moved
+    set ::driver_distance [expr {$::driver_distance + $best_distance}]
+    set ::driver_distance_max [expr {max($::driver_distance_max, $best_distance)}]
+  }
+  return [list $near_x $near_y]
+}
+set ::drivers_moved 0
+set ::drivers_without_room 0
+set ::driver_distance 0
+set ::driver_distance_max 0
+
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -190,7 +313,7 @@ foreach inst [concat $gates $fabric_gates] {
         $term connect $copy_net
       }
     }
-    set point [centroid $group]
+    set point [room_near $driver [centroid $group]]
     place_at $driver $point
     if {$inst in $gates} {
       dict lappend leaves [tap_region {*}$point] [$driver findITerm CLK]
@@ -208,7 +331,7 @@ foreach group [compact_groups $free_pins $flops_per_leaf $leaf_span] {
     $term disconnect
     $term connect $net
   }
-  set point [centroid $group]
+  set point [room_near $buffer [centroid $group]]
   place_at $buffer $point
   dict lappend leaves [tap_region {*}$point] [$buffer findITerm A]
   incr leaf_buffers
@@ -223,6 +346,9 @@ foreach pin $sram_pins {
   incr leaf_buffers
 }
 puts "cts: [llength $gates] clk_core and [llength $fabric_gates] clk_fab clock gates with $copies copies, $leaf_buffers leaf buffers for free flops and SRAMs"
+puts [format "cts: %d leaf drivers moved off full bins, by %.1f um on average and %.1f um at most, %d without room" \
+  $::drivers_moved [expr {$::drivers_moved ? $::driver_distance / double($::drivers_moved) / $dbu : 0.0}] \
+  [expr {$::driver_distance_max / double($dbu)}] $::drivers_without_room]
 
 # TAPS
 # A region's leaf drivers are split by location into groups of up to 16 and up to 48 fF of pin load, and
