@@ -46,3 +46,5 @@ grt_tree4_2e2994b,global route with repair (fourth tree; slew margin 25%; 1751 s
 grt_clkm6_2e2994b,global route with clock nets on M6 and M7 alone (fourth tree; failed with overflow 466; GRT-0116),,,,466,,,route_tree4_2e2994b.rst
 route_tree4_2e2994b,detailed route (fourth tree; slew margin; 14 threads; not converged in the session; 1325 violations after the 11th iteration in two way-state windows of density 0.70; peak 47571 MB),,,,,1325,,route_tree4_2e2994b.rst
 cts_spread_2e2994b,tree stage with the leaf drivers placed again by incremental global placement (trial; stopped in the hold repair at -42.2 ps after about 5500 buffers),,,-42.2,,,,route_tree4_2e2994b.rst
+cts_rooms_5d65ff7,clock tree (fourth tree; leaf drivers moved to bins of at most 55% fill; densest way-state windows 0.58 against 0.69),11.6,0.0,15.0,,,,route_rooms_5d65ff7.rst
+grt_rooms_5d65ff7,global route with repair (fourth tree with leaf drivers moved; 1601 slew buffers; global-route parasitics; clk_core 366.2 ps at SS),10.4,0.0,15.0,0,,,route_rooms_5d65ff7.rst

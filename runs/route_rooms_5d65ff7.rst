@@ -1,0 +1,139 @@
+Leaf drivers placed where the rows have room
+=============================================
+
+The detailed route of commit 2e2994b did not converge in two 20 x 20 um windows of the north band, over
+reverse-map columns 0/1 and 2/3 (``runs/route_tree4_2e2994b.rst``). This run finds the cause in the
+tree stage's placement of the leaf drivers, changes it in ``flow/cts_trunk.tcl`` (commit 5d65ff7), and
+routes the result. It starts from the placed database of the build of commit 2e2994b, whose stage keys
+(synthesis to detailed placement) are unchanged at commit 5d65ff7, and reruns the tree stage on 8
+threads and the global and detailed routes on 14.
+
+Cause
+-----
+
+The cell area in the two windows, stage by stage, on the build of commit 2e2994b (density is the cell
+area over the window's 400 um2; counts and um2 by kind):
+
+.. code-block:: text
+
+   stage        window            density  flops      clock gates  hold buffers
+   3_place      (20,160)-(40,180)    0.47  331 / 121         0          0
+   4_cts        (20,160)-(40,180)    0.69  331 / 121   238 / 76   95 / 7
+   5_1_grt      (20,160)-(40,180)    0.71  331 / 121   238 / 76   98 / 7
+   3_place      (60,160)-(80,180)    0.48  343 / 125         1          0
+   4_cts        (60,160)-(80,180)    0.69  343 / 125   223 / 72   84 / 6
+   5_1_grt      (60,160)-(80,180)    0.70  343 / 125   223 / 72   86 / 6
+
+Placement leaves both windows at the target. The tree stage adds 0.21 to each, nearly all of it clock
+gates. They are the gates of ``u_way_state.valid_bits``, one for each of the 256 sets. Placement puts a
+set's eight valid bits in two clusters about 40 um apart, ways 0, 1, 6 and 7 in the west window and ways
+2 to 5 in the east one, so the tree script splits each set's flops into two leaves of four, copies the
+gate for the second, and places both at the centres of their flops:
+
+.. code-block:: text
+
+   enable net24999: _183514_          4 flops  at (25.9, 169.6)  valid_bits[202][7,6,1,0]
+                    _183514__copy_750 4 flops  at (62.9, 172.5)  valid_bits[202][4,5,2,3]
+
+That puts 233 gates of 4 flops each in the west window and 217 copies in the east one. Moving the gates
+to the centre of a set instead would only make a third window of the same kind at x = 40 to 60 um, where
+255 of the 326 centres of these small gates lie. The north band has room beside the windows, though: the
+rows from y = 180 to 200 um west of x = 60 um hold 0% to 34% cell area after placement.
+
+Fix
+---
+
+Each leaf driver (clock gate, gate copy and leaf buffer) now goes to the nearest 5 um bin whose cells, the
+drivers already placed included, fill at most 55% of the bin's area outside the macros and their halos:
+the placement target of 0.50 and about 0.05 for the hold and repair buffers that come after the tree. The
+search runs over four rings of bins around the centre of the driver's flops, and the driver stays at the
+centre if none has room. The taps, the H-tree and the trunk are built from the drivers' new places as
+before.
+
+A trial of the tree script and detailed placement alone on the placed database (26 s) moved 1,467 of the
+1,977 drivers and gave 0.56 in both windows before the hold repair.
+
+Tree stage
+----------
+
+The tree stage took 17 min 38 s on 8 threads:
+
+.. code-block:: text
+
+   cts: 431 clk_core and 3 clk_fab clock gates with 1230 copies, 313 leaf buffers for free flops and SRAMs
+   cts: 1467 leaf drivers moved off full bins, by 6.4 um on average and 27.2 um at most, 6 without room
+   cts: 211 tap buffers in 61 of 64 tap regions
+   cts: trunk of 2 stages over 230.2 um to the root at (160.7, 74.3), 48 H-tree nodes
+   cts: nine tenths of the flops arrive by 403.1 ps, 658 of 1954 leaf nets delayed
+   [INFO RSZ-0032] Inserted 7886 hold buffers.
+
+Setup reads +11.6 ps and hold +15.0 ps after the stage (+11.2 and +15.0 before the change), with 395 more
+hold buffers than before (7,886 against 7,491).
+
+.. list-table:: Cell area density after the tree stage
+   :header-rows: 1
+
+   * - window (um)
+     - commit 2e2994b
+     - commit 5d65ff7
+   * - (20,160)-(40,180)
+     - 0.69
+     - 0.58
+   * - (40,160)-(60,180)
+     - 0.48
+     - 0.49
+   * - (60,160)-(80,180)
+     - 0.69
+     - 0.58
+   * - (120,160)-(140,180)
+     - 0.50
+     - 0.50
+   * - (200,160)-(220,180)
+     - 0.40
+     - 0.41
+
+In 10 um bins, the densest bin of the two windows fell from 0.75 to 0.64 and the densest of the walker's
+south band from 0.78 to 0.66, since the walker's gate copies move too. The bins under the north pins
+(y = 190 to 200 um), which routed in the earlier build, read 0.74 and 0.76 at most, as before (0.75 and 0.78).
+
+Global route
+------------
+
+The global route took 53 min 7 s and ended without overflow, as before. Its congestion report after the
+first pass lists one edge over capacity, at (35.9, 172.7) um, where the build of commit 2e2994b listed
+five in the same windows. Its repair found 704 slew violations (840 before) and inserted 1,601 buffers in
+665 nets (+0.8% area). After it setup reads +10.4 ps and hold +15.0 ps (208 hold buffers).
+
+The clock report on ``5_1_grt.odb`` with the global route's parasitics (run ``grt_rooms_5d65ff7``, an
+estimate):
+
+.. list-table:: clk_core at global route, derated late arrivals in ps (limits 350 and 80)
+   :header-rows: 1
+
+   * - corner
+     - all sinks
+     - skew
+     - skew with OCV
+     - 128x64
+     - 256x32
+     - 256x128
+     - port registers (spread)
+   * - SS
+     - 313.8 to 366.2
+     - 52.4
+     - 90.6
+     - 336.8 to 343.5
+     - 313.8 to 338.8
+     - 314.5 to 338.5
+     - 32.9
+   * - FF
+     - 227.2 to 271.8
+     - 44.7
+     - 72.4
+     - 245.4 to 251.2
+     - 227.2 to 245.8
+     - 227.9 to 247.4
+     - 25.2
+
+Against the build of commit 2e2994b (370.4 ps and 51.1 ps at SS), the latest sink is 4.2 ps earlier and
+the skew 1.3 ps larger. Insertion at SS still misses by 16.2 ps. ``clk_fab`` reads 76.2 to 87.5 ps at SS.
