@@ -704,7 +704,8 @@ On the third the earliest free flop already arrived at 361 ps at SS after the tr
 The fourth tree is built by ``flow/cts_trunk.tcl`` alone, and every ``clk_core`` sink lies behind the same stages:
 
 - **Leaf drivers.**
-  The flops of each clock gate are split into compact groups of up to 24 within 40 um, and each group gets its own copy of the gate at its centre, sharing the gate's enables.
+  The flops of each clock gate are split into compact groups of up to 24 within 40 um, and each group gets its own copy of the gate, sharing the gate's enables.
+  A driver stands at the centre of its flops, or at the nearest point within four 5 um bins where the cells fill at most 55% of the bin, so that the many small gates of the way-state bits do not pack the rows beside their flops.
   Free flops are grouped the same way and get a leaf buffer each.
   A driver of more than 12 flops is an ICGx8DC or BUFx12f, a smaller one an ICGx5 or BUFx4f, so that large and small leaves take about the same time.
   In shift mode ``scan_en`` enables every gate copy through its test enable pin.
@@ -1222,8 +1223,8 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
 - Built (runs ``tree4_36970f8``, ``tree4_348da4b`` and ``tree4_e7b72fe``): after global routing the third trial gives 315.1 to 366.8 ps at SS (skew 51.7 ps, 89.9 ps with OCV) and 227.9 to 268.2 ps at FF (skew 40.2 ps, 68.0 ps with OCV).
   It meets skew at both corners and insertion at FF, and misses insertion at SS by 16.8 ps, which is listed in ``signoff/pending``.
   The full build of commit 2e2994b gives 370.4 ps and 51.1 ps at SS at global route (``grt_tree4_2e2994b``).
-- The leaf drivers stand at the centres of their flops, so the many small gates of the way-state bits gather in two 20 x 20 um windows of the north band at a density of 0.70, where the detailed route of that build still had 1,325 violations after 11 iterations (``runs/route_tree4_2e2994b.rst``).
-  The leaf drivers must be spread there before routing.
+- With the leaf drivers at the centres of their flops, the many small gates of the way-state bits gathered in two 20 x 20 um windows of the north band at a density of 0.70, where the detailed route of that build still had 1,325 violations after 11 iterations (``runs/route_tree4_2e2994b.rst``).
+  Placed in bins of at most 55% fill (commit 5d65ff7), the drivers leave those windows at 0.58 after the tree stage, with no overflow at global route and 366.2 ps and 52.4 ps at SS there (``grt_rooms_5d65ff7``, ``runs/route_rooms_5d65ff7.rst``).
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop
