@@ -137,3 +137,49 @@ estimate):
 
 Against the build of commit 2e2994b (370.4 ps and 51.1 ps at SS), the latest sink is 4.2 ps earlier and
 the skew 1.3 ps larger. Insertion at SS still misses by 16.2 ps. ``clk_fab`` reads 76.2 to 87.5 ps at SS.
+
+Detailed route
+--------------
+
+The detailed route ran on 14 threads from 05:56 and ended without violations after 16 iterations, in
+1 h 53 min 32 s for the whole stage (the earlier build was stopped unconverged after 3 h 33 min):
+
+.. list-table:: Minutes on 14 threads, and violations after each iteration
+   :header-rows: 1
+
+   * - iteration
+     - commit 5d65ff7
+     - commit 2e2994b
+   * - 0
+     - 24.9, 76,769
+     - 21.1, 85,298
+   * - 1
+     - 30.1, 21,283
+     - 29.1, 27,378
+   * - 2
+     - 20.9, 19,729
+     - 20.4, 24,588
+   * - 3
+     - 11.3, 1,931
+     - 11.7, 6,978
+   * - 4
+     - 3.0, 448
+     - 7.7, 4,442
+   * - 5 to 7
+     - 5.0, 191, 111 and 62
+     - 20.1, 3,483, 3,146 and 2,685
+   * - 8 to 12
+     - 8.5, 44, 33, 31, 13 and 13
+     - 84.0, 2,404 to 982
+   * - 13 to 16
+     - 3.8, 2, 2, 2 and 0
+     -
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 16th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:53:32[h:]min:sec. CPU time: user 72708.22 sys 3176.32 (1113%). Peak memory: 48949208KB.
+
+The router's own peak was 47,802 MB in its first iteration, as before (47,571 MB), so the machine's
+48 GiB needed about 1 GB of the added swap.

@@ -48,3 +48,4 @@ route_tree4_2e2994b,detailed route (fourth tree; slew margin; 14 threads; not co
 cts_spread_2e2994b,tree stage with the leaf drivers placed again by incremental global placement (trial; stopped in the hold repair at -42.2 ps after about 5500 buffers),,,-42.2,,,,route_tree4_2e2994b.rst
 cts_rooms_5d65ff7,clock tree (fourth tree; leaf drivers moved to bins of at most 55% fill; densest way-state windows 0.58 against 0.69),11.6,0.0,15.0,,,,route_rooms_5d65ff7.rst
 grt_rooms_5d65ff7,global route with repair (fourth tree with leaf drivers moved; 1601 slew buffers; global-route parasitics; clk_core 366.2 ps at SS),10.4,0.0,15.0,0,,,route_rooms_5d65ff7.rst
+route_rooms_5d65ff7,detailed route (fourth tree with leaf drivers moved; 14 threads; 0 violations after 16 iterations in 1 h 54 min; peak 47802 MB),,,,,0,,route_rooms_5d65ff7.rst
