@@ -222,8 +222,38 @@ if {!$::env(ECO_REPAIR)} {
     }
   }
   utl::info FLW 932 "$rerouted nets have no wires and are routed again."
-  if {$rerouted > 0} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+  # The router can stop on a pin of an untouched net that it finds no access point for (DRT-1231). The
+  # wires of every net on that pin's instance are then destroyed as well, and the route runs again.
+  set log_file $::env(LOG_DIR)/5_2_eco.log
+  set seen {}
+  while {$rerouted > 0 && [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1} message]} {
+    set channel [open $log_file]
+    set log_text [read $channel]
+    close $channel
+    set stuck {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log_text] {
+      if {$pin ni $seen} {
+        lappend stuck $pin
+        lappend seen $pin
+      }
+    }
+    if {$stuck eq {} || [llength $seen] > 20} {
+      error "detailed route failed: $message"
+    }
+    foreach pin $stuck {
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route failed on $pin, whose instance is not found"
+      }
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+      utl::warn FLW 939 "$pin has no access point: the nets of [$inst getName] are routed again."
+    }
   }
 }
 
