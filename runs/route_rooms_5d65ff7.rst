@@ -183,3 +183,92 @@ The detailed route ran on 14 threads from 05:56 and ended without violations aft
 
 The router's own peak was 47,802 MB in its first iteration, as before (47,571 MB), so the machine's
 48 GiB needed about 1 GB of the added swap.
+
+ECO stage
+---------
+
+The ECO stage read the route's extracted parasitics (run ``eco_rooms_5d65ff7``):
+
+.. code-block:: text
+
+   eco routed: setup WNS -112.6 ps, TNS -7560.4 ps, hold WNS -2.4 ps, TNS -2.4 ps
+   [INFO FLW-0937] 11 drivers of 25 pins over the slew limit.
+   [INFO FLW-0938] 11 slew drivers swapped to SLVT, 2 pins over the slew limit remain.
+   [INFO FLW-0935] Round 0: 307 endpoints within the margin, 950 cells to SLVT, setup WNS -35.4 ps.
+   [INFO FLW-0935] Round 1: 63 endpoints within the margin, 160 cells to SLVT, setup WNS 2.3 ps.
+   [INFO FLW-0935] Round 2: 6 endpoints within the margin, 22 cells to SLVT, setup WNS 10.2 ps.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+
+With the slew margin in the repairs before routing, 25 pins are over the slew limit on the extracted route,
+where the release build's route had 751 at the same step (``runs/eco_slew_64698e4.rst``). The setup gap
+between the global route's estimate (+10.4 ps) and the extraction (-112.6 ps) is as large as before, and
+the threshold swaps close it as they did on the release build.
+
+The first ECO run stopped in its detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_plru.tree_bits\[229\]\[4\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 228 DRT-1231
+
+The flop's nets were not touched by the ECO (its hold buffers went to ``u_inval.inval_vpage[21]`` and
+``u_walker.g_slot[4].u_slot.group[34]``). The ECO script now catches the error, reads the pins named in
+its log, destroys the wires of every net on their instances and routes again (commit e78ba1b). On the
+second run the same pin stopped the first attempt, and the second attempt ran to the end:
+
+.. code-block:: text
+
+   [WARNING FLW-0939] u_plru.tree_bits\[229\]\[4\]$_DFFE_PP_/SE has no access point: the nets of u_plru.tree_bits\[229\]\[4\]$_DFFE_PP_ are routed again.
+   [INFO DRT-0199]   Number of violations = 48.
+   [INFO DRT-0199]   Number of violations = 16.
+   ...
+   [INFO DRT-0199]   Number of violations = 6.
+   eco after repair: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps, TNS 0.0 ps
+
+The stage took 63 min, 40 of them in the two routes, each of whose first iterations ran over the whole
+die. The router left 6 markers, all metal spacing on M1 and M2 between ``clk_fab``'s two top nets
+(``clknet_0_clk_fab`` and ``clknet_0_clk_fab_regs``) and the VDD rail at (4.3, 176.3) and (7.6, 175.8) um,
+near the west edge. Setup and hold are met with the extracted parasitics after the repair.
+
+Clock report, routed
+--------------------
+
+The clock report on the ECO stage's database with its extracted parasitics (run ``eco_rooms_5d65ff7``,
+``checks/clock_report.sh``) is the first of the fourth tree on a routed, extracted block:
+
+.. list-table:: clk_core routed and extracted, derated late arrivals in ps (limits 350 and 80)
+   :header-rows: 1
+
+   * - corner
+     - all sinks
+     - skew
+     - skew with OCV
+     - flops
+     - 128x64
+     - 256x32
+     - 256x128
+     - port registers (spread)
+   * - SS
+     - 292.1 to 366.6
+     - 74.5
+     - 110.8
+     - 309.2 to 366.6
+     - 318.4 to 326.2
+     - 292.1 to 330.2
+     - 294.7 to 334.1
+     - 45.5
+   * - FF
+     - 211.1 to 277.8
+     - 66.8
+     - 93.0
+     - 223.6 to 277.8
+     - 232.6 to 239.4
+     - 211.1 to 243.0
+     - 213.1 to 248.6
+     - 41.8
+
+The latest sink is where the global route put it (366.2 ps at SS), so the estimate held for the tree's
+insertion. The earliest sinks moved: the macros' clock pins arrive 22 ps earlier than estimated, which
+widens the skew from 52.4 ps to 74.5 ps at SS, still within 80. Against the release build's third tree
+(472.1 ps and 144.1 ps at SS), insertion is 105.5 ps lower and skew 69.6 ps lower. Insertion at SS misses
+the limit by 16.6 ps, and FF meets both limits. ``clk_fab`` reads 73.5 to 84.4 ps at SS (skew 10.9 ps).
