@@ -1225,6 +1225,8 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   The full build of commit 2e2994b gives 370.4 ps and 51.1 ps at SS at global route (``grt_tree4_2e2994b``).
 - With the leaf drivers at the centres of their flops, the many small gates of the way-state bits gathered in two 20 x 20 um windows of the north band at a density of 0.70, where the detailed route of that build still had 1,325 violations after 11 iterations (``runs/route_tree4_2e2994b.rst``).
   Placed in bins of at most 55% fill (commit 5d65ff7), the drivers leave those windows at 0.58 after the tree stage, with no overflow at global route and 366.2 ps and 52.4 ps at SS there (``grt_rooms_5d65ff7``, ``runs/route_rooms_5d65ff7.rst``).
+  That build's detailed route ends without violations, and routed and extracted the tree reads 292.1 to 366.6 ps at SS (skew 74.5 ps) and 211.1 to 277.8 ps at FF (skew 66.8 ps) on the final database (``final_rooms_e78ba1b``).
+  Skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps.
 - Our own clock report measures both per macro shape and per flop group.
 
 Power and IR drop

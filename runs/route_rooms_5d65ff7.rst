@@ -187,7 +187,7 @@ The router's own peak was 47,802 MB in its first iteration, as before (47,571 MB
 ECO stage
 ---------
 
-The ECO stage read the route's extracted parasitics (run ``eco_rooms_5d65ff7``):
+The ECO stage read the route's extracted parasitics (run ``eco_rooms_e78ba1b``):
 
 .. code-block:: text
 
@@ -204,7 +204,7 @@ where the release build's route had 751 at the same step (``runs/eco_slew_64698e
 between the global route's estimate (+10.4 ps) and the extraction (-112.6 ps) is as large as before, and
 the threshold swaps close it as they did on the release build.
 
-The first ECO run stopped in its detailed route:
+The first ECO run (run ``eco_rooms_7ac5f32``, with the script as it stood at commit 7ac5f32) stopped in its detailed route:
 
 .. code-block:: text
 
@@ -225,7 +225,7 @@ second run the same pin stopped the first attempt, and the second attempt ran to
    [INFO DRT-0199]   Number of violations = 6.
    eco after repair: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps, TNS 0.0 ps
 
-The stage took 63 min, 40 of them in the two routes, each of whose first iterations ran over the whole
+The stage took 63 min, most of it in the two routes, whose first iterations each ran over the whole
 die. The router left 6 markers, all metal spacing on M1 and M2 between ``clk_fab``'s two top nets
 (``clknet_0_clk_fab`` and ``clknet_0_clk_fab_regs``) and the VDD rail at (4.3, 176.3) and (7.6, 175.8) um,
 near the west edge. Setup and hold are met with the extracted parasitics after the repair.
@@ -233,7 +233,7 @@ near the west edge. Setup and hold are met with the extracted parasitics after t
 Clock report, routed
 --------------------
 
-The clock report on the ECO stage's database with its extracted parasitics (run ``eco_rooms_5d65ff7``,
+The clock report on the ECO stage's database with its extracted parasitics (run ``eco_rooms_e78ba1b``,
 ``checks/clock_report.sh``) is the first of the fourth tree on a routed, extracted block:
 
 .. list-table:: clk_core routed and extracted, derated late arrivals in ps (limits 350 and 80)
@@ -272,3 +272,30 @@ insertion. The earliest sinks moved: the macros' clock pins arrive 22 ps earlier
 widens the skew from 52.4 ps to 74.5 ps at SS, still within 80. Against the release build's third tree
 (472.1 ps and 144.1 ps at SS), insertion is 105.5 ps lower and skew 69.6 ps lower. Insertion at SS misses
 the limit by 16.6 ps, and FF meets both limits. ``clk_fab`` reads 73.5 to 84.4 ps at SS (skew 10.9 ps).
+
+Sign-off, partial
+-----------------
+
+Two partial runs of the sign-off command ran on the final database beside each other, each on 6 threads
+(run ``signoff_rooms_e78ba1b``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 724 s
+   figures: period_ns=1.25 setup_slack_ns=0.010194 hold_slack_ns=0.000695
+   OPEN  electrical   11 of 13 items passed, 722 s
+           fail slew/func/SS: 2 pins over; worst _173674_/A1 0.3223 ns (at most 0.32), _173601_/A1 0.3221 ns
+   OPEN  clocks       14 of 16 items passed, 2649 s
+           fail slew/func/TT: 85.063 ps (at most 60), u_walker.g_slot[0].u_slot.group[448]$_DFFE_PP_/CLK; 98 of 25452 pins over
+
+The shift mode repeats the same lines. Against the release build's whole run, slew at SS falls from 701
+pins to 2, clock slew at TT from 3,654 pins (173.5 ps) to 98 (85.1 ps), and port-register skew now passes.
+Our own cell shares on the final database: hold buffers 2.89% of cell area (8,096), SLVT 10.18% of cells
+(12,185 of 119,658), utilization 55.96%.
+
+Not run
+-------
+
+- The sign-off command's routing, DRC, LVS, rtl, gatesim, power and IR checks on this build, and a whole
+  run. The ECO route's 6 spacing markers are therefore not yet judged by the routing and DRC checks.
+- The views and the view check on this build.

@@ -49,3 +49,7 @@ cts_spread_2e2994b,tree stage with the leaf drivers placed again by incremental 
 cts_rooms_5d65ff7,clock tree (fourth tree; leaf drivers moved to bins of at most 55% fill; densest way-state windows 0.58 against 0.69),11.6,0.0,15.0,,,,route_rooms_5d65ff7.rst
 grt_rooms_5d65ff7,global route with repair (fourth tree with leaf drivers moved; 1601 slew buffers; global-route parasitics; clk_core 366.2 ps at SS),10.4,0.0,15.0,0,,,route_rooms_5d65ff7.rst
 route_rooms_5d65ff7,detailed route (fourth tree with leaf drivers moved; 14 threads; 0 violations after 16 iterations in 1 h 54 min; peak 47802 MB),,,,,0,,route_rooms_5d65ff7.rst
+eco_rooms_7ac5f32,ECO stage (failed: DRT-1231 on u_plru.tree_bits[229][4]/SE in its detailed route),,,,,,,route_rooms_5d65ff7.rst
+eco_rooms_e78ba1b,ECO stage with extracted parasitics (1132 SLVT swaps; 11 slew drivers; 2 hold buffers; DRT-1231 caught and the instance's nets routed again; 6 spacing markers left on clk_fab nets),10.2,0.0,0.0,,6,,route_rooms_5d65ff7.rst
+final_rooms_e78ba1b,final database (clk_core 366.6 ps and 74.5 ps at SS; hold buffers 2.89%; SLVT 10.18%; 119658 cells),,,,,,35156,route_rooms_5d65ff7.rst
+signoff_rooms_e78ba1b,sign-off slack electrical and clocks on its final database (--only; slack pass; slew 2 pins at SS; clock slew 85.1 ps at TT on 98 pins),10.2,0.0,0.7,,,,route_rooms_5d65ff7.rst

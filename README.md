@@ -4,16 +4,17 @@ Fussen-ATU is the accelerator translation unit of a server processor: a hashed p
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 The block is not signed off. Its RTL is frozen at commit 38ef3a4.
-The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass, and the four rows of `signoff/pending` that listed them are removed. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5). Our own clock report misses with the release build's third tree, 472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80 (run `final_64698e4`). The fourth tree, a trunk and H-tree built by script, meets skew at both corners and insertion at FF at global route, and misses insertion at SS by 16.8 ps (run `grt_tree4_e7b72fe`) and by 20.4 ps in the full build of commit 2e2994b (run `grt_tree4_2e2994b`). That build's detailed route was stopped unconverged after 3 h 33 min (1,325 violations after 11 iterations, in two crowded windows of clock gates, `runs/route_tree4_2e2994b.rst`).
+The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass there. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5), and our own clock report misses with that build's third tree (472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80).
+The fourth tree, a trunk and H-tree built by script, is now routed and extracted in the build of commit e78ba1b (from the placed database of commit 2e2994b, `runs/route_rooms_5d65ff7.rst`): 366.6 ps of insertion and 74.5 ps of skew at SS, 277.8 ps and 66.8 ps at FF, so skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps (run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its leaf drivers are placed in bins of at most 55% fill, and its detailed route ended without violations in 1 h 54 min. Partial sign-off runs on its final database pass slack and leave 2 pins over the slew limit and 98 clock pins over the clock slew limit at TT (run `signoff_rooms_e78ba1b`); no whole sign-off run has been made on it.
 
-![Layout of the release build's final database (commit 64698e4), macros in blue](runs/layout.png)
+![Layout of the final database of the build of commit e78ba1b, macros in blue](runs/layout.png)
 
 ## Targets
 
 Figures name the run in `runs/` that made them (`runs/runs.csv`) and its commit.
 The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized netlist and the release build's final netlist (every run from three random starts and from all ones).
 Sign-off figures come from the whole sign-off run on the release build's final database (commit 64698e4, run `signoff_64698e4`, `runs/signoff_64698e4.rst`), and our own checks' figures from `runs/release_64698e4.rst`.
-Figures of the fourth tree are estimates at the global route's parasitics (`runs/tree4_trials.rst`, `runs/route_tree4_2e2994b.rst`).
+Figures of the build of commit e78ba1b, the fourth tree's first routed build, come from our own scripts on its final database (`runs/route_rooms_5d65ff7.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -21,19 +22,19 @@ Figures of the fourth tree are estimates at the global route's parasitics (`runs
 | workload hit rate | 94% to 96% | 94.41% on the same three | `rtl_freeze`; `signoff_64698e4` |
 | hit latency | at most 7 cycles | 5 on the same three | `rtl_freeze`; `signoff_64698e4` |
 | shootdown latency | at most 7 cycles | 6 on the same three | `rtl_freeze`; `signoff_64698e4` |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +10.3 ps at sign-off, every mode and corner, after the ECO stage's 927 threshold swaps (-97.2 ps before them) | `signoff_64698e4`; `eco_64698e4` |
-| hold slack at SS and FF | at least 0 | +2.4 ps at sign-off | `signoff_64698e4` |
-| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 472.1 ps at SS and 317.7 ps at FF, third tree routed and extracted (release build); 366.8 ps at SS and 268.2 ps at FF, fourth tree at global route (estimate); 370.4 ps and 275.2 ps in the full build of commit 2e2994b (estimate) | `final_64698e4`; `grt_tree4_e7b72fe`; `grt_tree4_2e2994b` |
-| clock skew across flops and macro clock pins | at most 80 ps | 144.1 ps at SS and 97.6 ps at FF, third tree routed (release build); 51.7 ps and 40.2 ps, fourth tree at global route (estimate, spread of late arrivals; 89.9 ps at SS with the earliest sink early-derated); 51.1 ps and 42.7 ps in the full build of commit 2e2994b (estimate) | `final_64698e4`; `grt_tree4_e7b72fe`; `grt_tree4_2e2994b` |
-| hold buffers | at most 10% of cell area | 2.99% (8,060 cells) | `final_64698e4` |
-| SLVT cells | at most 28% of cells | 9.26% (10,889 of 117,606) | `final_64698e4` |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +10.2 ps at sign-off, every mode and corner, build of commit e78ba1b after the ECO stage's 1,132 threshold swaps (-112.6 ps before them); +10.3 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
+| hold slack at SS and FF | at least 0 | +0.7 ps at sign-off, build of commit e78ba1b; +2.4 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
+| clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 366.6 ps at SS and 277.8 ps at FF, fourth tree routed and extracted (build of commit e78ba1b); 472.1 ps and 317.7 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
+| clock skew across flops and macro clock pins | at most 80 ps | 74.5 ps at SS and 66.8 ps at FF, fourth tree routed and extracted (spread of late arrivals; 110.8 ps at SS with the earliest sink early-derated); 144.1 ps and 97.6 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
+| hold buffers | at most 10% of cell area | 2.89% (8,096 cells); 2.99% on the release build | `final_rooms_e78ba1b`; `final_64698e4` |
+| SLVT cells | at most 28% of cells | 10.18% (12,185 of 119,658); 9.26% on the release build | `final_rooms_e78ba1b`; `final_64698e4` |
 | static IR drop | at most 2.5% per rail | 1.02% on VDD and 1.91% on VSS, static, at the workload's power (111.5 mW), sources at the bump pads (SRAM power is an estimate) | `signoff_64698e4` |
 | global routing overflow | none | 0 | `grt_64698e4` |
-| routing violations | none | pass, by the sign-off routing check | `signoff_64698e4` |
+| routing violations | none | pass, by the sign-off routing check on the release build; the build of commit e78ba1b left 6 metal spacing markers after its ECO route (not yet run through the sign-off check) | `signoff_64698e4`; `eco_rooms_e78ba1b` |
 | DRC | no class beyond a stock block's | pass, in the command's sample of 139 of 693 windows | `signoff_64698e4` |
-| slew and capacitance | Liberty's limits | 701 pins over the 320 ps slew limit at SS (worst 429.9 ps), capacitance met; 266 pins (worst 411.3 ps) after the ECO stage's slew step on the same route | `signoff_64698e4`; `signoff_eco_slew_64698e4` |
-| starting utilization | 52% | 52.0%; 54.80% on the final database | `place_walks8`, commit 31d3011; `final_64698e4` |
-| standard cells | about 50,000 (the plan's estimate before the RTL, corrected to about 108,000 after synthesis) | 107,678 after synthesis at NUM_WALKS = 8; 117,606 on the final database | `synth_64698e4`; `final_64698e4` |
+| slew and capacitance | Liberty's limits | 2 pins over the 320 ps slew limit at SS (worst 322.3 ps), capacitance met, build of commit e78ba1b; 701 pins (worst 429.9 ps) on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
+| starting utilization | 52% | 52.0%; 55.96% on the final database of the build of commit e78ba1b | `place_walks8`, commit 31d3011; `final_rooms_e78ba1b` |
+| standard cells | about 50,000 (the plan's estimate before the RTL, corrected to about 108,000 after synthesis) | 107,678 after synthesis at NUM_WALKS = 8; 119,658 on the final database of the build of commit e78ba1b | `synth_64698e4`; `final_rooms_e78ba1b` |
 
 The core is 316.98 x 198.18 um inside a die of 321.30 x 202.50 um (65,063 um2), from `flow/outline.mk`.
 
@@ -80,12 +81,12 @@ It built the block to the final database in 4 h 50 min: synthesis 17 min, placem
 The views were written and our view check passes on them (within 0.01 ps at both corners).
 The session that ran it ended during the sign-off command, so the command ran again, whole, on that final database (3 h 4 min on 10 threads, `runs/signoff_64698e4.rst`): SIGNOFF FAIL, with 22 checks passed, four failed only on pending rows that no longer match a miss (now removed), and clocks and electrical open.
 A clean-checkout `make signoff` therefore takes about 8 hours on this machine.
-The later commits change the clock tree (the fourth tree, from commit 3e8053a), add a slew step to the ECO stage and a 25% slew margin to the repairs before routing (commit 2e2994b). The full build of commit 2e2994b reached the detailed route, which was stopped unconverged after 3 h 33 min (`runs/route_tree4_2e2994b.rst`).
+The later commits change the clock tree (the fourth tree, from commit 3e8053a), add a slew step to the ECO stage and a 25% slew margin to the repairs before routing (commit 2e2994b). The full build of commit 2e2994b reached the detailed route, which was stopped unconverged after 3 h 33 min in two windows crowded with clock gates (`runs/route_tree4_2e2994b.rst`).
+With the leaf drivers placed in bins of at most 55% fill (commit 5d65ff7) and the ECO stage's route made to survive a pin without an access point (commit e78ba1b), the build of commit e78ba1b reached the final database (`runs/route_rooms_5d65ff7.rst`). Its synthesis to detailed placement have the same inputs as at commit 2e2994b, and their results were taken from that build. The tree stage took 18 min on 8 threads, the global route 53 min, the detailed route 1 h 54 min on 14 threads (no violations after 16 iterations, peak 47,802 MB), the ECO stage 63 min and the final stage 12 min.
 
 Open items, each in `signoff/pending` with its figure:
 
-- clock insertion at SS, 472.1 ps routed with the third tree and 366.8 ps estimated with the fourth, against 350 ps
-- clock skew, 144.1 ps at SS routed with the third tree, against 80 ps; the fourth tree reads 51.7 ps at global route (estimate)
+- clock insertion at SS, 366.6 ps routed and extracted with the fourth tree, against 350 ps
 - electrical: 701 pins over the slew limit at SS on the release build
 - clocks: clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5, on the release build's third tree
 
@@ -106,9 +107,9 @@ Closed:
 
 Open (each miss is listed in `signoff/pending`):
 
-- The clock limits at SS. The third tree, a trunk with the tree builder below it, reads 472.1 ps and 144.1 ps routed. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk) and reads 366.8 ps and 51.7 ps at SS at global route. Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock).
-- The fourth tree has not been routed to the end. The full build of commit 2e2994b left 1,325 violations after 11 iterations, 1,485 of the 1,497 after the 10th in two 20 x 20 um windows of the north band, where the way-state bits' small clock gates, placed at the centres of their flops, bring the density to 0.70 against 0.42 to 0.51 beside them (`runs/route_tree4_2e2994b.rst`). The leaf drivers must be spread there before the next route.
+- Clock insertion at SS. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk). Routed and extracted, it reads 366.6 ps at SS, 16.6 ps over the limit, and meets skew (74.5 ps at SS, 66.8 ps at FF) and insertion at FF (277.8 ps). Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and four trees have missed the limit at SS.
 - Wider trunk wires, the remaining change on paper (review T3), are not built, since the platform's extraction gives a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, and clock nets held to M6 and M7 overflow the global route (466).
-- Slew: 701 pins at SS on the release build. The global route's repair uses the platform's layer values, which give 8% less capacitance per net than the extraction at the median and 40 to 50% less on long M6 and M7 runs (`runs/eco_second_pass.rst`). The ECO stage now moves the drivers of such nets to SLVT, which takes the release build's route to 266 pins at SS with slack still met (run `signoff_eco_slew_64698e4`, `runs/eco_slew_64698e4.rst`); the rest need buffers before routing. A slew margin of 25% in the repairs after placement and after global routing (the extracted slews are 1.22 times the global route's estimate at the median and 1.33 at the ninetieth percentile) is in the flow from commit 2e2994b, whose route has not ended, so its extracted slews are not yet measured.
-- Clock slew at TT and one port register on the release build's third tree.
+- The build of commit e78ba1b's ECO route left 6 metal spacing markers on M1 and M2 between `clk_fab`'s top nets and the VDD rail near the west edge (`runs/route_rooms_5d65ff7.rst`). Its routing, DRC and LVS checks have not been run.
+- Slew: 2 pins over the 320 ps limit at SS (worst 322.3 ps) on the final database of the build of commit e78ba1b, against 701 on the release build, with the 25% slew margin before routing and the ECO stage's slew step (partial sign-off run `signoff_rooms_e78ba1b`). Slack passes in that run (setup +10.2 ps, hold +0.7 ps).
+- Clock slew at TT: 85.1 ps against 60 on 98 of 25,452 clock pins on the same database, against 173.5 ps on 3,654 with the third tree; port-register skew passes there (run `signoff_rooms_e78ba1b`).
 - CI takes about 20 minutes with the machine otherwise idle, at the aim.
