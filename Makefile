@@ -5,6 +5,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 WORK ?= build/orfs
 RESULTS = $(WORK)/results/asap7/fussen_atu/base
+REPORTS = $(WORK)/reports/asap7/fussen_atu/base
 KEYS = $(WORK)/keys
 
 include flow/config.mk
@@ -18,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 
 .PHONY: synth scan outline floorplan pdn global_place place cts global_route detail_route eco final views view_check view_check_bad \
-	signoff_views clock_doc gate report check early picture signoff model test \
+	eco_fix signoff_views clock_doc gate report check early picture signoff model test \
 	test_bench test_gate test_check test_early clean FORCE
 
 # STAGE KEYS
@@ -49,6 +50,7 @@ $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/c
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))
+$(eval $(call stage_key,eco_fix,$(RESULTS)/5_2_eco.odb $(REPORTS)/5_2_eco_drc.rpt flow/eco_fix_tt.tcl flow/eco_fix.tcl,,ECO_FIX_CLOCK_SLEW_PS))
 $(eval $(call stage_key,final,$(RESULTS)/5_2_route.odb flow/final_layers.tcl,,))
 
 # STAGES
@@ -124,11 +126,30 @@ $(RESULTS)/5_2_detail_route.odb: $(KEYS)/detail_route.key
 	$(ROUTER) $(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $@
 
-eco: $(RESULTS)/5_2_route.odb
-$(RESULTS)/5_2_route.odb: $(KEYS)/eco.key
+# The ECO stage's database is 5_2_eco.odb, with the marker report of its route (empty when it routed nothing).
+eco: $(RESULTS)/5_2_eco.odb
+$(RESULTS)/5_2_eco.odb: $(KEYS)/eco.key
 	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
+	rm -f $(REPORTS)/5_2_eco_drc.rpt
 	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $(REPORTS)/5_2_eco_drc.rpt
+	mv $(RESULTS)/5_2_route.odb $@
+$(REPORTS)/5_2_eco_drc.rpt: $(RESULTS)/5_2_eco.odb ;
+
+# The second ECO step (flow/eco_fix.tcl) writes the database that the flow fills. The typical corner is timed
+# in sessions of its own (flow/eco_fix_tt.tcl), before the step to list the clock nets over the clock slew
+# limit, and after it to report them.
+ECO_FIX_CLOCK_SLEW_PS ?= 57
+eco_fix: $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_2_route.odb: $(KEYS)/eco_fix.key
+	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_in CORNERS=typ \
+		ECO_FIX_ODB=5_2_eco.odb ECO_FIX_SPEF_OUT=$(abspath $(RESULTS))/5_2_fix_in.spef \
+		ECO_FIX_LIST=$(abspath $(RESULTS))/5_2_fix_clock.txt ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
+	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix
+	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_out CORNERS=typ \
+		ECO_FIX_ODB=5_2_route.odb ECO_FIX_SPEF=$(abspath $(RESULTS))/5_2_fix_out.spef ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(KEYS)/final.key
