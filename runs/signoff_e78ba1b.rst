@@ -56,4 +56,8 @@ Our own checks
    SLVT cells, share of cells              12185                 10.18%       28%
    SHARES PASS
 
-The view check ran after these; its figures are in the record of the second ECO step.
+   VIEW PASS 7 groups at slow and fast within 2 ps; worst difference 0.01 ps (fast ahb, hold of ahb_hwdata[18] rise, block 0.17 ps, model 0.18 ps)
+   VIEW FAIL 1 faults; worst difference 20.00 ps (slow drain, setup of acc3_drain_data[3] rise, block -75.29 ps, model -55.29 ps)
+
+The second VIEW line is the deliberately wrong view (drain arcs moved by 20 ps), which must fail. The whole
+``make signoff`` took 2 h 1 min with a peak of 35.5 GB in one process (the routing check).
