@@ -50,7 +50,7 @@ $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/c
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))
-$(eval $(call stage_key,eco_fix,$(RESULTS)/5_2_eco.odb $(REPORTS)/5_2_eco_drc.rpt flow/eco_fix_tt.tcl flow/eco_fix.tcl,,ECO_FIX_CLOCK_SLEW_PS))
+$(eval $(call stage_key,eco_fix,$(RESULTS)/5_2_eco.odb $(REPORTS)/5_2_eco_drc.rpt flow/eco_fix_tt.tcl flow/eco_fix.tcl,,ECO_FIX ECO_FIX_CLOCK_SLEW_PS))
 $(eval $(call stage_key,final,$(RESULTS)/5_2_route.odb flow/final_layers.tcl,,))
 
 # STAGES
@@ -139,10 +139,15 @@ $(REPORTS)/5_2_eco_drc.rpt: $(RESULTS)/5_2_eco.odb ;
 
 # The second ECO step (flow/eco_fix.tcl) writes the database that the flow fills. The typical corner is timed
 # in sessions of its own (flow/eco_fix_tt.tcl), before the step to list the clock nets over the clock slew
-# limit, and after it to report them.
+# limit, and after it to report them. Its first run made setup, hold and slew worse (runs/eco_fix_ec65e9c.rst),
+# so it is off by default (ECO_FIX = 0), and the ECO stage's database is filled as it is.
+ECO_FIX ?= 0
 ECO_FIX_CLOCK_SLEW_PS ?= 57
 eco_fix: $(RESULTS)/5_2_route.odb
 $(RESULTS)/5_2_route.odb: $(KEYS)/eco_fix.key
+ifeq ($(ECO_FIX),0)
+	cp $(RESULTS)/5_2_eco.odb $@
+else
 	@test -r $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install libjemalloc2"; exit 1; }
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_in CORNERS=typ \
 		ECO_FIX_ODB=5_2_eco.odb ECO_FIX_SPEF_OUT=$(abspath $(RESULTS))/5_2_fix_in.spef \
@@ -150,6 +155,7 @@ $(RESULTS)/5_2_route.odb: $(KEYS)/eco_fix.key
 	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_out CORNERS=typ \
 		ECO_FIX_ODB=5_2_route.odb ECO_FIX_SPEF=$(abspath $(RESULTS))/5_2_fix_out.spef ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
+endif
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(KEYS)/final.key

@@ -5,7 +5,8 @@ It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenRO
 
 The block is not signed off. Its RTL is frozen at commit 38ef3a4.
 The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass there. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5), and our own clock report misses with that build's third tree (472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80).
-The fourth tree, a trunk and H-tree built by script, is now routed and extracted in the build of commit e78ba1b (from the placed database of commit 2e2994b, `runs/route_rooms_5d65ff7.rst`): 366.6 ps of insertion and 74.5 ps of skew at SS, 277.8 ps and 66.8 ps at FF, so skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps (run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its leaf drivers are placed in bins of at most 55% fill, and its detailed route ended without violations in 1 h 54 min. Partial sign-off runs on its final database pass slack and leave 2 pins over the slew limit and 98 clock pins over the clock slew limit at TT (run `signoff_rooms_e78ba1b`); no whole sign-off run has been made on it.
+The fourth tree, a trunk and H-tree built by script, is now routed and extracted in the build of commit e78ba1b (from the placed database of commit 2e2994b, `runs/route_rooms_5d65ff7.rst`): 366.6 ps of insertion and 74.5 ps of skew at SS, 277.8 ps and 66.8 ps at FF, so skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps (run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its leaf drivers are placed in bins of at most 55% fill, and its detailed route ended without violations in 1 h 54 min. The whole sign-off run on its final database (run `signoff_whole_e78ba1b`, `runs/signoff_e78ba1b.rst`) reads SIGNOFF FAIL with 24 checks passed, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR; open are clocks (98 clock pins over 60 ps at TT, worst 85.1 ps) and electrical (2 pins over the 320 ps slew limit at SS, worst 322.3 ps), and the record check fails because that run's cell area and power differ from the figures recorded by the release build's run.
+The second ECO step (`make eco_fix`, commit ec65e9c) targets the two open checks; its first run is described in `runs/eco_fix_ec65e9c.rst`.
 
 ![Layout of the final database of the build of commit e78ba1b, macros in blue](runs/layout.png)
 
@@ -18,20 +19,20 @@ Figures of the build of commit e78ba1b, the fourth tree's first routed build, co
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist and the release build's final netlist | `rtl_freeze`, commit 38ef3a4; `signoff_64698e4` |
-| workload hit rate | 94% to 96% | 94.41% on the same three | `rtl_freeze`; `signoff_64698e4` |
-| hit latency | at most 7 cycles | 5 on the same three | `rtl_freeze`; `signoff_64698e4` |
-| shootdown latency | at most 7 cycles | 6 on the same three | `rtl_freeze`; `signoff_64698e4` |
+| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist, the release build's final netlist and the final netlist of the build of commit e78ba1b | `rtl_freeze`, commit 38ef3a4; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| workload hit rate | 94% to 96% | 94.41% on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| hit latency | at most 7 cycles | 5 on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| shootdown latency | at most 7 cycles | 6 on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
 | setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +10.2 ps at sign-off, every mode and corner, build of commit e78ba1b after the ECO stage's 1,132 threshold swaps (-112.6 ps before them); +10.3 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | hold slack at SS and FF | at least 0 | +0.7 ps at sign-off, build of commit e78ba1b; +2.4 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 366.6 ps at SS and 277.8 ps at FF, fourth tree routed and extracted (build of commit e78ba1b); 472.1 ps and 317.7 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
 | clock skew across flops and macro clock pins | at most 80 ps | 74.5 ps at SS and 66.8 ps at FF, fourth tree routed and extracted (spread of late arrivals; 110.8 ps at SS with the earliest sink early-derated); 144.1 ps and 97.6 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
 | hold buffers | at most 10% of cell area | 2.89% (8,096 cells); 2.99% on the release build | `final_rooms_e78ba1b`; `final_64698e4` |
 | SLVT cells | at most 28% of cells | 10.18% (12,185 of 119,658); 9.26% on the release build | `final_rooms_e78ba1b`; `final_64698e4` |
-| static IR drop | at most 2.5% per rail | 1.02% on VDD and 1.91% on VSS, static, at the workload's power (111.5 mW), sources at the bump pads (SRAM power is an estimate) | `signoff_64698e4` |
+| static IR drop | at most 2.5% per rail | 1.02% on VDD and 1.95% on VSS at the workload's power (116.3 mW), build of commit e78ba1b; 1.02% and 1.91% at 111.5 mW on the release build; static, sources at the bump pads (SRAM power is an estimate) | `signoff_whole_e78ba1b`; `signoff_64698e4` |
 | global routing overflow | none | 0 | `grt_64698e4` |
-| routing violations | none | pass, by the sign-off routing check on the release build; the build of commit e78ba1b left 6 metal spacing markers after its ECO route (not yet run through the sign-off check) | `signoff_64698e4`; `eco_rooms_e78ba1b` |
-| DRC | no class beyond a stock block's | pass, in the command's sample of 139 of 693 windows | `signoff_64698e4` |
+| routing violations | none | pass, by the sign-off routing check on the release build and on the build of commit e78ba1b (0 rule violations, 0 shorts, 0 opens; the 6 router markers that its ECO route left are not rule violations there) | `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| DRC | no class beyond a stock block's | pass, in the command's sample of 139 of 693 windows, on the release build and on the build of commit e78ba1b | `signoff_64698e4`; `signoff_whole_e78ba1b` |
 | slew and capacitance | Liberty's limits | 2 pins over the 320 ps slew limit at SS (worst 322.3 ps), capacitance met, build of commit e78ba1b; 701 pins (worst 429.9 ps) on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | starting utilization | 52% | 52.0%; 55.96% on the final database of the build of commit e78ba1b | `place_walks8`, commit 31d3011; `final_rooms_e78ba1b` |
 | standard cells | about 50,000 (the plan's estimate before the RTL, corrected to about 108,000 after synthesis) | 107,678 after synthesis at NUM_WALKS = 8; 119,658 on the final database of the build of commit e78ba1b | `synth_64698e4`; `final_rooms_e78ba1b` |
@@ -110,7 +111,6 @@ Open (each miss is listed in `signoff/pending`):
 
 - Clock insertion at SS. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk). Routed and extracted, it reads 366.6 ps at SS, 16.6 ps over the limit, and meets skew (74.5 ps at SS, 66.8 ps at FF) and insertion at FF (277.8 ps). Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and four trees have missed the limit at SS.
 - Wider trunk wires, the remaining change on paper (review T3), are not built, since the platform's extraction gives a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, and clock nets held to M6 and M7 overflow the global route (466).
-- The build of commit e78ba1b's ECO route left 6 metal spacing markers on M1 and M2 between `clk_fab`'s top nets and the VDD rail near the west edge (`runs/route_rooms_5d65ff7.rst`). Its routing, DRC and LVS checks have not been run.
 - Slew: 2 pins over the 320 ps limit at SS (worst 322.3 ps) on the final database of the build of commit e78ba1b, against 701 on the release build, with the 25% slew margin before routing and the ECO stage's slew step (partial sign-off run `signoff_rooms_e78ba1b`). Slack passes in that run (setup +10.2 ps, hold +0.7 ps).
 - Clock slew at TT: 85.1 ps against 60 on 98 of 25,452 clock pins on the same database, against 173.5 ps on 3,654 with the third tree; port-register skew passes there (run `signoff_rooms_e78ba1b`).
 - CI takes about 20 minutes with the machine otherwise idle, at the aim.
