@@ -6,7 +6,7 @@ It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenRO
 The block is not signed off. Its RTL is frozen at commit 38ef3a4.
 The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass there. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5), and our own clock report misses with that build's third tree (472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80).
 The fourth tree, a trunk and H-tree built by script, is now routed and extracted in the build of commit e78ba1b (from the placed database of commit 2e2994b, `runs/route_rooms_5d65ff7.rst`): 366.6 ps of insertion and 74.5 ps of skew at SS, 277.8 ps and 66.8 ps at FF, so skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps (run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its leaf drivers are placed in bins of at most 55% fill, and its detailed route ended without violations in 1 h 54 min. The whole sign-off run on its final database (run `signoff_whole_e78ba1b`, `runs/signoff_e78ba1b.rst`) reads SIGNOFF FAIL with 24 checks passed, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR; open are clocks (98 clock pins over 60 ps at TT, worst 85.1 ps) and electrical (2 pins over the 320 ps slew limit at SS, worst 322.3 ps), and the record check fails because that run's cell area and power differ from the figures recorded by the release build's run.
-The second ECO step (`make eco_fix`, commit ec65e9c) targets the two open checks; its first run is described in `runs/eco_fix_ec65e9c.rst`.
+A second ECO step (`make eco_fix ECO_FIX=1`, commit ec65e9c) was written for the two open checks. Its first run split 15 clock leaves and cut the clock pins over 57 ps at TT from 135 to 9, but it routed the clock gates' scan-enable and enable nets again whole, which took setup to -12.8 ps, hold to -16.1 ps and the pins over 320 ps at SS from 2 to 37 in the flow's own timing (run `eco_fix_ec65e9c`, `runs/eco_fix_ec65e9c.rst`), so the step is off by default and the final database is the ECO stage's.
 
 ![Layout of the final database of the build of commit e78ba1b, macros in blue](runs/layout.png)
 
@@ -48,7 +48,7 @@ make test
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
 It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, 39 min at commit 64698e4 beside the release build's 12 threads, 47 min at commit 1bd4d35 beside a sign-off run of 10 threads, and 20 min 47 s at commit 2e2994b beside a one-thread global route.
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_fix` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
-`make eco_fix` is the second ECO step on the routed database (`flow/eco_fix.tcl`): it splits each clock net with a register clock pin over 57 ps at the typical corner between its driver and a copy of it, gives data drivers with a pin over 304 ps at SS twice the drive, and routes again the nets that the ECO stage's route left with markers.
+`make eco_fix ECO_FIX=1` runs the second ECO step on the routed database (`flow/eco_fix.tcl`): it splits each clock net with a register clock pin over 57 ps at the typical corner between its driver and a copy of it, gives data drivers with a pin over 304 ps at SS twice the drive, and routes again the nets that the ECO stage's route left with markers. It is off by default (`ECO_FIX = 0` copies the ECO stage's database), since its first run made setup, hold and slew worse.
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
 `make signoff` builds everything and runs the sign-off command and our own checks in `checks/`: the scan shift simulation through every chain, the four-state reset check in Icarus, the clock report per macro shape and flop group, and the hold-buffer, SLVT and utilization shares.
@@ -85,6 +85,7 @@ The session that ran it ended during the sign-off command, so the command ran ag
 A clean-checkout `make signoff` therefore takes about 8 hours on this machine.
 The later commits change the clock tree (the fourth tree, from commit 3e8053a), add a slew step to the ECO stage and a 25% slew margin to the repairs before routing (commit 2e2994b). The full build of commit 2e2994b reached the detailed route, which was stopped unconverged after 3 h 33 min in two windows crowded with clock gates (`runs/route_tree4_2e2994b.rst`).
 With the leaf drivers placed in bins of at most 55% fill (commit 5d65ff7) and the ECO stage's route made to survive a pin without an access point (commit e78ba1b), the build of commit e78ba1b reached the final database (`runs/route_rooms_5d65ff7.rst`). Its synthesis to detailed placement have the same inputs as at commit 2e2994b, and their results were taken from that build. The tree stage took 18 min on 8 threads, the global route 53 min, the detailed route 1 h 54 min on 14 threads (no violations after 16 iterations, peak 47,802 MB), the ECO stage 63 min and the final stage 12 min.
+`make signoff SIGNOFF_FLAGS="-j 6"` on that final database (at commit 7e0227d, same stage keys) took 2 h 1 min, the sign-off command 1 h 34 min of it, with a peak of 35.5 GB in its routing check (`runs/signoff_e78ba1b.rst`).
 
 Open items, each in `signoff/pending` with its figure:
 
@@ -111,6 +112,8 @@ Open (each miss is listed in `signoff/pending`):
 
 - Clock insertion at SS. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk). Routed and extracted, it reads 366.6 ps at SS, 16.6 ps over the limit, and meets skew (74.5 ps at SS, 66.8 ps at FF) and insertion at FF (277.8 ps). Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and four trees have missed the limit at SS.
 - Wider trunk wires, the remaining change on paper (review T3), are not built, since the platform's extraction gives a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, and clock nets held to M6 and M7 overflow the global route (466).
-- Slew: 2 pins over the 320 ps limit at SS (worst 322.3 ps) on the final database of the build of commit e78ba1b, against 701 on the release build, with the 25% slew margin before routing and the ECO stage's slew step (partial sign-off run `signoff_rooms_e78ba1b`). Slack passes in that run (setup +10.2 ps, hold +0.7 ps).
-- Clock slew at TT: 85.1 ps against 60 on 98 of 25,452 clock pins on the same database, against 173.5 ps on 3,654 with the third tree; port-register skew passes there (run `signoff_rooms_e78ba1b`).
+- Slew: 2 pins over the 320 ps limit at SS (worst 322.3 ps) on the final database of the build of commit e78ba1b, against 701 on the release build, with the 25% slew margin before routing and the ECO stage's slew step (whole run `signoff_whole_e78ba1b`). Slack passes in that run (setup +10.2 ps, hold +0.7 ps).
+- Clock slew at TT: 85.1 ps against 60 on 98 of 25,452 clock pins on the same database, against 173.5 ps on 3,654 with the third tree; port-register skew passes there (run `signoff_whole_e78ba1b`).
+- The second ECO step's first attempt at both (run `eco_fix_ec65e9c`) made the database worse and is off: a copy of a clock gate must not take its large scan-enable and enable nets into a new route, and the step needs a hold repair of its own (`runs/eco_fix_ec65e9c.rst`).
+- The sign-off command's record check fails on the build of commit e78ba1b because its cell area (20,389 um2) and power (116.3 mW) differ from the release build's recorded figures; the next whole run on the final database takes `--record`.
 - CI takes about 20 minutes with the machine otherwise idle, at the aim.
