@@ -67,12 +67,12 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - A trunk with a builder that clusters only below tap nets leaves gated branches unbalanced beyond the 80 ps skew limit, and the insertion estimate missed buffer levels and gates.
      - serious
      - The builder builds everything below the trunk with gated nets included; gated branches balanced before repair; fewer, larger gates; 300 ps budgeted.
-     - the clock report on each tree: the finding stands. The third tree, routed, extracted and repaired, gives 497.0 ps of insertion and 156.5 ps of skew at SS (336.7 and 105.3 ps at FF) against 350 and 80 ps (``final_2155dca``); the second gave 620 and 161 ps at SS estimated at placement (``cts_second_pass``). The fourth tree, a trunk and H-tree built by script, gives 373.2 ps and 70.2 ps at SS (273.0 and 53.0 ps at FF) at global route, estimated (``grt_tree4_36970f8``), and is not yet routed
+     - the clock report on each tree: the finding stands. The third tree, routed, extracted and repaired, gives 497.0 ps of insertion and 156.5 ps of skew at SS (336.7 and 105.3 ps at FF) against 350 and 80 ps (``final_2155dca``); the second gave 620 and 161 ps at SS estimated at placement (``cts_second_pass``). The fourth tree, a trunk and H-tree built by script, gives 373.2 ps and 70.2 ps at SS (273.0 and 53.0 ps at FF) at global route, estimated (``grt_tree4_36970f8``), and, routed, extracted and repaired in the build of commit e78ba1b, 366.6 ps and 74.5 ps at SS (277.8 and 66.8 ps at FF, ``final_rooms_e78ba1b``): skew is met at both corners and insertion at FF, and insertion at SS stays 16.6 ps over
    * - R10
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
      - Sources as points across each 16 um pad; denser M8 straps over the row; a standard-cell power estimate.
-     - the sign-off command's ``ir`` check with the bump sources on the release build's routed database: 1.02% on VDD and 1.91% on VSS at the workload's power, against 2.5% (``signoff_64698e4``; the SRAM power is an estimate)
+     - the sign-off command's ``ir`` check with the bump sources on the release build's routed database: 1.02% on VDD and 1.91% on VSS at the workload's power, against 2.5% (``signoff_64698e4``; the SRAM power is an estimate), and 1.02% and 1.95% at 116.3 mW on the build of commit e78ba1b (``signoff_whole_e78ba1b``)
    * - R11
      - With the row centred, the 48 um south band is 75 to 85% full with the walker after growth, while the north band is 22% full.
      - serious
