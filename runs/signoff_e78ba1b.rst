@@ -61,3 +61,26 @@ Our own checks
 
 The second VIEW line is the deliberately wrong view (drain arcs moved by 20 ps), which must fail. The whole
 ``make signoff`` took 2 h 1 min with a peak of 35.5 GB in one process (the routing check).
+
+Second whole run, with ``--record``
+-----------------------------------
+
+``make signoff SIGNOFF_FLAGS="-j 6 --record"`` ran again on the same final database at commit ce17b8e
+(same stage keys, run ``signoff_record_e78ba1b``), to write this build's figures to ``runs/signoff.csv``.
+It took 2 h 24 min (peak 35.6 GB); the routing check ended after 2 h 5 min, since the second ECO step's
+detailed route ran beside it and the machine used up to 35 GB of swap.
+
+.. code-block:: text
+
+   SIGNOFF OPEN fussen_atu (not signed off): 25 passed; open: clocks, electrical; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults, record
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   OPEN  electrical   11 of 13 items passed, 2755 s
+   OPEN  clocks       14 of 16 items passed, 6658 s
+   PASS  routing      5 of 5 items passed, 7480 s
+
+Every figure repeats the first run's: slack (setup +10.2 ps, hold +0.7 ps), gatesim (0.9038 lookups per
+cycle, 5 and 6 cycles), power 116.27 mW, cell area 20,389 um2, the 2 slew pins at SS and the 98 clock
+pins at TT. Our own checks repeat too: scan shift PASS (8 chains), reset X PASS (netlist and RTL), shares
+PASS, view check PASS (0.01 ps) with the wrong view failing, and the clock report FAIL on insertion alone
+(366.6 ps at SS), so ``make signoff`` exits with an error.
