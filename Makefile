@@ -39,6 +39,13 @@ PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHA
 RESIZE_SETTINGS = SLEW_MARGIN
 CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE SLEW_MARGIN
+# Second ECO step: its leaf buffers, slew margin at SS and hold margin before the route (ps)
+ECO_FIX ?= 1
+ECO_FIX_CLOCK_SLEW_PS ?= 57
+ECO_FIX_CLOCK_BUFFER ?= BUFx6f_ASAP7_75t_SL
+ECO_FIX_SLEW_PS ?= 312
+ECO_FIX_HOLD_MARGIN_PS ?= 4
+ECO_FIX_SETTINGS = ECO_FIX_CLOCK_SLEW_PS ECO_FIX_CLOCK_BUFFER ECO_FIX_SLEW_PS ECO_FIX_HOLD_MARGIN_PS
 
 $(eval $(call stage_key,synth,$(VERILOG_FILES) flow/synth.tcl $(SDC_FILE),,$(SYNTH_SETTINGS)))
 $(eval $(call stage_key,scan,$(RESULTS)/1_2_yosys.v flow/scan_insert.tcl flow/flow_constraints.tcl,,$(SCAN_SETTINGS)))
@@ -50,7 +57,7 @@ $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/c
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))
-$(eval $(call stage_key,eco_fix,$(RESULTS)/5_2_eco.odb $(REPORTS)/5_2_eco_drc.rpt flow/eco_fix_tt.tcl flow/eco_fix.tcl,,ECO_FIX ECO_FIX_CLOCK_SLEW_PS))
+$(eval $(call stage_key,eco_fix,$(RESULTS)/5_2_eco.odb $(REPORTS)/5_2_eco_drc.rpt flow/eco_fix_tt.tcl flow/eco_fix.tcl,,ECO_FIX $(ECO_FIX_SETTINGS)))
 $(eval $(call stage_key,final,$(RESULTS)/5_2_route.odb flow/final_layers.tcl,,))
 
 # STAGES
@@ -139,10 +146,7 @@ $(REPORTS)/5_2_eco_drc.rpt: $(RESULTS)/5_2_eco.odb ;
 
 # The second ECO step (flow/eco_fix.tcl) writes the database that the flow fills. The typical corner is timed
 # in sessions of its own (flow/eco_fix_tt.tcl), before the step to list the clock nets over the clock slew
-# limit, and after it to report them. Its first run made setup, hold and slew worse (runs/eco_fix_ec65e9c.rst),
-# so it is off by default (ECO_FIX = 0), and the ECO stage's database is filled as it is.
-ECO_FIX ?= 0
-ECO_FIX_CLOCK_SLEW_PS ?= 57
+# limit, and after it to report them. ECO_FIX = 0 fills the ECO stage's database as it is.
 eco_fix: $(RESULTS)/5_2_route.odb
 $(RESULTS)/5_2_route.odb: $(KEYS)/eco_fix.key
 ifeq ($(ECO_FIX),0)
@@ -152,7 +156,8 @@ else
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_in CORNERS=typ \
 		ECO_FIX_ODB=5_2_eco.odb ECO_FIX_SPEF_OUT=$(abspath $(RESULTS))/5_2_fix_in.spef \
 		ECO_FIX_LIST=$(abspath $(RESULTS))/5_2_fix_clock.txt ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
-	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix
+	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix \
+		ECO_FIX_CLOCK_BUFFER=$(ECO_FIX_CLOCK_BUFFER) ECO_FIX_SLEW_PS=$(ECO_FIX_SLEW_PS) ECO_FIX_HOLD_MARGIN_PS=$(ECO_FIX_HOLD_MARGIN_PS)
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_out CORNERS=typ \
 		ECO_FIX_ODB=5_2_route.odb ECO_FIX_SPEF=$(abspath $(RESULTS))/5_2_fix_out.spef ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
 endif

@@ -1,9 +1,3 @@
-# Second ECO step on the routed database of the ECO stage (5_2_eco.odb):
-# - each clock net with a register clock pin over the typical corner's limit (listed by eco_fix_tt.tcl)
-#   gets a copy of its driver, and its sinks are split in two halves along the longer side of their box;
-# - each data net with a pin near the slow corner's slew limit gets a driver of twice the drive;
-# - the nets that the ECO stage's route left with markers are routed again.
-# Only the nets on the pins that changed, and the marked nets, lose their wires.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco.odb 5_1_grt.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -53,9 +47,9 @@ utl::info FLW 941 "[llength $marked] nets with router markers: $marked"
 
 set clock_nets [read_lines $::env(RESULTS_DIR)/5_2_fix_clock.txt]
 
-# Data pins over the slew margin at the slow corner (a Liberty limit of 320 ps less 5%). The pins are read
-# from the slew report, as in the ECO stage.
-set_max_transition 304 [current_design]
+# Data pins over the slew margin at the slow corner (ECO_FIX_SLEW_PS, a little under the Liberty limit of
+# 320 ps). The pins are read from the slew report, as in the ECO stage.
+set_max_transition $::env(ECO_FIX_SLEW_PS) [current_design]
 report_check_types -max_slew -violators -digits 1 > $::env(REPORTS_DIR)/5_2_fix_slew_in.rpt
 proc slew_nets {report} {
   set nets {}
@@ -85,10 +79,53 @@ foreach name [slew_nets $::env(REPORTS_DIR)/5_2_fix_slew_in.rpt] {
 utl::info FLW 942 "[llength $clock_nets] clock nets to split, [llength $data_nets] data nets over the slew margin: $data_nets"
 
 # CHANGES
+# Masters with the same pin shapes keep their wires, and a net is routed again only where one of its pins
+# changed master shape, place or net.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+proc footprint {master} {
+  set shapes [pin_shapes $master]
+  if {![dict exists $::footprints $shapes]} {
+    dict set ::footprints $shapes [dict size $::footprints]
+  }
+  return [dict get $::footprints $shapes]
+}
+set ::footprints [dict create]
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+set pins_before [net_pins]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [footprint [$inst getMaster]]
+}
+
 read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
-
-set changed {}
 
 proc sink_xy {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -107,7 +144,16 @@ proc centre {iterms} {
 }
 
 # A clock net is split only when its driver is a buffer or a clock gate and one of its sinks is a clock pin.
+# The driver stays where it is and drives a clock buffer per group of at most eight sinks, placed at the
+# group's centre. A copy of the driver would hang on the gate's scan-enable and enable nets, and their whole
+# wires would have to be routed again (run eco_fix_ec65e9c), while the buffers change the leaf nets alone.
+set clock_buffer [[ord::get_db] findMaster $::env(ECO_FIX_CLOCK_BUFFER)]
+if {$clock_buffer eq "NULL"} {
+  error "clock buffer $::env(ECO_FIX_CLOCK_BUFFER) is not in the libraries"
+}
 set split 0
+set placed {}
+set targets [dict create]
 foreach name $clock_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -117,8 +163,7 @@ foreach name $clock_nets {
   if {$driver eq "NULL"} {
     error "clock net $name has no driver"
   }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
+  set master [[$driver getInst] getMaster]
   if {![regexp {^(BUF|ICG)} [$master getName]]} {
     error "clock net $name is driven by [$master getName], which is neither a buffer nor a clock gate"
   }
@@ -135,7 +180,9 @@ foreach name $clock_nets {
   if {$clocked == 0 || [llength $sinks] < 2} {
     error "net $name has no clock sinks to split ([llength $sinks] sinks)"
   }
-  # Halves along the longer side of the sinks' box.
+
+  # Groups in slices along the longer side of the sinks' box
+  set groups [expr {max(2, ([llength $sinks] + 7) / 8)}]
   set box [$net getTermBBox]
   set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
   set keyed {}
@@ -143,44 +190,36 @@ foreach name $clock_nets {
     lappend keyed [list [lindex [sink_xy $iterm] $axis] $iterm]
   }
   set keyed [lsort -integer -index 0 $keyed]
-  set half [expr {[llength $keyed] / 2}]
-  set stay {}
-  set move {}
-  foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
-    lappend stay [lindex $entry 1]
-  }
-  foreach entry [lrange $keyed $half end] {
-    lappend move [lindex $entry 1]
-  }
-
-  set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-  if {$copy eq "NULL"} {
-    error "no copy of [$inst getName] could be made"
-  }
-  foreach iterm [$inst getITerms] {
-    set input_net [$iterm getNet]
-    if {$input_net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
-      continue
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * [llength $keyed] / $groups}]
+    set last [expr {($group + 1) * [llength $keyed] / $groups - 1}]
+    set members {}
+    foreach entry [lrange $keyed $first $last] {
+      lappend members [lindex $entry 1]
     }
-    [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
-    lappend changed [$input_net getName]
+    # The buffer and its net take different names, since a SPEF reader takes a node name that starts with
+    # an instance's name for a pin of that instance.
+    set buffer [odb::dbInst_create $block $clock_buffer "${name}_buffer_$group"]
+    if {$buffer eq "NULL"} {
+      error "no clock buffer could be made for $name"
+    }
+    set leaf [odb::dbNet_create $block "${name}_leaf_$group"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    lassign [centre $members] x y
+    set x [expr {$x - [$clock_buffer getWidth] / 2}]
+    set y [expr {$y - [$clock_buffer getHeight] / 2}]
+    $buffer setLocation $x $y
+    dict set targets [$buffer getName] [list $x $y]
+    $buffer setOrient R0
+    $buffer setPlacementStatus PLACED
+    lappend placed [$buffer getName]
   }
-  set new_net [odb::dbNet_create $block "${name}_split"]
-  $new_net setSigType [$net getSigType]
-  [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
-  foreach iterm $move {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  lappend changed $name [$new_net getName]
-
-  # Each driver goes to the centre of its half; the legalizer then finds it a site.
-  lassign [centre $stay] x y
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  lassign [centre $move] x y
-  $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $copy setOrient [$inst getOrient]
-  $copy setPlacementStatus PLACED
   incr split
 }
 
@@ -227,58 +266,83 @@ foreach name $data_nets {
     utl::warn FLW 943 "driver $old of $name has no larger cell and stays as it is"
     continue
   }
-  $inst swapMaster [[ord::get_db] findMaster $best]
+  # A larger cell has other pin shapes, so its input nets are routed again whole. A large input net, such
+  # as a scan-enable branch, would come back longer than the detailed route made it (run eco_fix_ec65e9c).
+  set largest 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      lappend changed [[$iterm getNet] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set largest [expr {max($largest, [llength [[$iterm getNet] getITerms]])}]
     }
   }
+  if {$largest > 16} {
+    utl::warn FLW 943 "driver [$inst getName] of $name has an input net of $largest pins and stays as it is"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
   utl::info FLW 944 "$name: driver [$inst getName] from $old to $best."
   incr resized
 }
 
 global_connect
 
-# The moved and new cells are legalized around every other cell.
-set moved {}
-foreach name $clock_nets {
-  set driver [[$block findNet $name] getFirstOutput]
-  lappend moved [[$driver getInst] getName] "[[$driver getInst] getName]_split"
-}
-foreach name $data_nets {
-  set driver [[$block findNet $name] getFirstOutput]
-  if {$driver ne "NULL"} {
-    lappend moved [[$driver getInst] getName]
+# New and resized cells are legalized around every cell that stayed.
+proc legalize {cells_before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    if {[dict get $cells_before $name] == [footprint [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-foreach name $moved {
+legalize $cells_before
+
+set far 0
+foreach name $placed {
   set inst [$block findInst $name]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      lappend changed [[$iterm getNet] getName]
+  lassign [dict get $targets $name] x y
+  lassign [$inst getLocation] placed_x placed_y
+  set far [expr {max($far, abs($placed_x - $x) + abs($placed_y - $y))}]
+}
+utl::info FLW 947 [format "%d clock nets split by %d buffers (farthest %.2f um from its group's centre), %d data drivers resized." \
+  $split [llength $placed] [expr {$far / 1000.0}] $resized]
+
+# HOLD
+# The new nets are estimated from the placement, and every other net takes its extracted values again, so
+# the split nets keep the values of their old wires until the route. The hold margin covers the difference
+# from the routed values.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_fix_in.spef
+}
+lassign [report_slack "split"] setup hold
+if {$hold < $::env(ECO_FIX_HOLD_MARGIN_PS) * 1e-12} {
+  repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN_PS) -max_buffer_percent 1 -verbose
+  legalize $cells_before
+  report_slack "hold repaired"
+}
+
+# Nets whose pins changed or moved, and the marked nets, lose their wires.
+set rewired 0
+dict for {name terms} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms || $name in $marked} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rewired
     }
   }
 }
-
-foreach name [lsort -unique [concat $changed $marked]] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 global_route -end_incremental
-utl::info FLW 945 "$split clock nets split, $resized data drivers resized."
+utl::info FLW 945 "$rewired nets lose their wires."
 
 # ROUTE
 set rerouted 0
