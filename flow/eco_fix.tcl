@@ -143,10 +143,52 @@ proc centre {iterms} {
   return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
 }
 
+# Sink groups by recursive bisection at the widest gap along the longer side, until a group has at most
+# eight sinks and a box of at most ECO_FIX_GROUP_UM of half perimeter. Halves of equal count mixed two
+# clusters of sinks 38 um apart in one group (run eco_fix_buffers_5165c0c), so the cut goes where the sinks part.
+proc sink_groups {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [sink_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= 8 && $dx + $dy <= $::env(ECO_FIX_GROUP_UM) * 1000)} {
+    return [list $sinks]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [sink_xy $iterm] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $keyed]} {incr index} {
+    set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set low {}
+  set high {}
+  foreach entry [lrange $keyed 0 [expr {$cut - 1}]] {
+    lappend low [lindex $entry 1]
+  }
+  foreach entry [lrange $keyed $cut end] {
+    lappend high [lindex $entry 1]
+  }
+  return [concat [sink_groups $low] [sink_groups $high]]
+}
+
 # A clock net is split only when its driver is a buffer or a clock gate and one of its sinks is a clock pin.
-# The driver stays where it is and drives a clock buffer per group of at most eight sinks, placed at the
-# group's centre. A copy of the driver would hang on the gate's scan-enable and enable nets, and their whole
-# wires would have to be routed again (run eco_fix_ec65e9c), while the buffers change the leaf nets alone.
+# The driver stays where it is and drives a clock buffer per group of sinks, placed at the group's centre.
+# A copy of the driver would hang on the gate's scan-enable and enable nets, and their whole wires would
+# have to be routed again (run eco_fix_ec65e9c), while the buffers change the leaf nets alone.
 set clock_buffer [[ord::get_db] findMaster $::env(ECO_FIX_CLOCK_BUFFER)]
 if {$clock_buffer eq "NULL"} {
   error "clock buffer $::env(ECO_FIX_CLOCK_BUFFER) is not in the libraries"
@@ -181,22 +223,8 @@ foreach name $clock_nets {
     error "net $name has no clock sinks to split ([llength $sinks] sinks)"
   }
 
-  # Groups in slices along the longer side of the sinks' box
-  set groups [expr {max(2, ([llength $sinks] + 7) / 8)}]
-  set box [$net getTermBBox]
-  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
-  set keyed {}
-  foreach iterm $sinks {
-    lappend keyed [list [lindex [sink_xy $iterm] $axis] $iterm]
-  }
-  set keyed [lsort -integer -index 0 $keyed]
-  for {set group 0} {$group < $groups} {incr group} {
-    set first [expr {$group * [llength $keyed] / $groups}]
-    set last [expr {($group + 1) * [llength $keyed] / $groups - 1}]
-    set members {}
-    foreach entry [lrange $keyed $first $last] {
-      lappend members [lindex $entry 1]
-    }
+  set group 0
+  foreach members [sink_groups $sinks] {
     # The buffer and its net take different names, since a SPEF reader takes a node name that starts with
     # an instance's name for a pin of that instance.
     set buffer [odb::dbInst_create $block $clock_buffer "${name}_buffer_$group"]
@@ -219,6 +247,7 @@ foreach name $clock_nets {
     $buffer setOrient R0
     $buffer setPlacementStatus PLACED
     lappend placed [$buffer getName]
+    incr group
   }
   incr split
 }

@@ -56,3 +56,4 @@ signoff_rooms_e78ba1b,sign-off slack electrical and clocks on its final database
 signoff_whole_e78ba1b,whole sign-off on the final database of the build of commit e78ba1b (SIGNOFF FAIL: 24 passed; routing fails only on its pending row; record on cell area and power; clocks 98 pins at TT; electrical 2 pins; gatesim 0.9038 and 5/6 cycles; IR 1.02%/1.95%),10.2,0.0,0.7,,0,20389,signoff_e78ba1b.rst
 eco_fix_ec65e9c,second ECO step first run on the ECO database of the build of commit e78ba1b (15 clock nets split; 12 data drivers resized; 128 nets routed again to 0 violations; TT clock slew 135 to 9 pins over 57 ps; slew over 320 ps at SS 2 to 37 pins; worse: step turned off by default),-12.8,-12.8,-16.1,,0,,eco_fix_ec65e9c.rst
 signoff_record_e78ba1b,whole sign-off with --record on the final database of the build of commit e78ba1b (SIGNOFF OPEN: 25 passed; clocks 98 pins at TT and electrical 2 pins open; figures written to runs/signoff.csv),10.2,0.0,0.7,,0,20389,signoff_e78ba1b.rst
+eco_fix_buffers_5165c0c,second ECO step with leaf buffers on the ECO database of the build of commit e78ba1b (15 clock nets split by 43 buffers; 5 data drivers resized; 6 hold buffers; 102 nets routed to 0 violations; buffers renamed after a SPEF name clash; sign-off stopped after slack and electrical: hold -19.9 ps at FF on 3 endpoints from a group mixing two clusters; slew 4 pins at SS worst 362.4 ps; 4 clock pins over 57 ps at TT worst 61.1 ps in the flow),,,-19.9,,0,,eco_fix_buffers_5165c0c.rst

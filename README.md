@@ -48,7 +48,7 @@ make test
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
 It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, 39 min at commit 64698e4 beside the release build's 12 threads, 47 min at commit 1bd4d35 beside a sign-off run of 10 threads, and 20 min 47 s at commit 2e2994b beside a one-thread global route.
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_fix` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
-`make eco_fix ECO_FIX=1` runs the second ECO step on the routed database (`flow/eco_fix.tcl`): it splits each clock net with a register clock pin over 57 ps at the typical corner between its driver and a copy of it, gives data drivers with a pin over 304 ps at SS twice the drive, and routes again the nets that the ECO stage's route left with markers. It is off by default (`ECO_FIX = 0` copies the ECO stage's database), since its first run made setup, hold and slew worse.
+`make eco_fix` runs the second ECO step on the routed database (`flow/eco_fix.tcl`): each clock net with a register clock pin over 57 ps at the typical corner keeps its driver in place and feeds one clock buffer per group of sinks (cut at the widest gap, down to eight sinks and 30 um of half perimeter), data drivers with a pin over 312 ps at SS and input nets of at most 16 pins get twice the drive, hold is repaired to 4 ps before the route, and the nets that the ECO stage's route left with markers are routed again. `ECO_FIX=0` copies the ECO stage's database instead.
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
 `make signoff` builds everything and runs the sign-off command and our own checks in `checks/`: the scan shift simulation through every chain, the four-state reset check in Icarus, the clock report per macro shape and flop group, and the hold-buffer, SLVT and utilization shares.
