@@ -40,7 +40,7 @@ RESIZE_SETTINGS = SLEW_MARGIN
 CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE SLEW_MARGIN
 # Second ECO step: its leaf buffers and their groups (um), slew margin at SS and hold margin before the route (ps)
-ECO_FIX ?= 1
+ECO_FIX ?= 0
 ECO_FIX_CLOCK_SLEW_PS ?= 57
 ECO_FIX_CLOCK_BUFFER ?= BUFx6f_ASAP7_75t_SL
 ECO_FIX_SLEW_PS ?= 312
@@ -147,7 +147,9 @@ $(REPORTS)/5_2_eco_drc.rpt: $(RESULTS)/5_2_eco.odb ;
 
 # The second ECO step (flow/eco_fix.tcl) writes the database that the flow fills. The typical corner is timed
 # in sessions of its own (flow/eco_fix_tt.tcl), before the step to list the clock nets over the clock slew
-# limit, and after it to report them. ECO_FIX = 0 fills the ECO stage's database as it is.
+# limit, and after it to report them. It is off by default (ECO_FIX = 0 fills the ECO stage's database as it
+# is): its run with buffers cut at equal counts missed hold (runs/eco_fix_buffers_5165c0c.rst), and the
+# version that cuts at the widest gap has not finished a run.
 eco_fix: $(RESULTS)/5_2_route.odb
 $(RESULTS)/5_2_route.odb: $(KEYS)/eco_fix.key
 ifeq ($(ECO_FIX),0)

@@ -6,7 +6,7 @@ It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenRO
 The block is not signed off. Its RTL is frozen at commit 38ef3a4.
 The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass there. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5), and our own clock report misses with that build's third tree (472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80).
 The fourth tree, a trunk and H-tree built by script, is now routed and extracted in the build of commit e78ba1b (from the placed database of commit 2e2994b, `runs/route_rooms_5d65ff7.rst`): 366.6 ps of insertion and 74.5 ps of skew at SS, 277.8 ps and 66.8 ps at FF, so skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps (run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its leaf drivers are placed in bins of at most 55% fill, and its detailed route ended without violations in 1 h 54 min. The whole sign-off run on its final database (run `signoff_whole_e78ba1b`, `runs/signoff_e78ba1b.rst`) reads SIGNOFF FAIL with 24 checks passed, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR; open are clocks (98 clock pins over 60 ps at TT, worst 85.1 ps) and electrical (2 pins over the 320 ps slew limit at SS, worst 322.3 ps), and the record check failed because that run's cell area and power differed from the figures recorded by the release build's run. A second whole run with `--record` (run `signoff_record_e78ba1b`) wrote this build's figures and reads SIGNOFF OPEN: 25 checks pass, and clocks and electrical are open with the same figures.
-A second ECO step (`make eco_fix ECO_FIX=1`, commit ec65e9c) was written for the two open checks. Its first run split 15 clock leaves and cut the clock pins over 57 ps at TT from 135 to 9, but it routed the clock gates' scan-enable and enable nets again whole, which took setup to -12.8 ps, hold to -16.1 ps and the pins over 320 ps at SS from 2 to 37 in the flow's own timing (run `eco_fix_ec65e9c`, `runs/eco_fix_ec65e9c.rst`), so the step is off by default and the final database is the ECO stage's.
+A second ECO step (`make eco_fix ECO_FIX=1`) was written for the two open checks, and is off by default, so the final database is the ECO stage's. Its first version split 15 clock leaves by copies of their drivers, which took the clock gates' scan-enable and enable nets into a new route and made setup, hold and slew worse (run `eco_fix_ec65e9c`, `runs/eco_fix_ec65e9c.rst`). The second (commit 5165c0c) keeps each driver and feeds one clock buffer per group of sinks; it cut the clock pins over 57 ps at TT from 135 to 4 (worst 61.1 ps in the flow's timing) and cleared the two slew pins on `net28804`, but a group that mixed two clusters of sinks 38 um apart gave hold -19.9 ps at FF, and 4 enable pins of one clock gate rose over 320 ps at SS (run `eco_fix_buffers_5165c0c`, `runs/eco_fix_buffers_5165c0c.rst`). The third version cuts groups at the widest gap between sinks (commit 92c3f44); its route had not finished when these figures were written.
 
 ![Layout of the final database of the build of commit e78ba1b, macros in blue](runs/layout.png)
 
@@ -48,7 +48,7 @@ make test
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
 It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, 39 min at commit 64698e4 beside the release build's 12 threads, 47 min at commit 1bd4d35 beside a sign-off run of 10 threads, and 20 min 47 s at commit 2e2994b beside a one-thread global route.
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_fix` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
-`make eco_fix` runs the second ECO step on the routed database (`flow/eco_fix.tcl`): each clock net with a register clock pin over 57 ps at the typical corner keeps its driver in place and feeds one clock buffer per group of sinks (cut at the widest gap, down to eight sinks and 30 um of half perimeter), data drivers with a pin over 312 ps at SS and input nets of at most 16 pins get twice the drive, hold is repaired to 4 ps before the route, and the nets that the ECO stage's route left with markers are routed again. `ECO_FIX=0` copies the ECO stage's database instead.
+`make eco_fix ECO_FIX=1` runs the second ECO step on the routed database (`flow/eco_fix.tcl`): each clock net with a register clock pin over 57 ps at the typical corner keeps its driver in place and feeds one clock buffer per group of sinks (cut at the widest gap, down to eight sinks and 30 um of half perimeter), data drivers with a pin over 312 ps at SS and input nets of at most 16 pins get twice the drive, hold is repaired to 4 ps before the route, and the nets that the ECO stage's route left with markers are routed again. It is off by default, and `ECO_FIX=0` copies the ECO stage's database.
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
 `make signoff` builds everything and runs the sign-off command and our own checks in `checks/`: the scan shift simulation through every chain, the four-state reset check in Icarus, the clock report per macro shape and flop group, and the hold-buffer, SLVT and utilization shares.
@@ -114,6 +114,5 @@ Open (each miss is listed in `signoff/pending`):
 - Wider trunk wires, the remaining change on paper (review T3), are not built, since the platform's extraction gives a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, and clock nets held to M6 and M7 overflow the global route (466).
 - Slew: 2 pins over the 320 ps limit at SS (worst 322.3 ps) on the final database of the build of commit e78ba1b, against 701 on the release build, with the 25% slew margin before routing and the ECO stage's slew step (whole run `signoff_whole_e78ba1b`). Slack passes in that run (setup +10.2 ps, hold +0.7 ps).
 - Clock slew at TT: 85.1 ps against 60 on 98 of 25,452 clock pins on the same database, against 173.5 ps on 3,654 with the third tree; port-register skew passes there (run `signoff_whole_e78ba1b`).
-- The second ECO step's first attempt at both (run `eco_fix_ec65e9c`) made the database worse and is off: a copy of a clock gate must not take its large scan-enable and enable nets into a new route, and the step needs a hold repair of its own (`runs/eco_fix_ec65e9c.rst`).
-- The sign-off command's record check fails on the build of commit e78ba1b because its cell area (20,389 um2) and power (116.3 mW) differ from the release build's recorded figures; the next whole run on the final database takes `--record`.
+- The second ECO step is off by default. Its copies of clock gates (run `eco_fix_ec65e9c`) and its leaf buffers cut at equal counts (run `eco_fix_buffers_5165c0c`) both made the database worse on hold; the version that cuts at the widest gap between sinks (commit 92c3f44) has not finished a run, and a rebuild of the step shows that the buffers' names do not change the route has not been run either.
 - CI takes about 20 minutes with the machine otherwise idle, at the aim.
