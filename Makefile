@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 
 .PHONY: synth scan outline floorplan pdn global_place place cts global_route detail_route eco final views view_check view_check_bad \
-	eco_fix signoff_views clock_doc gate report check early picture signoff model test \
+	eco_fix release_build signoff_views clock_doc gate report check early picture signoff model test \
 	test_bench test_gate test_check test_early clean FORCE
 
 # STAGE KEYS
@@ -246,8 +246,18 @@ picture:
 	$(ORFS) run RUN_SCRIPT=flow/layout_picture.tcl RUN_LOG_NAME_STEM=layout_picture
 
 # SIGN-OFF AND MODEL
-# The whole sign-off: the command and our own checks on the final database, each run to its end.
-signoff: views
+# Placement, the tree stage and the routes repeat exactly only at a fixed thread count, so the release build
+# pins the counts that made the recorded database: 14 threads, and 8 for the tree stage.
+RELEASE_CORES ?= 14
+RELEASE_CTS_CORES ?= 8
+release_build:
+	$(MAKE) --no-print-directory place NUM_CORES=$(RELEASE_CORES)
+	$(MAKE) --no-print-directory cts NUM_CORES=$(RELEASE_CTS_CORES)
+	$(MAKE) --no-print-directory final views NUM_CORES=$(RELEASE_CORES)
+
+# The whole sign-off: the release build, then the command and our own checks on the final database, each run
+# to its end.
+signoff: release_build
 	$(MAKE) --no-print-directory --keep-going signoff_command signoff_scan signoff_reset signoff_clock signoff_shares signoff_views
 
 # SIGNOFF_FLAGS takes --record after a change that moves the main figures, and -j.
