@@ -57,3 +57,4 @@ signoff_whole_e78ba1b,whole sign-off on the final database of the build of commi
 eco_fix_ec65e9c,second ECO step first run on the ECO database of the build of commit e78ba1b (15 clock nets split; 12 data drivers resized; 128 nets routed again to 0 violations; TT clock slew 135 to 9 pins over 57 ps; slew over 320 ps at SS 2 to 37 pins; worse: step turned off by default),-12.8,-12.8,-16.1,,0,,eco_fix_ec65e9c.rst
 signoff_record_e78ba1b,whole sign-off with --record on the final database of the build of commit e78ba1b (SIGNOFF OPEN: 25 passed; clocks 98 pins at TT and electrical 2 pins open; figures written to runs/signoff.csv),10.2,0.0,0.7,,0,20389,signoff_e78ba1b.rst
 eco_fix_buffers_5165c0c,second ECO step with leaf buffers on the ECO database of the build of commit e78ba1b (15 clock nets split by 43 buffers; 5 data drivers resized; 6 hold buffers; 102 nets routed to 0 violations; buffers renamed after a SPEF name clash; sign-off stopped after slack and electrical: hold -19.9 ps at FF on 3 endpoints from a group mixing two clusters; slew 4 pins at SS worst 362.4 ps; 4 clock pins over 57 ps at TT worst 61.1 ps in the flow),,,-19.9,,0,,eco_fix_buffers_5165c0c.rst
+rebuild_3d3824e,rebuild from a clean clone at commit 3d3824e on a new slower machine without swap (synthesis to detailed route at 14 threads and 8 for the tree stage; every logged figure equal to the build of commit e78ba1b; detailed route 0 violations after 16 iterations in 3 h 22 min; swap file of 9 GB added by the Makefile; peak 47838 MB; ECO and final stages not run),,,,0,0,,rebuild_3d3824e.rst

@@ -4,9 +4,10 @@ Fussen-ATU is the accelerator translation unit of a server processor: a hashed p
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
 The block is not signed off. Its RTL is frozen at commit 38ef3a4.
-The release build, a clean-checkout `make signoff` at commit 64698e4, reached the final database, and the whole sign-off run on it reads SIGNOFF FAIL with 22 checks passed and two open (run `signoff_64698e4`). Slack, routing, DRC, LVS and the netlist's equivalence pass there. The open checks are electrical (701 pins over the 320 ps slew limit at SS) and clocks (clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5), and our own clock report misses with that build's third tree (472.1 ps of insertion and 144.1 ps of skew at SS against 350 and 80).
-The fourth tree, a trunk and H-tree built by script, is now routed and extracted in the build of commit e78ba1b (from the placed database of commit 2e2994b, `runs/route_rooms_5d65ff7.rst`): 366.6 ps of insertion and 74.5 ps of skew at SS, 277.8 ps and 66.8 ps at FF, so skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps (run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its leaf drivers are placed in bins of at most 55% fill, and its detailed route ended without violations in 1 h 54 min. The whole sign-off run on its final database (run `signoff_whole_e78ba1b`, `runs/signoff_e78ba1b.rst`) reads SIGNOFF FAIL with 24 checks passed, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR; open are clocks (98 clock pins over 60 ps at TT, worst 85.1 ps) and electrical (2 pins over the 320 ps slew limit at SS, worst 322.3 ps), and the record check failed because that run's cell area and power differed from the figures recorded by the release build's run. A second whole run with `--record` (run `signoff_record_e78ba1b`) wrote this build's figures and reads SIGNOFF OPEN: 25 checks pass, and clocks and electrical are open with the same figures.
-A second ECO step (`make eco_fix ECO_FIX=1`) was written for the two open checks, and is off by default, so the final database is the ECO stage's. Its first version split 15 clock leaves by copies of their drivers, which took the clock gates' scan-enable and enable nets into a new route and made setup, hold and slew worse (run `eco_fix_ec65e9c`, `runs/eco_fix_ec65e9c.rst`). The second (commit 5165c0c) keeps each driver and feeds one clock buffer per group of sinks; it cut the clock pins over 57 ps at TT from 135 to 4 (worst 61.1 ps in the flow's timing) and cleared the two slew pins on `net28804`, but a group that mixed two clusters of sinks 38 um apart gave hold -19.9 ps at FF, and 4 enable pins of one clock gate rose over 320 ps at SS (run `eco_fix_buffers_5165c0c`, `runs/eco_fix_buffers_5165c0c.rst`). The third version cuts groups at the widest gap between sinks (commit 92c3f44); its route had not finished when these figures were written.
+Its best database is the final database of the build of commit e78ba1b, with the fourth clock tree, a trunk and H-tree built by script. A whole sign-off run with `--record` on it reads SIGNOFF OPEN (run `signoff_record_e78ba1b`, `runs/signoff_e78ba1b.rst`). 25 checks pass, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR drop. Two are open: clocks, with 98 of 25,452 clock pins over the 60 ps clock slew limit at TT (worst 85.1 ps), and electrical, with 2 pins over the 320 ps slew limit at SS (worst 322.3 ps).
+Our clock report on it meets skew at SS and FF (74.5 and 66.8 ps) and insertion at FF (277.8 ps), and misses insertion at SS by 16.6 ps (366.6 ps against 350, run `final_rooms_e78ba1b`, `doc/clock_report.rst`).
+A second ECO step for the two open checks (`make eco_fix ECO_FIX=1`) is off by default, since neither of its two finished versions improved the database (see Status).
+On a new machine, a clean clone at commit 3d3824e rebuilt that database through the detailed route, and every figure logged from synthesis to the route's last iteration repeated (run `rebuild_3d3824e`, `runs/rebuild_3d3824e.rst`). The ECO and final stages have not run again on it.
 
 ![Layout of the final database of the build of commit e78ba1b, macros in blue](runs/layout.png)
 
@@ -46,7 +47,7 @@ make test
 ```
 
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
-It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, 39 min at commit 64698e4 beside the release build's 12 threads, 47 min at commit 1bd4d35 beside a sign-off run of 10 threads, and 20 min 47 s at commit 2e2994b beside a one-thread global route.
+It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, 39 min at commit 64698e4 beside the release build's 12 threads, 47 min at commit 1bd4d35 beside a sign-off run of 10 threads, 20 min 47 s at commit 2e2994b beside a one-thread global route, and 35 min at commit 3d3824e on the slower machine beside the tree stage and global route of its rebuild.
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_fix` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
 `make eco_fix ECO_FIX=1` runs the second ECO step on the routed database (`flow/eco_fix.tcl`): each clock net with a register clock pin over 57 ps at the typical corner keeps its driver in place and feeds one clock buffer per group of sinks (cut at the widest gap, down to eight sinks and 30 um of half perimeter), data drivers with a pin over 312 ps at SS and input nets of at most 16 pins get twice the drive, hold is repaired to 4 ps before the route, and the nets that the ECO stage's route left with markers are routed again. It is off by default, and `ECO_FIX=0` copies the ECO stage's database.
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
@@ -78,20 +79,20 @@ It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s f
 ## Release 1.0
 
 Release 1.0 has not been reached, and the block is not signed off.
-`make signoff NUM_CORES=12 SIGNOFF_FLAGS="-j 12 --record"` ran from a clean clone at commit 64698e4 on a new machine of 15 cores and 48 GiB with no swap, to which a 24 GB swap file was added by hand for work beside it (`runs/release_64698e4.rst`).
-It built the block to the final database in 4 h 50 min: synthesis 17 min, placement 20 min, clock tree 16 min, global route 58 min, detailed route 2 h 42 min (peak 43.8 GiB), then the ECO and final stages.
-The views were written and our view check passes on them (within 0.01 ps at both corners).
-The session that ran it ended during the sign-off command, so the command ran again, whole, on that final database (3 h 4 min on 10 threads, `runs/signoff_64698e4.rst`): SIGNOFF FAIL, with 22 checks passed, four failed only on pending rows that no longer match a miss (now removed), and clocks and electrical open.
-A clean-checkout `make signoff` therefore takes about 8 hours on this machine.
-The later commits change the clock tree (the fourth tree, from commit 3e8053a), add a slew step to the ECO stage and a 25% slew margin to the repairs before routing (commit 2e2994b). The full build of commit 2e2994b reached the detailed route, which was stopped unconverged after 3 h 33 min in two windows crowded with clock gates (`runs/route_tree4_2e2994b.rst`).
-With the leaf drivers placed in bins of at most 55% fill (commit 5d65ff7) and the ECO stage's route made to survive a pin without an access point (commit e78ba1b), the build of commit e78ba1b reached the final database (`runs/route_rooms_5d65ff7.rst`). Its synthesis to detailed placement have the same inputs as at commit 2e2994b, and their results were taken from that build. The tree stage took 18 min on 8 threads, the global route 53 min, the detailed route 1 h 54 min on 14 threads (no violations after 16 iterations, peak 47,802 MB), the ECO stage 63 min and the final stage 12 min.
-`make signoff SIGNOFF_FLAGS="-j 6"` on that final database (at commit 7e0227d, same stage keys) took 2 h 1 min, the sign-off command 1 h 34 min of it, with a peak of 35.5 GB in its routing check (`runs/signoff_e78ba1b.rst`).
+`make signoff SIGNOFF_FLAGS="-j 6 --record"` builds the block from a clean checkout to GDS and the views, and runs the sign-off command and our own checks on the final database.
+The build pins its thread counts (14, and 8 for the tree stage), since placement, the tree stage and the routes repeat exactly only at a fixed count.
+No single run of it has yet gone from a clean checkout to a verdict. Its parts have run as follows.
 
+- At commit 64698e4, with the third tree, from a clean clone on a new machine (`runs/release_64698e4.rst`): the final database in 4 h 50 min on 12 threads (detailed route 2 h 42 min, peak 43.8 GiB), the views and our view check (within 0.01 ps at both corners), and then the whole sign-off command in 3 h 4 min on 10 threads: SIGNOFF FAIL with 22 checks passed (`runs/signoff_64698e4.rst`).
+- The build of commit e78ba1b, with the fourth tree, from the placed database of commit 2e2994b, whose stage keys are the same (`runs/route_rooms_5d65ff7.rst`): the tree stage 18 min on 8 threads, the global route 53 min, the detailed route 1 h 54 min on 14 threads (no violations after 16 iterations, peak 47,802 MB), the ECO stage 63 min and the final stage 12 min. `make signoff SIGNOFF_FLAGS="-j 6"` on its final database took 2 h 1 min, the sign-off command 1 h 34 min of it (`runs/signoff_e78ba1b.rst`).
+- At commit 3d3824e, from a clean clone on a new machine of 15 cores and 47 GiB with no swap, where the detailed route added its own 9 GB swap file (run `rebuild_3d3824e`, `runs/rebuild_3d3824e.rst`): synthesis and placement 35 min, the tree stage 28 min, the global route 78 min and the detailed route 3 h 22 min (no violations after 16 iterations, peak 47,838 MB), every logged figure equal to those of the build of commit e78ba1b. This machine ran each stage 1.5 to 2 times slower than the earlier one. The ECO and final stages did not run again.
+
+From these stage times, a clean-checkout `make signoff` takes about 8 hours on the earlier machine and about 12 on the slower one, more than one working window.
 Open items, each in `signoff/pending` with its figure:
 
-- clock insertion at SS, 366.6 ps routed and extracted with the fourth tree, against 350 ps
-- electrical: 701 pins over the slew limit at SS on the release build
-- clocks: clock slew 173.5 ps at TT against 60, and one port register 83.2 ps from the mean against 62.5, on the release build's third tree
+- clock insertion at SS: 366.6 ps against 350, routed and extracted with the fourth tree
+- clocks: clock slew at TT 85.1 ps against 60 on 98 of 25,452 clock pins
+- electrical: 2 pins over the 320 ps slew limit at SS (worst 322.3 ps)
 
 ## Status
 
@@ -107,6 +108,7 @@ Closed:
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
 - the flow from a clean checkout to a final database on a new machine, with a detailed route that ends without violations and an ECO stage that meets setup and hold with the extracted parasitics (`runs/release_64698e4.rst`)
 - on that final database, the sign-off command's slack (setup +10.3 ps, hold +2.4 ps, every mode and corner), routing, DRC, LVS, rtl, gatesim (throughput and both latencies on the final netlist), power and IR drop (1.02% and 1.91%) pass (`runs/signoff_64698e4.rst`), and so do our scan shift simulation (all eight chains), four-state reset check and cell shares (hold buffers 2.99%, SLVT 9.26%)
+- on the final database of the build of commit e78ba1b, the same checks pass again in the whole run with `--record` (setup +10.2 ps, hold +0.7 ps, IR drop 1.02% and 1.95%; run `signoff_record_e78ba1b`), and so do our scan shift simulation, four-state reset check, cell shares (hold buffers 2.89%, SLVT 10.18%) and view check
 
 Open (each miss is listed in `signoff/pending`):
 
@@ -114,5 +116,5 @@ Open (each miss is listed in `signoff/pending`):
 - Wider trunk wires, the remaining change on paper (review T3), are not built, since the platform's extraction gives a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, and clock nets held to M6 and M7 overflow the global route (466).
 - Slew: 2 pins over the 320 ps limit at SS (worst 322.3 ps) on the final database of the build of commit e78ba1b, against 701 on the release build, with the 25% slew margin before routing and the ECO stage's slew step (whole run `signoff_whole_e78ba1b`). Slack passes in that run (setup +10.2 ps, hold +0.7 ps).
 - Clock slew at TT: 85.1 ps against 60 on 98 of 25,452 clock pins on the same database, against 173.5 ps on 3,654 with the third tree; port-register skew passes there (run `signoff_whole_e78ba1b`).
-- The second ECO step is off by default. Its copies of clock gates (run `eco_fix_ec65e9c`) and its leaf buffers cut at equal counts (run `eco_fix_buffers_5165c0c`) both made the database worse on hold; the version that cuts at the widest gap between sinks (commit 92c3f44) has not finished a run, and a rebuild of the step shows that the buffers' names do not change the route has not been run either.
+- The second ECO step is off by default. Its first version split 15 clock leaves by copies of their gates, which took the gates' enable and scan-enable nets into a new route and made setup, hold and slew worse (run `eco_fix_ec65e9c`, `runs/eco_fix_ec65e9c.rst`). The second keeps each driver and feeds one clock buffer per group of sinks cut at equal counts. It cut the clock pins over 57 ps at TT from 135 to 4 (worst 61.1 ps in the flow's timing) and cleared the 2 slew pins, but a group that mixed two clusters of sinks 38 um apart gave hold -19.9 ps at FF, and 4 enable pins of one clock gate rose over 320 ps at SS (run `eco_fix_buffers_5165c0c`, `runs/eco_fix_buffers_5165c0c.rst`). The third version cuts groups at the widest gap between sinks (commit 92c3f44) and has not finished a run. No rebuild of the second version by the committed script has checked that the buffers' new names leave its route unchanged.
 - CI takes about 20 minutes with the machine otherwise idle, at the aim.
