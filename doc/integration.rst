@@ -8,9 +8,10 @@ on the south edge, and AHB, ``clk_fab`` and scan on the west edge; the east edge
 Signals use M1 to M7, and M8 and M9 carry power only.
 
 The block is not signed off (README, Status). Every figure below names the database it comes from.
-The release build's final database (commit 64698e4) meets setup and hold with the extracted parasitics in
-the ECO stage's own session but misses the clock limits, and no sign-off run has reached a verdict on it,
-so views from it serve to try the top's flow, not for sign-off.
+Hand-off goes on from the final database of the build of commit e78ba1b. Its whole sign-off run reads
+SIGNOFF OPEN (run ``signoff_record_e78ba1b``). Setup and hold pass there, the clock slew at TT and the
+slew of two pins at SS miss their limits, and the clock report misses the insertion limit at SS, so views
+from it serve to try the top's flow, not for sign-off.
 
 Instances and orientation
 -------------------------
@@ -175,57 +176,59 @@ Clocks and resets
 The clock report (``doc/clock_report.rst``) gives the insertion from each clock pin and the skew per macro
 shape and per flop group at SS and FF, and the latency that the top balances to: the mean arrival at the port
 registers (the flops on port paths; no SRAM is one), midway between early and late, counted from the block's
-clock pin. On the release build's final database (``doc/clock_report.rst``, commit 64698e4, run
-``final_64698e4``), with the third tree:
+clock pin. Hand-off goes on from the final database of the build of commit e78ba1b, with the fourth tree
+(clock report of that database, run ``final_rooms_e78ba1b``):
 
-.. list-table:: Clock figures of the release build (routed and extracted; limits from the plan)
+.. list-table:: Clock figures of the hand-off database (routed and extracted; limits from the plan)
    :header-rows: 1
 
    * - clock, corner
      - insertion (latest sink)
-     - skew
+     - skew (late arrivals)
      - port registers
      - their late spread
      - latency to balance to
    * - ``clk_core``, SS
-     - 472.1 ps (limit 350)
-     - 144.1 ps (limit 80)
+     - 366.6 ps (limit 350)
+     - 74.5 ps (limit 80)
      - 2,363
-     - 139.1 ps
-     - 358.4 ps
+     - 45.5 ps
+     - 310.3 ps
    * - ``clk_core``, FF
-     - 317.7 ps (limit 350)
-     - 97.6 ps (limit 80)
+     - 277.8 ps (limit 350)
+     - 66.8 ps (limit 80)
      - 2,363
-     - 93.0 ps
-     - 241.7 ps
+     - 41.8 ps
+     - 227.7 ps
    * - ``clk_fab``, SS
-     - 92.7 ps
-     - 19.3 ps
-     - 79
-     - 18.7 ps
-     - 79.3 ps
-   * - ``clk_fab``, FF
-     - 58.2 ps
-     - 11.4 ps
-     - 79
+     - 84.4 ps
      - 10.9 ps
-     - 49.8 ps
+     - 79
+     - 10.2 ps
+     - 74.2 ps
+   * - ``clk_fab``, FF
+     - 53.0 ps
+     - 6.1 ps
+     - 79
+     - 5.7 ps
+     - 47.3 ps
 
 The top balances its own tree so that its edge reaches the block's clock pin that much ahead of the
 registers that talk to the block's ports, at each corner. The timing model's setup, hold and clock-to-output
 arcs are referred to the same clock pin, so they hold the block's latency already; the spread of the port
 registers is what the port budgets absorb. The sign-off command's clocks check holds every port register
-within 62.5 ps (5% of the period) of the mean; on the first pass the worst was 179.2 ps from it at SS
-(``signoff/pending``, row ``fussen_atu:clocks``), and the command has not yet run on the release build.
-The ``clk_core`` figures miss the plan's limits, as ``signoff/pending`` lists. The fourth tree, which the
-flow builds from commit 3e8053a on, gave a port-register spread of 53.0 ps and a latency of 317.0 ps at SS
-at global route (estimate, run ``grt_tree4_36970f8``), so the figures above will move once it is routed.
+within 62.5 ps (5% of the period) of the mean, and it passes on this database (whole run
+``signoff_whole_e78ba1b``). The skew column is the spread of late arrivals. With the derates, the skew is
+bounded by 110.8 ps at SS and 93.0 ps at FF without credit for the common path, and the skew with that
+credit has not been computed on this database. The insertion at SS misses the plan's limit, as
+``signoff/pending`` lists.
 
 Resets, as the interface states them (section Resets) and the plan builds them (section Clock domains and
 resets):
 
 - Both resets are active low, may be asserted asynchronously, and must be released while their clock runs.
+  Each pin is held low for at least three rising edges of its own clock, since its synchronizer has no
+  asynchronous reset and misses a shorter pulse.
   Each pin reaches only its own two-flop synchronizer (``atu_reset_sync``), whose registered copies reach the
   last flop at most four edges after the pin falls; release is synchronous too. The block's SDC bounds the
   pin-to-synchronizer path to 1.25 ns without clock latency and has no hold check on it.
@@ -248,14 +251,14 @@ resets):
      - the initialization sweep writes zero to every way, reverse-map and partition-cache word (256 cycles),
        the block sends the reset shootdown (kind all, number 15) to all eight units, drops drain
        acknowledgments with other numbers until all eight acknowledgments with number 15 are in, and then
-       raises ``acc{p}_req_ready``, ``inv_req_ready`` and STATUS[0]; AHB accesses are served again a few
-       ``clk_fab`` cycles after the release, while the sweep still runs
+       raises ``acc{p}_req_ready``, ``inv_req_ready`` and STATUS[0]; AHB accesses may get ERROR for up to
+       16 ``clk_fab`` cycles after the release and are then served, while the sweep still runs
    * - ``rst_fab_n`` low
      - after its synchronizer (at most four ``clk_fab`` edges) the AHB slave takes no transfer,
        ``ahb_hreadyout`` is high and ``ahb_err_irq`` low; the core domain runs on and keeps its registers; an
        access that was crossing completes in the core or not at all
    * - ``rst_fab_n`` released
-     - the slave takes address phases from the third rising ``clk_fab`` edge after the release, and the
+     - the slave takes address phases from the fourth rising ``clk_fab`` edge after the release, and the
        next AHB access completes normally, even if one was crossing when the reset came
 
 - The invalidation source must be reset with ``rst_core_n``, because invalidations pending at a core reset
@@ -279,6 +282,9 @@ Each port serves two units, and the accelerator side must keep these rules.
   channels.
 - The invalidation table is sized for units that acknowledge 16 cycles after taking a shootdown. Slower units
   make invalidations wait longer and can hold ``inv_req_ready`` low.
+- A port whose response queue is full holds up the fills, and so the misses, of every port. One port that
+  holds ``acc{p}_rsp_ready`` low for a few hundred cycles brings the other ports' misses down to about 1% of
+  a lookup per cycle, while their hits keep flowing. Nothing is lost.
 
 Fabric port
 -----------
@@ -565,7 +571,7 @@ Clock report
 ``doc/clock_report.rst`` is generated, never edited: ``make clock_doc`` runs ``checks/clock_report.sh`` on
 the final database and ``checks/clock_report_rst.py`` turns its text report into the document, which names
 the script, the database and the commit it came from. The version in the repository was generated from the
-release build's final database (commit 64698e4). ``make signoff_clock`` runs the same
+final database of the build of commit e78ba1b. ``make signoff_clock`` runs the same
 report as a check against the plan's 350 ps insertion and 80 ps skew (``CLOCK PASS`` or ``CLOCK FAIL``). The
 report covers ``clk_core`` and ``clk_fab`` at SS and FF: the insertion from each clock pin to every flop and
 SRAM clock pin, the skew per SRAM shape and per flop group (free and gated), and the port registers' arrivals

@@ -345,7 +345,7 @@ Response
      - see below
    * - [77]
      - hit
-     - the translation came from the cache without a walk
+     - answered by a lookup in the cache, including DATA and a checkout that waited for another walk's fill; a fill's own answer has it clear
    * - [78]
      - corrected
      - a single-bit data error was corrected on the way to this response
@@ -429,6 +429,7 @@ Shootdown
      - error
      - the cleared entry had a tag parity or reverse-map error, so the kind was widened to all
 
+The reset shootdown has kind all, both unit bits and number 15, and carries zero in every other field.
 A unit that receives a shootdown stops using every translation that the shootdown covers, waits until its accesses with those translations have drained, and then sends one drain acknowledgment for each unit named in ``units``.
 A shootdown of kind page covers every translation that overlaps the page.
 Context, partition and all kinds cover every translation of that context, of that partition, or every translation.
@@ -492,7 +493,7 @@ Invalidation
      - the invalidation's id
    * - [10]
      - error
-     - a reserved field was nonzero; nothing was invalidated
+     - a reserved field was nonzero; nothing was invalidated, the invalidation is logged as a protocol error (ERR_STATUS[5], ERR_COUNT2[31:16]) and it is not counted in PERF_INVALS
 
 An invalidation is acknowledged once no cached entry, walk or unit holds a translation that it covers.
 An invalidation of kind page removes every cached translation that overlaps its page, including the other 4 KB fragments of a larger page that contains it.
@@ -580,8 +581,9 @@ If two entries of one group match, the lowest-numbered one is used.
      - ignored
 
 The partition table starts at the block number in ``PTBASE`` (real address bits [51:7]).
-Partition ``q`` has its entry in bits ``[128(q mod 8)+127:128(q mod 8)]`` of block ``PTBASE + q/8``.
+Partition ``q`` has its entry in bits ``[128(q mod 8)+127:128(q mod 8)]`` of block ``PTBASE + q/8``, modulo ``2^45``.
 A walk for a partition whose entry is not valid ends with status FAULT.
+A partition-table entry fetched while not valid is kept like a valid one, so software invalidates the partition after making it valid.
 
 The hash of a walk for ``(context, vpage)`` with partition entry ``(base size b, table size n, base, seed)``:
 
@@ -606,6 +608,8 @@ The registers are reached over AHB-Lite at ``ahb_haddr``.
 Only single 32-bit accesses at word-aligned addresses are accepted.
 A SEQ transfer, which belongs to a burst, any other access, an access to an address not listed, and any access while the core domain is in reset gets an ERROR response and changes nothing.
 An access takes the handshake into the core domain and back, so it has wait states.
+A write to an RO register is answered OKAY and changes nothing.
+Bits outside the listed fields read as zero and ignore writes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -674,12 +678,12 @@ An access takes the handshake into the core domain and back, so it has wait stat
      - PERF_LOOKUPS
      - RO
      - 0
-     - checkouts that passed stage H (wrapping)
+     - every pass of a checkout through stage H, replays included; malformed requests are not counted (wrapping)
    * - 0x044
      - PERF_HITS
      - RO
      - 0
-     - checkouts answered from the cache (wrapping)
+     - checkouts answered with the hit bit set, whatever their status (wrapping)
    * - 0x048
      - PERF_WALKS
      - RO
@@ -692,8 +696,13 @@ An access takes the handshake into the core domain and back, so it has wait stat
      - invalidations acknowledged (wrapping)
 
 ``ahb_err_irq`` is high while any enabled ERR_STATUS bit is set.
+Each count goes up by one for each error event of its class, at most once a cycle.
+ERR_FIRST keeps its record until the first error after ERR_STATUS was all clear replaces it.
+Its syndrome field is nonzero for a data error and is free for the other classes.
 ERR_INJECT is taken by the next fill (target 0) or the next reverse-map write (target 1).
 Flipping one data bit gives a corrected error, two data bits an uncorrectable one, and one tag bit a tag parity error.
+The injection corrupts only the word written, so the fill's own answer is not marked corrected.
+If A and B name the same bit, it is flipped once.
 The way word's bit positions are given in the plan.
 
 Where operations meet
@@ -724,6 +733,8 @@ Where operations meet
      - it is acknowledged only after that entry retires
    * - a response and a shootdown for one port
      - a shootdown leaves after every response that was queued for the port when the invalidation took effect
+   * - a release and an invalidation covering its page
+     - either RELEASED or STALE may come, depending on whether the entry still holds the page when the release reaches stage H
    * - a release and a checkout of one page by one unit
      - the unit must not send both at once; the order is the unit's
    * - two invalidations of unrelated pages
@@ -740,6 +751,7 @@ Resets
 
 A reset of one clock domain alone has these effects.
 Both reset pins are asserted asynchronously and are released while their clock runs.
+Each reset pin is held low for at least three rising edges of its own clock.
 While a reset is held, a testbench keeps valid low on the ports of that domain.
 
 .. list-table:: Resets
@@ -754,12 +766,12 @@ While a reset is held, a testbench keeps valid low on the ports of that domain.
    * - ``rst_fab_n`` low
      - after its synchronizer (at most four ``clk_fab`` edges) the AHB slave accepts no transfer, ``ahb_hreadyout`` is high and ``ahb_err_irq`` low; the core domain keeps running and its registers keep their values
    * - ``rst_fab_n`` released
-     - the slave takes address phases from the third rising ``clk_fab`` edge after ``rst_fab_n`` rises, and the next AHB access completes normally, even if one was crossing when the reset came
+     - the slave takes address phases from the fourth rising ``clk_fab`` edge after ``rst_fab_n`` rises, and the next AHB access completes normally, even if one was crossing when the reset came
 
 Until a reset has acted, the outputs of that domain carry the values of flops that may not yet be reset, which at power-up are undefined, so a neighbour must ignore them during the first four edges of a reset.
 Requests, invalidations and fabric reads outstanding at a core reset are never answered, so units and the invalidation source treat them as lost.
 A core reset returns every register to its reset value, so software writes PTBASE again after it.
-AHB accesses get ERROR until the crossing has recovered from the core reset, a few ``clk_fab`` cycles after ``rst_core_n`` rises, and are served normally from then on, while the initialization still runs.
+AHB accesses may get ERROR for up to 16 ``clk_fab`` cycles after ``rst_core_n`` rises, until the crossing has recovered from the core reset, and are served normally from then on, while the initialization still runs.
 After a core reset, drain acknowledgments that do not carry number 15 are dropped until all reset acknowledgments have arrived.
 The invalidation source must be reset with ``rst_core_n``, since invalidations pending at the reset are never acknowledged.
 Each unit must return the drain acknowledgments of shootdowns received before the reset ahead of the one for number 15.

@@ -106,7 +106,7 @@ Request types
 - A **release** reads the eight ways at its handle's set.
   At H the way named by the handle is compared with the release's context and page, like a checkout's compare, and E answers RELEASED if that way is valid, free of a tag parity error and holds that page, or STALE otherwise.
   A RELEASED answer also hands a release update (unit, set, way and tag check) to the reverse-map controller.
-  A release is never held back by a pending invalidation.
+  A release is never held back at H by a pending invalidation, but it waits at the port like any request while rule 8 holds the ports.
 - A **fill** comes from the fill buffer.
   With status OK it picks its victim (rule 10), writes the way word and a new reverse-map word (the requester as the only holder, or no holder if the access is not permitted), and cancels the queued holder updates of the entry it overwrites.
   At H it checks the pending entries at its own page size (rule 3).
@@ -269,6 +269,7 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    A holder record for an entry without holders writes the whole word (tag check and the new mask) in one free cycle.
    Any other update reads the word in a free cycle and writes the merged word in a later one.
    A word that is uncorrectable, or whose tag check differs from the update's, is taken as held by every unit and is logged as a reverse-map error.
+   A word with a single-bit error is corrected, used, and logged as a reverse-map error.
    A fill's write cancels the queued updates of the entry it overwrites and an engine's read of it in flight, so an update never lands on a newer entry.
    When the merged mask of an entry is empty and no other update of it waits, the controller clears the entry's held bit, unless a checkout of the entry records its holder in the same cycle.
    Checkouts never wait for the controller, but a port request or replay enters A only while the pool has a free entry for it and for every checkout and release in R, H, E and W.
@@ -1265,10 +1266,15 @@ It measures the throughput and hit rate and gives the activity for power.
   Units are paired on different ports (unit ``u`` of port ``p`` with unit ``u`` of port ``p`` xor 1), so two units hold each page.
   The eight working sets hold 8 x 192 = 1,536 pages counted per unit, which fits the 2,048-entry cache, and they are 768 distinct entries.
   The testbench chooses the pages with the set hash so that every set holds exactly three of them.
-- 95% of checkouts are to the working set and 5% to a fresh page that has not been used before, which is a cold miss and a walk.
+- Each unit's next request is chosen in this order.
+
+  - A release of the oldest page that the unit holds without a checkout of it outstanding, while the unit holds more than 16 pages.
+  - Otherwise, with probability 5%, a checkout of a fresh page that has not been used before, which is a cold miss and a walk.
+  - Otherwise a checkout to the working set. For the unit's first 96 working-set checkouts (its first pass), and with probability 6.2% after them, it takes the next page of the unit's list, which holds its own half of the shared pages first and then the partner's half, skipping a page with a release outstanding.
+    Otherwise it picks one of the working-set pages that the unit holds, uniformly at random.
+
   This gives the 94% to 96% hit rate that the limits require.
-- Releases: a unit releases a page once it holds more than 16 pages, oldest first, and only when no use or checkout of that page is outstanding.
-  Releases are about 10% of requests.
+- Releases follow from the choice. After the first pass, a checkout takes a page that the unit does not hold in 5% + 95% x 6.2% = 10.9% of checkouts, and every such holding beyond 16 is released, so releases are 10.9 / 110.9 = 9.8% of requests (10.0% measured in the window).
 - Invalidations: one page invalidation of a working-set page every 500 cycles, and one context invalidation of a context not in the working set every 10,000 cycles, which still broadcasts shootdowns and sweeps.
 - Units' drain latency: a unit sends its drain acknowledgment 16 cycles after it takes a shootdown.
 - Fabric: the first beat comes 100 core cycles after the read request is taken, then one beat per cycle, with at most 32 reads outstanding and beats of different reads interleaved.
@@ -1288,8 +1294,9 @@ Expected figures
 - Hit rate, once the working set is cached: 95% less the refills after page invalidations (40 in about 16,250 checkouts, 0.25%) less conflict misses.
   With three working-set entries in every set, tree PLRU loses about 0.06% of working-set checkouts to fresh fills, so we expect about 94.7%.
   With randomly chosen pages (three per set on average) the loss is about 0.9% and the rate falls below 94%, which is why the testbench spreads the pages.
-- Warm-up: filling 768 entries takes 768 walks, and ``NUM_WALKS`` slots complete about ``NUM_WALKS``/110 walks per cycle.
-  That is 10,600 cycles with 8 slots, 7,000 with 12 and 5,300 with 16, so the warm-up is 12,000 cycles, enough for the smallest accepted ``NUM_WALKS``.
+- Warm-up: the eight first passes take the 768 distinct working-set pages in order, one walk each, and the fresh checkouts among them add 8 x 96 x 5/95 = 40 walks, so the warm-up needs about 808 walks.
+  ``NUM_WALKS`` slots complete about ``NUM_WALKS``/110 walks per cycle, so that is 11,100 cycles with 8 slots, 7,400 with 12 and 5,600 with 16.
+  The warm-up is 12,000 cycles, enough for the smallest accepted ``NUM_WALKS``.
   The testbench fills the working set in the warm-up with the workload's own request mix.
 
 Verification
