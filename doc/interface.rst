@@ -720,8 +720,8 @@ Where operations meet
      - it is acknowledged only after the older one retires
    * - an invalidation accepted while a fill evicts an entry of an overlapping page, before the invalidation's clear is written
      - it is acknowledged only after the eviction's holders have drained
-   * - an invalidation accepted while an entry whose shootdowns were widened to kind all is pending
-     - it is acknowledged only after that entry retires
+   * - an invalidation accepted while an invalidation, eviction or error clear is pending whose shootdowns are widened to kind all, whether the widening comes before or after that acceptance
+     - it is acknowledged only after that pending one retires
    * - a response and a shootdown for one port
      - a shootdown leaves after every response that was queued for the port when the invalidation took effect
    * - a release and a checkout of one page by one unit

@@ -299,7 +299,7 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    When a probed or evicted way has a tag parity error, or its reverse-map word is unreadable, its pending entry and its shootdowns become kind all with the error bit set (shootdown bit 79).
    They cover whatever page the way held.
    With an unreadable reverse-map word the shootdowns go to all eight units.
-   A widened entry is matched as kind all until it retires, both by the pending match at H and by later invalidations that wait for older entries (rule 10).
+   A widened entry is matched as kind all until it retires, by the pending match at H from the cycle after the widening, and by every younger invalidation that waits for older entries (rule 10), including one allocated before the widening or in its cycle.
 #. **Held victim read.**
    A fill that evicts a held entry needs the old page and holders, and the design does not rely on the read data of a write cycle.
    The fill first takes a held-victim read slot, which the arbiter grants only while the table has a free entry, and which reads the victim's way word and reverse-map word.

@@ -108,16 +108,25 @@ module atu_inval (
   logic [15:0]            entry_context [NUM_ENTRIES];
   logic [51:0]            entry_vpage [NUM_ENTRIES];
   logic [9:0]             entry_id [NUM_ENTRIES];
+  logic [NUM_ENTRIES-1:0][NUM_ENTRIES-1:0] entry_older;  // valid entries allocated before this one
   logic                   large_pages_cached;
   logic                   large_seen;
 
-  // A widened entry covers every page until it retires.
+  // WIDENING
+  // A widened entry covers every page until it retires. A widening at E
+  // reaches entry_widened only at the end of its cycle, so the dependencies
+  // taken in that cycle count it from done_widen.
   logic [1:0]             entry_kind_now [NUM_ENTRIES];
+  logic [NUM_ENTRIES-1:0] widening;
+  logic [NUM_ENTRIES-1:0] widened_next;
 
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       entry_kind_now[i] = entry_widened[i] ? KIND_ALL : entry_kind[i];
   end
+
+  assign widening = done_valid && done_widen ? NUM_ENTRIES'(1) << done_entry : '0;
+  assign widened_next = entry_widened | widening;
 
   assign table_valid = entry_valid;
   assign table_free = entry_valid != '1;
@@ -224,12 +233,14 @@ module atu_inval (
   end
 
   // Only an invalidation request waits for older entries, so the overlap is
-  // taken from the skid buffer alone and stays off the paths from H and E.
+  // taken from the skid buffer alone and stays off the paths from H. The
+  // widening from E joins it last.
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       new_depend[i] = entry_valid[i] && !table_freed[i]
-                      && entries_overlap(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
-                                         head[69:68], head[71:70], head[67:52], head[51:0]);
+                      && (widened_next[i]
+                          || entries_overlap(entry_kind[i], entry_size[i], entry_context[i], entry_vpage[i],
+                                             head[69:68], head[71:70], head[67:52], head[51:0]));
   end
 
   // EVICTIONS AHEAD OF A CLEAR
@@ -252,12 +263,15 @@ module atu_inval (
     evicted_before_clear <= entry_valid & entry_request & ~entry_cleared;
   end
 
+  // An eviction whose reverse-map word is unreadable widens at its E, which
+  // is this cycle.
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       evict_depend[i] = evicted && evicted_before_clear[i]
-                        && entries_overlap(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
-                                           entry_kind_now[evicted_index], entry_size[evicted_index],
-                                           entry_context[evicted_index], entry_vpage[evicted_index]);
+                        && (widened_next[i] || widened_next[evicted_index]
+                            || entries_overlap(entry_kind[i], entry_size[i], entry_context[i], entry_vpage[i],
+                                               entry_kind[evicted_index], entry_size[evicted_index],
+                                               entry_context[evicted_index], entry_vpage[evicted_index]));
   end
 
   // PENDING MATCH
@@ -553,6 +567,7 @@ module atu_inval (
         entry_cleared[i] <= 1'b0;
         entry_drain[i] <= '0;
         entry_depend[i] <= allocate_request ? new_depend : 8'b0;
+        entry_older[i] <= entry_valid & ~table_freed;
         entry_kind[i] <= new_kind;
         entry_size[i] <= new_size;
         entry_context[i] <= new_context;
@@ -561,7 +576,9 @@ module atu_inval (
       end
       else begin
         entry_drain[i] <= (entry_drain[i] & ~drained[i]) | (done_valid && done_entry == 3'(i) ? done_drain : 8'b0);
-        entry_depend[i] <= (entry_depend[i] | (evict_depend[i] ? 8'(1) << evicted_index : 8'b0)) & ~table_freed;
+        entry_depend[i] <= (entry_depend[i] | (evict_depend[i] ? 8'(1) << evicted_index : 8'b0)
+                            | (entry_request[i] ? entry_older[i] & widening : 8'b0)) & ~table_freed;
+        entry_older[i] <= entry_older[i] & ~table_freed;
         if (done_valid && done_entry == 3'(i)) begin
           entry_cleared[i] <= entry_cleared[i] || done_cleared;
           entry_widened[i] <= entry_widened[i] || done_widen;
