@@ -384,6 +384,8 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
 - An **eviction entry** is allocated by a held-victim read (rule 16), and an **error-clear entry** by a checkout that finds an uncorrectable data error in a held entry (rule 5).
   Both send shootdowns with the eviction bit set to the ports of the entry's holders and raise no ``inv_ack``.
   One entry is allocated per cycle, an error clear first, then an eviction, then an invalidation request.
+- The table keeps the age order of its entries.
+  Probes, markers, sweeps and acknowledgments are served oldest first, so no entry waits for one that was allocated after it.
 - An entry retires once every targeted unit has returned a drain acknowledgment with its number and its clears are written.
   An invalidation entry then raises ``inv_ack_valid`` with its id, after the older and evicting entries that rule 10 names have retired.
 - A request waits for a free entry in a two-entry buffer behind the south pins, and ``inv_req_ready`` falls only when that buffer is full.
@@ -402,6 +404,7 @@ The table is sized from the units' drain latency and the eviction rate.
 - A sweep kind lives until every set has been read.
   At 0.95 set reads per cycle, traffic alone reaches all but about 2% of the 256 sets (e^-3.8) in the first 1,024 cycles, and the sweep then steps through the rest in one slot of two, so it lives about 1,050 cycles.
   An urgent sweep (kind all, or a parked request) takes 512 cycles at most.
+  One sweep runs at a time, for the oldest entry that needs one, so a sweep kind waits at most for the sweeps of the entries older than itself.
 - Even if every fill evicted a held entry (0.045 fills per cycle), evictions would hold 0.045 x 25 = 1.1 entries on average.
 - The sustained workload holds 25/500 + 1,050/10,000 = 0.16 entries on average.
 

@@ -112,6 +112,15 @@ module atu_inval (
   logic                   large_pages_cached;
   logic                   large_seen;
 
+  // AGE ORDER
+  // Exactly one entry is allocated per cycle, so the candidates that have
+  // no older candidate are a single entry.
+  function automatic logic [NUM_ENTRIES-1:0] oldest(input logic [NUM_ENTRIES-1:0] candidates,
+                                                    input logic [NUM_ENTRIES-1:0][NUM_ENTRIES-1:0] older);
+    for (int i = 0; i < NUM_ENTRIES; i++)
+      oldest[i] = candidates[i] && (older[i] & candidates) == '0;
+  endfunction
+
   // WIDENING
   // A widened entry covers every page until it retires. A widening at E
   // reaches entry_widened only at the end of its cycle, so the dependencies
@@ -282,11 +291,13 @@ module atu_inval (
   end
 
   // PROBES AND MARKERS
+  // Probes, markers, sweeps and acknowledgments are served oldest first, so
+  // that no entry waits for one allocated after it.
   logic [NUM_ENTRIES-1:0] probe_pick;
   logic [NUM_ENTRIES-1:0] marker_pick;
 
-  assign probe_pick = first_one(entry_need_probe);
-  assign marker_pick = first_one(entry_need_marker);
+  assign probe_pick = oldest(entry_need_probe, entry_older);
+  assign marker_pick = oldest(entry_need_marker, entry_older);
   assign probe_valid = entry_need_probe != '0;
   assign probe_entry = encode8(probe_pick);
   assign probe_context = entry_context[probe_entry];
@@ -317,7 +328,7 @@ module atu_inval (
   logic [2:0]   sweep_pick_index;
   logic         pointer_scanned;
 
-  assign sweep_pick = first_one(entry_need_sweep);
+  assign sweep_pick = oldest(entry_need_sweep, entry_older);
   assign sweep_pick_index = encode8(sweep_pick);
   assign sweep_start = !sweep_active && entry_need_sweep != '0;
   assign pointer_scanned = sweep_scanned[sweep_pointer[7:0]];
@@ -486,7 +497,7 @@ module atu_inval (
     end
   end
 
-  assign ack_pick = first_one(ack_ready);
+  assign ack_pick = oldest(ack_ready, entry_older);
   assign ack_load = !ack_spare_valid;
   assign ack_load_entry = ack_load && ack_pick != '0;
   assign ack_load_error = ack_load && ack_pick == '0 && head_valid && head_malformed;
