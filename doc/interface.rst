@@ -706,13 +706,13 @@ Where operations meet
      - outcome
    * - two checkouts of one page by different units, in consecutive cycles
      - both units become holders; a later invalidation shoots down both
-   * - a checkout that reaches stage H after the pending entry of an invalidation covering it is allocated (one ``clk_core`` edge after the invalidation is accepted)
+   * - a checkout that reaches stage H after the first ``clk_core`` edge that follows the acceptance of an invalidation covering it, also while the pending table is full
      - the checkout waits until that invalidation is acknowledged, then is answered from the new page table
-   * - a checkout that passed stage H before that pending entry was allocated
+   * - a checkout that passed stage H before that edge
      - it can be answered with the old translation, and its unit is then shot down
    * - a miss to a page with a walk in flight
      - it waits for that walk's fill, then is answered from the cache
-   * - an invalidation accepted while a walk of a covered page is in any state before its fill is written
+   * - an invalidation accepted while a walk of a covered page is in any state before its fill is written, also while the pending table is full
      - the walk restarts and never returns or installs the old translation
    * - a fill into a set whose ways all have holders
      - the victim's holders are shot down (eviction) before the invalidation table entry retires; the fill proceeds

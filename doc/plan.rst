@@ -71,7 +71,8 @@ A latency is counted from the acceptance edge to the first edge at which the out
   It transfers at edge 6, so the shootdown latency is 6 cycles with one cycle of margin.
 
 The pending entry of that invalidation is allocated at edge 1, so every operation that is in H from cycle 2 on sees it.
-From the ports, a checkout accepted one edge before the invalidation, or later, always meets the entry at H.
+An invalidation that has to wait for a free entry is matched at H from its slot in the input buffer, also from cycle 2 on, so a full table does not move that edge.
+From the ports, a checkout accepted one edge before the invalidation, or later, always meets the invalidation at H.
 
 Arbitration
 ~~~~~~~~~~~
@@ -238,7 +239,9 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
 #. **Age at H.**
    A checkout or replay that meets at H a pending entry covering its page parks until every such entry has retired.
    A fill that meets one, or that was marked stale while it waited (rule 6), restarts its walk instead.
-   An operation that passed H before the entry was allocated completes, and its unit is shot down by that entry.
+   A well-formed invalidation that waits in the input buffer for a free entry counts as a pending entry from the edge after its acceptance.
+   A checkout or replay that it covers parks until it has left the buffer, and meets its entry when it replays.
+   An operation that passed H before the entry was allocated, or before the buffered invalidation counted, completes, and its unit is shot down by that entry.
 #. **Shootdowns behind responses.**
    A shootdown to a port leaves only after every response that the port's queue held when its probe, marker or held-victim read reached E has left.
    That covers every response of an operation that had passed H when the pending entry was allocated.
@@ -253,6 +256,7 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    Any operation that reads a set clears a way with a tag parity error and no holders, and a fill that evicts a held one widens its eviction entry (rule 15).
 #. **Walk restart.**
    A walk that an accepted invalidation covers restarts, in any state until its fill is written, and its old result is never installed or returned.
+   Every well-formed invalidation is passed to the walker in the cycle after its acceptance, whether or not a table entry is free.
    The walk slot checks each invalidation until the fill buffer takes its fill, and the fill buffer takes no fill in the cycle in which an invalidation is passed to the walker.
    While the fill waits in the fill buffer, an invalidation that covers it marks it stale, and the fill restarts its walk at its own H.
    A walk is checked as a 1 GB page until its group has matched, because a group read before the invalidation may hold a larger page, and at its matched entry's size after that.
@@ -262,7 +266,7 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    A checkout that follows a fill into the pipeline sees the fill's way (rule 19), so a page is never installed twice.
 #. **No request is dropped.**
    The arbiter takes a port request only while the replay queue (``NUM_REPLAY`` entries, 8) has more free entries than there are checkouts in R, H and E.
-   A parked request replays when its reason has passed: every covering entry retired, its walk's fill written or restarted, a walk slot free, or a table entry free for an error clear.
+   A parked request replays when its reason has passed: every covering entry retired and every covering invalidation gone from the input buffer, its walk's fill written or restarted, a walk slot free, or a table entry free for an error clear.
 #. **Reverse-map cycles.**
    The reverse-map controller owns every access to the reverse-map macros except in the cycles that the operation in R claims them: a probe or held-victim read reads them, a fill writes its new word, and the initialization sweep writes zeros.
    The controller keeps its queued updates in a pool of ``NUM_POOL`` (12) entries and runs one engine per macro.
@@ -390,6 +394,7 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
   An invalidation entry then raises ``inv_ack_valid`` with its id, after the older and evicting entries that rule 10 names have retired.
 - A request waits for a free entry in a two-entry buffer behind the south pins, and ``inv_req_ready`` falls only when that buffer is full.
   With the table full, two more invalidations are therefore taken before ``inv_req_ready`` drops.
+  A waiting invalidation takes effect in the cycle after its acceptance all the same (rules 3 and 6), and only its search, shootdowns and acknowledgment wait for the entry.
   A held-victim read is not granted while the table is full, so the fill waits in the fill buffer.
 
 Table size
@@ -523,7 +528,7 @@ Walker (``atu_walker``)
      input  logic         fill_done_valid,     // written (or answered without install): the slot is freed
      input  logic         fill_restart_valid,  // covered by a pending invalidation at stage H: walk again
      input  logic [4:0]   fill_outcome_slot,
-     // invalidation accepted into the pending table
+     // accepted invalidation, one edge after its acceptance
      input  logic         inval_valid,
      input  logic [1:0]   inval_kind,
      input  logic [1:0]   inval_size,
@@ -548,7 +553,7 @@ Walker (``atu_walker``)
      output logic [4:0]   walks_busy
    );
 
-A slot whose fill the fill buffer has taken ignores ``inval_valid``, because the fill buffer checks that invalidation and the fill's own stage H sees the pending entry (rule 6).
+A slot whose fill the fill buffer has taken ignores ``inval_valid``, because the fill buffer checks that invalidation and the fill's own stage H sees it, in the table or in the input buffer (rule 6).
 Every other busy slot that the invalidation covers restarts; if it has a read outstanding, it drops the remaining beats of that read first.
 Partition and all kinds also clear the matching partition-cache valid bits in the same cycle, and restart slots that are fetching a partition-table entry of that partition.
 ``fill_done_valid`` and ``fill_restart_valid`` are never high together.

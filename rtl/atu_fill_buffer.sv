@@ -14,7 +14,7 @@ module atu_fill_buffer (
   input  logic [6:0]   fill_attr,
   input  logic [97:0]  fill_record,
   input  logic [4:0]   fill_slot,
-  // invalidation accepted into the pending table
+  // accepted invalidation
   input  logic         inval_valid,
   input  logic [1:0]   inval_kind,
   input  logic [1:0]   inval_size,
@@ -106,7 +106,8 @@ module atu_fill_buffer (
   // INVALIDATION CHECK
   // The walk slot has left the fill to the buffer, so an invalidation that
   // arrives before the fill's last pass reaches H is kept here and restarts
-  // the walk at that H. A pass that reaches H later sees the pending entry.
+  // the walk at that H. A pass that reaches H later meets the invalidation
+  // there, in the table or in its input buffer.
   logic inval_covers;
 
   assign inval_covers = entry_covers(inval_kind, inval_size, inval_context, inval_vpage,

@@ -26,7 +26,7 @@ module atu_hit_select (
   input  logic [7:0]    way_sweep_match,
   input  logic [7:0]    way_parity_error,
   // pending-invalidation match of the operation's page
-  input  logic [7:0]    covered,
+  input  logic [9:0]    covered,                // table entries, then the input buffer
   input  logic          fill_stale,             // the fill was invalidated while it waited
   output logic          install,                // no pending entry covers the operation
   // queued holder updates of h_set, per way
@@ -67,7 +67,7 @@ module atu_hit_select (
   output logic [1:0]    e_fill_pass,
   output logic [2:0]    e_victim,
   output logic          e_install,
-  output logic [7:0]    e_covered,
+  output logic [9:0]    e_covered,
   output logic          e_hit,
   output logic [2:0]    e_hit_way,
   output logic [127:71] e_word,
@@ -109,7 +109,7 @@ module atu_hit_select (
 
   assign fill_here = h_valid && h_op == OP_FILL && h_fill_pass == FILL_WRITE ? 8'(1) << h_victim : 8'b0;
   assign entry_valid = row_valid_now & ~fill_here;
-  assign install = covered == 8'b0 && !(h_op == OP_FILL && fill_stale);
+  assign install = covered == 10'b0 && !(h_op == OP_FILL && fill_stale);
 
   assign compare_exact = h_op == OP_CHECKOUT || h_op == OP_RELEASE;
   assign compare_page = h_op == OP_PROBE;

@@ -55,7 +55,7 @@ module atu_inval (
   input  logic [15:0]   query_context,
   input  logic [51:0]   query_vpage,
   input  logic [1:0]    query_size,
-  output logic [7:0]    covered,
+  output logic [9:0]    covered,                 // table entries, then the two input buffer slots
   // eviction entry from stage H
   input  logic          evict_request,
   input  logic [15:0]   evict_context,
@@ -81,8 +81,8 @@ module atu_inval (
   input  logic          scan_generation,
   input  logic          scan_large,              // the scanned set keeps a valid entry above 4 KB
   // state
-  output logic [7:0]    table_valid,
-  output logic [7:0]    table_freed,
+  output logic [9:0]    pending_valid,           // bit order of covered
+  output logic [9:0]    pending_freed,
   output logic          table_free,
   output logic [591:0]  entry_payload,
   output logic [3:0]    pending_count,
@@ -111,6 +111,7 @@ module atu_inval (
   logic [NUM_ENTRIES-1:0][NUM_ENTRIES-1:0] entry_older;  // valid entries allocated before this one
   logic                   large_pages_cached;
   logic                   large_seen;
+  logic [NUM_ENTRIES-1:0] table_freed;
 
   // AGE ORDER
   // Exactly one entry is allocated per cycle, so the candidates that have
@@ -137,12 +138,13 @@ module atu_inval (
   assign widening = done_valid && done_widen ? NUM_ENTRIES'(1) << done_entry : '0;
   assign widened_next = entry_widened | widening;
 
-  assign table_valid = entry_valid;
   assign table_free = entry_valid != '1;
 
   // INVALIDATION INPUT
   // A two-entry skid buffer at the south pins; the table is the register
-  // on the way north.
+  // on the way north. An invalidation that waits here for a free entry
+  // still takes effect from the edge after its acceptance: the walker is
+  // told from the pins, and the pending match at H covers the buffer.
   logic [95:0] skid_data [2];                   // no reset
   logic        skid_write_pointer;
   logic        skid_read_pointer;
@@ -150,6 +152,9 @@ module atu_inval (
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
+  logic [1:0]  skid_full;
+  logic [1:0]  skid_left;
+  logic [1:0]  skid_armed;                      // well-formed, held since the edge after acceptance
   logic [95:0] head;
   logic        head_valid;
   logic        head_malformed;
@@ -160,11 +165,17 @@ module atu_inval (
   assign head_valid = skid_count != 2'd0;
   assign head_malformed = head[95:82] != 14'b0;
 
+  for (genvar slot = 0; slot < 2; slot++) begin : g_skid_slot
+    assign skid_full[slot] = skid_count == 2'd2 || (skid_count == 2'd1 && skid_read_pointer == 1'(slot));
+    assign skid_left[slot] = skid_pop && skid_read_pointer == 1'(slot);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_count <= '0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
+      skid_armed <= '0;
     end
     else begin
       skid_count <= skid_count_next;
@@ -172,6 +183,8 @@ module atu_inval (
         skid_write_pointer <= !skid_write_pointer;
       if (skid_pop)
         skid_read_pointer <= !skid_read_pointer;
+      for (int slot = 0; slot < 2; slot++)
+        skid_armed[slot] <= skid_full[slot] && !skid_left[slot] && skid_data[slot][95:82] == 14'b0;
     end
   end
 
@@ -284,11 +297,21 @@ module atu_inval (
   end
 
   // PENDING MATCH
+  // Table entries first, then the well-formed invalidations that wait in
+  // the skid buffer. Both come from flops, since H has one cycle.
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       covered[i] = entry_valid[i] && entry_covers(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
                                                   query_context, query_vpage, query_size);
+    for (int slot = 0; slot < 2; slot++)
+      covered[NUM_ENTRIES + slot] = skid_armed[slot]
+                                    && entry_covers(skid_data[slot][69:68], skid_data[slot][71:70],
+                                                    skid_data[slot][67:52], skid_data[slot][51:0],
+                                                    query_context, query_vpage, query_size);
   end
+
+  assign pending_valid = {skid_armed, entry_valid};
+  assign pending_freed = {skid_left, table_freed};
 
   // PROBES AND MARKERS
   // Probes, markers, sweeps and acknowledgments are served oldest first, so
@@ -601,15 +624,19 @@ module atu_inval (
   end
 
   // WALKER BROADCAST
+  // Registered from the pins at acceptance, so that walks restart whether
+  // or not a table entry is free.
   always_ff @(posedge clk) begin
     if (reset)
       inval_valid <= 1'b0;
     else
-      inval_valid <= allocate_request;
-    inval_kind <= head[69:68];
-    inval_size <= head[71:70];
-    inval_context <= head[67:52];
-    inval_vpage <= head[51:0];
+      inval_valid <= skid_push && inv_req_data[95:82] == 14'b0;
+    if (skid_push) begin
+      inval_kind <= inv_req_data[69:68];
+      inval_size <= inv_req_data[71:70];
+      inval_context <= inv_req_data[67:52];
+      inval_vpage <= inv_req_data[51:0];
+    end
   end
 
   // SHOOTDOWN PAYLOADS

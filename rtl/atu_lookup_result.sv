@@ -25,7 +25,7 @@ module atu_lookup_result (
   input  logic [1:0]    e_fill_pass,
   input  logic [2:0]    e_victim,
   input  logic          e_install,
-  input  logic [7:0]    e_covered,
+  input  logic [9:0]    e_covered,
   input  logic          e_hit,
   input  logic [2:0]    e_hit_way,
   input  logic [1:0]    e_size,
@@ -59,8 +59,8 @@ module atu_lookup_result (
   output logic          fill_restart_valid,
   output logic [4:0]    fill_outcome_slot,
   // pending-invalidation table
-  input  logic [7:0]    table_valid,
-  input  logic [7:0]    table_freed,
+  input  logic [9:0]    pending_valid,          // table entries, then the input buffer
+  input  logic [9:0]    pending_freed,
   output logic          clear_request,          // uncorrectable entry with holders
   output logic [15:0]   clear_context,
   output logic [51:0]   clear_vpage,
@@ -95,7 +95,7 @@ module atu_lookup_result (
   // parking
   output logic          park_valid,
   output logic [1:0]    park_reason,
-  output logic [7:0]    park_entries,
+  output logic [9:0]    park_entries,
   output logic [4:0]    park_slot,
   // events
   output logic [5:0]    error_event,
@@ -179,7 +179,7 @@ module atu_lookup_result (
   assign hit_held = row_held_now[e_hit_way];
   assign hit_way_bit = 8'(1) << e_hit_way;
   assign victim_bit = 8'(1) << e_victim;
-  assign any_covered = e_covered != 8'b0;
+  assign any_covered = e_covered != 10'b0;
 
   // An unreadable reverse-map word means that every unit holds the entry,
   // and so does a probe that matches more than one way.
@@ -301,7 +301,7 @@ module atu_lookup_result (
   always_comb begin
     park_valid = 1'b0;
     park_reason = WAIT_ENTRIES;
-    park_entries = e_covered & table_valid & ~table_freed;
+    park_entries = e_covered & pending_valid & ~pending_freed;
     park_slot = walk_slot;
     if (checkout_park_covered)
       park_valid = 1'b1;

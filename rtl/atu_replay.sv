@@ -8,10 +8,10 @@ module atu_replay (
   input  logic [1:0]  park_port,
   input  logic [7:0]  park_set,
   input  logic [1:0]  park_reason,
-  input  logic [7:0]  park_entries,
+  input  logic [9:0]  park_entries,           // table entries, then the invalidation input buffer
   input  logic [4:0]  park_slot,
   // wake events
-  input  logic [7:0]  table_freed,
+  input  logic [9:0]  pending_freed,
   input  logic        walk_ended,               // fill done or restarted
   input  logic [4:0]  walk_ended_slot,
   input  logic        slots_full,
@@ -30,7 +30,7 @@ module atu_replay (
   logic [NUM_REPLAY-1:0] entry_valid;
   logic [NUM_REPLAY-1:0] entry_ready;
   logic [1:0]            entry_reason [NUM_REPLAY];
-  logic [7:0]            entry_wait [NUM_REPLAY];
+  logic [9:0]            entry_wait [NUM_REPLAY];
   logic [4:0]            entry_slot [NUM_REPLAY];
   logic [95:0]           entry_request [NUM_REPLAY];   // no reset
   logic [1:0]            entry_port [NUM_REPLAY];
@@ -39,28 +39,28 @@ module atu_replay (
   logic [NUM_REPLAY-1:0] allocate;
   logic [NUM_REPLAY-1:0] offer;
   logic [NUM_REPLAY-1:0] wake;
-  logic [7:0]            park_wait_left;
+  logic [9:0]            park_wait_left;
   logic                  park_woken;
 
   assign allocate = park_valid ? first_one(~entry_valid) : '0;
   assign offer = first_one(entry_valid & entry_ready);
 
   // WAKE CONDITIONS
-  function automatic logic woken(input logic [1:0] reason, input logic [7:0] wait_left, input logic [4:0] slot);
+  function automatic logic woken(input logic [1:0] reason, input logic [9:0] wait_left, input logic [4:0] slot);
     case (reason)
-      WAIT_ENTRIES:   woken = wait_left == 8'b0;
+      WAIT_ENTRIES:   woken = wait_left == 10'b0;
       WAIT_SLOT:      woken = walk_ended && walk_ended_slot == slot;
       WAIT_ANY_SLOT:  woken = !slots_full;
-      default:        woken = table_freed != 8'b0;
+      default:        woken = pending_freed[7:0] != 8'b0;
     endcase
   endfunction
 
-  assign park_wait_left = park_entries & ~table_freed;
+  assign park_wait_left = park_entries & ~pending_freed;
   assign park_woken = woken(park_reason, park_wait_left, park_slot);
 
   always_comb begin
     for (int i = 0; i < NUM_REPLAY; i++)
-      wake[i] = woken(entry_reason[i], entry_wait[i] & ~table_freed, entry_slot[i]);
+      wake[i] = woken(entry_reason[i], entry_wait[i] & ~pending_freed, entry_slot[i]);
   end
 
   // ENTRIES
@@ -96,7 +96,7 @@ module atu_replay (
         entry_set[i] <= park_set;
       end
       else
-        entry_wait[i] <= entry_wait[i] & ~table_freed;
+        entry_wait[i] <= entry_wait[i] & ~pending_freed;
     end
   end
 

@@ -29,7 +29,7 @@ module atu_walker #(parameter NUM_WALKS = 8) (
   input  logic         fill_done_valid,     // written (or answered without install): the slot is freed
   input  logic         fill_restart_valid,  // covered by a pending invalidation at stage H: walk again
   input  logic [4:0]   fill_outcome_slot,
-  // invalidation accepted into the pending table
+  // accepted invalidation
   input  logic         inval_valid,
   input  logic [1:0]   inval_kind,
   input  logic [1:0]   inval_size,

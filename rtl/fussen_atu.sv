@@ -194,7 +194,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic [1:0]   e_fill_pass;
   logic [2:0]   e_victim;
   logic         e_install;
-  logic [7:0]   e_covered;
+  logic [9:0]   e_covered;
   logic         e_hit;
   logic [2:0]   e_hit_way;
   logic [127:71] e_word;
@@ -261,7 +261,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic [7:0]   way_match;
   logic [7:0]   way_sweep_match;
   logic [7:0]   way_parity_error;
-  logic [7:0]   covered;
+  logic [9:0]   covered;
   logic         install;
   logic [63:0]  forward_set;
   logic [63:0]  forward_clear;
@@ -363,8 +363,8 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         done_cleared;
   logic         done_widen;
   logic         scan_valid;
-  logic [7:0]   table_valid;
-  logic [7:0]   table_freed;
+  logic [9:0]   pending_valid;
+  logic [9:0]   pending_freed;
   logic         table_free;
   logic [591:0] entry_payload;
   logic [3:0]   pending_count;
@@ -380,7 +380,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         replay_waiting;
   logic         park_valid;
   logic [1:0]   park_reason;
-  logic [7:0]   park_entries;
+  logic [9:0]   park_entries;
   logic [4:0]   park_slot;
 
   logic         update_valid;
@@ -770,8 +770,8 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .fill_done_valid     (fill_done_valid),
     .fill_restart_valid  (fill_restart_valid),
     .fill_outcome_slot   (fill_outcome_slot),
-    .table_valid         (table_valid),
-    .table_freed         (table_freed),
+    .pending_valid       (pending_valid),
+    .pending_freed       (pending_freed),
     .clear_request       (clear_request),
     .clear_context       (clear_context),
     .clear_vpage         (clear_vpage),
@@ -962,8 +962,8 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .scan_set         (e_set),
     .scan_generation  (e_scan_generation),
     .scan_large       (e_large),
-    .table_valid      (table_valid),
-    .table_freed      (table_freed),
+    .pending_valid    (pending_valid),
+    .pending_freed    (pending_freed),
     .table_free       (table_free),
     .entry_payload    (entry_payload),
     .pending_count    (pending_count),
@@ -982,7 +982,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .park_reason     (park_reason),
     .park_entries    (park_entries),
     .park_slot       (park_slot),
-    .table_freed     (table_freed),
+    .pending_freed   (pending_freed),
     .walk_ended      (fill_done_valid || fill_restart_valid),
     .walk_ended_slot (fill_outcome_slot),
     .slots_full      (slots_full),
