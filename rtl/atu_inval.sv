@@ -55,7 +55,7 @@ module atu_inval (
   input  logic [15:0]   query_context,
   input  logic [51:0]   query_vpage,
   input  logic [1:0]    query_size,
-  output logic [7:0]    covered,
+  output logic [9:0]    covered,                 // table entries, then the two input buffer slots
   // eviction entry from stage H
   input  logic          evict_request,
   input  logic [15:0]   evict_context,
@@ -81,8 +81,8 @@ module atu_inval (
   input  logic          scan_generation,
   input  logic          scan_large,              // the scanned set keeps a valid entry above 4 KB
   // state
-  output logic [7:0]    table_valid,
-  output logic [7:0]    table_freed,
+  output logic [9:0]    pending_valid,           // bit order of covered
+  output logic [9:0]    pending_freed,
   output logic          table_free,
   output logic [591:0]  entry_payload,
   output logic [3:0]    pending_count,
@@ -108,23 +108,43 @@ module atu_inval (
   logic [15:0]            entry_context [NUM_ENTRIES];
   logic [51:0]            entry_vpage [NUM_ENTRIES];
   logic [9:0]             entry_id [NUM_ENTRIES];
+  logic [NUM_ENTRIES-1:0][NUM_ENTRIES-1:0] entry_older;  // valid entries allocated before this one
   logic                   large_pages_cached;
   logic                   large_seen;
+  logic [NUM_ENTRIES-1:0] table_freed;
 
-  // A widened entry covers every page until it retires.
+  // AGE ORDER
+  // Exactly one entry is allocated per cycle, so the candidates that have
+  // no older candidate are a single entry.
+  function automatic logic [NUM_ENTRIES-1:0] oldest(input logic [NUM_ENTRIES-1:0] candidates,
+                                                    input logic [NUM_ENTRIES-1:0][NUM_ENTRIES-1:0] older);
+    for (int i = 0; i < NUM_ENTRIES; i++)
+      oldest[i] = candidates[i] && (older[i] & candidates) == '0;
+  endfunction
+
+  // WIDENING
+  // A widened entry covers every page until it retires. A widening at E
+  // reaches entry_widened only at the end of its cycle, so the dependencies
+  // taken in that cycle count it from done_widen.
   logic [1:0]             entry_kind_now [NUM_ENTRIES];
+  logic [NUM_ENTRIES-1:0] widening;
+  logic [NUM_ENTRIES-1:0] widened_next;
 
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       entry_kind_now[i] = entry_widened[i] ? KIND_ALL : entry_kind[i];
   end
 
-  assign table_valid = entry_valid;
+  assign widening = done_valid && done_widen ? NUM_ENTRIES'(1) << done_entry : '0;
+  assign widened_next = entry_widened | widening;
+
   assign table_free = entry_valid != '1;
 
   // INVALIDATION INPUT
   // A two-entry skid buffer at the south pins; the table is the register
-  // on the way north.
+  // on the way north. An invalidation that waits here for a free entry
+  // still takes effect from the edge after its acceptance: the walker is
+  // told from the pins, and the pending match at H covers the buffer.
   logic [95:0] skid_data [2];                   // no reset
   logic        skid_write_pointer;
   logic        skid_read_pointer;
@@ -132,6 +152,9 @@ module atu_inval (
   logic [1:0]  skid_count_next;
   logic        skid_push;
   logic        skid_pop;
+  logic [1:0]  skid_full;
+  logic [1:0]  skid_left;
+  logic [1:0]  skid_armed;                      // well-formed, held since the edge after acceptance
   logic [95:0] head;
   logic        head_valid;
   logic        head_malformed;
@@ -142,11 +165,17 @@ module atu_inval (
   assign head_valid = skid_count != 2'd0;
   assign head_malformed = head[95:82] != 14'b0;
 
+  for (genvar slot = 0; slot < 2; slot++) begin : g_skid_slot
+    assign skid_full[slot] = skid_count == 2'd2 || (skid_count == 2'd1 && skid_read_pointer == 1'(slot));
+    assign skid_left[slot] = skid_pop && skid_read_pointer == 1'(slot);
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_count <= '0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
+      skid_armed <= '0;
     end
     else begin
       skid_count <= skid_count_next;
@@ -154,6 +183,8 @@ module atu_inval (
         skid_write_pointer <= !skid_write_pointer;
       if (skid_pop)
         skid_read_pointer <= !skid_read_pointer;
+      for (int slot = 0; slot < 2; slot++)
+        skid_armed[slot] <= skid_full[slot] && !skid_left[slot] && skid_data[slot][95:82] == 14'b0;
     end
   end
 
@@ -224,12 +255,14 @@ module atu_inval (
   end
 
   // Only an invalidation request waits for older entries, so the overlap is
-  // taken from the skid buffer alone and stays off the paths from H and E.
+  // taken from the skid buffer alone and stays off the paths from H. The
+  // widening from E joins it last.
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       new_depend[i] = entry_valid[i] && !table_freed[i]
-                      && entries_overlap(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
-                                         head[69:68], head[71:70], head[67:52], head[51:0]);
+                      && (widened_next[i]
+                          || entries_overlap(entry_kind[i], entry_size[i], entry_context[i], entry_vpage[i],
+                                             head[69:68], head[71:70], head[67:52], head[51:0]));
   end
 
   // EVICTIONS AHEAD OF A CLEAR
@@ -252,27 +285,42 @@ module atu_inval (
     evicted_before_clear <= entry_valid & entry_request & ~entry_cleared;
   end
 
+  // An eviction whose reverse-map word is unreadable widens at its E, which
+  // is this cycle.
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       evict_depend[i] = evicted && evicted_before_clear[i]
-                        && entries_overlap(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
-                                           entry_kind_now[evicted_index], entry_size[evicted_index],
-                                           entry_context[evicted_index], entry_vpage[evicted_index]);
+                        && (widened_next[i] || widened_next[evicted_index]
+                            || entries_overlap(entry_kind[i], entry_size[i], entry_context[i], entry_vpage[i],
+                                               entry_kind[evicted_index], entry_size[evicted_index],
+                                               entry_context[evicted_index], entry_vpage[evicted_index]));
   end
 
   // PENDING MATCH
+  // Table entries first, then the well-formed invalidations that wait in
+  // the skid buffer. Both come from flops, since H has one cycle.
   always_comb begin
     for (int i = 0; i < NUM_ENTRIES; i++)
       covered[i] = entry_valid[i] && entry_covers(entry_kind_now[i], entry_size[i], entry_context[i], entry_vpage[i],
                                                   query_context, query_vpage, query_size);
+    for (int slot = 0; slot < 2; slot++)
+      covered[NUM_ENTRIES + slot] = skid_armed[slot]
+                                    && entry_covers(skid_data[slot][69:68], skid_data[slot][71:70],
+                                                    skid_data[slot][67:52], skid_data[slot][51:0],
+                                                    query_context, query_vpage, query_size);
   end
 
+  assign pending_valid = {skid_armed, entry_valid};
+  assign pending_freed = {skid_left, table_freed};
+
   // PROBES AND MARKERS
+  // Probes, markers, sweeps and acknowledgments are served oldest first, so
+  // that no entry waits for one allocated after it.
   logic [NUM_ENTRIES-1:0] probe_pick;
   logic [NUM_ENTRIES-1:0] marker_pick;
 
-  assign probe_pick = first_one(entry_need_probe);
-  assign marker_pick = first_one(entry_need_marker);
+  assign probe_pick = oldest(entry_need_probe, entry_older);
+  assign marker_pick = oldest(entry_need_marker, entry_older);
   assign probe_valid = entry_need_probe != '0;
   assign probe_entry = encode8(probe_pick);
   assign probe_context = entry_context[probe_entry];
@@ -303,7 +351,7 @@ module atu_inval (
   logic [2:0]   sweep_pick_index;
   logic         pointer_scanned;
 
-  assign sweep_pick = first_one(entry_need_sweep);
+  assign sweep_pick = oldest(entry_need_sweep, entry_older);
   assign sweep_pick_index = encode8(sweep_pick);
   assign sweep_start = !sweep_active && entry_need_sweep != '0;
   assign pointer_scanned = sweep_scanned[sweep_pointer[7:0]];
@@ -472,7 +520,7 @@ module atu_inval (
     end
   end
 
-  assign ack_pick = first_one(ack_ready);
+  assign ack_pick = oldest(ack_ready, entry_older);
   assign ack_load = !ack_spare_valid;
   assign ack_load_entry = ack_load && ack_pick != '0;
   assign ack_load_error = ack_load && ack_pick == '0 && head_valid && head_malformed;
@@ -553,6 +601,7 @@ module atu_inval (
         entry_cleared[i] <= 1'b0;
         entry_drain[i] <= '0;
         entry_depend[i] <= allocate_request ? new_depend : 8'b0;
+        entry_older[i] <= entry_valid & ~table_freed;
         entry_kind[i] <= new_kind;
         entry_size[i] <= new_size;
         entry_context[i] <= new_context;
@@ -561,7 +610,9 @@ module atu_inval (
       end
       else begin
         entry_drain[i] <= (entry_drain[i] & ~drained[i]) | (done_valid && done_entry == 3'(i) ? done_drain : 8'b0);
-        entry_depend[i] <= (entry_depend[i] | (evict_depend[i] ? 8'(1) << evicted_index : 8'b0)) & ~table_freed;
+        entry_depend[i] <= (entry_depend[i] | (evict_depend[i] ? 8'(1) << evicted_index : 8'b0)
+                            | (entry_request[i] ? entry_older[i] & widening : 8'b0)) & ~table_freed;
+        entry_older[i] <= entry_older[i] & ~table_freed;
         if (done_valid && done_entry == 3'(i)) begin
           entry_cleared[i] <= entry_cleared[i] || done_cleared;
           entry_widened[i] <= entry_widened[i] || done_widen;
@@ -573,15 +624,19 @@ module atu_inval (
   end
 
   // WALKER BROADCAST
+  // Registered from the pins at acceptance, so that walks restart whether
+  // or not a table entry is free.
   always_ff @(posedge clk) begin
     if (reset)
       inval_valid <= 1'b0;
     else
-      inval_valid <= allocate_request;
-    inval_kind <= head[69:68];
-    inval_size <= head[71:70];
-    inval_context <= head[67:52];
-    inval_vpage <= head[51:0];
+      inval_valid <= skid_push && inv_req_data[95:82] == 14'b0;
+    if (skid_push) begin
+      inval_kind <= inv_req_data[69:68];
+      inval_size <= inv_req_data[71:70];
+      inval_context <= inv_req_data[67:52];
+      inval_vpage <= inv_req_data[51:0];
+    end
   end
 
   // SHOOTDOWN PAYLOADS
