@@ -12,6 +12,11 @@ const
   FIX_PARITY_WIDEN : true;      -- a cleared entry with a tag parity error is shot down as kind all
   FIX_WIDENED_ENTRY : true;     -- an entry widened to kind all is matched as kind all
   FIX_WALK_RESTART : true;      -- a walk restarts in any state until its fill
+  FIX_WIDEN_YOUNGER : true;     -- a widened entry is waited for by younger invalidations too
+  FIX_OWED_READ : true;         -- a slot owed a read from before a reset drops its beats
+  FIX_BUFFERED_MATCH : true;    -- a buffered invalidation takes effect at acceptance
+  FIX_OLDEST_FIRST : true;      -- probes and sweeps are served in order of acceptance
+  FIX_EVICTION_HANDOFF : true;  -- an invalidation waits for an eviction made before its probe
 
   -- SIZE
   PORTS : 2;
@@ -19,14 +24,15 @@ const
   UNITS : PORTS * UNITS_PER_PORT;
   PAGES : 2;                    -- both pages hash to the one set
   ENTRIES : 2;                  -- pending-invalidation entries
+  INPUT_DEPTH : 2;              -- invalidations waiting for a free entry
   RESET_NUMBER : 15;
   RESPONSE_DEPTH : 2;
   SHOOTDOWN_DEPTH : 3;
   ACK_DEPTH : 4;
-  FABRIC_DEPTH : 2;
   MAX_VERSION : 1;
   MAX_INVALIDATIONS : 2;
   MAX_RESETS : 1;
+  FABRIC_DEPTH : MAX_RESETS + 1;
   MAX_ERRORS : 1;
   MAX_CHECKOUTS : 2;            -- per unit
 
@@ -72,6 +78,7 @@ type
     kind : kind_t;
     page : page_t;
     units : array [unit_t] of boolean;
+    ahead : 0..RESPONSE_DEPTH;            -- responses that must leave first
   end;
 
   port_state_t : record
@@ -81,14 +88,22 @@ type
     shootdown_count : 0..SHOOTDOWN_DEPTH;
   end;
 
+  buffered_t : record
+    kind : kind_t;
+    page : page_t;
+    floor : array [page_t] of version_t;  -- page-table versions when accepted
+  end;
+
   entry_state_t : record
     valid : boolean;
     invalidation : boolean;               -- false for an eviction
     kind : kind_t;
     page : page_t;
-    floor : array [page_t] of version_t;  -- page-table versions when accepted
+    floor : array [page_t] of version_t;
+    probed : boolean;                     -- probe or sweep done, shootdowns sent
     waiting : array [unit_t] of boolean;
-    older : array [entry_t] of boolean;
+    older : array [entry_t] of boolean;   -- entries it waits for
+    after : array [entry_t] of boolean;   -- allocated after that entry, until its probe
   end;
 
   way_t : record
@@ -105,6 +120,7 @@ type
     unit : unit_t;
     version : version_t;
     stale : boolean;                      -- restarted while its read is outstanding
+    owed : boolean;                       -- a read from before a reset is outstanding
   end;
 
   fabric_read_t : record
@@ -112,6 +128,7 @@ type
     page : page_t;
     served : boolean;
     version : version_t;
+    before_reset : boolean;               -- issued before a core reset (checks only)
   end;
 
 var
@@ -120,6 +137,8 @@ var
   generation : boolean;
   way : way_t;
   entries : array [entry_t] of entry_state_t;
+  buffer : array [0..INPUT_DEPTH-1] of buffered_t;
+  buffer_count : 0..INPUT_DEPTH;
   walk : walk_t;
   ports : array [port_t] of port_state_t;
   reset_waiting : array [unit_t] of boolean;
@@ -154,16 +173,33 @@ begin
   return exists u : unit_t do way.holders[u] end;
 end;
 
+function overlaps(kind_a : kind_t; page_a : page_t; kind_b : kind_t; page_b : page_t) : boolean;
+begin
+  return exists q : page_t do covers(kind_a, page_a, q) & covers(kind_b, page_b, q) end;
+end;
+
+-- Pending match, which also sees the invalidations waiting for an entry
 function covering_entry(q : page_t) : boolean;
 begin
-  return exists n : entry_t do
-    entries[n].valid & covers(entries[n].kind, entries[n].page, q)
-  end;
+  return (exists n : entry_t do
+            entries[n].valid & covers(entries[n].kind, entries[n].page, q)
+          end)
+       | (FIX_BUFFERED_MATCH & exists i : 0..INPUT_DEPTH-1 do
+            i < buffer_count & covers(buffer[i].kind, buffer[i].page, q)
+          end);
 end;
 
 function free_entry() : boolean;
 begin
   return exists n : entry_t do !entries[n].valid end;
+end;
+
+function first_free_entry() : entry_t;
+begin
+  for n : entry_t do
+    if !entries[n].valid then return n; end;
+  end;
+  error "no free entry";
 end;
 
 procedure clear_way();
@@ -182,8 +218,12 @@ begin
   undefine entries[n].kind;
   undefine entries[n].page;
   undefine entries[n].floor;
+  undefine entries[n].probed;
   for u : unit_t do entries[n].waiting[u] := false; end;
-  for m : entry_t do entries[n].older[m] := false; end;
+  for m : entry_t do
+    entries[n].older[m] := false;
+    entries[n].after[m] := false;
+  end;
 end;
 
 procedure push_response(u : unit_t; status : status_t; page : page_t; version : version_t);
@@ -210,6 +250,7 @@ begin
   s.kind := kind;
   if kind = PAGE then s.page := page; else undefine s.page; end;
   for u : unit_t do s.units[u] := targets[u] & port_of(u) = p; end;
+  s.ahead := ports[p].response_count;
   ports[p].shootdowns[ports[p].shootdown_count] := s;
   ports[p].shootdown_count := ports[p].shootdown_count + 1;
 end;
@@ -221,24 +262,24 @@ begin
   fabric[fabric_count].page := page;
   fabric[fabric_count].served := false;
   undefine fabric[fabric_count].version;
+  fabric[fabric_count].before_reset := false;
   fabric_count := fabric_count + 1;
 end;
 
--- Allocate a pending entry, send its shootdowns and mark every queued response
--- as older, since those responses looked up before the entry existed.
-procedure allocate_entry(n : entry_t; invalidation : boolean; kind : kind_t; page : page_t;
-                         targets : array [unit_t] of boolean);
-var any : boolean;
+-- Queued responses looked up before the entry existed count as older than it.
+procedure allocate_entry(n : entry_t; invalidation : boolean; kind : kind_t; page : page_t);
 begin
   entries[n].valid := true;
   entries[n].invalidation := invalidation;
   entries[n].kind := kind;
   if kind = PAGE then entries[n].page := page; else undefine entries[n].page; end;
-  for q : page_t do entries[n].floor[q] := table_version[q]; end;
-  for u : unit_t do entries[n].waiting[u] := targets[u]; end;
+  undefine entries[n].floor;
+  entries[n].probed := !invalidation;
+  for u : unit_t do entries[n].waiting[u] := false; end;
   for m : entry_t do
     entries[n].older[m] := m != n & entries[m].valid & invalidation & FIX_OLDER_PENDING
-      & (exists q : page_t do covers(kind, page, q) & covers(entries[m].kind, entries[m].page, q) end);
+      & overlaps(kind, page, entries[m].kind, entries[m].page);
+    entries[n].after[m] := m != n & entries[m].valid & !entries[m].probed;
   end;
 
   for p : port_t do
@@ -247,10 +288,90 @@ begin
         ports[p].responses[i].older[n] := true;
       end;
     end;
-    any := exists u : unit_t do targets[u] & port_of(u) = p end;
-    if any then
+  end;
+end;
+
+procedure send_shootdowns(n : entry_t; kind : kind_t; page : page_t; targets : array [unit_t] of boolean);
+begin
+  for u : unit_t do entries[n].waiting[u] := targets[u]; end;
+  for p : port_t do
+    if exists u : unit_t do targets[u] & port_of(u) = p end then
       push_shootdown(p, n, kind, page, targets);
     end;
+  end;
+end;
+
+procedure tell_walker(kind : kind_t; page : page_t);
+begin
+  if walk.state != WALK_IDLE & covers(kind, page, walk.page) then
+    if walk.state = WALK_READ then
+      walk.stale := true;
+    elsif FIX_WALK_RESTART then
+      walk.state := WALK_READ;
+      undefine walk.version;
+      push_fabric_read(walk.page);
+    end;
+  end;
+end;
+
+-- PROBES
+-- A probe treats a way with a tag parity error as a match. Kind all stands for the marker and the sweep.
+
+function next_to_probe(n : entry_t) : boolean;
+begin
+  return !(exists m : entry_t do
+             m != n & entries[m].valid & entries[m].invalidation & !entries[m].probed
+             & ((FIX_OLDEST_FIRST & entries[n].after[m]) | (!FIX_OLDEST_FIRST & m < n))
+           end);
+end;
+
+procedure probe(n : entry_t);
+var targets : array [unit_t] of boolean;
+    kind : kind_t;
+begin
+  kind := entries[n].kind;
+  for v : unit_t do targets[v] := false; end;
+  if kind = ALL then
+    for v : unit_t do targets[v] := true; end;
+    clear_way();
+  elsif way.valid & (way.page = entries[n].page | way.parity_error) then
+    if way.parity_error & FIX_PARITY_WIDEN then
+      kind := ALL;
+      if FIX_WIDENED_ENTRY then
+        entries[n].kind := ALL;
+      end;
+      if FIX_WIDEN_YOUNGER then
+        for m : entry_t do
+          if entries[m].valid & entries[m].invalidation & entries[m].after[n] then
+            entries[m].older[n] := true;
+          end;
+        end;
+      end;
+    end;
+    for v : unit_t do targets[v] := way.holders[v]; end;
+    clear_way();
+  end;
+  entries[n].probed := true;
+  for m : entry_t do entries[m].after[n] := false; end;
+  send_shootdowns(n, kind, entries[n].page, targets);
+  if entries[n].kind = ALL then
+    undefine entries[n].page;
+  end;
+end;
+
+-- Only releases and deliveries can happen between the allocation of an all-kind entry
+-- and its sweep, so it sweeps at once when no older probe is due.
+procedure allocate_invalidation(kind : kind_t; page : page_t; floor : array [page_t] of version_t);
+var n : entry_t;
+begin
+  n := first_free_entry();
+  allocate_entry(n, true, kind, page);
+  entries[n].floor := floor;
+  if !FIX_BUFFERED_MATCH then
+    tell_walker(kind, page);
+  end;
+  if kind = ALL & next_to_probe(n) then
+    probe(n);
   end;
 end;
 
@@ -261,10 +382,11 @@ begin
   assert version >= accepted_floor[page] "data: a translation older than an accepted invalidation was returned";
 end;
 
+-- The pages that the request itself covers have a floor, whatever its entry was widened to.
 procedure check_ownership(n : entry_t);
 begin
   for q : page_t do
-    if covers(entries[n].kind, entries[n].page, q) then
+    if !isundefined(entries[n].floor[q]) then
       for u : unit_t do
         assert units[u].copies[q].count = 0 | units[u].copies[q].version >= entries[n].floor[q]
           "ownership: a unit holds a covered translation at the acknowledgment";
@@ -290,11 +412,14 @@ begin
   generation := false;
   clear_way();
   for n : entry_t do clear_entry(n); end;
+  undefine buffer;
+  buffer_count := 0;
   walk.state := WALK_IDLE;
   undefine walk.page;
   undefine walk.unit;
   undefine walk.version;
   walk.stale := false;
+  walk.owed := false;
   for p : port_t do
     undefine ports[p].responses;
     ports[p].response_count := 0;
@@ -413,6 +538,11 @@ ruleset p : port_t do
       end;
     end;
     ports[p].response_count := ports[p].response_count - 1;
+    for i : 0..SHOOTDOWN_DEPTH-1 do
+      if i < ports[p].shootdown_count & ports[p].shootdowns[i].ahead > 0 then
+        ports[p].shootdowns[i].ahead := ports[p].shootdowns[i].ahead - 1;
+      end;
+    end;
 
     alias unit : units[r.unit] do
       assert unit.request = TAKEN "unexpected response";
@@ -435,11 +565,7 @@ ruleset p : port_t do
   end;
 
   rule "port delivers a shootdown"
-    ports[p].shootdown_count > 0
-    & (!FIX_SHOOTDOWN_ORDER | ports[p].shootdowns[0].number = RESET_NUMBER
-       | !(exists i : 0..RESPONSE_DEPTH-1 do
-             i < ports[p].response_count & ports[p].responses[i].older[ports[p].shootdowns[0].number]
-           end))
+    ports[p].shootdown_count > 0 & (!FIX_SHOOTDOWN_ORDER | ports[p].shootdowns[0].ahead = 0)
   ==>
   var s : shootdown_t;
   begin
@@ -521,9 +647,11 @@ begin
   end;
   fabric_count := fabric_count - 1;
 
-  if FIX_GENERATION & beat.generation != generation then
-    -- dropped
+  -- While the slot is owed a read from before a reset it takes no walk, so every beat it gets is that read's.
+  if FIX_GENERATION & (beat.generation != generation | walk.owed) then
+    walk.owed := false;
   else
+    assert !beat.before_reset "unexpected fabric beat from before a reset";
     assert walk.state = WALK_READ "unexpected fabric beat";
     if walk.stale then
       walk.stale := false;
@@ -541,7 +669,7 @@ ruleset u : unit_t do
   rule "block takes a checkout"
     phase = RUNNING & units[u].request = OFFERED & units[u].op = CHECKOUT
     & !covering_entry(units[u].page)
-    & ((way.valid & way.page = units[u].page & !way.parity_error) | walk.state = WALK_IDLE)
+    & ((way.valid & way.page = units[u].page & !way.parity_error) | (walk.state = WALK_IDLE & !walk.owed))
   ==>
   var q : page_t;
   begin
@@ -591,11 +719,21 @@ begin
     push_fabric_read(walk.page);
   else
     if way.valid & any_holder() & FIX_EVICTION then
-      n := 0;
-      while entries[n].valid do n := n + 1; end;
+      n := first_free_entry();
       if way.parity_error & FIX_PARITY_WIDEN then kind := ALL; else kind := PAGE; end;
       for v : unit_t do targets[v] := way.holders[v]; end;
-      allocate_entry(n, false, kind, way.page, targets);
+      allocate_entry(n, false, kind, way.page);
+      send_shootdowns(n, kind, way.page, targets);
+
+      -- The eviction takes the holders away from invalidations not yet probed.
+      if FIX_EVICTION_HANDOFF then
+        for m : entry_t do
+          if entries[m].valid & entries[m].invalidation & !entries[m].probed
+             & overlaps(kind, way.page, entries[m].kind, entries[m].page) then
+            entries[m].older[n] := true;
+          end;
+        end;
+      end;
     end;
     check_data(walk.page, walk.version);
     clear_way();
@@ -611,57 +749,63 @@ begin
   end;
 end;
 
--- A probe treats a way with a tag parity error as a match.
 rule "block accepts an invalidation"
-  phase = RUNNING & offered & free_entry()
+  phase = RUNNING & offered & buffer_count < INPUT_DEPTH
 ==>
-var targets : array [unit_t] of boolean;
-    kind : kind_t;
-    n : entry_t;
+var floor : array [page_t] of version_t;
 begin
-  n := 0;
-  while entries[n].valid do n := n + 1; end;
-  kind := offered_kind;
-  for v : unit_t do targets[v] := false; end;
-
-  if kind = ALL then
-    for v : unit_t do targets[v] := true; end;
-    clear_way();
-  elsif way.valid & (way.page = offered_page | way.parity_error) then
-    if way.parity_error & FIX_PARITY_WIDEN then kind := ALL; end;
-    for v : unit_t do targets[v] := way.holders[v]; end;
-    clear_way();
-  end;
-
   for q : page_t do
     if covers(offered_kind, offered_page, q) then
+      floor[q] := table_version[q];
       accepted_floor[q] := table_version[q];
+    else
+      undefine floor[q];
     end;
   end;
-
-  if walk.state != WALK_IDLE & covers(offered_kind, offered_page, walk.page) then
-    if walk.state = WALK_READ then
-      walk.stale := true;
-    elsif FIX_WALK_RESTART then
-      walk.state := WALK_READ;
-      undefine walk.version;
-      push_fabric_read(walk.page);
-    end;
+  if FIX_BUFFERED_MATCH then
+    tell_walker(offered_kind, offered_page);
   end;
 
-  allocate_entry(n, true, kind, offered_page, targets);
-  if !FIX_WIDENED_ENTRY then
-    entries[n].kind := offered_kind;
-    if offered_kind = PAGE then entries[n].page := offered_page; end;
+  if buffer_count = 0 & free_entry() then
+    allocate_invalidation(offered_kind, offered_page, floor);
+  else
+    buffer[buffer_count].kind := offered_kind;
+    if offered_kind = PAGE then buffer[buffer_count].page := offered_page; end;
+    buffer[buffer_count].floor := floor;
+    buffer_count := buffer_count + 1;
   end;
   offered := false;
   undefine offered_kind;
   undefine offered_page;
 end;
 
+rule "block allocates an entry to a buffered invalidation"
+  phase = RUNNING & buffer_count > 0 & free_entry()
+==>
+begin
+  allocate_invalidation(buffer[0].kind, buffer[0].page, buffer[0].floor);
+  for i : 0..INPUT_DEPTH-1 do
+    if i + 1 < buffer_count then
+      buffer[i] := buffer[i + 1];
+    else
+      undefine buffer[i];
+    end;
+  end;
+  buffer_count := buffer_count - 1;
+end;
+
+ruleset n : entry_t do
+  rule "block probes for a pending invalidation"
+    entries[n].valid & entries[n].invalidation & !entries[n].probed & next_to_probe(n)
+  ==>
+  begin
+    probe(n);
+  end;
+end;
+
 ruleset n : entry_t do
   rule "block retires a pending entry"
-    entries[n].valid
+    entries[n].valid & entries[n].probed
     & (forall u : unit_t do !entries[n].waiting[u] end)
     & (forall m : entry_t do !entries[n].older[m] end)
   ==>
@@ -691,16 +835,26 @@ end;
 
 -- Requests and invalidations in flight are lost; the invalidation source is reset too.
 rule "core reset"
-  resets < MAX_RESETS
+  resets < MAX_RESETS & phase = RUNNING
 ==>
 var everyone : array [unit_t] of boolean;
 begin
   resets := resets + 1;
   if FIX_GENERATION then
     generation := !generation;
+    if FIX_OWED_READ & walk.state = WALK_READ then
+      walk.owed := true;
+    end;
+  end;
+  for i : 0..FABRIC_DEPTH-1 do
+    if i < fabric_count then
+      fabric[i].before_reset := true;
+    end;
   end;
   clear_way();
   for n : entry_t do clear_entry(n); end;
+  undefine buffer;
+  buffer_count := 0;
   walk.state := WALK_IDLE;
   undefine walk.page;
   undefine walk.unit;
@@ -739,7 +893,7 @@ end;
 
 -- With every budget spent, a state without this rule enabled is a deadlock.
 rule "quiescent"
-  phase = RUNNING & !offered & walk.state = WALK_IDLE & fabric_count = 0
+  phase = RUNNING & !offered & buffer_count = 0 & walk.state = WALK_IDLE & fabric_count = 0
   & (forall n : entry_t do !entries[n].valid end)
   & (forall u : unit_t do units[u].request = IDLE & units[u].ack_count = 0 end)
   & (forall p : port_t do ports[p].response_count = 0 & ports[p].shootdown_count = 0 end)

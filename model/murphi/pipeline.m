@@ -10,6 +10,7 @@ const
   FIX_LIVE_VALID : true;        -- H uses the valid flops of its own cycle
   FIX_FILL_DUPLICATE : true;    -- a fill of a page already in the set answers like a hit
   FIX_EVICTION_HANDOFF : true;  -- an invalidation waits for an eviction of its page made before its clear
+  FIX_BUFFERED_MATCH : true;    -- a buffered invalidation takes effect at acceptance
 
   -- SIZE
   UNITS : 2;                    -- unit u on port u
@@ -141,6 +142,7 @@ var
   table_version : array [page_t] of version_t;
   accepted_floor : array [page_t] of version_t;
   offered : boolean;
+  buffered : boolean;                     -- accepted, waiting for a free entry
   offered_kind : kind_t;
   offered_page : page_t;
   invalidations : 0..MAX_INVALIDATIONS;
@@ -152,11 +154,13 @@ begin
   return kind = ALL | page = q;
 end;
 
+-- Pending match at H, which also sees an invalidation waiting for an entry
 function covering_entry(q : page_t) : boolean;
 begin
-  return exists n : entry_t do
-    entries[n].valid & covers(entries[n].kind, entries[n].page, q)
-  end;
+  return (exists n : entry_t do
+            entries[n].valid & covers(entries[n].kind, entries[n].page, q)
+          end)
+       | (FIX_BUFFERED_MATCH & buffered & covers(offered_kind, offered_page, q));
 end;
 
 function free_entry() : boolean;
@@ -260,6 +264,16 @@ begin
   units[u].shootdown_count := units[u].shootdown_count + 1;
 end;
 
+procedure restart_walk(kind : kind_t; page : page_t);
+begin
+  if walk.state = WALKING | (walk.state = RETURNED & FIX_WALK_RESTART) then
+    if covers(kind, page, walk.page) then
+      walk.state := WALKING;
+      undefine walk.version;
+    end;
+  end;
+end;
+
 procedure allocate_entry(n : entry_t; invalidation : boolean; kind : kind_t; page : page_t);
 begin
   entries[n].valid := true;
@@ -341,6 +355,7 @@ begin
     accepted_floor[q] := 0;
   end;
   offered := false;
+  buffered := false;
   undefine offered_kind;
   undefine offered_page;
   invalidations := 0;
@@ -449,7 +464,7 @@ end;
 
 ruleset q : page_t; kind : kind_t do
   rule "source updates the page table and offers an invalidation"
-    !offered & invalidations < MAX_INVALIDATIONS & table_version[q] < MAX_VERSION
+    !offered & !buffered & invalidations < MAX_INVALIDATIONS & table_version[q] < MAX_VERSION
   ==>
   begin
     table_version[q] := table_version[q] + 1;
@@ -474,7 +489,7 @@ end;
 ruleset port : unit_t; fill_grant : boolean do
   rule "clock"
     !(walk.state = WALK_IDLE & stage_r.kind = NONE & stage_h.kind = NONE & stage_e.kind = NONE
-      & update_count = 0 & !offered
+      & update_count = 0 & !offered & !buffered
       & (forall n : entry_t do !entries[n].valid end)
       & (forall u : unit_t do units[u].request = IDLE | units[u].request = INFLIGHT end))
     & (port = 0 | units[port].request = OFFERED)
@@ -820,32 +835,37 @@ ruleset port : unit_t; fill_grant : boolean do
     stage_h := stage_r;
     stage_r := next;
 
-    -- INVALIDATION ACCEPTED at the end of the cycle
-    if offered & free_entry() then
-      n := first_free_entry();
-      allocate_entry(n, true, offered_kind, offered_page);
+    -- INVALIDATION ACCEPTED at the end of the cycle into the input buffer, which
+    -- passes it to a free entry at the same edge
+    if offered then
       for q : page_t do
         if covers(offered_kind, offered_page, q) then
           accepted_floor[q] := table_version[q];
         end;
       end;
+      if FIX_BUFFERED_MATCH then
+        restart_walk(offered_kind, offered_page);
+      end;
+      offered := false;
+      buffered := true;
+    end;
+    if buffered & free_entry() then
+      n := first_free_entry();
+      allocate_entry(n, true, offered_kind, offered_page);
       if offered_kind = ALL & !FIX_MARKER then
         for u : unit_t do
           push_shootdown(u, n, ALL, 0);
           entries[n].waiting[u] := true;
         end;
       end;
-      if walk.state = WALKING | (walk.state = RETURNED & FIX_WALK_RESTART) then
-        if covers(offered_kind, offered_page, walk.page) then
-          walk.state := WALKING;
-          undefine walk.version;
-        end;
+      if !FIX_BUFFERED_MATCH then
+        restart_walk(offered_kind, offered_page);
       end;
       if stage_e.kind != NONE then stage_e.older[n] := true; end;
       for u : unit_t do
         if units[u].response.valid then units[u].response.older[n] := true; end;
       end;
-      offered := false;
+      buffered := false;
       undefine offered_kind;
       undefine offered_page;
     end;
@@ -871,6 +891,6 @@ end;
 -- PROPERTIES
 
 liveness "every request is answered and every invalidation acknowledged"
-  !offered & walk.state = WALK_IDLE
+  !offered & !buffered & walk.state = WALK_IDLE
   & (forall n : entry_t do !entries[n].valid end)
   & (forall u : unit_t do units[u].request = IDLE end);

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.." || exit 1
 model_dir=model/murphi
 build_dir=build/murphi
 limit=300
-threads=4
+threads=${MODEL_THREADS:-4}
 failures=0
 
 mkdir -p "$build_dir" || exit 1
@@ -73,12 +73,15 @@ unfix() {
 
 two_units_one_port='s/^  PORTS : 2;/  PORTS : 1;/;s/^  UNITS_PER_PORT : 1;/  UNITS_PER_PORT : 2;/'
 one_way='s/^  WAYS : 2;/  WAYS : 1;/'
+one_entry='s/^  ENTRIES : 2;/  ENTRIES : 1;/'
+two_resets='s/^  MAX_RESETS : 1;/  MAX_RESETS : 2;/;s/^  MAX_INVALIDATIONS : 2;/  MAX_INVALIDATIONS : 1;/;s/^  MAX_ERRORS : 1;/  MAX_ERRORS : 0;/'
 no_liveness='/^liveness/,$d'
 ignore_drains='s/^\( *entries\[[a-z]*\]\.waiting\[u\]\) := false;$/\1 := true;/'
 
 # MESSAGES
 derive messages messages && check messages stuck pass
 derive messages_one_port messages "$two_units_one_port" && check messages_one_port stuck pass
+derive messages_two_resets messages "$two_resets" && check messages_two_resets stuck pass
 derive messages_no_drain messages "$ignore_drains" && check messages_no_drain stuck deadlock
 
 derive messages_order messages "$(unfix FIX_SHOOTDOWN_ORDER)" && check messages_order stuck "order:"
@@ -91,10 +94,16 @@ derive messages_release messages "$(unfix FIX_RELEASE_ALL)" && check messages_re
 derive messages_parity messages "$(unfix FIX_PARITY_WIDEN)" && check messages_parity stuck "ownership:"
 derive messages_widened messages "$(unfix FIX_WIDENED_ENTRY)" && check messages_widened stuck "ownership:"
 derive messages_walk messages "$(unfix FIX_WALK_RESTART)" && check messages_walk stuck "data:"
+derive messages_widen_younger messages "$(unfix FIX_WIDEN_YOUNGER)" && check messages_widen_younger stuck "ownership:"
+derive messages_owed messages "$two_resets" "$(unfix FIX_OWED_READ)" && check messages_owed stuck "unexpected fabric beat"
+derive messages_buffer messages "$(unfix FIX_BUFFERED_MATCH)" && check messages_buffer stuck "data:"
+derive messages_oldest messages "$(unfix FIX_OLDEST_FIRST)" && check messages_oldest stuck "ownership:"
+derive messages_handoff messages "$(unfix FIX_EVICTION_HANDOFF)" && check messages_handoff stuck "ownership:"
 
 # PIPELINE
 derive pipeline pipeline && check pipeline off pass
 derive pipeline_one_way pipeline "$one_way" "$no_liveness" && check pipeline_one_way off pass
+derive pipeline_one_entry pipeline "$one_way" "$one_entry" "$no_liveness" && check pipeline_one_entry off pass
 derive pipeline_no_drain pipeline "$ignore_drains" "$one_way" 's/^  MAX_CHECKOUTS : 2;/  MAX_CHECKOUTS : 1;/' && check pipeline_no_drain off "every request is answered"
 
 derive pipeline_forward pipeline "$(unfix FIX_FORWARD)" && check pipeline_forward off "ownership:"
@@ -105,6 +114,7 @@ derive pipeline_held pipeline "$(unfix FIX_HELD_AT_H)" "$one_way" "$no_liveness"
 derive pipeline_live_valid pipeline "$(unfix FIX_LIVE_VALID)" && check pipeline_live_valid off "data:"
 derive pipeline_duplicate pipeline "$(unfix FIX_FILL_DUPLICATE)" && check pipeline_duplicate off "ownership:"
 derive pipeline_handoff pipeline "$(unfix FIX_EVICTION_HANDOFF)" "$one_way" "$no_liveness" && check pipeline_handoff off "ownership:"
+derive pipeline_buffer pipeline "$(unfix FIX_BUFFERED_MATCH)" "$one_way" "$one_entry" "$no_liveness" && check pipeline_buffer off "data:"
 
 if [ "$failures" -ne 0 ]; then
   echo "model: $failures check(s) failed"
