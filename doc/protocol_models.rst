@@ -21,14 +21,19 @@ Both models check the same four properties.
 - Order: a shootdown never leaves its port while that port's response queue holds a response that was looked up before the shootdown's entry was allocated.
 - Deadlock: in the message model, a state with no enabled rule must be quiescent (no request outstanding, no pending entry, no walk, empty queues). In the pipeline model, a quiescent state must be reachable from every state (a rumur ``liveness`` property).
 
-A message that its receiver does not expect is an error: a response without an outstanding request, a drain acknowledgment that names an idle entry or a unit that the entry does not wait for, a second reset acknowledgment, and a fabric beat for a walk slot that has no read outstanding.
+A message that its receiver does not expect is an error: a response without an outstanding request, a drain acknowledgment that names an idle entry or a unit that the entry does not wait for, a second reset acknowledgment, a fabric beat for a walk slot that has no read outstanding, and a beat of a read issued before a core reset that the block takes instead of dropping.
 
 Message model
 -------------
 
-The block is abstracted to one set with one way, two pages that both hash to that set, two pending entries, one walk slot and a per-port response queue and shootdown queue.
-A lookup, a fill and an invalidation probe each take one step, so stage timing is left to the pipeline model.
+The block is abstracted to one set with one way, two pages that both hash to that set, two pending entries, a two-entry input buffer for invalidations, one walk slot and a per-port response queue and shootdown queue.
+A lookup and a fill each take one step, so stage timing is left to the pipeline model.
 The way holds the page, its page-table version, a tag parity flag and the holder bits of the reverse map.
+
+An accepted invalidation takes an entry in the same step when the buffer is empty and an entry is free, and waits in the buffer otherwise.
+Its probe is a later step of its own, and probes are served in order of acceptance.
+An invalidation of kind all that is next in that order sweeps in the step that allocates its entry, because every checkout and fill of the set parks or restarts until then and only releases and deliveries can happen in between.
+Shootdowns are sent by the probe and wait behind the responses that their port held at that step.
 
 The environment contains:
 
@@ -38,16 +43,22 @@ The environment contains:
 - one core reset at any time, which also resets the invalidation source, and one tag parity error in a held way.
 
 Units keep their translations and their unsent drain acknowledgments across the core reset.
-The model runs in two configurations, two ports with one unit each and one port with two units, so that the per-port unit mask is covered.
+The walk slot keeps its flag for a read owed from before a reset, and the fabric keeps every read.
+The model runs in three configurations:
+
+- two ports with one unit each,
+- one port with two units, so that the per-port unit mask is covered,
+- two ports with two core resets and no parity error. The second reset comes only after the ports have opened again after the first, so the reset acknowledgments of the two resets never overlap.
 
 Pipeline model
 --------------
 
 The pipeline model has stages A, R, H and E and a one-deep response queue O per port.
-It contains the valid, held and LRU flops, the way words, the reverse-map words with their tag check, a two-deep holder-update queue, two pending entries, one walk slot, a two-deep shootdown queue per port, two units on two ports and two pages.
+It contains the valid, held and LRU flops, the way words, the reverse-map words with their tag check, a two-deep holder-update queue, two pending entries with an input buffer, one walk slot, a two-deep shootdown queue per port, two units on two ports and two pages.
 Each ``clock`` rule is one cycle, and the environment acts between cycles.
 Within a cycle, A decides from the state at the start of the cycle, R reads, H decides from the flops at the start of the cycle, the reverse-map controller runs, E writes, and the updates queued at H are appended last.
-An invalidation is accepted at the end of a cycle, so an operation that is in H in that cycle counts as older.
+An invalidation is accepted at the end of a cycle into the input buffer, so an operation that is in H in that cycle counts as older.
+It takes a free entry at the same edge, and while none is free it waits in the buffer, where the pending match at H and the walk slot already see it.
 
 The pipeline follows these rules:
 
@@ -59,11 +70,12 @@ The pipeline follows these rules:
 - An entry retires once its clear is written, every targeted unit has drained and no entry that it waits for is pending.
 
 With two ways and two pages the set is never full of other pages, so cases that need a held victim are checked again with one way, and without the liveness property to stay within the time limit.
+With two entries and one invalidation the table is never full when the invalidation arrives, so the input buffer is checked in a third configuration with one way and one entry, in which an eviction can fill the table.
 
 Results
 -------
 
-The figures below are from ``run.sh`` with four verifier threads.
+The figures below are from ``run.sh`` with three verifier threads (``MODEL_THREADS=3``, the script's default is four) on a shared machine.
 
 .. list-table:: Fixed models
    :header-rows: 1
@@ -75,28 +87,38 @@ The figures below are from ``run.sh`` with four verifier threads.
      - time
    * - ``messages``
      - two ports, one unit each
-     - 18,791,936
-     - 83,733,846
-     - 104 s
+     - 29,264,478
+     - 136,228,855
+     - 200 s
    * - ``messages_one_port``
      - one port, two units
-     - 11,132,828
-     - 43,957,770
-     - 49 s
+     - 18,222,990
+     - 76,088,337
+     - 110 s
+   * - ``messages_two_resets``
+     - two ports, two core resets, no parity error
+     - 10,677,863
+     - 50,304,138
+     - 76 s
    * - ``pipeline``
      - two ways, with liveness
      - 2,966,335
      - 7,802,750
-     - 71 s
+     - 78 s
    * - ``pipeline_one_way``
      - one way, without liveness
      - 7,054,981
      - 21,986,894
-     - 28 s
+     - 38 s
+   * - ``pipeline_one_entry``
+     - one way, one entry, without liveness
+     - 2,607,873
+     - 7,395,128
+     - 11 s
 
-Each variant with a fix cleared fails in at most 4 s, and the two variants without drain acknowledgments fail in 14 s at most.
-The verifiers run four threads, so the counterexample found first can differ between runs, but each run fails with the same violation.
-The whole script takes about 11 minutes.
+Each variant with a fix cleared fails in at most 24 s (``FIX_OLDEST_FIRST``, 4 s or less for the others), and the two variants without drain acknowledgments fail in 11 s at most.
+The verifiers run several threads, so the counterexample found first and its length can differ between runs, but each run fails with the same violation.
+The whole script took 17 minutes, of which the 32 verifier runs took 9 minutes and compiling them the rest.
 
 What the models leave out
 -------------------------
@@ -107,8 +129,12 @@ What the models leave out
 - Data errors, reverse-map errors, the partition cache, fabric errors and the AHB side.
 - The fabric's four beats are one message, and the walk's primary and secondary groups are one read.
 - The reverse-map controller's read and write are one step in a free cycle, so a fill writing a word between the controller's read and write of that word is not modelled. The RTL must cancel such a read (see the rules below).
-- Budgets bound the runs: two checkouts per unit, two invalidations and one page-table update per page in the message model, one invalidation in the pipeline model, one core reset and one parity error.
-- The pipeline model's one-way configuration is checked without the liveness property. The message model detects deadlock only where nothing can move.
+- Budgets bound the runs: two checkouts per unit, two invalidations and one page-table update per page in the message model, one invalidation in the pipeline model, one core reset and one parity error. The two-reset configuration has no parity error, which keeps its run near a minute.
+- A core reset during the reset wait of an earlier one is not checked.
+- The flags of owed fabric reads are cleared at power-up, which is the model's start state, so their clear with both domains in reset is not modelled. With the flags in place the generation bit never decides, since a slot that is owed a read takes no walk. The generation bit alone is checked only in the variant with ``FIX_OWED_READ`` cleared.
+- Widening and owed reads are in the message model only, since the pipeline model has no parity error, fabric or reset. So the rule that an allocation in the cycle of a widening counts it is checked only as an order of steps.
+- Starvation of sweeps is not checked. It needs more than two entries and an endless stream of invalidations, and a liveness property over it would not fit the time limit. The message model checks only that probes and sweeps are served in order of acceptance, which ownership needs (``FIX_OLDEST_FIRST`` below). In the pipeline model at most one invalidation entry is pending, so its arbiter's lowest-numbered choice is also the oldest.
+- The pipeline model's one-way configurations are checked without the liveness property. The message model detects deadlock only where nothing can move.
 
 Rules the specification must state
 ----------------------------------
@@ -116,7 +142,7 @@ Rules the specification must state
 Writing the models needed these decisions.
 Each is now a rule of the plan (section Where operations meet) or of the interface, and where the RTL reaches the same outcome by another mechanism, the plan describes the RTL's.
 
-#. A shootdown to a port leaves only after every response that was queued for that port, or had passed H, when its pending entry was allocated (plan rule 4).
+#. A shootdown to a port leaves only after every response that was queued for that port when its probe, marker or eviction sent it, which includes every response that had passed H when its pending entry was allocated. A response queued between the allocation and the probe must go first too, because a widening can make it covered (plan rule 4).
 #. A unit treats every request outstanding at a core reset as lost, since the block never answers it (interface, section Resets).
 #. A release ends every checkout of the page by that unit, however many were answered (plan rule 17).
 #. A checkout that finds a tag parity error in its set treats that way as a miss. The fill that replaces the way evicts it through a pending entry, whose shootdown is widened to kind all with the error bit set (plan rules 5, 15).
@@ -131,12 +157,16 @@ Each is now a rule of the plan (section Where operations meet) or of the interfa
 #. The reverse-map controller merges every queued update of one entry into one write, applies an update only to a word whose tag check names the update's page, and sets the held flop from the merged mask. A checkout's set of the held flop wins over the controller's clear in the same cycle. A fill or clear of a way cancels a controller read of that way in flight. In the RTL a fill's write cancels the queued updates of the entry, so a tag check that differs marks a corrupted word, which is taken as held by every unit (plan rule 9).
 #. A parked request replays once no pending entry covers it and the walk slot it waits for is free (plan rule 8).
 #. After a core reset, drain acknowledgments count toward the reset only when they carry number 15 (plan rule 18).
+#. When a probe widens its entry to kind all, every younger invalidation entry starts to wait for it, and an invalidation allocated in the same cycle counts the widening. Waits taken only at allocation miss an invalidation allocated before the widening (plan rules 10, 15).
+#. Probes, markers and sweeps are served in order of acceptance. Served lowest-numbered first, a younger entry in a lower-numbered slot clears the set before an older probe, which then finds nothing, and the older invalidation is acknowledged while the holders still wait for the younger entry's drains (plan, section Invalidation).
+#. An invalidation takes effect one ``clk_core`` edge after its acceptance, whether or not an entry is free. The pending match at H also matches the invalidations in the input buffer, so covered checkouts and replays park and covered fills restart until the invalidation has its entry, and the walk slots are told at acceptance. Its holders are shot down once its entry is allocated (plan rules 3, 6, section Invalidation).
+#. A walk slot that has a read outstanding at a core reset sets a flag that is kept across later resets. While it is set, the slot drops every beat it gets and takes no walk, and the read's last beat clears it. The flags are cleared only when both domains are in reset together. One generation bit cannot tell a read from two resets ago (plan, section Walker, rule 12).
 
 Counterexamples and tests
 -------------------------
 
 Each counterexample below was found by the model with the named fix cleared.
-Each is a directed test of the testbench run ``+test=protocol``, named in brackets.
+Those named in brackets are directed tests of the testbench run ``+test=protocol``. The five counterexamples of the input buffer (one in each model), the late widening, the order of probes and the owed reads have no directed test yet.
 Pages X and Y hash to one set, and units are numbered as in the interface note.
 
 Message model
@@ -196,6 +226,34 @@ Message model
    The invalidation's probe misses and it is acknowledged.
    The test checks that the walk restarts and that the response carries the new real page.
 
+``FIX_WIDEN_YOUNGER`` (ownership)
+   Unit 0 checks out X, which is filled, and its response is still queued.
+   An invalidation of Y takes entry 0 and an invalidation of X takes entry 1, and X's way gets a tag parity error before either probe.
+   The probe of entry 0 treats the way as a match, clears it and widens its entry to kind all, and the shootdown to unit 0 waits behind the response.
+   The probe of entry 1 then finds nothing, and the invalidation of X is acknowledged while X is still in unit 0's response queue.
+
+``FIX_OLDEST_FIRST`` (ownership)
+   Unit 1 checks out Y, which is filled. Unit 0 checks out X, whose fill evicts Y through eviction entry 0, and X's response is still queued.
+   An invalidation of X takes entry 1. Once the eviction has retired, an invalidation of kind all takes entry 0.
+   Served lowest-numbered first, the sweep of entry 0 clears X's way before the probe of entry 1, which finds nothing.
+   The invalidation of X is acknowledged while X is still in unit 0's response queue, behind which the all-kind shootdown waits.
+
+``FIX_BUFFERED_MATCH`` (data)
+   Unit 1 checks out Y, which is filled. Unit 0 checks out X, whose fill evicts Y through an eviction entry.
+   An invalidation of Y takes the second entry, so an invalidation of X waits in the input buffer.
+   Unit 1 then checks out X, which hits and returns the translation from before the page-table update.
+
+``FIX_EVICTION_HANDOFF`` (ownership) [``eviction_handoff``]
+   Unit 0 checks out X, which is filled, and its response is still queued.
+   An invalidation of X takes an entry and waits for its probe, and unit 1's checkout of Y misses and its fill evicts X.
+   The probe then finds nothing, and the invalidation of X is acknowledged while X is still on its way to unit 0.
+   This is the pipeline model's case of the same name, seen at the message level now that a probe is a step of its own.
+
+``FIX_OWED_READ`` (unexpected fabric beat, two resets)
+   Unit 0 checks out X, which misses, and the fabric serves the walk's read.
+   The core is reset, the reset shootdowns are drained, and the core is reset again before the read's beats return, so the generation bit is back at the read's value.
+   The slot takes the beats. Had a new walk started in the slot, they would have been taken as its data.
+
 Pipeline model
 ~~~~~~~~~~~~~~
 
@@ -244,3 +302,9 @@ Pipeline model
    An invalidation of X is accepted while the fill of Y for unit 1 is at H and picks X's way, so the eviction entry is allocated after the invalidation.
    The invalidation's probe then finds nothing and has no holders.
    The test accepts an invalidation of a page in the cycle that a fill evicts it, and checks that ``inv_ack_valid`` waits for the eviction's drain.
+
+``FIX_BUFFERED_MATCH`` (data, one way, one entry)
+   Unit 1 checks out Y, and unit 0 checks out Y too and holds it.
+   Unit 1's checkout of X misses, and its fill takes the only entry to evict Y.
+   An invalidation of X is accepted in the cycle in which that fill is at H, so the fill counts as older and installs the old translation, and the invalidation waits in the input buffer.
+   Unit 0's checkout of X then hits that way and returns the old translation.

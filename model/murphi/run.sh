@@ -74,7 +74,7 @@ unfix() {
 two_units_one_port='s/^  PORTS : 2;/  PORTS : 1;/;s/^  UNITS_PER_PORT : 1;/  UNITS_PER_PORT : 2;/'
 one_way='s/^  WAYS : 2;/  WAYS : 1;/'
 one_entry='s/^  ENTRIES : 2;/  ENTRIES : 1;/'
-two_resets='s/^  MAX_RESETS : 1;/  MAX_RESETS : 2;/;s/^  MAX_INVALIDATIONS : 2;/  MAX_INVALIDATIONS : 1;/;s/^  MAX_ERRORS : 1;/  MAX_ERRORS : 0;/'
+two_resets='s/^  MAX_RESETS : 1;/  MAX_RESETS : 2;/;s/^  MAX_ERRORS : 1;/  MAX_ERRORS : 0;/'
 no_liveness='/^liveness/,$d'
 ignore_drains='s/^\( *entries\[[a-z]*\]\.waiting\[u\]\) := false;$/\1 := true;/'
 
