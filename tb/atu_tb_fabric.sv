@@ -52,7 +52,10 @@ module atu_tb_fabric (
   bit           read_held [SLOTS];
   int           presented;
   bit           hold_all;
+  bit           keep_stale;                    // old-generation reads wait for release_read
+  bit           hold_new;                      // reads taken now wait for release_read
   int           active_count;
+  int           max_slot;
   int           max_active;
   longint       stale_since;
 
@@ -103,6 +106,9 @@ module atu_tb_fabric (
     end
     presented = -1;
     hold_all = 1'b0;
+    keep_stale = 1'b0;
+    hold_new = 1'b0;
+    max_slot = -1;
     error_reads = 0;
     next_req_ready = 1'b0;
     next_rsp_valid = 1'b0;
@@ -200,12 +206,18 @@ module atu_tb_fabric (
   endfunction
 
   function automatic void release_stale();
+    if (keep_stale) return;
     for (int i = 0; i < SLOTS; i++) begin
       if (read_active[i] && read_held[i]) begin
         read_held[i] = 1'b0;
         read_due[i] = cycle + 1;
       end
     end
+  endfunction
+
+  function automatic void release_read(input int slot);
+    read_held[slot] = 1'b0;
+    read_due[slot] = cycle + 1;
   endfunction
 
   function automatic bit idle();
@@ -217,7 +229,7 @@ module atu_tb_fabric (
     int slot;
     slot = -1;
     for (int i = 0; i < SLOTS; i++) begin
-      if (read_active[i] && read_id[i] == fab_req_id) fail($sformatf("read id %0h reused while outstanding", fab_req_id));
+      if (read_active[i] && !read_stale[i] && read_id[i] == fab_req_id) fail($sformatf("read id %0h reused while outstanding", fab_req_id));
       if (!read_active[i] && slot < 0) slot = i;
     end
     if (!in_tables(fab_req_addr)) fail($sformatf("read of block %0h outside the page tables", fab_req_addr));
@@ -241,7 +253,8 @@ module atu_tb_fabric (
     read_due[slot] = cycle + longint'(random_range(latency_min, latency_max));
     read_start[slot] = cycle;
     read_stale[slot] = 1'b0;
-    read_held[slot] = 1'b0;
+    read_held[slot] = hold_new;
+    if (int'(fab_req_id[4:0]) > max_slot) max_slot = int'(fab_req_id[4:0]);
     active_count++;
     if (active_count > max_active) max_active = active_count;
     log_cycle.push_back(cycle);
@@ -300,7 +313,7 @@ module atu_tb_fabric (
         presented = -1;
       end
 
-      if (stale_since > 0 && cycle - stale_since > STALE_HOLD_CYCLES) begin
+      if (stale_since > 0 && !keep_stale && cycle - stale_since > STALE_HOLD_CYCLES) begin
         release_stale();
         stale_since = 0;
       end

@@ -3,7 +3,7 @@
 
   function automatic void fail(input string message);
     failures++;
-    if (failures <= 40) $display("BENCH FAIL: %s (edge %0d)", message, cycle);
+    if (failures <= 100) $display("BENCH FAIL: %s (edge %0d)", message, cycle);
   endfunction
 
   // RANDOM NUMBERS
