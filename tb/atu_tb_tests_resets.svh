@@ -81,6 +81,131 @@
     next_random_inval = cycle + 50;
     traffic_mode = TRAFFIC_RANDOM;
     wait_cycles(1500);
+
+    // reads held across two resets
+    traffic_mode = TRAFFIC_NONE;
+    quiesce(6000);
+    reset_twice_held_read(1'b1, 0);
+    reset_twice_held_read(1'b0, 10);
+  endtask
+
+  // HELD READS
+  task automatic core_reset_pulse();
+    assert_core_reset();
+    wait_cycles(5);
+    release_core_reset();
+    restore_ptbase();
+    wait_ports_open(4000);
+  endtask
+
+  function automatic int held_read_slot();
+    for (int i = 0; i < 64; i++) if (u_fabric.read_active[i] && u_fabric.read_held[i] && !u_fabric.read_stale[i]) return i;
+    return -1;
+  endfunction
+
+  function automatic int new_read_slot();
+    for (int i = 0; i < 64; i++) if (u_fabric.read_active[i] && !u_fabric.read_stale[i]) return i;
+    return -1;
+  endfunction
+
+  task automatic wait_read_done(input int slot);
+    int waited;
+    waited = 0;
+    while (u_fabric.read_active[slot] && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (u_fabric.read_active[slot]) fail("bench: a released fabric read did not finish");
+  endtask
+
+  // A walk's group read is held by the fabric through two core resets, so that its generation bit
+  // matches again, and is returned once the first walk after them has its own read out: before that
+  // read's beats or after them. Neither that walk nor the six after it may use the old beats. The
+  // partition entry is cached first, and an all-kind invalidation clears whatever the round before left.
+  task automatic reset_twice_held_read(input bit old_first, input int first);
+    response_t  response;
+    int         tag;
+    int         lookup;
+    int         old_slot;
+    int         new_slot;
+    int         waited;
+    logic [5:0] old_id;
+    logic [5:0] new_id;
+    string      order;
+
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 20;
+    invalidate_wait(KIND_ALL, 2'd0, '0, '0);
+    checkout_wait(0, 1, member(GROUP_FRESH, first + 8), 0, response);
+    expect_current("walk that caches the partition entry", member(GROUP_FRESH, first + 8), response);
+
+    // the held read is a group read
+    u_fabric.keep_stale = 1'b1;
+    u_fabric.hold_new = 1'b1;
+    tag = lookup_checkout(0, 0, member(GROUP_FRESH, first), 0);
+    waited = 0;
+    while (held_read_slot() < 0 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    old_slot = held_read_slot();
+    u_fabric.hold_new = 1'b0;
+    if (old_slot < 0) begin
+      fail("the walk before the core resets issued no fabric read");
+      u_fabric.keep_stale = 1'b0;
+      return;
+    end
+    old_id = u_fabric.read_id[old_slot];
+    wait_cycles(4);
+
+    core_reset_pulse();
+    core_reset_pulse();
+    if (!u_fabric.read_active[old_slot] || !u_fabric.read_stale[old_slot]) fail("bench: the fabric did not keep the old read");
+
+    // first walk after the second reset
+    lookup = member(GROUP_FRESH, first + 1);
+    u_fabric.hold_new = old_first;
+    tag = lookup_checkout(0, 0, lookup, 0);
+    waited = 0;
+    while (new_read_slot() < 0 && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    new_slot = new_read_slot();
+    new_id = new_slot >= 0 ? u_fabric.read_id[new_slot] : '1;
+    if (new_slot < 0) begin
+      fail("the walk after the second core reset issued no fabric read");
+    end else if (old_first) begin
+      order = "ahead of its beats";
+      u_fabric.release_read(old_slot);
+      wait_read_done(old_slot);
+      u_fabric.release_read(new_slot);
+    end else begin
+      // The old beats are sent once the walk has its next read out, so that they meet a slot that expects beats.
+      order = "after its beats";
+      wait_read_done(new_slot);
+      waited = 0;
+      while (new_read_slot() < 0 && waited < 100) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (new_read_slot() >= 0) order = "after its beats, with its next read out";
+      u_fabric.release_read(old_slot);
+    end
+    if (new_slot >= 0)
+      $display("read id %02h held across two core resets, first read after them id %02h, old beats %s", old_id, new_id, order);
+    u_fabric.hold_new = 1'b0;
+    wait_response(tag, response);
+    expect_current($sformatf("walk after two core resets, old beats %s", order), lookup, response);
+
+    // later walks, one at a time
+    for (int i = 2; i < 8; i++) begin
+      lookup = member(GROUP_FRESH, first + i);
+      checkout_wait(0, i % 2, lookup, 0, response);
+      expect_current($sformatf("walk %0d after the old beats", i - 1), lookup, response);
+    end
+    u_fabric.keep_stale = 1'b0;
+    quiesce(4000);
   endtask
 
   // FABRIC RESET
