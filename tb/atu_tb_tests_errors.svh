@@ -294,6 +294,59 @@
     ahb_write(REG_ERR_IRQ_EN, 32'h0);
   endtask
 
+  // A widened entry is older than every invalidation accepted after it, whatever page that one names.
+  // Unit 3 holds Q, whose fill took a tag flip, and keeps its drain acknowledgments. The invalidation of
+  // P, which shares Q's context and set and is not cached, widens to all at its probe. Q's entry is then
+  // changed and Q is invalidated d edges after P. Q's acknowledgment must follow unit 3's drain.
+  task automatic errors_widened_older(input int distance, input int version);
+    response_t response;
+    int        page_p;
+    int        page_q;
+    int        p_id;
+    int        q_id;
+    int        index;
+    longint    since;
+
+    page_p = member(GROUP_SAME_SET_A, 0);
+    page_q = member(GROUP_SAME_SET_A, 2);
+    if (lookups[page_p].context_id != lookups[page_q].context_id || lookups[page_p].cache_set != lookups[page_q].cache_set)
+      fail("bench: P and Q differ in context or set");
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_VPAGE_BIT, -1, 1'b0));
+    checkout_wait(1, 1, page_q, 0, response);
+    expect_response("fill of Q with a tag error", response, STATUS_OK, 0);
+    ahb_expect(REG_ERR_INJECT, 32'h0, 32'h1_FFFF);
+    drain_latency[3] = 1000000;
+    wait_cycles(10);
+
+    since = cycle;
+    p_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_p].context_id, lookups[page_p].vpage, '0);
+    wait_cycles(distance);
+    change_translation(page_q, version);
+    q_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_q].context_id, lookups[page_q].vpage, '0);
+    wait_accepted(q_id);
+    wait_cycles(150);
+    index = shootdown_with_error_since(3, since);
+    $display("widened entry: Q invalidated %0d edges after P, P's shootdown to unit 3 at edge %0d, Q acknowledged %s",
+             inval_accept_cycle[q_id] - inval_accept_cycle[p_id], index >= 0 ? sd_log_cycle[3][index] : -1,
+             ack_seen[q_id] ? $sformatf("at edge %0d, with unit 3 not drained", ack_cycle[q_id]) : "not yet");
+    if (inval_accept_cycle[q_id] - inval_accept_cycle[p_id] != distance) fail("bench: Q not invalidated at the planned edge");
+    if (index < 0) fail("unit 3, holder of Q, got no all-kind shootdown with the error bit");
+    if (ack_seen[q_id])
+      fail($sformatf("invalidation of Q acknowledged %0d edges after its acceptance while the widened entry of P waits for unit 3",
+                     ack_cycle[q_id] - inval_accept_cycle[q_id]));
+
+    foreach (drain_fifo[3][i]) drain_fifo[3][i].due = cycle;
+    drain_latency[3] = 16;
+    wait_ack(p_id);
+    wait_ack(q_id);
+    expect_ack_after_drain("invalidation of Q", q_id, 3, index);
+    checkout_wait(0, 0, page_q, 0, response);
+    expect_current("Q after its invalidation", page_q, response);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page_q].context_id, lookups[page_q].vpage);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+    quiesce(4000);
+  endtask
+
   task automatic test_errors();
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
@@ -309,4 +362,5 @@
     errors_uncorrectable_unheld();
     errors_uncorrectable_table_full();
     errors_log();
+    for (int distance = 1; distance <= 8; distance++) errors_widened_older(distance, 1 + distance % 3);
   endtask
