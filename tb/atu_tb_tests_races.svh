@@ -323,7 +323,120 @@
     wait_cycles(20);
   endtask
 
+  // INVALIDATIONS WAITING FOR A TABLE ENTRY
+  // Eight context invalidations of contexts that no page uses fill the pending table, because every unit
+  // keeps its drain acknowledgments. The next invalidations wait in the input buffer with inv_req_ready high.
+  task automatic fill_table_unused(output int ids [$]);
+    int waited;
+    for (int i = 0; i < lookup_count; i++) begin
+      if ((lookups[i].context_id ^ unused_context) < 16'd8) fail("bench: a context of the filler invalidations is in use");
+    end
+    for (int unit = 0; unit < unit_count; unit++) drain_latency[unit] = 1000000;
+    ids.delete();
+    for (int i = 0; i < 8; i++) ids.push_back(send_invalidation(KIND_CONTEXT, 2'd0, unused_context ^ 16'(i), '0, '0));
+    waited = 0;
+    while ((!inval_accepted_flag[ids[7]] || drain_fifo[7].size() < 8) && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (drain_fifo[7].size() < 8) fail($sformatf("unit 7 got %0d of 8 context shootdowns", drain_fifo[7].size()));
+    ahb_expect(REG_STATUS, 32'h0000_0801, 32'h0000_0F01);
+  endtask
+
+  function automatic void release_drains();
+    for (int unit = 0; unit < unit_count; unit++) begin
+      foreach (drain_fifo[unit][i]) drain_fifo[unit][i].due = cycle;
+      drain_latency[unit] = 16;
+    end
+  endfunction
+
+  function automatic logic [15:0] covering_context(input logic [1:0] kind, input int lookup);
+    return kind == KIND_PARTITION ? {lookups[lookup].context_id[15:9], 9'd0} : lookups[lookup].context_id;
+  endfunction
+
+  // Unit 4 holds P. With the table full, P's entry changes and an invalidation of P is accepted into the
+  // input buffer. Unit 1 checks out P 0 to 5 edges later, so its stage H comes after the edge at which
+  // the pending entry would be allocated with a free table, and it must wait for the acknowledgment.
+  task automatic races_buffered_hit(input logic [1:0] kind, input int page, input int offset, input int version);
+    response_t response;
+    int        ids [$];
+    int        tag;
+    int        id;
+
+    checkout_wait(2, 0, page, 0, response);
+    expect_response("P for unit 4", response, STATUS_OK, -1);
+    wait_cycles(10);
+    fill_table_unused(ids);
+    @(negedge clk_core);
+
+    change_translation(page, version);
+    id = send_invalidation(kind, 2'd0, covering_context(kind, page), lookups[page].vpage, '0);
+    if (offset > 0) wait_cycles(offset);
+    tag = lookup_checkout(0, 1, page, 0);
+    wait_cycles(40);
+    if (!inval_accepted_flag[id]) fail("invalidation not taken into the input buffer");
+    else if (ticket_accept[tag % MAX_TICKETS] - inval_accept_cycle[id] != offset) fail("bench: checkout not accepted at the planned edge");
+    $display("buffered invalidation of kind %0d: checkout of P %0d edges after it %s", kind,
+             ticket_accept[tag % MAX_TICKETS] - inval_accept_cycle[id],
+             ticket_seen[tag % MAX_TICKETS] ? $sformatf("answered %0d edges after its acceptance with rpage %010h, hit %0b",
+                                                        ticket_cycle[tag % MAX_TICKETS] - ticket_accept[tag % MAX_TICKETS],
+                                                        ticket_response[tag % MAX_TICKETS].rpage, ticket_response[tag % MAX_TICKETS].hit)
+                                            : "waits");
+    release_drains();
+    wait_response(tag, response);
+    wait_ack(id);
+    foreach (ids[i]) wait_ack(ids[i]);
+    if (ticket_cycle[tag % MAX_TICKETS] < ack_cycle[id])
+      fail($sformatf("checkout behind a buffered invalidation answered at edge %0d, before the acknowledgment at edge %0d",
+                     ticket_cycle[tag % MAX_TICKETS], ack_cycle[id]));
+    quiesce(4000);
+  endtask
+
+  // P is not cached. Unit 1's walk of P has its group read out (60 cycles) when, with the table full,
+  // P's entry changes and an invalidation of P is accepted into the input buffer. The walk must restart.
+  task automatic races_buffered_walk(input logic [1:0] kind, input int page);
+    response_t response;
+    int        ids [$];
+    int        tag;
+    int        id;
+    int        waited;
+
+    fill_table_unused(ids);
+    u_fabric.latency_min = 60;
+    u_fabric.latency_max = 60;
+    u_fabric.watch_block = lookups[page].reads == 3 ? lookups[page].secondary : lookups[page].primary;
+    u_fabric.watch_request_cycle = -1;
+    u_fabric.watch_last_beat_cycle = -1;
+    tag = lookup_checkout(0, 1, page, 0);
+    waited = 0;
+    while (u_fabric.watch_request_cycle < 0 && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    wait_cycles(2);
+    change_translation(page, 1);
+    id = send_invalidation(kind, 2'd0, covering_context(kind, page), lookups[page].vpage, '0);
+    wait_cycles(100);
+    if (u_fabric.watch_request_cycle < 0 || !inval_accepted_flag[id] || u_fabric.watch_last_beat_cycle >= 0
+        && u_fabric.watch_last_beat_cycle <= inval_accept_cycle[id])
+      fail("bench: the group read was not outstanding when the invalidation was accepted");
+    $display("buffered invalidation of kind %0d: group read at edge %0d, invalidation at %0d, last beat at %0d, walk %s", kind,
+             u_fabric.watch_request_cycle, inval_accept_cycle[id], u_fabric.watch_last_beat_cycle,
+             ticket_seen[tag % MAX_TICKETS] ? $sformatf("answered at %0d with rpage %010h", ticket_cycle[tag % MAX_TICKETS],
+                                                        ticket_response[tag % MAX_TICKETS].rpage)
+                                            : "waits");
+    release_drains();
+    wait_response(tag, response);
+    wait_ack(id);
+    foreach (ids[i]) wait_ack(ids[i]);
+    expect_current("walk behind a buffered invalidation", page, response);
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 20;
+    quiesce(4000);
+  endtask
+
   task automatic test_races();
+    watchdog_cycles = 120000;
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
     for (int offset = -2; offset <= 3; offset++) races_context_after_checkout(offset, member(GROUP_DIRECT, 30 + offset + 2));
@@ -331,6 +444,10 @@
     races_older_entry();
     races_partition_move();
     races_drain_depth();
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset <= 5; offset++) races_buffered_hit(2'(kind), member(GROUP_DIRECT, 4 + kind), offset, 1 + offset % 3);
+      races_buffered_walk(2'(kind), member(GROUP_DIRECT, kind));
+    end
 
     // large pages last, because a cached large page turns later 4 KB invalidations into sweeps
     races_large_page(member(GROUP_LARGE, 0), member(GROUP_LARGE, 1), 2'd2, 2'd2);
