@@ -69,6 +69,64 @@
     end else begin
       fail("latencies not measured");
     end
+
+    latency_invalidation_stream();
+  endtask
+
+  // INVALIDATION STREAM
+  // With a 64 KB page cached every 4 KB page invalidation sweeps. The source keeps invalidations of
+  // unrelated, uncached 4 KB pages offered in every cycle, and each must be acknowledged within a bound
+  // that counts only the entries ahead of it, so later invalidations cannot stretch it.
+  task automatic latency_invalidation_stream();
+    localparam int STREAM_CYCLES = 12000;
+    localparam int ACK_BOUND = 5370;
+    response_t response;
+    int        first;
+    int        next_page;
+    int        pending;
+    int        waited;
+    longint    start;
+    longint    latency;
+    longint    worst;
+
+    checkout_wait(1, 0, member(GROUP_LARGE, 8), 0, response);
+    expect_response("64 KB page", response, STATUS_OK, 0);
+    if (response.size != 2'd1) fail($sformatf("64 KB page answered with size %0d", response.size));
+    wait_cycles(10);
+
+    first = invals.size();
+    next_page = 0;
+    start = cycle;
+    while (cycle < start + STREAM_CYCLES) begin
+      while (inv_queue.size() < 2) begin
+        int lookup;
+        lookup = member(GROUP_POOL, next_page);
+        void'(send_invalidation(KIND_PAGE, 2'd0, lookups[lookup].context_id, lookups[lookup].vpage, '0));
+        next_page = (next_page + 1) % group_members[GROUP_POOL].size();
+      end
+      @(negedge clk_core);
+    end
+    inv_queue.delete();
+
+    waited = 0;
+    pending = 1;
+    while (pending > 0 && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+      pending = 0;
+      for (int i = first; i < invals.size(); i++) if (!invals[i].acked) pending++;
+    end
+
+    worst = 0;
+    for (int i = first; i < invals.size(); i++) begin
+      latency = invals[i].acked ? invals[i].ack_cycle - invals[i].accept_cycle : cycle - invals[i].accept_cycle;
+      if (latency > worst) worst = latency;
+    end
+    $display("invalidation stream: %0d accepted in %0d cycles, %0d not acknowledged, worst acknowledgment %0d cycles",
+             invals.size() - first, STREAM_CYCLES, pending, worst);
+    figure("inval_ack_worst_cycles", real'(worst), 1'b1);
+    if (pending > 0) fail($sformatf("%0d invalidations of the stream not acknowledged", pending));
+    if (worst > ACK_BOUND) fail($sformatf("invalidation acknowledged %0d cycles after its acceptance, over %0d", worst, ACK_BOUND));
   endtask
 
   // WORKLOAD

@@ -51,6 +51,11 @@
     if (status[20:16] < 5'd8) fail($sformatf("STATUS shows %0d walks in flight with every slot wanted", status[20:16]));
     wait_all(ports, tags, responses);
     if (u_fabric.max_active < 8) fail($sformatf("at most %0d fabric reads outstanding with 48 misses", u_fabric.max_active));
+
+    // NUM_WALKS keeps its default of 8
+    if (status[20:16] != 5'd8 || u_fabric.max_active != 8 || u_fabric.max_slot != 7)
+      fail($sformatf("%0d walks in flight, %0d reads outstanding at most and walk slots up to %0d, expected NUM_WALKS = 8",
+                     status[20:16], u_fabric.max_active, u_fabric.max_slot));
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
     wait_cycles(10);
