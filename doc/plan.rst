@@ -1309,19 +1309,19 @@ The sign-off command's ``bench`` check runs all twelve.
    * - run
      - contents
    * - ``+test=latency``
-     - an uncontended hit and a 4 KB page shootdown of a held page; prints ``FIGURE hit_latency_cycles`` and ``FIGURE shootdown_latency_cycles``
+     - an uncontended hit and a 4 KB page shootdown of a held page; prints ``FIGURE hit_latency_cycles`` and ``FIGURE shootdown_latency_cycles``; a stream of 4 KB page invalidations that all sweep, each acknowledged within the bound derived below; prints ``FIGURE inval_ack_worst_cycles``
    * - ``+test=workload``
      - the sustained workload; prints ``FIGURE sustained_lookups_per_cycle`` and ``FIGURE workload_hit_rate_pct``
    * - ``+test=holders``
      - checkouts of one page by two units in consecutive cycles, then an invalidation that must reach both; a checkout of the only way without holders timed around the fill that picks its victim; fills into sets whose eight ways are all held, with the PLRU victim in every set; a release that ends several checkouts, and stale releases
    * - ``+test=races``
-     - two units using two fragments of a 2 MB page that is then invalidated; a context invalidation around a checkout of that context on a port with an empty response queue; an invalidation accepted while a finished walk waits for its fill slot; an invalidation of a page that an older pending entry covers; a partition invalidation with walks and a partition-table fetch in flight; shootdowns behind one to four queued responses
+     - two units using two fragments of a 2 MB page that is then invalidated; a context invalidation around a checkout of that context on a port with an empty response queue; an invalidation accepted while a finished walk waits for its fill slot; an invalidation of a page that an older pending entry covers; a partition invalidation with walks and a partition-table fetch in flight; shootdowns behind one to four queued responses; with the table full, an invalidation of each kind taken into the input buffer ahead of a checkout of the cached page (0 to 5 edges later) or while the page's walk has its group read out
    * - ``+test=walks``
-     - twelve misses to one set from walks in flight together, then an invalidation of every page installed; a second miss to a page being walked; all walk slots busy with interleaved beats; secondary groups, FAULT, large pages and FABRIC errors; the partition cache and large tables
+     - twelve misses to one set from walks in flight together, then an invalidation of every page installed; a second miss to a page being walked; all walk slots busy with interleaved beats, which also shows ``NUM_WALKS`` at its default of 8; secondary groups, FAULT, large pages and FABRIC errors; the partition cache and large tables
    * - ``+test=errors``
-     - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt
+     - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt; an invalidation accepted 1 to 8 edges after an older one that widens to all, which must wait for the widened entry
    * - ``+test=reset_core``
-     - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; requests in the first cycle after the ports open
+     - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; requests in the first cycle after the ports open; a walk's read held by the fabric across two core resets and returned before or after the first read that follows them, which no walk may use
    * - ``+test=reset_fab``
      - a fabric reset during an AHB write that is crossing, then a write in the first fabric cycle after the reset, which must land; accesses from the first edge after the reset at several phases
    * - ``+test=ahb``
@@ -1331,6 +1331,11 @@ The sign-off command's ``bench`` check runs all twelve.
    * - ``+test=protocol``
      - one directed test per protocol-model counterexample, 16 named tests, each timed over the cycles around its race (see *Protocol models* and the design review)
 
+- **Acknowledgment bound.**
+  The latency run keeps a 64 KB page cached, so that every 4 KB page invalidation sweeps, and offers invalidations of unrelated, uncached 4 KB pages in every cycle for 12,000 cycles, with units draining 16 cycles after each shootdown.
+  An accepted invalidation has at most eight entries in the table and one in the input buffer ahead of it.
+  Served in order of acceptance, it and the nine entries ahead of it each live at most 537 cycles, the 512 of an urgent sweep and the 25 of a page entry's drain, so every invalidation must be acknowledged within 5,370 cycles of its acceptance.
+  No port traffic competes with the sweep steps, so an in-order service should stay well inside this bound, while an invalidation that later ones can overtake waits for the whole stream.
 - **Gate-level runs.**
   Every run is repeated on the synthesized and the final netlist by the sign-off command, from random starts and from all ones, so both latency bounds and the throughput are measured on the final netlist.
   A short four-state simulation (Icarus) checks that no control output is unknown after reset, and a scan shift simulation passes a pattern through every chain.
