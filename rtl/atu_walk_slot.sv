@@ -13,7 +13,7 @@ module atu_walk_slot (
   input  logic [44:0]   lookup_block,           // group block on a hit, partition-table block on a miss
   // fabric read
   input  logic          read_grant,
-  input  logic          beat_valid,             // a beat of this slot's id and generation
+  input  logic          beat_valid,             // a beat of this slot's current read
   input  logic          beat_last,
   input  logic          beat_error,
   input  logic [255:0]  beat_data,
@@ -37,6 +37,7 @@ module atu_walk_slot (
   input  logic [51:0]   inval_vpage,
   // state
   output logic          busy,
+  output logic          read_outstanding,       // granted, last beat not yet in
   output logic          restart,                // also high for a covered fill taken in this cycle
   output logic          lookup_request,
   output logic          read_request,
@@ -80,7 +81,6 @@ module atu_walk_slot (
   logic        secondary_next;
   logic [2:0]  status_next;
   logic [2:0]  index_next;
-  logic        read_outstanding;
   logic        read_failed;
   logic [1:0]  beat_count;
   logic        collecting;

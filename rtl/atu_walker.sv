@@ -2,6 +2,7 @@
 module atu_walker #(parameter NUM_WALKS = 8) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         fabric_reset,        // fabric domain in reset, synchronized to clk
   // miss from stage E
   input  logic         miss_valid,
   output logic         miss_ready,          // a slot is free
@@ -77,6 +78,7 @@ module atu_walker #(parameter NUM_WALKS = 8) (
   logic [NUM_WALKS-1:0] slot_fill_done;
   logic [NUM_WALKS-1:0] slot_fill_restart;
   logic [NUM_WALKS-1:0] slot_probe_hit;
+  logic [NUM_WALKS-1:0] slot_read_outstanding;
   logic [31:0]   restart_by_number;             // slot_restart indexed by a 5-bit slot number
   logic [31:0]   secondary_by_number;
   logic [1:0]    slot_select_operation [NUM_WALKS];
@@ -115,16 +117,19 @@ module atu_walker #(parameter NUM_WALKS = 8) (
 
   // ALLOCATION
   logic       cache_ready;
+  logic [NUM_WALKS-1:0] read_owed;
+  logic [NUM_WALKS-1:0] slot_taken;              // busy, or still owed a read from before a reset
   logic [NUM_WALKS-1:0] free_lowest;
 
   always_comb begin
+    slot_taken = slot_busy | read_owed;
     for (int s = 0; s < NUM_WALKS; s++) begin
-      free_lowest[s] = !slot_busy[s];
+      free_lowest[s] = !slot_taken[s];
       for (int t = 0; t < NUM_WALKS; t++) begin
-        if (t < s) free_lowest[s] = free_lowest[s] & slot_busy[t];
+        if (t < s) free_lowest[s] = free_lowest[s] & slot_taken[t];
       end
     end
-    slots_full = &slot_busy;
+    slots_full = &slot_taken;
     miss_ready = cache_ready && !slots_full;
     slot_allocate = (miss_valid && miss_ready) ? free_lowest : '0;
   end
@@ -359,13 +364,41 @@ module atu_walker #(parameter NUM_WALKS = 8) (
     end
   end
 
-  // Beats of a read issued before the last core reset carry the old generation
-  // and are dropped here.
+  logic [NUM_WALKS-1:0] slot_beat_seen;         // a beat of the slot's number, any generation
+
   always_comb begin
     for (int s = 0; s < NUM_WALKS; s++) begin
-      slot_beat_valid[s] = response_valid
-                           && response_id[5] == generation
-                           && response_id[4:0] == 5'(s);
+      slot_beat_seen[s] = response_valid && response_id[4:0] == 5'(s);
+      slot_beat_valid[s] = slot_beat_seen[s] && response_id[5] == generation && !read_owed[s];
+    end
+  end
+
+  // READS OWED ACROSS A CORE RESET
+  // The generation bit repeats after two resets, so a slot whose read the
+  // fabric took before a reset is marked owed. It drops every beat of its
+  // number until that read's last beat and takes no walk meanwhile. A request
+  // still waiting in the request register is withdrawn by the reset.
+  logic [NUM_WALKS-1:0] owed_set;
+  logic [NUM_WALKS-1:0] owed_end;
+  logic                 request_waiting;
+
+  assign request_waiting = fab_req_valid && !fab_req_ready;
+
+  always_comb begin
+    for (int s = 0; s < NUM_WALKS; s++) begin
+      owed_set[s] = reset_rise && slot_read_outstanding[s] && !(request_waiting && request_slot == 5'(s));
+      owed_end[s] = slot_beat_seen[s] && response_last;
+    end
+  end
+
+  // No core reset on the flags. They are cleared only while the fabric domain
+  // is in reset too, when the fabric holds no read of the block, and that
+  // also gives them a known value at power-up.
+  always_ff @(posedge clk) begin
+    if (reset && fabric_reset) begin
+      read_owed <= '0;
+    end else begin
+      read_owed <= (read_owed | owed_set) & ~owed_end;
     end
   end
 
@@ -635,6 +668,7 @@ module atu_walker #(parameter NUM_WALKS = 8) (
       .inval_context      (inval_context),
       .inval_vpage        (inval_vpage),
       .busy               (slot_busy[s]),
+      .read_outstanding   (slot_read_outstanding[s]),
       .restart            (slot_restart[s]),
       .lookup_request     (slot_lookup_request[s]),
       .read_request       (slot_read_request[s]),

@@ -120,6 +120,15 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   always_ff @(posedge clk_core)
     core_reset <= {5{core_reset_synced}};
 
+  // Fabric reset as seen by the walker
+  logic fab_reset_core;
+
+  atu_sync #(.WIDTH(1)) u_fab_reset_core_sync (
+    .clk      (clk_core),
+    .data_in  (fab_reset),
+    .data_out (fab_reset_core)
+  );
+
   // PORT BUNDLES
   logic [3:0]   req_valid;
   logic [3:0]   req_ready;
@@ -1076,6 +1085,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   atu_walker #(.NUM_WALKS(NUM_WALKS)) u_walker (
     .clk                (clk_core),
     .reset              (core_reset[2]),
+    .fabric_reset       (fab_reset_core),
     .miss_valid         (miss_valid),
     .miss_ready         (miss_ready),
     .miss_record        (miss_record),
