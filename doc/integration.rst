@@ -241,9 +241,9 @@ resets):
      - after the synchronizer (at most four ``clk_core`` edges) every core port stops accepting (ready low,
        valid low); the valid, held and PLRU bits, the pending-invalidation table, the walk slots, the replay
        queue and the response and shootdown queues are cleared, so requests, invalidations and fabric reads
-       outstanding are never answered; the generation bit in ``fab_req_id[5]`` flips, so beats of reads sent
-       before the reset are taken and dropped; every register returns to its reset value (software writes
-       PTBASE again); the AHB slave answers ERROR
+       outstanding are never answered; the generation bit in ``fab_req_id[5]`` flips, and the beats of reads
+       sent before the reset are taken and dropped (see `Fabric port`_); every register returns to its reset
+       value (software writes PTBASE again); the AHB slave answers ERROR
    * - ``rst_core_n`` released
      - the initialization sweep writes zero to every way, reverse-map and partition-cache word (256 cycles),
        the block sends the reset shootdown (kind all, number 15) to all eight units, drops drain
@@ -260,6 +260,9 @@ resets):
 
 - The invalidation source must be reset with ``rst_core_n``, because invalidations pending at a core reset
   are never acknowledged.
+- At power-up both resets are asserted together. Whenever they are low together, the fabric must hold no
+  read of the block, and the overlap must last as long as the interface states (section Resets), because the
+  block forgets the reads it is owed only then.
 - Each unit returns the drain acknowledgments of shootdowns taken before a core reset ahead of the one for
   number 15.
 
@@ -284,10 +287,15 @@ Fabric port
 -----------
 
 - The fabric must return all four beats of every read, with ``fab_rsp_last`` on the fourth, even after an error.
+  This holds across a core reset alone, however late the beats come. Resets of both domains together are
+  covered in `Clocks and resets`_.
 - Beats of one read arrive in order, and beats of different reads may interleave.
 - ``fab_rsp_id`` returns ``fab_req_id`` unchanged, including the generation bit. The block has at most one
   read per walk slot outstanding, so at most ``NUM_WALKS`` (8) reads. ``fab_req_id[4:3]`` are constant 0 at
   eight slots.
+- A read taken before a core reset keeps its slot until its last beat, so no ``fab_req_id[4:0]`` is reused
+  while a read with it is outstanding. Its beats are dropped. While slots wait for such reads, walks use the
+  other slots or wait.
 - The block may hold ``fab_rsp_ready`` low.
 
 Port timing

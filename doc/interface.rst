@@ -508,7 +508,12 @@ Beats of one read arrive in order, and beats of different reads may interleave.
 The block has at most one read outstanding per walk slot, so ``fab_req_id[4:0]`` names the slot.
 ``fab_req_id[5]`` is a generation bit that flips at each core reset.
 Beats whose generation differs from the current one are taken and dropped.
-The fabric must return all four beats of every read, ``fab_rsp_last`` on the fourth, even after an error.
+The fabric must return all four beats of every read, ``fab_rsp_last`` on the fourth, even after an error and across core resets.
+
+A read that the fabric has taken before a core reset is still owed to its slot after the reset, however many resets follow.
+Every beat with that slot number is taken and dropped, whatever its generation, until the read's last beat, and the slot issues no read before then.
+A ``fab_req_id[4:0]`` is therefore never reused while the fabric still owes beats of an earlier read with it.
+A request that is still offered when the reset acts is withdrawn and is not owed.
 
 Page table
 ----------
@@ -757,7 +762,11 @@ While a reset is held, a testbench keeps valid low on the ports of that domain.
      - the slave takes address phases from the third rising ``clk_fab`` edge after ``rst_fab_n`` rises, and the next AHB access completes normally, even if one was crossing when the reset came
 
 Until a reset has acted, the outputs of that domain carry the values of flops that may not yet be reset, which at power-up are undefined, so a neighbour must ignore them during the first four edges of a reset.
-Requests, invalidations and fabric reads outstanding at a core reset are never answered, so units and the invalidation source treat them as lost.
+Requests and invalidations outstanding at a core reset are never answered, so units and the invalidation source treat them as lost.
+Fabric reads outstanding at a core reset are never used, and their beats are dropped as section `Fabric reads`_ describes.
+The block forgets the reads it is owed only while both resets are held together.
+Whenever ``rst_core_n`` and ``rst_fab_n`` are low together, the fabric must therefore hold no read of the block, and the two must then stay low together for at least 8 ``clk_core`` cycles (10 ns), so that the overlap passes both synchronizers.
+At power-up both resets are asserted together for that long.
 A core reset returns every register to its reset value, so software writes PTBASE again after it.
 AHB accesses get ERROR until the crossing has recovered from the core reset, a few ``clk_fab`` cycles after ``rst_core_n`` rises, and are served normally from then on, while the initialization still runs.
 After a core reset, drain acknowledgments that do not carry number 15 are dropped until all reset acknowledgments have arrived.

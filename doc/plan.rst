@@ -285,7 +285,8 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    While a domain is in reset, no port of that domain accepts a transfer.
    During a core reset the AHB slave answers every transfer with an ERROR response.
 #. **Core reset alone.**
-   A core reset flips the generation bit carried in ``fab_req_id``, so beats of reads sent before the reset are taken and dropped.
+   A core reset flips the generation bit carried in ``fab_req_id`` and marks every walk slot with a read outstanding as owed.
+   An owed slot drops every beat of its number until the read's last beat and takes no walk before then, so a read sent before a reset is never used, however many resets pass.
    After the initialization sweep the block sends the reset shootdown (rule 18) and waits for its drains before any port is ready, because the cleared reverse map no longer knows the holders.
    The invalidation source must be reset with ``rst_core_n``.
 #. **Fill after older operations on its set.**
@@ -342,6 +343,16 @@ The slot holds the request record, its partition and page, and a 1024-bit group 
 A walk is restarted by rule 6, in the slot or from the fill buffer, or by its fill's stage H (rule 3).
 A slot with a read outstanding takes and drops the remaining beats of that read before it starts again.
 The generation bit sits in a flop without reset and flips in the first cycle of each core reset, and beats with the other generation are taken and dropped.
+
+Each slot also has an owed flag in a flop without core reset, which marks a read that the fabric took before a core reset:
+
+- It is set in the first cycle of a core reset when the slot has a read outstanding, unless that request still waits in the request register and is withdrawn by the reset.
+- It is cleared when a beat with ``fab_rsp_last`` and the slot's number arrives, whatever its generation.
+- While it is set, every beat of the slot's number is taken and dropped, and the slot takes no miss. A miss then uses another slot, or parks by rule 7 when every slot is busy or owed.
+- The flags are cleared in every cycle in which the walker sees both domains in reset, since the fabric then holds no read of the block (interface, section Resets). This also clears them at power-up.
+
+At most one read per slot is outstanding and the fabric returns every beat, so a slot's next read can only start after the owed one is complete.
+No beat is lost in the reset itself, because ``fab_rsp_ready`` is low while the walker is in reset.
 
 Invalidation
 ------------
@@ -449,7 +460,7 @@ In shift mode both clocks run at 10 ns.
      - two-flop synchronizer, gives ``core_in_reset``
    * - fabric reset state
      - fabric to core
-     - two-flop synchronizer, and the core side drops a request from a fabric domain in reset
+     - two-flop synchronizer, and the core side drops a request from a fabric domain in reset; a second ``atu_sync`` gives the walker ``fab_reset_core``
    * - error interrupt
      - core to fabric
      - level through ``atu_sync``, held low while the fabric domain is in reset
@@ -464,13 +475,18 @@ Flops have synchronous resets, because ASAP7 scan flops have no asynchronous res
 
 - **Core reset alone.**
   Every core port stops accepting, and the valid, held and PLRU bits, the pending table, walk slots, replay and queues are cleared.
-  The generation bit flips.
+  The generation bit flips, and slots with a read outstanding are marked owed.
   The AHB slave answers ERROR until the block is ready again.
   After the release the initialization sweep takes 256 cycles, the reset shootdown is sent (rule 18), and the ports open when its eight drain acknowledgments are in.
 - **Fabric reset alone.**
   The AHB slave takes no transfer, ``ahb_hreadyout`` is high and ``ahb_err_irq`` low.
   The core domain runs on, and its registers keep their values.
   An access that was crossing completes in the core or not at all, and the first access after the reset completes normally.
+- **Both resets together.**
+  The walker clears its owed flags while it sees both resets.
+  The core reset reaches the walker at most 5 ns after ``rst_core_n`` falls and leaves it at least 2.5 ns after the pin rises.
+  The fabric reset passes two ``clk_fab`` flops and then two ``clk_core`` flops, which takes up to 9.75 ns with one edge lost to metastability on each side, and the walker samples it one edge later (11 ns).
+  The pins must therefore overlap by at least 8.5 ns, and the interface asks for 8 ``clk_core`` cycles (10 ns).
 
 The interface, section Resets, states these effects as seen at the ports.
 
@@ -493,6 +509,7 @@ Walker (``atu_walker``)
    module atu_walker #(parameter NUM_WALKS = 8) (
      input  logic         clk,
      input  logic         reset,
+     input  logic         fabric_reset,        // fabric domain in reset, synchronized to clk
      // miss from stage E
      input  logic         miss_valid,
      output logic         miss_ready,          // a slot is free
@@ -549,7 +566,8 @@ A slot whose fill the fill buffer has taken ignores ``inval_valid``, because the
 Every other busy slot that the invalidation covers restarts; if it has a read outstanding, it drops the remaining beats of that read first.
 Partition and all kinds also clear the matching partition-cache valid bits in the same cycle, and restart slots that are fetching a partition-table entry of that partition.
 ``fill_done_valid`` and ``fill_restart_valid`` are never high together.
-The generation bit sits in a flop without reset and flips on the first cycle of each core reset.
+The generation bit and the slots' owed flags sit in flops without reset (see `Walker`_).
+The owed flags are cleared while ``reset`` and ``fabric_reset`` are both high.
 
 Configuration (``atu_config`` and the AHB side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
