@@ -52,7 +52,8 @@ mkdir -p "$work"
 # CORNERS
 # The sessions run side by side with two threads each, or one after the other with three (-jobs 1). A
 # calling make's flags are not passed on, so that its variables cannot reach the flow's settings, and the
-# flow's folders are made inside the report's work folder.
+# flow's folders are made inside the report's work folder. CORNERS names the session's one corner, so that the
+# SDC takes that corner's SRAM derates and not the envelope of both.
 case $corner_jobs in
   1) threads=3 ;;
   2) threads=2 ;;
@@ -63,7 +64,7 @@ run_corner() {
   CLOCK_REPORT_OUTPUT=$work/$1 CLOCK_REPORT_INSERTION=$insertion CLOCK_REPORT_SKEW=$skew \
     make --no-print-directory -f /opt/orfs/flow/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME="$work/orfs" \
     FLOW_HOME=/opt/orfs/flow NUM_CORES=$threads OPENROAD_EXE="$(command -v openroad)" YOSYS_EXE="$(command -v yosys)" \
-    LOG_DIR="$work" run RUN_SCRIPT=checks/clock_report.tcl RUN_LOG_NAME_STEM=$1.openroad > "$work/$1.log" 2>&1
+    CORNERS=$1 LOG_DIR="$work" run RUN_SCRIPT=checks/clock_report.tcl RUN_LOG_NAME_STEM=$1.openroad > "$work/$1.log" 2>&1
 }
 declare -A jobs
 declare -A results

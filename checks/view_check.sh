@@ -59,13 +59,15 @@ derates=$(sed -n 2p <<< "$prepared")
 
 # Sessions are run with the ORFS environment (the corners' Liberty files), with a calling make's flags left
 # out, so that its variables cannot reach the flow's settings.
+# CORNERS names the session's one corner, so that the SDC takes that corner's SRAM derates.
 orfs_run() {
   local stem=$1
-  shift
+  local corner=$2
+  shift 2
   env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL "$@" \
     make --no-print-directory -f /opt/orfs/flow/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME="$work/orfs" \
     FLOW_HOME=/opt/orfs/flow NUM_CORES=4 OPENROAD_EXE="$(command -v openroad)" YOSYS_EXE="$(command -v yosys)" \
-    LOG_DIR="$work" run RUN_SCRIPT=checks/view_check.tcl RUN_LOG_NAME_STEM="$stem"
+    CORNERS="$corner" LOG_DIR="$work" run RUN_SCRIPT=checks/view_check.tcl RUN_LOG_NAME_STEM="$stem"
 }
 
 # What the flat side measured depends on these, and a reference is taken only if they are the same.
@@ -92,7 +94,7 @@ for corner in $corners; do
     if [ -n "$reference" ]; then
       echo "view_check: $reference holds no flat side at $corner for this database and script; measuring it"
     fi
-    orfs_run "$corner.flat" VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER="$corner" VIEW_CHECK_OUTPUT="$work/$corner.flat" \
+    orfs_run "$corner.flat" "$corner" VIEW_CHECK_SIDE=flat VIEW_CHECK_CORNER="$corner" VIEW_CHECK_OUTPUT="$work/$corner.flat" \
       VIEW_CHECK_CLOCKS="$clocks" VIEW_CHECK_ODB="$odb" VIEW_CHECK_SPEF="$spef" VIEW_CHECK_SDC="$work/check_func.sdc" \
       > "$work/$corner.flat.out" 2>&1 || status=1
     stamp > "$work/$corner.flat.stamp"

@@ -7,10 +7,31 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM macros have a typical view only, so their delays carry twice the derate of the cells.
+# The SRAM macros have a typical view only. Their delays and their setup and hold checks are scaled
+# from TT as the kit's own cells scale to the corner, with 10% on top. The timer has no derate per corner,
+# so a session that loads the slow and the fast corner together takes the envelope of both.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set sram_corner $::env(SIGNOFF_ROLE)
+} elseif {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] == 1} {
+  set sram_corner $::env(CORNERS)
+} else {
+  set sram_corner both
+}
+# early and late delay, setup and hold check
+set sram_derates {
+  slow {0.90 1.65 1.65 1.65}
+  typical {0.90 1.10 1.10 1.10}
+  typ {0.90 1.10 1.10 1.10}
+  fast {0.63 1.10 1.10 1.10}
+  both {0.63 1.65 1.65 1.65}
+}
+lassign [dict get $sram_derates $sram_corner] sram_early sram_late sram_setup sram_hold
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_128x64}]
-set_timing_derate -cell_delay -early 0.90 $sram_cells
-set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_delay -early $sram_early $sram_cells
+set_timing_derate -cell_delay -late $sram_late $sram_cells
+# A setup check takes the late check derate and a hold check the early one.
+set_timing_derate -cell_check -late $sram_setup $sram_cells
+set_timing_derate -cell_check -early $sram_hold $sram_cells
 
 # TEST MODE
 # Functional mode: no scan shift and no reset bypass.

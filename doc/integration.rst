@@ -330,8 +330,9 @@ arrival at the block's registers (the SDC's ``at_mean_arrival`` reference), with
 
 The block's SDC assumes every data input driven by ``BUFx4_ASAP7_75t_R`` and each clock by
 ``BUFx8_ASAP7_75t_R``, and every output loaded with 10 fF. Timing is signed off at SS (0.63 V, 100 C) and FF
-(0.77 V, 0 C) with 5% early and late derates, 10% on the SRAM macros, and 40 ps of setup and 8 ps of hold
-uncertainty.
+(0.77 V, 0 C) with 5% early and late derates, and 40 ps of setup and 8 ps of hold uncertainty. The SRAM
+macros carry derates of their own at each corner (plan, section SRAM derates): 1.65 late and 0.90 early at
+SS, 1.10 late and 0.63 early at FF, and 1.65 at SS and 1.10 at FF on their setup and hold checks.
 
 At the top, the timing model replaces these budgets (see `Views`_): its arcs are the block's own timing of
 each port, and the top times its side against them.
@@ -357,8 +358,9 @@ Estimates
 The SRAM macros (``fakeram_256x128``, ``fakeram7_256x32``, ``fakeram7_128x64``) have typical-only Liberty
 views. Every figure that rests on them is an estimate:
 
-- all timing through the SRAMs, at both corners, which the SDC derates by 10% instead of using corner views:
-  the hit path, the block's setup and hold slack on SRAM paths, and the 50 ps setup and hold at their pins;
+- all timing through the SRAMs, at both corners, which the SDC scales from the typical views by derates
+  taken from the kit's own cells instead of using corner views: the hit path, the block's setup and hold
+  slack, and the setup and hold at the SRAM pins (82.5 ps at SS and 55 ps at FF);
 - the clock balancing of the macro clock pins, since the views state no internal clock latency, and so the
   SRAM rows of the clock report;
 - the SRAM power, taken from the views and the plan's 4.0, 1.5 and 1.5 mW per macro, and with it the block's

@@ -151,7 +151,7 @@ Memories
 
 The macros capture address and controls on the rising clock edge and give ``rd_out`` 218 ps later.
 Setup and hold are 50 ps on every input.
-The Liberty views are typical only, so we derate them by 10% (240 ps for the read) and every figure that rests on them is an estimate.
+The Liberty views are typical only, so we scale their delays and checks to each corner as the kit's own cells scale (see `SRAM derates`_), and every figure that rests on them is an estimate.
 There is no write mask, so every write is a whole word, and the read data of a write cycle is undefined.
 The pins are on the west edge on M4 in R0, with ``rd_out`` on the lowest 37 um of the edge and the clock, address and controls at its top.
 The testbench and gate-level runs use our own behavioural model of each shape, because ``fakeram7_128x64`` ships only an empty stub and the stock models OR the written data into the array.
@@ -745,7 +745,7 @@ The fourth tree is built by ``flow/cts_trunk.tcl`` alone, and every ``clk_core``
      - Liberty view, as above
 
 A macro clock pin is therefore balanced like a flop clock pin.
-The three views are typical only (0.7 V, 25 C) and are used unchanged at SS and FF, so the 0 ps latency, the macros' clock-to-output and their 50 ps input hold are estimates.
+The three views are typical only (0.7 V, 25 C) and are only scaled to SS and FF by derates, so the 0 ps latency, the macros' clock-to-output and their input setup and hold are estimates.
 If a later view states a latency, the target for that shape moves by it.
 
 ``clk_fab`` is a small local tree near the west edge for about 110 flops.
@@ -1038,6 +1038,126 @@ The flat netlist cannot be split by unit, so the table below comes from the same
 The walker and the per-set rows of ``u_way_state``, ``u_plru`` and the holder update are three quarters of the block.
 Each of the last three is a 256-row array read and written by row in one cycle, so its read and write multiplexers cost several cells for every flop.
 
+SRAM derates
+~~~~~~~~~~~~
+
+The flow and sign-off load the same typical SRAM views at SS and at FF.
+We therefore time each macro's delays and its setup and hold checks with a derate per corner, taken from the way the kit's own cells scale from TT to that corner, with the 10% that a typical-only view carries on top.
+
+The scaling was measured by ``doc/sram_derate/scaling.py`` on the NLDM files that the flow reads (``platforms/asap7/lib/NLDM`` in ORFS), in LVT, RVT and SLVT.
+Every table point with an input slew of 10 to 80 ps and a load of 1.44 to 11.52 fF counts, and for checks every point with both slews in that range and at least 5 ps at TT.
+The cells and arcs are:
+
+- delays of INVx2, INVx4, BUFx2, BUFx4, BUFx8, BUFx12f, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AO22x1, AOI22x1, AO21x1, OA21x2 and OAI21x1 (first input to output), and clock to output of DFFHQNx1, SDFHx1 and ICGx5;
+- setup and hold of DFFHQNx1 (D), SDFHx1 (D, SE and SI) and ICGx5 (ENA).
+
+.. list-table:: Ratio of the corner's value to the TT value
+   :header-rows: 1
+
+   * - corner
+     - arcs
+     - points
+     - 5th percentile
+     - median
+     - 90th percentile
+     - 95th percentile
+   * - SS
+     - delay
+     - 2,640
+     - 1.27
+     - 1.37
+     - 1.47
+     - 1.49
+   * - SS
+     - setup
+     - 1,057
+     - 1.08
+     - 1.40
+     - 1.62
+     - 1.72
+   * - SS
+     - hold
+     - 798
+     - 0.90
+     - 1.30
+     - 1.56
+     - 1.69
+   * - FF
+     - delay
+     - 2,640
+     - 0.71
+     - 0.76
+     - 0.81
+     - 0.82
+   * - FF
+     - setup
+     - 1,057
+     - 0.63
+     - 0.80
+     - 0.96
+     - 1.05
+   * - FF
+     - hold
+     - 798
+     - 0.49
+     - 0.80
+     - 1.02
+     - 1.12
+
+The derates follow from the pessimistic end of each scaling:
+
+- Late delay at SS: 1.50, the 95th percentile rounded up, times 1.10 gives 1.65.
+- Early delay at FF: 0.70, the 5th percentile rounded down, times 0.90 gives 0.63.
+- Checks at SS: setup and hold take the late delay's 1.65, which covers the 90th percentile of both.
+- Checks at FF: the kit's checks shrink by a median of 0.80, but a check derate under 1 would loosen the typical view's own check, so both take 1.00 times 1.10, above the 90th percentile of both.
+- Early delay at SS and late delay at FF keep the typical view's 0.90 and 1.10, which is more pessimistic than the kit's scaling in both cases.
+
+.. list-table:: SRAM derates by session
+   :header-rows: 1
+
+   * - session
+     - early delay
+     - late delay
+     - setup check
+     - hold check
+     - ``rd_out``, early to late (ps)
+     - input setup and hold (ps)
+   * - SS alone
+     - 0.90
+     - 1.65
+     - 1.65
+     - 1.65
+     - 196.2 to 359.7
+     - 82.5
+   * - FF alone
+     - 0.63
+     - 1.10
+     - 1.10
+     - 1.10
+     - 137.3 to 239.8
+     - 55.0
+   * - TT alone
+     - 0.90
+     - 1.10
+     - 1.10
+     - 1.10
+     - 196.2 to 239.8
+     - 55.0
+   * - SS and FF together
+     - 0.63
+     - 1.65
+     - 1.65
+     - 1.65
+     - 137.3 to 359.7
+     - 82.5
+
+The SDC takes the row from the session.
+Sign-off times one mode and corner a session and names the corner's role (``SIGNOFF_ROLE``).
+Our own one-corner sessions (the clock report, the views and the view check) set ``CORNERS`` to that corner alone.
+Every other flow session loads SS and FF together (placement, the tree stage, the repairs at global route and in the ECO stage, ``make gate`` and ``make report``), and OpenSTA's ``set_timing_derate`` has no corner argument, so these sessions take the envelope of both corners.
+The envelope is pessimistic at each corner, most at FF, where the flow repairs hold at the SRAM inputs to 82.5 ps instead of 55.
+OpenSTA applies the late check derate to a setup check and the early one to a hold check.
+
 Hit path at SS
 ~~~~~~~~~~~~~~
 
@@ -1048,8 +1168,8 @@ Hit path at SS
      - ps
    * - clock period less setup uncertainty
      - 1,210
-   * - SRAM clock to ``rd_out``, derated 10% (estimate)
-     - 240
+   * - SRAM clock to ``rd_out``, derated by 1.65 (estimate)
+     - 360
    * - tag compare with valid and parity
      - 160
    * - hit select and holder select
@@ -1061,9 +1181,9 @@ Hit path at SS
    * - clock variation at the capturing flop
      - 35
    * - total
-     - 625
+     - 745
 
-The slack on paper is 585 ps.
+The slack on paper is 465 ps.
 A probe's reverse-map word travels up to 200 um, about 30 ps more, within the same slack.
 The risk is routing the 1,280 read bits (8 x 128 from the ways and 8 x 32 from the reverse map), not logic depth.
 The first placement agrees: its worst paths are the row reads of the per-set flops and the reverse-map controller's decision, not the read buses (run record *Placement at NUM_WALKS = 8*).
@@ -1242,11 +1362,11 @@ Other limits
 ~~~~~~~~~~~~
 
 - Hold buffers are at most 10% of cell area.
-  Every SRAM input needs 50 ps of hold at every corner, so hold buffers near the pin edges are a known risk.
+  Every SRAM input needs 82.5 ps of hold at SS and 55 ps at FF (see `SRAM derates`_), and the flow repairs 82.5 ps at both, so hold buffers near the pin edges are a known risk.
 - SLVT cells are at most 28% of the cells.
   LVT is the first Vt, so synthesis maps the flops to LVT.
   Every cell of the ``clk_core`` distribution is SLVT (the trunk, root, H-tree nodes, tap buffers, leaf buffers, clock gates and their copies), about 2,200 cells or 1.8% of the cells.
-- Timing is signed off at SS (0.63 V, 100 C) and FF with 5% OCV, with 40 ps of setup and 8 ps of hold uncertainty.
+- Timing is signed off at SS (0.63 V, 100 C) and FF with 5% OCV and the SRAM derates above, with 40 ps of setup and 8 ps of hold uncertainty.
   The port budgets are given in the integration notes, section Port timing.
 
 Sustained workload

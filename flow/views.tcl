@@ -150,7 +150,7 @@ foreach entry $inputs {
 }
 # Outputs are measured without the derates, which the top puts on the model's arcs as on any cell's. This
 # gives the block's own derated arrival back only while every cell on the path has the 5% derate: no output
-# path may start at an SRAM, which the SDC derates by 10% (none does on the first pass, and the view check
+# path may start at an SRAM, which the SDC derates more (none does on the first pass, and the view check
 # would show one).
 unset_timing_derate
 foreach entry $outputs {

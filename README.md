@@ -24,8 +24,8 @@ Figures of the build of commit e78ba1b, the fourth tree's first routed build, co
 | workload hit rate | 94% to 96% | 94.41% on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
 | hit latency | at most 7 cycles | 5 on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
 | shootdown latency | at most 7 cycles | 6 on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
-| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | +10.2 ps at sign-off, every mode and corner, build of commit e78ba1b after the ECO stage's 1,132 threshold swaps (-112.6 ps before them); +10.3 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
-| hold slack at SS and FF | at least 0 | +0.7 ps at sign-off, build of commit e78ba1b; +2.4 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
+| setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | estimate: +10.2 ps at sign-off, every mode and corner, build of commit e78ba1b after the ECO stage's 1,132 threshold swaps (-112.6 ps before them); +10.3 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
+| hold slack at SS and FF | at least 0 | estimate: +0.7 ps at sign-off, build of commit e78ba1b; +2.4 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 366.6 ps at SS and 277.8 ps at FF, fourth tree routed and extracted (build of commit e78ba1b); 472.1 ps and 317.7 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
 | clock skew across flops and macro clock pins | at most 80 ps | 74.5 ps at SS and 66.8 ps at FF, fourth tree routed and extracted (spread of late arrivals; 110.8 ps at SS with the earliest sink early-derated); 144.1 ps and 97.6 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
 | hold buffers | at most 10% of cell area | 2.89% (8,096 cells); 2.99% on the release build | `final_rooms_e78ba1b`; `final_64698e4` |
@@ -37,6 +37,8 @@ Figures of the build of commit e78ba1b, the fourth tree's first routed build, co
 | slew and capacitance | Liberty's limits | 2 pins over the 320 ps slew limit at SS (worst 322.3 ps), capacitance met, build of commit e78ba1b; 701 pins (worst 429.9 ps) on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | starting utilization | 52% | 52.0%; 55.96% on the final database of the build of commit e78ba1b | `place_walks8`, commit 31d3011; `final_rooms_e78ba1b` |
 | standard cells | about 50,000 (the plan's estimate before the RTL, corrected to about 108,000 after synthesis) | 107,678 after synthesis at NUM_WALKS = 8; 119,658 on the final database of the build of commit e78ba1b | `synth_64698e4`; `final_rooms_e78ba1b` |
+
+The slack figures include the paths through the SRAM macros, whose Liberty views are typical only, so they are estimates. They were timed with the SRAMs derated by 10% at every corner, not yet with the corner derates of the plan (section SRAM derates).
 
 The core is 316.98 x 198.18 um inside a die of 321.30 x 202.50 um (65,063 um2), from `flow/outline.mk`.
 
