@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The clock report: insertion from each clock's port and skew per macro shape and per flop group, and the
-# latency of the port registers that the top balances to, for clk_core and clk_fab at SS and FF.
+# The clock report: insertion from each clock's port, spread per macro shape and per flop group, skew with
+# OCV pair by pair, and the latency of the port registers that the top balances to, for clk_core and clk_fab
+# at SS and FF.
 #
 #   checks/clock_report.sh [-odb FILE] [-spef FILE] [-insertion PS] [-skew PS] [-jobs 1|2] REPORT
 #
@@ -117,14 +118,15 @@ fi
   echo
   echo "Database    $odb ($(stat -L -c '%s bytes, written %y' "$odb" 2>/dev/null | cut -d. -f1 || true))"
   echo "Parasitics  $parasitics"
-  echo "Constraints constraints/fussen_atu_func.sdc, propagated clocks, with its derates"
+  echo "Constraints constraints/fussen_atu_func.sdc, propagated clocks, with its derates at each corner, OCV and CRPR"
   echo "Limits      insertion $insertion ps and skew $skew ps, per clock at each corner"
   echo "Generated   $(date -u '+%Y-%m-%d %H:%M UTC') at commit $commit"
   echo
   echo "Each sink is a flop or macro clock pin. Its insertion is the late arrival of the rising clock edge"
   echo "from the clock port, derated; the timer puts the ideal edge at the port, and the SDC's driving cell"
-  echo "(BUFx8) sets only its slew. The skew is the spread of these arrivals over a group. A gated flop has a"
+  echo "(BUFx8) sets only its slew. The spread is the range of these arrivals over a group. A gated flop has a"
   echo "clock gate above it, and a flop group is the first part of the flop's name (top for the top level)."
+  echo "The skew is measured pair by pair with OCV and the common-path credit, at each corner."
   echo "The early arrival is listed beside each sink. All times are in ps."
   echo
   for corner in slow fast; do

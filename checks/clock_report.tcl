@@ -58,6 +58,8 @@ if {$spef_file ne ""} {
 set ::clock_tree_built 1
 read_sdc constraints/fussen_atu_func.sdc
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_crpr_enabled 1
 
 # CLOCK TREES
 # Each clock is followed from its port through buffers, inverters and clock gates. Every flop and macro
@@ -69,8 +71,8 @@ proc flop_group {name} {
   return [regsub -all {\\?\[[0-9]+\\?\]} $lead {[*]}]
 }
 
-proc follow_tree {clock net gated inverted} {
-  global sinks visited other_loads failures
+proc follow_tree {clock net gated inverted chain} {
+  global sinks sink_chains visited other_loads failures
   if {$net eq "NULL" || [info exists visited([$net getName])]} {
     return
   }
@@ -88,15 +90,18 @@ proc follow_tree {clock net gated inverted} {
       lappend failures "$sink is reached by [lindex $sinks($sink) 0] and by $clock"
     } elseif {[$master isBlock] && $pin_name eq "clk"} {
       set sinks($sink) [list $clock $master_name macro $inverted]
+      set sink_chains($sink) $chain
     } elseif {[string match ICG* $master_name] && $pin_name eq "CLK"} {
-      follow_tree $clock [[$inst findITerm GCLK] getNet] 1 $inverted
+      follow_tree $clock [[$inst findITerm GCLK] getNet] 1 $inverted [linsert $chain end [list [$inst getName]/GCLK $inverted]]
     } elseif {[regexp {^(BUF|HB)} $master_name]} {
-      follow_tree $clock [[$inst findITerm Y] getNet] $gated $inverted
+      follow_tree $clock [[$inst findITerm Y] getNet] $gated $inverted [linsert $chain end [list [$inst getName]/Y $inverted]]
     } elseif {[regexp {^(INV|CKINV)} $master_name]} {
-      follow_tree $clock [[$inst findITerm Y] getNet] $gated [expr {!$inverted}]
+      set flipped [expr {!$inverted}]
+      follow_tree $clock [[$inst findITerm Y] getNet] $gated $flipped [linsert $chain end [list [$inst getName]/Y $flipped]]
     } elseif {[regexp {^(SDF|DFF|ASYNC_DFF)(L?)} $master_name -> family falling] && $pin_name eq "CLK"} {
       set sinks($sink) [list $clock [flop_group [$inst getName]] [expr {$gated ? "gated" : "free"}] \
         [expr {$inverted ^ ($falling eq "L")}]]
+      set sink_chains($sink) $chain
     } else {
       lappend other_loads($clock) $sink
     }
@@ -116,7 +121,7 @@ foreach clock [all_clocks] {
   if {$port eq "NULL"} {
     fail "$clock_name: source [get_full_name [lindex $sources 0]] is not a port"
   }
-  follow_tree $clock_name [$port getNet] 0 0
+  follow_tree $clock_name [$port getNet] 0 0 {}
 }
 
 # Every register and macro clock pin must belong to one of the trees.
@@ -176,9 +181,157 @@ foreach sink [lsort [array names sinks]] {
   }
   dict lappend arrivals [list $clock "all sinks"] $late
   dict lappend early_arrivals $clock $early
+  set sink_arrival($sink) [list $late $early]
+  set sink_of_instance([string map {\\ {}} [string range $sink 0 [expr {[string last / $sink] - 1}]]]) $sink
   puts $sink_file [format "%s %s %s %s %.1f %.1f" $clock $group $kind [get_full_name $pin] $late $early]
 }
 close $sink_file
+
+# SKEW WITH OCV
+# The skew of a pair of sinks with a data path between them: for setup, the launch's late arrival less
+# the capture's early one, for hold the capture's late arrival less the launch's early one, each less
+# the common-path credit. The credit is the late less the early arrival at the last tree pin that both
+# sinks share.
+proc common_credit {first second} {
+  global sink_chains credit_at
+  set shared ""
+  foreach a $sink_chains($first) b $sink_chains($second) {
+    if {$a eq "" || $b eq "" || [lindex $a 0] ne [lindex $b 0]} {
+      break
+    }
+    set shared $a
+  }
+  if {$shared eq ""} {
+    return 0.0
+  }
+  lassign $shared name parity
+  set edge [expr {$parity == [lindex [lindex $sink_chains($first) end] 1] ? "rise" : "fall"}]
+  if {![info exists credit_at($name,$edge)]} {
+    set pin [get_pins $name]
+    set credit_at($name,$edge) [expr {[get_property $pin arrival_max_$edge] - [get_property $pin arrival_min_$edge]}]
+  }
+  return $credit_at($name,$edge)
+}
+
+proc pair_skew {check launch capture} {
+  global sink_arrival
+  lassign $sink_arrival($launch) launch_late launch_early
+  lassign $sink_arrival($capture) capture_late capture_early
+  set credit [common_credit $launch $capture]
+  if {$check eq "setup"} {
+    return [list [expr {$launch_late - $capture_early - $credit}] $launch_late $capture_early $credit]
+  }
+  return [list [expr {$capture_late - $launch_early - $credit}] $launch_early $capture_late $credit]
+}
+
+proc sink_named {name} {
+  global sink_of_instance
+  set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+  if {[info exists sink_of_instance($instance)]} {
+    return $sink_of_instance($instance)
+  }
+  return ""
+}
+
+# The timer's own worst pair of each clock. Its hold figure subtracts the credit where it should add it
+# (a pair on one leaf net reads minus twice the credit), so the pair is measured again here, and the
+# timer's credit must equal the one found on the tree. report_clock_skew -clocks fails in this OpenSTA
+# (it reads an unset variable), so each report covers all clocks.
+# The timer's skew includes the clock uncertainty, which is taken out again.
+set pattern {(-?[0-9.]+) source latency (\S+) \S\s+(-?[0-9.]+) target latency (\S+) \S\s+(?:(-?[0-9.]+) clock uncertainty\s+)?(-?[0-9.]+) CRPR\s+-+\s+(-?[0-9.]+) \w+ skew}
+set rows {}
+set timer_figures {}
+foreach check {setup hold} {
+  foreach internal {0 1} {
+    utl::teeStringBegin
+    report_clock_skew -$check {*}[expr {$internal ? "-include_internal_latency" : ""}] -digits 2
+    set text($internal) [utl::teeStringEnd]
+  }
+  foreach clock $clocks {
+    foreach internal {0 1} {
+      set pair_found($internal) {}
+      set start [string first "Clock $clock\n" $text($internal)]
+      if {$start >= 0} {
+        set end [string first "\nClock " $text($internal) [expr {$start + 1}]]
+        set section [string range $text($internal) $start [expr {$end < 0 ? "end" : $end}]]
+        set pair_found($internal) [regexp -inline $pattern $section]
+      }
+    }
+    if {[llength $pair_found(1)] != 8 || [llength $pair_found(0)] != 8} {
+      lappend failures "report_clock_skew -$check gives no pair for $clock"
+      continue
+    }
+    lassign $pair_found(1) - source_latency source_pin target_latency target_pin uncertainty timer_credit timer_skew
+    if {$uncertainty ne ""} {
+      set timer_skew [expr {$timer_skew - $uncertainty}]
+    }
+    set plain_skew [expr {[lindex $pair_found(0) 7] - ([lindex $pair_found(0) 5] eq "" ? 0 : [lindex $pair_found(0) 5])}]
+    if {abs($plain_skew - $timer_skew) > 0.05} {
+      lappend failures "$clock $check skew is $plain_skew ps without the macros' internal latency and $timer_skew ps with it"
+    }
+    set launch [sink_named $source_pin]
+    set capture [sink_named $target_pin]
+    if {$launch eq "" || $capture eq ""} {
+      lappend failures "$clock $check: the timer's pair $source_pin, $target_pin is not on the measured tree"
+      continue
+    }
+    lassign [pair_skew $check $launch $capture] skew launch_time capture_time credit
+    if {abs($credit + $timer_credit) > 0.2} {
+      lappend failures [format "%s %s: the timer's credit is %.2f ps, the tree's %.2f ps" $clock $check [expr {-$timer_credit}] $credit]
+    }
+    set expected [expr {$check eq "setup" ? $timer_skew : -$timer_skew - 2 * $credit}]
+    if {abs($skew - $expected) > 0.2} {
+      lappend failures [format "%s %s: the pair measures %.2f ps, the timer's figure gives %.2f ps" $clock $check $skew $expected]
+    }
+    dict set timer_figures $clock $check $timer_skew
+    lappend rows [list $clock $check timer $skew $launch_time $capture_time $credit $launch $capture]
+  }
+}
+
+# The pairs on the worst setup and on the worst hold path of each endpoint, and the timer's own pairs, each
+# for both checks.
+set pairs {}
+foreach row $rows {
+  dict set pairs [list [lindex $row 7] [lindex $row 8]] 1
+}
+foreach delay {max min} {
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1] {
+    set capture [sink_named [get_full_name [$path_end pin]]]
+    set launch [sink_named [get_full_name [[[$path_end path] start_path] pin]]]
+    if {$launch ne "" && $capture ne "" && [lindex $sinks($launch) 0] eq [lindex $sinks($capture) 0]} {
+      dict set pairs [list $launch $capture] 1
+    }
+  }
+}
+set path_pairs {}
+foreach pair [dict keys $pairs] {
+  lassign $pair launch capture
+  foreach check {setup hold} {
+    dict set path_pairs [list [lindex $sinks($launch) 0] $check $launch $capture] [pair_skew $check $launch $capture]
+  }
+}
+foreach clock $clocks {
+  set worst {}
+  dict for {key figures} $path_pairs {
+    if {[lindex $key 0] eq $clock} {
+      lappend worst [list [lindex $figures 0] $key $figures]
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $worst] 0 7] {
+    lassign $entry - key figures
+    lassign $key - check launch capture
+    lappend rows [list $clock $check paths {*}$figures $launch $capture]
+  }
+  dict set path_counts $clock [expr {[llength $worst] / 2}]
+  set macro_pairs 0
+  foreach entry $worst {
+    lassign [lindex $entry 1] - check launch capture
+    if {$check eq "setup" && "macro" in [list [lindex $sinks($launch) 2] [lindex $sinks($capture) 2]]} {
+      incr macro_pairs
+    }
+  }
+  dict set macro_counts $clock $macro_pairs
+}
 
 # PORT REGISTERS
 # The registers on port paths: those that a data input reaches through logic alone, and those that reach a
@@ -278,7 +431,7 @@ set corner_title [dict get {slow "SS, 0.63 V, 100 C" fast "FF, 0.77 V, 0 C"} $co
 set summary [open $output.summary w]
 puts $summary "Corner $corner ($corner_title), parasitics $parasitics"
 puts $summary ""
-puts $summary [format "%-9s %-28s %6s %8s %8s %8s %8s" clock group sinks min mean max skew]
+puts $summary [format "%-9s %-28s %6s %8s %8s %8s %8s" clock group sinks min mean max spread]
 foreach clock $clocks {
   set groups [lsort [lmap key [dict keys $arrivals] {expr {[lindex $key 0] eq $clock ? [lindex $key 1] : [continue]}}]]
   set ordered [lsearch -all -inline $groups fakeram*]
@@ -290,29 +443,48 @@ foreach clock $clocks {
     set high [tcl::mathfunc::max {*}$values]
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
     puts $summary [format "%-9s %-28s %6d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $values] $low $mean $high [expr {$high - $low}]]
-    if {$group eq "all sinks"} {
-      if {$high > $insertion_limit} {
-        lappend failures "$clock insertion [format %.1f $high] ps at $corner is above $insertion_limit ps"
-      }
-      if {$high - $low > $skew_limit} {
-        lappend failures "$clock skew [format %.1f [expr {$high - $low}]] ps at $corner is above $skew_limit ps"
-      }
+    if {$group eq "all sinks" && $high > $insertion_limit} {
+      lappend failures "$clock insertion [format %.1f $high] ps at $corner is above $insertion_limit ps"
     }
   }
 }
 puts $summary ""
-puts $summary "Skew with OCV: the latest late arrival less the earliest early arrival over all sinks of a clock, with no"
-puts $summary "credit for the common path, so an upper bound. The limit is judged on the late arrivals above."
+puts $summary "Skew with OCV, pair by pair: the timer's worst pair of each clock for setup and for hold, then the worst"
+puts $summary "pairs on the worst path of each endpoint. Launch and capture are the arrivals that the check takes, and"
+puts $summary "the skew is their difference less the common-path credit (CRPR). The limit is judged on the worst pair."
 puts $summary ""
-puts $summary [format "%-9s %8s %8s %8s" clock earliest latest skew]
+puts $summary [format "%-9s %-5s %-6s %7s %8s %8s %6s  %s" clock check origin skew launch capture CRPR "launch sink, capture sink"]
+foreach row $rows {
+  lassign $row clock check origin skew launch_time capture_time credit launch capture
+  puts $summary [format "%-9s %-5s %-6s %7.1f %8.1f %8.1f %6.1f  %s %s" $clock $check $origin $skew $launch_time $capture_time \
+    $credit [string map {\\ {}} $launch] [string map {\\ {}} $capture]]
+}
+puts $summary ""
+puts $summary [format "%-9s %8s %8s %8s %8s %8s %8s %8s" clock skew setup hold pairs macro timer bound]
 foreach clock $clocks {
-  if {![dict exists $early_arrivals $clock]} {
+  set worst {}
+  foreach check {setup hold} {
+    set figures [lmap row $rows {expr {[lindex $row 0] eq $clock && [lindex $row 1] eq $check ? [lindex $row 3] : [continue]}}]
+    if {[llength $figures]} {
+      dict set worst $check [tcl::mathfunc::max {*}$figures]
+    }
+  }
+  if {[dict size $worst] != 2 || ![dict exists $early_arrivals $clock] || ![dict exists $timer_figures $clock hold]} {
+    lappend failures "$clock has no skew with OCV"
     continue
   }
-  set earliest [tcl::mathfunc::min {*}[dict get $early_arrivals $clock]]
-  set latest [tcl::mathfunc::max {*}[dict get $arrivals [list $clock "all sinks"]]]
-  puts $summary [format "%-9s %8.1f %8.1f %8.1f" $clock $earliest $latest [expr {$latest - $earliest}]]
+  set skew [tcl::mathfunc::max {*}[dict values $worst]]
+  set bound [expr {[tcl::mathfunc::max {*}[dict get $arrivals [list $clock "all sinks"]]] - [tcl::mathfunc::min {*}[dict get $early_arrivals $clock]]}]
+  set timer_bound [tcl::mathfunc::max {*}[lmap figure [dict values [dict get $timer_figures $clock]] {expr {abs($figure)}}]]
+  puts $summary [format "%-9s %8.1f %8.1f %8.1f %8d %8d %8.1f %8.1f" $clock $skew [dict get $worst setup] [dict get $worst hold] \
+    [dict get $path_counts $clock] [dict get $macro_counts $clock] $timer_bound $bound]
+  if {$skew > $skew_limit} {
+    lappend failures "$clock skew with OCV [format %.1f $skew] ps at $corner is above $skew_limit ps"
+  }
 }
+puts $summary "(pairs: the pairs measured; macro: those with an SRAM clock pin; timer: the larger of the timer's two figures as it"
+puts $summary "reports them, which bounds every pair;"
+puts $summary "bound: the latest late arrival less the earliest early one, no credit)"
 puts $summary ""
 puts $summary "Port registers: the flops and macros on port paths. Late arrivals of the rising edge as above (min, mean, max,"
 puts $summary "spread), the mean early arrival, and the midway mean between late and early, as the SDC's port budgets take it:"

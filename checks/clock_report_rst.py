@@ -10,8 +10,12 @@ PROSE = {
     "spread), the mean early arrival, and the midway mean between late and early, as the SDC's port budgets take it:",
     "the latency that the top balances to. The last column is the SDC's own reference, the midway mean over all",
     "of the clock's flops.",
-    "Skew with OCV: the latest late arrival less the earliest early arrival over all sinks of a clock, with no",
-    "credit for the common path, so an upper bound. The limit is judged on the late arrivals above.",
+    "Skew with OCV, pair by pair: the timer's worst pair of each clock for setup and for hold, then the worst",
+    "pairs on the worst path of each endpoint. Launch and capture are the arrivals that the check takes, and",
+    "the skew is their difference less the common-path credit (CRPR). The limit is judged on the worst pair.",
+    "(pairs: the pairs measured; macro: those with an SRAM clock pin; timer: the larger of the timer's two figures as it",
+    "reports them, which bounds every pair;",
+    "bound: the latest late arrival less the earliest early one, no credit)",
 }
 
 
@@ -46,17 +50,20 @@ def parse(path):
         if match:
             corner = match.group(1)
             report["corners"][corner] = {"title": match.group(2), "parasitics": match.group(3),
-                                         "groups": [], "ocv": {}, "ports": {}, "odd_ends": None}
+                                         "groups": [], "pairs": [], "ocv": {}, "ports": {}, "odd_ends": None}
             section = "groups"
             continue
         if corner is None:
             report["prose"].append(line)
             continue
         entry = report["corners"][corner]
-        if re.fullmatch(r"clock\s+group\s+sinks\s+min\s+mean\s+max\s+skew", line):
+        if re.fullmatch(r"clock\s+group\s+sinks\s+min\s+mean\s+max\s+spread", line):
             section = "groups"
             continue
-        if re.fullmatch(r"clock\s+earliest\s+latest\s+skew", line):
+        if re.fullmatch(r"clock\s+check\s+origin\s+skew\s+launch\s+capture\s+CRPR\s+launch sink, capture sink", line):
+            section = "pairs"
+            continue
+        if re.fullmatch(r"clock\s+skew\s+setup\s+hold\s+pairs\s+macro\s+timer\s+bound", line):
             section = "ocv"
             continue
         if re.fullmatch(r"clock\s+registers\s+min\s+mean\s+max\s+spread\s+early\s+midway\s+all regs", line):
@@ -86,9 +93,16 @@ def parse(path):
             entry["groups"].append((match.group(1), match.group(2), int(match.group(3)),
                                     *map(float, match.groups()[3:])))
             continue
-        match = re.fullmatch(rf"(clk_\w+)" + rf"\s+{number_re}" * 3, line)
+        match = re.fullmatch(rf"(clk_\w+)\s+(setup|hold)\s+(timer|paths)" + rf"\s+{number_re}" * 4 + r"\s+(\S+) (\S+)", line)
+        if match and section == "pairs":
+            entry["pairs"].append((match.group(1), match.group(2), match.group(3), *map(float, match.groups()[3:7]),
+                                   match.group(8), match.group(9)))
+            continue
+        match = re.fullmatch(rf"(clk_\w+)" + rf"\s+{number_re}" * 3 + r"\s+(\d+)" * 2 + rf"\s+{number_re}" * 2, line)
         if match and section == "ocv":
-            entry["ocv"][match.group(1)] = tuple(map(float, match.groups()[1:]))
+            skew, setup, hold, pairs, macro, timer, bound = match.groups()[1:]
+            entry["ocv"][match.group(1)] = (float(skew), float(setup), float(hold), int(pairs), int(macro), float(timer),
+                                            float(bound))
             continue
         match = re.fullmatch(rf"(clk_\w+)\s+(\d+)" + rf"\s+{number_re}" * 7, line)
         if match and section == "ports":
@@ -111,6 +125,9 @@ def parse(path):
                 raise Fault(f"{path}: {corner} gives no 'all sinks' row for {clock}")
             if clock not in entry["ocv"]:
                 raise Fault(f"{path}: {corner} gives no skew with OCV for {clock}")
+            for check in ("setup", "hold"):
+                if not any(pair[:3] == (clock, check, "timer") for pair in entry["pairs"]):
+                    raise Fault(f"{path}: {corner} gives no timer's {check} pair for {clock}")
             if clock not in entry["ports"]:
                 raise Fault(f"{path}: {corner} gives no port registers for {clock}")
     if report["verdict"] is None:
@@ -151,9 +168,13 @@ def write(report, source, path):
         "",
         "Times are in ps. Insertion is the late (derated) arrival of the rising edge at a sink, counted from the",
         "clock's edge at the block's clock pin: the timer puts the ideal edge there, and the SDC's driving cell",
-        "(``BUFx8_ASAP7_75t_R``) sets only its slew. The skew is the spread of the late arrivals over a group. A sink",
+        "(``BUFx8_ASAP7_75t_R``) sets only its slew. The spread is the range of the late arrivals over a group. A sink",
         "is a flop clock pin or an SRAM ``clk`` pin; a flop group is the first part of the flop's name, split into",
         "flops with a clock gate above them (gated) and without (free).",
+        "The skew is taken pair by pair, between a launching and a capturing sink with a data path between them.",
+        "For setup it is the launch's late arrival less the capture's early one, for hold the capture's late arrival",
+        "less the launch's early one, each less the common-path credit (CRPR). The skew with OCV of a clock is that",
+        "of its worst pair, and the skew limit is judged on it.",
         "The full list of sinks and of port registers, each with its arrivals at both corners, is in the text report.",
         "",
         "Summary",
@@ -168,14 +189,19 @@ def write(report, source, path):
             ports = entry["ports"][clock]
             ocv = entry["ocv"][clock]
             rows.append([f"``{clock}``", f"{corner} ({title})", f"{total[2]:,}", f"{total[3]:.1f}", f"{total[5]:.1f}",
-                         f"{total[6]:.1f}", f"{ocv[2]:.1f}", f"{ports[0]:,}", f"{ports[4]:.1f}", f"{ports[6]:.1f}"])
+                         f"{total[6]:.1f}", f"{ocv[0]:.1f}", f"{ocv[5]:.1f}", f"{ocv[6]:.1f}", f"{ports[0]:,}",
+                         f"{ports[4]:.1f}", f"{ports[6]:.1f}"])
     out += table("Clock trees and the latency to balance to",
-                 ["clock", "corner", "sinks", "earliest sink", "insertion (latest sink)", "skew",
-                  "skew with OCV (bound)", "port registers", "port-register spread", "latency to balance to"], rows)
+                 ["clock", "corner", "sinks", "earliest sink", "insertion (latest sink)", "spread of late arrivals",
+                  "skew with OCV (worst pair)", "timer's bound", "latest late less earliest early", "port registers",
+                  "port-register spread", "latency to balance to"], rows)
     out += [
-        "The skew with OCV is the latest late arrival less the earliest early arrival, with no credit for the",
-        "common path, so it bounds the skew that the derates can add. The limit is judged on the skew of the late",
-        "arrivals.",
+        "The timer's own pair search (``report_clock_skew``) gives the worst pair of each clock. Its hold figure",
+        "subtracts the common-path credit where it should add it, so every pair is measured again from the sinks'",
+        "arrivals and the credit at the last tree pin that both share, which must equal the timer's. The pairs on",
+        "the worst setup and hold path of each endpoint are measured as well. The timer's own figures, taken as it",
+        "reports them, bound the skew of every pair with a data path from above, and so does the latest late arrival",
+        "less the earliest early one, with no credit.",
         "",
     ]
     out += [
@@ -203,8 +229,17 @@ def write(report, source, path):
             rows = [[group[1].replace("[*]", r"[\*]"), f"{group[2]:,}", f"{group[3]:.1f}", f"{group[4]:.1f}",
                      f"{group[5]:.1f}", f"{group[6]:.1f}"]
                     for group in entry["groups"] if group[0] == clock]
-            out += table(f"``{clock}`` insertion and skew per macro shape and per flop group, {corner}",
-                         ["macro shape or flop group", "sinks", "min", "mean", "max (insertion)", "skew"], rows)
+            out += table(f"``{clock}`` insertion and spread per macro shape and per flop group, {corner}",
+                         ["macro shape or flop group", "sinks", "min", "mean", "max (insertion)", "spread"], rows)
+        rows = [[f"``{pair[0]}``", pair[1], {"timer": "the timer's worst pair", "paths": "worst path"}[pair[2]],
+                 f"{pair[3]:.1f}", f"{pair[4]:.1f}", f"{pair[5]:.1f}", f"{pair[6]:.1f}",
+                 f"``{pair[7]}``", f"``{pair[8]}``"] for pair in entry["pairs"]]
+        out += table(f"Skew with OCV pair by pair, {corner}",
+                     ["clock", "check", "pair from", "skew", "launch arrival", "capture arrival", "CRPR",
+                      "launch sink", "capture sink"], rows)
+        counts = ", ".join(f"{entry['ocv'][clock][3]:,} pairs of ``{clock}`` ({entry['ocv'][clock][4]:,} with an SRAM clock pin)"
+                           for clock in CLOCKS)
+        out += [f"Measured at {corner}: {counts}.", ""]
         rows = []
         for clock in CLOCKS:
             ports = entry["ports"][clock]

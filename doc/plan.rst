@@ -1335,19 +1335,24 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 332.5 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um.
   The platform's extraction rules, which sign-off uses, hold one width a layer, and a 0.160 um M6 wire extracts with the resistance and capacitance of a 0.032 um one (``runs/route_tree4_2e2994b.rst``), so the wide wires would gain nothing in any figure that is measured here, and they are not built.
 - Every sink lies behind the same stages, which keeps the spread of late arrivals within 80 ps at both corners.
-- The skew that the limit is judged on is the spread of the late-derated arrivals at one corner.
-  The clock report lists beside it the latest late arrival less the earliest early one, with no common-path credit, which bounds what the derates can add (review T2).
+- The skew that the limit is judged on is taken pair by pair at one corner, with the 5% derates, between a launching and a capturing sink (flop or SRAM clock pin) that a data path joins.
+  For setup it is the launch's late arrival less the capture's early one, and for hold the capture's late arrival less the launch's early one, each less the common-path credit (CRPR), the late less the early arrival at the last tree pin that both sinks share.
+  The skew of a clock at a corner is that of its worst pair.
+  The SRAMs state no internal clock latency, so a macro clock pin counts like a flop clock pin.
+  Our clock report takes the timer's worst pair (``report_clock_skew``) and the pairs on the worst setup and hold path of every endpoint.
+  It also lists the spread of late arrivals, and two bounds from above: the timer's own figures as it reports them, and the latest late arrival less the earliest early one (no credit).
   Leaf nets that arrive 20 ps or more before nine tenths of the flops get a delay buffer, so that few sinks sit far below the rest.
 - A tap that drives 16 ICGx8DC carries about 107 fF and adds about 19 ps, so taps are limited to 48 fF of leaf pin load as well as 16 leaves (review T1).
   That takes 224 taps instead of 164, and 49 H-tree nodes instead of 38.
-- Built (runs ``tree4_36970f8``, ``tree4_348da4b`` and ``tree4_e7b72fe``): after global routing the third trial gives 315.1 to 366.8 ps at SS (skew 51.7 ps, 89.9 ps with OCV) and 227.9 to 268.2 ps at FF (skew 40.2 ps, 68.0 ps with OCV).
-  It meets skew at both corners and insertion at FF, and misses insertion at SS by 16.8 ps, which is listed in ``signoff/pending``.
+- Built (runs ``tree4_36970f8``, ``tree4_348da4b`` and ``tree4_e7b72fe``): after global routing the third trial gives 315.1 to 366.8 ps at SS (spread of late arrivals 51.7 ps, bound 89.9 ps) and 227.9 to 268.2 ps at FF (40.2 ps, bound 68.0 ps).
+  It meets insertion at FF and misses it at SS by 16.8 ps, which is listed in ``signoff/pending``.
   The full build of commit 2e2994b gives 370.4 ps and 51.1 ps at SS at global route (``grt_tree4_2e2994b``).
 - With the leaf drivers at the centres of their flops, the many small gates of the way-state bits gathered in two 20 x 20 um windows of the north band at a density of 0.70, where the detailed route of that build still had 1,325 violations after 11 iterations (``runs/route_tree4_2e2994b.rst``).
   Placed in bins of at most 55% fill (commit 5d65ff7), the drivers leave those windows at 0.58 after the tree stage, with no overflow at global route and 366.2 ps and 52.4 ps at SS there (``grt_rooms_5d65ff7``, ``runs/route_rooms_5d65ff7.rst``).
-  That build's detailed route ends without violations, and routed and extracted the tree reads 292.1 to 366.6 ps at SS (skew 74.5 ps) and 211.1 to 277.8 ps at FF (skew 66.8 ps) on the final database (``final_rooms_e78ba1b``).
-  Skew is met at both corners and insertion at FF, and insertion at SS misses by 16.6 ps.
-- Our own clock report measures both per macro shape and per flop group.
+  That build's detailed route ends without violations, and routed and extracted the tree reads 292.1 to 366.6 ps at SS (spread of late arrivals 74.5 ps, bound 110.8 ps) and 211.1 to 277.8 ps at FF (66.8 ps, bound 93.0 ps) on the final database (``final_rooms_e78ba1b``).
+  Insertion is met at FF and misses at SS by 16.6 ps.
+  The skew pair by pair has not been measured on a routed database yet.
+- Our own clock report gives insertion and the spread of late arrivals per macro shape and per flop group, and the skew pair by pair.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

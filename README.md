@@ -5,7 +5,7 @@ It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenRO
 
 The block is not signed off. Its RTL is frozen at commit 38ef3a4.
 Its best database is the final database of the build of commit e78ba1b, with the fourth clock tree, a trunk and H-tree built by script. A whole sign-off run with `--record` on it reads SIGNOFF OPEN (run `signoff_record_e78ba1b`, `runs/signoff_e78ba1b.rst`). 25 checks pass, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR drop. Two are open: clocks, with 98 of 25,452 clock pins over the 60 ps clock slew limit at TT (worst 85.1 ps), and electrical, with 2 pins over the 320 ps slew limit at SS (worst 322.3 ps).
-Our clock report on it meets skew at SS and FF (74.5 and 66.8 ps) and insertion at FF (277.8 ps), and misses insertion at SS by 16.6 ps (366.6 ps against 350, run `final_rooms_e78ba1b`, `doc/clock_report.rst`).
+Our clock report on it meets insertion at FF (277.8 ps) and misses insertion at SS by 16.6 ps (366.6 ps against 350, run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its skew with OCV, pair by pair as the plan defines it, has not been measured on a routed database.
 A second ECO step for the two open checks (`make eco_fix ECO_FIX=1`) is off by default, since neither of its two finished versions improved the database (see Status).
 On a new machine, a clean clone at commit 3d3824e rebuilt that database through the detailed route, and every figure logged from synthesis to the route's last iteration repeated (run `rebuild_3d3824e`, `runs/rebuild_3d3824e.rst`). The ECO and final stages have not run again on it.
 
@@ -27,7 +27,7 @@ Figures of the build of commit e78ba1b, the fourth tree's first routed build, co
 | setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | estimate: +10.2 ps at sign-off, every mode and corner, build of commit e78ba1b after the ECO stage's 1,132 threshold swaps (-112.6 ps before them); +10.3 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | hold slack at SS and FF | at least 0 | estimate: +0.7 ps at sign-off, build of commit e78ba1b; +2.4 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 366.6 ps at SS and 277.8 ps at FF, fourth tree routed and extracted (build of commit e78ba1b); 472.1 ps and 317.7 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
-| clock skew across flops and macro clock pins | at most 80 ps | 74.5 ps at SS and 66.8 ps at FF, fourth tree routed and extracted (spread of late arrivals; 110.8 ps at SS with the earliest sink early-derated); 144.1 ps and 97.6 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
+| clock skew across flops and macro clock pins, with OCV | at most 80 ps | not measured pair by pair on a routed database; the fourth tree, routed and extracted, spreads its late arrivals over 74.5 ps at SS and 66.8 ps at FF, and its latest late less earliest early arrival is 110.8 ps at SS (a bound without common-path credit) | `final_rooms_e78ba1b`; `final_64698e4` |
 | hold buffers | at most 10% of cell area | 2.89% (8,096 cells); 2.99% on the release build | `final_rooms_e78ba1b`; `final_64698e4` |
 | SLVT cells | at most 28% of cells | 10.18% (12,185 of 119,658); 9.26% on the release build | `final_rooms_e78ba1b`; `final_64698e4` |
 | static IR drop | at most 2.5% per rail | 1.02% on VDD and 1.95% on VSS at the workload's power (116.3 mW), build of commit e78ba1b; 1.02% and 1.91% at 111.5 mW on the release build; static, sources at the bump pads (SRAM power is an estimate) | `signoff_whole_e78ba1b`; `signoff_64698e4` |
@@ -114,7 +114,7 @@ Closed:
 
 Open (each miss is listed in `signoff/pending`):
 
-- Clock insertion at SS. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk). Routed and extracted, it reads 366.6 ps at SS, 16.6 ps over the limit, and meets skew (74.5 ps at SS, 66.8 ps at FF) and insertion at FF (277.8 ps). Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and four trees have missed the limit at SS.
+- Clock insertion at SS. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk). Routed and extracted, it reads 366.6 ps at SS, 16.6 ps over the limit, and meets insertion at FF (277.8 ps). Its skew with OCV pair by pair has not been measured on a routed database. Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and four trees have missed the limit at SS.
 - Wider trunk wires, the remaining change on paper (review T3), are not built, since the platform's extraction gives a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, and clock nets held to M6 and M7 overflow the global route (466).
 - Slew: 2 pins over the 320 ps limit at SS (worst 322.3 ps) on the final database of the build of commit e78ba1b, against 701 on the release build, with the 25% slew margin before routing and the ECO stage's slew step (whole run `signoff_whole_e78ba1b`). Slack passes in that run (setup +10.2 ps, hold +0.7 ps).
 - Clock slew at TT: 85.1 ps against 60 on 98 of 25,452 clock pins on the same database, against 173.5 ps on 3,654 with the third tree; port-register skew passes there (run `signoff_whole_e78ba1b`).
