@@ -157,7 +157,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - The skew of 70.2 ps is the spread of late-derated arrivals. With the earliest sink early-derated (303.0 x 0.95 / 1.05 = 274.1 ps) and 13.2 ps of common-path credit, the skew at SS is about 86 ps against 80.
      - serious
      - State the skew's definition in the plan and the clock report, balance tap groups by load, and lower the balancing threshold from 60 ps to about 20 ps.
-     - fixed: the plan states the definition, ``checks/clock_report.sh`` lists the bound with OCV beside the skew of late arrivals (commit 88deeb1), and the threshold is 20 ps (commit e7b72fe); after global route the skew reads 51.7 ps and the bound 89.9 ps at SS (``grt_tree4_e7b72fe``)
+     - open: the plan judges skew pair by pair with OCV and the common-path credit, and ``checks/clock_report.sh`` measures it so (commit 2bd236c); the threshold is 20 ps (commit e7b72fe); no routed database has been measured this way, and the last routed build's spread of late arrivals is 74.5 ps and its bound without credit 110.8 ps at SS (``final_rooms_e78ba1b``)
    * - T3
      - Wires of five times the minimum width on the trunk and the root's level give 332.2 ps at an assumed 0.30 fF/um, but with T1's tap load the path is 351.2 ps, and the change breaks even only up to about 0.29 fF/um.
      - serious
@@ -177,7 +177,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - The macros' latency, clock-to-output and 50 ps input hold come from typical-only views used unchanged at SS and FF.
      - minor
      - The plan marks them as estimates.
-     - plan corrected
+     - plan corrected; the views are now scaled to each corner by derates from the kit's own cells (plan, section SRAM derates, commit d569157)
 
 The review also raised two points that it could not show.
 A walk's response sent outside the pipeline could be overtaken by a younger probe's shootdown, so the plan answers it from the fill's stage E, and ``pipeline.m`` passes its order check with that.
