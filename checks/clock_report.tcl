@@ -72,7 +72,7 @@ proc flop_group {name} {
 }
 
 proc follow_tree {clock net gated inverted chain} {
-  global sinks sink_chains visited other_loads failures
+  global sinks sink_chains gates visited other_loads failures
   if {$net eq "NULL" || [info exists visited([$net getName])]} {
     return
   }
@@ -92,6 +92,8 @@ proc follow_tree {clock net gated inverted chain} {
       set sinks($sink) [list $clock $master_name macro $inverted]
       set sink_chains($sink) $chain
     } elseif {[string match ICG* $master_name] && $pin_name eq "CLK"} {
+      set gates($sink) $clock
+      set sink_chains($sink) $chain
       follow_tree $clock [[$inst findITerm GCLK] getNet] 1 $inverted [linsert $chain end [list [$inst getName]/GCLK $inverted]]
     } elseif {[regexp {^(BUF|HB)} $master_name]} {
       follow_tree $clock [[$inst findITerm Y] getNet] $gated $inverted [linsert $chain end [list [$inst getName]/Y $inverted]]
@@ -186,6 +188,14 @@ foreach sink [lsort [array names sinks]] {
   puts $sink_file [format "%s %s %s %s %.1f %.1f" $clock $group $kind [get_full_name $pin] $late $early]
 }
 close $sink_file
+
+# Clock gates take part in the timer's pair search through their enable checks. Their arrivals are kept so
+# that such a pair can be measured, but it is no pair of sinks and is not judged.
+foreach gate [array names gates] {
+  set pin [get_pins $gate]
+  set sink_arrival($gate) [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  set sink_of_instance([string map {\\ {}} [string range $gate 0 [expr {[string last / $gate] - 1}]]]) $gate
+}
 
 # SKEW WITH OCV
 # The skew of a pair of sinks with a data path between them: for setup, the launch's late arrival less
@@ -284,7 +294,8 @@ foreach check {setup hold} {
       lappend failures [format "%s %s: the pair measures %.2f ps, the timer's figure gives %.2f ps" $clock $check $skew $expected]
     }
     dict set timer_figures $clock $check $timer_skew
-    lappend rows [list $clock $check timer $skew $launch_time $capture_time $credit $launch $capture]
+    set origin [expr {[info exists gates($launch)] || [info exists gates($capture)] ? "gate" : "timer"}]
+    lappend rows [list $clock $check $origin $skew $launch_time $capture_time $credit $launch $capture]
   }
 }
 
@@ -292,18 +303,59 @@ foreach check {setup hold} {
 # for both checks.
 set pairs {}
 foreach row $rows {
-  dict set pairs [list [lindex $row 7] [lindex $row 8]] 1
+  if {[lindex $row 2] eq "timer"} {
+    dict set pairs [list [lindex $row 7] [lindex $row 8]] 1
+  }
 }
 foreach delay {max min} {
   foreach path_end [find_timing_paths -path_delay $delay -group_path_count 20000 -endpoint_path_count 1] {
     set capture [sink_named [get_full_name [$path_end pin]]]
     set launch [sink_named [get_full_name [[[$path_end path] start_path] pin]]]
-    if {$launch ne "" && $capture ne "" && [lindex $sinks($launch) 0] eq [lindex $sinks($capture) 0]} {
+    if {[info exists sinks($launch)] && [info exists sinks($capture)] && [lindex $sinks($launch) 0] eq [lindex $sinks($capture) 0]} {
       dict set pairs [list $launch $capture] 1
     }
   }
 }
+
+# Every pair over the limit has its early side among the sinks whose early arrival lies more than the limit
+# before the clock's latest late arrival: a hold pair launches there and a setup pair captures there. The
+# fan-out and fan-in of those sinks therefore settle the skew against the limit.
+set settled {}
+foreach clock $clocks {
+  if {![dict exists $arrivals [list $clock "all sinks"]]} {
+    continue
+  }
+  set threshold [expr {[tcl::mathfunc::max {*}[dict get $arrivals [list $clock "all sinks"]]] - $skew_limit}]
+  set early_sinks [lmap sink [array names sinks] {
+    expr {[lindex $sinks($sink) 0] eq $clock && [info exists sink_arrival($sink)] && [lindex $sink_arrival($sink) 1] < $threshold ? $sink : [continue]}
+  }]
+  if {[llength $early_sinks] > 12000} {
+    continue
+  }
+  foreach sink $early_sinks {
+    set cell [get_cells -of_objects [get_pins $sink]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+      expr {[get_full_name $pin] eq [string map {\\ {}} $sink] ? [continue] : $pin}
+    }]
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+      set capture [sink_named [get_full_name $pin]]
+      if {[info exists sinks($capture)] && [lindex $sinks($capture) 0] eq $clock} {
+        dict set pairs [list $sink $capture] 1
+      }
+    }
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+      set launch [sink_named [get_full_name $pin]]
+      if {[info exists sinks($launch)] && [lindex $sinks($launch) 0] eq $clock} {
+        dict set pairs [list $launch $sink] 1
+      }
+    }
+  }
+  dict set settled $clock [llength $early_sinks]
+}
+
 set path_pairs {}
+set pair_worst {}
 foreach pair [dict keys $pairs] {
   lassign $pair launch capture
   foreach check {setup hold} {
@@ -317,10 +369,22 @@ foreach clock $clocks {
       lappend worst [list [lindex $figures 0] $key $figures]
     }
   }
-  foreach entry [lrange [lsort -real -decreasing -index 0 $worst] 0 7] {
-    lassign $entry - key figures
-    lassign $key - check launch capture
-    lappend rows [list $clock $check paths {*}$figures $launch $capture]
+  set worst [lsort -real -decreasing -index 0 $worst]
+  foreach check {setup hold} {
+    set listed 0
+    foreach entry $worst {
+      lassign [lindex $entry 1] - entry_check launch capture
+      if {$entry_check ne $check} {
+        continue
+      }
+      if {$listed == 0} {
+        dict set pair_worst $clock $check [lindex $entry 0]
+      }
+      lappend rows [list $clock $check paths {*}[lindex $entry 2] $launch $capture]
+      if {[incr listed] == 5} {
+        break
+      }
+    }
   }
   dict set path_counts $clock [expr {[llength $worst] / 2}]
   set macro_pairs 0
@@ -449,9 +513,10 @@ foreach clock $clocks {
   }
 }
 puts $summary ""
-puts $summary "Skew with OCV, pair by pair: the timer's worst pair of each clock for setup and for hold, then the worst"
-puts $summary "pairs on the worst path of each endpoint. Launch and capture are the arrivals that the check takes, and"
+puts $summary "Skew with OCV, pair by pair: the timer's worst pair of each clock for setup and for hold, then the five worst"
+puts $summary "measured pairs for each. Launch and capture are the arrivals that the check takes, and"
 puts $summary "the skew is their difference less the common-path credit (CRPR). The limit is judged on the worst pair."
+puts $summary "A timer's pair that ends at a clock gate's enable (origin gate) is listed but not judged."
 puts $summary ""
 puts $summary [format "%-9s %-5s %-6s %7s %8s %8s %6s  %s" clock check origin skew launch capture CRPR "launch sink, capture sink"]
 foreach row $rows {
@@ -460,11 +525,14 @@ foreach row $rows {
     $credit [string map {\\ {}} $launch] [string map {\\ {}} $capture]]
 }
 puts $summary ""
-puts $summary [format "%-9s %8s %8s %8s %8s %8s %8s %8s" clock skew setup hold pairs macro timer bound]
+puts $summary [format "%-9s %8s %8s %8s %8s %8s %8s %8s %8s" clock skew setup hold pairs macro early timer bound]
 foreach clock $clocks {
   set worst {}
   foreach check {setup hold} {
-    set figures [lmap row $rows {expr {[lindex $row 0] eq $clock && [lindex $row 1] eq $check ? [lindex $row 3] : [continue]}}]
+    set figures [lmap row $rows {expr {[lindex $row 0] eq $clock && [lindex $row 1] eq $check && [lindex $row 2] ne "gate" ? [lindex $row 3] : [continue]}}]
+    if {[dict exists $pair_worst $clock $check]} {
+      lappend figures [dict get $pair_worst $clock $check]
+    }
     if {[llength $figures]} {
       dict set worst $check [tcl::mathfunc::max {*}$figures]
     }
@@ -476,14 +544,20 @@ foreach clock $clocks {
   set skew [tcl::mathfunc::max {*}[dict values $worst]]
   set bound [expr {[tcl::mathfunc::max {*}[dict get $arrivals [list $clock "all sinks"]]] - [tcl::mathfunc::min {*}[dict get $early_arrivals $clock]]}]
   set timer_bound [tcl::mathfunc::max {*}[lmap figure [dict values [dict get $timer_figures $clock]] {expr {abs($figure)}}]]
-  puts $summary [format "%-9s %8.1f %8.1f %8.1f %8d %8d %8.1f %8.1f" $clock $skew [dict get $worst setup] [dict get $worst hold] \
-    [dict get $path_counts $clock] [dict get $macro_counts $clock] $timer_bound $bound]
+  puts $summary [format "%-9s %8.1f %8.1f %8.1f %8d %8d %8s %8.1f %8.1f" $clock $skew [dict get $worst setup] [dict get $worst hold] \
+    [dict get $path_counts $clock] [dict get $macro_counts $clock] [expr {[dict exists $settled $clock] ? [dict get $settled $clock] : "none"}] \
+    $timer_bound $bound]
   if {$skew > $skew_limit} {
     lappend failures "$clock skew with OCV [format %.1f $skew] ps at $corner is above $skew_limit ps"
+  } elseif {![dict exists $settled $clock] && $timer_bound > $skew_limit} {
+    lappend failures [format "%s skew with OCV at %s is not settled: the pairs measured reach %.1f ps, the timer's figures allow %.1f ps" \
+      $clock $corner $skew $timer_bound]
   }
 }
 puts $summary "(pairs: the pairs measured; macro: those with an SRAM clock pin; timer: the larger of the timer's two figures as it"
 puts $summary "reports them, which bounds every pair;"
+puts $summary "early: the sinks whose early arrival lies more than the limit before the latest late one, whose fan-out and fan-in"
+puts $summary "are all measured, so that no pair over the limit is missed (none when there are more than 12,000);"
 puts $summary "bound: the latest late arrival less the earliest early one, no credit)"
 puts $summary ""
 puts $summary "Port registers: the flops and macros on port paths. Late arrivals of the rising edge as above (min, mean, max,"

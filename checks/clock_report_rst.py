@@ -10,11 +10,14 @@ PROSE = {
     "spread), the mean early arrival, and the midway mean between late and early, as the SDC's port budgets take it:",
     "the latency that the top balances to. The last column is the SDC's own reference, the midway mean over all",
     "of the clock's flops.",
-    "Skew with OCV, pair by pair: the timer's worst pair of each clock for setup and for hold, then the worst",
-    "pairs on the worst path of each endpoint. Launch and capture are the arrivals that the check takes, and",
+    "Skew with OCV, pair by pair: the timer's worst pair of each clock for setup and for hold, then the five worst",
+    "measured pairs for each. Launch and capture are the arrivals that the check takes, and",
     "the skew is their difference less the common-path credit (CRPR). The limit is judged on the worst pair.",
+    "A timer's pair that ends at a clock gate's enable (origin gate) is listed but not judged.",
     "(pairs: the pairs measured; macro: those with an SRAM clock pin; timer: the larger of the timer's two figures as it",
     "reports them, which bounds every pair;",
+    "early: the sinks whose early arrival lies more than the limit before the latest late one, whose fan-out and fan-in",
+    "are all measured, so that no pair over the limit is missed (none when there are more than 12,000);",
     "bound: the latest late arrival less the earliest early one, no credit)",
 }
 
@@ -63,7 +66,7 @@ def parse(path):
         if re.fullmatch(r"clock\s+check\s+origin\s+skew\s+launch\s+capture\s+CRPR\s+launch sink, capture sink", line):
             section = "pairs"
             continue
-        if re.fullmatch(r"clock\s+skew\s+setup\s+hold\s+pairs\s+macro\s+timer\s+bound", line):
+        if re.fullmatch(r"clock\s+skew\s+setup\s+hold\s+pairs\s+macro\s+early\s+timer\s+bound", line):
             section = "ocv"
             continue
         if re.fullmatch(r"clock\s+registers\s+min\s+mean\s+max\s+spread\s+early\s+midway\s+all regs", line):
@@ -93,16 +96,17 @@ def parse(path):
             entry["groups"].append((match.group(1), match.group(2), int(match.group(3)),
                                     *map(float, match.groups()[3:])))
             continue
-        match = re.fullmatch(rf"(clk_\w+)\s+(setup|hold)\s+(timer|paths)" + rf"\s+{number_re}" * 4 + r"\s+(\S+) (\S+)", line)
+        match = re.fullmatch(rf"(clk_\w+)\s+(setup|hold)\s+(timer|gate|paths)" + rf"\s+{number_re}" * 4 + r"\s+(\S+) (\S+)", line)
         if match and section == "pairs":
             entry["pairs"].append((match.group(1), match.group(2), match.group(3), *map(float, match.groups()[3:7]),
                                    match.group(8), match.group(9)))
             continue
-        match = re.fullmatch(rf"(clk_\w+)" + rf"\s+{number_re}" * 3 + r"\s+(\d+)" * 2 + rf"\s+{number_re}" * 2, line)
+        match = re.fullmatch(rf"(clk_\w+)" + rf"\s+{number_re}" * 3 + r"\s+(\d+)" * 2 + r"\s+(\d+|none)"
+                             + rf"\s+{number_re}" * 2, line)
         if match and section == "ocv":
-            skew, setup, hold, pairs, macro, timer, bound = match.groups()[1:]
+            skew, setup, hold, pairs, macro, early, timer, bound = match.groups()[1:]
             entry["ocv"][match.group(1)] = (float(skew), float(setup), float(hold), int(pairs), int(macro), float(timer),
-                                            float(bound))
+                                            float(bound), None if early == "none" else int(early))
             continue
         match = re.fullmatch(rf"(clk_\w+)\s+(\d+)" + rf"\s+{number_re}" * 7, line)
         if match and section == "ports":
@@ -126,7 +130,7 @@ def parse(path):
             if clock not in entry["ocv"]:
                 raise Fault(f"{path}: {corner} gives no skew with OCV for {clock}")
             for check in ("setup", "hold"):
-                if not any(pair[:3] == (clock, check, "timer") for pair in entry["pairs"]):
+                if not any(pair[:2] == (clock, check) and pair[2] in ("timer", "gate") for pair in entry["pairs"]):
                     raise Fault(f"{path}: {corner} gives no timer's {check} pair for {clock}")
             if clock not in entry["ports"]:
                 raise Fault(f"{path}: {corner} gives no port registers for {clock}")
@@ -198,10 +202,13 @@ def write(report, source, path):
     out += [
         "The timer's own pair search (``report_clock_skew``) gives the worst pair of each clock. Its hold figure",
         "subtracts the common-path credit where it should add it, so every pair is measured again from the sinks'",
-        "arrivals and the credit at the last tree pin that both share, which must equal the timer's. The pairs on",
+        "arrivals and the credit at the last tree pin that both share, which must equal the timer's. A timer's pair",
+        "that ends at a clock gate's enable is listed but not judged, since a gate is no sink. The pairs on",
         "the worst setup and hold path of each endpoint are measured as well. The timer's own figures, taken as it",
         "reports them, bound the skew of every pair with a data path from above, and so does the latest late arrival",
-        "less the earliest early one, with no credit.",
+        "less the earliest early one, with no credit. Every pair whose early side arrives more than the limit before",
+        "the clock's latest sink is measured too, since any pair over the limit is among them. Where there are too many",
+        "such sinks, a clock passes only when the timer's figures are within the limit.",
         "",
     ]
     out += [
@@ -231,13 +238,16 @@ def write(report, source, path):
                     for group in entry["groups"] if group[0] == clock]
             out += table(f"``{clock}`` insertion and spread per macro shape and per flop group, {corner}",
                          ["macro shape or flop group", "sinks", "min", "mean", "max (insertion)", "spread"], rows)
-        rows = [[f"``{pair[0]}``", pair[1], {"timer": "the timer's worst pair", "paths": "worst path"}[pair[2]],
+        rows = [[f"``{pair[0]}``", pair[1], {"timer": "the timer's worst pair", "gate": "the timer's worst pair, at a clock gate (not judged)",
+                  "paths": "measured"}[pair[2]],
                  f"{pair[3]:.1f}", f"{pair[4]:.1f}", f"{pair[5]:.1f}", f"{pair[6]:.1f}",
                  f"``{pair[7]}``", f"``{pair[8]}``"] for pair in entry["pairs"]]
         out += table(f"Skew with OCV pair by pair, {corner}",
                      ["clock", "check", "pair from", "skew", "launch arrival", "capture arrival", "CRPR",
                       "launch sink", "capture sink"], rows)
-        counts = ", ".join(f"{entry['ocv'][clock][3]:,} pairs of ``{clock}`` ({entry['ocv'][clock][4]:,} with an SRAM clock pin)"
+        counts = ", ".join(f"{entry['ocv'][clock][3]:,} pairs of ``{clock}`` ({entry['ocv'][clock][4]:,} with an SRAM clock pin, "
+                           + ("too many early sinks to measure every pair over the limit)" if entry['ocv'][clock][7] is None
+                              else f"every pair over the limit among them, from {entry['ocv'][clock][7]:,} early sinks)")
                            for clock in CLOCKS)
         out += [f"Measured at {corner}: {counts}.", ""]
         rows = []

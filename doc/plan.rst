@@ -1339,7 +1339,8 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   For setup it is the launch's late arrival less the capture's early one, and for hold the capture's late arrival less the launch's early one, each less the common-path credit (CRPR), the late less the early arrival at the last tree pin that both sinks share.
   The skew of a clock at a corner is that of its worst pair.
   The SRAMs state no internal clock latency, so a macro clock pin counts like a flop clock pin.
-  Our clock report takes the timer's worst pair (``report_clock_skew``) and the pairs on the worst setup and hold path of every endpoint.
+  Our clock report takes the timer's worst pair (``report_clock_skew``), the pairs on the worst setup and hold path of every endpoint, and every pair whose early side arrives more than the limit before the clock's latest sink.
+  Any pair over the limit is among the last, so none is missed.
   It also lists the spread of late arrivals, and two bounds from above: the timer's own figures as it reports them, and the latest late arrival less the earliest early one (no credit).
   Leaf nets that arrive 20 ps or more before nine tenths of the flops get a delay buffer, so that few sinks sit far below the rest.
 - A tap that drives 16 ICGx8DC carries about 107 fF and adds about 19 ps, so taps are limited to 48 fF of leaf pin load as well as 16 leaves (review T1).
