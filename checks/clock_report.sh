@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The clock report: insertion from each clock's port and skew per macro shape and per flop group, and the
-# latency of the port registers that the top balances to, for clk_core and clk_fab at SS and FF.
+# The clock report: insertion from each clock's port, spread per macro shape and per flop group, skew with
+# OCV pair by pair, and the latency of the port registers that the top balances to, for clk_core and clk_fab
+# at SS and FF.
 #
 #   checks/clock_report.sh [-odb FILE] [-spef FILE] [-insertion PS] [-skew PS] [-jobs 1|2] REPORT
 #
@@ -52,7 +53,8 @@ mkdir -p "$work"
 # CORNERS
 # The sessions run side by side with two threads each, or one after the other with three (-jobs 1). A
 # calling make's flags are not passed on, so that its variables cannot reach the flow's settings, and the
-# flow's folders are made inside the report's work folder.
+# flow's folders are made inside the report's work folder. CORNERS names the session's one corner, so that the
+# SDC takes that corner's SRAM derates and not the envelope of both.
 case $corner_jobs in
   1) threads=3 ;;
   2) threads=2 ;;
@@ -63,7 +65,7 @@ run_corner() {
   CLOCK_REPORT_OUTPUT=$work/$1 CLOCK_REPORT_INSERTION=$insertion CLOCK_REPORT_SKEW=$skew \
     make --no-print-directory -f /opt/orfs/flow/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME="$work/orfs" \
     FLOW_HOME=/opt/orfs/flow NUM_CORES=$threads OPENROAD_EXE="$(command -v openroad)" YOSYS_EXE="$(command -v yosys)" \
-    LOG_DIR="$work" run RUN_SCRIPT=checks/clock_report.tcl RUN_LOG_NAME_STEM=$1.openroad > "$work/$1.log" 2>&1
+    CORNERS=$1 LOG_DIR="$work" run RUN_SCRIPT=checks/clock_report.tcl RUN_LOG_NAME_STEM=$1.openroad > "$work/$1.log" 2>&1
 }
 declare -A jobs
 declare -A results
@@ -116,14 +118,15 @@ fi
   echo
   echo "Database    $odb ($(stat -L -c '%s bytes, written %y' "$odb" 2>/dev/null | cut -d. -f1 || true))"
   echo "Parasitics  $parasitics"
-  echo "Constraints constraints/fussen_atu_func.sdc, propagated clocks, with its derates"
+  echo "Constraints constraints/fussen_atu_func.sdc, propagated clocks, with its derates at each corner, OCV and CRPR"
   echo "Limits      insertion $insertion ps and skew $skew ps, per clock at each corner"
   echo "Generated   $(date -u '+%Y-%m-%d %H:%M UTC') at commit $commit"
   echo
   echo "Each sink is a flop or macro clock pin. Its insertion is the late arrival of the rising clock edge"
   echo "from the clock port, derated; the timer puts the ideal edge at the port, and the SDC's driving cell"
-  echo "(BUFx8) sets only its slew. The skew is the spread of these arrivals over a group. A gated flop has a"
+  echo "(BUFx8) sets only its slew. The spread is the range of these arrivals over a group. A gated flop has a"
   echo "clock gate above it, and a flop group is the first part of the flop's name (top for the top level)."
+  echo "The skew is measured pair by pair with OCV and the common-path credit, at each corner."
   echo "The early arrival is listed beside each sink. All times are in ps."
   echo
   for corner in slow fast; do

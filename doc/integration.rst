@@ -173,8 +173,9 @@ Clocks and resets
      - west edge (east in MY), y = 163.4 um
      - asynchronous to ``clk_core``
 
-The clock report (``doc/clock_report.rst``) gives the insertion from each clock pin and the skew per macro
-shape and per flop group at SS and FF, and the latency that the top balances to: the mean arrival at the port
+The clock report (``doc/clock_report.rst``) gives the insertion from each clock pin, the spread of late
+arrivals per macro shape and per flop group and the skew with OCV pair by pair at SS and FF, and the latency
+that the top balances to: the mean arrival at the port
 registers (the flops on port paths; no SRAM is one), midway between early and late, counted from the block's
 clock pin. Hand-off goes on from the final database of the build of commit e78ba1b, with the fourth tree
 (clock report of that database, run ``final_rooms_e78ba1b``):
@@ -184,19 +185,19 @@ clock pin. Hand-off goes on from the final database of the build of commit e78ba
 
    * - clock, corner
      - insertion (latest sink)
-     - skew (late arrivals)
+     - spread of late arrivals
      - port registers
      - their late spread
      - latency to balance to
    * - ``clk_core``, SS
      - 366.6 ps (limit 350)
-     - 74.5 ps (limit 80)
+     - 74.5 ps
      - 2,363
      - 45.5 ps
      - 310.3 ps
    * - ``clk_core``, FF
      - 277.8 ps (limit 350)
-     - 66.8 ps (limit 80)
+     - 66.8 ps
      - 2,363
      - 41.8 ps
      - 227.7 ps
@@ -218,10 +219,9 @@ registers that talk to the block's ports, at each corner. The timing model's set
 arcs are referred to the same clock pin, so they hold the block's latency already; the spread of the port
 registers is what the port budgets absorb. The sign-off command's clocks check holds every port register
 within 62.5 ps (5% of the period) of the mean, and it passes on this database (whole run
-``signoff_whole_e78ba1b``). The skew column is the spread of late arrivals. With the derates, the skew is
-bounded by 110.8 ps at SS and 93.0 ps at FF without credit for the common path, and the skew with that
-credit has not been computed on this database. The insertion at SS misses the plan's limit, as
-``signoff/pending`` lists.
+``signoff_whole_e78ba1b``). The skew with OCV, pair by pair with the common-path credit, has not been
+computed on this database. Without that credit the derates bound it at 110.8 ps at SS and 93.0 ps at FF.
+The insertion at SS misses the plan's limit, as ``signoff/pending`` lists.
 
 Resets, as the interface states them (section Resets) and the plan builds them (section Clock domains and
 resets):
@@ -344,8 +344,9 @@ arrival at the block's registers (the SDC's ``at_mean_arrival`` reference), with
 
 The block's SDC assumes every data input driven by ``BUFx4_ASAP7_75t_R`` and each clock by
 ``BUFx8_ASAP7_75t_R``, and every output loaded with 10 fF. Timing is signed off at SS (0.63 V, 100 C) and FF
-(0.77 V, 0 C) with 5% early and late derates, 10% on the SRAM macros, and 40 ps of setup and 8 ps of hold
-uncertainty.
+(0.77 V, 0 C) with 5% early and late derates, and 40 ps of setup and 8 ps of hold uncertainty. The SRAM
+macros carry derates of their own at each corner (plan, section SRAM derates): 1.65 late and 0.90 early at
+SS, 1.10 late and 0.63 early at FF, and 1.65 at SS and 1.10 at FF on their setup and hold checks.
 
 At the top, the timing model replaces these budgets (see `Views`_): its arcs are the block's own timing of
 each port, and the top times its side against them.
@@ -371,8 +372,9 @@ Estimates
 The SRAM macros (``fakeram_256x128``, ``fakeram7_256x32``, ``fakeram7_128x64``) have typical-only Liberty
 views. Every figure that rests on them is an estimate:
 
-- all timing through the SRAMs, at both corners, which the SDC derates by 10% instead of using corner views:
-  the hit path, the block's setup and hold slack on SRAM paths, and the 50 ps setup and hold at their pins;
+- all timing through the SRAMs, at both corners, which the SDC scales from the typical views by derates
+  taken from the kit's own cells instead of using corner views: the hit path, the block's setup and hold
+  slack, and the setup and hold at the SRAM pins (82.5 ps at SS and 55 ps at FF);
 - the clock balancing of the macro clock pins, since the views state no internal clock latency, and so the
   SRAM rows of the clock report;
 - the SRAM power, taken from the views and the plan's 4.0, 1.5 and 1.5 mW per macro, and with it the block's
@@ -579,8 +581,9 @@ Clock report
 ``doc/clock_report.rst`` is generated, never edited: ``make clock_doc`` runs ``checks/clock_report.sh`` on
 the final database and ``checks/clock_report_rst.py`` turns its text report into the document, which names
 the script, the database and the commit it came from. The version in the repository was generated from the
-final database of the build of commit e78ba1b. ``make signoff_clock`` runs the same
+final database of the build of commit e78ba1b, before the skew was taken pair by pair. ``make signoff_clock`` runs the same
 report as a check against the plan's 350 ps insertion and 80 ps skew (``CLOCK PASS`` or ``CLOCK FAIL``). The
 report covers ``clk_core`` and ``clk_fab`` at SS and FF: the insertion from each clock pin to every flop and
-SRAM clock pin, the skew per SRAM shape and per flop group (free and gated), and the port registers' arrivals
+SRAM clock pin, the spread per SRAM shape and per flop group (free and gated), the skew with OCV pair by
+pair, and the port registers' arrivals
 with the latency the top balances to.
