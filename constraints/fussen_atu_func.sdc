@@ -19,11 +19,11 @@ if {[info exists ::env(SIGNOFF_ROLE)]} {
 }
 # early and late delay, setup and hold check
 set sram_derates {
-  slow {0.90 1.65 1.65 1.65}
+  slow {0.90 1.65 1.93 1.87}
   typical {0.90 1.10 1.10 1.10}
   typ {0.90 1.10 1.10 1.10}
-  fast {0.63 1.10 1.10 1.10}
-  both {0.63 1.65 1.65 1.65}
+  fast {0.63 1.10 1.16 1.27}
+  both {0.63 1.65 1.93 1.87}
 }
 lassign [dict get $sram_derates $sram_corner] sram_early sram_late sram_setup sram_hold
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_128x64}]

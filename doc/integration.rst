@@ -346,7 +346,7 @@ The block's SDC assumes every data input driven by ``BUFx4_ASAP7_75t_R`` and eac
 ``BUFx8_ASAP7_75t_R``, and every output loaded with 10 fF. Timing is signed off at SS (0.63 V, 100 C) and FF
 (0.77 V, 0 C) with 5% early and late derates, and 40 ps of setup and 8 ps of hold uncertainty. The SRAM
 macros carry derates of their own at each corner (plan, section SRAM derates): 1.65 late and 0.90 early at
-SS, 1.10 late and 0.63 early at FF, and 1.65 at SS and 1.10 at FF on their setup and hold checks.
+SS, 1.10 late and 0.63 early at FF, and on their setup and hold checks 1.93 and 1.87 at SS, 1.16 and 1.27 at FF.
 
 At the top, the timing model replaces these budgets (see `Views`_): its arcs are the block's own timing of
 each port, and the top times its side against them.
@@ -374,7 +374,7 @@ views. Every figure that rests on them is an estimate:
 
 - all timing through the SRAMs, at both corners, which the SDC scales from the typical views by derates
   taken from the kit's own cells instead of using corner views: the hit path, the block's setup and hold
-  slack, and the setup and hold at the SRAM pins (82.5 ps at SS and 55 ps at FF);
+  slack, and the setup and hold at the SRAM pins (96.5 and 93.5 ps at SS, 58.0 and 63.5 ps at FF);
 - the clock balancing of the macro clock pins, since the views state no internal clock latency, and so the
   SRAM rows of the clock report;
 - the SRAM power, taken from the views and the plan's 4.0, 1.5 and 1.5 mW per macro, and with it the block's

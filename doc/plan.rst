@@ -1135,8 +1135,8 @@ The derates follow from the pessimistic end of each scaling:
 
 - Late delay at SS: 1.50, the 95th percentile rounded up, times 1.10 gives 1.65.
 - Early delay at FF: 0.70, the 5th percentile rounded down, times 0.90 gives 0.63.
-- Checks at SS: setup and hold take the late delay's 1.65, which covers the 90th percentile of both.
-- Checks at FF: the kit's checks shrink by a median of 0.80, but a check derate under 1 would loosen the typical view's own check, so both take 1.00 times 1.10, above the 90th percentile of both.
+- Checks follow the same rule as the late delay, the 95th percentile rounded up to the next 0.05, times 1.10: setup 1.75 x 1.10 = 1.93 and hold 1.70 x 1.10 = 1.87 at SS, setup 1.05 x 1.10 = 1.16 and hold 1.15 x 1.10 = 1.27 at FF.
+  Most of the kit's checks shrink at FF (median 0.80), but their 95th percentiles lie above 1, and no check derate is below 1, since that would loosen the typical view's own check.
 - Early delay at SS and late delay at FF keep the typical view's 0.90 and 1.10, which is more pessimistic than the kit's scaling in both cases.
 
 .. list-table:: SRAM derates by session
@@ -1152,17 +1152,17 @@ The derates follow from the pessimistic end of each scaling:
    * - SS alone
      - 0.90
      - 1.65
-     - 1.65
-     - 1.65
+     - 1.93
+     - 1.87
      - 196.2 to 359.7
-     - 82.5
+     - 96.5 and 93.5
    * - FF alone
      - 0.63
      - 1.10
-     - 1.10
-     - 1.10
+     - 1.16
+     - 1.27
      - 137.3 to 239.8
-     - 55.0
+     - 58.0 and 63.5
    * - TT alone
      - 0.90
      - 1.10
@@ -1173,16 +1173,16 @@ The derates follow from the pessimistic end of each scaling:
    * - SS and FF together
      - 0.63
      - 1.65
-     - 1.65
-     - 1.65
+     - 1.93
+     - 1.87
      - 137.3 to 359.7
-     - 82.5
+     - 96.5 and 93.5
 
 The SDC takes the row from the session.
 Sign-off times one mode and corner a session and names the corner's role (``SIGNOFF_ROLE``).
 Our own one-corner sessions (the clock report, the views and the view check) set ``CORNERS`` to that corner alone.
 Every other flow session loads SS and FF together (placement, the tree stage, the repairs at global route and in the ECO stage, ``make gate`` and ``make report``), and OpenSTA's ``set_timing_derate`` has no corner argument, so these sessions take the envelope of both corners.
-The envelope is pessimistic at each corner, most at FF, where the flow repairs hold at the SRAM inputs to 82.5 ps instead of 55.
+The envelope is pessimistic at each corner, most at FF, where the flow repairs hold at the SRAM inputs to 93.5 ps instead of 63.5.
 OpenSTA applies the late check derate to a setup check and the early one to a hold check.
 
 Hit path at SS
@@ -1395,7 +1395,7 @@ Other limits
 ~~~~~~~~~~~~
 
 - Hold buffers are at most 10% of cell area.
-  Every SRAM input needs 82.5 ps of hold at SS and 55 ps at FF (see `SRAM derates`_), and the flow repairs 82.5 ps at both, so hold buffers near the pin edges are a known risk.
+  Every SRAM input needs 93.5 ps of hold at SS and 63.5 ps at FF (see `SRAM derates`_), and the flow repairs 93.5 ps at both, so hold buffers near the pin edges are a known risk.
 - SLVT cells are at most 28% of the cells.
   LVT is the first Vt, so synthesis maps the flops to LVT.
   Every cell of the ``clk_core`` distribution is SLVT (the trunk, root, H-tree nodes, tap buffers, leaf buffers, clock gates and their copies), about 2,200 cells or 1.8% of the cells.
