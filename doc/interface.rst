@@ -777,7 +777,7 @@ Until a reset has acted, the outputs of that domain carry the values of flops th
 Requests and invalidations outstanding at a core reset are never answered, so units and the invalidation source treat them as lost.
 Fabric reads outstanding at a core reset are never used, and their beats are dropped as section `Fabric reads`_ describes.
 The block forgets the reads it is owed only while both resets are held together.
-Whenever ``rst_core_n`` and ``rst_fab_n`` are low together, the fabric must therefore hold no read of the block, and the two must then stay low together for at least 8 ``clk_core`` cycles (10 ns), so that the overlap passes both synchronizers.
+Whenever ``rst_core_n`` and ``rst_fab_n`` are low together, the fabric must therefore hold no read of the block, and the two must then stay low together, with both clocks running, for at least 8 ``clk_core`` cycles (10 ns), so that the overlap passes both synchronizers.
 At power-up both resets are asserted together for that long.
 A core reset returns every register to its reset value, so software writes PTBASE again after it.
 AHB accesses may get ERROR for up to 16 ``clk_fab`` cycles after ``rst_core_n`` rises, until the crossing has recovered from the core reset, and are served normally from then on, while the initialization still runs.

@@ -286,6 +286,7 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    After the initialization sweep each set's tree points to way ``set[2:0]``, so that first fills spread over the eight reverse-map macros.
    A victim with holders is evicted through an eviction entry (old page and its holders, with shootdowns and no ``inv_ack``) as rule 16 describes.
    An invalidation is acknowledged only after every older pending entry that overlaps it has retired, and after every eviction or error clear of an overlapping page that was allocated before the invalidation's own clear was written.
+   A widened entry (rule 15) overlaps every invalidation in both cases, whatever page it recorded.
 #. **Ports in reset.**
    While a domain is in reset, no port of that domain accepts a transfer.
    During a core reset the AHB slave answers every transfer with an ERROR response.
@@ -306,6 +307,9 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    They cover whatever page the way held.
    With an unreadable reverse-map word the shootdowns go to all eight units.
    A widened entry is matched as kind all until it retires, by the pending match at H from the cycle after the widening, and by every younger invalidation that waits for older entries (rule 10), including one allocated before the widening or in its cycle.
+   A probe widens its entry at its E, for a tag parity error and for an unreadable reverse-map word alike.
+   An eviction entry is widened when it is allocated at H for a tag parity error, and at its E for an unreadable reverse-map word.
+   A widened entry keeps its own search: it starts no sweep, leaves the partition cache alone and retires on its drains.
 #. **Held victim read.**
    A fill that evicts a held entry needs the old page and holders, and the design does not rely on the read data of a write cycle.
    The fill first takes a held-victim read slot, which the arbiter grants only while the table has a free entry, and which reads the victim's way word and reverse-map word.
@@ -354,6 +358,7 @@ Each slot also has an owed flag in a flop without core reset, which marks a read
 - It is set in the first cycle of a core reset when the slot has a read outstanding, unless that request still waits in the request register and is withdrawn by the reset.
 - It is cleared when a beat with ``fab_rsp_last`` and the slot's number arrives, whatever its generation.
 - While it is set, every beat of the slot's number is taken and dropped, and the slot takes no miss. A miss then uses another slot, or parks by rule 7 when every slot is busy or owed.
+  A slot counts as free once it is neither busy nor owed, so a flag that clears wakes the misses parked for a slot.
 - The flags are cleared in every cycle in which the walker sees both domains in reset, since the fabric then holds no read of the block (interface, section Resets). This also clears them at power-up.
 
 At most one read per slot is outstanding and the fabric returns every beat, so a slot's next read can only start after the owed one is complete.
@@ -401,10 +406,16 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
   Both send shootdowns with the eviction bit set to the ports of the entry's holders and raise no ``inv_ack``.
   One entry is allocated per cycle, an error clear first, then an eviction, then an invalidation request.
 - The table keeps the age order of its entries.
-  Probes, markers, sweeps and acknowledgments are served oldest first, so no entry waits for one that was allocated after it.
+  The arbiter takes a probe first, then a marker, then an urgent sweep step (see `Arbitration`_), and among the entries that wait for one service the oldest goes first.
+  One sweep runs at a time, for the oldest entry that needs one.
+  So no probe, marker or sweep waits for an entry allocated after it.
+- Acknowledgments are not in age order.
+  An invalidation is acknowledged once it has retired and the entries that rule 10 names have retired, which include evictions and error clears allocated after it but before its own clear was written.
+  Of several invalidations ready in one cycle, the oldest is acknowledged first.
 - An entry retires once every targeted unit has returned a drain acknowledgment with its number and its clears are written.
   An invalidation entry then raises ``inv_ack_valid`` with its id, after the older and evicting entries that rule 10 names have retired.
 - A request waits for a free entry in a two-entry buffer behind the south pins, and ``inv_req_ready`` falls only when that buffer is full.
+  The buffer's two entries are the registers that take the request at the pins, so no third invalidation is held outside the table.
   With the table full, two more invalidations are therefore taken before ``inv_req_ready`` drops.
   A waiting invalidation takes effect in the cycle after its acceptance all the same (rules 3 and 6), and only its search, shootdowns and acknowledgment wait for the entry.
   A held-victim read is not granted while the table is full, so the fill waits in the fill buffer.
