@@ -6,11 +6,12 @@ Only faults that could be shown with a concrete case worked step by step were re
 Findings R1 to R12 are serious and m1 to m4 minor.
 A second review of the fixed plan settled six further cases, listed as C1 to C6, and the protocol models found three more, listed as P1 to P3.
 The fourth clock tree was reviewed the same way against the requirements and the plan, and its findings are T1 to T6.
-Every fix is now part of the plan, and the rule numbers below are those of the plan, section Where operations meet.
+The changes to the pending-invalidation table (age order, widening seen by younger entries, the input buffer matched at H), the owed fabric reads across core resets, the SRAM derates per corner and the skew with OCV were reviewed the same way, and their findings are U1 to U13.
+Every fix is now part of the plan except those of U3 and U5, which are open, and the rule numbers below are those of the plan, section Where operations meet.
 
 The status column says what has run.
 The testbench runs are those of the sign-off command's ``bench`` check on the RTL, and the protocol tests are the named tests of ``+test=protocol``.
-Both Murphi models pass ``model/murphi/run.sh`` (24 checks, about 11 minutes), and each counterexample that a cleared fix gives is one of the protocol tests.
+Both Murphi models pass ``model/murphi/run.sh`` (32 checks, about 17 minutes on three threads), and each counterexample that a cleared fix gives is one of the protocol tests.
 Four clock trees have been built and three passes routed.
 The first pass's routed database went through a whole sign-off run (``signoff_e79ba04``), the second pass's through the ECO stage and our own checks (``final_2155dca``, record *ECO stage on the second pass*), and the release build's through both (``final_64698e4`` and ``signoff_64698e4``).
 
@@ -56,8 +57,8 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
    * - R7
      - After a core reset alone, old beats are taken as data of a new read with the same id, a pending invalidation is never acknowledged, and units keep translations that the cleared reverse map no longer knows.
      - serious
-     - Generation bit in ``fab_req_id``; reset shootdown to every unit before the ports open; the invalidation source shares ``rst_core_n`` (rule 12).
-     - ``+test=reset_core`` passes; protocol ``reset_shootdown_r7`` and ``generation_r7`` pass
+     - Generation bit in ``fab_req_id``, and walk slots that stay owed a read from before a reset until its last beat; reset shootdown to every unit before the ports open; the invalidation source shares ``rst_core_n`` (rule 12).
+     - ``+test=reset_core`` passes, with a read held across two core resets; protocol ``reset_shootdown_r7`` and ``generation_r7`` pass
    * - R8
      - A fabric reset alone clears address and data while a request crosses, so the core writes zero to address zero, and a stale acknowledge completes a later write that never arrived.
      - serious
@@ -178,6 +179,71 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - minor
      - The plan marks them as estimates.
      - plan corrected; the views are now scaled to each corner by derates from the kit's own cells (plan, section SRAM derates, commit d569157)
+   * - U1
+     - The plan said that acknowledgments are served oldest first, so that no entry waits for a younger one, against rule 10. An invalidation I of page U is allocated at edge 1, and a held-victim read of U's way, in A in cycle 0, allocates eviction W at edge 2. I's probe finds the way cleared and retires in cycle 5, and I would be acknowledged while U's holder drains W only around cycle 22.
+     - serious
+     - Plan corrected: probes, markers and sweeps never wait for a younger entry, but an acknowledgment waits for every eviction or error clear allocated before its own clear was written. The RTL already did so.
+     - no directed test of this timing yet
+   * - U2
+     - As U1, but U's way has a tag parity error, so W records a page with the wrong tag, and comparing I with that page finds no overlap.
+     - serious
+     - Plan corrected: a widened entry overlaps every invalidation in both clauses of rule 10. The RTL widens an eviction with a parity error when it is allocated, and compares it as kind all.
+     - no directed test of this timing yet
+   * - U3
+     - A context sweep of context C meets a held way of page U of context D whose flipped tag bit reads as C. The sweep clears the way, the holder only received a context-C shootdown and keeps U, and a later invalidation of U finds nothing and is acknowledged. The plan also says that a sweep treats every parity-error way as a match, which the RTL does not.
+     - serious
+     - Open. A sweep must not clear a held way with a tag parity error by itself: an error-clear entry for that way, whose probe widens by rule 15, or a widened sweep with kind-all shootdowns to all units. Outside the mended cases, so left for a later change.
+     - open; no test
+   * - U4
+     - The plan did not say whether the register at the south pins is one of the two buffer entries. If it were not, a third invalidation would sit where nothing matches it, against the two extra compares at H and the acknowledgment bound.
+     - minor
+     - Plan states that the buffer's two entries are the pin registers and count at H from the edge after acceptance.
+     - ``+test=races`` passes (checkouts 0 to 5 edges after a buffered invalidation of each kind)
+   * - U5
+     - With the table full and the source keeping the buffer busy, every freed entry goes to the buffered invalidation before a granted held-victim read allocates its eviction two cycles later, so that fill, and every fill behind it, is offered again for as long as the stream lasts. A checkout parked for an error clear starves the same way.
+     - minor
+     - Open. Reserve an entry when the held-victim read or the error-clear replay is granted. The buffer already took freed entries this way before the change.
+     - open; no test
+   * - U6
+     - "Served oldest first" could be read as one order over probes, sweeps and acknowledgments, and a verifier could not tell when a page invalidation behind a context sweep is shot down and acknowledged.
+     - minor
+     - Plan states the arbiter's order (probe, marker, urgent sweep step), oldest first within each, one sweep at a time, and that acknowledgments follow rule 10, oldest first among those ready.
+     - ``+test=latency`` passes its stream of sweeping invalidations (worst acknowledgment 2,630 cycles against 5,370)
+   * - U7
+     - The plan did not say in which stage an unreadable reverse-map word widens an entry, nor whether a widened entry sweeps or clears the partition cache.
+     - minor
+     - Plan states: a probe widens at E, an eviction at its allocation for a parity error and at E for an unreadable word, and a widened entry keeps its own search.
+     - ``+test=errors`` passes (invalidations 1 to 8 edges after a widening probe)
+   * - U8
+     - Clearing the owed flags with both domains in reset assumes that the fabric then holds no read, and that the overlap passes both synchronizers.
+     - minor
+     - Interface states that whenever both resets are low together the fabric holds no read of the block, and that the overlap lasts at least 8 ``clk_core`` cycles with both clocks running, power-up included.
+     - every run starts with both resets together; ``+test=reset_core`` passes with a read held across two core resets
+   * - U9
+     - A request taken by the fabric at the edge that ends the first reset cycle, or a last beat in the response register then, could leave a flag wrong.
+     - minor
+     - None needed: the slot is marked owed when its request is not still waiting, a last beat in that cycle clears the flag, and ``fab_rsp_ready`` is low in reset.
+     - reasoned; not hit by a test
+   * - U10
+     - The generation bit has no reset, so a four-state simulation might leave it unknown.
+     - minor
+     - None needed: the bit is written through case statements so that the first reset leaves it known, and the owed flags clear with both resets.
+     - the four-state reset check passes on the RTL; not yet run on a final netlist of this RTL
+   * - U11
+     - After a core reset with every slot owed, no slot is busy, so a miss parked for a slot might never be woken.
+     - minor
+     - Plan states that a slot is free once neither busy nor owed. The RTL wakes such misses on the level of the full flag, which counts owed slots.
+     - reasoned; not hit by a test
+   * - U12
+     - The SRAM checks took 1.65 at SS, below the kit's 95th percentile of 1.72 for setup and 1.69 for hold before the 10% margin, and 1.10 at FF, below 1.12 for hold.
+     - minor
+     - Checks follow the delays' rule: 1.93 and 1.87 at SS, 1.16 and 1.27 at FF (plan, section SRAM derates).
+     - SDC and plan corrected; first timed at placement of the mended RTL
+   * - U13
+     - The skew limit can be read as one spread over every flop and macro clock pin or as the skew of pairs joined by a data path with common-path credit; the two differ by about 15 ps on the last routed database.
+     - minor
+     - The plan judges pairs as the timer reports them and the clock report gives the bound without credit beside it, so both stand in ``signoff/pending`` if the pair figure misses.
+     - not yet measured on a routed database
 
 The review also raised two points that it could not show.
 A walk's response sent outside the pipeline could be overtaken by a younger probe's shootdown, so the plan answers it from the fill's stage E, and ``pipeline.m`` passes its order check with that.
