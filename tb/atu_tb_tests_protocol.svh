@@ -1132,7 +1132,454 @@
     end_case();
   endtask
 
+  // WIDEN YOUNGER
+  // Message model, ownership. Unit 0's fill of X takes an ERR_INJECT tag flip and its response waits in
+  // port 0's queue (acc0_rsp_ready low). Y, of X's set and not cached, is invalidated, and X's entry
+  // changes and X is invalidated 1 to 6 edges later, so that X's entry is allocated before or after the
+  // probe of Y widens to all on X's way. The flip is written with the fill, because no port can corrupt
+  // a cached tag later, as the model's parity error does.
+  task automatic widen_round(input int distance);
+    response_t response;
+    int        page_x;
+    int        page_y;
+    int        tag;
+    int        y_id;
+    int        x_id;
+    int        index;
+    longint    since;
+
+    page_x = set_a(12);
+    page_y = set_a(13);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_VPAGE_BIT, -1, 1'b0));
+    rsp_hold[0] = 1'b1;
+    tag = lookup_checkout(0, 0, page_x, 0);
+    wait_rsp_valid(0);
+    ahb_expect(REG_ERR_INJECT, 32'h0, 32'h1_FFFF);
+    wait_cycles(4);
+
+    since = cycle;
+    y_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_y].context_id, lookups[page_y].vpage, '0);
+    wait_cycles(distance);
+    change_translation(page_x, 1 + distance % 3);
+    x_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_x].context_id, lookups[page_x].vpage, '0);
+    wait_accepted(x_id);
+    if (inval_accept_cycle[x_id] - inval_accept_cycle[y_id] != distance) fail("bench: X not invalidated at the planned edge");
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk_core);
+      if (acc_sd_valid[0] === 1'b1) fail("acc0_sd_valid high while X's response waits in the queue");
+    end
+    if (ack_seen[x_id])
+      fail($sformatf("invalidation of X acknowledged %0d edges after its acceptance while X waits in port 0's response queue",
+                     ack_cycle[x_id] - inval_accept_cycle[x_id]));
+
+    rsp_hold[0] = 1'b0;
+    wait_response(tag, response);
+    expect_response("held response to X", response, STATUS_OK, 0);
+    wait_ack(y_id);
+    wait_ack(x_id);
+    index = shootdown_with_error_since(0, since);
+    $display("widen younger: X invalidated %0d edges after Y, response at edge %0d, widened shootdown at %0d drained at %0d, X acknowledged at %0d",
+             distance, ticket_cycle[tag % MAX_TICKETS], index >= 0 ? sd_log_cycle[0][index] : -1,
+             index >= 0 ? sd_log_drain[0][index] : -1, ack_cycle[x_id]);
+    if (index < 0) fail("unit 0, holder of X, got no all-kind shootdown with the error bit");
+    else begin
+      if (sd_log_cycle[0][index] <= ticket_cycle[tag % MAX_TICKETS]) fail("widened shootdown ahead of X's response");
+      expect_ack_after_drain("invalidation of X", x_id, 0, index);
+    end
+    checkout_wait(0, 0, page_x, 0, response);
+    expect_current("X after its invalidation", page_x, response);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page_x].context_id, lookups[page_x].vpage);
+    ahb_expect(REG_ERR_STATUS, 32'h4, 32'h4);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+    quiesce(4000);
+  endtask
+
+  task automatic protocol_widen_younger();
+    begin_case("widen_younger");
+    for (int distance = 1; distance <= 6; distance++) widen_round(distance);
+    end_case();
+  endtask
+
+  // SET OF HELD WAYS
+  // Y and seven more pages of one set are installed, Y for its units and the others on ports 1 to 3, and
+  // the other ways are hit so that Y's way is the PLRU way. The next fill into the set evicts Y.
+  task automatic hold_set_with_victim(input int pages [$], input int victim_unit, input int second_unit, output int victim_way);
+    response_t responses [$];
+    response_t response;
+    int        units [$];
+    int        way_page [8];
+    int        way_unit [8];
+
+    units.push_back(victim_unit);
+    for (int i = 1; i < 8; i++) units.push_back(2 + (i - 1) % 6);
+    install_pages(pages, units, responses);
+    foreach (responses[i]) begin
+      way_page[way_of(responses[i])] = pages[i];
+      way_unit[way_of(responses[i])] = units[i];
+    end
+    victim_way = way_of(responses[0]);
+    if (second_unit >= 0) begin
+      checkout_wait(second_unit / 2, second_unit % 2, pages[0], 0, response);
+      expect_response("Y for its second unit", response, STATUS_OK, 1);
+    end
+    touch_other_ways(victim_way, way_page, way_unit);
+  endtask
+
+  task automatic wait_eviction(input int unit, input longint since, output int index);
+    int waited;
+    waited = 0;
+    index = eviction_to(unit, since);
+    while (index < 0 && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+      index = eviction_to(unit, since);
+    end
+    if (index < 0) fail($sformatf("unit %0d got no eviction shootdown", unit));
+  endtask
+
+  // OLDEST FIRST
+  // Message model, ownership. Unit 3 holds Y on the PLRU way of X's set, and unit 0's checkout of X evicts
+  // Y while X's response waits in port 0's queue. Unit 3 keeps the eviction's drain until edge B + k, for
+  // k from -6 to 2. X's entry changes, X is invalidated at edge B and all pages at B + 1, so that the
+  // eviction entry frees around X's allocation and the all-kind entry can take a lower number than X's.
+  // The RTL probes in the cycle after allocation, before a younger entry exists, so the sweep cannot
+  // clear X's way ahead of X's probe as it does in the model. This is the nearest order the ports allow.
+  task automatic oldest_round(input int offset, inout int lower);
+    response_t response;
+    int        pages [$];
+    int        page_x;
+    int        victim_way;
+    int        tag;
+    int        x_id;
+    int        all_id;
+    int        eviction;
+    int        index;
+    int        x_number;
+    int        all_number;
+    longint    since;
+    longint    base;
+
+    page_x = set_b(8);
+    for (int i = 0; i < 8; i++) pages.push_back(set_b(i));
+    hold_set_with_victim(pages, 3, -1, victim_way);
+
+    drain_latency[3] = 1000000;
+    since = cycle;
+    rsp_hold[0] = 1'b1;
+    tag = lookup_checkout(0, 0, page_x, 0);
+    wait_rsp_valid(0);
+    wait_eviction(3, since, eviction);
+    if (way_of(acc_rsp_data[0]) != victim_way) fail($sformatf("X filled way %0d, Y's way is %0d", way_of(acc_rsp_data[0]), victim_way));
+    drain_latency[3] = 16;
+    if (drain_fifo[3].size() != 1) fail("bench: unit 3 owes more than the eviction's drain");
+
+    base = cycle + 10;
+    if (drain_fifo[3].size() > 0) drain_fifo[3][0].due = base + offset;
+    wait_until_edge(base - 1);
+    change_translation(page_x, 1 + (offset + 6) % 3);
+    x_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_x].context_id, lookups[page_x].vpage, '0);
+    @(negedge clk_core);
+    all_id = send_invalidation(KIND_ALL, 2'd0, '0, '0, '0);
+    wait_accepted(all_id);
+    if (inval_accept_cycle[x_id] != base || inval_accept_cycle[all_id] != base + 1)
+      fail("bench: invalidations not accepted at the planned edges");
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk_core);
+      if (acc_sd_valid[0] === 1'b1) fail("acc0_sd_valid high while X's response waits in the queue");
+    end
+    if (ack_seen[x_id])
+      fail($sformatf("invalidation of X acknowledged %0d edges after its acceptance while X waits in port 0's response queue",
+                     ack_cycle[x_id] - inval_accept_cycle[x_id]));
+
+    rsp_hold[0] = 1'b0;
+    wait_response(tag, response);
+    expect_response("held response to X", response, STATUS_OK, 0);
+    wait_ack(x_id);
+    wait_ack(all_id);
+    index = covering_shootdown(0, page_x, since, 1'b0);
+    if (index < 0) fail("unit 0, holder of X, was not shot down");
+    else begin
+      if (sd_log_cycle[0][index] <= ticket_cycle[tag % MAX_TICKETS]) fail("shootdown to unit 0 ahead of X's response");
+      expect_ack_after_drain("invalidation of X", x_id, 0, index);
+    end
+
+    x_number = -1;
+    all_number = -1;
+    for (int i = 0; i < sd_log_cycle[0].size(); i++) begin
+      if (sd_log_cycle[0][i] >= since && sd_log_data[0][i].kind == KIND_PAGE && x_number < 0) x_number = sd_log_data[0][i].number;
+      if (sd_log_cycle[0][i] >= since && sd_log_data[0][i].kind == KIND_ALL && all_number < 0) all_number = sd_log_data[0][i].number;
+    end
+    if (all_number >= 0 && x_number >= 0 && all_number < x_number) lower++;
+    $display("oldest first: unit 3 drains the eviction (entry %0d) %0d edges after X's acceptance; X entry %0d, all-kind entry %0d, response at edge %0d, X acknowledged at %0d",
+             eviction >= 0 ? sd_log_data[3][eviction].number : -1, offset, x_number, all_number,
+             ticket_cycle[tag % MAX_TICKETS], ack_cycle[x_id]);
+    quiesce(4000);
+  endtask
+
+  task automatic protocol_oldest_first();
+    int lower;
+    begin_case("oldest_first");
+    lower = 0;
+    for (int offset = -6; offset <= 2; offset++) oldest_round(offset, lower);
+    if (lower == 0) fail("bench: the all-kind invalidation never took a lower entry number than X's");
+    end_case();
+  endtask
+
+  // BUFFERED MATCH
+  // Unit 7 holds pages of other sets and keeps its drain acknowledgments, so that their invalidations
+  // keep entries of the pending table.
+  task automatic occupy_entries(input int count, output int ids [$]);
+    response_t response;
+    int        page;
+    int        waited;
+
+    for (int i = 0; i < count; i++) begin
+      checkout_wait(3, 1, member(GROUP_DIRECT, 52 + i), 0, response);
+      expect_response("page of another set for unit 7", response, STATUS_OK, -1);
+    end
+    drain_latency[7] = 1000000;
+    ids.delete();
+    for (int i = 0; i < count; i++) begin
+      page = member(GROUP_DIRECT, 52 + i);
+      ids.push_back(send_invalidation(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage, '0));
+    end
+    waited = 0;
+    while (drain_fifo[7].size() < count && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (drain_fifo[7].size() < count) fail($sformatf("unit 7 got %0d of %0d shootdowns", drain_fifo[7].size(), count));
+  endtask
+
+  // Message model, data. Six entries are kept. Unit 3 holds Y on the PLRU way of X's set, unit 0's fill
+  // of X evicts Y through the seventh entry, and the invalidation of Y takes the eighth. X's entry
+  // changes and the invalidation of X waits in the input buffer. Unit 1 checks out X 0 to 3 edges
+  // after that acceptance, and must be answered after X's acknowledgment with the new translation.
+  task automatic buffered_round(input int offset);
+    response_t response;
+    int        ids [$];
+    int        pages [$];
+    int        page_x;
+    int        page_y;
+    int        victim_way;
+    int        eviction;
+    int        tag;
+    int        x_id;
+    int        y_id;
+    longint    since;
+
+    page_x = set_a(8);
+    page_y = set_a(0);
+    for (int i = 0; i < 8; i++) pages.push_back(set_a(i));
+    occupy_entries(6, ids);
+    hold_set_with_victim(pages, 3, -1, victim_way);
+
+    drain_latency[3] = 1000000;
+    since = cycle;
+    checkout_wait(0, 0, page_x, 0, response);
+    expect_response("X for unit 0", response, STATUS_OK, 0);
+    wait_eviction(3, since, eviction);
+    if (way_of(response) != victim_way) fail($sformatf("X filled way %0d, Y's way is %0d", way_of(response), victim_way));
+    y_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_y].context_id, lookups[page_y].vpage, '0);
+    wait_accepted(y_id);
+    ahb_expect(REG_STATUS, 32'h0000_0801, 32'h0000_0F01);
+    @(negedge clk_core);
+
+    change_translation(page_x, 1 + offset % 3);
+    x_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_x].context_id, lookups[page_x].vpage, '0);
+    if (offset > 0) wait_cycles(offset);
+    tag = lookup_checkout(0, 1, page_x, 0);
+    wait_cycles(40);
+    if (!inval_accepted_flag[x_id]) fail("invalidation of X not taken into the input buffer");
+    else if (ticket_accept[tag % MAX_TICKETS] - inval_accept_cycle[x_id] != offset) fail("bench: checkout not accepted at the planned edge");
+    $display("buffered match: checkout of X %0d edges after its invalidation %s", offset,
+             ticket_seen[tag % MAX_TICKETS] ? $sformatf("answered at edge %0d with rpage %010h, hit %0b", ticket_cycle[tag % MAX_TICKETS],
+                                                        ticket_response[tag % MAX_TICKETS].rpage, ticket_response[tag % MAX_TICKETS].hit)
+                                            : "waits");
+
+    release_drains();
+    wait_response(tag, response);
+    wait_ack(x_id);
+    wait_ack(y_id);
+    foreach (ids[i]) wait_ack(ids[i]);
+    if (ticket_cycle[tag % MAX_TICKETS] < ack_cycle[x_id])
+      fail($sformatf("checkout of X answered at edge %0d, before the acknowledgment of X at edge %0d", ticket_cycle[tag % MAX_TICKETS],
+                     ack_cycle[x_id]));
+    expect_current("checkout of X behind a buffered invalidation", page_x, response);
+    invalidate_wait(KIND_ALL, 2'd0, '0, '0);
+    quiesce(4000);
+  endtask
+
+  // Pipeline model, data. Seven entries are kept, and units 2 and 3 hold Y on the PLRU way of X's set.
+  // Unit 1 misses on X, and X's entry changes once the fabric has taken the group read, so the fill
+  // carries the old translation and evicts Y through the last entry. X is invalidated from 4 to 20
+  // edges after the read's last beat, around the fill's H, and unit 0 checks out X on the next edge.
+  // Unit 0 must be answered after X's acknowledgment with the new translation. A fill that answers
+  // with the old translation passed H before X counted, so X found the table full.
+  task automatic buffered_fill_round(input int offset, inout int reached);
+    response_t response;
+    response_t fill_response;
+    candidate_t expected;
+    int        ids [$];
+    int        pages [$];
+    int        page_x;
+    int        victim_way;
+    int        eviction;
+    int        fill_tag;
+    int        tag;
+    int        x_id;
+    longint    since;
+    longint    last_beat;
+    longint    first_beat;
+
+    page_x = set_b(8);
+    for (int i = 0; i < 8; i++) pages.push_back(set_b(i));
+    occupy_entries(7, ids);
+    hold_set_with_victim(pages, 2, 3, victim_way);
+
+    drain_latency[2] = 1000000;
+    drain_latency[3] = 1000000;
+    since = cycle;
+    arm_watch(page_x);
+    fill_tag = lookup_checkout(0, 1, page_x, 0);
+    wait_watched_request(last_beat);
+    @(negedge clk_core);
+    change_translation(page_x, 1 + offset % 3);
+    wait_until_edge(last_beat + offset - 1);
+    x_id = send_invalidation(KIND_PAGE, 2'd0, lookups[page_x].context_id, lookups[page_x].vpage, '0);
+    wait_accepted(x_id);
+    tag = lookup_checkout(0, 0, page_x, 0);
+    first_beat = u_fabric.watch_last_beat_cycle;
+    wait_cycles(40);
+
+    release_drains();
+    wait_response(fill_tag, fill_response);
+    wait_response(tag, response);
+    wait_ack(x_id);
+    foreach (ids[i]) wait_ack(ids[i]);
+    eviction = eviction_to(2, since);
+    expected = current_candidate(page_x);
+    if (fill_response.rpage != expected.rpage) reached++;
+    $display("buffered fill: X invalidated at edge %0d, last beat at %0d, eviction shootdown at %0d, fill answered at %0d with the %s translation, unit 0 answered at %0d hit %0b, X acknowledged at %0d",
+             inval_accept_cycle[x_id], first_beat, eviction >= 0 ? sd_log_cycle[2][eviction] : -1,
+             ticket_cycle[fill_tag % MAX_TICKETS], fill_response.rpage == expected.rpage ? "new" : "old",
+             ticket_cycle[tag % MAX_TICKETS], response.hit, ack_cycle[x_id]);
+    if (ticket_cycle[tag % MAX_TICKETS] < ack_cycle[x_id])
+      fail($sformatf("checkout of X answered at edge %0d, before the acknowledgment of X at edge %0d", ticket_cycle[tag % MAX_TICKETS],
+                     ack_cycle[x_id]));
+    expect_current("checkout of X after the fill", page_x, response);
+    invalidate_wait(KIND_ALL, 2'd0, '0, '0);
+    quiesce(4000);
+  endtask
+
+  task automatic protocol_buffered_match();
+    int reached;
+    begin_case("buffered_match");
+    for (int offset = 0; offset <= 3; offset++) buffered_round(offset);
+    reached = 0;
+    for (int offset = 4; offset <= 20; offset++) buffered_fill_round(offset, reached);
+    if (reached == 0) fail("bench: no fill of X answered with the old translation, so X never met a full table");
+    end_case();
+  endtask
+
+  // OWED READ
+  // Message model with two core resets, unexpected fabric beat. Unit 0's walk of X has its group read
+  // taken by the fabric, which keeps it through two core resets, so that the read's generation bit
+  // matches again. X's entry then changes and X is invalidated. The old beats, which carry X's old entry,
+  // are sent with no walk out, or while a new walk of X has its group read out. That walk, and X with
+  // eight more pages checked out at once afterwards, must answer from the new entry.
+  task automatic owed_round(input bit walk_out, input int first);
+    response_t  response;
+    int         page_x;
+    int         tag;
+    int         tags [$];
+    int         old_slot;
+    int         new_slot;
+    int         waited;
+    logic [5:0] old_id;
+    logic [5:0] new_id;
+
+    page_x = member(GROUP_FRESH, first);
+    checkout_wait(0, 1, member(GROUP_FRESH, first + 1), 0, response);
+    expect_current("walk that caches the partition entry", member(GROUP_FRESH, first + 1), response);
+    u_fabric.keep_stale = 1'b1;
+    u_fabric.hold_new = 1'b1;
+    tag = lookup_checkout(0, 0, page_x, 0);
+    waited = 0;
+    while (held_read_slot() < 0 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    old_slot = held_read_slot();
+    u_fabric.hold_new = 1'b0;
+    if (old_slot < 0) begin
+      fail("the walk of X issued no fabric read");
+      u_fabric.keep_stale = 1'b0;
+      return;
+    end
+    old_id = u_fabric.read_id[old_slot];
+    if (u_fabric.read_block[old_slot] != walk_block(page_x)) fail("bench: the held read is not X's group read");
+    wait_cycles(4);
+
+    core_reset_pulse();
+    core_reset_pulse();
+    if (!u_fabric.read_active[old_slot] || !u_fabric.read_stale[old_slot]) fail("bench: the fabric did not keep the old read");
+    change_translation(page_x, walk_out ? 2 : 1);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page_x].context_id, lookups[page_x].vpage);
+    checkout_wait(0, 1, member(GROUP_FRESH, first + 2), 0, response);
+    expect_current("walk that caches the partition entry again", member(GROUP_FRESH, first + 2), response);
+
+    new_id = '1;
+    if (walk_out) begin
+      u_fabric.hold_new = 1'b1;
+      tag = lookup_checkout(0, 0, page_x, 0);
+      waited = 0;
+      while (new_read_slot() < 0 && waited < 400) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      new_slot = new_read_slot();
+      u_fabric.hold_new = 1'b0;
+      if (new_slot < 0) begin
+        fail("the walk of X after the resets issued no fabric read");
+        u_fabric.release_read(old_slot);
+      end else begin
+        new_id = u_fabric.read_id[new_slot];
+        u_fabric.release_read(old_slot);
+        wait_read_done(old_slot);
+        u_fabric.release_read(new_slot);
+      end
+      wait_response(tag, response);
+      expect_current("walk of X with the old beats sent during its read", page_x, response);
+    end else begin
+      u_fabric.release_read(old_slot);
+      wait_read_done(old_slot);
+    end
+    if (walk_out) $display("owed read: id %02h held across two core resets, old beats sent while the new walk of X has read id %02h out",
+                           old_id, new_id);
+    else $display("owed read: id %02h held across two core resets, old beats sent with no walk out", old_id);
+
+    // every slot walks
+    tags.delete();
+    tags.push_back(lookup_checkout(1, 0, page_x, 0));
+    for (int i = 3; i < 11; i++) tags.push_back(lookup_checkout(i % 4, i % 2, member(GROUP_FRESH, first + i), 0));
+    foreach (tags[i]) begin
+      wait_response(tags[i], response);
+      expect_current($sformatf("walk %0d after the old beats", i), i == 0 ? page_x : member(GROUP_FRESH, first + i + 2), response);
+    end
+    u_fabric.keep_stale = 1'b0;
+    quiesce(4000);
+  endtask
+
+  task automatic protocol_owed_read();
+    begin_case("owed_read");
+    owed_round(1'b0, 100);
+    owed_round(1'b1, 120);
+    end_case();
+  endtask
+
   task automatic test_protocol();
+    watchdog_cycles = 200000;
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
     protocol_order();
@@ -1152,4 +1599,8 @@
     protocol_valid_at_h();
     protocol_duplicate_fill();
     protocol_eviction_handoff();
+    protocol_widen_younger();
+    protocol_oldest_first();
+    protocol_buffered_match();
+    protocol_owed_read();
   endtask
