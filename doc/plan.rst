@@ -1488,7 +1488,7 @@ The sign-off command's ``bench`` check runs all twelve.
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random traffic on all ports with invalidations of every kind and size, page-table changes, releases, fabric delays, and requests and invalidations with reserved codes or fields, checked against the model
    * - ``+test=protocol``
-     - one directed test per protocol-model counterexample, 16 named tests, each timed over the cycles around its race (see *Protocol models* and the design review)
+     - one directed test per protocol-model counterexample, 20 named tests, each timed over the cycles around its race (see *Protocol models* and the design review); the last four cover a widening that a younger invalidation must wait for, the order in which entries are probed, the input buffer ahead of a hit and of a fill, and a read owed across two core resets
 
 - **Acknowledgment bound.**
   The latency run keeps a 64 KB page cached, so that every 4 KB page invalidation sweeps, and offers invalidations of unrelated, uncached 4 KB pages in every cycle for 12,000 cycles, with units draining 16 cycles after each shootdown.

@@ -166,7 +166,8 @@ Counterexamples and tests
 -------------------------
 
 Each counterexample below was found by the model with the named fix cleared.
-Those named in brackets are directed tests of the testbench run ``+test=protocol``. The five counterexamples of the input buffer (one in each model), the late widening, the order of probes and the owed reads have no directed test yet.
+Those named in brackets are directed tests of the testbench run ``+test=protocol``, and every counterexample has one.
+Where the RTL cannot reach a counterexample's order of steps, the test follows the nearest order that the ports allow, and the entry says so.
 Pages X and Y hash to one set, and units are numbered as in the interface note.
 
 Message model
@@ -226,22 +227,29 @@ Message model
    The invalidation's probe misses and it is acknowledged.
    The test checks that the walk restarts and that the response carries the new real page.
 
-``FIX_WIDEN_YOUNGER`` (ownership)
+``FIX_WIDEN_YOUNGER`` (ownership) [``widen_younger``]
    Unit 0 checks out X, which is filled, and its response is still queued.
    An invalidation of Y takes entry 0 and an invalidation of X takes entry 1, and X's way gets a tag parity error before either probe.
    The probe of entry 0 treats the way as a match, clears it and widens its entry to kind all, and the shootdown to unit 0 waits behind the response.
    The probe of entry 1 then finds nothing, and the invalidation of X is acknowledged while X is still in unit 0's response queue.
+   The test flips the tag with ERR_INJECT as X is filled, holds ``acc0_rsp_ready`` low, and invalidates X 1 to 6 edges after Y.
+   It checks that no shootdown leaves port 0 and X is not acknowledged while the response waits, and that X is acknowledged only after unit 0 drains the widened shootdown.
 
-``FIX_OLDEST_FIRST`` (ownership)
+``FIX_OLDEST_FIRST`` (ownership) [``oldest_first``]
    Unit 1 checks out Y, which is filled. Unit 0 checks out X, whose fill evicts Y through eviction entry 0, and X's response is still queued.
    An invalidation of X takes entry 1. Once the eviction has retired, an invalidation of kind all takes entry 0.
    Served lowest-numbered first, the sweep of entry 0 clears X's way before the probe of entry 1, which finds nothing.
    The invalidation of X is acknowledged while X is still in unit 0's response queue, behind which the all-kind shootdown waits.
+   The RTL probes in the cycle after allocation, before any younger entry exists, so a sweep cannot overtake the probe of X at the ports.
+   The test follows the nearest order. X is invalidated at edge B and all pages at B + 1, while Y's holder drains the eviction from 6 edges before to 2 edges after B, so that the all-kind entry takes a lower number than X's in at least one round.
+   It checks that X is acknowledged only after unit 0 has taken its response and drained a covering shootdown.
 
-``FIX_BUFFERED_MATCH`` (data)
+``FIX_BUFFERED_MATCH`` (data) [``buffered_match``]
    Unit 1 checks out Y, which is filled. Unit 0 checks out X, whose fill evicts Y through an eviction entry.
    An invalidation of Y takes the second entry, so an invalidation of X waits in the input buffer.
    Unit 1 then checks out X, which hits and returns the translation from before the page-table update.
+   At full size, six more entries wait for drains of pages in other sets, and unit 1 checks out X 0 to 3 edges after the invalidation of X.
+   The test checks that the checkout is answered after the acknowledgment of X with the new translation.
 
 ``FIX_EVICTION_HANDOFF`` (ownership) [``eviction_handoff``]
    Unit 0 checks out X, which is filled, and its response is still queued.
@@ -249,10 +257,12 @@ Message model
    The probe then finds nothing, and the invalidation of X is acknowledged while X is still on its way to unit 0.
    This is the pipeline model's case of the same name, seen at the message level now that a probe is a step of its own.
 
-``FIX_OWED_READ`` (unexpected fabric beat, two resets)
+``FIX_OWED_READ`` (unexpected fabric beat, two resets) [``owed_read``]
    Unit 0 checks out X, which misses, and the fabric serves the walk's read.
    The core is reset, the reset shootdowns are drained, and the core is reset again before the read's beats return, so the generation bit is back at the read's value.
    The slot takes the beats. Had a new walk started in the slot, they would have been taken as its data.
+   The test holds the read in the fabric through two core resets, changes X's page-table entry and invalidates X.
+   It returns the old beats once with no walk out and once while a new walk of X has its read out, and checks that this walk and nine walks started together afterwards answer from the new entry.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -303,8 +313,11 @@ Pipeline model
    The invalidation's probe then finds nothing and has no holders.
    The test accepts an invalidation of a page in the cycle that a fill evicts it, and checks that ``inv_ack_valid`` waits for the eviction's drain.
 
-``FIX_BUFFERED_MATCH`` (data, one way, one entry)
+``FIX_BUFFERED_MATCH`` (data, one way, one entry) [``buffered_match``]
    Unit 1 checks out Y, and unit 0 checks out Y too and holds it.
    Unit 1's checkout of X misses, and its fill takes the only entry to evict Y.
    An invalidation of X is accepted in the cycle in which that fill is at H, so the fill counts as older and installs the old translation, and the invalidation waits in the input buffer.
    Unit 0's checkout of X then hits that way and returns the old translation.
+   At full size, seven entries wait for drains, and X is invalidated from 4 to 20 edges after the last beat of the walk's read, which was served before X's entry changed.
+   Unit 0 checks out X on the next edge and must be answered after the acknowledgment of X with the new translation.
+   The test fails unless at least one fill answers with the old translation, which shows that its invalidation found the table full.

@@ -104,7 +104,7 @@ Closed:
 
 - the specification, the interface and the review table, with the six cases of the second plan review settled and the fourth tree's review (T1 to T6) entered; T1 and T2 are fixed in the tree script and the clock report
 - the RTL at full size (NUM_WALKS = 8, the accepted value nearest the planned cell count), frozen
-- the testbench: all twelve runs pass on the frozen RTL, with the workload at 0.9038 lookups per cycle; coverage 99.6% of lines and 99.2% of branches, in CI
+- the testbench: all twelve runs pass on the mended RTL, with the workload at 0.9031 lookups per cycle and coverage at 99.6% of lines and 99.3% of branches, in CI. The directed tests added for the mended RTL, in the latency, races, errors, reset_core and protocol runs, fail on the RTL frozen at commit 38ef3a4, except `oldest_first`, whose case that RTL cannot reach at its ports
 - mutants: 28 of 30 and 20 of 20 caught on the RTL before freeze (`runs/mutants.rst`); survivors 11 and 22 are explained there and survive again in `signoff_64698e4`
 - both Murphi models pass, and every fix that they check is shown to be needed
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
