@@ -1516,8 +1516,8 @@ The sign-off command's ``bench`` check runs all twelve.
   ``model/murphi/pipeline.m`` models stages A to E cycle by cycle with one set of two ways, two pages, one walk slot and two pending entries, with the valid and held flops, the reverse-map word and its update queue, and only the stalls and bypasses stated here.
   Both check ownership (no unit holds a translation that the reverse map does not know), data (no translation is returned or held after the acknowledgment of an invalidation that covers it), order (shootdowns behind older responses, acknowledgments in order) and freedom from deadlock.
   They leave out page sizes above 4 KB, the context and partition kinds, sweeps over more than one set, SEC-DED, the partition cache and AHB.
-  ``model/murphi/run.sh`` makes 24 checks: each model with every fix in place, each with one fix cleared, which must fail with the named violation, and variants without drain acknowledgments.
-  Each check runs in less than five minutes, and the script takes about 11 minutes.
+  ``model/murphi/run.sh`` makes 32 checks: each model with every fix in place, each with one fix cleared, which must fail with the named violation, and variants without drain acknowledgments.
+  Each check runs in less than five minutes, and the script takes about 17 minutes on three threads.
   Each counterexample is a directed test of ``+test=protocol``.
 - **Mutants and coverage.**
   The sign-off command's mutant check runs from the first landing whose testbench passes, and its coverage check (90% of lines and branches) from RTL freeze.

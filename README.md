@@ -55,7 +55,7 @@ It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s f
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
 `make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC) into `build/orfs/views/`.
 `make signoff` builds everything and runs the sign-off command and our own checks in `checks/`: the scan shift simulation through every chain, the four-state reset check in Icarus, the clock report per macro shape and flop group, and the hold-buffer, SLVT and utilization shares.
-`make report` reports placed timing by endpoint group and `make model` runs the Murphi models (about 11 minutes, outside CI).
+`make report` reports placed timing by endpoint group and `make model` runs the Murphi models (about 17 minutes on three threads, outside CI).
 
 ## Contents
 
