@@ -58,3 +58,6 @@ eco_fix_ec65e9c,second ECO step first run on the ECO database of the build of co
 signoff_record_e78ba1b,whole sign-off with --record on the final database of the build of commit e78ba1b (SIGNOFF OPEN: 25 passed; clocks 98 pins at TT and electrical 2 pins open; figures written to runs/signoff.csv),10.2,0.0,0.7,,0,20389,signoff_e78ba1b.rst
 eco_fix_buffers_5165c0c,second ECO step with leaf buffers on the ECO database of the build of commit e78ba1b (15 clock nets split by 43 buffers; 5 data drivers resized; 6 hold buffers; 102 nets routed to 0 violations; buffers renamed after a SPEF name clash; sign-off stopped after slack and electrical: hold -19.9 ps at FF on 3 endpoints from a group mixing two clusters; slew 4 pins at SS worst 362.4 ps; 4 clock pins over 57 ps at TT worst 61.1 ps in the flow),,,-19.9,,0,,eco_fix_buffers_5165c0c.rst
 rebuild_3d3824e,rebuild from a clean clone at commit 3d3824e on a new slower machine without swap (synthesis to detailed route at 14 threads and 8 for the tree stage; every logged figure equal to the build of commit e78ba1b; detailed route 0 violations after 16 iterations in 3 h 22 min; swap file of 9 GB added by the Makefile; peak 47838 MB; ECO and final stages not run),,,,0,0,,rebuild_3d3824e.rst
+rtl_mend_e536510,RTL checks on the mended RTL (lock; design; bench 12 of 12 with the new directed tests; coverage 99.64% of lines and 99.30% of branches; mutants 27 of 30 and 20 of 20; 0.9031 lookups per cycle at 94.39% hits),,,,,,,rtl_mend_e536510.rst
+derate_trial_2054f5c,trial of the SRAM derates per corner and the skew with OCV on the placed and tree databases of commit 2054f5c built with the old derate (setup at SS -52.6 ps placed and -72.9 ps at the tree stage; skew with OCV 77.0 ps at SS and 57.7 ps at FF at the tree stage),-72.9,-4108.1,,,,,derate_trial_2054f5c.rst
+layout_9b624b1,detailed placement of the mended RTL at commit 9b624b1 with the SRAM derates per corner (109550 cells after synthesis; func setup +2.7 ps with scan_en at 0 and -29.8 ps on the scan_en tree; hold -53.6 ps before the tree stage),2.7,0.0,-53.6,,,,layout_9b624b1.rst

@@ -3,8 +3,12 @@
 Fussen-ATU is the accelerator translation unit of a server processor: a hashed page-table translation cache of 2,048 entries that serves four accelerator ports, records which units hold each entry, and turns snooped invalidations into shootdowns.
 It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenROAD-flow-scripts and our own Tcl hooks.
 
-The block is not signed off. Its RTL is frozen at commit 38ef3a4.
-Its best database is the final database of the build of commit e78ba1b, with the fourth clock tree, a trunk and H-tree built by script. A whole sign-off run with `--record` on it reads SIGNOFF OPEN (run `signoff_record_e78ba1b`, `runs/signoff_e78ba1b.rst`). 25 checks pass, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR drop. Two are open: clocks, with 98 of 25,452 clock pins over the 60 ps clock slew limit at TT (worst 85.1 ps), and electrical, with 2 pins over the 320 ps slew limit at SS (worst 322.3 ps).
+The block is not signed off.
+Its RTL was mended after the layout for four faults seen at the ports, and is frozen again at commit 422eb86: a widened invalidation entry that younger invalidations did not wait for, a fabric read taken as new data after two core resets, invalidations without effect while they waited for a table entry, and sweeps served lowest-numbered first.
+The mended RTL passes all twelve bench runs, with directed tests that fail on the RTL of commit 38ef3a4 (run `rtl_mend_e536510`, `runs/rtl_mend_e536510.rst`).
+Its layout has been started from synthesis, with the SRAMs now timed by derates per corner, and has not been routed yet (run `layout_9b624b1`, `runs/layout_9b624b1.rst`).
+
+The best routed database is still the final database of the build of commit e78ba1b, made from the RTL of commit 38ef3a4, which has the four faults, and timed with the earlier 10% SRAM derate. It has the fourth clock tree, a trunk and H-tree built by script. A whole sign-off run with `--record` on it reads SIGNOFF OPEN (run `signoff_record_e78ba1b`, `runs/signoff_e78ba1b.rst`). 25 checks pass, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR drop. Two are open: clocks, with 98 of 25,452 clock pins over the 60 ps clock slew limit at TT (worst 85.1 ps), and electrical, with 2 pins over the 320 ps slew limit at SS (worst 322.3 ps).
 Our clock report on it meets insertion at FF (277.8 ps) and misses insertion at SS by 16.6 ps (366.6 ps against 350, run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its skew with OCV, pair by pair as the plan defines it, has not been measured on a routed database.
 A second ECO step for the two open checks (`make eco_fix ECO_FIX=1`) is off by default, since neither of its two finished versions improved the database (see Status).
 On a new machine, a clean clone at commit 3d3824e rebuilt that database through the detailed route, and every figure logged from synthesis to the route's last iteration repeated (run `rebuild_3d3824e`, `runs/rebuild_3d3824e.rst`). The ECO and final stages have not run again on it.
@@ -14,16 +18,16 @@ On a new machine, a clean clone at commit 3d3824e rebuilt that database through 
 ## Targets
 
 Figures name the run in `runs/` that made them (`runs/runs.csv`) and its commit.
-The RTL figures come from the sign-off command's bench check on the frozen RTL (commit 38ef3a4), and the netlist figures from its gate-level check on the synthesized netlist and the release build's final netlist (every run from three random starts and from all ones).
+The mended RTL's figures come from the sign-off command's bench check at commit e536510. The other RTL figures come from its bench check on the RTL of commit 38ef3a4, and the netlist figures from its gate-level check on the synthesized netlist and the release build's final netlist (every run from three random starts and from all ones).
 Sign-off figures come from the whole sign-off run on the release build's final database (commit 64698e4, run `signoff_64698e4`, `runs/signoff_64698e4.rst`), and our own checks' figures from `runs/release_64698e4.rst`.
 Figures of the build of commit e78ba1b, the fourth tree's first routed build, come from our own scripts on its final database (`runs/route_rooms_5d65ff7.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9038 on the frozen RTL, its synthesized netlist, the release build's final netlist and the final netlist of the build of commit e78ba1b | `rtl_freeze`, commit 38ef3a4; `signoff_64698e4`; `signoff_whole_e78ba1b` |
-| workload hit rate | 94% to 96% | 94.41% on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
-| hit latency | at most 7 cycles | 5 on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
-| shootdown latency | at most 7 cycles | 6 on the same three and on the final netlist of the build of commit e78ba1b | `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| sustained lookups per cycle | at least 0.9 | 0.9031 on the mended RTL; 0.9038 on the RTL of commit 38ef3a4, its synthesized netlist, the release build's final netlist and the final netlist of the build of commit e78ba1b | `rtl_mend_e536510`; `rtl_freeze`, commit 38ef3a4; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| workload hit rate | 94% to 96% | 94.39% on the mended RTL; 94.41% on the other four | `rtl_mend_e536510`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| hit latency | at most 7 cycles | 5 on the mended RTL and on the other four | `rtl_mend_e536510`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| shootdown latency | at most 7 cycles | 6 on the mended RTL and on the other four | `rtl_mend_e536510`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
 | setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | estimate: +10.2 ps at sign-off, every mode and corner, build of commit e78ba1b after the ECO stage's 1,132 threshold swaps (-112.6 ps before them); +10.3 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | hold slack at SS and FF | at least 0 | estimate: +0.7 ps at sign-off, build of commit e78ba1b; +2.4 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 366.6 ps at SS and 277.8 ps at FF, fourth tree routed and extracted (build of commit e78ba1b); 472.1 ps and 317.7 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
@@ -98,21 +102,26 @@ Open items, each in `signoff/pending` with its figure:
 
 ## Status
 
-The RTL is frozen at commit 38ef3a4 (see the plan, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit 422eb86, after the four mends (see the plan, section RTL freeze). Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
-- the specification, the interface and the review table, with the six cases of the second plan review settled and the fourth tree's review (T1 to T6) entered; T1 and T2 are fixed in the tree script and the clock report
-- the RTL at full size (NUM_WALKS = 8, the accepted value nearest the planned cell count), frozen
+- the specification, the interface and the review table, with the six cases of the second plan review settled, the fourth tree's review (T1 to T6) entered, and the review of the mended design (U1 to U13) answered in the plan except U3 and U5
+- the RTL at full size (NUM_WALKS = 8, the accepted value nearest the planned cell count), mended and frozen again
 - the testbench: all twelve runs pass on the mended RTL, with the workload at 0.9031 lookups per cycle and coverage at 99.6% of lines and 99.3% of branches, in CI. The directed tests added for the mended RTL, in the latency, races, errors, reset_core and protocol runs, fail on the RTL frozen at commit 38ef3a4, except `oldest_first`, whose case that RTL cannot reach at its ports
-- mutants: 28 of 30 and 20 of 20 caught on the RTL before freeze (`runs/mutants.rst`); survivors 11 and 22 are explained there and survive again in `signoff_64698e4`
+- mutants: 27 of 30 and 20 of 20 caught on the mended RTL (run `rtl_mend_e536510`); survivors 11 and 22 are explained in `runs/mutants.rst`, and survivor 0, new with the owed fabric reads, has no test that catches it yet
 - both Murphi models pass, and every fix that they check is shown to be needed
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
 - the flow from a clean checkout to a final database on a new machine, with a detailed route that ends without violations and an ECO stage that meets setup and hold with the extracted parasitics (`runs/release_64698e4.rst`)
 - on that final database, the sign-off command's slack (setup +10.3 ps, hold +2.4 ps, every mode and corner), routing, DRC, LVS, rtl, gatesim (throughput and both latencies on the final netlist), power and IR drop (1.02% and 1.91%) pass (`runs/signoff_64698e4.rst`), and so do our scan shift simulation (all eight chains), four-state reset check and cell shares (hold buffers 2.99%, SLVT 9.26%)
 - on the final database of the build of commit e78ba1b, the same checks pass again in the whole run with `--record` (setup +10.2 ps, hold +0.7 ps, IR drop 1.02% and 1.95%; run `signoff_record_e78ba1b`), and so do our scan shift simulation, four-state reset check, cell shares (hold buffers 2.89%, SLVT 10.18%) and view check
 
-Open (each miss is listed in `signoff/pending`):
+Open (each miss of the routed database is listed in `signoff/pending`):
+
+- The mended RTL has not been routed. Its placement meets setup in the functional mode with ideal clocks (+2.7 ps with the SRAM derates per corner) and its hold is not repaired yet (run `layout_9b624b1`). The gate-level runs, the four-state reset check on its netlist and every layout check wait for its final database.
+- The SRAM derates per corner cost setup on the paths from the SRAMs: on the placed and tree databases of the RTL of commit 38ef3a4, built with the old derate, the new derates give -52.6 ps and -72.9 ps at SS (run `derate_trial_2054f5c`). The routed database of commit e78ba1b has not been timed with them.
+- Skew with OCV, pair by pair with the common-path credit as the plan now judges it, has only been tried on the tree-stage database of the RTL of commit 38ef3a4 (77.0 ps at SS and 57.7 ps at FF, run `derate_trial_2054f5c`), not on a routed database.
+- Two faults found by the review of the mended design are open (`doc/design_review.rst`): a context or large-page sweep that clears a held way with a tag parity error whose flipped tag it matches does not widen its shootdowns (U3), and a held-victim read can be starved while a steady stream of invalidations keeps the full table's input buffer busy (U5).
 
 - Clock insertion at SS. The fourth tree is built by `flow/cts_trunk.tcl` alone (leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk). Routed and extracted, it reads 366.6 ps at SS, 16.6 ps over the limit, and meets insertion at FF (277.8 ps). Its skew with OCV pair by pair has not been measured on a routed database. Its stage budget needs 365.0 ps derated at SS from the corner port with minimum-width wires (plan, section Clock), and four trees have missed the limit at SS.
 - Wider trunk wires, the remaining change on paper (review T3), are not built, since the platform's extraction gives a 0.160 um M6 wire the resistance and capacitance of a 0.032 um one, and clock nets held to M6 and M7 overflow the global route (466).
