@@ -99,6 +99,7 @@ Open items, each in `signoff/pending` with its figure:
 - clock insertion at SS: 366.6 ps against 350, routed and extracted with the fourth tree
 - clocks: clock slew at TT 85.1 ps against 60 on 98 of 25,452 clock pins
 - electrical: 2 pins over the 320 ps slew limit at SS (worst 322.3 ps)
+- clock skew with OCV: not measured pair by pair on a routed database; the bound without common-path credit is 110.8 ps at SS against 80
 
 ## Status
 
