@@ -1491,7 +1491,7 @@ The sign-off command's ``bench`` check runs all twelve.
    * - ``+test=errors``
      - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt; an invalidation accepted 1 to 8 edges after an older one that widens to all, which must wait for the widened entry
    * - ``+test=reset_core``
-     - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; requests in the first cycle after the ports open; a walk's read held by the fabric across two core resets and returned before or after the first read that follows them, which no walk may use
+     - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; requests in the first cycle after the ports open; a walk's read held by the fabric across two core resets and returned before or after the first read that follows them, which no walk may use. For every walk slot, a read that is the last one the fabric takes before two core resets is returned while a new walk of its page, whose entry has changed, has its read out, and a read that the fabric still refuses when the core reset acts must be withdrawn, so that afterwards all eight slots have a read out at once (``STATUS[20:16]`` reads 8). The fabric model fails a read that reuses the slot number of a read it still owes from before a core reset
    * - ``+test=reset_fab``
      - a fabric reset during an AHB write that is crossing, then a write in the first fabric cycle after the reset, which must land; accesses from the first edge after the reset at several phases
    * - ``+test=ahb``

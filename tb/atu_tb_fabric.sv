@@ -54,9 +54,11 @@ module atu_tb_fabric (
   bit           hold_all;
   bit           keep_stale;                    // old-generation reads wait for release_read
   bit           hold_new;                      // reads taken now wait for release_read
+  bit           hold_requests;                 // fab_req_ready low, beats still sent
   int           active_count;
   int           max_slot;
   int           max_active;
+  int           max_fresh_slots;               // slot numbers of the current generation out at once
   longint       stale_since;
 
   // Outputs are computed at the rising edge and driven at the falling edge, so that no flop of the
@@ -108,6 +110,7 @@ module atu_tb_fabric (
     hold_all = 1'b0;
     keep_stale = 1'b0;
     hold_new = 1'b0;
+    hold_requests = 1'b0;
     max_slot = -1;
     error_reads = 0;
     next_req_ready = 1'b0;
@@ -118,6 +121,7 @@ module atu_tb_fabric (
     next_rsp_err = 1'b0;
     active_count = 0;
     max_active = 0;
+    max_fresh_slots = 0;
     stale_since = 0;
     watch_block = '1;
     watch_request_cycle = -1;
@@ -220,6 +224,13 @@ module atu_tb_fabric (
     read_due[slot] = cycle + 1;
   endfunction
 
+  function automatic int fresh_slots();
+    logic [31:0] seen;
+    seen = '0;
+    for (int i = 0; i < SLOTS; i++) if (read_active[i] && !read_stale[i]) seen[read_id[i][4:0]] = 1'b1;
+    return $countones(seen);
+  endfunction
+
   function automatic bit idle();
     return active_count == 0;
   endfunction
@@ -230,6 +241,8 @@ module atu_tb_fabric (
     slot = -1;
     for (int i = 0; i < SLOTS; i++) begin
       if (read_active[i] && !read_stale[i] && read_id[i] == fab_req_id) fail($sformatf("read id %0h reused while outstanding", fab_req_id));
+      if (read_active[i] && read_stale[i] && read_id[i][4:0] == fab_req_id[4:0])
+        fail($sformatf("read id %0h issued while the read with id %0h from before a core reset is still owed", fab_req_id, read_id[i]));
       if (!read_active[i] && slot < 0) slot = i;
     end
     if (!in_tables(fab_req_addr)) fail($sformatf("read of block %0h outside the page tables", fab_req_addr));
@@ -257,6 +270,7 @@ module atu_tb_fabric (
     if (int'(fab_req_id[4:0]) > max_slot) max_slot = int'(fab_req_id[4:0]);
     active_count++;
     if (active_count > max_active) max_active = active_count;
+    if (fresh_slots() > max_fresh_slots) max_fresh_slots = fresh_slots();
     log_cycle.push_back(cycle);
     log_block.push_back(fab_req_addr);
     if (read_count.exists(fab_req_addr)) read_count[fab_req_addr]++;
@@ -331,7 +345,7 @@ module atu_tb_fabric (
         next_rsp_err = 1'b0;
       end
 
-      next_req_ready = !hold_all && active_count < MAX_OUTSTANDING && random_range(1, 100) <= ready_percent;
+      next_req_ready = !hold_all && !hold_requests && active_count < MAX_OUTSTANDING && random_range(1, 100) <= ready_percent;
     end else begin
       next_req_ready = 1'b0;
       next_rsp_valid = 1'b0;

@@ -87,6 +87,10 @@
     quiesce(6000);
     reset_twice_held_read(1'b1, 0);
     reset_twice_held_read(1'b0, 10);
+
+    // owed flags of every walk slot
+    for (int slot = 0; slot < 8; slot++) owed_last_read_round(slot, 200 + 20 * slot);
+    for (int slot = 0; slot < 8; slot++) withdrawn_request_round(slot, 20 + 20 * slot);
   endtask
 
   // HELD READS
@@ -208,6 +212,188 @@
     end
     u_fabric.keep_stale = 1'b0;
     quiesce(4000);
+  endtask
+
+  // WALK SLOTS BY NUMBER
+  // Walks take the lowest free slot, so walks whose reads the fabric holds fill the slots below the one wanted.
+  function automatic int held_fresh_count();
+    int count;
+    count = 0;
+    for (int i = 0; i < 64; i++) if (u_fabric.read_active[i] && u_fabric.read_held[i] && !u_fabric.read_stale[i]) count++;
+    return count;
+  endfunction
+
+  function automatic int fresh_read_of_slot(input int slot);
+    for (int i = 0; i < 64; i++)
+      if (u_fabric.read_active[i] && !u_fabric.read_stale[i] && u_fabric.read_id[i][4:0] == 5'(slot)) return i;
+    return -1;
+  endfunction
+
+  function automatic void release_fresh_reads(input int kept);
+    for (int i = 0; i < 64; i++)
+      if (u_fabric.read_active[i] && u_fabric.read_held[i] && !u_fabric.read_stale[i] && i != kept) u_fabric.release_read(i);
+  endfunction
+
+  task automatic wait_held_reads(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (held_fresh_count() < count && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  task automatic hold_lower_slots(input int slot, input int first, output int pages [$], output int tags [$]);
+    pages.delete();
+    tags.delete();
+    u_fabric.hold_new = 1'b1;
+    for (int i = 0; i < slot; i++) begin
+      pages.push_back(member(GROUP_FRESH, first + i));
+      tags.push_back(lookup_checkout(i % 4, (i / 4) % 2, pages[i], 0));
+    end
+    wait_held_reads(slot, 400);
+    if (held_fresh_count() != slot) fail($sformatf("bench: %0d of %0d walks below walk slot %0d have a read out", held_fresh_count(), slot, slot));
+  endtask
+
+  task automatic expect_walks(input string name, input int pages [$], input int tags [$]);
+    response_t response;
+    foreach (tags[i]) begin
+      wait_response(tags[i], response);
+      expect_current($sformatf("%s, walk %0d", name, i), pages[i], response);
+    end
+  endtask
+
+  // WITHDRAWN REQUEST
+  // The read of walk slot `slot` is refused by the fabric, the walks below it are answered, and the core
+  // reset acts while the read is still offered. The reset withdraws it, so all eight slots must then
+  // have a read out at once.
+  task automatic withdrawn_request_round(input int slot, input int first);
+    response_t   response;
+    int          pages [$];
+    int          tags [$];
+    int          waited;
+    logic [31:0] status;
+    string       name;
+
+    quiesce(4000);
+    checkout_wait(0, 1, member(GROUP_FRESH, first + 9), 0, response);
+    expect_current("walk that caches the partition entry", member(GROUP_FRESH, first + 9), response);
+
+    // read of walk slot `slot` left offered
+    // A new read would otherwise release the held ones along with any stale read.
+    u_fabric.keep_stale = 1'b1;
+    hold_lower_slots(slot, first, pages, tags);
+    u_fabric.hold_new = 1'b0;
+    u_fabric.hold_requests = 1'b1;
+    void'(lookup_checkout(3, 1, member(GROUP_FRESH, first + 8), 0));
+    waited = 0;
+    while (fab_req_valid !== 1'b1 && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    release_fresh_reads(-1);
+    u_fabric.keep_stale = 1'b0;
+    expect_walks($sformatf("walk below the refused read of walk slot %0d", slot), pages, tags);
+    wait_cycles(4);
+    if (fab_req_valid !== 1'b1 || fab_req_id[4:0] != 5'(slot))
+      fail($sformatf("bench: walk slot %0d offers no read at the core reset (valid %b, id %02h)", slot, fab_req_valid, fab_req_id));
+
+    core_reset_pulse();
+    u_fabric.hold_requests = 1'b0;
+    if (!u_fabric.idle()) fail("bench: the fabric took a refused read");
+
+    // eight walks at once
+    checkout_wait(0, 1, member(GROUP_FRESH, first + 9), 0, response);
+    expect_current("walk that caches the partition entry again", member(GROUP_FRESH, first + 9), response);
+    u_fabric.latency_min = 150;
+    u_fabric.latency_max = 150;
+    u_fabric.max_fresh_slots = 0;
+    pages.delete();
+    tags.delete();
+    for (int i = 0; i < 8; i++) begin
+      pages.push_back(member(GROUP_FRESH, first + 10 + i));
+      tags.push_back(lookup_checkout(i % 4, (i / 4) % 2, pages[i], 0));
+    end
+    wait_cycles(60);
+    ahb_read(REG_STATUS, status);
+    name = $sformatf("after a core reset that withdrew the read of walk slot %0d", slot);
+    expect_walks(name, pages, tags);
+    $display("read of walk slot %0d withdrawn by a core reset, then %0d walks in flight and %0d slots with a read out at once",
+             slot, status[20:16], u_fabric.max_fresh_slots);
+    if (status[20:16] != 5'd8 || u_fabric.max_fresh_slots != 8)
+      fail($sformatf("%s: %0d walks in flight and %0d slots with a read out at once, expected 8", name, status[20:16],
+                     u_fabric.max_fresh_slots));
+    u_fabric.latency_min = 20;
+    u_fabric.latency_max = 20;
+  endtask
+
+  // LAST READ BEFORE TWO RESETS
+  // The group read of a page in walk slot `slot` is the last read that the fabric takes before two core
+  // resets, with the request register empty, and the fabric keeps it through both. The page's entry
+  // then changes. The old beats are sent once a new walk of the page, behind walks that fill the lower
+  // slots again, has its read out. That walk must answer with the new entry.
+  task automatic owed_last_read_round(input int slot, input int first);
+    response_t   response;
+    int          pages [$];
+    int          tags [$];
+    int          tag;
+    int          page;
+    int          old_read;
+    int          new_read;
+    logic [5:0]  old_id;
+    string       order;
+
+    page = member(GROUP_FRESH, first + 8);
+    quiesce(4000);
+    checkout_wait(0, 1, member(GROUP_FRESH, first + 9), 0, response);
+    expect_current("walk that caches the partition entry", member(GROUP_FRESH, first + 9), response);
+
+    // read of walk slot `slot` taken last
+    u_fabric.keep_stale = 1'b1;
+    hold_lower_slots(slot, first, pages, tags);
+    tag = lookup_checkout(3, 1, page, 0);
+    wait_held_reads(slot + 1, 200);
+    u_fabric.hold_new = 1'b0;
+    old_read = fresh_read_of_slot(slot);
+    if (old_read < 0 || u_fabric.read_block[old_read] != lookups[page].primary) begin
+      fail($sformatf("bench: the walk of the page has no group read out in walk slot %0d", slot));
+      release_fresh_reads(-1);
+      u_fabric.keep_stale = 1'b0;
+      quiesce(4000);
+      return;
+    end
+    old_id = u_fabric.read_id[old_read];
+    release_fresh_reads(old_read);
+    expect_walks($sformatf("walk below the read of walk slot %0d", slot), pages, tags);
+    wait_cycles(4);
+    if (fab_req_valid !== 1'b0) fail("bench: a read is offered at the core reset");
+
+    core_reset_pulse();
+    core_reset_pulse();
+    if (!u_fabric.read_active[old_read] || !u_fabric.read_stale[old_read]) fail("bench: the fabric did not keep the old read");
+    change_translation(page, 1);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage);
+    checkout_wait(0, 1, member(GROUP_FRESH, first + 9), 0, response);
+    expect_current("walk that caches the partition entry again", member(GROUP_FRESH, first + 9), response);
+
+    // new walk of the page behind the lower slots
+    hold_lower_slots(slot, first + 10, pages, tags);
+    tag = lookup_checkout(3, 1, page, 0);
+    wait_held_reads(slot + 1, 200);
+    u_fabric.hold_new = 1'b0;
+    new_read = -1;
+    for (int i = 0; i < 64; i++)
+      if (u_fabric.read_active[i] && !u_fabric.read_stale[i] && u_fabric.read_block[i] == lookups[page].primary) new_read = i;
+    order = new_read >= 0 ? $sformatf("with its read id %02h out", u_fabric.read_id[new_read]) : "before its read";
+    u_fabric.release_read(old_read);
+    wait_read_done(old_read);
+    release_fresh_reads(-1);
+    wait_response(tag, response);
+    expect_current($sformatf("new walk of the page read by walk slot %0d before two core resets", slot), page, response);
+    expect_walks($sformatf("walk below the new walk of walk slot %0d", slot), pages, tags);
+    $display("read id %02h of walk slot %0d held across two core resets, old beats sent to the new walk of its page %s",
+             old_id, slot, order);
+    u_fabric.keep_stale = 1'b0;
   endtask
 
   // FABRIC RESET
