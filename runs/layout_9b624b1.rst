@@ -22,7 +22,44 @@ The flow leaves ``scan_en`` free so that shift paths get hold repair, and its 28
 With ``scan_en`` at 0 the worst endpoints are the reverse-map and way words taken at E from the SRAMs: ``u_hit_select.e_rmap[3]`` at +2.7 ps, ``e_forward_set`` at +10.3 ps and ``e_word`` from +41.9 ps.
 The flow's repairs see the SRAM derates as the envelope of both corners, 1.65 late and 0.63 early on the delays and 1.93 and 1.87 on the checks (plan, section SRAM derates).
 
+Tree stage
+----------
+
+The tree stage took 33 min 55 s on 8 threads.
+The fourth tree's script built the trunk and H-tree as before, and the hold repair inserted 8,389 buffers (7,886 for the RTL of commit 38ef3a4, run ``derate_trial_2054f5c``), most of them for the SRAM inputs' hold check of 93.5 ps, which the envelope applies at FF too.
+Timing of ``4_cts.odb`` with propagated clocks and placement wires, in the functional mode (``scan_en`` at 0), over both corners:
+
+::
+
+   worst slack max 10.9           g_way[7].u_rmap.u_macro/wd_in[28]
+   tns max 0.0
+   worst slack min 14.7           u_walker.g_slot[5].u_slot.group[49]/SI
+   tns min 0.0
+
+The clock report on the same database (``checks/clock_report.sh -odb 4_cts.odb``, 6 min 34 s) reads CLOCK FAIL:
+
+.. list-table:: clk_core at the tree stage, placement wires
+   :header-rows: 1
+
+   * - corner
+     - insertion (latest sink)
+     - skew with OCV, pairs measured
+     - settled
+     - bound without credit
+   * - SS
+     - 421.9 ps (``u_walker`` gated flops)
+     - 71.5 ps
+     - no: the timer's figures allow 126.9 ps and more than 12,000 sinks lie over the limit before the latest
+     - 107.0 ps
+   * - FF
+     - 327.0 ps
+     - 56.1 ps
+     - yes
+     - 91.4 ps
+
+Before routing and extraction these are estimates. The fourth tree read 416.6 ps at SS at this stage on the RTL of commit 38ef3a4 and 366.6 ps once routed and repaired.
+
 Not yet run
 -----------
 
-The tree stage, the global and detailed routes, the ECO and final stages, the sign-off command and our own checks on this database.
+The global and detailed routes, the ECO and final stages, the sign-off command and our own checks on this database.

@@ -73,7 +73,9 @@ Figures
 
 The throughput falls by 0.0007, mostly because walks now restart at an invalidation's acceptance rather than at its allocation.
 
-The new survivor, 0, inverts the test of a request still waiting in the request register when the owed flags are set (``rtl/atu_walker.sv``).
+The new survivor, 0, inverts the test of a request still waiting in the request register when the owed flags are set, in the copy for walk slot 4 (``rtl/atu_walker.sv``).
+The held-read tests used slot 0 only.
+Commit f883fa9 runs the owed-read tests in every walk slot from both sides (a read that is the last one taken before two resets, and a request withdrawn by a reset, after which eight walks must have reads out at once), and the mutant check at that commit catches it in ``+test=reset_core`` (run ``rtl_mend_f883fa9``: 28 of 30 and 20 of 20).
 Survivors 11 and 22 are those of ``runs/mutants.rst``.
 
 Not run

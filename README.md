@@ -110,7 +110,7 @@ Closed:
 - the specification, the interface and the review table, with the six cases of the second plan review settled, the fourth tree's review (T1 to T6) entered, and the review of the mended design (U1 to U13) answered in the plan except U3 and U5
 - the RTL at full size (NUM_WALKS = 8, the accepted value nearest the planned cell count), mended and frozen again
 - the testbench: all twelve runs pass on the mended RTL, with the workload at 0.9031 lookups per cycle and coverage at 99.6% of lines and 99.3% of branches, in CI. The directed tests added for the mended RTL, in the latency, races, errors, reset_core and protocol runs, fail on the RTL frozen at commit 38ef3a4, except `oldest_first`, whose case that RTL cannot reach at its ports
-- mutants: 27 of 30 and 20 of 20 caught on the mended RTL (run `rtl_mend_e536510`); survivors 11 and 22 are explained in `runs/mutants.rst`, and survivor 0, new with the owed fabric reads, has no test that catches it yet
+- mutants: 28 of 30 and 20 of 20 caught on the mended RTL, after a test of the owed reads in every walk slot caught survivor 0 (runs `rtl_mend_e536510` and `rtl_mend_f883fa9`); survivors 11 and 22 are explained in `runs/mutants.rst`
 - both Murphi models pass, and every fix that they check is shown to be needed
 - the floorplan, power grid, scan insertion and placement scripts, held to the floorplan and scan targets by `make check`
 - the flow from a clean checkout to a final database on a new machine, with a detailed route that ends without violations and an ECO stage that meets setup and hold with the extracted parasitics (`runs/release_64698e4.rst`)
