@@ -22,6 +22,14 @@ The flow leaves ``scan_en`` free so that shift paths get hold repair, and its 28
 With ``scan_en`` at 0 the worst endpoints are the reverse-map and way words taken at E from the SRAMs: ``u_hit_select.e_rmap[3]`` at +2.7 ps, ``e_forward_set`` at +10.3 ps and ``e_word`` from +41.9 ps.
 The flow's repairs see the SRAM derates as the envelope of both corners, 1.65 late and 0.63 early on the delays and 1.93 and 1.87 on the checks (plan, section SRAM derates).
 
+Gate-level runs on the synthesized netlist
+------------------------------------------
+
+Run ``gatesim_synth_9b624b1``: the sign-off command's gatesim check on ``1_2_yosys.v`` of this build (``signoff run signoff/fussen_atu.toml -j 2 --only gatesim``, 666 s), with the bench of commit 9b624b1.
+All twelve runs pass from three random starts and from all ones, with 0.9031 lookups per cycle, a 94.39% hit rate, a hit latency of 5 cycles and a shootdown latency of 6, as on the RTL.
+The check itself reads ERROR, since the final netlist does not exist yet.
+The protocol tests of commit 94277e5 and the owed-read rounds of commit f883fa9 came later and have not run on a netlist.
+
 Tree stage
 ----------
 

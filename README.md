@@ -24,10 +24,10 @@ Figures of the build of commit e78ba1b, the fourth tree's first routed build, co
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained lookups per cycle | at least 0.9 | 0.9031 on the mended RTL; 0.9038 on the RTL of commit 38ef3a4, its synthesized netlist, the release build's final netlist and the final netlist of the build of commit e78ba1b | `rtl_mend_e536510`; `rtl_freeze`, commit 38ef3a4; `signoff_64698e4`; `signoff_whole_e78ba1b` |
-| workload hit rate | 94% to 96% | 94.39% on the mended RTL; 94.41% on the other four | `rtl_mend_e536510`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
-| hit latency | at most 7 cycles | 5 on the mended RTL and on the other four | `rtl_mend_e536510`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
-| shootdown latency | at most 7 cycles | 6 on the mended RTL and on the other four | `rtl_mend_e536510`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| sustained lookups per cycle | at least 0.9 | 0.9031 on the mended RTL and its synthesized netlist; 0.9038 on the RTL of commit 38ef3a4, its synthesized netlist, the release build's final netlist and the final netlist of the build of commit e78ba1b | `rtl_mend_e536510`; `gatesim_synth_9b624b1`; `rtl_freeze`, commit 38ef3a4; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| workload hit rate | 94% to 96% | 94.39% on the mended RTL and its synthesized netlist; 94.41% on the other four | `rtl_mend_e536510`; `gatesim_synth_9b624b1`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| hit latency | at most 7 cycles | 5 on the mended RTL, its synthesized netlist and the other four | `rtl_mend_e536510`; `gatesim_synth_9b624b1`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
+| shootdown latency | at most 7 cycles | 6 on the mended RTL, its synthesized netlist and the other four | `rtl_mend_e536510`; `gatesim_synth_9b624b1`; `rtl_freeze`; `signoff_64698e4`; `signoff_whole_e78ba1b` |
 | setup slack at SS, 0.63 V, 100 C, 40 ps uncertainty | at least 0 | estimate: +10.2 ps at sign-off, every mode and corner, build of commit e78ba1b after the ECO stage's 1,132 threshold swaps (-112.6 ps before them); +10.3 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | hold slack at SS and FF | at least 0 | estimate: +0.7 ps at sign-off, build of commit e78ba1b; +2.4 ps on the release build | `signoff_rooms_e78ba1b`; `signoff_64698e4` |
 | clock insertion, corner port to every flop and macro clock pin | at most 350 ps | 366.6 ps at SS and 277.8 ps at FF, fourth tree routed and extracted (build of commit e78ba1b); 472.1 ps and 317.7 ps with the third tree (release build) | `final_rooms_e78ba1b`; `final_64698e4` |
@@ -119,7 +119,7 @@ Closed:
 
 Open (each miss of the routed database is listed in `signoff/pending`):
 
-- The mended RTL has not been routed. Its placement meets setup in the functional mode with ideal clocks (+2.7 ps with the SRAM derates per corner) and its hold is not repaired yet (run `layout_9b624b1`). The gate-level runs, the four-state reset check on its netlist and every layout check wait for its final database.
+- The mended RTL has not been routed. Its placement meets setup in the functional mode with ideal clocks (+2.7 ps with the SRAM derates per corner) and its hold is not repaired yet (run `layout_9b624b1`). Its synthesized netlist passes every bench run from three random starts and from all ones (run `gatesim_synth_9b624b1`), and the gate-level runs on its final netlist, the four-state reset check on that netlist and every layout check wait for its final database.
 - The SRAM derates per corner cost setup on the paths from the SRAMs: on the placed and tree databases of the RTL of commit 38ef3a4, built with the old derate, the new derates give -52.6 ps and -72.9 ps at SS (run `derate_trial_2054f5c`). The routed database of commit e78ba1b has not been timed with them.
 - Skew with OCV, pair by pair with the common-path credit as the plan now judges it, has only been tried on the tree-stage database of the RTL of commit 38ef3a4 (77.0 ps at SS and 57.7 ps at FF, run `derate_trial_2054f5c`), not on a routed database.
 - Two faults found by the review of the mended design are open (`doc/design_review.rst`): a context or large-page sweep that clears a held way with a tag parity error whose flipped tag it matches does not widen its shootdowns (U3), and a held-victim read can be starved while a steady stream of invalidations keeps the full table's input buffer busy (U5).
