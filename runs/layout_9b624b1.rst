@@ -67,7 +67,32 @@ The clock report on the same database (``checks/clock_report.sh -odb 4_cts.odb``
 
 Before routing and extraction these are estimates. The fourth tree read 416.6 ps at SS at this stage on the RTL of commit 38ef3a4 and 366.6 ps once routed and repaired.
 
+Global route
+------------
+
+The global route took 72 min 54 s on 14 threads and ends without overflow (35.6% of the routing resource used, M7 at 12.7%).
+Its repairs found 586 slew and 12 capacitance violations and inserted 1,236 buffers in 569 nets (704 violations and 1,601 buffers for the RTL of commit 38ef3a4), took setup from -13.7 ps (69 endpoints, the worst at ``u_hit_select.e_word[83]``) to met with 21 buffers and 111 threshold swaps, and inserted 224 hold buffers.
+
+::
+
+   [INFO GRT-0096] Final congestion report:
+   Total          8549344       3041754           35.58%             0 /  0 /  0
+   [INFO RSZ-0038] Inserted 1236 buffers in 569 nets.
+   [INFO RSZ-0051] Resized 115 instances: 4 up, 0 up match, 0 down, 111 VT
+   [INFO RSZ-0032] Inserted 224 hold buffers.
+
+Timing of ``5_1_grt.odb`` with the global routes' parasitics, in the functional mode over both corners:
+
+::
+
+   worst slack max 10.9           u_arbiter.r_set_low[12]
+   tns max 0.0
+   worst slack min 15.0           g_output[3].u_response_queue.fifo_data[3][36]/SI
+   tns min 0.0
+
+These are estimates before extraction. On the RTL of commit 38ef3a4 the same stage met setup too, and the extracted route then read -112.6 ps at SS until the ECO stage's 1,132 threshold swaps.
+
 Not yet run
 -----------
 
-The global and detailed routes, the ECO and final stages, the sign-off command and our own checks on this database.
+The detailed route started at 17:57 on 14 threads and was stopped with the session, so the detailed route, the ECO and final stages, the clock report on a routed database, the sign-off command and our own checks have not run on this design.

@@ -63,3 +63,4 @@ derate_trial_2054f5c,trial of the SRAM derates per corner and the skew with OCV 
 layout_9b624b1,detailed placement of the mended RTL at commit 9b624b1 with the SRAM derates per corner (109550 cells after synthesis; func setup +2.7 ps with scan_en at 0 and -29.8 ps on the scan_en tree; hold -53.6 ps before the tree stage),2.7,0.0,-53.6,,,,layout_9b624b1.rst
 rtl_mend_f883fa9,mutant check on the mended RTL with the owed-read tests in every walk slot (design; bench 12 of 12; mutants 28 of 30 and 20 of 20; survivor 0 caught in test=reset_core),,,,,,,rtl_mend_e536510.rst
 gatesim_synth_9b624b1,gate-level bench on the synthesized netlist of the mended RTL (12 of 12 runs from three random starts and all ones; 0.9031 lookups per cycle at 94.39% hits; latencies 5 and 6; the final netlist is missing so the check reads ERROR),,,,,,,layout_9b624b1.rst
+layout_9b624b1_grt,global route of the mended RTL (0 overflow; 586 slew violations and 1236 buffers; setup -13.7 ps repaired with 21 buffers and 111 VT swaps; 224 hold buffers; func setup +10.9 ps and hold +15.0 ps on global-route parasitics; tree stage 8389 hold buffers and clock insertion 421.9 ps at SS before routing),10.9,0.0,15.0,0,,,layout_9b624b1.rst

@@ -6,7 +6,7 @@ It is one flat block in ASAP7 at 800 MHz, with 18 SRAM macros, built with OpenRO
 The block is not signed off.
 Its RTL was mended after the layout for four faults seen at the ports, and is frozen again at commit 422eb86: a widened invalidation entry that younger invalidations did not wait for, a fabric read taken as new data after two core resets, invalidations without effect while they waited for a table entry, and sweeps served lowest-numbered first.
 The mended RTL passes all twelve bench runs, with directed tests that fail on the RTL of commit 38ef3a4 (run `rtl_mend_e536510`, `runs/rtl_mend_e536510.rst`).
-Its layout has been started from synthesis, with the SRAMs now timed by derates per corner, and has not been routed yet (run `layout_9b624b1`, `runs/layout_9b624b1.rst`).
+Its layout, with the SRAMs now timed by derates per corner, has reached the global route without overflow, with setup and hold met on the global routes' estimate (run `layout_9b624b1`, `runs/layout_9b624b1.rst`). It has not been routed in detail, so none of its figures below is a sign-off figure.
 
 The best routed database is still the final database of the build of commit e78ba1b, made from the RTL of commit 38ef3a4, which has the four faults, and timed with the earlier 10% SRAM derate. It has the fourth clock tree, a trunk and H-tree built by script. A whole sign-off run with `--record` on it reads SIGNOFF OPEN (run `signoff_record_e78ba1b`, `runs/signoff_e78ba1b.rst`). 25 checks pass, among them slack, routing, DRC, LVS, rtl, gatesim, power and IR drop. Two are open: clocks, with 98 of 25,452 clock pins over the 60 ps clock slew limit at TT (worst 85.1 ps), and electrical, with 2 pins over the 320 ps slew limit at SS (worst 322.3 ps).
 Our clock report on it meets insertion at FF (277.8 ps) and misses insertion at SS by 16.6 ps (366.6 ps against 350, run `final_rooms_e78ba1b`, `doc/clock_report.rst`). Its skew with OCV, pair by pair as the plan defines it, has not been measured on a routed database.
@@ -53,7 +53,7 @@ make test
 ```
 
 `make test` is what CI runs (`.ci/run`). It runs the sign-off command's lock, design, bench, coverage and mutant checks, and beside them the flow through global placement, the gate on the globally placed database in both modes (no unconstrained endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply), the floorplan and scan check, and the sign-off command's early run.
-It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, 39 min at commit 64698e4 beside the release build's 12 threads, 47 min at commit 1bd4d35 beside a sign-off run of 10 threads, 20 min 47 s at commit 2e2994b beside a one-thread global route, and 35 min at commit 3d3824e on the slower machine beside the tree stage and global route of its rebuild.
+It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s for `.ci/run` on a clean clone at commit 2155dca with the machine otherwise idle, 39 min at commit 64698e4 beside the release build's 12 threads, 47 min at commit 1bd4d35 beside a sign-off run of 10 threads, 20 min 47 s at commit 2e2994b beside a one-thread global route, 35 min at commit 3d3824e on the slower machine beside the tree stage and global route of its rebuild, and 45 min at commit 2731d7c and 39 min at commit 7c062d4 beside the mended RTL's tree stage and global route.
 `make place` runs the flow through detailed placement, and `make cts`, `make global_route`, `make detail_route`, `make eco`, `make eco_fix` and `make final` take it on to GDS, each stage restarting only when the content of its inputs changes.
 `make eco_fix ECO_FIX=1` runs the second ECO step on the routed database (`flow/eco_fix.tcl`): each clock net with a register clock pin over 57 ps at the typical corner keeps its driver in place and feeds one clock buffer per group of sinks (cut at the widest gap, down to eight sinks and 30 um of half perimeter), data drivers with a pin over 312 ps at SS and input nets of at most 16 pins get twice the drive, hold is repaired to 4 ps before the route, and the nets that the ECO stage's route left with markers are routed again. It is off by default, and `ECO_FIX=0` copies the ECO stage's database.
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
@@ -70,7 +70,7 @@ It takes about 20 minutes from an empty build folder on 8 threads: 19 min 12 s f
 - `flow/`: the flow settings and the synthesis, scan, outline, floorplan, pin, power grid, placement, clock tree, scan restitching, ECO and check scripts
 - `checks/`: our own sign-off scripts for what the sign-off command does not measure
 - `signoff/`: the sign-off configuration, the locked limits, the bump file and the list of open items (`pending`)
-- `doc/`: the plan (the specification), the interface, the integration notes, the design review and the protocol models
+- `doc/`: the plan (the specification), the interface, the integration notes, the design review, the protocol models, the clock report, and `doc/sram_derate/scaling.py`, which measures the kit's scaling from TT to each corner behind the SRAM derates
 - `runs/`: the table of runs (`runs.csv`), a record of each run that decided something, and the layout picture
 
 ## Tools
@@ -92,6 +92,8 @@ No single run of it has yet gone from a clean checkout to a verdict. Its parts h
 - At commit 64698e4, with the third tree, from a clean clone on a new machine (`runs/release_64698e4.rst`): the final database in 4 h 50 min on 12 threads (detailed route 2 h 42 min, peak 43.8 GiB), the views and our view check (within 0.01 ps at both corners), and then the whole sign-off command in 3 h 4 min on 10 threads: SIGNOFF FAIL with 22 checks passed (`runs/signoff_64698e4.rst`).
 - The build of commit e78ba1b, with the fourth tree, from the placed database of commit 2e2994b, whose stage keys are the same (`runs/route_rooms_5d65ff7.rst`): the tree stage 18 min on 8 threads, the global route 53 min, the detailed route 1 h 54 min on 14 threads (no violations after 16 iterations, peak 47,802 MB), the ECO stage 63 min and the final stage 12 min. `make signoff SIGNOFF_FLAGS="-j 6"` on its final database took 2 h 1 min, the sign-off command 1 h 34 min of it (`runs/signoff_e78ba1b.rst`).
 - At commit 3d3824e, from a clean clone on a new machine of 15 cores and 47 GiB with no swap, where the detailed route added its own 9 GB swap file (run `rebuild_3d3824e`, `runs/rebuild_3d3824e.rst`): synthesis and placement 35 min, the tree stage 28 min, the global route 78 min and the detailed route 3 h 22 min (no violations after 16 iterations, peak 47,838 MB), every logged figure equal to those of the build of commit e78ba1b. This machine ran each stage 1.5 to 2 times slower than the earlier one. The ECO and final stages did not run again.
+
+- The mended RTL at commit 9b624b1, from a clean clone on the same kind of machine (run `layout_9b624b1`): synthesis and placement 41 min, the tree stage 34 min and the global route 73 min, beside the bench, mutant and CI runs. The detailed route was stopped with the working window.
 
 From these stage times, a clean-checkout `make signoff` takes about 8 hours on the earlier machine and about 12 on the slower one, more than one working window.
 Open items, each in `signoff/pending` with its figure:
@@ -119,7 +121,7 @@ Closed:
 
 Open (each miss of the routed database is listed in `signoff/pending`):
 
-- The mended RTL has not been routed. Its placement meets setup in the functional mode with ideal clocks (+2.7 ps with the SRAM derates per corner) and its hold is not repaired yet (run `layout_9b624b1`). Its synthesized netlist passes every bench run from three random starts and from all ones (run `gatesim_synth_9b624b1`), and the gate-level runs on its final netlist, the four-state reset check on that netlist and every layout check wait for its final database.
+- The mended RTL has not been routed in detail. At the global route it has no overflow and meets setup (+10.9 ps) and hold (+15.0 ps) in the functional mode on estimated parasitics, and its tree reads 421.9 ps of insertion at SS before routing (run `layout_9b624b1`). Its synthesized netlist passes every bench run from three random starts and from all ones (run `gatesim_synth_9b624b1`), and the gate-level runs on its final netlist, the four-state reset check on that netlist and every layout check wait for its final database.
 - The SRAM derates per corner cost setup on the paths from the SRAMs: on the placed and tree databases of the RTL of commit 38ef3a4, built with the old derate, the new derates give -52.6 ps and -72.9 ps at SS (run `derate_trial_2054f5c`). The routed database of commit e78ba1b has not been timed with them.
 - Skew with OCV, pair by pair with the common-path credit as the plan now judges it, has only been tried on the tree-stage database of the RTL of commit 38ef3a4 (77.0 ps at SS and 57.7 ps at FF, run `derate_trial_2054f5c`), not on a routed database.
 - Two faults found by the review of the mended design are open (`doc/design_review.rst`): a context or large-page sweep that clears a held way with a tag parity error whose flipped tag it matches does not widen its shootdowns (U3), and a held-victim read can be starved while a steady stream of invalidations keeps the full table's input buffer busy (U5).
