@@ -78,8 +78,9 @@ The held-read tests used slot 0 only.
 Commit f883fa9 runs the owed-read tests in every walk slot from both sides (a read that is the last one taken before two resets, and a request withdrawn by a reset, after which eight walks must have reads out at once), and the mutant check at that commit catches it in ``+test=reset_core`` (run ``rtl_mend_f883fa9``: 28 of 30 and 20 of 20).
 Survivors 11 and 22 are those of ``runs/mutants.rst``.
 
+The Murphi models pass ``make model`` at commit 3f432c3, whose models are those of commit e536510: 32 checks, each passing or failing as expected, in 11 min 26 s on six threads (17 minutes on three).
+
 Not run
 -------
 
-- The gate-level runs and the four-state reset check on a netlist of the mended RTL. The four-state check passed on the RTL alone.
-- The Murphi models at commit e536510 were run on their own branch before the merge (32 checks, all as expected, 17 minutes on three threads).
+- The gate-level runs on the final netlist and the four-state reset check on a netlist of the mended RTL. The four-state check passed on the RTL alone, and the gate-level runs pass on the synthesized netlist (run ``gatesim_synth_9b624b1``).
