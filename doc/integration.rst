@@ -177,50 +177,48 @@ The clock report (``doc/clock_report.rst``) gives the insertion from each clock 
 arrivals per macro shape and per flop group and the skew with OCV pair by pair at SS and FF, and the latency
 that the top balances to: the mean arrival at the port
 registers (the flops on port paths; no SRAM is one), midway between early and late, counted from the block's
-clock pin. Hand-off goes on from the final database of the build of commit e78ba1b, with the fourth tree
-(clock report of that database, run ``final_rooms_e78ba1b``):
+clock pin. The figures below come from the final database of the build of commit 9b624b1 (clock report of
+that database, run ``final_9b624b1``):
 
 .. list-table:: Clock figures of the hand-off database (routed and extracted; limits from the plan)
    :header-rows: 1
 
    * - clock, corner
      - insertion (latest sink)
-     - spread of late arrivals
+     - skew with OCV (worst pair)
      - port registers
      - their late spread
      - latency to balance to
    * - ``clk_core``, SS
-     - 366.6 ps (limit 350)
-     - 74.5 ps
-     - 2,363
-     - 45.5 ps
-     - 310.3 ps
+     - 367.7 ps (limit 350)
+     - 75.6 ps (limit 80)
+     - 2,444
+     - 45.4 ps
+     - 311.6 ps
    * - ``clk_core``, FF
-     - 277.8 ps (limit 350)
-     - 66.8 ps
-     - 2,363
-     - 41.8 ps
-     - 227.7 ps
+     - 274.1 ps (limit 350)
+     - 57.5 ps (limit 80)
+     - 2,444
+     - 44.1 ps
+     - 229.5 ps
    * - ``clk_fab``, SS
-     - 84.4 ps
-     - 10.9 ps
+     - 85.8 ps
+     - 20.3 ps
      - 79
-     - 10.2 ps
-     - 74.2 ps
+     - 12.5 ps
+     - 73.9 ps
    * - ``clk_fab``, FF
-     - 53.0 ps
-     - 6.1 ps
+     - 54.3 ps
+     - 11.4 ps
      - 79
-     - 5.7 ps
-     - 47.3 ps
+     - 7.6 ps
+     - 46.8 ps
 
 The top balances its own tree so that its edge reaches the block's clock pin that much ahead of the
 registers that talk to the block's ports, at each corner. The timing model's setup, hold and clock-to-output
 arcs are referred to the same clock pin, so they hold the block's latency already; the spread of the port
 registers is what the port budgets absorb. The sign-off command's clocks check holds every port register
-within 62.5 ps (5% of the period) of the mean, and it passes on this database (whole run
-``signoff_whole_e78ba1b``). The skew with OCV, pair by pair with the common-path credit, has not been
-computed on this database. Without that credit the derates bound it at 110.8 ps at SS and 93.0 ps at FF.
+within 62.5 ps (5% of the period) of the mean.
 The insertion at SS misses the plan's limit, as ``signoff/pending`` lists.
 
 Resets, as the interface states them (section Resets) and the plan builds them (section Clock domains and
@@ -581,7 +579,7 @@ Clock report
 ``doc/clock_report.rst`` is generated, never edited: ``make clock_doc`` runs ``checks/clock_report.sh`` on
 the final database and ``checks/clock_report_rst.py`` turns its text report into the document, which names
 the script, the database and the commit it came from. The version in the repository was generated from the
-final database of the build of commit e78ba1b, before the skew was taken pair by pair. ``make signoff_clock`` runs the same
+final database of the build of commit 9b624b1. ``make signoff_clock`` runs the same
 report as a check against the plan's 350 ps insertion and 80 ps skew (``CLOCK PASS`` or ``CLOCK FAIL``). The
 report covers ``clk_core`` and ``clk_fab`` at SS and FF: the insertion from each clock pin to every flop and
 SRAM clock pin, the spread per SRAM shape and per flop group (free and gated), the skew with OCV pair by

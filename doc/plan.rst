@@ -1383,14 +1383,11 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   Leaf nets that arrive 20 ps or more before nine tenths of the flops get a delay buffer, so that few sinks sit far below the rest.
 - A tap that drives 16 ICGx8DC carries about 107 fF and adds about 19 ps, so taps are limited to 48 fF of leaf pin load as well as 16 leaves (review T1).
   That takes 224 taps instead of 164, and 49 H-tree nodes instead of 38.
-- Built (runs ``tree4_36970f8``, ``tree4_348da4b`` and ``tree4_e7b72fe``): after global routing the third trial gives 315.1 to 366.8 ps at SS (spread of late arrivals 51.7 ps, bound 89.9 ps) and 227.9 to 268.2 ps at FF (40.2 ps, bound 68.0 ps).
-  It meets insertion at FF and misses it at SS by 16.8 ps, which is listed in ``signoff/pending``.
-  The full build of commit 2e2994b gives 370.4 ps and 51.1 ps at SS at global route (``grt_tree4_2e2994b``).
-- With the leaf drivers at the centres of their flops, the many small gates of the way-state bits gathered in two 20 x 20 um windows of the north band at a density of 0.70, where the detailed route of that build still had 1,325 violations after 11 iterations (``runs/route_tree4_2e2994b.rst``).
-  Placed in bins of at most 55% fill (commit 5d65ff7), the drivers leave those windows at 0.58 after the tree stage, with no overflow at global route and 366.2 ps and 52.4 ps at SS there (``grt_rooms_5d65ff7``, ``runs/route_rooms_5d65ff7.rst``).
-  That build's detailed route ends without violations, and routed and extracted the tree reads 292.1 to 366.6 ps at SS (spread of late arrivals 74.5 ps, bound 110.8 ps) and 211.1 to 277.8 ps at FF (66.8 ps, bound 93.0 ps) on the final database (``final_rooms_e78ba1b``).
-  Insertion is met at FF and misses at SS by 16.6 ps.
-  The skew pair by pair has not been measured on a routed database yet.
+- ``flow/cts_trunk.tcl`` builds the tree: leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk.
+  Each leaf driver goes to the nearest 5 um bin with room rather than to the centre of its flops, because the many small gates of the way-state bits, placed at their centres, crowd two 20 x 20 um windows of the north band to a density of 0.70, where the detailed route does not converge (``runs/route_tree4_2e2994b.rst``).
+- On the final database of the build of commit 9b624b1, routed and extracted, ``clk_core`` reads 302.6 to 367.7 ps at SS and 220.1 to 274.1 ps at FF, with a skew with OCV of 75.6 ps at SS and 57.5 ps at FF (run ``final_9b624b1``, ``doc/clock_report.rst``).
+  Skew meets the limit at both corners and insertion at FF.
+  Insertion misses the limit at SS by 17.7 ps, as the stage budget above predicts, and ``signoff/pending`` lists it.
 - Our own clock report gives insertion and the spread of late arrivals per macro shape and per flop group, and the skew pair by pair.
 
 Power and IR drop

@@ -92,6 +92,121 @@ Timing of ``5_1_grt.odb`` with the global routes' parasitics, in the functional 
 
 These are estimates before extraction. On the RTL of commit 38ef3a4 the same stage met setup too, and the extracted route then read -112.6 ps at SS until the ECO stage's 1,132 threshold swaps.
 
+Detailed route
+--------------
+
+The detailed route took 1 h 55 min 55 s on 14 threads, with a peak of 48,963,904 kB (46.7 GiB), of which about 1 GB went to the added swap file.
+It converged without help, from 76,952 violations after the first iteration to none after the 13th:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 76952.
+   [INFO DRT-0199]   Number of violations = 19905.
+   [INFO DRT-0199]   Number of violations = 17690.
+   [INFO DRT-0199]   Number of violations = 1368.
+   ...
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1778026 um.
+   Total number of vias = 2003067.
+
+The build of commit e78ba1b needed 16 iterations and 1 h 54 min on the faster machine, and 3 h 22 min on this kind of machine (run ``rebuild_3d3824e``).
+
+ECO stage
+---------
+
+The ECO stage took 6 min 38 s.
+It read the extracted parasitics of the route and timed both corners with the SRAM derates per corner:
+
+::
+
+   eco routed: setup WNS -105.4 ps, TNS -6718.1 ps, hold WNS 0.0 ps, TNS 0.0 ps
+   [INFO FLW-0933] 0 nets have router violations:
+   [INFO FLW-0937] 14 drivers of 162 pins over the slew limit.
+   [INFO FLW-0938] 13 slew drivers swapped to SLVT, 135 pins over the slew limit remain.
+   [INFO FLW-0935] Round 0: 369 endpoints within the margin, 871 cells to SLVT, setup WNS -42.1 ps.
+   [INFO FLW-0935] Round 1: 52 endpoints within the margin, 126 cells to SLVT, setup WNS -3.0 ps.
+   [INFO FLW-0935] Round 2: 9 endpoints within the margin, 36 cells to SLVT, setup WNS 1.1 ps.
+   [INFO FLW-0935] Round 3: 1 endpoints within the margin, 9 cells to SLVT, setup WNS 10.2 ps.
+   [INFO FLW-0936] 1042 cells swapped to SLVT.
+   [INFO FLW-0932] 0 nets have no wires and are routed again.
+
+The worst routed setup paths end at ``u_read_stage.h_row_valid`` (-105.4 ps), the valid bits of the set read from flops at R, not at an SRAM.
+The stage's own timing prints hold slack clipped at 0; the worst hold endpoint on the routed database is ``u_walker.g_slot[2].u_slot.record[22]``/SI at +5.9 ps, and the partition cache's ``addr_in[3]`` at +6.0 ps, so no hold buffer was needed and nothing was routed again.
+The swaps keep every pin shape, so the route is unchanged.
+
+The slew step leaves 135 pins over Liberty's 320 ps at SS (worst 366.8 ps), on seven nets whose drivers are SLVT already.
+Four of them are branches of ``scan_en`` to the clock gates' SE pins (up to 64 pins behind a BUFx16f), and three are decodes of 74 to 97 loads behind a BUFx10 or BUFx6f in the valid, held and PLRU logic.
+The build of commit e78ba1b had 2 such pins after this step.
+A threshold swap cannot mend them, and the stage has no step that splits a routed net.
+
+Final stage
+-----------
+
+The final stage (fill, the final report and the GDS) took 10 min 15 s.
+The final database holds 122,024 cells besides 191,508 fill and 7,102 tap cells, 18 of them macros.
+
+Clock report, routed
+--------------------
+
+The clock report on the final database with its extracted parasitics (``make signoff_clock``, 4 min 17 s beside the sign-off command; run ``final_9b624b1``) reads CLOCK FAIL on insertion at SS alone:
+
+::
+
+   clock         skew    setup     hold    pairs    macro    early    timer    bound
+   clk_core      75.6     75.6     70.0   813239    12321     9375    115.7    102.7     (SS)
+   clk_core      57.5     57.5     52.2    36197     2283        2     89.4     81.2     (FF)
+   FAIL clk_core insertion 367.7 ps at slow is above 350 ps
+
+.. list-table:: clk_core routed and extracted, against the limits of 350 ps and 80 ps
+   :header-rows: 1
+
+   * - corner
+     - all sinks, late
+     - spread of late arrivals
+     - skew with OCV, worst pair
+     - settled
+     - bound without credit
+   * - SS
+     - 302.6 to 367.7
+     - 65.2
+     - 75.6 (``u_holder_update.slot_tag[4][7]`` to the reverse-map macro of way 7, setup)
+     - yes: all 9,375 sinks that arrive early by more than the limit are measured
+     - 102.7
+   * - FF
+     - 220.1 to 274.1
+     - 54.0
+     - 57.5 (the same pair)
+     - yes
+     - 81.2
+
+The skew with OCV meets the limit at both corners on a routed database, and the insertion misses it at SS by 17.7 ps, as on the build of commit e78ba1b (366.6 ps).
+The latest sinks are the gated flops of ``u_way_state`` and ``u_walker``.
+The timer's worst setup pair at SS ends at the clock pin of a clock gate (99.4 ps), which is no sink, so it is listed and not judged.
+``clk_fab`` reads 73.3 to 85.8 ps at SS, with 20.3 ps of skew.
+
+Our own checks
+--------------
+
+Run ``final_9b624b1``, on the final database, beside the sign-off command:
+
+::
+
+   standard cells                         122006      20727.2
+   hold buffers, share of cell area         8613        627.9     3.03%       10%
+   SLVT cells, share of cells              13868                 11.37%       28%
+   utilization, cells and macros                      35494.3    56.50%
+   SHARES PASS
+   PASS: scan shift, all 8 chains
+   PASS: reset X check on build/orfs/results/asap7/fussen_atu/base/6_final.v, no unknown control output from 0 core cycles after the release
+   PASS: reset X check on the RTL, no unknown control output from 0 core cycles after the release
+   VIEW PASS 7 groups at slow and fast within 2 ps; worst difference 0.01 ps (fast accelerator, clock-to-output of acc3_rsp_data[71] fall, block 315.22 ps, model 315.21 ps)
+   TEST PASS the view check fails on the moved drain arcs alone: FAULT slow drain: setup of acc1_drain_data[4] fall, block -81.62 ps, model -61.62 ps, off by +20.00 ps
+
+The views (``make views``, 7 min with the release build's check of every stage key) come from the same database.
+
 Not yet run
 -----------
 

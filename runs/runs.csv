@@ -64,3 +64,6 @@ layout_9b624b1,detailed placement of the mended RTL at commit 9b624b1 with the S
 rtl_mend_f883fa9,mutant check on the mended RTL with the owed-read tests in every walk slot (design; bench 12 of 12; mutants 28 of 30 and 20 of 20; survivor 0 caught in test=reset_core),,,,,,,rtl_mend_e536510.rst
 gatesim_synth_9b624b1,gate-level bench on the synthesized netlist of the mended RTL (12 of 12 runs from three random starts and all ones; 0.9031 lookups per cycle at 94.39% hits; latencies 5 and 6; the final netlist is missing so the check reads ERROR),,,,,,,layout_9b624b1.rst
 layout_9b624b1_grt,global route of the mended RTL (0 overflow; 586 slew violations and 1236 buffers; setup -13.7 ps repaired with 21 buffers and 111 VT swaps; 224 hold buffers; func setup +10.9 ps and hold +15.0 ps on global-route parasitics; tree stage 8389 hold buffers and clock insertion 421.9 ps at SS before routing),10.9,0.0,15.0,0,,,layout_9b624b1.rst
+layout_9b624b1_drt,detailed route of the mended RTL (14 threads; 0 violations after 13 iterations in 1 h 56 min; peak 46.7 GiB),,,,,0,,layout_9b624b1.rst
+layout_9b624b1_eco,ECO stage with extracted parasitics and the SRAM derates per corner (setup -105.4 ps routed; 1042 SLVT swaps; 13 slew drivers to SLVT and 135 pins over the slew limit left on 7 nets; no hold buffer; nothing routed again),10.2,0.0,5.9,,0,,layout_9b624b1.rst
+final_9b624b1,final database of the mended RTL with our own checks (clk_core 367.7 ps insertion and 75.6 ps skew with OCV at SS; 274.1 ps and 57.5 ps at FF; hold buffers 3.03%; SLVT 11.37%; 122006 cells; utilization 56.50%; scan shift and reset X checks pass; view check pass),,,,,0,35494,layout_9b624b1.rst
