@@ -74,6 +74,12 @@ to = ["u_interrupt_sync.stage_first"]
 reason = "the error interrupt is a level, taken into clk_fab by a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fab_reset_sync.u_sync.data_out"]
+to = ["u_fab_reset_core_sync.stage_first"]
+reason = "the fabric domain's synchronized reset is a level, taken into clk_core by a two-flop synchronizer so that the walker sees both resets low together"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_fab_n"]
 modes = ["func"]
