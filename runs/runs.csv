@@ -67,3 +67,5 @@ layout_9b624b1_grt,global route of the mended RTL (0 overflow; 586 slew violatio
 layout_9b624b1_drt,detailed route of the mended RTL (14 threads; 0 violations after 13 iterations in 1 h 56 min; peak 46.7 GiB),,,,,0,,layout_9b624b1.rst
 layout_9b624b1_eco,ECO stage with extracted parasitics and the SRAM derates per corner (setup -105.4 ps routed; 1042 SLVT swaps; 13 slew drivers to SLVT and 135 pins over the slew limit left on 7 nets; no hold buffer; nothing routed again),10.2,0.0,5.9,,0,,layout_9b624b1.rst
 final_9b624b1,final database of the mended RTL with our own checks (clk_core 367.7 ps insertion and 75.6 ps skew with OCV at SS; 274.1 ps and 57.5 ps at FF; hold buffers 3.03%; SLVT 11.37%; 122006 cells; utilization 56.50%; scan shift and reset X checks pass; view check pass),,,,,0,35494,layout_9b624b1.rst
+signoff_9b624b1,whole sign-off with --record on the final database of the build of commit 9b624b1 (SIGNOFF FAIL: 22 passed; failed crossings (one unlisted) power and ir (activity run 0.8990 lookups per cycle) and drc (2 V1.S.2); open clocks (185 pins at TT; worst 88.9 ps) and electrical (76 pins at SS; worst 353.3 ps); slack setup +10.2 ps and hold +5.9 ps; gatesim 0.9031 on the final netlist; routing and lvs pass),10.2,0.0,5.9,,2,35494,signoff_9b624b1.rst
+crossings_4299e8c,crossings check alone on the same final database with the fabric reset crossing listed (9 of 9 pass),,,,,,,signoff_9b624b1.rst
