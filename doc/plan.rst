@@ -1531,7 +1531,7 @@ Four faults then showed at the ports, each with a directed test that fails on th
 They were mended in the pending-invalidation table, the pending match, the replay queue and the walker, and the layout started again from synthesis (``runs/rtl_mend_e536510.rst``).
 The last change before the first freeze answers a SEQ transfer on the AHB port with ERROR, so that ``ahb_htrans[0]`` is read, which the sign-off command's structure check asked for on the first tree's database.
 The hold and congestion misses of the first tree and global route came from the placement density, the order of the scan chains and the hanging of the SRAM clocks, which are flow scripts, and they closed without an RTL change (``runs/cts_second_pass.rst``).
-The clock insertion and skew misses come from the depth of the gated trees, and their next fix is in the tree scripts.
+The clock insertion miss at SS comes from the distance from the corner port, and its next fix is in the tree scripts.
 Power and IR drop had not been measured at freeze, because no routed design existed yet.
 The first whole sign-off run found RTL registers without a partner in the final netlist, and the cause was in synthesis, which named the flops of register arrays as bits of one merged word (``runs/route_fourth_pass.rst``), so no RTL change followed.
 From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it in ``runs/``.

@@ -207,7 +207,8 @@ Run ``final_9b624b1``, on the final database, beside the sign-off command:
 
 The views (``make views``, 7 min with the release build's check of every stage key) come from the same database.
 
-Not yet run
------------
+Sign-off
+--------
 
-The detailed route started at 17:57 on 14 threads and was stopped with the session, so the detailed route, the ECO and final stages, the clock report on a routed database, the sign-off command and our own checks have not run on this design.
+The whole sign-off run on this final database is recorded in ``runs/signoff_9b624b1.rst`` (run ``signoff_9b624b1``).
+A first detailed route, started at 17:57 in an earlier working window, was stopped before its first iteration ended, and the route above is the second.
