@@ -69,3 +69,4 @@ layout_9b624b1_eco,ECO stage with extracted parasitics and the SRAM derates per 
 final_9b624b1,final database of the mended RTL with our own checks (clk_core 367.7 ps insertion and 75.6 ps skew with OCV at SS; 274.1 ps and 57.5 ps at FF; hold buffers 3.03%; SLVT 11.37%; 122006 cells; utilization 56.50%; scan shift and reset X checks pass; view check pass),,,,,0,35494,layout_9b624b1.rst
 signoff_9b624b1,whole sign-off with --record on the final database of the build of commit 9b624b1 (SIGNOFF FAIL: 22 passed; failed crossings (one unlisted) power and ir (activity run 0.8990 lookups per cycle) and drc (2 V1.S.2); open clocks (185 pins at TT; worst 88.9 ps) and electrical (76 pins at SS; worst 353.3 ps); slack setup +10.2 ps and hold +5.9 ps; gatesim 0.9031 on the final netlist; routing and lvs pass),10.2,0.0,5.9,,2,35494,signoff_9b624b1.rst
 crossings_4299e8c,crossings check alone on the same final database with the fabric reset crossing listed (9 of 9 pass),,,,,,,signoff_9b624b1.rst
+activity_9b624b1,workload of the final netlist in the sign-off command's activity build against its gatesim build with port logs and a dump of every flop and clock-gate latch (0.8990 against 0.9031; first state difference at cycle 517 at u_walker.response_data and clock gates _187268_ and _187276_; 10 ps later block clocks change nothing),,,,,,,signoff_9b624b1.rst

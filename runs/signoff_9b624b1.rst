@@ -104,12 +104,25 @@ Failed or open
      541    fabric read 0x02000576        no read
 
   Delaying both clocks at the block's pins by 10 ps against the bench changes nothing (0.8990 again), so
-  the bench's sampling of the outputs is not the cause. The order in which the simulator evaluates the
-  zero-delay clock tree and the flops behind it differs between the two builds, and some register takes a
-  different value in one of them before the walker's first group read. That register has not been found.
-  Every response stays correct in both builds; only the walker's timing moves, and the workload's margin of
-  0.0031 over the limit does not absorb it. On the final database of the build of commit e78ba1b the same
-  run met the limit, and power and IR drop passed.
+  the bench's sampling of the outputs is not the cause. A dump of every flop and clock-gate latch of both
+  builds at each falling edge from cycle 300 first differs at cycle 517 (67 bits), three cycles after the
+  first read beat (cycle 514):
+
+  .. code-block:: text
+
+     517  clock gates _187268_ and _187276_ and their 22 copies (latch state)
+     517  u_walker.response_data[128], [131] to [134], [160] to [162], [181] ... (the register of the read beats)
+     518 to 530  the difference spreads through the walker (3 chunks of 256 bits at 517, 25 at 530)
+
+  The read-beat register sits behind clock gates whose enable is ``fab_rsp_valid`` itself, and nothing
+  differs at cycle 516, so the two builds capture a beat differently at the edge of cycle 517. The netlist
+  and the simulator are the same in both builds, which points to the command's sampling blocks changing the
+  order in which the zero-delay clock gates and the flops behind them are evaluated, and the activity
+  build's outcome is the outlier. The exact pair of events has not been traced. The rows ``fussen_atu:power``
+  and ``fussen_atu:ir`` stand in ``signoff/pending`` with reasons that start with ``tool:``. No power or IR
+  figure of our own stands in for them yet. Every response stays correct in both builds; only the walker's
+  timing moves, and the workload's margin of 0.0031 over the limit does not absorb it. On the final database
+  of the build of commit e78ba1b the same run met the limit, and power and IR drop passed.
 
 - Clocks (14 of 16): clock slew at TT over 60 ps on 185 of 25,546 clock pins (worst 88.9 ps at
   ``u_walker.g_slot[5].u_slot.group[314]``/CLK), in func and shift. The build of commit e78ba1b had 98 pins

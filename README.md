@@ -9,7 +9,7 @@ The current database is the final database of the build of commit 9b624b1 (run `
 A whole sign-off run on it reads SIGNOFF FAIL, with 22 checks passed (run `signoff_9b624b1`, `runs/signoff_9b624b1.rst`).
 Setup and hold pass at every mode and corner (estimates, since the SRAM views are typical only), and so do routing, LVS, equivalence, the gate-level runs on the final netlist and our scan, reset and view checks.
 The skew with OCV meets its limit on this routed database (75.6 ps at SS).
-The misses are the clock insertion at SS (367.7 ps), the slew of 76 pins at SS, the clock slew of 185 pins at TT and two DRC markers, and the power and IR checks have no figure, because the sign-off command's own workload run of the final netlist reads 0.8990 lookups per cycle where every gate-level run of it reads 0.9031.
+The misses are the clock insertion at SS (367.7 ps), the slew of 76 pins at SS, the clock slew of 185 pins at TT and two DRC markers, and the power and IR checks have no figure, because the sign-off command's own activity build of the final netlist reads 0.8990 lookups per cycle where its gate-level runs of the same netlist read 0.9031 (listed as a fault of the command, with its evidence).
 The crossing that the run found unlisted is listed since commit 4299e8c, and the crossings check alone then passes (run `crossings_4299e8c`).
 
 ![Layout of the final database of the build of commit 9b624b1, macros in blue](runs/layout.png)
@@ -103,5 +103,5 @@ Open (each miss of a routed database is listed in `signoff/pending` with its fig
 - Slew: 76 pins over 320 ps at SS (worst 353.3 ps), 132 at FF, on seven high-fanout nets whose drivers are SLVT already, at least 1.47 times the 240 ps that the repairs before routing aim at. The ECO stage swaps thresholds only, and a step that splits routed nets is not written.
 - Clock slew at TT: 88.9 ps against 60 on 185 clock pins. The second ECO step (`make eco_fix ECO_FIX=1`) has not run on this database.
 - DRC: two V1.S.2 markers on the input vias of two clock tap buffers at (227.45, 34.19) and (227.45, 37.63) um. Routing those two nets again is not done.
-- Power and IR drop: the sign-off command's activity run of the workload reads 0.8990 lookups per cycle on the final netlist, where the gate-level check's runs of the same netlist read 0.9031 from three random starts and all ones, and so does its binary run from zeros. The two builds differ only in the command's sampling blocks, and a port log first differs at cycle 527, in the walker's first group read. The register whose value depends on the order in which the zero-delay clock tree is evaluated has not been found, and the workload's margin over 0.9 is 0.0031. The last IR figures (1.02% and 1.95%) are from the build of commit e78ba1b.
+- Power and IR drop (`tool:` rows in `signoff/pending`): the sign-off command's activity build of the final netlist runs the workload at 0.8990 lookups per cycle, where its own gate-level build of the same netlist reads 0.9031 from three random starts and all ones, and so does that binary from zeros. The two builds differ only in the command's sampling blocks, and a dump of every flop and clock-gate latch first differs at cycle 517, at the register of the fabric's read beats and two clock gates of the walker, which points to the zero-delay clock gates being evaluated in another order. No power or IR figure of our own stands in yet, and the last IR figures (1.02% and 1.95%) are from the build of commit e78ba1b. The workload's margin over 0.9 is 0.0031.
 - Two faults found by the review of the mended design are open (`doc/design_review.rst`): a context or large-page sweep that clears a held way with a tag parity error whose flipped tag it matches does not widen its shootdowns (U3), and a held-victim read can be starved while a steady stream of invalidations keeps the full table's input buffer busy (U5).
