@@ -285,6 +285,8 @@ Each port serves two units, and the accelerator side must keep these rules.
   channels.
 - The invalidation table is sized for units that acknowledge 16 cycles after taking a shootdown. Slower units
   make invalidations wait longer and can hold ``inv_req_ready`` low.
+- Invalidations that keep an entry of a 1 GB region pending hold the checkouts of that region for as long as they
+  last.
 - A port whose response queue is full holds up the fills, and so the misses, of every port. One port that
   holds ``acc{p}_rsp_ready`` low for a few hundred cycles brings the other ports' misses down to about 1% of
   a lookup per cycle, while their hits keep flowing. Nothing is lost.

@@ -722,6 +722,8 @@ Where operations meet
      - both units become holders; a later invalidation shoots down both
    * - a checkout that reaches stage H after the first ``clk_core`` edge that follows the acceptance of an invalidation covering it, also while the pending table is full
      - the checkout waits until that invalidation is acknowledged, then is answered from the new page table
+   * - a checkout of another page of its context, in the 1 GB region of a pending page invalidation
+     - A checkout is matched at 1 GB, so it also waits for pending page invalidations of other pages of its context in its 1 GB region, including those accepted while it waits.
    * - a checkout that passed stage H before that edge
      - it can be answered with the old translation, and its unit is then shot down
    * - a miss to a page with a walk in flight
