@@ -48,7 +48,9 @@ module atu_arbiter (
   input  logic [1:0]   replay_port,
   input  logic [95:0]  replay_request,
   input  logic [7:0]   replay_set,
+  input  logic         replay_needs_entry,      // the replay is a checkout parked for an error clear
   output logic         replay_taken,
+  output logic         entry_reserved,          // keeps the free table entry from the invalidation input
   input  logic [3:0]   port_valid,
   input  logic [383:0] port_request,
   input  logic [31:0]  port_set,
@@ -230,6 +232,28 @@ module atu_arbiter (
   assign next_size = ({2{grant_probe}} & probe_size) | ({2{grant_fill}} & fill_size);
   assign next_entry = ({3{grant_probe}} & probe_entry) | ({3{grant_marker}} & marker_entry);
   assign next_replayed = grant_replay || (grant_fill && fill_request[95]);
+
+  // ENTRY RESERVATION
+  // A held-victim read allocates its eviction at H and an error-clear
+  // replay its clear at E, while an invalidation request takes a free entry
+  // at once. The entry is kept from the cycle such an operation becomes
+  // eligible until it reaches H, where its own allocation comes first.
+  logic reserve_r;
+  logic reserve_h;
+
+  assign entry_reserved = (fill_ok && fill_needs_entry) || (replay_eligible && replay_needs_entry) || reserve_r
+                          || reserve_h;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve_r <= 1'b0;
+      reserve_h <= 1'b0;
+    end
+    else begin
+      reserve_r <= (grant_fill && fill_needs_entry) || (grant_replay && replay_needs_entry);
+      reserve_h <= reserve_r;
+    end
+  end
 
   // STAGE REGISTER
   always_ff @(posedge clk) begin

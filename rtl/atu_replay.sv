@@ -15,11 +15,13 @@ module atu_replay (
   input  logic        walk_ended,               // fill done or restarted
   input  logic [4:0]  walk_ended_slot,
   input  logic        slots_full,
+  input  logic        table_free,
   // offer to the arbiter
   output logic        replay_valid,
   output logic [1:0]  replay_port,
   output logic [95:0] replay_request,
   output logic [7:0]  replay_set,
+  output logic        replay_needs_entry,
   input  logic        replay_taken,
   output logic [3:0]  replay_free,
   output logic        replay_waiting
@@ -37,13 +39,22 @@ module atu_replay (
   logic [7:0]            entry_set [NUM_REPLAY];
 
   logic [NUM_REPLAY-1:0] allocate;
+  logic [NUM_REPLAY-1:0] needs_entry;
   logic [NUM_REPLAY-1:0] offer;
   logic [NUM_REPLAY-1:0] wake;
   logic [9:0]            park_wait_left;
   logic                  park_woken;
 
   assign allocate = park_valid ? first_one(~entry_valid) : '0;
-  assign offer = first_one(entry_valid & entry_ready);
+  // A checkout parked for an error clear is offered only while an entry is
+  // free, so that it never holds up the replays behind it.
+  always_comb begin
+    for (int i = 0; i < NUM_REPLAY; i++)
+      needs_entry[i] = entry_reason[i] == WAIT_ANY_ENTRY;
+  end
+
+  assign offer = first_one(entry_valid & entry_ready & ~(needs_entry & {NUM_REPLAY{!table_free}}));
+  assign replay_needs_entry = (offer & needs_entry) != '0;
 
   // WAKE CONDITIONS
   function automatic logic woken(input logic [1:0] reason, input logic [9:0] wait_left, input logic [4:0] slot);

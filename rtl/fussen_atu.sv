@@ -350,6 +350,9 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         sweep_taken;
   logic         sweep_active;
   logic         sweep_generation;
+  logic         sweep_widen;
+  logic         entry_reserved;
+  logic         replay_needs_entry;
   logic [1:0]   sweep_kind;
   logic [1:0]   sweep_size;
   logic [15:0]  sweep_context;
@@ -495,7 +498,9 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .replay_port    (replay_port),
     .replay_request (replay_request),
     .replay_set     (replay_set),
+    .replay_needs_entry (replay_needs_entry),
     .replay_taken   (replay_taken),
+    .entry_reserved (entry_reserved),
     .port_valid     (port_valid),
     .port_request   (port_request),
     .port_set       (port_set),
@@ -761,6 +766,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .e_probe_parity      (e_probe_parity),
     .e_sweep_clear       (e_sweep_clear),
     .e_scan              (e_scan),
+    .sweep_live          (sweep_active && e_scan_generation == sweep_generation),
     .e_parity_ways       (e_parity_ways),
     .e_evict_granted     (e_evict_granted),
     .fill_data           (fill_way_word[120:71]),
@@ -792,6 +798,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .done_cleared        (done_cleared),
     .done_widen          (done_widen),
     .scan_valid          (scan_valid),
+    .sweep_widen         (sweep_widen),
     .response_valid      (response_valid),
     .response_port       (response_port),
     .response_data       (response_data),
@@ -957,6 +964,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .evict_error      (evict_error),
     .evict_granted    (evict_granted),
     .evict_entry      (evict_entry),
+    .entry_reserved   (entry_reserved),
     .clear_request    (clear_request),
     .clear_context    (clear_context),
     .clear_vpage      (clear_vpage),
@@ -971,6 +979,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .scan_set         (e_set),
     .scan_generation  (e_scan_generation),
     .scan_large       (e_large),
+    .sweep_widen      (sweep_widen),
     .pending_valid    (pending_valid),
     .pending_freed    (pending_freed),
     .table_free       (table_free),
@@ -995,6 +1004,8 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .walk_ended      (fill_done_valid || fill_restart_valid),
     .walk_ended_slot (fill_outcome_slot),
     .slots_full      (slots_full),
+    .table_free      (table_free),
+    .replay_needs_entry (replay_needs_entry),
     .replay_valid    (replay_valid),
     .replay_port     (replay_port),
     .replay_request  (replay_request),
