@@ -430,8 +430,6 @@ Shootdown
      - the cleared entry had a tag parity or reverse-map error, so the kind was widened to all
 
 The reset shootdown has kind all, both unit bits and number 15, and carries zero in every other field.
-A unit can take a second shootdown with the same number.
-A context, partition, all or large-page invalidation that meets a held entry with a tag parity error while it sweeps clears it and sends every unit one more shootdown with its number, of kind all with the error bit, after the drains of its first.
 A unit that receives a shootdown stops using every translation that the shootdown covers, waits until its accesses with those translations have drained, and then sends one drain acknowledgment for each unit named in ``units``.
 A shootdown of kind page covers every translation that overlaps the page.
 Context, partition and all kinds cover every translation of that context, of that partition, or every translation.
@@ -734,8 +732,8 @@ Where operations meet
      - the walk restarts and never returns or installs the old translation
    * - a fill into a set whose ways all have holders
      - the victim's holders are shot down (eviction) before the invalidation table entry retires; the fill proceeds, and while the pending table is full it takes the next entry that retires, whatever invalidations are accepted after it
-   * - a sweeping invalidation that meets a held entry with a tag parity error, whatever page its flipped tag names
-     - the entry is cleared, every unit takes a second shootdown of kind all with the error bit after draining the first, and the invalidation retires only after those drains
+   * - a context, partition, all or large-page invalidation that meets a held entry with a tag parity error, whatever page its flipped tag names
+     - the entry stays in the cache, where no checkout can hit it, so a later invalidation of the page that it really held finds it and shoots its holders down with kind all and the error bit
    * - an invalidation of a page that an older pending invalidation or eviction also covers
      - it is acknowledged only after the older one retires
    * - an invalidation accepted while a fill evicts an entry of an overlapping page, before the invalidation's clear is written

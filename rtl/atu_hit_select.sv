@@ -189,13 +189,18 @@ module atu_hit_select (
   assign evict_error = way_parity_error[h_victim];
 
   // LARGE PAGES
-  // Entries above 4 KB that the active sweep leaves in place.
+  // Entries above 4 KB that the active sweep leaves in place. The sweep
+  // leaves a held way with a tag parity error too, and its size bits cannot
+  // be trusted, so it counts as large.
   logic [7:0] large_ways;
+  logic [7:0] parity_held;
 
   always_comb begin
     for (int way = 0; way < 8; way++)
       large_ways[way] = way_read_data[128*way + 68 +: 2] != 2'd0;
   end
+
+  assign parity_held = way_parity_error & row_held_now;
 
   // ROW CARRIED TO E
   logic reads_set;
@@ -244,7 +249,7 @@ module atu_hit_select (
     e_scan_generation <= sweep_generation;
     e_parity_ways <= reads_set ? way_parity_error : 8'b0;
     e_evict_granted <= evict_granted;
-    e_large <= reads_set && (entry_valid & large_ways & ~way_sweep_match) != 8'b0;
+    e_large <= reads_set && (entry_valid & (large_ways | parity_held) & ~(way_sweep_match & ~parity_held)) != 8'b0;
   end
 
 endmodule

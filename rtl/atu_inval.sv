@@ -64,7 +64,7 @@ module atu_inval (
   input  logic          evict_error,
   output logic          evict_granted,
   output logic [2:0]    evict_entry,
-  input  logic          entry_reserved,          // an eviction or error clear granted in A is on its way
+  input  logic          entry_reserved,          // an eviction or error clear is eligible in A or on its way
   // error clear entry from stage E
   input  logic          clear_request,
   input  logic [15:0]   clear_context,
@@ -81,7 +81,6 @@ module atu_inval (
   input  logic [7:0]    scan_set,
   input  logic          scan_generation,
   input  logic          scan_large,              // the scanned set keeps a valid entry above 4 KB
-  input  logic          sweep_widen,             // the scan cleared a held way with a tag parity error
   // state
   output logic [9:0]    pending_valid,           // bit order of covered
   output logic [9:0]    pending_freed,
@@ -127,7 +126,7 @@ module atu_inval (
   // WIDENING
   // A widened entry covers every page until it retires. A widening at E
   // reaches entry_widened only at the end of its cycle, so the dependencies
-  // taken in that cycle count it from done_widen and sweep_widen.
+  // taken in that cycle count it from done_widen.
   logic [1:0]             entry_kind_now [NUM_ENTRIES];
   logic [NUM_ENTRIES-1:0] widening;
   logic [NUM_ENTRIES-1:0] widened_next;
@@ -137,10 +136,7 @@ module atu_inval (
       entry_kind_now[i] = entry_widened[i] ? KIND_ALL : entry_kind[i];
   end
 
-  logic [2:0]             sweep_entry;
-
-  assign widening = (done_valid && done_widen ? NUM_ENTRIES'(1) << done_entry : '0)
-                    | (sweep_widen ? NUM_ENTRIES'(1) << sweep_entry : '0);
+  assign widening = done_valid && done_widen ? NUM_ENTRIES'(1) << done_entry : '0;
   assign widened_next = entry_widened | widening;
 
   assign table_free = entry_valid != '1;
@@ -209,11 +205,12 @@ module atu_inval (
 
   // ALLOCATION
   // One entry per cycle: an error clear from E first, then an eviction from
-  // H, then the invalidation at the head of the skid buffer. The arbiter
-  // keeps a free entry for a held-victim read or an error-clear replay from
-  // its grant to its allocation, or the skid buffer could take every entry
-  // that frees while the table is full.
+  // H, then the invalidation at the head of the skid buffer. The last free
+  // entry is kept while the arbiter reserves it for a held-victim read or an
+  // error-clear replay, or with the table full the skid buffer would take
+  // every entry that frees before that operation reaches its allocation.
   logic [NUM_ENTRIES-1:0] free_entry;
+  logic                   last_free;
   logic [NUM_ENTRIES-1:0] allocate;
   logic [2:0]             free_index;
   logic                   allocate_clear;
@@ -229,11 +226,12 @@ module atu_inval (
   logic                   ack_load_error;
 
   assign free_entry = first_one(~entry_valid);
+  assign last_free = free_entry == ~entry_valid;
   assign free_index = encode8(free_entry);
   assign allocate_clear = clear_request && table_free;
   assign allocate_evict = evict_request && !clear_request && table_free;
-  assign allocate_request = head_valid && !head_malformed && !clear_request && !evict_request && !entry_reserved
-                            && table_free;
+  assign allocate_request = head_valid && !head_malformed && !clear_request && !evict_request
+                            && !(entry_reserved && last_free) && table_free;
   assign allocate = allocate_clear || allocate_evict || allocate_request ? free_entry : '0;
   assign clear_granted = allocate_clear;
   assign evict_granted = allocate_evict;
@@ -325,29 +323,17 @@ module atu_inval (
   // PROBES AND MARKERS
   // Probes, markers, sweeps and acknowledgments are served oldest first, so
   // that no entry waits for one allocated after it.
-  //
-  // A sweep that widens sends its marker again, as kind all with the error
-  // bit. That marker waits until every drain of the entry's earlier
-  // shootdowns is back, since a unit's drain names the entry and not the
-  // shootdown.
   logic [NUM_ENTRIES-1:0] probe_pick;
-  logic [NUM_ENTRIES-1:0] marker_ready;
   logic [NUM_ENTRIES-1:0] marker_pick;
-  logic [7:0]             drained [NUM_ENTRIES];
-
-  always_comb begin
-    for (int i = 0; i < NUM_ENTRIES; i++)
-      marker_ready[i] = entry_need_marker[i] && !entry_busy[i] && (entry_drain[i] & ~drained[i]) == 8'b0;
-  end
 
   assign probe_pick = oldest(entry_need_probe, entry_older);
-  assign marker_pick = oldest(marker_ready, entry_older);
+  assign marker_pick = oldest(entry_need_marker, entry_older);
   assign probe_valid = entry_need_probe != '0;
   assign probe_entry = encode8(probe_pick);
   assign probe_context = entry_context[probe_entry];
   assign probe_vpage = entry_vpage[probe_entry];
   assign probe_size = entry_size[probe_entry];
-  assign marker_valid = marker_ready != '0;
+  assign marker_valid = entry_need_marker != '0;
   assign marker_entry = encode8(marker_pick);
 
   atu_set_hash u_probe_hash (
@@ -361,6 +347,7 @@ module atu_inval (
   // its ways with the sweep and marks the set as scanned. The sweep's own
   // operations visit only the sets that traffic has left, taking idle slots
   // until the sweep is old, and then every other slot.
+  logic [2:0]   sweep_entry;
   logic [8:0]   sweep_pointer;
   logic [255:0] sweep_scanned;
   logic [10:0]  sweep_age;
@@ -442,6 +429,7 @@ module atu_inval (
   // DRAIN ACKNOWLEDGMENTS
   logic [3:0]  drain_valid_q;
   logic [19:0] drain_data_q;
+  logic [7:0]  drained [NUM_ENTRIES];
   logic [7:0]  reset_drained;
   logic [7:0]  reset_acknowledged;
 
@@ -599,9 +587,7 @@ module atu_inval (
             entry_valid[i] <= 1'b0;
           if (probe_taken && probe_pick[i])
             entry_need_probe[i] <= 1'b0;
-          if (sweep_widen && sweep_entry == 3'(i))
-            entry_need_marker[i] <= 1'b1;
-          else if (marker_taken && marker_pick[i])
+          if (marker_taken && marker_pick[i])
             entry_need_marker[i] <= 1'b0;
           if (sweep_done && sweep_entry == 3'(i))
             entry_need_sweep[i] <= 1'b0;
@@ -634,10 +620,10 @@ module atu_inval (
         entry_depend[i] <= (entry_depend[i] | (evict_depend[i] ? 8'(1) << evicted_index : 8'b0)
                             | (entry_request[i] ? entry_older[i] & widening : 8'b0)) & ~table_freed;
         entry_older[i] <= entry_older[i] & ~table_freed;
-        if (done_valid && done_entry == 3'(i))
+        if (done_valid && done_entry == 3'(i)) begin
           entry_cleared[i] <= entry_cleared[i] || done_cleared;
-        if (widening[i])
-          entry_widened[i] <= 1'b1;
+          entry_widened[i] <= entry_widened[i] || done_widen;
+        end
         if (sweep_done && sweep_entry == 3'(i))
           entry_cleared[i] <= 1'b1;
       end

@@ -38,7 +38,6 @@ module atu_lookup_result (
   input  logic          e_probe_parity,
   input  logic [7:0]    e_sweep_clear,
   input  logic          e_scan,
-  input  logic          sweep_live,             // the scan belongs to the sweep still running
   input  logic [7:0]    e_parity_ways,
   input  logic          e_evict_granted,
   // fill buffer
@@ -73,7 +72,6 @@ module atu_lookup_result (
   output logic          done_cleared,
   output logic          done_widen,
   output logic          scan_valid,
-  output logic          sweep_widen,
   // response
   output logic          response_valid,
   output logic [1:0]    response_port,
@@ -361,14 +359,6 @@ module atu_lookup_result (
   assign done_entry = e_entry;
   assign scan_valid = e_scan;
 
-  // SWEEP OVER A PARITY ERROR
-  // A held way whose tag fails parity may have held any page, so the sweep
-  // clears it as a match and its entry widens to kind all.
-  logic [7:0] scan_parity_held;
-
-  assign scan_parity_held = e_scan && sweep_live ? e_parity_ways & row_valid_now & row_held_now : 8'b0;
-  assign sweep_widen = scan_parity_held != 8'b0;
-
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_shootdown
     assign shootdown_valid[p] = done_valid && done_drain[2*p +: 2] != 2'b00;
   end
@@ -377,13 +367,19 @@ module atu_lookup_result (
   // FLOP ROW
   // Every operation that read the set writes its row back. Ways that the
   // active sweep matches are cleared, and so is a way with a tag parity
-  // error that has no holders, since nothing can hit it. A held one is
-  // cleared only by a probe or by the running sweep, which widen.
+  // error that has no holders, since nothing can hit it.
+  //
+  // The sweep leaves a held way with a tag parity error, whatever its
+  // flipped tag reads as. Its true page is unknown, so only a probe or an
+  // eviction clears it, and both widen their shootdowns to kind all.
   logic [7:0] clear_ways;
   logic [7:0] set_ways;
+  logic [7:0] parity_held;
+
+  assign parity_held = e_parity_ways & row_held_now;
 
   always_comb begin
-    clear_ways = (e_scan ? e_sweep_clear : 8'b0) | (e_parity_ways & ~row_held_now) | scan_parity_held;
+    clear_ways = (e_scan ? e_sweep_clear & ~parity_held : 8'b0) | (e_parity_ways & ~row_held_now);
     set_ways = 8'b0;
     row_tree = row_tree_now;
     row_held = row_held_now;

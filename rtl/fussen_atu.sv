@@ -350,7 +350,6 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         sweep_taken;
   logic         sweep_active;
   logic         sweep_generation;
-  logic         sweep_widen;
   logic         entry_reserved;
   logic         replay_needs_entry;
   logic [1:0]   sweep_kind;
@@ -766,7 +765,6 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .e_probe_parity      (e_probe_parity),
     .e_sweep_clear       (e_sweep_clear),
     .e_scan              (e_scan),
-    .sweep_live          (sweep_active && e_scan_generation == sweep_generation),
     .e_parity_ways       (e_parity_ways),
     .e_evict_granted     (e_evict_granted),
     .fill_data           (fill_way_word[120:71]),
@@ -798,7 +796,6 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .done_cleared        (done_cleared),
     .done_widen          (done_widen),
     .scan_valid          (scan_valid),
-    .sweep_widen         (sweep_widen),
     .response_valid      (response_valid),
     .response_port       (response_port),
     .response_data       (response_data),
@@ -979,7 +976,6 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .scan_set         (e_set),
     .scan_generation  (e_scan_generation),
     .scan_large       (e_large),
-    .sweep_widen      (sweep_widen),
     .pending_valid    (pending_valid),
     .pending_freed    (pending_freed),
     .table_free       (table_free),
