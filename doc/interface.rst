@@ -732,8 +732,8 @@ Where operations meet
      - the walk restarts and never returns or installs the old translation
    * - a fill into a set whose ways all have holders
      - the victim's holders are shot down (eviction) before the invalidation table entry retires; the fill proceeds, and while the pending table is full it takes the next entry that retires, whatever invalidations are accepted after it
-   * - a context, partition, all or large-page invalidation that meets a held entry with a tag parity error, whatever page its flipped tag names
-     - the entry stays in the cache, where no checkout can hit it, so a later invalidation of the page that it really held finds it and shoots its holders down with kind all and the error bit
+   * - a context, partition, all or large-page invalidation whose sweep meets a held entry with a tag parity error, whatever page its flipped tag names
+     - the entry is cleared through an error clear, which sends every unit a shootdown of kind all with the error and eviction bits and raises no ``inv_ack``; an invalidation accepted before that clear is acknowledged only after its drains
    * - an invalidation of a page that an older pending invalidation or eviction also covers
      - it is acknowledged only after the older one retires
    * - an invalidation accepted while a fill evicts an entry of an overlapping page, before the invalidation's clear is written

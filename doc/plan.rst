@@ -251,12 +251,14 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    The cache includes every unit's copy.
    An entry with holders leaves the cache only through a pending entry with shootdowns and drains, whether it is invalidated, evicted or cleared after an uncorrectable error.
    An uncorrectable data error on a held entry allocates an error-clear entry of kind page at the entry's size, which probes the set, and the checkout is answered DATA once the entry is allocated.
-   While the table is full it parks, and its replay is offered only while an entry is free, which the table keeps for it as for a held-victim read (rule 16) until the replay's E.
+   While the table is full it parks, and its replay is offered only while an entry is free, which the table keeps for it as for a held-victim read (rule 16) while the replay waits with response room and until its E.
    An unreadable reverse-map word means that every unit holds the entry.
    A probe that finds a tag parity error in its set treats that way as a match, and a checkout treats it as a miss.
    Any operation that reads a set clears a way with a tag parity error and no holders, and a probe or a fill that evicts a held one widens its entry (rule 15).
-   A sweep never clears a held way with a tag parity error, whatever its flipped tag reads as, because its entry would not cover the page that the way really held.
-   Its marker has already shot every unit down with the sweep's own kind, which covers that page whenever the sweep does, and the way stays until a probe or an eviction clears it and widens.
+   A sweep never clears a held way with a tag parity error under its own kind, whatever the flipped tag reads as, because its entry would not cover the page that the way really held.
+   Instead, an operation that reads the set while a sweep runs, other than a probe or a held-victim read, allocates an error-clear entry for such ways, clears them at its E and widens the entry at allocation (rule 15).
+   The entry sends a marker whose shootdowns go to every unit, and it retires on their drains.
+   While the table is full the way stays, and the next reader of the set during a sweep tries again.
 #. **Walk restart.**
    A walk that an accepted invalidation covers restarts, in any state until its fill is written, and its old result is never installed or returned.
    Every well-formed invalidation is passed to the walker in the cycle after its acceptance, whether or not a table entry is free.
@@ -312,13 +314,15 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    A widened entry is matched as kind all until it retires, by the pending match at H from the cycle after the widening, and by every younger invalidation that waits for older entries (rule 10), including one allocated before the widening or in its cycle.
    A probe widens its entry at its E, for a tag parity error and for an unreadable reverse-map word alike.
    An eviction entry is widened when it is allocated at H for a tag parity error, and at its E for an unreadable reverse-map word.
+   An error-clear entry for held ways with a tag parity error is widened when it is allocated, and an invalidation not yet cleared then waits for it like for an eviction (rule 10).
    A widened entry keeps its own search: it starts no sweep, leaves the partition cache alone and retires on its drains.
 #. **Held victim read.**
    A fill that evicts a held entry needs the old page and holders, and the design does not rely on the read data of a write cycle.
    The fill first takes a held-victim read slot, which the arbiter grants only while the table has a free entry, and which reads the victim's way word and reverse-map word.
    At that slot's H the eviction entry is allocated, so later checkouts of the old page park (rule 3), and at its E the holder mask is merged as in rule 2, the shootdowns are sent, and the victim's valid and held bits are cleared, with the way kept for this fill.
-   While the read is eligible in A (its port has response room and no older operation of its set is in R to W) and until it reaches H, the table does not give its last free entry to an invalidation request, so that entry is kept for the read.
-   Only an error clear at E, which comes first, can take it, and the fill is then offered again.
+   While the read waits with response room for its port, and until it reaches H, the table does not give its last free entry to an invalidation request, so that entry is kept for the read.
+   Only an error clear at E, which comes first, can take it, and the fill is then offered again, whatever the number of free entries.
+   While any fill waits only for the older operations of its set (rule 13), the arbiter takes no port request or replay of that set, so the fill enters A within four cycles.
    The fill's write takes a later slot, so a held victim costs two slots and any other fill one.
 #. **Release.**
    One release ends every checkout of that page by that unit.
@@ -407,10 +411,10 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
   While it is set, a 4 KB invalidation sends a marker and sweeps like a larger page, and its shootdowns still leave 6 cycles after acceptance.
 - A probe clears the valid bit of the ways that match.
   A sweep clears the valid bits of the covered ways of every set, through its own steps and through every other operation that reads a set while it runs.
-- An **eviction entry** is allocated by a held-victim read (rule 16), and an **error-clear entry** by a checkout that finds an uncorrectable data error in a held entry (rule 5).
-  Both send shootdowns with the eviction bit set to the ports of the entry's holders and raise no ``inv_ack``.
+- An **eviction entry** is allocated by a held-victim read (rule 16), and an **error-clear entry** by a checkout that finds an uncorrectable data error in a held entry, or by an operation that meets held ways with a tag parity error during a sweep (rule 5).
+  They send shootdowns with the eviction bit set, to the ports of the entry's holders or, for a tag parity error, to every unit through a marker, and raise no ``inv_ack``.
   One entry is allocated per cycle, an error clear first, then an eviction, then an invalidation request.
-  The last free entry is kept while a held-victim read or the replay of a checkout parked for an error clear is eligible in A or on its way from A to its allocation (rules 5 and 16).
+  The last free entry is kept while a held-victim read or the replay of a checkout parked for an error clear waits in A with response room for its port, or is on its way from A to its allocation (rules 5 and 16).
 - The table keeps the age order of its entries.
   The arbiter takes a probe first, then a marker, then an urgent sweep step (see `Arbitration`_), and among the entries that wait for one service the oldest goes first.
   One sweep runs at a time, for the oldest entry that needs one.

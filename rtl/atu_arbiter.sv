@@ -116,14 +116,20 @@ module atu_arbiter (
 
   // A fill waits while an older operation on its set has yet to write its
   // valid, held and PLRU bits, so its victim is picked in A from settled
-  // flops. Only a held-victim read takes a table entry.
+  // flops. Only a held-victim read takes a table entry. While a fill waits
+  // for its set alone, requests and replays of that set are held back, so
+  // that traffic to one set cannot keep the fill out.
+  logic fill_due;
+
   assign fill_hazard = reads_set(r_valid, r_op, r_set, fill_set) || reads_set(h_valid, h_op, h_set, fill_set)
                        || reads_set(e_valid, e_op, e_set, fill_set) || (w_write && w_set == fill_set);
-  assign fill_ok = fill_valid && response_ok[fill_port] && !fill_hazard && (table_free || !fill_needs_entry);
-  assign replay_eligible = replay_valid && response_ok[replay_port] && pool_ok;
+  assign fill_due = fill_valid && response_ok[fill_port] && (table_free || !fill_needs_entry);
+  assign fill_ok = fill_due && !fill_hazard;
+  assign replay_eligible = replay_valid && response_ok[replay_port] && pool_ok && !(fill_due && replay_set == fill_set);
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port_ok
-    assign port_ok[p] = port_valid[p] && response_ok[p] && replay_ok && pool_ok;
+    assign port_ok[p] = port_valid[p] && response_ok[p] && replay_ok && pool_ok
+                        && !(fill_due && port_set[8*p +: 8] == fill_set);
   end
 
   // ROUND ROBIN OVER THE PORTS
@@ -236,13 +242,14 @@ module atu_arbiter (
   // ENTRY RESERVATION
   // A held-victim read allocates its eviction at H and an error-clear
   // replay its clear at E, while an invalidation request takes a free entry
-  // at once. The entry is kept from the cycle such an operation becomes
-  // eligible until it reaches H, where its own allocation comes first.
+  // at once. The entry is kept while such an operation waits with response
+  // room for its port, and until it reaches H, where its own allocation
+  // comes first.
   logic reserve_r;
   logic reserve_h;
 
-  assign entry_reserved = (fill_ok && fill_needs_entry) || (replay_eligible && replay_needs_entry) || reserve_r
-                          || reserve_h;
+  assign entry_reserved = (fill_due && fill_needs_entry) || (replay_valid && replay_needs_entry && response_ok[replay_port])
+                          || reserve_r || reserve_h;
 
   always_ff @(posedge clk) begin
     if (reset) begin

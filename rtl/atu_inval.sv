@@ -70,6 +70,7 @@ module atu_inval (
   input  logic [15:0]   clear_context,
   input  logic [51:0]   clear_vpage,
   input  logic [1:0]    clear_size,
+  input  logic          clear_parity,            // held ways with a tag parity error, cleared at E already
   output logic          clear_granted,
   // completions from stage E
   input  logic          done_valid,
@@ -223,6 +224,7 @@ module atu_inval (
   logic [7:0]             new_depend;
   logic                   new_probe;
   logic                   new_sweep;
+  logic                   new_marker;
   logic                   ack_load_error;
 
   assign free_entry = first_one(~entry_valid);
@@ -257,8 +259,10 @@ module atu_inval (
       new_context = head[67:52];
       new_vpage = head[51:0];
     end
-    new_probe = allocate_clear || (allocate_request && head[69:68] == KIND_PAGE && head[71:70] == 2'd0 && !large_pages_cached);
+    new_probe = (allocate_clear && !clear_parity)
+                || (allocate_request && head[69:68] == KIND_PAGE && head[71:70] == 2'd0 && !large_pages_cached);
     new_sweep = allocate_request && !new_probe;
+    new_marker = new_sweep || (allocate_clear && clear_parity);
   end
 
   // Only an invalidation request waits for older entries, so the overlap is
@@ -578,7 +582,7 @@ module atu_inval (
         if (allocate[i]) begin
           entry_valid[i] <= 1'b1;
           entry_need_probe[i] <= new_probe;
-          entry_need_marker[i] <= new_sweep;
+          entry_need_marker[i] <= new_marker;
           entry_need_sweep[i] <= new_sweep;
           entry_busy[i] <= 1'b0;
         end
@@ -604,8 +608,10 @@ module atu_inval (
     for (int i = 0; i < NUM_ENTRIES; i++) begin
       if (allocate[i]) begin
         entry_request[i] <= allocate_request;
-        entry_widened[i] <= allocate_evict && evict_error;
-        entry_cleared[i] <= 1'b0;
+        // A clear of a parity error shoots every unit down through a marker,
+        // with its way cleared already and its page unknown.
+        entry_widened[i] <= (allocate_evict && evict_error) || (allocate_clear && clear_parity);
+        entry_cleared[i] <= allocate_clear && clear_parity;
         entry_drain[i] <= '0;
         entry_depend[i] <= allocate_request ? new_depend : 8'b0;
         entry_older[i] <= entry_valid & ~table_freed;

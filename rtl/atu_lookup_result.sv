@@ -61,7 +61,8 @@ module atu_lookup_result (
   // pending-invalidation table
   input  logic [9:0]    pending_valid,          // table entries, then the input buffer
   input  logic [9:0]    pending_freed,
-  output logic          clear_request,          // uncorrectable entry with holders
+  output logic          clear_request,          // uncorrectable entry or tag parity error with holders
+  output logic          clear_parity,           // the clear is for held ways with a tag parity error
   output logic [15:0]   clear_context,
   output logic [51:0]   clear_vpage,
   output logic [1:0]    clear_size,
@@ -221,7 +222,20 @@ module atu_lookup_result (
   assign fill_op = e_valid && e_op == OP_FILL;
   assign fill_restart = fill_op && e_fill_pass != FILL_VICTIM && !e_install;
 
-  assign clear_request = data_error_held;
+  // A held way with a tag parity error may hold any page, so a sweep does
+  // not clear it under its own kind. An operation that reads the set for the
+  // sweep, and sends no shootdowns of its own, clears it through an
+  // error-clear entry that is widened to kind all. While the table is full
+  // the way stays and later readers try again.
+  logic [7:0] parity_held;
+  logic       parity_clear;
+
+  assign parity_held = e_parity_ways & row_valid_now & row_held_now;
+  assign parity_clear = e_scan && e_op != OP_PROBE && !(e_op == OP_FILL && e_fill_pass == FILL_VICTIM)
+                        && parity_held != 8'b0 && !data_error_held;
+
+  assign clear_request = data_error_held || parity_clear;
+  assign clear_parity = !data_error_held;
   assign clear_context = e_request[67:52];
   assign clear_vpage = e_request[51:0];
   assign clear_size = hit_size;
@@ -370,16 +384,14 @@ module atu_lookup_result (
   // error that has no holders, since nothing can hit it.
   //
   // The sweep leaves a held way with a tag parity error, whatever its
-  // flipped tag reads as. Its true page is unknown, so only a probe or an
-  // eviction clears it, and both widen their shootdowns to kind all.
+  // flipped tag reads as, because its entry would not cover the page that
+  // the way really held. Only a widened entry clears such a way.
   logic [7:0] clear_ways;
   logic [7:0] set_ways;
-  logic [7:0] parity_held;
-
-  assign parity_held = e_parity_ways & row_held_now;
 
   always_comb begin
-    clear_ways = (e_scan ? e_sweep_clear & ~parity_held : 8'b0) | (e_parity_ways & ~row_held_now);
+    clear_ways = (e_scan ? e_sweep_clear & ~parity_held : 8'b0) | (e_parity_ways & ~row_held_now)
+                 | (parity_clear && clear_granted ? parity_held : 8'b0);
     set_ways = 8'b0;
     row_tree = row_tree_now;
     row_held = row_held_now;

@@ -351,6 +351,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
   logic         sweep_active;
   logic         sweep_generation;
   logic         entry_reserved;
+  logic         clear_parity;
   logic         replay_needs_entry;
   logic [1:0]   sweep_kind;
   logic [1:0]   sweep_size;
@@ -789,6 +790,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .clear_context       (clear_context),
     .clear_vpage         (clear_vpage),
     .clear_size          (clear_size),
+    .clear_parity        (clear_parity),
     .clear_granted       (clear_granted),
     .done_valid          (done_valid),
     .done_entry          (done_entry),
@@ -966,6 +968,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .clear_context    (clear_context),
     .clear_vpage      (clear_vpage),
     .clear_size       (clear_size),
+    .clear_parity     (clear_parity),
     .clear_granted    (clear_granted),
     .done_valid       (done_valid),
     .done_entry       (done_entry),
