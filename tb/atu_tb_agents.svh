@@ -429,7 +429,9 @@
     end
   endfunction
 
+  // The fabric steps first, so that what the agents change in it at an edge counts from the next edge.
   always @(posedge clk_core) begin
+    u_fabric.rising_edge();
     if (bench_running) step();
   end
 

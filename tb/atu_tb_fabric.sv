@@ -313,7 +313,11 @@ module atu_tb_fabric (
     fab_rsp_err <= next_rsp_err;
   end
 
-  always @(posedge clk) begin
+  // RISING EDGE
+  // The bench's edge process calls this ahead of its agents. Two always blocks on one edge that share
+  // hold_all, the tables or the latency settings run in an order the simulator picks, and a change
+  // elsewhere in the build can turn that order around.
+  function automatic void rising_edge();
     if (enabled) begin
       if (accepting && fab_req_valid && fab_req_ready) take_request();
 
@@ -350,6 +354,6 @@ module atu_tb_fabric (
       next_req_ready = 1'b0;
       next_rsp_valid = 1'b0;
     end
-  end
+  endfunction
 
 endmodule
