@@ -124,6 +124,25 @@ Failed or open
   timing moves, and the workload's margin of 0.0031 over the limit does not absorb it. On the final database
   of the build of commit e78ba1b the same run met the limit, and power and IR drop passed.
 
+  Later trace: the reading above was wrong. A log of the fabric model's decisions in both builds shows its
+  random state one draw apart from the fifth core reset edge of power-up on, and the first visible
+  difference at edge 515, where the fabric picks read 0x21 in the activity build and 0x20 in the gatesim
+  build (``u_walker.response_id`` differs at 517 as well; the earlier listing printed only the first
+  differing bits). The fabric model and the bench's agents stepped in two always blocks on the same
+  ``clk_core`` edge and shared ``hold_all``, which the agents set at that reset edge, and the fabric's ready
+  draw short-circuits on it, so the order that Verilator chose decided whether a random number was drawn.
+  The command's sampling blocks turned that order around. The clock gates named above take slot 0's beat
+  decode as enable and differ only as a consequence. The fabric now steps from the agents' edge process
+  (commit c3cc5bb), and both builds of this netlist then read 0.9031 and 94.3922% hits, with identical port
+  logs and flop and latch dumps. The ``tool:`` reasons were withdrawn.
+
+  .. code-block:: text
+
+     activity: FAB 400 ... rs=3b8aa9dc    FAB 401 ... rs=b892ce04
+     gatesim:  FAB 400 ... rs=b892ce04
+     activity: FAB2 515 pres=1 nv=1 nid=21
+     gatesim:  FAB2 515 pres=0 nv=1 nid=20
+
 - Clocks (14 of 16): clock slew at TT over 60 ps on 185 of 25,546 clock pins (worst 88.9 ps at
   ``u_walker.g_slot[5].u_slot.group[314]``/CLK), in func and shift. The build of commit e78ba1b had 98 pins
   over (worst 85.1 ps). Port-register skew passes.
