@@ -255,10 +255,12 @@ Rules 13 to 18 settle cases that the second review of the plan raised, and rule 
    An unreadable reverse-map word means that every unit holds the entry.
    A probe that finds a tag parity error in its set treats that way as a match, and a checkout treats it as a miss.
    Any operation that reads a set clears a way with a tag parity error and no holders, and a probe or a fill that evicts a held one widens its entry (rule 15).
-   A sweep never clears a held way with a tag parity error under its own kind, whatever the flipped tag reads as, because its entry would not cover the page that the way really held.
-   Instead, an operation that reads the set while a sweep runs, other than a probe or a held-victim read, allocates an error-clear entry for such ways, clears them at its E and widens the entry at allocation (rule 15).
+   A sweep other than kind all never clears a held way with a tag parity error under its own kind, whatever the flipped tag reads as, because its entry would not cover the page that the way really held.
+   Instead, an operation that reads the set while such a sweep runs, other than a probe or a held-victim read, allocates an error-clear entry for those ways, clears them at its E and widens the entry at allocation (rule 15).
    The entry sends a marker whose shootdowns go to every unit, and it retires on their drains.
-   While the table is full the way stays, and the next reader of the set during a sweep tries again.
+   A checkout that needs an error clear for its own data error in that E takes the entry first, and the way waits for a later reader.
+   While the table is full the way stays, the set still counts as swept, and the next reader of the set during a sweep tries again, so the way can outlive the sweep.
+   A sweep of kind all covers every page and clears such a way itself.
 #. **Walk restart.**
    A walk that an accepted invalidation covers restarts, in any state until its fill is written, and its old result is never installed or returned.
    Every well-formed invalidation is passed to the walker in the cycle after its acceptance, whether or not a table entry is free.
@@ -412,7 +414,7 @@ Numbers up to 14 are free for a larger table, and 15 is the reset shootdown.
 - A probe clears the valid bit of the ways that match.
   A sweep clears the valid bits of the covered ways of every set, through its own steps and through every other operation that reads a set while it runs.
 - An **eviction entry** is allocated by a held-victim read (rule 16), and an **error-clear entry** by a checkout that finds an uncorrectable data error in a held entry, or by an operation that meets held ways with a tag parity error during a sweep (rule 5).
-  They send shootdowns with the eviction bit set, to the ports of the entry's holders or, for a tag parity error, to every unit through a marker, and raise no ``inv_ack``.
+  They send shootdowns with the eviction bit set to the ports of the entry's holders, except that the error clear of a tag parity error met during a sweep sends them to every unit through a marker, and they raise no ``inv_ack``.
   One entry is allocated per cycle, an error clear first, then an eviction, then an invalidation request.
   The last free entry is kept while a held-victim read or the replay of a checkout parked for an error clear waits in A with response room for its port, or is on its way from A to its allocation (rules 5 and 16).
 - The table keeps the age order of its entries.
@@ -444,8 +446,8 @@ The table is sized from the units' drain latency and the eviction rate.
   An urgent sweep (kind all, or a parked request) takes 512 cycles at most.
   One sweep runs at a time, for the oldest entry that needs one, so a sweep kind waits at most for the sweeps of the entries older than itself.
 - Even if every fill evicted a held entry (0.045 fills per cycle), evictions would hold 0.045 x 25 = 1.1 entries on average.
-- With the table full, a held-victim read or an error clear takes the next entry that retires, whatever invalidations are accepted after it.
-  The oldest sweep kind retires when its sweep ends, so the wait is at most 1,024 cycles before that sweep turns urgent and 512 after, plus its drains.
+- With the table full, a held-victim read or an error clear takes the next entry that retires, whatever invalidations are accepted after it, as long as its port has response room.
+  The oldest sweep kind retires when its sweep ends, so the wait is at most 1,024 cycles before that sweep turns urgent and 512 after, plus its drains, and about 25 cycles more for each error clear that takes an entry first.
 - The sustained workload holds 25/500 + 1,050/10,000 = 0.16 entries on average.
 
 We take 8 entries.

@@ -38,6 +38,7 @@ module atu_lookup_result (
   input  logic          e_probe_parity,
   input  logic [7:0]    e_sweep_clear,
   input  logic          e_scan,
+  input  logic          sweep_all,              // the running sweep is of kind all
   input  logic [7:0]    e_parity_ways,
   input  logic          e_evict_granted,
   // fill buffer
@@ -222,16 +223,16 @@ module atu_lookup_result (
   assign fill_op = e_valid && e_op == OP_FILL;
   assign fill_restart = fill_op && e_fill_pass != FILL_VICTIM && !e_install;
 
-  // A held way with a tag parity error may hold any page, so a sweep does
-  // not clear it under its own kind. An operation that reads the set for the
-  // sweep, and sends no shootdowns of its own, clears it through an
-  // error-clear entry that is widened to kind all. While the table is full
-  // the way stays and later readers try again.
+  // A held way with a tag parity error may hold any page, so a sweep other
+  // than kind all does not clear it under its own kind. An operation that
+  // reads the set for the sweep, and sends no shootdowns of its own, clears
+  // it through an error-clear entry that is widened to kind all. While the
+  // table is full the way stays and later readers try again.
   logic [7:0] parity_held;
   logic       parity_clear;
 
   assign parity_held = e_parity_ways & row_valid_now & row_held_now;
-  assign parity_clear = e_scan && e_op != OP_PROBE && !(e_op == OP_FILL && e_fill_pass == FILL_VICTIM)
+  assign parity_clear = e_scan && !sweep_all && e_op != OP_PROBE && !(e_op == OP_FILL && e_fill_pass == FILL_VICTIM)
                         && parity_held != 8'b0 && !data_error_held;
 
   assign clear_request = data_error_held || parity_clear;
@@ -383,14 +384,14 @@ module atu_lookup_result (
   // active sweep matches are cleared, and so is a way with a tag parity
   // error that has no holders, since nothing can hit it.
   //
-  // The sweep leaves a held way with a tag parity error, whatever its
-  // flipped tag reads as, because its entry would not cover the page that
-  // the way really held. Only a widened entry clears such a way.
+  // A sweep other than kind all leaves a held way with a tag parity error,
+  // whatever its flipped tag reads as, because its entry would not cover
+  // the page that the way really held. Only a widened entry clears it.
   logic [7:0] clear_ways;
   logic [7:0] set_ways;
 
   always_comb begin
-    clear_ways = (e_scan ? e_sweep_clear & ~parity_held : 8'b0) | (e_parity_ways & ~row_held_now)
+    clear_ways = (e_scan ? e_sweep_clear & ~(sweep_all ? 8'b0 : parity_held) : 8'b0) | (e_parity_ways & ~row_held_now)
                  | (parity_clear && clear_granted ? parity_held : 8'b0);
     set_ways = 8'b0;
     row_tree = row_tree_now;

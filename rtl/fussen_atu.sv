@@ -766,6 +766,7 @@ module fussen_atu #(parameter NUM_WALKS = 8) (
     .e_probe_parity      (e_probe_parity),
     .e_sweep_clear       (e_sweep_clear),
     .e_scan              (e_scan),
+    .sweep_all           (sweep_kind == KIND_ALL),
     .e_parity_ways       (e_parity_ways),
     .e_evict_granted     (e_evict_granted),
     .fill_data           (fill_way_word[120:71]),
