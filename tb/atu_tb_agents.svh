@@ -60,6 +60,8 @@
     ports_open_cycle = -1;
     traffic_mode = TRAFFIC_NONE;
     errors_injected = 1'b0;
+    context_stream = 1'b0;
+    context_stream_next = 0;
     slot_count = 0;
     refresh_requested = 1'b0;
     failures = 0;

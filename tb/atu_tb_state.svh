@@ -69,6 +69,8 @@
   bit            ack_seen [1024];
   longint        ack_cycle [1024];
   int            ack_order [$];
+  bit            context_stream;               // unused-context invalidations offered in every cycle
+  int            context_stream_next;
 
   // Loop bounds are variables, so that the simulator keeps these loops as loops.
   int port_count;

@@ -503,6 +503,101 @@
     wait_cycles(10);
   endtask
 
+  // HELD VICTIM UNDER AN INVALIDATION STREAM
+  // Units 0 to 7 hold eight pages of context 0231 in set a5, and the source keeps two context invalidations
+  // of unused contexts offered, so that every freed table entry is wanted at once. A ninth page of the
+  // set must still be answered within the bound, which counts one sweep kind's life and not the stream.
+  localparam int STREAM_LEAD = 3000;
+  localparam int ENTRY_WAIT_BOUND = 1500;
+
+  function automatic int stream_acks_between(input int first, input longint from, input longint to);
+    int count;
+    count = 0;
+    for (int i = first; i < invals.size(); i++) begin
+      if (invals[i].acked && invals[i].ack_cycle >= from && invals[i].ack_cycle < to) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic stop_context_stream(input int first);
+    int waited;
+    int pending;
+    context_stream = 1'b0;
+    inv_queue.delete();
+    waited = 0;
+    pending = 1;
+    while (pending > 0 && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+      pending = 0;
+      for (int i = first; i < invals.size(); i++) if (!invals[i].acked) pending++;
+    end
+    if (pending > 0) fail($sformatf("%0d invalidations of the unused-context stream not acknowledged", pending));
+  endtask
+
+  task automatic wait_ticket_within(input int ticket, input int limit);
+    int waited;
+    waited = 0;
+    while (!ticket_seen[ticket % MAX_TICKETS] && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  task automatic holders_victim_stream();
+    response_t responses [$];
+    response_t response;
+    int        ports [$];
+    int        tags [$];
+    int        set_pages [$];
+    int        tag;
+    int        first;
+    int        evictions;
+    longint    since;
+    longint    latency;
+
+    watchdog_cycles += 30000;
+    for (int i = 0; i < 8; i++) set_pages.push_back(member(GROUP_SAME_SET_B, 2 * i));
+    set_pages.push_back(member(GROUP_SAME_SET_B, 1));
+    for (int i = 0; i < 8; i++) begin
+      ports.push_back(unit_port(i));
+      tags.push_back(lookup_checkout(unit_port(i), i % 2, set_pages[i], 0));
+    end
+    wait_all(ports, tags, responses);
+    foreach (responses[i]) expect_response("held way under the stream", responses[i], STATUS_OK, 0);
+    wait_cycles(10);
+
+    first = invals.size();
+    context_stream = 1'b1;
+    wait_cycles(STREAM_LEAD);
+
+    since = cycle;
+    tag = lookup_checkout(0, 1, set_pages[8], 0);
+    wait_ticket_within(tag, 2 * ENTRY_WAIT_BOUND);
+    if (!ticket_seen[tag % MAX_TICKETS])
+      fail($sformatf("fill into eight held ways unanswered %0d cycles after its checkout, while %0d stream invalidations were acknowledged",
+                     cycle - ticket_accept[tag % MAX_TICKETS], stream_acks_between(first, since, cycle)));
+    stop_context_stream(first);
+    wait_response(tag, response);
+    expect_response("fill into eight held ways under the stream", response, STATUS_OK, 0);
+    latency = ticket_cycle[tag % MAX_TICKETS] - ticket_accept[tag % MAX_TICKETS];
+    $display("held victim under the stream: %0d invalidations accepted, checkout answered %0d cycles after acceptance",
+             invals.size() - first, latency);
+    figure("held_victim_latency_cycles", real'(latency), 1'b1);
+    if (latency > ENTRY_WAIT_BOUND)
+      fail($sformatf("fill into eight held ways answered %0d cycles after its checkout, over %0d", latency, ENTRY_WAIT_BOUND));
+
+    evictions = 0;
+    for (int unit = 0; unit < 8; unit++) begin
+      for (int i = sd_log_cycle[unit].size() - 1; i >= 0 && sd_log_cycle[unit][i] >= since; i--) begin
+        if (sd_log_data[unit][i].eviction) evictions++;
+      end
+    end
+    if (evictions != 1) fail($sformatf("fill into eight held ways under the stream gave %0d eviction shootdowns", evictions));
+    invalidate_lookups_wait(set_pages);
+    wait_cycles(10);
+  endtask
+
   task automatic test_holders();
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
@@ -517,4 +612,5 @@
     holders_every_set(0);
     holders_every_set(1);
     holders_full_table();
+    holders_victim_stream();
   endtask

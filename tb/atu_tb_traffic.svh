@@ -245,6 +245,16 @@
     end
   endfunction
 
+  // UNUSED-CONTEXT STREAM
+  // Context invalidations of contexts that no page uses, kept offered in every cycle while the flag is set,
+  // so that inv_req_ready alone sets the pace.
+  function automatic void context_stream_step();
+    while (inv_queue.size() < 2) begin
+      void'(send_invalidation(KIND_CONTEXT, 2'd0, unused_context ^ 16'(context_stream_next % 8), '0, '0));
+      context_stream_next++;
+    end
+  endfunction
+
   // HOOKS CALLED BY THE PORT AGENTS
   function automatic bit traffic_next_request(input int port, output queued_request_t entry);
     request_t request;
@@ -289,4 +299,5 @@
     if (!rst_core_n) return;
     if (traffic_mode == TRAFFIC_WORKLOAD) workload_step();
     if (traffic_mode == TRAFFIC_RANDOM) random_step();
+    if (context_stream) context_stream_step();
   endfunction
