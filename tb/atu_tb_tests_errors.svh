@@ -347,6 +347,211 @@
     quiesce(4000);
   endtask
 
+  // SWEEP OVER A HELD PARITY-ERROR WAY
+  // Partition 0 has no table in the vectors, so it gets a 16-group table in a block range of its own, and
+  // page U of context 0130 one entry in its primary group. Unit 7 holds U in a way whose tag took one flip,
+  // and an invalidation that covers the flipped tag and not U sweeps the cache. Unit 7 must get an
+  // all-kind shootdown with the error bit before that entry retires, and a later invalidation of U must
+  // wait for unit 7's drain of it.
+  localparam logic [15:0] SWEEP_CONTEXT = 16'h0130;
+  localparam logic [51:0] SWEEP_PAGE = 52'h0_0000_0130_57E2;     // set 97
+  localparam logic [44:0] SWEEP_TABLE = 45'h0_0710_0000;
+  localparam int          SWEEP_CONTEXT_BIT = 54;                // context bit 2
+  localparam int          SWEEP_PARTITION_BIT = 64;              // partition bit 3
+  localparam int          SWEEP_HOLD = 600;                      // unit 7 keeps its drains this long
+
+  logic [44:0]  sweep_block;
+  logic [127:0] sweep_entry;
+
+  task automatic map_sweep_page();
+    logic [127:0] partition_entry;
+    logic [44:0]  table_block;
+    logic [44:0]  primary_block;
+    logic [44:0]  secondary_block;
+    candidate_t   walked;
+    int           slot;
+
+    partition_entry = '0;
+    partition_entry[0] = 1'b1;
+    partition_entry[7:3] = 5'd4;
+    partition_entry[52:8] = SWEEP_TABLE;
+    partition_entry[84:53] = 32'h6D0F_0130;
+    u_fabric.region_base[u_fabric.region_count] = SWEEP_TABLE;
+    u_fabric.region_size[u_fabric.region_count] = 4;
+    u_fabric.region_count++;
+    table_write(ptbase + 45'(SWEEP_CONTEXT[15:9] / 8), int'(SWEEP_CONTEXT[15:9] % 8), partition_entry);
+    walked = translate(SWEEP_CONTEXT, SWEEP_PAGE, table_block, primary_block, secondary_block);
+
+    sweep_block = primary_block;
+    sweep_entry = '0;
+    sweep_entry[0] = 1'b1;
+    sweep_entry[19:4] = SWEEP_CONTEXT;
+    sweep_entry[71:20] = SWEEP_PAGE;
+    sweep_entry[111:72] = 40'h00_0130_C400;
+    sweep_entry[114:112] = 3'b111;
+    sweep_entry[121:115] = 7'h2B;
+    table_write(sweep_block, 0, sweep_entry);
+    slot = register_key(SWEEP_CONTEXT, SWEEP_PAGE);
+
+    // a partition entry fetched while it was not valid may be cached
+    invalidate_wait(KIND_PARTITION, 2'd0, {SWEEP_CONTEXT[15:9], 9'd0}, '0);
+  endtask
+
+  function automatic void set_sweep_version(input int version);
+    logic [127:0] entry;
+    entry = sweep_entry;
+    entry[111:72] ^= version_mask(version);
+    table_write(sweep_block, 0, entry);
+  endfunction
+
+  function automatic int first_error_shootdown(input int unit, input longint since);
+    for (int i = 0; i < sd_log_cycle[unit].size(); i++) begin
+      if (sd_log_cycle[unit][i] >= since && sd_log_data[unit][i].error && sd_log_data[unit][i].kind == KIND_ALL) return i;
+    end
+    return -1;
+  endfunction
+
+  // U's invalidation is accepted offset edges after the sweeping one, or after its acknowledgment when the
+  // offset is negative.
+  task automatic sweep_round(input int flipped_bit, input int offset, input int version);
+    response_t   response;
+    logic [67:0] flipped;
+    candidate_t  expected;
+    string       name;
+    int          tag;
+    int          sweep_id;
+    int          page_id;
+    int          index;
+    longint      since;
+    longint      release_edge;
+
+    flipped = {SWEEP_CONTEXT, SWEEP_PAGE} ^ (68'd1 << flipped_bit);
+    ahb_write(REG_ERR_INJECT, inject_word(flipped_bit, -1, 1'b0));
+    tag = send_request(3, make_checkout(1, SWEEP_CONTEXT, SWEEP_PAGE, 0), 1'b0);
+    wait_response(tag, response);
+    expect_response("fill of U with a tag flip", response, STATUS_OK, 0);
+    ahb_expect(REG_ERR_INJECT, 32'h0, 32'h1_FFFF);
+    wait_cycles(10);
+
+    // the sweeping invalidation covers the flipped tag and not U
+    drain_latency[7] = 1000000;
+    since = cycle;
+    if (flipped_bit >= 61) begin
+      name = "partition";
+      sweep_id = send_invalidation(KIND_PARTITION, 2'd0, {flipped[67:61], 9'd0}, '0, '0);
+    end else if (flipped_bit >= 52) begin
+      name = "context";
+      sweep_id = send_invalidation(KIND_CONTEXT, 2'd0, flipped[67:52], '0, '0);
+    end else begin
+      name = "64 KB page";
+      sweep_id = send_invalidation(KIND_PAGE, 2'd1, flipped[67:52], flipped[51:0], '0);
+    end
+    wait_accepted(sweep_id);
+    release_edge = inval_accept_cycle[sweep_id] + SWEEP_HOLD;
+    if (offset < 0) begin
+      wait_until_edge(release_edge);
+      release_table(7);
+      wait_ack(sweep_id);
+    end else begin
+      wait_until_edge(inval_accept_cycle[sweep_id] + offset);
+    end
+
+    set_sweep_version(version);
+    page_id = send_invalidation(KIND_PAGE, 2'd0, SWEEP_CONTEXT, SWEEP_PAGE, '0);
+    wait_accepted(page_id);
+    if (offset >= 0) begin
+      wait_until_edge(release_edge);
+      if (ack_seen[page_id])
+        fail($sformatf("invalidation of U acknowledged %0d edges after its acceptance, while unit 7 keeps its drain acknowledgments",
+                       ack_cycle[page_id] - inval_accept_cycle[page_id]));
+      release_table(7);
+    end
+    wait_ack(sweep_id);
+    wait_ack(page_id);
+
+    index = first_error_shootdown(7, since);
+    $display("sweep over a parity-error way: tag bit %0d, %s invalidation at edge %0d acknowledged at %0d, U invalidated at %0d acknowledged at %0d, all-kind shootdown to unit 7 %s",
+             flipped_bit, name, inval_accept_cycle[sweep_id], ack_cycle[sweep_id], inval_accept_cycle[page_id],
+             ack_cycle[page_id], index >= 0 ? $sformatf("at edge %0d drained at %0d", sd_log_cycle[7][index], sd_log_drain[7][index]) : "none");
+    if (index < 0) begin
+      fail($sformatf("unit 7, holder of U, got no all-kind shootdown with the error bit after the %s invalidation swept its way", name));
+    end else begin
+      if (sd_log_cycle[7][index] >= ack_cycle[sweep_id])
+        fail($sformatf("all-kind shootdown to unit 7 at edge %0d, after the %s invalidation was acknowledged at edge %0d",
+                       sd_log_cycle[7][index], name, ack_cycle[sweep_id]));
+      expect_ack_after_drain("invalidation of U", page_id, 7, index);
+    end
+
+    tag = send_request(3, make_checkout(1, SWEEP_CONTEXT, SWEEP_PAGE, 0), 1'b0);
+    wait_response(tag, response);
+    expected = candidates[key_slot[{SWEEP_CONTEXT, SWEEP_PAGE}]][$];
+    if (response.status != STATUS_OK || response.rpage != expected.rpage)
+      fail($sformatf("U after its invalidation: status %0d rpage %010h, expected rpage %010h", response.status, response.rpage,
+                     expected.rpage));
+    invalidate_wait(KIND_PAGE, 2'd0, SWEEP_CONTEXT, SWEEP_PAGE);
+    ahb_expect(REG_ERR_STATUS, 32'h4, 32'h4);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+    quiesce(4000);
+  endtask
+
+  task automatic errors_sweep_parity();
+    int bits [3];
+    int offsets [3];
+    int round;
+    bits = '{SWEEP_CONTEXT_BIT, SWEEP_PARTITION_BIT, WAY_VPAGE_BIT};
+    offsets = '{100, 200, -1};
+    watchdog_cycles += 30000;
+    map_sweep_page();
+    round = 0;
+    foreach (bits[b]) begin
+      foreach (offsets[o]) begin
+        sweep_round(bits[b], offsets[o], 1 + round % 3);
+        round++;
+      end
+    end
+  endtask
+
+  // The error clear of a held entry must not starve behind the unused-context stream either.
+  task automatic errors_uncorrectable_stream();
+    response_t response;
+    int        page;
+    int        tag;
+    int        first;
+    longint    since;
+    longint    latency;
+
+    watchdog_cycles += 20000;
+    page = member(GROUP_DIRECT, 60);
+    ahb_write(REG_ERR_INJECT, inject_word(WAY_RPAGE_BIT, WAY_ATTR_BIT, 1'b0));
+    checkout_wait(1, 0, page, 0, response);
+    expect_response("fill with a double error", response, STATUS_OK, 0);
+    first = invals.size();
+    context_stream = 1'b1;
+    wait_cycles(STREAM_LEAD);
+
+    since = cycle;
+    tag = lookup_checkout(1, 1, page, 0);
+    wait_ticket_within(tag, 2 * ENTRY_WAIT_BOUND);
+    if (!ticket_seen[tag % MAX_TICKETS])
+      fail($sformatf("double error in a held entry unanswered %0d cycles after its checkout, while %0d stream invalidations were acknowledged",
+                     cycle - ticket_accept[tag % MAX_TICKETS], stream_acks_between(first, since, cycle)));
+    stop_context_stream(first);
+    wait_response(tag, response);
+    expect_response("double error in a held entry under the stream", response, STATUS_DATA, -1);
+    latency = ticket_cycle[tag % MAX_TICKETS] - ticket_accept[tag % MAX_TICKETS];
+    $display("error clear under the stream: %0d invalidations accepted, checkout answered %0d cycles after acceptance",
+             invals.size() - first, latency);
+    figure("error_clear_latency_cycles", real'(latency), 1'b1);
+    if (latency > ENTRY_WAIT_BOUND)
+      fail($sformatf("double error in a held entry answered %0d cycles after its checkout, over %0d", latency, ENTRY_WAIT_BOUND));
+    wait_cycles(40);
+    if (!covered_shootdown_since(2, page, since)) fail("holder of an entry cleared after a double error not shot down");
+    checkout_wait(1, 1, page, 0, response);
+    expect_response("checkout after the clear", response, STATUS_OK, 0);
+    invalidate_wait(KIND_PAGE, 2'd0, lookups[page].context_id, lookups[page].vpage);
+    ahb_write(REG_ERR_STATUS, 32'h3F);
+  endtask
+
   task automatic test_errors();
     u_fabric.latency_min = 20;
     u_fabric.latency_max = 20;
@@ -363,4 +568,6 @@
     errors_uncorrectable_table_full();
     errors_log();
     for (int distance = 1; distance <= 8; distance++) errors_widened_older(distance, 1 + distance % 3);
+    errors_sweep_parity();
+    errors_uncorrectable_stream();
   endtask
