@@ -1496,13 +1496,13 @@ The sign-off command's ``bench`` check runs all twelve.
    * - ``+test=workload``
      - the sustained workload; prints ``FIGURE sustained_lookups_per_cycle`` and ``FIGURE workload_hit_rate_pct``
    * - ``+test=holders``
-     - checkouts of one page by two units in consecutive cycles, then an invalidation that must reach both; a checkout of the only way without holders timed around the fill that picks its victim; fills into sets whose eight ways are all held, with the PLRU victim in every set; a release that ends several checkouts, and stale releases
+     - checkouts of one page by two units in consecutive cycles, then an invalidation that must reach both; a checkout of the only way without holders timed around the fill that picks its victim; fills into sets whose eight ways are all held, with the PLRU victim in every set; a release that ends several checkouts, and stale releases; a fill into eight held ways while the invalidation source keeps two context invalidations of unused contexts offered, answered within the bound derived below, which prints ``FIGURE held_victim_latency_cycles``
    * - ``+test=races``
      - two units using two fragments of a 2 MB page that is then invalidated; a context invalidation around a checkout of that context on a port with an empty response queue; an invalidation accepted while a finished walk waits for its fill slot; an invalidation of a page that an older pending entry covers; a partition invalidation with walks and a partition-table fetch in flight; shootdowns behind one to four queued responses; with the table full, an invalidation of each kind taken into the input buffer ahead of a checkout of the cached page (0 to 5 edges later) or while the page's walk has its group read out
    * - ``+test=walks``
      - twelve misses to one set from walks in flight together, then an invalidation of every page installed; a second miss to a page being walked; all walk slots busy with interleaved beats, which also shows ``NUM_WALKS`` at its default of 8; secondary groups, FAULT, large pages and FABRIC errors; the partition cache and large tables
    * - ``+test=errors``
-     - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt; an invalidation accepted 1 to 8 edges after an older one that widens to all, which must wait for the widened entry
+     - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt; an invalidation accepted 1 to 8 edges after an older one that widens to all, which must wait for the widened entry; a held page of context 0130 (partition 0, given a table of its own) whose tag took one flip in its context, partition or page field, swept by a context, partition or 64 KB page invalidation of the flipped tag, and then invalidated itself 100 or 200 edges into that sweep or after its acknowledgment, while its holder keeps its drains; a double error in a held entry under the same stream as in the holders run, answered DATA within the same bound (``FIGURE error_clear_latency_cycles``)
    * - ``+test=reset_core``
      - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; requests in the first cycle after the ports open; a walk's read held by the fabric across two core resets and returned before or after the first read that follows them, which no walk may use. For every walk slot, a read that is the last one the fabric takes before two core resets is returned while a new walk of its page, whose entry has changed, has its read out, and a read that the fabric still refuses when the core reset acts must be withdrawn, so that afterwards all eight slots have a read out at once (``STATUS[20:16]`` reads 8). The fabric model fails a read that reuses the slot number of a read it still owes from before a core reset
    * - ``+test=reset_fab``
@@ -1519,6 +1519,14 @@ The sign-off command's ``bench`` check runs all twelve.
   An accepted invalidation has at most eight entries in the table and one in the input buffer ahead of it.
   Served in order of acceptance, it and the nine entries ahead of it each live at most 537 cycles, the 512 of an urgent sweep and the 25 of a page entry's drain, so every invalidation must be acknowledged within 5,370 cycles of its acceptance.
   No port traffic competes with the sweep steps, so an in-order service should stay well inside this bound, while an invalidation that later ones can overtake waits for the whole stream.
+- **Entry-wait bound.**
+  The holders run holds all eight ways of one set and, from 3,000 cycles before the checkout of a ninth page of that set, keeps two context invalidations of unused contexts offered, with units draining 16 cycles after each shootdown.
+  The table then holds eight sweep kinds and the input buffer two more, and one of them is acknowledged about every 270 cycles, the time of one sweep of 256 sets and its drains.
+  The fill's walk takes at most three fabric reads at the run's 20-cycle latency, about 80 cycles.
+  Its eviction entry must then take the next entry that retires, which is the oldest one, whose sweep has already started and which lives at most about 1,050 cycles.
+  The eviction entry lives about 25 cycles more before the fill is written and answered, so the checkout is answered within about 1,160 cycles, and we allow 1,500.
+  The errors run holds a checkout that finds a double error in a held entry to the same bound, since it parks only until one entry frees for its error clear.
+  A fill or error clear that lets buffered invalidations take every freed entry waits for as long as the stream lasts.
 - **Gate-level runs.**
   Every run is repeated on the synthesized and the final netlist by the sign-off command, from random starts and from all ones, so both latency bounds and the throughput are measured on the final netlist.
   A short four-state simulation (Icarus) checks that no control output is unknown after reset, and a scan shift simulation passes a pattern through every chain.
