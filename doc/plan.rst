@@ -1502,7 +1502,7 @@ The sign-off command's ``bench`` check runs all twelve.
    * - ``+test=walks``
      - twelve misses to one set from walks in flight together, then an invalidation of every page installed; a second miss to a page being walked; all walk slots busy with interleaved beats, which also shows ``NUM_WALKS`` at its default of 8; secondary groups, FAULT, large pages and FABRIC errors; the partition cache and large tables
    * - ``+test=errors``
-     - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt; an invalidation accepted 1 to 8 edges after an older one that widens to all, which must wait for the widened entry; a held page of context 0130 (partition 0, given a table of its own) whose tag took one flip in its context, partition or page field, swept by a context, partition or 64 KB page invalidation of the flipped tag, and then invalidated itself 100 or 200 edges into that sweep or after its acknowledgment, while its holder keeps its drains; a double error in a held entry under the same stream as in the holders run, answered DATA within the same bound (``FIGURE error_clear_latency_cycles``)
+     - injected corrected and uncorrectable data errors, a tag parity error on a held entry followed by an invalidation of its page (shootdown kind all with the error bit), a reverse-map error, the error log, counters and interrupt; an invalidation accepted 1 to 8 edges after an older one that widens to all, which must wait for the widened entry; a held page of context 0130 (partition 0, given a table of its own) whose tag took one flip in its context, partition or page field, swept by a context, partition or 64 KB page invalidation of the flipped tag, and then invalidated itself 100, 200 or 560 edges into that sweep or after its acknowledgment, while its holder keeps its drains (by 560 edges the sweep has read every set and the holder must already have an all-kind shootdown); a double error in a held entry under the same stream as in the holders run, answered DATA within the same bound (``FIGURE error_clear_latency_cycles``)
    * - ``+test=reset_core``
      - a core reset in mid-traffic with reads outstanding and an invalidation pending; old-generation beats dropped; the reset shootdown with earlier acknowledgments first and other numbers dropped; requests in the first cycle after the ports open; a walk's read held by the fabric across two core resets and returned before or after the first read that follows them, which no walk may use. For every walk slot, a read that is the last one the fabric takes before two core resets is returned while a new walk of its page, whose entry has changed, has its read out, and a read that the fabric still refuses when the core reset acts must be withdrawn, so that afterwards all eight slots have a read out at once (``STATUS[20:16]`` reads 8). The fabric model fails a read that reuses the slot number of a read it still owes from before a core reset
    * - ``+test=reset_fab``

@@ -359,6 +359,7 @@
   localparam int          SWEEP_CONTEXT_BIT = 54;                // context bit 2
   localparam int          SWEEP_PARTITION_BIT = 64;              // partition bit 3
   localparam int          SWEEP_HOLD = 600;                      // unit 7 keeps its drains this long
+  localparam int          SWEEP_DONE = 512;                      // every set read, even one slot in two
 
   logic [44:0]  sweep_block;
   logic [127:0] sweep_entry;
@@ -459,6 +460,10 @@
     set_sweep_version(version);
     page_id = send_invalidation(KIND_PAGE, 2'd0, SWEEP_CONTEXT, SWEEP_PAGE, '0);
     wait_accepted(page_id);
+    index = first_error_shootdown(7, since);
+    if (offset >= SWEEP_DONE && (index < 0 || sd_log_cycle[7][index] >= inval_accept_cycle[page_id]))
+      fail($sformatf("the %s invalidation has read every set, and unit 7 got no all-kind shootdown before U's invalidation %0d edges later",
+                     name, inval_accept_cycle[page_id] - inval_accept_cycle[sweep_id]));
     if (offset >= 0) begin
       wait_until_edge(release_edge);
       if (ack_seen[page_id])
@@ -496,10 +501,10 @@
 
   task automatic errors_sweep_parity();
     int bits [3];
-    int offsets [3];
+    int offsets [4];
     int round;
     bits = '{SWEEP_CONTEXT_BIT, SWEEP_PARTITION_BIT, WAY_VPAGE_BIT};
-    offsets = '{100, 200, -1};
+    offsets = '{100, 200, 560, -1};
     watchdog_cycles += 30000;
     map_sweep_page();
     round = 0;
