@@ -1523,8 +1523,8 @@ The sign-off command's ``bench`` check runs all twelve.
   The holders run holds all eight ways of one set and, from 3,000 cycles before the checkout of a ninth page of that set, keeps two context invalidations of unused contexts offered, with units draining 16 cycles after each shootdown.
   The table then holds eight sweep kinds and the input buffer two more, and one of them is acknowledged about every 270 cycles, the time of one sweep of 256 sets and its drains.
   The fill's walk takes at most three fabric reads at the run's 20-cycle latency, about 80 cycles.
-  Its eviction entry must then take the next entry that retires, which is the oldest one, whose sweep has already started and which lives at most about 1,050 cycles.
-  The eviction entry lives about 25 cycles more before the fill is written and answered, so the checkout is answered within about 1,160 cycles, and we allow 1,500.
+  Its eviction entry must then take the next entry that retires, which is the oldest one, whose sweep has already started and, with no port traffic, reads its remaining sets in idle slots within 256 cycles.
+  The eviction entry lives about 25 cycles more before the fill is written and answered, so the checkout is answered within about 360 cycles, and we allow 1,500, which also covers a sweep at a loaded block's pace of about 1,050 cycles.
   The errors run holds a checkout that finds a double error in a held entry to the same bound, since it parks only until one entry frees for its error clear.
   A fill or error clear that lets buffered invalidations take every freed entry waits for as long as the stream lasts.
 - **Gate-level runs.**
