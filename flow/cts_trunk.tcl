@@ -11,17 +11,20 @@ set core [$block getCoreArea]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set node_master [$db findMaster BUFx24_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx24_ASAP7_75t_SL]
-# A leaf driver is sized by its flop count, so that leaves of 12 flops and of 24 take about the same time.
+# A leaf buffer is sized by its flop count, so that leaves of 12 flops and of 24 take about the same time.
 set leaf_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set large_leaf_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+# Clock gates drive at most 12 flops each, all on ICGx5. An ICGx8DC with 24 flops left 185 clock pins over
+# the 60 ps limit at TT once routed, and the router's V1 on an end finger of its CLK pin lands 18 nm from
+# the cell's own cut there (V1.S.2).
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
-set large_gate_master [$db findMaster ICGx8DC_ASAP7_75t_SL]
 set large_leaf_flops 12
+set flops_per_gate 12
 set columns 8
 set rows 8
 set flops_per_leaf 24
 set leaves_per_tap 16
-# A tap's leaf pins may load it with 48 fF (eight ICGx8DC), which its wire brings to about 60 fF.
+# A tap's leaf pins may load it with 48 fF, which its wire brings to about 60 fF.
 set tap_pin_load 48.0
 set taps_per_node 6
 set leaf_span 40.0
@@ -285,24 +288,24 @@ if {[llength $other]} {
 puts "cts: clk_core drives [llength $free_pins] free flops, [llength $gates] clock gates and [llength $sram_pins] SRAM clock pins"
 
 # LEAF DRIVERS
-# A gate's flops are split into groups of up to 24 by location. The gate keeps its first group, and a copy,
-# which shares its enables, takes each other group. Free flops are split the same way, and each group gets
-# a leaf buffer. Each leaf driver stands at the centre of its flops and belongs to the tap region there.
+# A gate's flops are split into groups of up to 12 by location. The gate keeps its first group, and a copy,
+# which shares its enables, takes each other group. Free flops are split into groups of up to 24, and each
+# group gets a leaf buffer. Each leaf driver stands at the centre of its flops and belongs to the tap region
+# there.
 set leaves [dict create]
 set copies 0
 foreach inst [concat $gates $fabric_gates] {
   set gclk [$inst findITerm GCLK]
   set loads [lsearch -all -inline -not -exact [[$gclk getNet] getITerms] $gclk]
   set first 1
-  foreach group [compact_groups $loads $flops_per_leaf $leaf_span] {
-    set master [expr {[llength $group] > $large_leaf_flops ? $large_gate_master : $gate_master}]
+  foreach group [compact_groups $loads $flops_per_gate $leaf_span] {
     if {$first} {
       set driver $inst
-      $driver swapMaster $master
+      $driver swapMaster $gate_master
       set first 0
     } else {
       incr copies
-      set driver [odb::dbInst_create $block $master "[$inst getName]_copy_$copies"]
+      set driver [odb::dbInst_create $block $gate_master "[$inst getName]_copy_$copies"]
       foreach pin {CLK ENA SE} {
         [$driver findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
