@@ -756,10 +756,10 @@ On the third the earliest free flop already arrived at 361 ps at SS after the tr
 The fourth tree is built by ``flow/cts_trunk.tcl`` alone, and every ``clk_core`` sink lies behind the same stages:
 
 - **Leaf drivers.**
-  The flops of each clock gate are split into compact groups of up to 24 within 40 um, and each group gets its own copy of the gate, sharing the gate's enables.
+  The flops of each clock gate are split into compact groups of up to 12 within 40 um, and each group gets its own copy of the gate, sharing the gate's enables.
+  Every gate and copy is an ICGx5.
   A driver stands at the centre of its flops, or at the nearest point within four 5 um bins where the cells fill at most 55% of the bin, so that the many small gates of the way-state bits do not pack the rows beside their flops.
-  Free flops are grouped the same way and get a leaf buffer each.
-  A driver of more than 12 flops is an ICGx8DC or BUFx12f, a smaller one an ICGx5 or BUFx4f, so that large and small leaves take about the same time.
+  Free flops are split into groups of up to 24 within 40 um, each with a leaf buffer, a BUFx12f for more than 12 flops and a BUFx4f for fewer, so that large and small leaves take about the same time.
   In shift mode ``scan_en`` enables every gate copy through its test enable pin.
   Each SRAM clock pin gets a BUFx12f leaf buffer of its own, so the macros are clocked like the flops and balanced to each shape's internal latency (table below).
 - **Taps.**
@@ -1358,35 +1358,35 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
      - 36.1
      - 24.2
      - 23.9
-   * - leaf driver to up to 24 flops
+   * - clock gate to up to 12 flops
      - ICGx5
-     - about 73 um
-     - 44.6
-     - 46.0
-     - 26.1
-     - 26.6
+     - about 45 um
+     - 35.1
+     - 35.9
+     - 20.9
+     - 21.2
    * - total
      -
      -
-     - 376.5
-     - 347.6
-     - 282.0
-     - 249.4
+     - 367.0
+     - 337.5
+     - 276.8
+     - 243.9
    * - total with the late derate
      -
      -
-     - 395.3
-     - 365.0
-     - 296.1
-     - 261.8
+     - 385.4
+     - 354.4
+     - 290.7
+     - 256.1
 
-- At SS the budget does not reach 350 ps on this outline with minimum-width wires from the corner port: 365.0 ps derated on M6/M7.
-  At FF it meets the limit with 88 ps to spare.
+- At SS the budget does not reach 350 ps on this outline with minimum-width wires from the corner port: 354.4 ps derated on M6/M7.
+  At FF it meets the limit with 94 ps to spare.
 - The floor for the distance alone is a line of BUFx12f repeaters every 125 um, 199.7 ps over 484 um at SS on M6/M7.
-  With the tap and leaf stages that is 296 ps derated, so the H-tree's branching, whose four middle stages cover only 32 to 110 um each, costs about 70 ps over the floor.
+  With the tap and leaf stages that is 285 ps derated, so the H-tree's branching, whose four middle stages cover only 32 to 110 um each, costs about 70 ps over the floor.
 - Two changes would close SS on paper.
-  With ``clk_core`` at the middle of the south edge, one 72 um trunk stage replaces two, for 294.7 ps derated, but the requirements place the port at the southwest corner.
-  Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 332.5 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um.
+  With ``clk_core`` at the middle of the south edge, one 72 um trunk stage replaces two, for 284.1 ps derated, but the requirements place the port at the southwest corner.
+  Wires of five times the minimum width (0.160 um, the next width that the deck allows on M6 and M7) on the trunk and the root's level give 322.0 ps derated, at 2.44 ohm/um and an assumed 0.30 fF/um.
   The platform's extraction rules, which sign-off uses, hold one width a layer, and a 0.160 um M6 wire extracts with the resistance and capacitance of a 0.032 um one (``runs/route_tree4_2e2994b.rst``), so the wide wires would gain nothing in any figure that is measured here, and they are not built.
 - Every sink lies behind the same stages, which keeps the spread of late arrivals within 80 ps at both corners.
 - The skew that the limit is judged on is taken pair by pair at one corner, with the 5% derates, between a launching and a capturing sink (flop or SRAM clock pin) that a data path joins.
@@ -1397,13 +1397,24 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   Any pair over the limit is among the last, so none is missed.
   It also lists the spread of late arrivals, and two bounds from above: the timer's own figures as it reports them, and the latest late arrival less the earliest early one (no credit).
   Leaf nets that arrive 20 ps or more before nine tenths of the flops get a delay buffer, so that few sinks sit far below the rest.
-- A tap that drives 16 ICGx8DC carries about 107 fF and adds about 19 ps, so taps are limited to 48 fF of leaf pin load as well as 16 leaves (review T1).
-  That takes 224 taps instead of 164, and 49 H-tree nodes instead of 38.
+- A tap is limited to 16 leaves and to 48 fF of leaf pin load (review T1).
+  An ICGx5 clock pin takes 2.35 fF, so 16 gated leaves load a tap with 37.6 fF and the count binds, while the load holds taps with many BUFx12f leaves.
+  On the placed database of the build of commit 9b624b1 that gives 1,794 gate copies, 194 taps and 46 H-tree nodes.
+- Every clock pin must see at most 60 ps of slew at TT, and the leaf sets it.
+  The repairs before the ECO stage hold only Liberty's 320 ps at SS, so the leaves are sized for the limit here.
+  An ICGx8DC with 24 flops put out about 35 ps at TT, and its wire, 51 to 67 um in half perimeter once the driver had moved to a bin with room, widened that to up to 88.9 ps routed.
+  That is why a gate takes at most 12 flops.
+  On the same placed database the worst clock pin then reads 55.7 ps at TT with placement wires, against 70.0 ps for the 24-flop leaves, which routed to 185 pins over the limit.
+  The routed slew of a clock pin came out at up to 1.5 times the estimate for 99% of the pins over 30 ps, and at 2.3 times at most.
+- No clock gate is an ``ICG*DC`` cell.
+  Their CLK pin carries V1 cuts beside its M1 end fingers, and a router via on such a finger lands 18 nm corner to corner from the cut, under the 23 nm of V1.S.2, a rule that the router does not hold.
+  All six such vias on the final database of the build of commit 9b624b1 are on ICGx8DC end fingers, and none is on an ICGx5 among 988.
 - ``flow/cts_trunk.tcl`` builds the tree: leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk.
   Each leaf driver goes to the nearest 5 um bin with room rather than to the centre of its flops, because the many small gates of the way-state bits, placed at their centres, crowd two 20 x 20 um windows of the north band to a density of 0.70, where the detailed route does not converge (``runs/route_tree4_2e2994b.rst``).
 - On the final database of the build of commit 9b624b1, routed and extracted, ``clk_core`` reads 302.6 to 367.7 ps at SS and 220.1 to 274.1 ps at FF, with a skew with OCV of 75.6 ps at SS and 57.5 ps at FF (run ``final_9b624b1``, ``doc/clock_report.rst``).
   Skew meets the limit at both corners and insertion at FF.
-  Insertion misses the limit at SS by 17.7 ps, as the stage budget above predicts, and ``signoff/pending`` lists it.
+  Insertion misses the limit at SS by 17.7 ps, and ``signoff/pending`` lists it.
+  With gates of at most 12 flops the tree stage reads 358.7 to 411.1 ps at SS on the same placed database, 10.8 ps below the earlier leaves, and on the builds so far the routed insertion has come out 50 to 54 ps below the tree stage's.
 - Our own clock report gives insertion and the spread of late arrivals per macro shape and per flop group, and the skew pair by pair.
 
 Power and IR drop

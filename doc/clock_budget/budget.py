@@ -16,7 +16,7 @@ STAGES = [
     ("quarters to the 2 x 2 blocks (4 x 64.4 um)", "BUFx24", "INVBUF", "A", "Y", 4, 64.4, 178.2, 1, "BUFx24"),
     ("blocks to the tap buffers (up to 6, 32.2 um away)", "BUFx24", "INVBUF", "A", "Y", 4, 32.2, 89.1, 1.5, "BUFx24"),
     ("tap buffer to 16 leaf drivers (about 60 um of wire)", "BUFx24", "INVBUF", "A", "Y", 16, 15.0, 60.0, 1, "ICGx5"),
-    ("clock gate copy to 24 flops (about 73 um of wire)", "ICGx5", "SEQ", "CLK", "GCLK", 24, 20.0, 73.0, 1, "SDFHx1"),
+    ("clock gate copy to 12 flops (about 45 um of wire)", "ICGx5", "SEQ", "CLK", "GCLK", 12, 20.0, 45.0, 1, "SDFHx1"),
 ]
 LAYERS = {
     "M5 estimate (19.3 ohm/um, 0.172 fF/um)": (19.3, 0.172),

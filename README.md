@@ -99,7 +99,7 @@ Closed:
 
 Open (each miss of a routed database is listed in `signoff/pending` with its figure):
 
-- Clock insertion at SS: 367.7 ps against 350 (274.1 ps at FF). The tree's stage budget from the corner port needs 365.0 ps derated at SS with minimum-width wires (plan, section Clock), and wider trunk wires gain nothing under the platform's extraction.
+- Clock insertion at SS: 367.7 ps against 350 (274.1 ps at FF). The tree's stage budget from the corner port needs 354.4 ps derated at SS with minimum-width wires and gates of at most 12 flops (plan, section Clock), and wider trunk wires gain nothing under the platform's extraction.
 - Slew: 76 pins over 320 ps at SS (worst 353.3 ps), 132 at FF, on seven high-fanout nets whose drivers are SLVT already, at least 1.47 times the 240 ps that the repairs before routing aim at. The ECO stage swaps thresholds only, and a step that splits routed nets is not written.
 - Clock slew at TT: 88.9 ps against 60 on 185 clock pins. The second ECO step (`make eco_fix ECO_FIX=1`) has not run on this database.
 - DRC: two V1.S.2 markers on the input vias of two clock tap buffers at (227.45, 34.19) and (227.45, 37.63) um. Routing those two nets again is not done.
