@@ -70,3 +70,4 @@ final_9b624b1,final database of the mended RTL with our own checks (clk_core 367
 signoff_9b624b1,whole sign-off with --record on the final database of the build of commit 9b624b1 (SIGNOFF FAIL: 22 passed; failed crossings (one unlisted) power and ir (activity run 0.8990 lookups per cycle) and drc (2 V1.S.2); open clocks (185 pins at TT; worst 88.9 ps) and electrical (76 pins at SS; worst 353.3 ps); slack setup +10.2 ps and hold +5.9 ps; gatesim 0.9031 on the final netlist; routing and lvs pass),10.2,0.0,5.9,,2,35494,signoff_9b624b1.rst
 crossings_4299e8c,crossings check alone on the same final database with the fabric reset crossing listed (9 of 9 pass),,,,,,,signoff_9b624b1.rst
 activity_9b624b1,workload of the final netlist in the sign-off command's activity build against its gatesim build with port logs and a dump of every flop and clock-gate latch (0.8990 against 0.9031; first state difference at cycle 517 at u_walker.response_data and clock gates _187268_ and _187276_; 10 ps later block clocks change nothing),,,,,,,signoff_9b624b1.rst
+tree_gates_2dc5d7b,tree stage on the placed database of the build of commit 9b624b1 with every clock gate an ICGx5 of at most 12 flops (clock pins over 60 ps at TT 0 with placement wires, worst 55.7 ps; insertion 411.1 ps at SS and 313.9 ps at FF; skew with OCV 71.6 ps at SS; 7484 hold buffers; not routed),10.1,0.0,15.0,,,35076,tree_gates_2dc5d7b.rst
