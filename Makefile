@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" OPENROAD_EXE=$$(command -v openroad) YOSYS_EXE=$$(command -v yosys)
 
 .PHONY: synth scan outline floorplan pdn global_place place cts global_route detail_route eco final views view_check view_check_bad \
-	eco_fix release_build signoff_views clock_doc gate report check early picture signoff model test \
+	eco_fix eco_fix_trial release_build signoff_views clock_doc gate report check early picture signoff model test \
 	test_bench test_gate test_check test_early clean FORCE
 
 # STAGE KEYS
@@ -39,14 +39,20 @@ PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN SCAN_CHA
 RESIZE_SETTINGS = SLEW_MARGIN
 CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_SETTINGS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR ENABLE_RESISTANCE_AWARE SLEW_MARGIN
-# Second ECO step: its leaf buffers and their groups (um), slew margin at SS and hold margin before the route (ps)
+# Second ECO step: its leaf buffers and their groups (um), slew margin at SS and hold margin before the route (ps),
+# and the split of data nets over the margin (loads per buffer)
 ECO_FIX ?= 0
+ECO_FIX_CLOCKS ?= 1
 ECO_FIX_CLOCK_SLEW_PS ?= 57
 ECO_FIX_CLOCK_BUFFER ?= BUFx6f_ASAP7_75t_SL
 ECO_FIX_SLEW_PS ?= 312
 ECO_FIX_HOLD_MARGIN_PS ?= 4
 ECO_FIX_GROUP_UM ?= 30
-ECO_FIX_SETTINGS = ECO_FIX_CLOCK_SLEW_PS ECO_FIX_CLOCK_BUFFER ECO_FIX_SLEW_PS ECO_FIX_HOLD_MARGIN_PS ECO_FIX_GROUP_UM
+ECO_FIX_SPLIT_LOADS ?= 24
+ECO_FIX_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_SL
+ECO_FIX_SETTINGS = ECO_FIX_CLOCKS ECO_FIX_CLOCK_SLEW_PS ECO_FIX_CLOCK_BUFFER ECO_FIX_SLEW_PS ECO_FIX_HOLD_MARGIN_PS \
+	ECO_FIX_GROUP_UM ECO_FIX_SPLIT_LOADS ECO_FIX_SPLIT_BUFFER
+ECO_FIX_ARGS = $(foreach name,$(ECO_FIX_SETTINGS),$(name)=$($(name)))
 
 $(eval $(call stage_key,synth,$(VERILOG_FILES) flow/synth.tcl $(SDC_FILE),,$(SYNTH_SETTINGS)))
 $(eval $(call stage_key,scan,$(RESULTS)/1_2_yosys.v flow/scan_insert.tcl flow/flow_constraints.tcl,,$(SCAN_SETTINGS)))
@@ -159,12 +165,19 @@ else
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_in CORNERS=typ \
 		ECO_FIX_ODB=5_2_eco.odb ECO_FIX_SPEF_OUT=$(abspath $(RESULTS))/5_2_fix_in.spef \
 		ECO_FIX_LIST=$(abspath $(RESULTS))/5_2_fix_clock.txt ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
-	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix \
-		ECO_FIX_CLOCK_BUFFER=$(ECO_FIX_CLOCK_BUFFER) ECO_FIX_SLEW_PS=$(ECO_FIX_SLEW_PS) ECO_FIX_HOLD_MARGIN_PS=$(ECO_FIX_HOLD_MARGIN_PS) \
-		ECO_FIX_GROUP_UM=$(ECO_FIX_GROUP_UM)
+	$(ROUTER) $(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix $(ECO_FIX_ARGS) ECO_FIX_ROUTE=1
 	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_out CORNERS=typ \
 		ECO_FIX_ODB=5_2_route.odb ECO_FIX_SPEF=$(abspath $(RESULTS))/5_2_fix_out.spef ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
 endif
+
+# The second ECO step up to its detailed route, which needs the whole route's memory: its splits, hold repair
+# and incremental global route on the ECO stage's database, written to 5_2_fix_trial.odb. ECO_FIX_CLOCKS = 0
+# leaves the clock nets alone.
+eco_fix_trial:
+	$(ORFS) run RUN_SCRIPT=flow/eco_fix_tt.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_tt_in CORNERS=typ \
+		ECO_FIX_ODB=5_2_eco.odb ECO_FIX_SPEF_OUT=$(abspath $(RESULTS))/5_2_fix_in.spef \
+		ECO_FIX_LIST=$(abspath $(RESULTS))/5_2_fix_clock.txt ECO_FIX_CLOCK_SLEW_PS=$(ECO_FIX_CLOCK_SLEW_PS)
+	$(ORFS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_2_eco_fix_trial $(ECO_FIX_ARGS) ECO_FIX_ROUTE=0
 
 final: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(KEYS)/final.key

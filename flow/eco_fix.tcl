@@ -45,7 +45,10 @@ foreach line [read_lines $::env(REPORTS_DIR)/5_2_eco_drc.rpt] {
 set marked [lsort -unique $marked]
 utl::info FLW 941 "[llength $marked] nets with router markers: $marked"
 
-set clock_nets [read_lines $::env(RESULTS_DIR)/5_2_fix_clock.txt]
+set clock_nets {}
+if {$::env(ECO_FIX_CLOCKS)} {
+  set clock_nets [read_lines $::env(RESULTS_DIR)/5_2_fix_clock.txt]
+}
 
 # Data pins over the slew margin at the slow corner (ECO_FIX_SLEW_PS, a little under the Liberty limit of
 # 320 ps). The pins are read from the slew report, as in the ECO stage.
@@ -61,7 +64,13 @@ proc slew_nets {report} {
       error "unparsed line in $report: $line"
     }
     if {[lindex $line 3] < 0} {
-      set pin [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+      # Output ports are listed by their own names.
+      set port [[ord::get_db_block] findBTerm [lindex $line 0]]
+      if {$port ne "NULL"} {
+        set pin $port
+      } else {
+        set pin [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+      }
       if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
         error "pin [lindex $line 0] over the slew margin is not in the database"
       }
@@ -144,9 +153,10 @@ proc centre {iterms} {
 }
 
 # Sink groups by recursive bisection at the widest gap along the longer side, until a group has at most
-# eight sinks and a box of at most ECO_FIX_GROUP_UM of half perimeter. Halves of equal count mixed two
-# clusters of sinks 38 um apart in one group (run eco_fix_buffers_5165c0c), so the cut goes where the sinks part.
-proc sink_groups {sinks} {
+# the given count of sinks and a box of at most ECO_FIX_GROUP_UM of half perimeter. Halves of equal count
+# mixed two clusters of sinks 38 um apart in one group (run eco_fix_buffers_5165c0c), so the cut goes where
+# the sinks part.
+proc sink_groups {sinks most} {
   set xs {}
   set ys {}
   foreach iterm $sinks {
@@ -156,7 +166,7 @@ proc sink_groups {sinks} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= 8 && $dx + $dy <= $::env(ECO_FIX_GROUP_UM) * 1000)} {
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $most && $dx + $dy <= $::env(ECO_FIX_GROUP_UM) * 1000)} {
     return [list $sinks]
   }
   set axis [expr {$dx >= $dy ? 0 : 1}]
@@ -182,7 +192,7 @@ proc sink_groups {sinks} {
   foreach entry [lrange $keyed $cut end] {
     lappend high [lindex $entry 1]
   }
-  return [concat [sink_groups $low] [sink_groups $high]]
+  return [concat [sink_groups $low $most] [sink_groups $high $most]]
 }
 
 # A clock net is split only when its driver is a buffer or a clock gate and one of its sinks is a clock pin.
@@ -224,7 +234,7 @@ foreach name $clock_nets {
   }
 
   set group 0
-  foreach members [sink_groups $sinks] {
+  foreach members [sink_groups $sinks 8] {
     # The buffer and its net take different names, since a SPEF reader takes a node name that starts with
     # an instance's name for a pin of that instance.
     set buffer [odb::dbInst_create $block $clock_buffer "${name}_buffer_$group"]
@@ -252,10 +262,69 @@ foreach name $clock_nets {
   incr split
 }
 
+# A data net with more than ECO_FIX_SPLIT_LOADS loads, or driven by a buffer, keeps its driver, which then
+# drives one buffer per group of loads, placed at the group's centre. On such nets the slew builds along
+# the wire and the vias of every pin (net43076 of the build of commit 9b624b1 has 10.3 kohm on 203 um,
+# where the placement estimate allows 32 ohm/um), so a larger driver hardly helps.
+set split_buffer [[ord::get_db] findMaster $::env(ECO_FIX_SPLIT_BUFFER)]
+if {$split_buffer eq "NULL"} {
+  error "split buffer $::env(ECO_FIX_SPLIT_BUFFER) is not in the libraries"
+}
+set data_split 0
+set split_buffers 0
+set small_nets {}
+foreach name $data_nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && [$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] < 2} {
+    lappend small_nets $name
+    continue
+  }
+  set groups [sink_groups $loads $::env(ECO_FIX_SPLIT_LOADS)]
+  if {[llength $groups] < 2 || ([llength $loads] <= $::env(ECO_FIX_SPLIT_LOADS) &&
+      ![string match BUF* [[[$driver getInst] getMaster] getName]])} {
+    lappend small_nets $name
+    continue
+  }
+  set stem [regsub -all {[^A-Za-z0-9_]} $name _]
+  set group 0
+  foreach members $groups {
+    set buffer [odb::dbInst_create $block $split_buffer "${stem}_split_buffer_$group"]
+    if {$buffer eq "NULL"} {
+      error "no split buffer could be made for $name"
+    }
+    set branch [odb::dbNet_create $block "${stem}_split_$group"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lassign [centre $members] x y
+    set x [expr {$x - [$split_buffer getWidth] / 2}]
+    set y [expr {$y - [$split_buffer getHeight] / 2}]
+    $buffer setLocation $x $y
+    dict set targets [$buffer getName] [list $x $y]
+    $buffer setOrient R0
+    $buffer setPlacementStatus PLACED
+    lappend placed [$buffer getName]
+    incr group
+  }
+  utl::info FLW 948 "$name: [llength $loads] loads split over $group buffers."
+  incr data_split
+  incr split_buffers $group
+}
+
 # A data driver takes the cell of the same function and threshold with twice its drive, or the largest,
 # among the cells that the flow may use.
 set resized 0
-foreach name $data_nets {
+foreach name $small_nets {
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -341,8 +410,8 @@ foreach name $placed {
   lassign [$inst getLocation] placed_x placed_y
   set far [expr {max($far, abs($placed_x - $x) + abs($placed_y - $y))}]
 }
-utl::info FLW 947 [format "%d clock nets split by %d buffers (farthest %.2f um from its group's centre), %d data drivers resized." \
-  $split [llength $placed] [expr {$far / 1000.0}] $resized]
+utl::info FLW 947 [format "%d clock nets split by %d buffers, %d data nets by %d buffers (farthest %.2f um from its group's centre), %d data drivers resized." \
+  $split [expr {[llength $placed] - $split_buffers}] $data_split $split_buffers [expr {$far / 1000.0}] $resized]
 
 # HOLD
 # The new nets are estimated from the placement, and every other net takes its extracted values again, so
@@ -353,6 +422,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_fix_in.spef
 }
 lassign [report_slack "split"] setup hold
+report_check_types -max_slew -violators -digits 1 > $::env(REPORTS_DIR)/5_2_fix_slew_split.rpt
+utl::info FLW 949 "[llength [slew_nets $::env(REPORTS_DIR)/5_2_fix_slew_split.rpt]] nets over the slew margin after the split, new nets estimated."
+report_check_types -max_slew -digits 1
 if {$hold < $::env(ECO_FIX_HOLD_MARGIN_PS) * 1e-12} {
   repair_timing -hold -hold_margin $::env(ECO_FIX_HOLD_MARGIN_PS) -max_buffer_percent 1 -verbose
   legalize $cells_before
@@ -372,6 +444,14 @@ dict for {name terms} [net_pins] {
 }
 global_route -end_incremental
 utl::info FLW 945 "$rewired nets lose their wires."
+
+# A trial (ECO_FIX_ROUTE = 0) stops ahead of the detailed route, which takes the whole die's memory even
+# for a few nets.
+if {!$::env(ECO_FIX_ROUTE)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_fix_trial.odb
+  utl::info FLW 950 "Trial: the database before the detailed route is 5_2_fix_trial.odb."
+  exit
+}
 
 # ROUTE
 set rerouted 0
