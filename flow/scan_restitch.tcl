@@ -332,6 +332,53 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $first_arrival $last_arrival]
 }
 
+# CLOCK GATE TEST ENABLES
+# The tree's gate copies take the SE net of their original, so one scan_en branch of placement came to
+# feed gates all over the die (210 pins over 423 um on the build of commit 9b624b1), and no repair runs on
+# it before the global route. Each gate's SE moves to the scan_en net that feeds most of its own flops,
+# which ends beside the gate.
+proc gated_flops {net} {
+  set flops {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name]} {
+      lappend flops $inst
+    } elseif {[string match BUF* $master_name]} {
+      lappend flops {*}[gated_flops [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $flops
+}
+
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm SE]
+  set counts [dict create]
+  foreach flop [gated_flops [[$inst findITerm GCLK] getNet]] {
+    set flop_enable [[$flop findITerm SE] getNet]
+    if {$flop_enable ne "NULL"} {
+      dict incr counts [$flop_enable getName]
+    }
+  }
+  if {[dict size $counts] == 0} {
+    continue
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  if {$best ne [[$enable getNet] getName]} {
+    $enable disconnect
+    $enable connect [$block findNet $best]
+    incr gates_moved
+  }
+}
+utl::info FLW 924 "$gates_moved clock gate test enables moved to the scan_en net of their flops."
+
 # UNLOADED BUFFERS
 # Buffers that repair put on the old shift paths now drive nothing, and are removed.
 set removed 0
