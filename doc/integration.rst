@@ -478,7 +478,7 @@ How the timing models are made (``flow/views.tcl``), and what the top must do wi
    * - ``cts``, ``global_route``
      - the trunk, the tree below it, the balancing of gated branches and SRAM clocks, restitched chains and timing repair (``4_cts.odb``), then the global route (``5_1_grt.odb``)
    * - ``detail_route``, ``eco``, ``eco_fix``
-     - the detailed route (``5_2_detail_route.odb``), which needs 56 GB of memory and swap together and runs on jemalloc, then the ECO stage on it (``5_2_eco.odb``; ``ECO_REPAIR=0`` keeps the routed database as it is), then the second ECO step (``5_2_route.odb``), which is off by default (``ECO_FIX=0`` copies the ECO stage's database) since no version of it has yet improved the database: each clock net with a register clock pin over ``ECO_FIX_CLOCK_SLEW_PS`` (57 ps) at the typical corner keeps its driver and feeds one clock buffer per group of sinks, data drivers with a pin over ``ECO_FIX_SLEW_PS`` (312 ps) at SS get twice the drive, hold is repaired before the route, and the nets that the ECO route left with markers are routed again
+     - the detailed route (``5_2_detail_route.odb``), which needs 56 GB of memory and swap together and runs on jemalloc, then the ECO stage on it (``5_2_eco.odb``; ``ECO_REPAIR=0`` keeps the routed database as it is), then the second ECO step (``5_2_route.odb``), which is off by default (``ECO_FIX=0`` copies the ECO stage's database) since no version of it has yet improved the database: each clock net with a register clock pin over ``ECO_FIX_CLOCK_SLEW_PS`` (57 ps) at the typical corner keeps its driver and feeds one clock buffer per group of sinks, data nets with a pin over ``ECO_FIX_SLEW_PS`` (312 ps) at SS are split into groups of up to ``ECO_FIX_SPLIT_LOADS`` (24) loads with a buffer each when they are wider than that or driven by a buffer, and their other drivers get twice the drive, hold is repaired before the route, and the nets that the ECO route left with markers are routed again
    * - ``final``
      - fill, the final database, extraction and GDS (``6_final.odb``, ``6_final.spef``, ``6_final.v``, ``6_final.gds``)
    * - ``views``

@@ -760,7 +760,7 @@ The fourth tree is built by ``flow/cts_trunk.tcl`` alone, and every ``clk_core``
   Every gate and copy is an ICGx5.
   A driver stands at the centre of its flops, or at the nearest point within four 5 um bins where the cells fill at most 55% of the bin, so that the many small gates of the way-state bits do not pack the rows beside their flops.
   Free flops are split into groups of up to 24 within 40 um, each with a leaf buffer, a BUFx12f for more than 12 flops and a BUFx4f for fewer, so that large and small leaves take about the same time.
-  In shift mode ``scan_en`` enables every gate copy through its test enable pin.
+  In shift mode ``scan_en`` enables every gate copy through its test enable pin, which is taken from the ``scan_en`` net of the copy's own flops (see `Scan`_).
   Each SRAM clock pin gets a BUFx12f leaf buffer of its own, so the macros are clocked like the flops and balanced to each shape's internal latency (table below).
 - **Taps.**
   The core is divided into 8 x 8 tap regions.
@@ -825,6 +825,9 @@ The ends of each core chain are chosen apart from the walk:
 
 The scan-out buffer used to stay where the first stitch had ended its chain, and that detour cost ``scan_out[6]`` 310.9 ps of output setup at sign-off (run record *Scan chain ends beside their ports*).
 A synchronizer's second stage always follows its first stage, and no chain ends on a first stage, which includes the handshake's held data flops.
+
+The restitch also moves the test enable of every clock gate and gate copy to the ``scan_en`` net that feeds most of the gate's own flops, which ends beside the gate.
+A gate copy is made with its original's nets and no repair runs between the tree and the global route, so without the move one ``scan_en`` branch of placement came to feed up to 175 gates across the die.
 
 - 8 chains: 7 on ``clk_core`` of about 3,560 flops each at eight walk slots, and 1 on ``clk_fab``.
 - ``scan_in[7:0]`` and ``scan_out[7:0]`` are on the west edge, below the macro row, with chain 7 on ``clk_fab``.
@@ -1431,6 +1434,10 @@ Other limits
 
 - Hold buffers are at most 10% of cell area.
   Every SRAM input needs 93.5 ps of hold at SS and 63.5 ps at FF (see `SRAM derates`_), and the flow repairs 93.5 ps at both, so hold buffers near the pin edges are a known risk.
+- Slew is at most Liberty's 320 ps at every corner.
+  The repairs after placement and after global routing aim at 192 ps (``SLEW_MARGIN`` of 40%) and split every net of more than 64 loads (``set_max_fanout`` in ``flow/flow_constraints.tcl``, which sign-off does not read).
+  The extracted slew has come out up to 1.57 times the global route's estimate, and each load adds its own pin vias, so the widest nets lie furthest above the estimate.
+  A net still over the limit after routing can be split on the routed database by the second ECO step (``ECO_FIX=1``), one buffer for each group of up to 24 loads.
 - SLVT cells are at most 28% of the cells.
   LVT is the first Vt, so synthesis maps the flops to LVT.
   Every cell of the ``clk_core`` distribution is SLVT (the trunk, root, H-tree nodes, tap buffers, leaf buffers, clock gates and their copies), about 2,200 cells or 1.8% of the cells.

@@ -51,10 +51,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_supply.tcl
-# The repairs before routing (after placement and after global routing) fix slew to 25% below the limit.
-# On the release build's route the extracted slew of the 701 pins over the limit was 1.22 times the
-# global route's estimate at the median, 1.33 at the 90th percentile and 1.57 at most (runs/eco_slew_64698e4.rst).
-export SLEW_MARGIN = 25
+# The repairs before routing (after placement and after global routing) fix slew to 40% below the limit,
+# 192 ps. On the release build's route the extracted slew of the 701 pins over the limit was 1.22 times the
+# global route's estimate at the median, 1.33 at the 90th percentile and 1.57 at most (runs/eco_slew_64698e4.rst),
+# and the wide nets of the build of commit 9b624b1 came out at 1.47 times the 240 ps of a 25% margin.
+export SLEW_MARGIN = 40
 
 # CLOCK TREE
 # Our own trunk and tree settings are in the hooks. Timing is repaired in the post hook, once the port

@@ -61,7 +61,7 @@ On a machine of 15 cores and 47 GiB the build of commit 9b624b1 took 41 min to p
 `make report` reports placed timing by endpoint group, `make clock_doc` regenerates `doc/clock_report.rst`, `make picture` draws `runs/layout.png`, and `make model` runs the Murphi models (about 12 minutes on six threads, outside CI).
 
 `make eco ECO_REPAIR=0` keeps the routed database as it is, with no timing repair and no second router pass.
-`make eco_fix ECO_FIX=1` runs a second ECO step (`flow/eco_fix.tcl`) that splits the clock leaves over the clock slew limit at TT and gives drivers over the slew limit at SS twice the drive. It was tried on the final database of the build of commit e78ba1b, where it missed hold (`runs/eco_fix_buffers_5165c0c.rst`), and has not run on the current database. It is off by default, and `ECO_FIX=0` passes the ECO stage's database to the final stage unchanged.
+`make eco_fix ECO_FIX=1` runs a second ECO step (`flow/eco_fix.tcl`) that splits the clock leaves over the clock slew limit at TT, splits data nets over the slew margin at SS into groups of up to 24 loads with a buffer each when they are wider than that or driven by a buffer, and gives their other drivers twice the drive (`ECO_FIX_CLOCKS=0` leaves the clock leaves alone). It was tried on the final database of the build of commit e78ba1b, where it missed hold (`runs/eco_fix_buffers_5165c0c.rst`). `make eco_fix_trial` runs it on the current ECO stage's database up to its detailed route, which needs the memory of a whole route; on the database of the build of commit 9b624b1 it split every net over the margin (`runs/net_slew_9b624b1.rst`). It is off by default, and `ECO_FIX=0` passes the ECO stage's database to the final stage unchanged.
 
 ## Contents
 
@@ -100,7 +100,7 @@ Closed:
 Open (each miss of a routed database is listed in `signoff/pending` with its figure):
 
 - Clock insertion at SS: 367.7 ps against 350 (274.1 ps at FF). The tree's stage budget from the corner port needs 354.4 ps derated at SS with minimum-width wires and gates of at most 12 flops (plan, section Clock), and wider trunk wires gain nothing under the platform's extraction.
-- Slew: 76 pins over 320 ps at SS (worst 353.3 ps), 132 at FF, on seven high-fanout nets whose drivers are SLVT already, at least 1.47 times the 240 ps that the repairs before routing aim at. The ECO stage swaps thresholds only, and a step that splits routed nets is not written.
+- Slew: 76 pins over 320 ps at SS (worst 353.3 ps), 132 at FF, on seven high-fanout nets whose drivers are SLVT already, at least 1.47 times the 240 ps that the repairs before routing aimed at. From the next build the restitch hangs every clock gate's test enable on its flops' `scan_en` net, and the repairs before routing aim at 192 ps and split nets of more than 64 loads (`runs/net_slew_9b624b1.rst`). The second ECO step can split the routed nets, and its detailed route has not run.
 - Clock slew at TT: 88.9 ps against 60 on 185 clock pins. The second ECO step (`make eco_fix ECO_FIX=1`) has not run on this database.
 - DRC: two V1.S.2 markers on the input vias of two clock tap buffers at (227.45, 34.19) and (227.45, 37.63) um. Routing those two nets again is not done.
 - Power and IR drop (`tool:` rows in `signoff/pending`): the sign-off command's activity build of the final netlist runs the workload at 0.8990 lookups per cycle, where its own gate-level build of the same netlist reads 0.9031 from three random starts and all ones, and so does that binary from zeros. The two builds differ only in the command's sampling blocks, and a dump of every flop and clock-gate latch first differs at cycle 517, at the register of the fabric's read beats and two clock gates of the walker, which points to the zero-delay clock gates being evaluated in another order. No power or IR figure of our own stands in yet, and the last IR figures (1.02% and 1.95%) are from the build of commit e78ba1b. The workload's margin over 0.9 is 0.0031.
