@@ -231,6 +231,18 @@ worse in the trials of 64 loads while functional setup is not, so the loss lies 
 whose 1,599 moved gate enables now hang at the leaves of its tree. The tree stage's timing repair, which follows the restitch, sees those
 paths, and in sign-off ``scan_en`` is a constant.
 
+A setup repair after the chosen settings' repair (``repair_timing -setup -setup_margin 10``, worst path
+only, both corners with the placement estimate) took the database to +10.2 ps with ``scan_en`` live, with
+8 buffers and 231 resizes, 228 of them threshold swaps. The worst ``scan_en`` path then ends at the gate
+enable ``_187251_/SE`` at +12.6 ps, and the worst ``clk_core`` path at the reverse-map macro input
+``g_way[7].u_rmap.u_macro/wd_in[28]`` at +10.2 ps, where the tree stage of this build read +10.9 ps:
+
+.. code-block:: text
+
+   [INFO RSZ-0040] Inserted 8 buffers.
+   [INFO RSZ-0051] Resized 231 instances: 3 up, 0 up match, 0 down, 228 VT
+   RT flow setup 10.2 ps
+
 The gate enables after the move, from the ``scan_en`` tree of each database:
 
 .. code-block:: text
@@ -277,7 +289,8 @@ Not run
 - A new build from synthesis with these settings, and so the extracted slew that the trial predicts.
   The trial starts from the tree stage's database, after the fanout and slew limits would already have
   shaped placement, and it measures with the placement estimate.
-- The timing repairs of the tree stage and the global route after the trial's repair.
+- The hold repair after the trial's repair, and the setup repair of every failing endpoint (the trial's
+  repaired the worst path only).
 - The repair at the global route with its own estimate, which took 29 min on 14 threads at 25% on this
   build and has more to do at 40%.
 - The detailed route of the second ECO step.

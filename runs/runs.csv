@@ -72,5 +72,5 @@ crossings_4299e8c,crossings check alone on the same final database with the fabr
 activity_9b624b1,workload of the final netlist in the sign-off command's activity build against its gatesim build with port logs and a dump of every flop and clock-gate latch (0.8990 against 0.9031; first state difference at cycle 517 at u_walker.response_data and clock gates _187268_ and _187276_; 10 ps later block clocks change nothing),,,,,,,signoff_9b624b1.rst
 tree_gates_2dc5d7b,tree stage on the placed database of the build of commit 9b624b1 with every clock gate an ICGx5 of at most 12 flops (clock pins over 60 ps at TT 0 with placement wires, worst 55.7 ps; insertion 411.1 ps at SS and 313.9 ps at FF; skew with OCV 71.6 ps at SS; 7484 hold buffers; not routed),10.1,0.0,15.0,,,35076,tree_gates_2dc5d7b.rst
 slew_probe_9b624b1,final database of the build of commit 9b624b1 read with its SPEF at SS TT and FF together (76 71 and 132 pins over 320 ps as in sign-off; 8 nets; wide nets at 51 to 73 ohm/um of wire against the estimate's 32; routed slew over the placement estimate 1.58 at the median beyond 64 loads),,,,,,,net_slew_9b624b1.rst
-slew_repair_9b624b1,repair of the tree stage's database of that build with the gate enables moved and SLEW_MARGIN 40 with a fanout limit of 64 (1907 buffers against 731 with the old settings; placement estimate: no net over 64 loads and no ordinary pin over 240 ps; functional setup -23.6 ps against -23.9 before timing repair),-23.6,,-27.8,,,,net_slew_9b624b1.rst
+slew_repair_9b624b1,repair of the tree stage's database of that build with the gate enables moved and SLEW_MARGIN 40 with a fanout limit of 64 (1907 buffers against 731 with the old settings; placement estimate: no net over 64 loads and no ordinary pin over 240 ps; functional setup -23.6 ps against -23.9 before timing repair; a setup repair of the worst path then reads +10.2 ps with scan_en live after 8 buffers and 228 threshold swaps),10.2,,-27.8,,,,net_slew_9b624b1.rst
 eco_fix_trial_9b624b1,second ECO step without its clock part up to the detailed route on the ECO stage's database of that build (11 data nets split by 79 buffers; 3 drivers resized; no net over 312 ps with the new nets estimated; setup and hold met; 21 nets to route),,,,,,,net_slew_9b624b1.rst
