@@ -130,11 +130,17 @@
   endtask
 
   // WORKLOAD
+  localparam int WARMUP_CYCLES = 16000;
+  localparam int WINDOW_CYCLES = 20000;
+
   task automatic test_workload();
     longint start;
     real    lookups_per_cycle;
     real    hit_rate;
     real    release_share;
+    longint cached;
+    int     late_pages;
+    int     fresh_used;
 
     build_working_sets();
     u_fabric.latency_min = 100;
@@ -142,8 +148,8 @@
     u_fabric.interleave = 1'b1;
     @(negedge clk_core);
     start = cycle;
-    window_start = start + 12000;
-    window_end = window_start + 20000;
+    window_start = start + WARMUP_CYCLES;
+    window_end = window_start + WINDOW_CYCLES;
     window_requests = 0;
     window_checkouts = 0;
     window_hits = 0;
@@ -155,12 +161,28 @@
     while (cycle < window_end) @(negedge clk_core);
     traffic_mode = TRAFFIC_NONE;
 
-    lookups_per_cycle = real'(window_requests) / 20000.0;
+    lookups_per_cycle = real'(window_requests) / real'(WINDOW_CYCLES);
     hit_rate = window_checkouts > 0 ? 100.0 * real'(window_hits) / real'(window_checkouts) : 0.0;
     release_share = window_requests > 0 ? 100.0 * real'(window_releases) / real'(window_requests) : 0.0;
     $display("workload window: %0d requests, %0d checkouts answered, %0d hits, %0d releases (%0.1f%%), %0d page and %0d context invalidations",
              window_requests, window_checkouts, window_hits, window_releases, release_share,
              workload_page_invalidations, workload_context_invalidations);
+    cached = 0;
+    late_pages = 0;
+    foreach (working_keys[key]) begin
+      if (!first_accept.exists(key) || first_accept[key] >= window_start) late_pages++;
+      else if (first_answer.exists(key) && first_answer[key] > cached) cached = first_answer[key];
+    end
+    $display("workload warm-up: first pass answered by cycle %0d, working set by cycle %0d, window from cycle %0d, %0d working-set pages first used in the window",
+             first_pass_end - start, cached - start, WARMUP_CYCLES, late_pages);
+    $display("workload walks in the first pass: %0d group reads, %0.2f outstanding, %0.1f cycles per read, %0.1f cycles between reads of a slot, %0d slots",
+             warmup_reads, real'(warmup_outstanding_sum) / real'(warmup_cycles), real'(warmup_read_cycles) / real'(warmup_reads),
+             real'(slot_reuse_cycles) / real'(slot_reuses), $countones(slots_seen));
+    fresh_used = 0;
+    foreach (fresh_next[unit]) if (fresh_next[unit] > fresh_used) fresh_used = fresh_next[unit];
+    $display("workload fresh pages: at most %0d of %0d used by one unit", fresh_used, fresh_list[0].size());
+    if (first_pass_running() || first_pass_end >= window_start)
+      fail($sformatf("first pass of the working set answered at cycle %0d, after the window opened", first_pass_end - start));
     figure("sustained_lookups_per_cycle", lookups_per_cycle, 1'b0);
     figure("workload_hit_rate_pct", hit_rate, 1'b0);
     if (lookups_per_cycle < 0.9) fail($sformatf("sustained lookups per cycle %0.4f, under 0.9", lookups_per_cycle));

@@ -23,6 +23,23 @@
   int          workload_page_invalidations;
   int          workload_context_invalidations;
 
+  // WARM-UP MEASUREMENT
+  bit          first_pass_key [8][logic [67:0]];
+  int          first_pass_open;
+  longint      first_pass_end;
+  longint      first_accept [logic [67:0]];
+  longint      first_answer [logic [67:0]];
+  longint      read_taken_cycle [32];
+  longint      slot_last_read [32];
+  int          reads_open;
+  longint      warmup_reads;
+  longint      warmup_read_cycles;
+  longint      warmup_outstanding_sum;
+  longint      warmup_cycles;
+  longint      slot_reuses;
+  longint      slot_reuse_cycles;
+  bit [31:0]   slots_seen;
+
   function automatic bit working_page(input logic [67:0] key);
     return working_keys.exists(key);
   endfunction
@@ -121,7 +138,11 @@
       if (first_pass_left[unit] == 0 && random_range(0, 999) >= NEW_PAGE_PER_MILLE) lookup = held_working_lookup(unit);
       if (lookup < 0) begin
         lookup = next_working_lookup(unit);
-        if (first_pass_left[unit] > 0) first_pass_left[unit]--;
+        if (first_pass_left[unit] > 0 && lookup >= 0) begin
+          first_pass_left[unit]--;
+          first_pass_key[unit][{lookups[lookup].context_id, lookups[lookup].vpage}] = 1'b1;
+          first_pass_open++;
+        end
       end
     end
     if (lookup < 0) return 1'b0;
@@ -129,9 +150,42 @@
     return 1'b1;
   endfunction
 
+  function automatic bit first_pass_running();
+    foreach (first_pass_left[unit]) if (first_pass_left[unit] > 0) return 1'b1;
+    return first_pass_open > 0;
+  endfunction
+
+  // Group reads are followed at the fabric port by slot number, so the walk slots are timed without
+  // looking inside the design. Under a full walker a slot takes its next walk as soon as it frees,
+  // so the time from one read of a slot to its next is the time a walk holds the slot.
+  function automatic void watch_fabric();
+    int slot;
+    if (!first_pass_running()) return;
+    warmup_cycles++;
+    warmup_outstanding_sum += reads_open;
+    if (fab_req_valid && fab_req_ready === 1'b1) begin
+      slot = int'(fab_req_id[4:0]);
+      if (slots_seen[slot]) begin
+        slot_reuses++;
+        slot_reuse_cycles += cycle - slot_last_read[slot];
+      end
+      slots_seen[slot] = 1'b1;
+      slot_last_read[slot] = cycle;
+      read_taken_cycle[slot] = cycle;
+      reads_open++;
+    end
+    if (fab_rsp_valid && fab_rsp_ready === 1'b1 && fab_rsp_last) begin
+      slot = int'(fab_rsp_id[4:0]);
+      warmup_reads++;
+      warmup_read_cycles += cycle - read_taken_cycle[slot];
+      reads_open--;
+    end
+  endfunction
+
   function automatic void workload_step();
     int unit;
     int lookup;
+    watch_fabric();
     if (cycle == next_page_invalidation) begin
       unit = random_range(0, 7);
       lookup = held_working_lookup(unit);
@@ -281,10 +335,26 @@
   endfunction
 
   function automatic void traffic_request_accepted(input int port, input request_t request);
+    logic [67:0] key;
     if (cycle >= window_start && cycle < window_end) window_requests++;
+    key = {request.context_id, request.vpage};
+    if (traffic_mode == TRAFFIC_WORKLOAD && request.op == OP_CHECKOUT && working_page(key) && !first_accept.exists(key))
+      first_accept[key] = cycle;
   endfunction
 
   function automatic void traffic_response_taken(input int port, input request_t request, input response_t response);
+    logic [67:0] key;
+    int          unit;
+    key = {request.context_id, request.vpage};
+    unit = 2 * port + int'(request.unit);
+    if (request.op == OP_CHECKOUT && !malformed(request)) begin
+      if (working_page(key) && !first_answer.exists(key)) first_answer[key] = cycle;
+      if (first_pass_key[unit].exists(key)) begin
+        first_pass_key[unit].delete(key);
+        first_pass_open--;
+        first_pass_end = cycle;
+      end
+    end
     if (cycle >= window_start && cycle < window_end && !malformed(request)) begin
       if (request.op == OP_CHECKOUT) begin
         window_checkouts++;
