@@ -1282,14 +1282,18 @@ For the sustained workload the slots divide as follows, with ``x`` the port requ
 Solving 1.045 x = 1 - 0.002 - 0.002 - 0.026 - 0.001 gives x = 0.927 against the required 0.9, a margin of 3% (estimate).
 Holder records and releases use only reverse-map cycles (0.9 read-modify-writes per cycle spread over 8 macros), so they take no slot.
 
-The RTL's workload run measures 0.905, so the margin is about 0.5%, not 3%.
-The estimate leaves out the misses that find every walk slot busy, which happens about 14% of the time with 8 slots (see `Cells`_).
+The RTL's workload run measures 0.9268 with a warm-up that covers the first pass (0.9188 to 0.9280 over seeds 1 to 4), so the margin is about 2% to 3%.
+The 0.9031 measured before came from a warm-up that ended inside the first pass, so up to 45 working-set pages were walked inside the window (see `Expected figures`_).
+The estimate leaves out the misses that find every walk slot busy.
+`Cells`_ puts this at about 14% of the time with 8 slots, from walks of 110 cycles.
+A walk holds its slot for 126.5 cycles in the warm-up, and if it does so in the window as well, 5.8 slots are busy on average and all 8 about 23% of the time.
 
 - Such a miss parks, and every miss parked for a slot replays when any slot frees, so all but one of them take a slot and park again.
 - While five or more requests are parked, the replay queue (8 entries) cannot hold a checkout in each of R, H and E as well, so the arbiter takes no port request (rule 8) and slots stay empty.
 
 These replays and empty slots cost more than the sweep saves by running on traffic.
 The arbiter must therefore never leave a slot empty while an operation is eligible.
+With 12, 16 or 24 slots the same run reads 0.936 to 0.942 lookups per cycle, so at 8 slots the parked misses cost about 1.5%.
 
 Clock
 ~~~~~
@@ -1453,8 +1457,11 @@ It measures the throughput and hit rate and gives the activity for power.
 - Four ports, both units of every port active.
   Every port offers a request in every cycle (valid held high, and a new request as soon as one is taken), so the block is the bottleneck.
   Response and shootdown ready are always high.
-- Warm-up: 12,000 cycles, in which the cache is filled with the working set and nothing is measured.
-  Measured window: 20,000 cycles of ``clk_core``.
+- The two units of a port take turns, one request each.
+  A unit that has no request to make passes its turn, and the other unit's request is offered instead.
+- Warm-up: 16,000 cycles, in which every unit finishes its first pass (below) and nothing is measured.
+  The warm-up is derived in `Expected figures`_.
+  Measured window: the next 20,000 cycles of ``clk_core``.
 - Each unit has its own working set of 192 pages in two contexts.
   Every working-set page is also in the working set of exactly one other unit.
   Units are paired on different ports (unit ``u`` of port ``p`` with unit ``u`` of port ``p`` xor 1), so two units hold each page.
@@ -1465,13 +1472,18 @@ It measures the throughput and hit rate and gives the activity for power.
   - A release of the oldest page that the unit holds without a checkout of it outstanding, while the unit holds more than 16 pages.
   - Otherwise, with probability 5%, a checkout of a fresh page that has not been used before, which is a cold miss and a walk.
   - Otherwise a checkout to the working set. For the unit's first 96 working-set checkouts (its first pass), and with probability 6.2% after them, it takes the next page of the unit's list, which holds its own half of the shared pages first and then the partner's half, skipping a page with a release outstanding.
-    Otherwise it picks one of the working-set pages that the unit holds, uniformly at random.
+    Otherwise it picks one of the working-set pages that the unit holds, uniformly at random, or takes the next page of its list when it holds none.
 
   This gives the 94% to 96% hit rate that the limits require.
-- Releases follow from the choice. After the first pass, a checkout takes a page that the unit does not hold in 5% + 95% x 6.2% = 10.9% of checkouts, and every such holding beyond 16 is released, so releases are 10.9 / 110.9 = 9.8% of requests (10.0% measured in the window).
-- Invalidations: one page invalidation of a working-set page every 500 cycles, and one context invalidation of a context not in the working set every 10,000 cycles, which still broadcasts shootdowns and sweeps.
+- Releases follow from the choice. After the first pass, a checkout takes a page that the unit does not hold in 5% + 95% x 6.2% = 10.9% of checkouts, and every such holding beyond 16 is released, so releases are 10.9 / 110.9 = 9.8% of requests (9.4% to 10.0% measured in the window, seeds 1 to 4).
+- Invalidations: one page invalidation every 500 cycles from cycle 500, of a working-set page that a randomly chosen unit holds (any page of that unit's list if it holds none).
+  One context invalidation of a context not in the working set every 10,000 cycles from cycle 2,000, which still broadcasts shootdowns and sweeps.
+  The window therefore contains 40 page and 2 context invalidations.
 - Units' drain latency: a unit sends its drain acknowledgment 16 cycles after it takes a shootdown.
-- Fabric: the first beat comes 100 core cycles after the read request is taken, then one beat per cycle, with at most 32 reads outstanding and beats of different reads interleaved.
+- Fabric: the model offers the first beat 100 core cycles after the read request is taken, so it transfers at the 101st edge, then one beat per cycle, with at most 32 reads outstanding.
+  When beats of several reads are due, the next one is taken from a read chosen at random, so beats of different reads interleave.
+- The testbench fails the run if a first-pass checkout is answered after the window opens.
+  It prints the cycle at which the last one is answered, the number of working-set pages first used in the window, and the walk timing of the first pass (group reads, reads outstanding on average, cycles from a read request to its last beat, and cycles from one read of a slot to the next).
 - ``sustained_lookups_per_cycle`` is the number of requests (checkouts and releases) accepted over all four ports in the window divided by the window's cycles, and must be at least 0.9.
 - ``workload_hit_rate_pct`` is the number of checkouts answered with the hit bit set divided by the checkouts answered in the window, times 100, and must be 94 to 96.
 
@@ -1484,14 +1496,56 @@ Expected figures
 ~~~~~~~~~~~~~~~~
 
 - The figures assume that every page of the workload is 4 KB, so its page invalidations are single probes.
-- Throughput: 0.927 by the slot estimate, with a smaller margin once the replays are counted (see `Throughput`_).
+- Throughput: 0.927 by the slot estimate, and 0.919 to 0.928 measured at 8 slots, where the replays of parked misses take part of the margin (see `Throughput`_).
 - Hit rate, once the working set is cached: 95% less the refills after page invalidations (40 in about 16,250 checkouts, 0.25%) less conflict misses.
-  With three working-set entries in every set, tree PLRU loses about 0.06% of working-set checkouts to fresh fills, so we expect about 94.7%.
+  With three working-set entries in every set, tree PLRU loses about 0.06% of working-set checkouts to fresh fills, so we expect about 94.7% (94.5% to 94.8% measured).
   With randomly chosen pages (three per set on average) the loss is about 0.9% and the rate falls below 94%, which is why the testbench spreads the pages.
-- Warm-up: the eight first passes take the 768 distinct working-set pages in order, one walk each, and the fresh checkouts among them add 8 x 96 x 5/95 = 40 walks, so the warm-up needs about 808 walks.
-  ``NUM_WALKS`` slots complete about ``NUM_WALKS``/110 walks per cycle, so that is 11,100 cycles with 8 slots, 7,400 with 12 and 5,600 with 16.
-  The warm-up is 12,000 cycles, enough for the smallest accepted ``NUM_WALKS``.
+- Warm-up: the eight first passes take the 768 distinct working-set pages in order, one walk each.
+  The fresh checkouts among them add 8 x 96 x 5/95 = 40 walks, and the page invalidations of the warm-up (one every 500 cycles) add up to 26 refills, so the first pass needs about 830 walks.
+  The testbench counts 810 to 822 group reads up to the end of the first pass.
+- Misses park for a slot during the whole first pass, so a slot takes its next walk as soon as it frees.
+  The time from one read of a slot to its next is then the time a walk holds the slot, which covers the group read itself and the partition-cache read, group match, fill buffer and fill through the pipeline around it.
+  At 8 slots the testbench measures 105.3 cycles from read request to last beat, 6.65 reads outstanding on average and 126.5 cycles per walk (four seeds agree within 0.4 cycles).
+  The first plan assumed 110 cycles per walk, which left out about 20 cycles of the steps around the read.
+- ``NUM_WALKS`` slots complete ``NUM_WALKS``/126.5 walks per cycle, so the first pass takes about 830 x 126.5/``NUM_WALKS`` cycles.
+
+  .. list-table:: First pass of the warm-up by slot count
+     :header-rows: 1
+
+     * - ``NUM_WALKS``
+       - cycles per read
+       - cycles per walk
+       - first pass, estimate
+       - first pass, measured
+     * - 8
+       - 105.3 to 105.4
+       - 126.5 to 126.9
+       - 13,100
+       - 12,886 to 13,046
+     * - 12
+       - 105.1 to 105.3
+       - 126.4 to 126.9
+       - 8,750
+       - 8,727 to 8,783
+     * - 16
+       - 105.2 to 105.7
+       - 126.5 to 127.3
+       - 6,560
+       - 6,606 to 6,656
+     * - 24
+       - 105.3 to 105.7
+       - 126.6 to 127.9
+       - 4,380
+       - 4,486 to 4,534
+
+  The measured columns cover seeds 1 to 4, with ``NUM_WALKS`` overridden in a separate testbench build for 12 to 24 slots.
+  The time per walk hardly changes with the slot count, so the first pass scales with 1/``NUM_WALKS``, and at 24 slots it ends about 3% later than estimated.
+
+- The warm-up is 16,000 cycles, the first pass at 8 slots (the smallest accepted ``NUM_WALKS``) plus about 20% and rounded up, which is 2,950 cycles beyond the latest end measured.
+  The margin covers the spread between seeds and any slower walk in the netlist runs.
   The testbench fills the working set in the warm-up with the workload's own request mix.
+- The earlier warm-up of 12,000 cycles ended inside the first pass at 8 slots.
+  From 33 to 45 working-set pages were then first used inside the window, and the run read 0.8924 to 0.9031 lookups per cycle at 94.1% to 94.4% hits (seeds 1 to 4).
 
 Verification
 ------------
