@@ -17,12 +17,13 @@ const
   FIX_BUFFERED_MATCH : true;    -- a buffered invalidation takes effect at acceptance
   FIX_OLDEST_FIRST : true;      -- probes and sweeps are served in order of acceptance
   FIX_EVICTION_HANDOFF : true;  -- an invalidation waits for an eviction made before its probe
+  FIX_SWEEP_PARITY : true;      -- a sweep widens on a held way with a tag parity error
 
   -- SIZE
   PORTS : 2;
   UNITS_PER_PORT : 1;
   UNITS : PORTS * UNITS_PER_PORT;
-  PAGES : 2;                    -- both pages hash to the one set
+  PAGES : 2;                    -- both pages hash to the one set, each in a context of its own
   ENTRIES : 2;                  -- pending-invalidation entries
   INPUT_DEPTH : 2;              -- invalidations waiting for a free entry
   RESET_NUMBER : 15;
@@ -35,6 +36,7 @@ const
   FABRIC_DEPTH : MAX_RESETS + 1;
   MAX_ERRORS : 1;
   MAX_CHECKOUTS : 2;            -- per unit
+  CONTEXT_SWEEPS : false;       -- the source also sends context invalidations
 
 type
   unit_t : 0..UNITS-1;
@@ -43,7 +45,7 @@ type
   entry_t : 0..ENTRIES-1;
   number_t : 0..RESET_NUMBER;
   version_t : 0..MAX_VERSION;
-  kind_t : enum { PAGE, ALL };
+  kind_t : enum { PAGE, CONTEXT, ALL };
   status_t : enum { OK, RELEASED, STALE };
   op_t : enum { CHECKOUT, RELEASE };
   request_state_t : enum { IDLE, OFFERED, TAKEN };
@@ -101,6 +103,7 @@ type
     page : page_t;
     floor : array [page_t] of version_t;
     probed : boolean;                     -- probe or sweep done, shootdowns sent
+    marker_due : boolean;                 -- widened sweep, second marker not sent yet
     waiting : array [unit_t] of boolean;
     older : array [entry_t] of boolean;   -- entries it waits for
     after : array [entry_t] of boolean;   -- allocated after that entry, until its probe
@@ -173,6 +176,15 @@ begin
   return exists u : unit_t do way.holders[u] end;
 end;
 
+-- One flipped bit makes the tag read as the other page's context.
+function way_tag() : page_t;
+begin
+  if way.parity_error then
+    return PAGES - 1 - way.page;
+  end;
+  return way.page;
+end;
+
 function overlaps(kind_a : kind_t; page_a : page_t; kind_b : kind_t; page_b : page_t) : boolean;
 begin
   return exists q : page_t do covers(kind_a, page_a, q) & covers(kind_b, page_b, q) end;
@@ -219,6 +231,7 @@ begin
   undefine entries[n].page;
   undefine entries[n].floor;
   undefine entries[n].probed;
+  undefine entries[n].marker_due;
   for u : unit_t do entries[n].waiting[u] := false; end;
   for m : entry_t do
     entries[n].older[m] := false;
@@ -248,7 +261,7 @@ begin
   assert ports[p].shootdown_count < SHOOTDOWN_DEPTH "shootdown queue overflow";
   s.number := number;
   s.kind := kind;
-  if kind = PAGE then s.page := page; else undefine s.page; end;
+  if kind != ALL then s.page := page; else undefine s.page; end;
   for u : unit_t do s.units[u] := targets[u] & port_of(u) = p; end;
   s.ahead := ports[p].response_count;
   ports[p].shootdowns[ports[p].shootdown_count] := s;
@@ -272,9 +285,10 @@ begin
   entries[n].valid := true;
   entries[n].invalidation := invalidation;
   entries[n].kind := kind;
-  if kind = PAGE then entries[n].page := page; else undefine entries[n].page; end;
+  if kind != ALL then entries[n].page := page; else undefine entries[n].page; end;
   undefine entries[n].floor;
   entries[n].probed := !invalidation;
+  entries[n].marker_due := false;
   for u : unit_t do entries[n].waiting[u] := false; end;
   for m : entry_t do
     entries[n].older[m] := m != n & entries[m].valid & invalidation & FIX_OLDER_PENDING
@@ -315,7 +329,9 @@ begin
 end;
 
 -- PROBES
--- A probe treats a way with a tag parity error as a match. Kind all stands for the marker and the sweep.
+-- A probe treats a way with a tag parity error as a match. Kind context stands for the context,
+-- partition and large-page sweeps, and kind all for the all-kind sweep. Both send their marker's
+-- shootdowns to every unit in the step of the sweep.
 
 function next_to_probe(n : entry_t) : boolean;
 begin
@@ -323,6 +339,20 @@ begin
              m != n & entries[m].valid & entries[m].invalidation & !entries[m].probed
              & ((FIX_OLDEST_FIRST & entries[n].after[m]) | (!FIX_OLDEST_FIRST & m < n))
            end);
+end;
+
+procedure widen(n : entry_t);
+begin
+  if FIX_WIDENED_ENTRY then
+    entries[n].kind := ALL;
+  end;
+  if FIX_WIDEN_YOUNGER then
+    for m : entry_t do
+      if entries[m].valid & entries[m].invalidation & entries[m].after[n] then
+        entries[m].older[n] := true;
+      end;
+    end;
+  end;
 end;
 
 procedure probe(n : entry_t);
@@ -334,19 +364,21 @@ begin
   if kind = ALL then
     for v : unit_t do targets[v] := true; end;
     clear_way();
+  elsif kind = CONTEXT then
+    for v : unit_t do targets[v] := true; end;
+    if way.valid & way.parity_error & any_holder() & FIX_SWEEP_PARITY then
+      -- The marker's shootdowns do not cover the way's own page, so a second marker
+      -- of kind all follows. It waits for their drains, since the entry has one number.
+      widen(n);
+      entries[n].marker_due := true;
+      clear_way();
+    elsif way.valid & ((way.parity_error & !any_holder()) | way_tag() = entries[n].page) then
+      clear_way();
+    end;
   elsif way.valid & (way.page = entries[n].page | way.parity_error) then
     if way.parity_error & FIX_PARITY_WIDEN then
       kind := ALL;
-      if FIX_WIDENED_ENTRY then
-        entries[n].kind := ALL;
-      end;
-      if FIX_WIDEN_YOUNGER then
-        for m : entry_t do
-          if entries[m].valid & entries[m].invalidation & entries[m].after[n] then
-            entries[m].older[n] := true;
-          end;
-        end;
-      end;
+      widen(n);
     end;
     for v : unit_t do targets[v] := way.holders[v]; end;
     clear_way();
@@ -608,6 +640,7 @@ end;
 ruleset q : page_t; kind : kind_t do
   rule "source updates the page table and offers an invalidation"
     !offered & invalidations < MAX_INVALIDATIONS & table_version[q] < MAX_VERSION
+    & (kind != CONTEXT | CONTEXT_SWEEPS)
   ==>
   begin
     table_version[q] := table_version[q] + 1;
@@ -770,7 +803,7 @@ begin
     allocate_invalidation(offered_kind, offered_page, floor);
   else
     buffer[buffer_count].kind := offered_kind;
-    if offered_kind = PAGE then buffer[buffer_count].page := offered_page; end;
+    if offered_kind != ALL then buffer[buffer_count].page := offered_page; end;
     buffer[buffer_count].floor := floor;
     buffer_count := buffer_count + 1;
   end;
@@ -804,8 +837,21 @@ ruleset n : entry_t do
 end;
 
 ruleset n : entry_t do
+  rule "block sends the second marker of a widened sweep"
+    entries[n].valid & entries[n].marker_due
+    & (forall u : unit_t do !entries[n].waiting[u] end)
+  ==>
+  var everyone : array [unit_t] of boolean;
+  begin
+    for u : unit_t do everyone[u] := true; end;
+    entries[n].marker_due := false;
+    send_shootdowns(n, ALL, 0, everyone);
+  end;
+end;
+
+ruleset n : entry_t do
   rule "block retires a pending entry"
-    entries[n].valid & entries[n].probed
+    entries[n].valid & entries[n].probed & !entries[n].marker_due
     & (forall u : unit_t do !entries[n].waiting[u] end)
     & (forall m : entry_t do !entries[n].older[m] end)
   ==>

@@ -75,6 +75,7 @@ two_units_one_port='s/^  PORTS : 2;/  PORTS : 1;/;s/^  UNITS_PER_PORT : 1;/  UNI
 one_way='s/^  WAYS : 2;/  WAYS : 1;/'
 one_entry='s/^  ENTRIES : 2;/  ENTRIES : 1;/'
 two_resets='s/^  MAX_RESETS : 1;/  MAX_RESETS : 2;/;s/^  MAX_ERRORS : 1;/  MAX_ERRORS : 0;/'
+context_sweeps='s/^  CONTEXT_SWEEPS : false;/  CONTEXT_SWEEPS : true;/;s/^  MAX_CHECKOUTS : 2;/  MAX_CHECKOUTS : 1;/'
 no_liveness='/^liveness/,$d'
 ignore_drains='s/^\( *entries\[[a-z]*\]\.waiting\[u\]\) := false;$/\1 := true;/'
 
@@ -82,6 +83,7 @@ ignore_drains='s/^\( *entries\[[a-z]*\]\.waiting\[u\]\) := false;$/\1 := true;/'
 derive messages messages && check messages stuck pass
 derive messages_one_port messages "$two_units_one_port" && check messages_one_port stuck pass
 derive messages_two_resets messages "$two_resets" && check messages_two_resets stuck pass
+derive messages_context messages "$context_sweeps" && check messages_context stuck pass
 derive messages_no_drain messages "$ignore_drains" && check messages_no_drain stuck deadlock
 
 derive messages_order messages "$(unfix FIX_SHOOTDOWN_ORDER)" && check messages_order stuck "order:"
@@ -99,6 +101,7 @@ derive messages_owed messages "$two_resets" "$(unfix FIX_OWED_READ)" && check me
 derive messages_buffer messages "$(unfix FIX_BUFFERED_MATCH)" && check messages_buffer stuck "data:"
 derive messages_oldest messages "$(unfix FIX_OLDEST_FIRST)" && check messages_oldest stuck "ownership:"
 derive messages_handoff messages "$(unfix FIX_EVICTION_HANDOFF)" && check messages_handoff stuck "ownership:"
+derive messages_sweep messages "$context_sweeps" "$(unfix FIX_SWEEP_PARITY)" && check messages_sweep stuck "ownership:"
 
 # PIPELINE
 derive pipeline pipeline && check pipeline off pass
