@@ -30,7 +30,11 @@ check() {
   deadlock=$2
   expect=$3
   log=$build_dir/$name.log
-  if ! rumur --quiet --deadlock-detection "$deadlock" --threads "$threads" \
+
+  # A run that must fail uses one thread, so that it finds a shortest counterexample on every run.
+  run_threads=$threads
+  [ "$expect" = pass ] || run_threads=1
+  if ! rumur --quiet --deadlock-detection "$deadlock" --threads "$run_threads" \
        --output "$build_dir/$name.c" "$build_dir/$name.m" > "$log" 2>&1; then
     echo "FAIL $name: rumur did not compile the model"
     failures=$((failures + 1))
