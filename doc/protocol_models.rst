@@ -26,29 +26,39 @@ A message that its receiver does not expect is an error: a response without an o
 Message model
 -------------
 
-The block is abstracted to one set with one way, two pages that both hash to that set, two pending entries, a two-entry input buffer for invalidations, one walk slot and a per-port response queue and shootdown queue.
+The block is abstracted to one set with one way, two pages that both hash to that set and belong to two contexts, two pending entries, a two-entry input buffer for invalidations, one walk slot and a per-port response queue and shootdown queue.
 A lookup and a fill each take one step, so stage timing is left to the pipeline model.
 The way holds the page, its page-table version, a tag parity flag and the holder bits of the reverse map.
 
 An accepted invalidation takes an entry in the same step when the buffer is empty and an entry is free, and waits in the buffer otherwise.
 Its probe is a later step of its own, and probes are served in order of acceptance.
 An invalidation of kind all that is next in that order sweeps in the step that allocates its entry, because every checkout and fill of the set parks or restarts until then and only releases and deliveries can happen in between.
-Shootdowns are sent by the probe and wait behind the responses that their port held at that step.
+An invalidation of kind context sweeps in a later step of its own, like a probe, because checkouts and fills of the other context go on until then.
+A sweep sends its marker's shootdowns to every unit in the step of the sweep.
+Shootdowns are sent by the probe or sweep and wait behind the responses that their port held at that step.
+
+A tag parity error makes the way's tag read as the other page's context.
+A probe treats such a way as a match and widens its entry to kind all.
+A sweep treats it as a match too when the way is held, whatever context the tag reads as.
+It clears the way and widens its entry as a probe does, so younger invalidations wait for it.
+Its marker's shootdowns do not cover the way's page, so once they have all drained the entry sends a second marker of kind all to every unit, and it retires after those drains.
+A way with a parity error and no holders is cleared by a sweep without widening.
 
 The environment contains:
 
-- units that offer checkouts and releases (two checkouts each), take responses and shootdowns in any order, and return drain acknowledgments in order,
-- an invalidation source that updates the page table and then sends an invalidation of kind page or all (two in total, one update per page),
+- units that offer checkouts and releases (two checkouts each, one in the configuration with context invalidations), take responses and shootdowns in any order, and return drain acknowledgments in order,
+- an invalidation source that updates the page table and then sends an invalidation of kind page, context or all (two in total, one update per page, kind context in one configuration only),
 - a fabric that serves walk reads in order and returns the page-table version current when it serves, with the generation bit of the read,
 - one core reset at any time, which also resets the invalidation source, and one tag parity error in a held way.
 
 Units keep their translations and their unsent drain acknowledgments across the core reset.
 The walk slot keeps its flag for a read owed from before a reset, and the fabric keeps every read.
-The model runs in three configurations:
+The model runs in four configurations:
 
 - two ports with one unit each,
 - one port with two units, so that the per-port unit mask is covered,
 - two ports with two core resets and no parity error. The second reset comes only after the ports have opened again after the first, so the reset acknowledgments of the two resets never overlap.
+- two ports with context invalidations and one checkout per unit. With two checkouts per unit this configuration had explored 48 million states when it was stopped at 310 s.
 
 Pipeline model
 --------------
@@ -89,42 +99,50 @@ The figures below are from ``run.sh`` with three verifier threads (``MODEL_THREA
      - two ports, one unit each
      - 29,264,478
      - 136,228,855
-     - 200 s
+     - 192 s
    * - ``messages_one_port``
      - one port, two units
      - 18,222,990
      - 76,088,337
-     - 110 s
+     - 106 s
    * - ``messages_two_resets``
      - two ports, two core resets, no parity error
      - 10,677,863
      - 50,304,138
-     - 76 s
+     - 73 s
+   * - ``messages_context``
+     - two ports, context invalidations, one checkout per unit
+     - 3,929,238
+     - 16,827,899
+     - 23 s
    * - ``pipeline``
      - two ways, with liveness
      - 2,966,335
      - 7,802,750
-     - 78 s
+     - 64 s
    * - ``pipeline_one_way``
      - one way, without liveness
      - 7,054,981
      - 21,986,894
-     - 38 s
+     - 34 s
    * - ``pipeline_one_entry``
      - one way, one entry, without liveness
      - 2,607,873
      - 7,395,128
      - 11 s
 
-Each variant with a fix cleared fails in at most 24 s (``FIX_OLDEST_FIRST``, 4 s or less for the others), and the two variants without drain acknowledgments fail in 11 s at most.
-The verifiers run several threads, so the counterexample found first and its length can differ between runs, but each run fails with the same violation.
-The whole script took 17 minutes, of which the 32 verifier runs took 9 minutes and compiling them the rest.
+Each variant with a fix cleared fails in at most 24 s (``FIX_OLDEST_FIRST``, 7 s or less for the others), and the two variants without drain acknowledgments fail in 10 s at most.
+A variant that must fail is checked on one thread, so it finds a shortest counterexample, and the same one on every run.
+With several threads the counterexample found first differs between runs, and the variant without ``FIX_FILL_DUPLICATE`` then failed with a data violation in two runs of seven, where a later checkout hit the second copy.
+The whole script took 16 minutes, of which the 34 verifier runs took 10 minutes and compiling them the rest.
 
 What the models leave out
 -------------------------
 
 - One set, at most two ways, two pages, two pending entries and one walk slot. With one slot no two fills are in flight, so the reservation of a victim by another pending fill is not checked.
-- Page sizes, contexts and partitions. Kind all stands for the context, partition and large-page kinds, which all use the marker and the sweep.
+- Page sizes and partitions. Each page has a context of its own, so kind context covers exactly one page. It stands for the context, partition and large-page kinds, and for a 4 KB page while a larger page is cached, which all use the marker and a sweep.
+- A parity error that leaves the context bits alone. The tag then reads as the way's own context, and a context sweep of that context matches the way and shoots its holders down with or without the widening.
+- The second marker of an all-kind sweep that finds a held way with a parity error. Its first shootdowns already cover every page, and the error bit is not modelled.
 - The sweep of 256 sets is one operation on the one set.
 - Data errors, reverse-map errors, the partition cache, fabric errors and the AHB side.
 - The fabric's four beats are one message, and the walk's primary and secondary groups are one read.
@@ -134,6 +152,7 @@ What the models leave out
 - The flags of owed fabric reads are cleared at power-up, which is the model's start state, so their clear with both domains in reset is not modelled. With the flags in place the generation bit never decides, since a slot that is owed a read takes no walk. The generation bit alone is checked only in the variant with ``FIX_OWED_READ`` cleared.
 - Widening and owed reads are in the message model only, since the pipeline model has no parity error, fabric or reset. So the rule that an allocation in the cycle of a widening counts it is checked only as an order of steps.
 - Starvation of sweeps is not checked. It needs more than two entries and an endless stream of invalidations, and a liveness property over it would not fit the time limit. The message model checks only that probes and sweeps are served in order of acceptance, which ownership needs (``FIX_OLDEST_FIRST`` below). In the pipeline model at most one invalidation entry is pending, so its arbiter's lowest-numbered choice is also the oldest.
+- Starvation of a held-victim read, or of a checkout parked for an error clear, by invalidations that keep the input buffer busy while the table is full is not checked either. The message model has no stage timing, so a fill takes its eviction entry in the step in which it is granted. The pipeline model allocates the eviction at the fill's H, but its source sends one invalidation and it has no data errors. A bound on how often a fill is offered again needs a stream of invalidations, which multiplies the state space well beyond the time limit, and an invariant that a granted fill always finds its entry would only restate the reservation. A directed test must cover it: with the table full and the input buffer kept busy, a fill into a fully held set and a checkout of an uncorrectable entry must both be answered.
 - The pipeline model's one-way configurations are checked without the liveness property. The message model detects deadlock only where nothing can move.
 
 Rules the specification must state
@@ -161,12 +180,13 @@ Each is now a rule of the plan (section Where operations meet) or of the interfa
 #. Probes, markers and sweeps are served in order of acceptance. Served lowest-numbered first, a younger entry in a lower-numbered slot clears the set before an older probe, which then finds nothing, and the older invalidation is acknowledged while the holders still wait for the younger entry's drains (plan, section Invalidation).
 #. An invalidation takes effect one ``clk_core`` edge after its acceptance, whether or not an entry is free. The pending match at H also matches the invalidations in the input buffer, so covered checkouts and replays park and covered fills restart until the invalidation has its entry, and the walk slots are told at acceptance. Its holders are shot down once its entry is allocated (plan rules 3, 6, section Invalidation).
 #. A walk slot that has a read outstanding at a core reset sets a flag that is kept across later resets. While it is set, the slot drops every beat it gets and takes no walk, and the read's last beat clears it. The flags are cleared only when both domains are in reset together. One generation bit cannot tell a read from two resets ago (plan, section Walker, rule 12).
+#. A sweep that finds a held way with a tag parity error treats it as a match, whatever its flipped tag reads as, clears it and widens its entry as a probe does. Its marker has shot every unit down with the sweep's own kind only, so a second marker of kind all with the error bit follows once every drain of the first is back, and the entry retires after the second drains. A sweep that clears the way because its flipped tag matches leaves the holder with the page, and a later invalidation of that page finds nothing. Plan rules 5 and 15 state the match and the widening, and the second marker is the mend of finding U3 of the design review (*Fussen-ATU design review*).
 
 Counterexamples and tests
 -------------------------
 
 Each counterexample below was found by the model with the named fix cleared.
-Those named in brackets are directed tests of the testbench run ``+test=protocol``, and every counterexample has one.
+Those named in brackets are directed tests of the testbench run ``+test=protocol``, and every counterexample but that of ``FIX_SWEEP_PARITY`` has one.
 Where the RTL cannot reach a counterexample's order of steps, the test follows the nearest order that the ports allow, and the entry says so.
 Pages X and Y hash to one set, and units are numbered as in the interface note.
 
@@ -263,6 +283,15 @@ Message model
    The slot takes the beats. Had a new walk started in the slot, they would have been taken as its data.
    The test holds the read in the fabric through two core resets, changes X's page-table entry and invalidates X.
    It returns the old beats once with no walk out and once while a new walk of X has its read out, and checks that this walk and nine walks started together afterwards answer from the new entry.
+
+``FIX_SWEEP_PARITY`` (ownership, context invalidations) [no directed test yet]
+   Unit 0 checks out X, which is filled, and its response is still queued.
+   An invalidation of Y's context takes entry 0 and an invalidation of X takes entry 1, and X's way then gets a tag parity error that makes it read as Y's context.
+   The sweep of entry 0 matches the way on its flipped tag, clears it without widening and sends context shootdowns, which do not cover X, to both ports.
+   The probe of entry 1 then finds nothing, and the invalidation of X is acknowledged while X is still in unit 0's response queue.
+   With the response delivered first, the case ends the same way with unit 0 holding X.
+   A test at full size would flip a context bit (way word bits [67:52]) of X's fill with ERR_INJECT so that the tag reads as context C, send a context invalidation of C and then a page invalidation of X.
+   It would check that the holder of X gets a second shootdown of kind all with the error bit after draining the context shootdown, and that X is acknowledged only after that drain.
 
 Pipeline model
 ~~~~~~~~~~~~~~
