@@ -17,7 +17,7 @@ const
   FIX_BUFFERED_MATCH : true;    -- a buffered invalidation takes effect at acceptance
   FIX_OLDEST_FIRST : true;      -- probes and sweeps are served in order of acceptance
   FIX_EVICTION_HANDOFF : true;  -- an invalidation waits for an eviction made before its probe
-  FIX_SWEEP_PARITY : true;      -- a sweep widens on a held way with a tag parity error
+  FIX_SWEEP_PARITY : true;      -- a held way with a tag parity error met during a sweep gets an error clear
 
   -- SIZE
   PORTS : 2;
@@ -103,7 +103,6 @@ type
     page : page_t;
     floor : array [page_t] of version_t;
     probed : boolean;                     -- probe or sweep done, shootdowns sent
-    marker_due : boolean;                 -- widened sweep, second marker not sent yet
     waiting : array [unit_t] of boolean;
     older : array [entry_t] of boolean;   -- entries it waits for
     after : array [entry_t] of boolean;   -- allocated after that entry, until its probe
@@ -231,7 +230,6 @@ begin
   undefine entries[n].page;
   undefine entries[n].floor;
   undefine entries[n].probed;
-  undefine entries[n].marker_due;
   for u : unit_t do entries[n].waiting[u] := false; end;
   for m : entry_t do
     entries[n].older[m] := false;
@@ -288,7 +286,6 @@ begin
   if kind != ALL then entries[n].page := page; else undefine entries[n].page; end;
   undefine entries[n].floor;
   entries[n].probed := !invalidation;
-  entries[n].marker_due := false;
   for u : unit_t do entries[n].waiting[u] := false; end;
   for m : entry_t do
     entries[n].older[m] := m != n & entries[m].valid & invalidation & FIX_OLDER_PENDING
@@ -341,6 +338,45 @@ begin
            end);
 end;
 
+-- ERROR CLEARS
+
+-- A sweep runs from the time it is next to be served until it retires, which stands for
+-- its steps over the other sets.
+function sweep_running() : boolean;
+begin
+  return exists n : entry_t do
+           entries[n].valid & entries[n].invalidation & entries[n].kind = CONTEXT
+           & (entries[n].probed | next_to_probe(n))
+         end;
+end;
+
+-- With the table full the way stays, and the next reader during a sweep tries again.
+procedure clear_parity_way();
+var c : entry_t;
+    everyone : array [unit_t] of boolean;
+begin
+  if free_entry() then
+    c := first_free_entry();
+    allocate_entry(c, false, ALL, way.page);
+    for k : entry_t do
+      if k != c & entries[k].valid & entries[k].invalidation then
+        entries[k].older[c] := true;
+      end;
+    end;
+    for v : unit_t do everyone[v] := true; end;
+    send_shootdowns(c, ALL, 0, everyone);
+    clear_way();
+  end;
+end;
+
+-- Checkouts, releases, fills and sweep steps. A probe widens its own entry instead.
+procedure read_during_sweep();
+begin
+  if FIX_SWEEP_PARITY & way.valid & way.parity_error & any_holder() & sweep_running() then
+    clear_parity_way();
+  end;
+end;
+
 procedure widen(n : entry_t);
 begin
   if FIX_WIDENED_ENTRY then
@@ -367,11 +403,7 @@ begin
   elsif kind = CONTEXT then
     for v : unit_t do targets[v] := true; end;
     if way.valid & way.parity_error & any_holder() & FIX_SWEEP_PARITY then
-      -- The marker's shootdowns do not cover the way's own page, so a second marker
-      -- of kind all follows. It waits for their drains, since the entry has one number.
-      widen(n);
-      entries[n].marker_due := true;
-      clear_way();
+      clear_parity_way();
     elsif way.valid & ((way.parity_error & !any_holder()) | way_tag() = entries[n].page) then
       clear_way();
     end;
@@ -708,6 +740,7 @@ ruleset u : unit_t do
   begin
     q := units[u].page;
     units[u].request := TAKEN;
+    read_during_sweep();
     if way.valid & way.page = q & !way.parity_error then
       check_data(q, way.version);
       way.holders[u] := true;
@@ -735,6 +768,7 @@ ruleset u : unit_t do
     else
       push_response(u, STALE, q, 0);
     end;
+    read_during_sweep();
   end;
 end;
 
@@ -746,6 +780,7 @@ var targets : array [unit_t] of boolean;
     kind : kind_t;
     n : entry_t;
 begin
+  read_during_sweep();
   if covering_entry(walk.page) then
     walk.state := WALK_READ;
     undefine walk.version;
@@ -837,21 +872,8 @@ ruleset n : entry_t do
 end;
 
 ruleset n : entry_t do
-  rule "block sends the second marker of a widened sweep"
-    entries[n].valid & entries[n].marker_due
-    & (forall u : unit_t do !entries[n].waiting[u] end)
-  ==>
-  var everyone : array [unit_t] of boolean;
-  begin
-    for u : unit_t do everyone[u] := true; end;
-    entries[n].marker_due := false;
-    send_shootdowns(n, ALL, 0, everyone);
-  end;
-end;
-
-ruleset n : entry_t do
   rule "block retires a pending entry"
-    entries[n].valid & entries[n].probed & !entries[n].marker_due
+    entries[n].valid & entries[n].probed
     & (forall u : unit_t do !entries[n].waiting[u] end)
     & (forall m : entry_t do !entries[n].older[m] end)
   ==>
