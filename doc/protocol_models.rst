@@ -39,10 +39,18 @@ Shootdowns are sent by the probe or sweep and wait behind the responses that the
 
 A tag parity error makes the way's tag read as the other page's context.
 A probe treats such a way as a match and widens its entry to kind all.
-A sweep treats it as a match too when the way is held, whatever context the tag reads as.
-It clears the way and widens its entry as a probe does, so younger invalidations wait for it.
-Its marker's shootdowns do not cover the way's page, so once they have all drained the entry sends a second marker of kind all to every unit, and it retires after those drains.
-A way with a parity error and no holders is cleared by a sweep without widening.
+A sweep of kind all clears the way like any other.
+A context sweep clears the way only when it has no holders, and never widens its own entry.
+A held way with a parity error is instead cleared through an error-clear entry by an operation that reads the set while a context sweep runs:
+
+- the sweep step itself, a checkout, a release (after its own holder bit is cleared) or a fill,
+- but not a probe, which widens its own entry as before.
+
+The error-clear entry is allocated with kind all, is not an invalidation (it has no acknowledgment), and sends shootdowns of kind all to every unit.
+It retires on their drains.
+Every invalidation entry that is valid when the error clear is allocated waits for it, and later invalidations wait because it is of kind all.
+While the table is full the way stays as it is, the sweep goes on, and the next reader during a sweep tries again.
+A sweep counts as running from the step in which it is next to be served until it retires, which stands for its steps over the other sets.
 
 The environment contains:
 
@@ -112,8 +120,8 @@ The figures below are from ``run.sh`` with three verifier threads (``MODEL_THREA
      - 73 s
    * - ``messages_context``
      - two ports, context invalidations, one checkout per unit
-     - 3,929,238
-     - 16,827,899
+     - 4,093,900
+     - 17,700,317
      - 23 s
    * - ``pipeline``
      - two ways, with liveness
@@ -131,10 +139,10 @@ The figures below are from ``run.sh`` with three verifier threads (``MODEL_THREA
      - 7,395,128
      - 11 s
 
-Each variant with a fix cleared fails in at most 24 s (``FIX_OLDEST_FIRST``, 7 s or less for the others), and the two variants without drain acknowledgments fail in 10 s at most.
+Each variant with a fix cleared fails in at most 25 s (``FIX_OLDEST_FIRST``, 8 s or less for the others), and the two variants without drain acknowledgments fail in 11 s at most.
 A variant that must fail is checked on one thread, so it finds a shortest counterexample, and the same one on every run.
 With several threads the counterexample found first differs between runs, and the variant without ``FIX_FILL_DUPLICATE`` then failed with a data violation in two runs of seven, where a later checkout hit the second copy.
-The whole script took 16 minutes, of which the 34 verifier runs took 10 minutes and compiling them the rest.
+The whole script took 15 minutes, of which the 34 verifier runs took 9 minutes and compiling them the rest.
 
 What the models leave out
 -------------------------
@@ -142,8 +150,9 @@ What the models leave out
 - One set, at most two ways, two pages, two pending entries and one walk slot. With one slot no two fills are in flight, so the reservation of a victim by another pending fill is not checked.
 - Page sizes and partitions. Each page has a context of its own, so kind context covers exactly one page. It stands for the context, partition and large-page kinds, and for a 4 KB page while a larger page is cached, which all use the marker and a sweep.
 - A parity error that leaves the context bits alone. The tag then reads as the way's own context, and a context sweep of that context matches the way and shoots its holders down with or without the widening.
-- The second marker of an all-kind sweep that finds a held way with a parity error. Its first shootdowns already cover every page, and the error bit is not modelled.
-- The sweep of 256 sets is one operation on the one set.
+- The error bit of an all-kind shootdown. A sweep of kind all clears a held way with a parity error itself, and its shootdowns already cover every page.
+- The sweep of 256 sets is one operation on the one set. The steps over the other sets are abstracted into the window in which the sweep counts as running, so a reader can meet the way before or after the sweep's own step.
+- Error clears with another invalidation in the table. With two entries, the running sweep holds one and the error clear the other, so the rule that every pending invalidation waits for the error clear is exercised only for the sweep itself, whose own pages the way does not hold. A variant of the context configuration without that wait also passes. The rule is needed for an invalidation of the way's page that took an entry before the clear, which the RTL reaches with its eight entries.
 - Data errors, reverse-map errors, the partition cache, fabric errors and the AHB side.
 - The fabric's four beats are one message, and the walk's primary and secondary groups are one read.
 - The reverse-map controller's read and write are one step in a free cycle, so a fill writing a word between the controller's read and write of that word is not modelled. The RTL must cancel such a read (see the rules below).
@@ -152,7 +161,7 @@ What the models leave out
 - The flags of owed fabric reads are cleared at power-up, which is the model's start state, so their clear with both domains in reset is not modelled. With the flags in place the generation bit never decides, since a slot that is owed a read takes no walk. The generation bit alone is checked only in the variant with ``FIX_OWED_READ`` cleared.
 - Widening and owed reads are in the message model only, since the pipeline model has no parity error, fabric or reset. So the rule that an allocation in the cycle of a widening counts it is checked only as an order of steps.
 - Starvation of sweeps is not checked. It needs more than two entries and an endless stream of invalidations, and a liveness property over it would not fit the time limit. The message model checks only that probes and sweeps are served in order of acceptance, which ownership needs (``FIX_OLDEST_FIRST`` below). In the pipeline model at most one invalidation entry is pending, so its arbiter's lowest-numbered choice is also the oldest.
-- Starvation of a held-victim read, or of a checkout parked for an error clear, by invalidations that keep the input buffer busy while the table is full is not checked either. The message model has no stage timing, so a fill takes its eviction entry in the step in which it is granted. The pipeline model allocates the eviction at the fill's H, but its source sends one invalidation and it has no data errors. A bound on how often a fill is offered again needs a stream of invalidations, which multiplies the state space well beyond the time limit, and an invariant that a granted fill always finds its entry would only restate the reservation. A directed test must cover it: with the table full and the input buffer kept busy, a fill into a fully held set and a checkout of an uncorrectable entry must both be answered.
+- Starvation of a held-victim read, or of a checkout parked for an error clear, by invalidations that keep the input buffer busy while the table is full is not checked either. The message model has no stage timing, so a fill takes its eviction entry in the step in which it is granted. The pipeline model allocates the eviction at the fill's H, but its source sends one invalidation and it has no data errors. A bound on how often a fill is offered again needs a stream of invalidations, which multiplies the state space well beyond the time limit, and an invariant that a granted fill always finds its entry would only restate the reservation. Directed tests cover it instead. The holders run (``+test=holders``) fills a set of eight held ways under a stream of context invalidations, and the errors run (``+test=errors``) sweeps over a held way with a tag parity error and answers an error clear under the same stream.
 - The pipeline model's one-way configurations are checked without the liveness property. The message model detects deadlock only where nothing can move.
 
 Rules the specification must state
@@ -180,13 +189,13 @@ Each is now a rule of the plan (section Where operations meet) or of the interfa
 #. Probes, markers and sweeps are served in order of acceptance. Served lowest-numbered first, a younger entry in a lower-numbered slot clears the set before an older probe, which then finds nothing, and the older invalidation is acknowledged while the holders still wait for the younger entry's drains (plan, section Invalidation).
 #. An invalidation takes effect one ``clk_core`` edge after its acceptance, whether or not an entry is free. The pending match at H also matches the invalidations in the input buffer, so covered checkouts and replays park and covered fills restart until the invalidation has its entry, and the walk slots are told at acceptance. Its holders are shot down once its entry is allocated (plan rules 3, 6, section Invalidation).
 #. A walk slot that has a read outstanding at a core reset sets a flag that is kept across later resets. While it is set, the slot drops every beat it gets and takes no walk, and the read's last beat clears it. The flags are cleared only when both domains are in reset together. One generation bit cannot tell a read from two resets ago (plan, section Walker, rule 12).
-#. A sweep that finds a held way with a tag parity error treats it as a match, whatever its flipped tag reads as, clears it and widens its entry as a probe does. Its marker has shot every unit down with the sweep's own kind only, so a second marker of kind all with the error bit follows once every drain of the first is back, and the entry retires after the second drains. A sweep that clears the way because its flipped tag matches leaves the holder with the page, and a later invalidation of that page finds nothing. Plan rules 5 and 15 state the match and the widening, and the second marker is the mend of finding U3 of the design review (*Fussen-ATU design review*).
+#. A sweep of a kind other than all never clears a held way with a tag parity error under its own kind, whatever its flipped tag reads as. An operation that reads the set while such a sweep runs (a sweep step, checkout, release or fill) allocates an error-clear entry of kind all with the error bit for that way and clears the way at its own E. The entry sends shootdowns with the eviction bit to every unit, raises no ``inv_ack`` and retires on their drains. Every invalidation not yet cleared when it is allocated waits for it, as for an eviction, and later ones wait because it is of kind all (plan rule 10). While the table is full the way stays, and a later reader during the sweep tries again. A sweep that clears the way because its flipped tag matches leaves the holder with the page, and a later invalidation of that page finds nothing. This is the mend of finding U3 of the design review (*Fussen-ATU design review*).
 
 Counterexamples and tests
 -------------------------
 
 Each counterexample below was found by the model with the named fix cleared.
-Those named in brackets are directed tests of the testbench run ``+test=protocol``, and every counterexample but that of ``FIX_SWEEP_PARITY`` has one.
+Those named in brackets are directed tests of the testbench run ``+test=protocol``, except that of ``FIX_SWEEP_PARITY``, which is in the errors run.
 Where the RTL cannot reach a counterexample's order of steps, the test follows the nearest order that the ports allow, and the entry says so.
 Pages X and Y hash to one set, and units are numbered as in the interface note.
 
@@ -284,14 +293,15 @@ Message model
    The test holds the read in the fabric through two core resets, changes X's page-table entry and invalidates X.
    It returns the old beats once with no walk out and once while a new walk of X has its read out, and checks that this walk and nine walks started together afterwards answer from the new entry.
 
-``FIX_SWEEP_PARITY`` (ownership, context invalidations) [no directed test yet]
+``FIX_SWEEP_PARITY`` (ownership, context invalidations) [``+test=errors``]
    Unit 0 checks out X, which is filled, and its response is still queued.
    An invalidation of Y's context takes entry 0 and an invalidation of X takes entry 1, and X's way then gets a tag parity error that makes it read as Y's context.
-   The sweep of entry 0 matches the way on its flipped tag, clears it without widening and sends context shootdowns, which do not cover X, to both ports.
+   The sweep of entry 0 matches the way on its flipped tag, clears it and sends context shootdowns, which do not cover X, to both ports.
    The probe of entry 1 then finds nothing, and the invalidation of X is acknowledged while X is still in unit 0's response queue.
    With the response delivered first, the case ends the same way with unit 0 holding X.
-   A test at full size would flip a context bit (way word bits [67:52]) of X's fill with ERR_INJECT so that the tag reads as context C, send a context invalidation of C and then a page invalidation of X.
-   It would check that the holder of X gets a second shootdown of kind all with the error bit after draining the context shootdown, and that X is acknowledged only after that drain.
+   With the fix and both entries taken, the sweep leaves the way, and the probe of entry 1 treats it as a match and widens. With an entry free, the sweep step clears the way through an error clear instead, and the invalidation of X waits for its all-kind shootdowns to drain.
+   The errors run flips a context, partition or page bit of a held page's tag with ERR_INJECT so that the tag reads as the swept context, partition or large page, sends that invalidation and then one of the page itself.
+   It checks that the holder gets a shootdown of kind all with the error bit during the sweep, and that the page is acknowledged only after that drain.
 
 Pipeline model
 ~~~~~~~~~~~~~~
