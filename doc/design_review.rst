@@ -7,11 +7,12 @@ Findings R1 to R12 are serious and m1 to m4 minor.
 A second review of the fixed plan settled six further cases, listed as C1 to C6, and the protocol models found three more, listed as P1 to P3.
 The fourth clock tree was reviewed the same way against the requirements and the plan, and its findings are T1 to T6.
 The changes to the pending-invalidation table (age order, widening seen by younger entries, the input buffer matched at H), the owed fabric reads across core resets, the SRAM derates per corner and the skew with OCV were reviewed the same way, and their findings are U1 to U13.
-Every fix is now part of the plan except those of U3 and U5, which are open, and the rule numbers below are those of the plan, section Where operations meet.
+The fixes of U3 and U5 were reviewed the same way in three rounds, since the first two fixes were themselves broken, and the findings are V1 to V12.
+Every fix is now part of the plan, and the rule numbers below are those of the plan, section Where operations meet.
 
 The status column says what has run.
 The testbench runs are those of the sign-off command's ``bench`` check on the RTL, and the protocol tests are the named tests of ``+test=protocol``.
-Both Murphi models pass ``model/murphi/run.sh`` (32 checks, about 17 minutes on three threads), and each counterexample that a cleared fix gives is one of the protocol tests.
+Both Murphi models pass ``model/murphi/run.sh`` (34 checks, about 16 minutes on three threads), and each counterexample that a cleared fix gives is one of the protocol tests.
 Four clock trees have been built and three passes routed.
 The first pass's routed database went through a whole sign-off run (``signoff_e79ba04``), the second pass's through the ECO stage and our own checks (``final_2155dca``, record *ECO stage on the second pass*), and the release build's through both (``final_64698e4`` and ``signoff_64698e4``).
 
@@ -192,8 +193,8 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
    * - U3
      - A context sweep of context C meets a held way of page U of context D whose flipped tag bit reads as C. The sweep clears the way, the holder only received a context-C shootdown and keeps U, and a later invalidation of U finds nothing and is acknowledged. The plan also says that a sweep treats every parity-error way as a match, which the RTL does not.
      - serious
-     - Open. A sweep must not clear a held way with a tag parity error by itself: an error-clear entry for that way, whose probe widens by rule 15, or a widened sweep with kind-all shootdowns to all units. Outside the mended cases, so left for a later change.
-     - open; no test
+     - A sweep other than kind all never clears a held way with a tag parity error under its own kind. An operation that reads the set for the sweep, other than a probe or a held-victim read, allocates an error-clear entry widened at allocation, clears the way and shoots every unit down through a marker (rules 5, 15).
+     - ``+test=errors`` passes its sweeps over a held page whose flipped tag bit lies in the context, partition or page field, with the page's own invalidation at four timings; 9 of its 12 rounds fail on the RTL of commit 422eb86
    * - U4
      - The plan did not say whether the register at the south pins is one of the two buffer entries. If it were not, a third invalidation would sit where nothing matches it, against the two extra compares at H and the acknowledgment bound.
      - minor
@@ -202,8 +203,8 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
    * - U5
      - With the table full and the source keeping the buffer busy, every freed entry goes to the buffered invalidation before a granted held-victim read allocates its eviction two cycles later, so that fill, and every fill behind it, is offered again for as long as the stream lasts. A checkout parked for an error clear starves the same way.
      - minor
-     - Open. Reserve an entry when the held-victim read or the error-clear replay is granted. The buffer already took freed entries this way before the change.
-     - open; no test
+     - The last free entry is kept for a held-victim read or an error-clear replay while it waits with response room and until its allocation, and a replay parked for an error clear is offered only while an entry is free (rules 5, 16).
+     - ``+test=holders`` passes its fill into eight held ways under a stream of context invalidations (answered after 175 cycles against 1,500; 3,871 on the RTL of commit 422eb86, once the stream stopped), and ``+test=errors`` its error clear under the same stream (171 cycles)
    * - U6
      - "Served oldest first" could be read as one order over probes, sweeps and acknowledgments, and a verifier could not tell when a page invalidation behind a context sweep is shot down and acknowledged.
      - minor
@@ -244,8 +245,68 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - minor
      - The plan judges pairs as the timer reports them and the clock report gives the bound without credit beside it, so both stand in ``signoff/pending`` if the pair figure misses.
      - not yet measured on a routed database
+   * - V1
+     - First fix of U3, a sweep that widens on a held parity way and sends its marker again. A younger sweep's scan clears the way just before an older probe of it reaches H, the probe finds nothing and is acknowledged while the holder keeps the page, since older entries never wait for younger ones.
+     - serious
+     - Fix replaced. Held parity ways leave only through widened entries, and an invalidation not yet cleared waits for a sweep reader's error clear as for an eviction (rule 10).
+     - reasoned; no directed test of this timing
+   * - V2
+     - First fix of U3. A scan in flight at the sweep's end widens an entry that retires in the same cycle.
+     - serious
+     - Withdrawn with the widening sweep.
+     - reasoned
+   * - V3
+     - First fix of U5, which kept the entry only while the read was eligible. An operation of the fill's set in R to W at the retire lets the buffered invalidation take the entry, and traffic to one set keeps any fill out.
+     - serious
+     - The entry is kept while the read waits with response room, and while a fill waits only for older operations of its set the arbiter takes no request or replay of that set (rule 16).
+     - ``+test=holders`` passes its fill into eight held ways under a stream of context invalidations (answered after 175 cycles against 1,500; 3,871 on the RTL of commit 422eb86, once the stream stopped), and ``+test=errors`` its error clear under the same stream (171 cycles)
+   * - V4
+     - Second fix of U3, which left held parity ways in place. With the large-page flag set every 4 KB invalidation sweeps, sweeps leave the way and count it as large, and no probe ever reaches it until a core reset.
+     - serious
+     - Sweep readers clear such ways through a widened error clear, and a kind-all sweep clears them itself (rule 5).
+     - reasoned; no directed test of the flag
+   * - V5
+     - An error clear at E and a held-victim read at H in one cycle with two or more free entries: the plan did not say whether the eviction is allocated.
+     - minor
+     - Plan states that the read is offered again, whatever the number of free entries.
+     - reasoned
+   * - V6
+     - The error-clear replay allocates at E, not H, and the held-victim bound was stated as a sweep's average life.
+     - minor
+     - Plan states the keep until the replay's E, and the bound as 1,024 + 512 cycles plus drains, about 25 cycles more per error clear first, while the port has response room.
+     - plan corrected
+   * - V7
+     - Keeping every free entry delays invalidations while other entries are free, which can push a shootdown past 7 cycles.
+     - minor
+     - Only the last free entry is kept.
+     - all twelve bench runs pass, shootdown latency 6
+   * - V8
+     - A fill marked stale still takes its held-victim read and the kept entry, and evicts a live entry for nothing.
+     - minor
+     - None: it costs one eviction and one entry's life, and needs an invalidation of the fill's page while its victim is held.
+     - reasoned
+   * - V9
+     - A fill whose own eviction entry is widened (its victim has a tag parity error), or any fill while a widened error clear is pending, meets that entry as kind all and restarts its walk.
+     - minor
+     - None: it needs a tag parity error and costs a walk.
+     - reasoned
+   * - V10
+     - With the table full of sweep kinds, a reader of a held parity way's set rarely finds an entry free, so the way can outlive many sweeps and keep the large-page flag set.
+     - minor
+     - Open. Invalidations stay correct and slower until a reader finds a free entry; keeping an entry for an owed parity clear would end it.
+     - open; no test
+   * - V11
+     - An error clear and an eviction allocated in the two cycles after an invalidation's acceptance push its shootdown to edge 8.
+     - minor
+     - None: that is contention, and the bound of 7 holds without it.
+     - reasoned
+   * - V12
+     - The protocol models leave out the sweep kinds over more than one set and the error clear, so the second and third fixes are not model-checked.
+     - minor
+     - The message model has a context kind over its one set, and its run without the fix of U3 ends in an ownership violation. The keep of U5 and sweeps over more than one set are left out (see the protocol models' notes).
+     - ``make model`` passes all 34 checks (927 s on three threads); U5 is covered by the directed tests only
 
 The review also raised two points that it could not show.
 A walk's response sent outside the pipeline could be overtaken by a younger probe's shootdown, so the plan answers it from the fill's stage E, and ``pipeline.m`` passes its order check with that.
 Sixteen walk slots might be too few once the fabric latency is known.
-The cell count set ``NUM_WALKS`` to 8 instead, and the workload run passes with them, but with a margin of about 0.5%, because misses that find all eight slots busy park and replay (plan, section Throughput).
+The cell count set ``NUM_WALKS`` to 8 instead, and the workload run passes with them at 0.9265 lookups per cycle, about 1.5% below what 12 to 24 slots give, because misses that find all eight slots busy park and replay (plan, section Throughput).

@@ -1050,7 +1050,7 @@ The estimate was wrong in the logic, not in the storage.
 ``NUM_WALKS`` is 8, the accepted value nearest the planned 50,000 cells.
 Halving the slots saves 9,500 flops and 22,000 cells, and the block is still more than twice the plan.
 The outline is derived from this size (see `Floorplan`_).
-The sustained workload needs about 0.046 walks per cycle of about 110 cycles each, so 5.1 slots are busy on average and all 8 are busy about 14% of the time (Poisson).
+The sustained workload needs about 0.046 walks per cycle of about 126.5 cycles each (measured in the warm-up), so 5.8 slots are busy on average and all 8 are busy about 23% of the time (Poisson).
 
 The planned size is corrected to the measured one.
 The requirement's figure of about 50,000 cells was an estimate made before the RTL, and ``NUM_WALKS`` is at its floor, so the block is sized at 107,678 cells after synthesis (commit 7256e85, flat) and about 116,600 once the tree and its repair are in (run record *Second full pass*).
@@ -1282,11 +1282,8 @@ For the sustained workload the slots divide as follows, with ``x`` the port requ
 Solving 1.045 x = 1 - 0.002 - 0.002 - 0.026 - 0.001 gives x = 0.927 against the required 0.9, a margin of 3% (estimate).
 Holder records and releases use only reverse-map cycles (0.9 read-modify-writes per cycle spread over 8 macros), so they take no slot.
 
-The RTL's workload run measures 0.9268 with a warm-up that covers the first pass (0.9188 to 0.9280 over seeds 1 to 4), so the margin is about 2% to 3%.
-The 0.9031 measured before came from a warm-up that ended inside the first pass, so up to 45 working-set pages were walked inside the window (see `Expected figures`_).
-The estimate leaves out the misses that find every walk slot busy.
-`Cells`_ puts this at about 14% of the time with 8 slots, from walks of 110 cycles.
-A walk holds its slot for 126.5 cycles in the warm-up, and if it does so in the window as well, 5.8 slots are busy on average and all 8 about 23% of the time.
+The RTL's workload run measures 0.9265 with a warm-up that covers the first pass (0.9188 to 0.9280 over seeds 1 to 4 on the RTL before the last mend), so the margin is about 2% to 3%.
+The estimate leaves out the misses that find every walk slot busy, which `Cells`_ puts at about 23% of the time with 8 slots.
 
 - Such a miss parks, and every miss parked for a slot replays when any slot frees, so all but one of them take a slot and park again.
 - While five or more requests are parked, the replay queue (8 entries) cannot hold a checkout in each of R, H and E as well, so the arbiter takes no port request (rule 8) and slots stay empty.
@@ -1506,7 +1503,6 @@ Expected figures
 - Misses park for a slot during the whole first pass, so a slot takes its next walk as soon as it frees.
   The time from one read of a slot to its next is then the time a walk holds the slot, which covers the group read itself and the partition-cache read, group match, fill buffer and fill through the pipeline around it.
   At 8 slots the testbench measures 105.3 cycles from read request to last beat, 6.65 reads outstanding on average and 126.5 cycles per walk (four seeds agree within 0.4 cycles).
-  The first plan assumed 110 cycles per walk, which left out about 20 cycles of the steps around the read.
 - ``NUM_WALKS`` slots complete ``NUM_WALKS``/126.5 walks per cycle, so the first pass takes about 830 x 126.5/``NUM_WALKS`` cycles.
 
   .. list-table:: First pass of the warm-up by slot count
@@ -1544,8 +1540,7 @@ Expected figures
 - The warm-up is 16,000 cycles, the first pass at 8 slots (the smallest accepted ``NUM_WALKS``) plus about 20% and rounded up, which is 2,950 cycles beyond the latest end measured.
   The margin covers the spread between seeds and any slower walk in the netlist runs.
   The testbench fills the working set in the warm-up with the workload's own request mix.
-- The earlier warm-up of 12,000 cycles ended inside the first pass at 8 slots.
-  From 33 to 45 working-set pages were then first used inside the window, and the run read 0.8924 to 0.9031 lookups per cycle at 94.1% to 94.4% hits (seeds 1 to 4).
+- The run fails if its first pass ends inside the window.
 
 Verification
 ------------
