@@ -1614,10 +1614,12 @@ The sign-off command's ``bench`` check runs all twelve.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 422eb86.
-It was first frozen at commit 38ef3a4 and laid out from there.
+The RTL is frozen at commit 5174e89.
+It was first frozen at commit 38ef3a4, then at commit 422eb86, and laid out from each.
 Four faults then showed at the ports, each with a directed test that fails on that RTL: a widened entry that younger invalidations did not wait for, a fabric read taken as new data after two core resets, invalidations without effect while they waited for a table entry, and sweeps served lowest-numbered first.
 They were mended in the pending-invalidation table, the pending match, the replay queue and the walker, and the layout started again from synthesis (``runs/rtl_mend_e536510.rst``).
+Two faults that the review of those mends had left open then got directed tests that fail on the RTL of commit 422eb86: a sweep that cleared a held way with a tag parity error under its own kind, and a held-victim fill starved by a stream of invalidations.
+They were mended in stage E, the table's allocation, the arbiter and the replay queue, and the layout started again from synthesis (``runs/rtl_mend_5174e89.rst``).
 The last change before the first freeze answers a SEQ transfer on the AHB port with ERROR, so that ``ahb_htrans[0]`` is read, which the sign-off command's structure check asked for on the first tree's database.
 The hold and congestion misses of the first tree and global route came from the placement density, the order of the scan chains and the hanging of the SRAM clocks, which are flow scripts, and they closed without an RTL change (``runs/cts_second_pass.rst``).
 The clock insertion miss at SS comes from the distance from the corner port, and its next fix is in the tree scripts.

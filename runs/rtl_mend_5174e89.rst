@@ -68,6 +68,16 @@ Figures
      - 5 and 6 cycles
      - 5 and 6 cycles
 
-COVERAGE_AND_MUTANTS
+Coverage reads 99.64% of lines and 99.30% of branches (limit 90%), and the mutant check catches 28 of 30 mutants and 20 of 20 control mutants.
+The two survivors, 11 and 22, are those explained in ``runs/mutants.rst``.
+The five checks took 17 min 31 s on three jobs beside a placement run.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  coverage     4 of 4 items passed, 285 s
+   PASS  bench        16 of 16 items passed, 302 s
+   PASS  mutants      2 of 2 items passed, 1050 s
 
 Not run here: the gate-level runs, which the whole sign-off run of the next layout makes on its netlists.

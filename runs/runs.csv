@@ -74,3 +74,5 @@ tree_gates_2dc5d7b,tree stage on the placed database of the build of commit 9b62
 slew_probe_9b624b1,final database of the build of commit 9b624b1 read with its SPEF at SS TT and FF together (76 71 and 132 pins over 320 ps as in sign-off; 8 nets; wide nets at 51 to 73 ohm/um of wire against the estimate's 32; routed slew over the placement estimate 1.58 at the median beyond 64 loads),,,,,,,net_slew_9b624b1.rst
 slew_repair_9b624b1,repair of the tree stage's database of that build with the gate enables moved and SLEW_MARGIN 40 with a fanout limit of 64 (1907 buffers against 731 with the old settings; placement estimate: no net over 64 loads and no ordinary pin over 240 ps; functional setup -23.6 ps against -23.9 before timing repair; a setup repair of the worst path then reads +10.2 ps with scan_en live after 8 buffers and 228 threshold swaps),10.2,,-27.8,,,,net_slew_9b624b1.rst
 eco_fix_trial_9b624b1,second ECO step without its clock part up to the detailed route on the ECO stage's database of that build (11 data nets split by 79 buffers; 3 drivers resized; no net over 312 ps with the new nets estimated; setup and hold met; 21 nets to route),,,,,,,net_slew_9b624b1.rst
+rtl_mend_5174e89,RTL checks on the RTL of commit 5174e89 with the testbench of commit 9dc5774 (lock; design; bench 12 of 12 with the new directed tests; coverage 99.64% of lines and 99.30% of branches; mutants 28 of 30 and 20 of 20; 0.9265 lookups per cycle at 94.39% hits with the 16000-cycle warm-up),,,,,,,rtl_mend_5174e89.rst
+activity_c3cc5bb,workload on the final netlist of the build of commit 9b624b1 in the activity and gatesim build setups of the sign-off command with the testbench of commit c3cc5bb (fabric stepping from the agents edge process): both 0.9031 lookups per cycle at 94.3922% hits with identical port logs and flop and latch dumps,,,,,,,signoff_9b624b1.rst
