@@ -94,6 +94,7 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/pdn.key
 
 # The constraints of a stage are written with its database.
 $(RESULTS)/1_synth.sdc: $(RESULTS)/1_synth.odb ;
+$(RESULTS)/2_1_floorplan.sdc: $(RESULTS)/2_3_floorplan_tapcell.odb ;
 $(RESULTS)/2_floorplan.sdc: $(RESULTS)/2_floorplan.odb ;
 
 # The pins are placed with the floorplan, so ORFS's steps without pins and of pin placement are skipped.
