@@ -70,9 +70,12 @@ final_9b624b1,final database of the mended RTL with our own checks (clk_core 367
 signoff_9b624b1,whole sign-off with --record on the final database of the build of commit 9b624b1 (SIGNOFF FAIL: 22 passed; failed crossings (one unlisted) power and ir (activity run 0.8990 lookups per cycle) and drc (2 V1.S.2); open clocks (185 pins at TT; worst 88.9 ps) and electrical (76 pins at SS; worst 353.3 ps); slack setup +10.2 ps and hold +5.9 ps; gatesim 0.9031 on the final netlist; routing and lvs pass),10.2,0.0,5.9,,2,35494,signoff_9b624b1.rst
 crossings_4299e8c,crossings check alone on the same final database with the fabric reset crossing listed (9 of 9 pass),,,,,,,signoff_9b624b1.rst
 activity_9b624b1,workload of the final netlist in the sign-off command's activity build against its gatesim build with port logs and a dump of every flop and clock-gate latch (0.8990 against 0.9031; first state difference at cycle 517 at u_walker.response_data and clock gates _187268_ and _187276_; 10 ps later block clocks change nothing),,,,,,,signoff_9b624b1.rst
-tree_gates_2dc5d7b,tree stage on the placed database of the build of commit 9b624b1 with every clock gate an ICGx5 of at most 12 flops (clock pins over 60 ps at TT 0 with placement wires, worst 55.7 ps; insertion 411.1 ps at SS and 313.9 ps at FF; skew with OCV 71.6 ps at SS; 7484 hold buffers; not routed),10.1,0.0,15.0,,,35076,tree_gates_2dc5d7b.rst
+tree_gates_2dc5d7b,tree stage on the placed database of the build of commit 9b624b1 with every clock gate an ICGx5 of at most 12 flops (clock pins over 60 ps at TT 0 with placement wires; worst 55.7 ps; insertion 411.1 ps at SS and 313.9 ps at FF; skew with OCV 71.6 ps at SS; 7484 hold buffers; not routed),10.1,0.0,15.0,,,35076,tree_gates_2dc5d7b.rst
 slew_probe_9b624b1,final database of the build of commit 9b624b1 read with its SPEF at SS TT and FF together (76 71 and 132 pins over 320 ps as in sign-off; 8 nets; wide nets at 51 to 73 ohm/um of wire against the estimate's 32; routed slew over the placement estimate 1.58 at the median beyond 64 loads),,,,,,,net_slew_9b624b1.rst
 slew_repair_9b624b1,repair of the tree stage's database of that build with the gate enables moved and SLEW_MARGIN 40 with a fanout limit of 64 (1907 buffers against 731 with the old settings; placement estimate: no net over 64 loads and no ordinary pin over 240 ps; functional setup -23.6 ps against -23.9 before timing repair; a setup repair of the worst path then reads +10.2 ps with scan_en live after 8 buffers and 228 threshold swaps),10.2,,-27.8,,,,net_slew_9b624b1.rst
 eco_fix_trial_9b624b1,second ECO step without its clock part up to the detailed route on the ECO stage's database of that build (11 data nets split by 79 buffers; 3 drivers resized; no net over 312 ps with the new nets estimated; setup and hold met; 21 nets to route),,,,,,,net_slew_9b624b1.rst
 rtl_mend_5174e89,RTL checks on the RTL of commit 5174e89 with the testbench of commit 9dc5774 (lock; design; bench 12 of 12 with the new directed tests; coverage 99.64% of lines and 99.30% of branches; mutants 28 of 30 and 20 of 20; 0.9265 lookups per cycle at 94.39% hits with the 16000-cycle warm-up),,,,,,,rtl_mend_5174e89.rst
 activity_c3cc5bb,workload on the final netlist of the build of commit 9b624b1 in the activity and gatesim build setups of the sign-off command with the testbench of commit c3cc5bb (fabric stepping from the agents edge process): both 0.9031 lookups per cycle at 94.3922% hits with identical port logs and flop and latch dumps,,,,,,,signoff_9b624b1.rst
+layout_51bb8a2,detailed placement of the RTL of commit 5174e89 (109758 cells after synthesis; repair of 587 slew violations with 1215 buffers at the 40% slew margin and a fanout limit of 64; 53% of the core; gate passes in func and shift),,,,,,33573,layout_51bb8a2.rst
+gatesim_synth_51bb8a2,gate-level bench on the synthesized netlist of the RTL of commit 5174e89 with the testbench of commit 9dc5774 (12 of 12 runs from three random starts and all ones; 0.9265 lookups per cycle at 94.39% hits; latencies 5 and 6; the check reads ERROR for want of a final netlist),,,,,,,layout_51bb8a2.rst
+layout_51bb8a2_cts,tree stage of the build of commit 51bb8a2 (8 threads; 23 min 21 s; setup -601.5 ps at gate enables repaired to +10.7 ps; 7353 hold buffers; insertion 415.9 ps at SS and skew with OCV 74.5 ps at SS and 63.7 ps at FF with placement parasitics),10.7,0.0,15.0,,,,layout_51bb8a2.rst
