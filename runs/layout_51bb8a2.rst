@@ -73,4 +73,11 @@ The insertion of the two earlier routed builds came out 50 to 54 ps below their 
 Global route
 ------------
 
-GRT_SECTION
+The global route found no overflow after 10 extra iterations (2,112,584 um of wire, 36.45% of the resources), against 11 on the build of commit 9b624b1:
+
+::
+
+   Total          8554045       3117778           36.45%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 2112584 um
+
+Its repair and the timing after it are in progress at the time of writing.
