@@ -1,7 +1,7 @@
 Layout of the RTL of commit 5174e89
 ===================================
 
-Run ``layout_51bb8a2``: the build folder of the main checkout, built by stages at the release build's thread counts, ``make place NUM_CORES=14``, ``make cts NUM_CORES=8`` and ``make global_route NUM_CORES=14``.
+Run ``layout_51bb8a2``: the build folder of the main checkout, built by stages at the release build's thread counts, ``make place NUM_CORES=14``, ``make cts NUM_CORES=8`` and ``make global_route NUM_CORES=14``, beside the bench, mutant, model and CI runs of the same tree.
 Its stage keys are those of commit 51bb8a2: the RTL frozen at commit 5174e89, clock gates of at most 12 flops on ICGx5 (commit bad6dd2), gate test enables restitched to their flops' ``scan_en`` branch (commit bb5db40), and repairs that aim at 192 ps and split nets of more than 64 loads (commit f3d76c3).
 The detailed route, the ECO and final stages and the sign-off run have not run on it.
 
@@ -73,11 +73,22 @@ The insertion of the two earlier routed builds came out 50 to 54 ps below their 
 Global route
 ------------
 
-The global route found no overflow after 10 extra iterations (2,112,584 um of wire, 36.45% of the resources), against 11 on the build of commit 9b624b1:
+The global route took 1 h 35 min 56 s on 14 threads and ends without overflow after 10 extra iterations (36.45% of the routing resource used, M7 at 13.4%), against 72 min 54 s and 11 iterations on the build of commit 9b624b1.
+Its repair at the 40% slew margin found 1,595 slew, 48 fanout and 18 capacitance violations and inserted 3,249 buffers in 1,536 nets in 59 min (586 slew violations and 1,236 buffers in 29 min at 25% on the earlier build), which is where the extra time went.
+It then took setup from -28.6 ps (204 endpoints, the worst at ``g_way[7].u_rmap.u_macro/wd_in[27]``) to +10.1 ps with 31 buffers, 22 resized cells and one pin swap, and inserted 197 hold buffers:
 
 ::
 
    Total          8554045       3117778           36.45%             0 /  0 /  0
    [INFO GRT-0018] Total wirelength: 2112584 um
+   [INFO RSZ-0034] Found 1595 slew violations.
+   [INFO RSZ-0035] Found 48 fanout violations.
+   [INFO RSZ-0036] Found 18 capacitance violations.
+   [INFO RSZ-0038] Inserted 3249 buffers in 1536 nets.
+   final | ... |   10.139 |        0.0 |        0.0 |      0 | u_hit_select.e_rmap\[20\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 197 hold buffers.
+   [INFO ANT-0002] Found 0 net violations.
 
-Its repair and the timing after it are in progress at the time of writing.
+The database holds 125,021 cells.
+These are estimates before extraction; on the earlier build the extracted route read -105.4 ps at SS until the ECO stage's threshold swaps.
+Not run yet: the detailed route (about 2 h and 47 GB on 14 threads on the earlier build), the ECO and final stages, the views, the clock report on a routed database and the whole sign-off run.

@@ -79,3 +79,4 @@ activity_c3cc5bb,workload on the final netlist of the build of commit 9b624b1 in
 layout_51bb8a2,detailed placement of the RTL of commit 5174e89 (109758 cells after synthesis; repair of 587 slew violations with 1215 buffers at the 40% slew margin and a fanout limit of 64; 53% of the core; gate passes in func and shift),,,,,,33573,layout_51bb8a2.rst
 gatesim_synth_51bb8a2,gate-level bench on the synthesized netlist of the RTL of commit 5174e89 with the testbench of commit 9dc5774 (12 of 12 runs from three random starts and all ones; 0.9265 lookups per cycle at 94.39% hits; latencies 5 and 6; the check reads ERROR for want of a final netlist),,,,,,,layout_51bb8a2.rst
 layout_51bb8a2_cts,tree stage of the build of commit 51bb8a2 (8 threads; 23 min 21 s; setup -601.5 ps at gate enables repaired to +10.7 ps; 7353 hold buffers; insertion 415.9 ps at SS and skew with OCV 74.5 ps at SS and 63.7 ps at FF with placement parasitics),10.7,0.0,15.0,,,,layout_51bb8a2.rst
+layout_51bb8a2_grt,global route of the build of commit 51bb8a2 (14 threads; 1 h 36 min; 0 overflow after 10 extra iterations; 1595 slew 48 fanout and 18 capacitance violations repaired with 3249 buffers; setup -28.6 ps repaired to +10.1 ps with 31 buffers; 197 hold buffers; 125021 cells),10.1,0.0,15.0,0,,,layout_51bb8a2.rst

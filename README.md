@@ -99,7 +99,7 @@ Closed:
 
 Open (each miss of a routed database is listed in `signoff/pending` with its figure):
 
-- The layout of the RTL of commit 5174e89 (build of commit 51bb8a2): placement, the tree stage (setup +10.7 ps and hold repaired, insertion 415.9 ps and skew with OCV 74.5 ps at SS with placement parasitics) and a global route without overflow are done (`runs/layout_51bb8a2.rst`). The detailed route (about 2 h and 47 GB on 14 threads), the ECO and final stages, the views and a whole sign-off run (about 2 h on 8 jobs) remain, and every figure of a finished database below comes from the build of commit 9b624b1 until then.
+- The layout of the RTL of commit 5174e89 (build of commit 51bb8a2): placement, the tree stage (insertion 415.9 ps and skew with OCV 74.5 ps at SS with placement parasitics) and the global route (no overflow, setup +10.1 ps and hold repaired before extraction, 125,021 cells) are done (`runs/layout_51bb8a2.rst`). The detailed route (about 2 h and 47 GB on 14 threads), the ECO and final stages, the views and a whole sign-off run (about 2 h on 8 jobs) remain, and every figure of a finished database below comes from the build of commit 9b624b1 until then.
 - Clock insertion at SS: 367.7 ps against 350 (274.1 ps at FF) on the build of commit 9b624b1. The tree's stage budget from the corner port needs 354.4 ps derated at SS with minimum-width wires and gates of at most 12 flops (plan, section Clock), and wider trunk wires gain nothing under the platform's extraction.
 - Slew: 76 pins over 320 ps at SS (worst 353.3 ps) and 132 at FF on eight nets of the build of commit 9b624b1. The new build hangs every clock gate's test enable on its flops' `scan_en` branch, aims its repairs before routing at 192 ps and splits nets of more than 64 loads (`runs/net_slew_9b624b1.rst`); the second ECO step can split routed nets, and its detailed route has not run.
 - Clock slew at TT: 88.9 ps against 60 on 185 clock pins of the build of commit 9b624b1, all on leaves of 23 or 24 flops behind ICGx8DC gates, which the new tree no longer uses.
