@@ -90,5 +90,31 @@ It then took setup from -28.6 ps (204 endpoints, the worst at ``g_way[7].u_rmap.
    [INFO ANT-0002] Found 0 net violations.
 
 The database holds 125,021 cells.
+
+Slew with the global routes' parasitics, from a session of our own on ``5_1_grt.odb`` of both builds (``report_check_types -max_slew`` against 240 ps at each corner, not a flow stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - build of commit 9b624b1
+     - this build
+   * - over 240 ps at SS, worst
+     - 30, 351.1 ps
+     - 15, 382.9 ps
+   * - over 320 ps at SS
+     - 5
+     - 5
+   * - over 240 ps at TT
+     - 12
+     - 2
+   * - over 240 ps at FF
+     - 15
+     - 0
+
+On both builds the pins over 320 ps are the loads of one INVx1 that inverts ``test_mode`` near the west edge and feeds cells about 110 um away.
+Both modes hold ``test_mode`` at 0, so the repairs do not see that net, and the sign-off check did not report it on the earlier build.
+The other pins over 240 ps are accelerator output ports under their stated load (up to 266 ps), and no ``scan_en`` branch or wide decode is among them.
+The earlier build's seven routed misses read 99 to 147 ps at placement, so this estimate cannot show that the routed misses are gone.
 These are estimates before extraction; on the earlier build the extracted route read -105.4 ps at SS until the ECO stage's threshold swaps.
 Not run yet: the detailed route (about 2 h and 47 GB on 14 threads on the earlier build), the ECO and final stages, the views, the clock report on a routed database and the whole sign-off run.

@@ -80,3 +80,4 @@ layout_51bb8a2,detailed placement of the RTL of commit 5174e89 (109758 cells aft
 gatesim_synth_51bb8a2,gate-level bench on the synthesized netlist of the RTL of commit 5174e89 with the testbench of commit 9dc5774 (12 of 12 runs from three random starts and all ones; 0.9265 lookups per cycle at 94.39% hits; latencies 5 and 6; the check reads ERROR for want of a final netlist),,,,,,,layout_51bb8a2.rst
 layout_51bb8a2_cts,tree stage of the build of commit 51bb8a2 (8 threads; 23 min 21 s; setup -601.5 ps at gate enables repaired to +10.7 ps; 7353 hold buffers; insertion 415.9 ps at SS and skew with OCV 74.5 ps at SS and 63.7 ps at FF with placement parasitics),10.7,0.0,15.0,,,,layout_51bb8a2.rst
 layout_51bb8a2_grt,global route of the build of commit 51bb8a2 (14 threads; 1 h 36 min; 0 overflow after 10 extra iterations; 1595 slew 48 fanout and 18 capacitance violations repaired with 3249 buffers; setup -28.6 ps repaired to +10.1 ps with 31 buffers; 197 hold buffers; 125021 cells),10.1,0.0,15.0,0,,,layout_51bb8a2.rst
+grt_slew_51bb8a2,slew of the globally routed databases of the builds of commits 51bb8a2 and 9b624b1 with the global routes parasitics (pins over 240 ps at SS 15 against 30; over 320 ps 5 and 5 on the test_mode inverter net; at FF 0 against 15),,,,,,,layout_51bb8a2.rst
