@@ -63,7 +63,7 @@ $(eval $(call stage_key,detail_place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_fl
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_trunk.tcl flow/cts_balance.tcl flow/cts_report.tcl flow/scan_restitch.tcl flow/flow_constraints.tcl $(SDC_FILE),,$(CTS_SETTINGS)))
 $(eval $(call stage_key,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl,,$(ROUTE_SETTINGS)))
 $(eval $(call stage_key,detail_route,$(RESULTS)/5_1_grt.odb,,$(ROUTE_SETTINGS)))
-$(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR))
+$(eval $(call stage_key,eco,$(RESULTS)/5_2_detail_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_names.tcl,,ECO_REPAIR ECO_HOLD_BUFFERS))
 $(eval $(call stage_key,eco_fix,$(RESULTS)/5_2_eco.odb $(REPORTS)/5_2_eco_drc.rpt flow/eco_fix_tt.tcl flow/eco_fix.tcl,,ECO_FIX $(ECO_FIX_SETTINGS)))
 $(eval $(call stage_key,final,$(RESULTS)/5_2_route.odb flow/final_layers.tcl,,))
 

@@ -81,6 +81,8 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # ECO
 export ECO_REPAIR ?= 1
+# Off until the ECO's reroute runs in a session without the timer: hold buffers need a whole-die route.
+export ECO_HOLD_BUFFERS ?= 0
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = flow/final_layers.tcl

@@ -180,7 +180,14 @@ if {!$::env(ECO_REPAIR)} {
   }
   utl::info FLW 936 "$swaps cells swapped to SLVT."
 
-  if {[sta::worst_slack_cmd min] < 0} {
+  # A hold buffer costs a detailed route of the whole die, and beside the timer's parasitics that needs
+  # more memory than the route itself: the stage was killed at 45.8 GB, 20% into its first iteration. With
+  # ECO_HOLD_BUFFERS = 0 the hold misses that are left are reported and stand.
+  if {!$::env(ECO_HOLD_BUFFERS) && [sta::worst_slack_cmd min] < 0} {
+    utl::warn FLW 943 [format "ECO_HOLD_BUFFERS is 0: hold WNS %.1f ps is left as it is." [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    report_checks -path_delay min -slack_max 0 -group_path_count 20 -format end
+  }
+  if {$::env(ECO_HOLD_BUFFERS) && [sta::worst_slack_cmd min] < 0} {
     global_route -start_incremental
 
     # The cap keeps a hold repair from flooding the routed rows: what it leaves stands as a miss.
