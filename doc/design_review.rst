@@ -69,7 +69,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - A trunk with a builder that clusters only below tap nets leaves gated branches unbalanced beyond the 80 ps skew limit, and the insertion estimate missed buffer levels and gates.
      - serious
      - The builder builds everything below the trunk with gated nets included; gated branches balanced before repair; fewer, larger gates; 300 ps budgeted.
-     - the clock report on each tree: the finding stands for insertion. The tree built by script, routed and extracted on the final database of the build of commit 9b624b1, gives 367.7 ps of insertion at SS and 274.1 ps at FF, and a skew with OCV, pair by pair with the common-path credit, of 75.6 ps at SS and 57.5 ps at FF (``final_9b624b1``): skew meets the limit, insertion misses it at SS
+     - the clock report on each tree: the finding stands for insertion. The tree built by script, routed and extracted on the final database of the build of commit 51bb8a2, gives 367.1 ps of insertion at SS and 271.7 ps at FF, and a skew with OCV, pair by pair with the common-path credit, of 76.6 ps at SS and 58.3 ps at FF (``final_51bb8a2``): skew meets the limit, insertion misses it at SS
    * - R10
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
@@ -159,7 +159,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - The skew of 70.2 ps is the spread of late-derated arrivals. With the earliest sink early-derated (303.0 x 0.95 / 1.05 = 274.1 ps) and 13.2 ps of common-path credit, the skew at SS is about 86 ps against 80.
      - serious
      - State the skew's definition in the plan and the clock report, balance tap groups by load, and lower the balancing threshold from 60 ps to about 20 ps.
-     - closed: the plan and ``checks/clock_report.sh`` judge skew pair by pair with OCV and the common-path credit, and the balancing threshold is 20 ps; on the final database of the build of commit 9b624b1 the skew is 75.6 ps at SS and 57.5 ps at FF (``final_9b624b1``)
+     - closed: the plan and ``checks/clock_report.sh`` judge skew pair by pair with OCV and the common-path credit, and the balancing threshold is 20 ps; on the final database of the build of commit 51bb8a2 the skew is 76.6 ps at SS and 58.3 ps at FF (``final_51bb8a2``)
    * - T3
      - Wires of five times the minimum width on the trunk and the root's level give 332.2 ps at an assumed 0.30 fF/um, but with T1's tap load the path is 351.2 ps, and the change breaks even only up to about 0.29 fF/um.
      - serious

@@ -179,8 +179,8 @@ The clock report (``doc/clock_report.rst``) gives the insertion from each clock 
 arrivals per macro shape and per flop group and the skew with OCV pair by pair at SS and FF, and the latency
 that the top balances to: the mean arrival at the port
 registers (the flops on port paths; no SRAM is one), midway between early and late, counted from the block's
-clock pin. The figures below come from the final database of the build of commit 9b624b1 (clock report of
-that database, run ``final_9b624b1``):
+clock pin. The figures below come from the final database of the build of commit 51bb8a2 (clock report of
+that database, run ``final_51bb8a2``):
 
 .. list-table:: Clock figures of the hand-off database (routed and extracted; limits from the plan)
    :header-rows: 1
@@ -192,29 +192,29 @@ that database, run ``final_9b624b1``):
      - their late spread
      - latency to balance to
    * - ``clk_core``, SS
-     - 367.7 ps (limit 350)
-     - 75.6 ps (limit 80)
+     - 367.1 ps (limit 350)
+     - 76.6 ps (limit 80)
      - 2,444
-     - 45.4 ps
-     - 311.6 ps
+     - 39.5 ps
+     - 315.7 ps
    * - ``clk_core``, FF
-     - 274.1 ps (limit 350)
-     - 57.5 ps (limit 80)
+     - 271.7 ps (limit 350)
+     - 58.3 ps (limit 80)
      - 2,444
-     - 44.1 ps
-     - 229.5 ps
+     - 31.6 ps
+     - 231.3 ps
    * - ``clk_fab``, SS
-     - 85.8 ps
-     - 20.3 ps
+     - 86.4 ps
+     - 15.9 ps
      - 79
-     - 12.5 ps
-     - 73.9 ps
+     - 7.9 ps
+     - 78.8 ps
    * - ``clk_fab``, FF
-     - 54.3 ps
-     - 11.4 ps
+     - 53.4 ps
+     - 8.5 ps
      - 79
-     - 7.6 ps
-     - 46.8 ps
+     - 3.6 ps
+     - 49.2 ps
 
 The top balances its own tree so that its edge reaches the block's clock pin that much ahead of the
 registers that talk to the block's ports, at each corner. The timing model's setup, hold and clock-to-output
@@ -583,7 +583,7 @@ Clock report
 ``doc/clock_report.rst`` is generated, never edited: ``make clock_doc`` runs ``checks/clock_report.sh`` on
 the final database and ``checks/clock_report_rst.py`` turns its text report into the document, which names
 the script, the database and the commit it came from. The version in the repository was generated from the
-final database of the build of commit 9b624b1. ``make signoff_clock`` runs the same
+final database of the build of commit 51bb8a2. ``make signoff_clock`` runs the same
 report as a check against the plan's 350 ps insertion and 80 ps skew (``CLOCK PASS`` or ``CLOCK FAIL``). The
 report covers ``clk_core`` and ``clk_fab`` at SS and FF: the insertion from each clock pin to every flop and
 SRAM clock pin, the spread per SRAM shape and per flop group (free and gated), the skew with OCV pair by

@@ -1415,10 +1415,10 @@ Each stage's delay is the Liberty delay of its SLVT cell at its input slew and t
   All six such vias on the final database of the build of commit 9b624b1 are on ICGx8DC end fingers, and none is on an ICGx5 among 988.
 - ``flow/cts_trunk.tcl`` builds the tree: leaf drivers in bins of at most 55% fill, tap buffers limited by load in 8 x 8 regions, a four-level H-tree, a root under the macro row and a two-stage trunk.
   Each leaf driver goes to the nearest 5 um bin with room rather than to the centre of its flops, because the many small gates of the way-state bits, placed at their centres, crowd two 20 x 20 um windows of the north band to a density of 0.70, where the detailed route does not converge (``runs/route_tree4_2e2994b.rst``).
-- On the final database of the build of commit 9b624b1, routed and extracted, ``clk_core`` reads 302.6 to 367.7 ps at SS and 220.1 to 274.1 ps at FF, with a skew with OCV of 75.6 ps at SS and 57.5 ps at FF (run ``final_9b624b1``, ``doc/clock_report.rst``).
+- On the final database of the build of commit 51bb8a2, routed and extracted, ``clk_core`` reads 301.4 to 367.1 ps at SS and 218.1 to 271.7 ps at FF, with a skew with OCV of 76.6 ps at SS and 58.3 ps at FF (run ``final_51bb8a2``, ``doc/clock_report.rst``).
   Skew meets the limit at both corners and insertion at FF.
-  Insertion misses the limit at SS by 17.7 ps, and ``signoff/pending`` lists it.
-  With gates of at most 12 flops the tree stage reads 358.7 to 411.1 ps at SS on the same placed database, 10.8 ps below the earlier leaves, and on the builds so far the routed insertion has come out 50 to 54 ps below the tree stage's.
+  Insertion misses the limit at SS by 17.1 ps, and ``signoff/pending`` lists it.
+  The gates of at most 12 flops took 6.0 ps off the tree stage's latest sink (415.9 ps against 421.9 ps on the build of commit 9b624b1) and 0.6 ps off the routed one (367.7 ps there).
 - Our own clock report gives insertion and the spread of late arrivals per macro shape and per flop group, and the skew pair by pair.
 
 Power and IR drop

@@ -1,9 +1,10 @@
 Layout of the RTL of commit 5174e89
 ===================================
 
-Run ``layout_51bb8a2``: the build folder of the main checkout, built by stages at the release build's thread counts, ``make place NUM_CORES=14``, ``make cts NUM_CORES=8`` and ``make global_route NUM_CORES=14``, beside the bench, mutant, model and CI runs of the same tree.
+Run ``layout_51bb8a2``: the build folder of the main checkout, built by stages at the release build's thread counts, ``make place NUM_CORES=14``, ``make cts NUM_CORES=8`` and ``make global_route NUM_CORES=14`` beside the bench, mutant, model and CI runs of the same tree, then ``make detail_route``, ``make eco``, ``make final`` and ``make views`` on 14 threads with nothing beside them.
 Its stage keys are those of commit 51bb8a2: the RTL frozen at commit 5174e89, clock gates of at most 12 flops on ICGx5 (commit bad6dd2), gate test enables restitched to their flops' ``scan_en`` branch (commit bb5db40), and repairs that aim at 192 ps and split nets of more than 64 loads (commit f3d76c3).
-The detailed route, the ECO and final stages and the sign-off run have not run on it.
+The ECO and later stages ran at commit ae68a14, whose only change to the flow leaves hold buffers out of the ECO stage (below).
+The whole sign-off run on its final database is recorded in ``runs/signoff_51bb8a2.rst``.
 
 Synthesis and placement
 -----------------------
@@ -117,4 +118,117 @@ Both modes hold ``test_mode`` at 0, so the repairs do not see that net, and the 
 The other pins over 240 ps are accelerator output ports under their stated load (up to 266 ps), and no ``scan_en`` branch or wide decode is among them.
 The earlier build's seven routed misses read 99 to 147 ps at placement, so this estimate cannot show that the routed misses are gone.
 These are estimates before extraction; on the earlier build the extracted route read -105.4 ps at SS until the ECO stage's threshold swaps.
-Not run yet: the detailed route (about 2 h and 47 GB on 14 threads on the earlier build), the ECO and final stages, the views, the clock report on a routed database and the whole sign-off run.
+
+Detailed route
+--------------
+
+``make detail_route NUM_CORES=14`` took 2 h 22 min 0 s, of which the routing itself took 2 h 16 min, with a peak of 47,834 MB and up to about 2 GB in the added swap file.
+It converged without help, from 76,460 violations after the first iteration to none after the 15th (the earlier build needed 13):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 76460.
+   [INFO DRT-0199]   Number of violations = 20535.
+   [INFO DRT-0199]   Number of violations = 19402.
+   [INFO DRT-0199]   Number of violations = 1805.
+   ...
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 24.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1821320 um.
+   Total number of vias = 2093626.
+
+The wire is 2.4% longer than on the earlier build (1,778,026 um), with 4.5% more vias, from the 3,000 more buffers of the global route's repair.
+
+ECO stage
+---------
+
+The first ECO stage was killed by the kernel for memory.
+Its one hold buffer (below) took the wires off two nets, and the detailed route that follows runs its workers over the whole die, so beside the timer with both corners' parasitics it reached 45.8 GB at 20% of its first iteration:
+
+::
+
+   [ERROR DRT-1231] Pin u_walker.g_slot\[4\].u_slot.group\[842\]$_DFFE_PP_/SE does not have access point
+       Completing 20% with 0 violations.
+       elapsed time = 00:03:10, memory = 45785.29 (MB).
+   Out of memory: Killed process 15268 (openroad.bin) total-vm:65582552kB, anon-rss:47017308kB
+
+The hold miss is the input ``scan_in[7]`` straight into the SI pin of its chain's first flop, ``u_cdc_handshake.fab_held_wdata[10]``, at SS: the port's budget counts from the clock of a flop behind another gate copy, which arrives 13.0 ps earlier than the capturing flop's, and the hold time at a falling SI with a 56 ps slew is 7.5 ps.
+No cell on that path can take a threshold swap: the port is the only driver, and the capturing flop's SI hold time is larger at SLVT and at RVT than at LVT.
+So the stage now leaves hold misses standing unless ``ECO_HOLD_BUFFERS`` is 1 (commit ae68a14), and the ECO's reroute is to move into a session without the timer before it is turned on.
+With that, the stage took 7 min 14 s and routed nothing again:
+
+::
+
+   eco routed: setup WNS -97.7 ps, TNS -20475.9 ps, hold WNS -5.1 ps, TNS -5.1 ps
+   [INFO FLW-0937] 0 drivers of 0 pins over the slew limit.
+   [INFO FLW-0935] Round 0: 628 endpoints within the margin, 1079 cells to SLVT, setup WNS -42.1 ps.
+   ...
+   [INFO FLW-0935] Round 7: 2 endpoints within the margin, 4 cells to SLVT, setup WNS 10.2 ps.
+   [INFO FLW-0936] 1381 cells swapped to SLVT.
+   [WARNING FLW-0943] ECO_HOLD_BUFFERS is 0: hold WNS -5.1 ps is left as it is.
+   [INFO FLW-0932] 0 nets have no wires and are routed again.
+
+The worst routed setup paths end at the enables of clock-gate copies (-97.7 ps at ``_187482__copy_1537/ENA``), which are clocked at the gate, earlier than the flops.
+No pin is over Liberty's slew limit at SS on the extracted route, against 162 on the earlier build at this point.
+
+Final stage
+-----------
+
+The final stage (fill, the final report and the GDS) took 10 min 41 s, and the views 5 min 13 s.
+The final database holds 125,021 cells besides 193,137 fill and 7,102 tap cells and the 18 macros.
+
+Clock report, routed
+--------------------
+
+The clock report on the final database with its extracted parasitics (``make signoff_clock``, 4 min 30 s beside the sign-off command; run ``final_51bb8a2``) reads CLOCK FAIL on insertion at SS alone:
+
+::
+
+   clock         skew    setup     hold    pairs    macro    early    timer    bound
+   clk_core      76.6     76.6     74.8   572434    11763     4968    113.2    102.5     (SS)
+   clk_core      58.3     58.3     49.9    34886     1476        1     81.9     80.2     (FF)
+   FAIL clk_core insertion 367.1 ps at slow is above 350 ps
+
+.. list-table:: ``clk_core`` routed and extracted, against the limits of 350 ps and 80 ps
+   :header-rows: 1
+
+   * - figure
+     - build of commit 9b624b1
+     - this build
+   * - insertion at SS, latest sink
+     - 367.7 ps
+     - 367.1 ps (``u_walker`` gated flops)
+   * - insertion at FF
+     - 274.1 ps
+     - 271.7 ps
+   * - skew with OCV at SS, worst pair
+     - 75.6 ps
+     - 76.6 ps (``u_config.error_inject[5]`` to the reverse-map macro of way 7, setup)
+   * - skew with OCV at FF
+     - 57.5 ps
+     - 58.3 ps
+   * - port-register latency to balance to, SS and FF
+     - 311.6 and 229.5 ps
+     - 315.7 and 231.3 ps
+
+The smaller gates took 6.0 ps off the tree stage's latest sink, and only 0.6 ps of that is left once routed: the routed insertion came out 48.8 ps below the tree stage's, against the 50 to 54 ps of the earlier builds.
+The insertion still misses the limit at SS by 17.1 ps.
+
+Our own checks
+--------------
+
+Run ``final_51bb8a2``, on the final database, beside the sign-off command:
+
+::
+
+   standard cells                         125021      21111.6
+   hold buffers, share of cell area         7550        550.4     2.61%       10%
+   SLVT cells, share of cells              16569                 13.25%       28%
+   utilization, cells and macros                      35878.7    57.11%
+   SHARES PASS
+   PASS: scan shift, all 8 chains
+   PASS: reset X check on build/orfs/results/asap7/fussen_atu/base/6_final.v, no unknown control output from 0 core cycles after the release
+   PASS: reset X check on the RTL, no unknown control output from 0 core cycles after the release
+   VIEW PASS 7 groups at slow and fast within 2 ps; worst difference 0.01 ps (fast invalidation, hold of inv_req_data[93] rise, block 169.82 ps, model 169.83 ps)
+   TEST PASS the view check fails on the moved drain arcs alone: FAULT slow drain: setup of acc3_drain_data[1] fall, block -81.62 ps, model -61.62 ps, off by +20.00 ps

@@ -81,3 +81,6 @@ gatesim_synth_51bb8a2,gate-level bench on the synthesized netlist of the RTL of 
 layout_51bb8a2_cts,tree stage of the build of commit 51bb8a2 (8 threads; 23 min 21 s; setup -601.5 ps at gate enables repaired to +10.7 ps; 7353 hold buffers; insertion 415.9 ps at SS and skew with OCV 74.5 ps at SS and 63.7 ps at FF with placement parasitics),10.7,0.0,15.0,,,,layout_51bb8a2.rst
 layout_51bb8a2_grt,global route of the build of commit 51bb8a2 (14 threads; 1 h 36 min; 0 overflow after 10 extra iterations; 1595 slew 48 fanout and 18 capacitance violations repaired with 3249 buffers; setup -28.6 ps repaired to +10.1 ps with 31 buffers; 197 hold buffers; 125021 cells),10.1,0.0,15.0,0,,,layout_51bb8a2.rst
 grt_slew_51bb8a2,slew of the globally routed databases of the builds of commits 51bb8a2 and 9b624b1 with the global routes parasitics (pins over 240 ps at SS 15 against 30; over 320 ps 5 and 5 on the test_mode inverter net; at FF 0 against 15),,,,,,,layout_51bb8a2.rst
+layout_51bb8a2_drt,detailed route of the build of commit 51bb8a2 (14 threads; 0 violations after 15 iterations in 2 h 22 min; peak 47834 MB; 1821320 um of wire),,,,,0,,layout_51bb8a2.rst
+layout_51bb8a2_eco,ECO stage of the build of commit 51bb8a2 with extracted parasitics (setup -97.7 ps routed at clock-gate enables; 1381 SLVT swaps; no pin over the slew limit; a first run killed for memory in the reroute of one hold buffer; hold -5.1 ps at scan_in[7] left standing with ECO_HOLD_BUFFERS at 0; nothing routed again),10.2,0.0,-5.1,,0,,layout_51bb8a2.rst
+final_51bb8a2,final database of the build of commit 51bb8a2 with our own checks (clk_core 367.1 ps insertion and 76.6 ps skew with OCV at SS; 271.7 ps and 58.3 ps at FF; hold buffers 2.61%; SLVT 13.25%; 125021 cells; utilization 57.11%; scan shift and reset X checks pass; view check pass),,,,,0,35879,layout_51bb8a2.rst
