@@ -74,7 +74,7 @@ The first pass's routed database went through a whole sign-off run (``signoff_e7
      - The macro row draws about 2 W/mm2. With one source point per bump the static drop is about 3.4% against 2.5%.
      - serious
      - Sources as points across each 16 um pad; denser M8 straps over the row; a standard-cell power estimate.
-     - the sign-off command's ``ir`` check with the bump sources on the release build's routed database: 1.02% on VDD and 1.91% on VSS at the workload's power, against 2.5% (``signoff_64698e4``; the SRAM power is an estimate), and 1.02% and 1.95% at 116.3 mW on the build of commit e78ba1b (``signoff_whole_e78ba1b``)
+     - the sign-off command's ``ir`` check with the bump sources on the release build's routed database: 1.02% on VDD and 1.91% on VSS at the workload's power, against 2.5% (``signoff_64698e4``; the SRAM power is an estimate), 1.02% and 1.95% at 116.3 mW on the build of commit e78ba1b (``signoff_whole_e78ba1b``), and 1.27% and 1.95% at 116.7 mW on the build of commit 51bb8a2 (``signoff_51bb8a2``)
    * - R11
      - With the row centred, the 48 um south band is 75 to 85% full with the walker after growth, while the north band is 22% full.
      - serious

@@ -8,11 +8,13 @@ on the south edge, and AHB, ``clk_fab`` and scan on the west edge; the east edge
 Signals use M1 to M7, and M8 and M9 carry power only.
 
 The block is not signed off (README, Status). Every figure below names the database it comes from.
-Hand-off goes on from the final database of the build of commit 9b624b1. Its whole sign-off run reads
-SIGNOFF FAIL with 22 checks passed (run ``signoff_9b624b1``). Setup and hold pass there at every mode and
-corner, with the SRAMs derated per corner (estimates). The slew of 76 pins at SS, the clock slew of 185 pins
-at TT, two DRC markers and the clock insertion at SS miss their limits, and the static IR drop has no figure
-on this database, so views from it serve to try the top's flow, not for sign-off.
+Hand-off goes on from the final database of the build of commit 51bb8a2. Its whole sign-off run reads
+SIGNOFF FAIL with 22 checks passed (run ``signoff_51bb8a2``), three of the four failures on stale pending rows. Setup passes at every mode and corner, and hold at every endpoint but
+one, with the SRAMs derated per corner (estimates). The hold path from the port ``scan_in[7]`` into its
+chain's first flop (-5.6 ps at SS), which also lacks a port buffer, the clock slew of 2 pins at TT and the
+clock insertion at SS miss their limits, so views from it serve to try the top's flow, not for sign-off.
+In functional mode ``scan_en`` is low and the flop does not select its SI pin, so that miss matters to the
+top's scan shift only.
 
 Instances and orientation
 -------------------------
@@ -130,13 +132,11 @@ Each pad covers two M9 straps of its own rail. ``flow/bumps.tcl`` derives the si
 this plan (three points along each strap under each pad, 168 for VDD and 144 for VSS) and writes
 ``signoff/fussen_atu_bumps.toml``.
 
-**The block's own static drop** has no figure on the current database, since the sign-off command's
-activity run of the workload missed its throughput limit there (``runs/signoff_9b624b1.rst``). The last
-figure is from the final database of the build of commit e78ba1b, with the RTL before the mends (run
-``signoff_whole_e78ba1b``): **1.02% on VDD and 1.95% on VSS**, at TT (0.70 V), with ideal supplies at the
-feed points under the pads, at the workload's power of 116.3 mW (``+test=workload``). Both are within the
-block's limit of 2.5% per rail. The SRAM power rests on the macros' typical-only views and the plan's figures
-(4.0, 1.5 and 1.5 mW per macro), so the drop is an estimate.
+**The block's own static drop** on the hand-off database (run ``signoff_51bb8a2``) is **1.27% on VDD and
+1.95% on VSS**, at TT (0.70 V), with ideal supplies at the feed points under the pads, at the workload's
+power of 116.7 mW (``+test=workload`` on the final netlist, 88.9 mW of it in the macros). Both are within
+the block's limit of 2.5% per rail. The SRAM power rests on the macros' typical-only views and the plan's
+figures (4.0, 1.5 and 1.5 mW per macro), so the drop is an estimate.
 
 **Sharing the drop with the chip.** Static drops add along the supply path: what the cells of the block see
 is the chip's drop from its supply to the block's pads plus the block's drop from its pads to its cells, on
@@ -145,13 +145,13 @@ budget, and the chip's share is what is left:
 
 - With the sign-off command's own limit for a design, 5% per supply net, the chip's package, bumps and grid
   may drop at most 5% - 2.5% = 2.5% per rail down to the block's pads (15.8 mV at 0.63 V, 17.5 mV at 0.70 V).
-  Budget the chip's levels against the block's limit, not against the last figures of 1.02% and 1.95%,
-  which will move with the final database and the SRAM power.
-- The two rails' drops also add into the loss of supply across a cell: the block alone took 2.97% of it
-  (1.02% + 1.95%) on that database, up to 5% at its limit, on top of the chip's drops on both rails.
+  Budget the chip's levels against the block's limit, not against the figures of 1.27% and 1.95%,
+  which will move with the SRAM power.
+- The two rails' drops also add into the loss of supply across a cell: the block alone takes 3.22% of it
+  (1.27% + 1.95%) on the hand-off database, up to 5% at its limit, on top of the chip's drops on both rails.
 - The chip's drop to one block's pads carries both instances' currents wherever they share bumps, package
-  planes or straps: 233 mW for the two at TT on the workload (116.3 mW each on that database, run
-  ``signoff_whole_e78ba1b``).
+  planes or straps: 233 mW for the two at TT on the workload (116.7 mW each, run
+  ``signoff_51bb8a2``).
 - At the top, the sign-off command sees each block as a macro that draws its current at its M9 pins, so the
   chip's ir check measures the chip's share only; the block's share is this block's own run.
 
@@ -380,7 +380,7 @@ views. Every figure that rests on them is an estimate:
 - the clock balancing of the macro clock pins, since the views state no internal clock latency, and so the
   SRAM rows of the clock report;
 - the SRAM power, taken from the views and the plan's 4.0, 1.5 and 1.5 mW per macro, and with it the block's
-  power and the static drop (last measured at 116.3 mW, 1.02% and 1.95%, on the build of commit e78ba1b);
+  power and the static drop (116.7 mW, 1.27% and 1.95% on the hand-off database);
 - the timing model's arcs only where a port path meets an SRAM. On the first pass no port path starts or
   ends at an SRAM pin (the clock report lists the port registers), so the model's arcs rest on standard cells
   alone, and on the SDC's derates.

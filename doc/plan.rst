@@ -1212,7 +1212,7 @@ Our own one-corner sessions (the clock report, the views and the view check) set
 Every other flow session loads SS and FF together (placement, the tree stage, the repairs at global route and in the ECO stage, ``make gate`` and ``make report``), and OpenSTA's ``set_timing_derate`` has no corner argument, so these sessions take the envelope of both corners.
 The envelope is pessimistic at each corner, most at FF, where the flow repairs hold at the SRAM inputs to 93.5 ps instead of 63.5.
 OpenSTA applies the late check derate to a setup check and the early one to a hold check.
-With these derates the routed and extracted database of the build of commit 9b624b1 reads -105.4 ps of setup before the ECO stage and +10.2 ps after its 1,042 threshold swaps, and sign-off finds the worst setup at a reverse-map macro's data input (+10.2 ps at SS) and the worst hold at +5.9 ps at FF (runs ``layout_9b624b1_eco`` and ``signoff_9b624b1``).
+With these derates the routed and extracted database of the build of commit 51bb8a2 reads -97.7 ps of setup before the ECO stage and +10.2 ps after its 1,381 threshold swaps, and sign-off finds the worst setup at a clock-gate enable (+10.2 ps at SS) and the worst hold, apart from the unbuffered scan input ``scan_in[7]`` (-5.6 ps), at +5.8 ps at FF (runs ``layout_51bb8a2_eco`` and ``signoff_51bb8a2``).
 Every such figure is an estimate, since it rests on the typical-only views.
 
 Hit path at SS
