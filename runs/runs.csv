@@ -85,3 +85,4 @@ layout_51bb8a2_drt,detailed route of the build of commit 51bb8a2 (14 threads; 0 
 layout_51bb8a2_eco,ECO stage of the build of commit 51bb8a2 with extracted parasitics (setup -97.7 ps routed at clock-gate enables; 1381 SLVT swaps; no pin over the slew limit; a first run killed for memory in the reroute of one hold buffer; hold -5.1 ps at scan_in[7] left standing with ECO_HOLD_BUFFERS at 0; nothing routed again),10.2,0.0,-5.1,,0,,layout_51bb8a2.rst
 final_51bb8a2,final database of the build of commit 51bb8a2 with our own checks (clk_core 367.1 ps insertion and 76.6 ps skew with OCV at SS; 271.7 ps and 58.3 ps at FF; hold buffers 2.61%; SLVT 13.25%; 125021 cells; utilization 57.11%; scan shift and reset X checks pass; view check pass),,,,,0,35879,layout_51bb8a2.rst
 signoff_51bb8a2,whole sign-off with --record on the final database of the build of commit 51bb8a2 (SIGNOFF FAIL: 22 passed; failed power ir and drc on stale pending rows and slack (hold -5.6 ps at SS from the unbuffered scan_in[7]); open clocks (2 pins at TT; worst 60.8 ps) and electrical (scan_in[7] port buffer); setup +10.2 ps; power 116.7 mW; IR 1.27% VDD 1.95% VSS; gatesim 0.9265 on the final netlist; routing lvs and drc pass),10.2,0.0,-5.6,,0,35879,signoff_51bb8a2.rst
+pending_rows_a60cda3,partial sign-off run (--only slack and electrical) on the final database of the build of commit 51bb8a2 with the pending rows of commit a60cda3 (both open under their rows: hold -5.6 ps at scan_in[7] and its missing port buffer),10.2,0.0,-5.6,,,,signoff_51bb8a2.rst

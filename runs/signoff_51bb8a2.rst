@@ -20,8 +20,17 @@ Verdict
 The command ran for 1 h 54 min on 8 jobs; the routing check (6,827 s), the IR check (6,415 s) and the
 clocks check (5,624 s) were the longest. Power, IR drop and DRC fail only on their pending rows, written for
 the build of commit 9b624b1, under which nothing fails any more, and those rows are removed. The slack
-check fails because no row listed its miss at the time; the row ``fussen_atu:slack`` now does. With those
-changes the verdict would read SIGNOFF OPEN, but no whole run has been made since.
+check fails because no row listed its miss at the time; the row ``fussen_atu:slack`` now does. A partial run
+of the two checks under the new rows, on the same database at commit a60cda3 (run ``pending_rows_a60cda3``,
+``signoff run --only slack,electrical -j 4``, 11 min), reads both as open:
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 662 s
+   OPEN  slack        30 of 36 items passed, 665 s
+
+No whole run has been made since, so a verdict of SIGNOFF OPEN on this database is expected and not
+measured.
 
 Passed
 ------
